@@ -1,0 +1,316 @@
+Bregenz-ITC design plan
+=======================
+
+Bregenz-ITC caches interrupt translations for one I/O quadrant of the server processor. It holds 4,096
+translations in four banks of 256 sets by four ways, fills misses from the translation table in memory over a
+128-bit AXI4 master, writes dirty victims back, and changes mappings by command while traffic runs. The block is
+one flat level in ASAP7, closed at 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
+
+The cache follows the shared L2 cache of the NGMP functional prototype paper (section 2.2): four ways, copy-back,
+LRU replacement, ECC protection and way locking. What is seen at the ports and registers is specified in the
+interface specification (doc/interface.rst). This page describes how the block is built.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level, top module, sign-off configuration
+     - ``itc``, ``itc``, ``signoff/itc.toml``
+   * - core clock
+     - ``clk``, 1.176 ns
+   * - management clock
+     - ``clk_mgmt``, 10 ns, asynchronous to ``clk``
+   * - resets
+     - ``rst_n`` (core) and ``rst_mgmt_n`` (management), active low
+   * - modes
+     - ``func`` (``scan_en`` held 0) and ``shift`` (``scan_en`` held 1, both clocks at 10 ns)
+   * - sizing parameter
+     - ``MISS_DEPTH``, default 16, legal 8 to 24
+   * - way memory
+     - ``fakeram_256x64``, 16 instances behind ``itc_way_ram``
+   * - pseudo-LRU memory
+     - ``fakeregfile_32x46``, 4 instances behind ``itc_plru_ram``
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - count
+     - clock
+     - job
+   * - ``itc_ingress``
+     - 1
+     - ``clk``
+     - ingress queue of 4 entries, hash, range check, steering with credits and grants, SYNC epoch counts
+   * - ``itc_bank``
+     - 4
+     - bank gate
+     - lock check, hold queue of 2 entries, way and PLRU reads, ECC correction, tag compare, PLRU update, bank
+       operations for fills and commands, reset walk
+   * - ``itc_miss``
+     - 1
+     - miss gate
+     - miss buffer of ``MISS_DEPTH`` entries, AXI reads, victim choice, fills, ``MISS_DEPTH`` writeback slots, AXI
+       writes
+   * - ``itc_cmd``
+     - 1
+     - command gate
+     - command decode, set locks, command walks, write-through, SYNC
+   * - ``itc_egress``
+     - 1
+     - ``clk``, table in 8 gated groups
+     - merge of bank hits and miss deliveries, collection table, output buffer of 10 slots
+   * - ``itc_regs``
+     - 1
+     - ``clk_mgmt`` and gated ``clk``
+     - register port, its handshake across the clocks, registers, counters and error records
+
+The request register and lock copy of each bank, the ingress and the egress stay on the ungated clock, so that a
+request can arrive at a bank whose gate is closed.
+
+Keys and memories
+-----------------
+
+A key is ``{device[19:0], event[15:0]}``. Its 10-bit index is ``device[9:0] ^ device[19:10] ^ event[9:0]``. Index
+bits 1:0 select the bank and bits 9:2 the set. The tag is ``{device[19:0], event[15:10]}``, and the key of a cached
+entry is rebuilt from its tag, set and bank, because ``event[9:0]`` is the index XORed with both halves of the
+device ID.
+
+Each way word is 64 bits: a (64,57) SEC-DED code over 57 data bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - data bits
+     - field
+   * - 25:0
+     - tag
+   * - 41:26
+     - LPI
+   * - 47:42
+     - collection
+   * - 48
+     - valid
+   * - 51:49
+     - dirty, three copies
+   * - 56:52
+     - reserved, zero
+
+The code is a Hamming code over codeword positions 1 to 63, with check bits at the powers of two and the data bits
+at the other positions in increasing order, and stored bit 0 is the overall parity. A zero syndrome with even
+parity is clean, odd parity is a single error at the syndrome's position, and a nonzero syndrome with even parity is
+uncorrectable. The all-zero word is clean with its valid bit clear, so the reset walk writes zeros. The dirty bit is
+kept three times, so that an uncorrectable word still tells whether a collection change may be lost.
+
+Each PLRU word holds eight sets of three tree bits in bits 23:0 (set ``s`` in row ``s[7:3]``, bits
+``3*s[2:0]+2:3*s[2:0]``). Bit 0 chooses the half, bit 1 the way in ways 0 and 1, bit 2 the way in ways 2 and 3. An
+access writes only the two bits on its path, through the write mask, so hits never read the PLRU memory. Bits 45:24
+are never written.
+
+Hit pipeline
+------------
+
+Let G be the edge at which a bank request register loads. The ingress handshake is at G-1 and the output handshake
+at G+6, so the hit latency L is 7 cycles against the limit of 9. Two stages stay in reserve for timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work in the cycle before the edge
+   * - G-1
+     - I
+     - ingress transfer into the queue
+   * - G
+     - S
+     - hash, range check, credits and grants, into the bank request register
+   * - G+1
+     - A
+     - lock check against the bank's lock copy, way addresses and chip enables into the macros
+   * - G+2
+     - R
+     - macro read, syndrome, into the ECC registers (4 x 64 bits)
+   * - G+3
+     - C
+     - correction, tag compare, way select
+   * - G+4
+     - E
+     - merge of four banks and the miss deliveries; a hit's PLRU bits are written
+   * - G+5
+     - O
+     - collection table read, into the output buffer
+   * - G+6
+     -
+     - output handshake with ``out_ready`` high
+
+The lock check takes one cycle, from the request register to the macro chip enable. A lookup that meets a lock
+moves into its bank's hold queue, and the bank goes on with other sets.
+
+Steering and credits
+--------------------
+
+Nothing stalls after the bank request register. Every macro access passes that register in exactly one cycle, and
+the steering in ``itc_ingress`` decides each cycle what loads each bank's request register. It grants:
+
+- a bank operation (a fill or command access) its bank's slot, ahead of a lookup to that bank;
+- at most one of a miss delivery, a held-lookup resume or a new lookup, in that order of priority, because each
+  gives one result at stage E four cycles later;
+- a command fill its miss credit, in place of a new lookup.
+
+A new lookup is issued to bank ``b`` only while the bank's hold queue has room for it and for the lookup that went
+into the request register at the last edge. So a lookup at stage A either reads the macros or enters the hold
+queue, and no result is ever displaced at stage C or E. Fills and command accesses are the only bank conflicts, and
+they cost a cycle only to a lookup of the same bank.
+
+The steering keeps three budgets. Each new lookup takes one of each, and a held lookup keeps what it took.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - size
+     - taken by
+     - returned by
+   * - miss credits
+     - ``MISS_DEPTH``
+     - a lookup, a command fill
+     - a hit, a merge, an out-of-range lookup, a freed miss entry
+   * - egress slots
+     - 10
+     - a lookup (needs 2 free), a miss delivery (needs 1 free)
+     - a miss at stage C, a drop at stage O, an output handshake
+   * - waiters
+     - 63
+     - a lookup
+     - a hit, an out-of-range lookup, a miss delivery
+
+A lookup leaves one egress slot free, and only a miss delivery may take it. Held lookups can therefore never hold
+every slot while the deliveries that would release their locks wait. The waiter budget bounds the number of
+lookups merged into miss entries, so a 6-bit waiter count per entry never wraps.
+
+Ten slots cover the loop from issue to the returned slot. A slot taken at G comes back at the output handshake G+6
+and can be used by the issue decided in the cycle after it, so seven slots sustain one hit per cycle, one is kept
+for deliveries, and two are margin.
+
+Misses, fills and writebacks
+----------------------------
+
+A lookup that misses at stage C searches the miss buffer by key. A match merges the lookup into that entry, which
+counts its waiters by SYNC epoch. Otherwise a new entry is allocated and its read is issued with the entry number
+as AXI ID, unless a write of the same key is outstanding, in which case the read waits for that write's response.
+A read with an error response or an invalid table entry delivers the waiters as dropped.
+
+The read data goes to the entry, which asks the steering for delivery grants, one per waiter. The miss engine
+presents each delivery at stage E three cycles after its grant. Then the engine fills the bank with two bank
+operations. The fill read returns the four ways and the PLRU bits. The victim is a way that already holds the key
+(nothing is installed), else the first unlocked way with an uncorrectable error, else the first invalid unlocked
+way, else the PLRU victim among unlocked ways. When every way is locked nothing is installed. A dirty victim is
+written back through a writeback slot. The fill write installs the entry clean and makes its way the most recent.
+
+The entry keeps its key and data for three cycles after the fill write reaches the macro, because a lookup that read
+the set just before the write reaches the miss buffer up to three cycles later. Such a lookup merges into the entry
+and is delivered by it. The entry is freed when its last waiter is delivered.
+
+Every memory write holds a writeback slot until its response. There are ``MISS_DEPTH`` slots, and the write ID is
+the slot number. With four slots, dirty victims at a write latency equal to the read latency would cut the miss
+rate to a quarter of ``MISS_DEPTH`` over the latency. A write waits while an earlier write of the same key is
+outstanding, because AXI orders nothing across IDs.
+
+Commands
+--------
+
+Commands run one at a time, in order. A command on a key locks the key's set in its bank. It then waits five cycles,
+so that the bank's copy of the lock is set and the lookups that passed stage A before it have left stage C, and
+then until the miss engine has no entry and no outstanding write for a key in that set. Only then does it read the
+set with a bank operation and change it with another. Fills into a locked set still proceed. The set stays locked
+until the command's writes have their responses.
+
+MOVI of an uncached key needs a fill. The command asks the steering for a miss credit and hands the key straight to
+the miss engine, which reads the table entry and fills the bank by bank operations. The command fill never passes
+the hold queue or the lock check, so it cannot wait behind lookups that are held by the command's own lock. The miss
+engine reports the entry it read and whether it was installed. When every way is locked, the command writes the new
+collection through to memory.
+
+INVALL locks set ``s`` in all four banks together, for ``s`` from 0 to 255, writes back dirty entries and
+invalidates every way. SYNC flips the ingress epoch and completes when no lookup of the old epoch is left in the
+block. Every lookup carries its epoch from the ingress queue to the output or its drop.
+
+Errors
+------
+
+A single-bit error is corrected and counted at every read. A double-bit error counts as a miss of that way and is
+recorded with bank, set and way, and with whether any copy of the dirty bit was set. The error-injection register
+flips chosen bits of the next way write in a chosen bank, so both cases can be reached from the register port.
+
+Clocks
+------
+
+``clk`` enters on the south edge near the centre. Six coarse clock gates (``itc_clock_gate``, an ICGx1 cell with its
+test enable on ``scan_en``) sit near the root: one for each bank, covering its gated flops, four way macros and its
+PLRU macro, one for the miss engine and one for the command processor. Each unit raises its gate's enable one cycle
+ahead of work from its own registered state. The collection table is gated in groups of eight entries and the
+register file by its writes and counter events. Synthesis may add fine gates on other load enables.
+
+The 20 macros have 24 clock pins, since each PLRU macro has a read and a write clock. The macro clock pins hang on
+their bank's gated branch and arrive 30 to 40 ps before that branch's flops, within the skew limit of 80 ps, so
+that hold into the macro inputs needs fewer buffers. Clock buffers and gates are LVT, and clock nets run on M5 and
+above to keep insertion under 350 ps from the south edge to the north row.
+
+``clk_mgmt`` has a small tree of its own for the management side of the register port.
+
+Resets
+------
+
+Both resets are synchronized in their own domain by two flops and act synchronously, because ASAP7 scan flops have
+no asynchronous reset. After ``rst_n`` the banks write zero to all 256 sets of their ways and to bits 23:0 of their
+PLRU rows, and the ready outputs stay low until the walk ends.
+
+The register port crosses between the clocks by a four-phase handshake of request and acknowledge levels, each
+through ``itc_sync``. The address and write data are held stable by the protocol while the request is high, and the
+read data is held by the core while its acknowledge is high. The core's readiness (out of reset and not walking)
+crosses into the management domain through a synchronizer. Because the walk lasts more than 256 core cycles, which
+is more than two management cycles, even a one-cycle core reset is seen there. The management side then drops its
+request and raises it again once the core is ready, and the core acts only on a request that rises after it has
+seen the request low since its reset. A register access in flight at a core reset is therefore performed exactly
+once.
+
+Test
+----
+
+Scan uses eight chains, stitched by location after global placement. In shift mode both clocks run at 10 ns from
+one tester source and are timed together. The management flops sit at the head of chain 7 behind a lockup latch,
+and no chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as tall, sized for 54% utilization from the macros (11,644 um2) and the
+synthesized cells with scan.
+
+The way macros (16.72 x 42.0 um) stand in rows against the north edge (banks 0 and 1) and the south edge (banks 2
+and 3). Their pins are on one vertical side, so neighbours are mirrored in pairs to face a shared pin channel. The
+clock, address and enable pins sit at one end of that side and the read data at the other, so the north row is
+flipped to bring that end to the central band, as it is in the south row. Each bank's PLRU macro (6.08 x 16.8 um)
+stands at the inner end of its row. The bank pipelines sit in the central band next to their macros, which leaves
+that band for the flow from the west edge (ingress, steering, command processor and lock sources) to the east edge
+(egress, collection table, output buffer). The miss engine sits at the north centre, where the AXI pins reach it,
+and the register file and management synchronizers at the south centre. Keep-outs cover the channel mouths where
+global routing shows crowding.
+
+Signals use M1 to M7. Power uses M8 and M9 with lower straps as needed.
+
+Sizing
+------
+
+The plan estimates 50,000 standard cells. Cells are counted at the first synthesis, and ``MISS_DEPTH`` is set within
+8 to 24 to come nearest that size. One miss entry with its writeback slot is a few hundred cells, so the range moves
+the count by a few percent either way, and a larger difference corrects the planned size instead. The locked ceiling
+is 100,000 cells.
