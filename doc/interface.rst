@@ -121,8 +121,9 @@ every transfer exactly once however its ready inputs toggle.
 
 The block never accepts a transfer on a port while the logic behind the port is in reset. ``in_ready``,
 ``cmd_ready``, ``out_valid``, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready``, ``axi_bready``
-and ``cmd_done`` are low while ``rst_n`` is asserted and during the reset walk that follows it. ``mgmt_ack`` is low
-while ``rst_mgmt_n`` is asserted.
+and ``cmd_done`` are low from the third ``clk`` edge after ``rst_n`` is asserted, while it stays asserted, and during
+the reset walk that follows it, because the reset is synchronized before it acts. ``mgmt_ack`` is low from the
+third ``clk_mgmt`` edge after ``rst_mgmt_n`` is asserted until the reset ends.
 
 Translation
 -----------
@@ -141,7 +142,7 @@ the output transfer at edge N+7 when ``out_ready`` is high. The block sustains o
 device and event IDs, except in the cycles that a fill or a command takes in the bank of the next lookup.
 
 An interrupt is dropped, counted in ``DROPPED`` and, if it is the first since the record was cleared, recorded in
-``DROP_KEY_HI``, ``DROP_KEY_LO`` and ``DROP_CAUSE``, in these cases:
+``DROP_KEY_LO`` and ``DROP_CAUSE``, in these cases:
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +159,8 @@ An interrupt is dropped, counted in ``DROPPED`` and, if it is the first since th
      - the entry's collection is not mapped when the translation reaches the output stage
 
 In cases 2 and 3 the entry is not installed, and every interrupt waiting for that read is dropped. In case 4 the
-entry stays installed. Causes 1 and 2 also count in ``FAULTS``, and cause 3 in ``AXI_ERRORS``.
+entry stays installed. Drops of causes 1 and 2 also count in ``FAULTS``. ``AXI_ERRORS`` counts the responses
+themselves, once for each read or write response that is not OKAY (or, for a read, has ``axi_rlast`` low).
 
 Translation table in memory
 ---------------------------
@@ -359,12 +361,12 @@ to a read-only register has no effect. Fields not listed read as zero.
      - ``ECC_CORRECTED``
      - RO
      - 0
-     - way reads with a corrected single-bit error
+     - set reads in which at least one way had a corrected single-bit error
    * - 0x050
      - ``ECC_UNCORRECTABLE``
      - RO
      - 0
-     - way reads with an uncorrectable error
+     - set reads in which at least one way had an uncorrectable error
    * - 0x054
      - ``DROPPED``
      - RO
@@ -384,7 +386,7 @@ to a read-only register has no effect. Fields not listed read as zero.
      - ``ECC_RECORD``
      - RW1C
      - 0
-     - first uncorrectable error: bit 31 valid (write 1 to clear the record); bits 29:28 bank; bits 27:20 set;
+     - first uncorrectable error (the lowest such way of its read): bit 31 valid (write 1 to clear the record); bits 29:28 bank; bits 27:20 set;
        bits 19:18 way; bit 16: a copy of the dirty bit was set, so a collection change may be lost
    * - 0x064
      - ``DROP_KEY_LO``
@@ -406,14 +408,18 @@ Resets
 ------
 
 ``rst_n`` resets the core: the cache, the collection table, the registers and counters, and every queue. After
-``rst_n`` is released, the block clears all 4,096 entries and the pseudo-LRU state, which takes 300 cycles at most,
+``rst_n`` is released, the block clears all 4,096 entries and the pseudo-LRU state, which takes 260 cycles,
 and only then raises ``in_ready`` and ``cmd_ready``. A command or interrupt accepted before the reset is lost. The
 fabric's side of the AXI4 port must be reset by ``rst_n`` too, so no response of a transaction from before the reset
 arrives after it.
 
 A register access in flight when ``rst_n`` is asserted is held. It is performed once the reset walk has ended, on
 the registers as reset, and then acknowledged, so it is performed exactly once. This holds for a reset of any
-length, including one shorter than a ``clk_mgmt`` cycle.
+length, including one shorter than a ``clk_mgmt`` cycle. An access whose acknowledge was already crossing into the
+management domain when the reset took effect completes with its outcome from before the reset, and a write is then
+cleared by the reset like any earlier write. The acknowledge takes up to 30 ns to cross, so for an access
+acknowledged within 30 ns after ``rst_n`` was asserted you cannot tell which of the two applied. An access is never
+performed twice, and never lost without being performed.
 
 ``rst_mgmt_n`` resets only the register port and its handshake. An access in flight at that reset is abandoned, and
 it may or may not have been performed. Translations, commands and memory traffic go on undisturbed.
