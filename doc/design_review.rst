@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had no part in it and had only the requirements and the plan. Each
+finding below was shown with a failing case. The first review's findings are R1 to R13, the second review's S1 to
+S5. A run named here is a run of the testbench (``make sim``), given as its plusargs and the case inside it. Its
+result is in the README's table of results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Writes of one key on different AXI IDs land out of order. A dirty victim's writeback and a later DISCARD
+       of the same key complete in reverse, memory keeps the old mapping, and a miss after a SYNC reads it.
+     - high
+     - A write waits while an earlier write of its key is outstanding, and a command waits until no write of a key
+       in its set is outstanding before it reads the set.
+     - ``test=commands``, case ``r1_reordered_writes``. Message model.
+   * - R2
+     - A MOVI fill takes a miss entry that the steering has already promised to a lookup in flight, and the lookup
+       then misses with no entry left.
+     - high
+     - A command fill takes a miss credit from the steering, like a lookup.
+     - ``test=commands``, case ``r2_movi_miss_credit``.
+   * - R3
+     - The number of lookups merged into one miss has no bound, so a waiter count wraps under a long read with
+       ``out_ready`` low.
+     - high
+     - Waiters of all entries plus lookups in flight stay below 64, and the steering stops at that bound.
+     - ``test=misses``, case ``r3_waiter_bound``.
+   * - R4
+     - One held lookup stops every bank, and held lookups of two banks resume together and collide at stage C.
+     - high
+     - A bank holds a lookup to a locked set in its own hold queue and goes on. Held lookups resume one a cycle on a
+       steering grant, in place of a new lookup.
+     - ``test=locks``, case ``r4_invall_all_banks``. Pipeline model.
+   * - R5
+     - A fill that waits for a writeback slot installs the old mapping into a set that MAPTI has just updated.
+     - medium
+     - A command waits until every miss entry of its set is freed, after its fill's write and keep phase.
+     - ``test=commands``, case ``r5_fill_behind_writebacks``. Pipeline model.
+   * - R6
+     - After a core reset alone, a stale read response is taken as the data of a new miss that reuses its ID.
+     - high
+     - ``rst_n`` also resets the fabric's side of the AXI port (integration notes), and the block's ready outputs
+       stay low in reset.
+     - ``test=resets``, case ``r6_reset_with_transfers``.
+   * - R7
+     - A register write is performed, then the core is reset and drops its acknowledge as a pulse too short for the
+       management clock, so the write is acknowledged after being erased or performed twice.
+     - high
+     - The core's readiness crosses into the management domain. The core acts only on a request that rises after
+       its reset, and the management side presents the access again after the reset.
+     - ``test=resets``, case ``r7_reset_in_register_write``.
+   * - R8
+     - A double-bit error cannot tell whether the entry was dirty, so a lost collection change cannot be reported.
+     - medium
+     - The dirty bit is stored three times, and the error record says whether any copy was set.
+     - ``test=ecc``, case ``r8_double_flip_dirty``.
+   * - R9
+     - About 1,700 flops stay ungated with only six coarse gates, which gives 17 to 22% of full-load power at idle.
+     - high
+     - The collection table is gated in groups of eight entries and the register file by its writes and counter
+       events. LVT and SLVT cells are used only where timing needs them.
+     - Idle and full-load power at SS of the placed netlist. Not yet run.
+   * - R10
+     - An RVT clock tree from the south edge reaches the north row with about 405 ps of insertion, over the 350 ps
+       limit, and the macros have 24 clock pins, not 20.
+     - medium
+     - LVT clock cells, clock nets on M5 and above, and the north row flipped so that every macro's clock end
+       faces the central band.
+     - Clock report after the first tree. Not yet run.
+   * - R11
+     - 50,000 cells do not fit a 215 x 135 um die at 54% next to 11,644 um2 of macros.
+     - medium
+     - The die is sized from the first synthesis area with scan.
+     - First synthesis, recorded in runs/.
+   * - R12
+     - Hold into 1,424 macro inputs can use the whole hold-buffer budget of 10% of cell area.
+     - medium
+     - Macro clock pins arrive 30 to 40 ps before their bank's flops, and hold repair may use the HB delay cells.
+     - Hold-buffer area after clock-tree repair and after routing. Not yet run.
+   * - R13
+     - A registered ready input sends one transfer twice.
+     - high
+     - A ready input drives only its channel's load enable and queue pop.
+     - ``test=backpressure``, case ``r13_ready_toggle``.
+   * - S1
+     - A lookup delayed in the bank request register by a fill meets a lookup of another bank at stage C, and one
+       result is lost.
+     - high
+     - The steering grants every bank access, fills and command accesses included, so nothing waits in a bank
+       request register, and a lookup is issued only while its bank's hold queue can take it.
+     - ``test=pipeline``, case ``1_fill_collisions``. Pipeline model check of one result at stage E.
+   * - S2
+     - MOVI of an uncached key deadlocks when its bank's hold queue is full, because its fill would enter the
+       bank as a lookup behind its own lock.
+     - high
+     - A command fill goes from the command processor straight to the miss engine, past the hold queue and the
+       lock check, and fills by bank operations.
+     - ``test=commands``, case ``2_movi_active_key``. Pipeline model.
+   * - S3
+     - Held lookups take every egress slot that the miss deliveries need to release the locks.
+     - high
+     - The egress has 10 slots, a lookup needs two free and a delivery one, so one slot is only for deliveries.
+     - ``test=locks``, case ``3_invall_held_lookups``. Pipeline model, which deadlocks without the reserve.
+   * - S4
+     - A core reset shorter than a management cycle is never seen by the management side, which then waits
+       forever for an acknowledge.
+     - high
+     - The core's readiness includes the reset walk of 256 cycles, which the management side always sees.
+     - ``test=resets``, case ``4_short_reset_in_register_access``.
+   * - S5
+     - Four writeback slots cut miss throughput to a quarter of ``MISS_DEPTH`` over the latency when victims are
+       dirty.
+     - medium
+     - ``MISS_DEPTH`` writeback slots, with the slot number as write ID.
+     - ``test=misses``, case ``5_dirty_victims``.
+
+The protocol models found one more case, which the plan did not cover. A MOVI of an uncached key changed the set
+while its own fill's miss entry still held the old mapping, and a later lookup merged into that entry and left with
+the old mapping after a SYNC. MOVI now drains its set again after its fill. The case is in ``test=pipeline`` with
+the other model traces.
