@@ -120,9 +120,10 @@ stays high and the data stays stable until the transfer. Ready may rise and fall
 every transfer exactly once however its ready inputs toggle.
 
 The block never accepts a transfer on a port while the logic behind the port is in reset. ``in_ready``,
-``cmd_ready``, ``out_valid``, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready``, ``axi_bready``
-and ``cmd_done`` are low from the third ``clk`` edge after ``rst_n`` is asserted, while it stays asserted, and during
-the reset walk that follows it, because the reset is synchronized before it acts. ``mgmt_ack`` is low from the
+``cmd_ready``, ``out_valid``, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``cmd_done`` are low from the
+third ``clk`` edge after ``rst_n`` is asserted, while it stays asserted, and during the reset walk that follows it,
+because the reset is synchronized before it acts. ``axi_rready`` and ``axi_bready`` are low over the same reset and
+high from the first cycle after it, during the walk too, since no transfer can be outstanding then. ``mgmt_ack`` is low from the
 third ``clk_mgmt`` edge after ``rst_mgmt_n`` is asserted until the reset ends.
 
 Translation

@@ -1,0 +1,1001 @@
+// Miss and writeback engine
+
+module itc_miss #(
+    parameter MISS_DEPTH = 16
+) (
+    input  wire         clk,
+    input  wire         gclk,
+    output wire         clock_enable,
+    input  wire         reset,
+
+    input  wire [3:0]   c_miss,
+    input  wire [143:0] c_key,
+    input  wire [3:0]   c_epoch,
+
+    input  wire [47:4]  table_base,
+    // The steering checks the key range, so device_bits is not needed here.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [4:0]   device_bits,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [4:0]   event_bits,
+    input  wire [3:0]   way_lock,
+
+    output reg          dlv_req,
+    input  wire         dlv_grant,
+    output reg          dlv_valid,
+    output reg          dlv_drop,
+    output reg  [2:0]   dlv_cause,
+    output reg  [35:0]  dlv_key,
+    output reg          dlv_epoch,
+    output reg  [15:0]  dlv_lpi,
+    output reg  [5:0]   dlv_collection,
+
+    output reg          credit_merge,
+    output reg          credit_free,
+
+    output reg  [3:0]   fop_valid,
+    input  wire [3:0]   fop_ready,
+    output reg          fop_write,
+    output reg  [7:0]   fop_set,
+    output reg  [25:0]  fop_tag,
+    output reg  [1:0]   fop_way,
+    output wire [56:0]  fop_data,
+    output wire         fop_plru,
+
+    input  wire [3:0]   op_rsp_valid,
+    input  wire [3:0]   op_rsp_owner,
+    input  wire [3:0]   op_rsp_write,
+    input  wire [911:0] op_rsp_data,
+    input  wire [15:0]  op_rsp_match,
+    input  wire [15:0]  op_rsp_valid_way,
+    input  wire [15:0]  op_rsp_ue,
+    input  wire [11:0]  op_rsp_plru,
+
+    input  wire         cfill_valid,
+    input  wire [35:0]  cfill_key,
+    output reg          cfill_done,
+    output reg          cfill_ok,
+    output reg  [2:0]   cfill_cause,
+    output reg          cfill_installed,
+    output reg  [15:0]  cfill_lpi,
+    output reg  [5:0]   cfill_collection,
+
+    input  wire         cwr_valid,
+    output wire         cwr_ready,
+    input  wire [35:0]  cwr_key,
+    input  wire         cwr_entry_valid,
+    input  wire [15:0]  cwr_lpi,
+    input  wire [5:0]   cwr_collection,
+    output reg          cwr_done,
+    output reg          cwr_error,
+
+    input  wire [3:0]   lock_valid,
+    input  wire [31:0]  lock_set,
+    output reg  [3:0]   lock_busy,
+
+    output reg          miss_busy,
+    output reg          miss_event,
+    output reg          axi_read_error,
+    output reg          axi_write_error,
+
+    output reg          axi_arvalid,
+    input  wire         axi_arready,
+    output reg  [4:0]   axi_arid,
+    output wire [47:0]  axi_araddr,
+    output wire [7:0]   axi_arlen,
+    output wire [2:0]   axi_arsize,
+    output wire [1:0]   axi_arburst,
+    input  wire         axi_rvalid,
+    output reg          axi_rready,
+    input  wire [4:0]   axi_rid,
+    // Only the valid bit, LPI and collection of a table entry are read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [127:0] axi_rdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [1:0]   axi_rresp,
+    input  wire         axi_rlast,
+    output reg          axi_awvalid,
+    input  wire         axi_awready,
+    output reg  [4:0]   axi_awid,
+    output wire [47:0]  axi_awaddr,
+    output wire [7:0]   axi_awlen,
+    output wire [2:0]   axi_awsize,
+    output wire [1:0]   axi_awburst,
+    output reg          axi_wvalid,
+    input  wire         axi_wready,
+    output wire [127:0] axi_wdata,
+    output wire [15:0]  axi_wstrb,
+    output wire         axi_wlast,
+    input  wire         axi_bvalid,
+    output reg          axi_bready,
+    input  wire [4:0]   axi_bid,
+    input  wire [1:0]   axi_bresp
+);
+
+    localparam DEPTH = MISS_DEPTH;
+
+    localparam [2:0] FILL_IDLE = 3'd0;
+    localparam [2:0] FILL_READ = 3'd1;
+    localparam [2:0] FILL_CHOOSE = 3'd2;
+    localparam [2:0] FILL_SLOT = 3'd3;
+    localparam [2:0] FILL_WRITE = 3'd4;
+
+    // Set and bank of a key
+    function [9:0] key_index;
+        input [19:0] device;
+        input [9:0]  event_low;
+        begin
+            key_index = device[19:10] ^ device[9:0] ^ event_low;
+        end
+    endfunction
+
+    // One-hot selects of entry and slot fields
+    function [35:0] pick_key;
+        input [36*DEPTH-1:0] keys;
+        input [DEPTH-1:0]    select;
+        integer position;
+        begin
+            pick_key = 36'd0;
+            for (position = 0; position < DEPTH; position = position + 1) begin
+                pick_key = pick_key | (keys[36*position +: 36] & {36{select[position]}});
+            end
+        end
+    endfunction
+
+    function [15:0] pick_lpi;
+        input [16*DEPTH-1:0] lpis;
+        input [DEPTH-1:0]    select;
+        integer position;
+        begin
+            pick_lpi = 16'd0;
+            for (position = 0; position < DEPTH; position = position + 1) begin
+                pick_lpi = pick_lpi | (lpis[16*position +: 16] & {16{select[position]}});
+            end
+        end
+    endfunction
+
+    function [5:0] pick_collection;
+        input [6*DEPTH-1:0] collections;
+        input [DEPTH-1:0]   select;
+        integer position;
+        begin
+            pick_collection = 6'd0;
+            for (position = 0; position < DEPTH; position = position + 1) begin
+                pick_collection = pick_collection | (collections[6*position +: 6] & {6{select[position]}});
+            end
+        end
+    endfunction
+
+    function [4:0] encode;
+        input [DEPTH-1:0] select;
+        integer position;
+        begin
+            encode = 5'd0;
+            for (position = 0; position < DEPTH; position = position + 1) begin
+                if (select[position]) begin
+                    encode = encode | position[4:0];
+                end
+            end
+        end
+    endfunction
+
+    // Entry state
+    wire [DEPTH-1:0]       entry_free;
+    wire [DEPTH-1:0]       entry_match;
+    wire [DEPTH-1:0]       entry_read_waiting;
+    wire [DEPTH-1:0]       entry_fill_waiting;
+    wire [DEPTH-1:0]       entry_deliverable;
+    wire [DEPTH-1:0]       entry_deliverable_two;
+    wire [DEPTH-1:0]       entry_even_waiting;
+    wire [DEPTH-1:0]       entry_drained;
+    wire [36*DEPTH-1:0]    entry_key;
+    wire [16*DEPTH-1:0]    entry_lpi;
+    wire [6*DEPTH-1:0]     entry_collection;
+    wire [DEPTH-1:0]       entry_fault;
+    wire [DEPTH-1:0]       entry_error;
+
+    // Slot state
+    wire [DEPTH-1:0]       slot_free;
+    wire [DEPTH-1:0]       slot_ready;
+    wire [DEPTH-1:0]       slot_write_conflict;
+    wire [DEPTH-1:0]       slot_entry_conflict;
+    wire [36*DEPTH-1:0]    slot_key;
+    wire [DEPTH-1:0]       slot_command;
+    wire [DEPTH-1:0]       slot_entry_valid;
+    wire [16*DEPTH-1:0]    slot_lpi;
+    wire [6*DEPTH-1:0]     slot_collection;
+
+    // Select the missing lookup
+    reg  [35:0] miss_key;
+    reg         miss_epoch;
+
+    integer bank;
+
+    always @(*) begin
+        miss_key = 36'd0;
+        miss_epoch = 1'b0;
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            miss_key = miss_key | (c_key[36*bank +: 36] & {36{c_miss[bank]}});
+            miss_epoch = miss_epoch | (c_epoch[bank] & c_miss[bank]);
+        end
+    end
+
+    wire miss_any = |c_miss;
+    wire merge = miss_any & (|entry_match);
+
+    reg        command_fill_pending;
+    reg [35:0] command_fill_key;
+
+    // Allocate the lowest free entry
+    // The key goes into the free entry on every miss, so that the late merge decision only sets the state.
+    wire [DEPTH-1:0] free_grant;
+
+    itc_miss_first #(
+        .WIDTH (DEPTH)
+    ) u_free (
+        .request (entry_free),
+        .grant   (free_grant)
+    );
+
+    wire        allocate_lookup = miss_any & ~(|entry_match);
+    wire        allocate_command = command_fill_pending & ~miss_any;
+    wire        allocate = allocate_lookup | allocate_command;
+    wire        allocate_load = miss_any | command_fill_pending;
+    wire [35:0] allocate_key = miss_key | (command_fill_key & {36{~miss_any}});
+
+    // Wait for the newest pending write of the key
+    wire       allocate_blocked = |slot_entry_conflict;
+    wire [4:0] allocate_slot = encode(slot_entry_conflict);
+
+    // Hold a command fill until the allocation port is free
+    always @(posedge gclk) begin
+        if (reset) begin
+            command_fill_pending <= 1'b0;
+        end else if (cfill_valid) begin
+            command_fill_pending <= 1'b1;
+        end else if (allocate_command) begin
+            command_fill_pending <= 1'b0;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (cfill_valid) begin
+            command_fill_key <= cfill_key;
+        end
+    end
+
+    // Track the command fill entry
+    reg        command_fill_active;
+    reg [4:0]  command_fill_entry;
+    wire       command_fill_report;
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            command_fill_active <= 1'b0;
+        end else if (allocate_command) begin
+            command_fill_active <= 1'b1;
+        end else if (command_fill_report) begin
+            command_fill_active <= 1'b0;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (allocate_command) begin
+            command_fill_entry <= encode(free_grant);
+        end
+    end
+
+    // Land write responses
+    reg       write_response_valid;
+    reg [4:0] write_response_id;
+    reg [1:0] write_response_code;
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            write_response_valid <= 1'b0;
+        end else begin
+            write_response_valid <= axi_bvalid & axi_bready;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (axi_bvalid) begin
+            write_response_id <= axi_bid;
+            write_response_code <= axi_bresp;
+        end
+    end
+
+    wire [DEPTH-1:0] write_select = {{(DEPTH-1){1'b0}}, write_response_valid} << write_response_id;
+
+    // Land read data
+    reg        read_response_valid;
+    reg [4:0]  read_response_id;
+    reg [1:0]  read_response_code;
+    reg        read_response_last;
+    reg        read_response_entry_valid;
+    reg [15:0] read_response_lpi;
+    reg [5:0]  read_response_collection;
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            read_response_valid <= 1'b0;
+        end else begin
+            read_response_valid <= axi_rvalid & axi_rready;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (axi_rvalid) begin
+            read_response_id <= axi_rid;
+            read_response_code <= axi_rresp;
+            read_response_last <= axi_rlast;
+            read_response_entry_valid <= axi_rdata[0];
+            read_response_lpi <= axi_rdata[47:32];
+            read_response_collection <= axi_rdata[21:16];
+        end
+    end
+
+    wire        read_error = read_response_code != 2'd0 || !read_response_last;
+    wire        read_fault = read_error || !read_response_entry_valid;
+    wire [DEPTH-1:0] read_select = {{(DEPTH-1){1'b0}}, read_response_valid} << read_response_id;
+
+    // Stage the next table read
+    wire [DEPTH-1:0] read_grant;
+
+    itc_miss_first #(
+        .WIDTH (DEPTH)
+    ) u_read (
+        .request (entry_read_waiting),
+        .grant   (read_grant)
+    );
+
+    reg        staged_read_valid;
+    reg [4:0]  staged_read_entry;
+    reg [35:0] staged_read_key;
+
+    wire read_pick = !staged_read_valid && entry_read_waiting != {DEPTH{1'b0}};
+    wire address_read_open = !axi_arvalid || axi_arready;
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            staged_read_valid <= 1'b0;
+        end else if (read_pick) begin
+            staged_read_valid <= 1'b1;
+        end else if (address_read_open) begin
+            staged_read_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (read_pick) begin
+            staged_read_entry <= encode(read_grant);
+            staged_read_key <= pick_key(entry_key, read_grant);
+        end
+    end
+
+    // Present the read address
+    wire [47:4] read_address;
+    reg  [47:4] read_address_held;
+
+    itc_miss_address u_read_address (
+        .key        (staged_read_key),
+        .table_base (table_base),
+        .event_bits (event_bits),
+        .address    (read_address)
+    );
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            axi_arvalid <= 1'b0;
+        end else if (address_read_open) begin
+            axi_arvalid <= staged_read_valid;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (address_read_open && staged_read_valid) begin
+            axi_arid <= staged_read_entry;
+            read_address_held <= read_address;
+        end
+    end
+
+    assign axi_araddr = {read_address_held, 4'd0};
+    assign axi_arlen = 8'd0;
+    assign axi_arsize = 3'd4;
+    assign axi_arburst = 2'd1;
+
+    // Fill one entry at a time
+    wire [DEPTH-1:0] fill_grant;
+
+    itc_miss_first #(
+        .WIDTH (DEPTH)
+    ) u_fill (
+        .request (entry_fill_waiting),
+        .grant   (fill_grant)
+    );
+
+    reg  [2:0]  fill_state;
+    reg  [4:0]  fill_entry;
+    reg  [1:0]  fill_bank;
+    reg  [15:0] fill_lpi;
+    reg  [5:0]  fill_collection;
+
+    wire        fill_begin = fill_state == FILL_IDLE && entry_fill_waiting != {DEPTH{1'b0}};
+    wire [35:0] fill_key = pick_key(entry_key, fill_grant);
+    wire [9:0]  fill_key_index = key_index(fill_key[35:16], fill_key[9:0]);
+    wire [3:0]  fill_bank_select = 4'b0001 << fill_bank;
+
+    // Catch the bank's answer to a fill op
+    wire fill_response = (op_rsp_valid & ~op_rsp_owner & fill_bank_select) != 4'd0;
+    wire fill_response_write = (op_rsp_write & fill_bank_select) != 4'd0;
+    wire fill_read_done = fill_state == FILL_READ && fill_response && !fill_response_write;
+    wire fill_write_done = fill_state == FILL_WRITE && fill_response && fill_response_write;
+
+    reg [227:0] response_data;
+    reg [3:0]   response_match;
+    reg [3:0]   response_valid_way;
+    reg [3:0]   response_ue;
+    reg [2:0]   response_plru;
+
+    always @(*) begin
+        response_data = 228'd0;
+        response_match = 4'd0;
+        response_valid_way = 4'd0;
+        response_ue = 4'd0;
+        response_plru = 3'd0;
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            response_data = response_data | (op_rsp_data[228*bank +: 228] & {228{fill_bank_select[bank]}});
+            response_match = response_match | (op_rsp_match[4*bank +: 4] & {4{fill_bank_select[bank]}});
+            response_valid_way = response_valid_way | (op_rsp_valid_way[4*bank +: 4] & {4{fill_bank_select[bank]}});
+            response_ue = response_ue | (op_rsp_ue[4*bank +: 4] & {4{fill_bank_select[bank]}});
+            response_plru = response_plru | (op_rsp_plru[3*bank +: 3] & {3{fill_bank_select[bank]}});
+        end
+    end
+
+    // Choose the victim way
+    wire        choice_present;
+    wire        choice_install;
+    wire [1:0]  choice_way;
+    wire        choice_dirty;
+    wire [25:0] choice_tag;
+    wire [15:0] choice_lpi;
+    wire [5:0]  choice_collection;
+
+    itc_miss_victim u_victim (
+        .match         (response_match),
+        .valid_way     (response_valid_way),
+        .uncorrectable (response_ue),
+        .plru          (response_plru),
+        .way_lock      (way_lock),
+        .data          (response_data),
+        .present       (choice_present),
+        .install       (choice_install),
+        .way           (choice_way),
+        .dirty         (choice_dirty),
+        .tag           (choice_tag),
+        .lpi           (choice_lpi),
+        .collection    (choice_collection)
+    );
+
+    reg        victim_present;
+    reg        victim_install;
+    reg        victim_dirty;
+    reg [25:0] victim_tag;
+    reg [15:0] victim_lpi;
+    reg [5:0]  victim_collection;
+
+    always @(posedge gclk) begin
+        if (fill_read_done) begin
+            victim_present <= choice_present;
+            victim_install <= choice_install;
+            victim_dirty <= choice_dirty;
+            victim_tag <= choice_tag;
+            victim_lpi <= choice_lpi;
+            victim_collection <= choice_collection;
+            fop_way <= choice_way;
+        end
+    end
+
+    // Rebuild the victim key from its tag, set and bank
+    wire [35:0] victim_key = {victim_tag, {fop_set, fill_bank} ^ victim_tag[25:16] ^ victim_tag[15:6]};
+
+    // Step the fill
+    wire slot_free_any = slot_free != {DEPTH{1'b0}};
+    wire victim_take = fill_state == FILL_SLOT && slot_free_any;
+    wire fill_finish = (fill_state == FILL_CHOOSE && !victim_install) || fill_write_done;
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            fill_state <= FILL_IDLE;
+        end else begin
+            case (fill_state)
+                FILL_IDLE: begin
+                    if (fill_begin) begin
+                        fill_state <= FILL_READ;
+                    end
+                end
+                FILL_READ: begin
+                    if (fill_read_done) begin
+                        fill_state <= FILL_CHOOSE;
+                    end
+                end
+                FILL_CHOOSE: begin
+                    if (!victim_install) begin
+                        fill_state <= FILL_IDLE;
+                    end else if (victim_dirty) begin
+                        fill_state <= FILL_SLOT;
+                    end else begin
+                        fill_state <= FILL_WRITE;
+                    end
+                end
+                FILL_SLOT: begin
+                    if (victim_take) begin
+                        fill_state <= FILL_WRITE;
+                    end
+                end
+                default: begin
+                    if (fill_write_done) begin
+                        fill_state <= FILL_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (fill_begin) begin
+            fill_entry <= encode(fill_grant);
+            fill_bank <= fill_key_index[1:0];
+            fill_lpi <= pick_lpi(entry_lpi, fill_grant);
+            fill_collection <= pick_collection(entry_collection, fill_grant);
+            fop_set <= fill_key_index[9:2];
+            fop_tag <= fill_key[35:10];
+        end
+    end
+
+    // Drive the fill ops
+    wire fill_write_issue = (fill_state == FILL_CHOOSE && victim_install && !victim_dirty) || victim_take;
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            fop_valid <= 4'd0;
+        end else if (fill_begin) begin
+            fop_valid <= 4'b0001 << fill_key_index[1:0];
+        end else if (fill_write_issue) begin
+            fop_valid <= fill_bank_select;
+        end else if ((fop_valid & fop_ready) != 4'd0) begin
+            fop_valid <= 4'd0;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (fill_begin) begin
+            fop_write <= 1'b0;
+        end else if (fill_write_issue) begin
+            fop_write <= 1'b1;
+        end
+    end
+
+    assign fop_data = {8'd0, 1'b1, fill_collection, fill_lpi, fop_tag};
+    assign fop_plru = 1'b1;
+
+    wire [DEPTH-1:0] fill_end_select = {{(DEPTH-1){1'b0}}, fill_finish} << fill_entry;
+
+    // Report the command fill
+    wire command_fill_fault = read_response_valid && read_fault && command_fill_active
+                              && read_response_id == command_fill_entry;
+    wire command_fill_finish = fill_finish && command_fill_active && fill_entry == command_fill_entry;
+
+    assign command_fill_report = command_fill_fault || command_fill_finish;
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            cfill_done <= 1'b0;
+        end else begin
+            cfill_done <= command_fill_report;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (command_fill_report) begin
+            cfill_ok <= !command_fill_fault;
+            cfill_cause <= command_fill_fault ? {2'b01, read_error} : 3'd0;
+            cfill_installed <= command_fill_finish && (victim_present || victim_install);
+            cfill_lpi <= fill_lpi;
+            cfill_collection <= fill_collection;
+        end
+    end
+
+    // Deliver one waiter per grant
+    // While a grant is still on its way to the entries, dlv_req asks for a second waiter, so the steering never
+    // grants a delivery that has no waiter behind it.
+    wire [DEPTH-1:0] deliver_grant;
+
+    itc_miss_first #(
+        .WIDTH (DEPTH)
+    ) u_deliver (
+        .request (entry_deliverable),
+        .grant   (deliver_grant)
+    );
+
+    reg             delivery_granted;
+    reg             delivery_pending;
+    reg [DEPTH-1:0] delivery_select;
+    reg             delivery_epoch;
+
+    wire deliverable_any = entry_deliverable != {DEPTH{1'b0}};
+    wire deliverable_several = entry_deliverable_two != {DEPTH{1'b0}}
+                             || (entry_deliverable & ~deliver_grant) != {DEPTH{1'b0}};
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            delivery_granted <= 1'b0;
+            delivery_pending <= 1'b0;
+            dlv_valid <= 1'b0;
+            dlv_req <= 1'b0;
+        end else begin
+            delivery_granted <= dlv_grant;
+            delivery_pending <= delivery_granted;
+            dlv_valid <= delivery_pending;
+            dlv_req <= (dlv_grant || delivery_granted) ? deliverable_several : deliverable_any;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (delivery_granted) begin
+            delivery_select <= deliver_grant;
+            delivery_epoch <= (entry_even_waiting & deliver_grant) == {DEPTH{1'b0}};
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (delivery_pending) begin
+            dlv_drop <= (entry_fault & delivery_select) != {DEPTH{1'b0}};
+            dlv_cause <= {2'b01, (entry_error & delivery_select) != {DEPTH{1'b0}}};
+            dlv_key <= pick_key(entry_key, delivery_select);
+            dlv_epoch <= delivery_epoch;
+            dlv_lpi <= pick_lpi(entry_lpi, delivery_select);
+            dlv_collection <= pick_collection(entry_collection, delivery_select);
+        end
+    end
+
+    // Retire one drained entry a cycle
+    wire [DEPTH-1:0] retire_grant;
+
+    itc_miss_first #(
+        .WIDTH (DEPTH)
+    ) u_retire (
+        .request (entry_drained),
+        .grant   (retire_grant)
+    );
+
+    // Build the entries
+    genvar position;
+
+    generate
+        for (position = 0; position < DEPTH; position = position + 1) begin : g_entry
+            itc_miss_entry u_entry (
+                .clk              (gclk),
+                .reset            (reset),
+                .load_key         (allocate_load & free_grant[position]),
+                .allocate         (allocate & free_grant[position]),
+                .allocate_key     (allocate_key),
+                .allocate_lookup  (allocate_lookup),
+                .allocate_epoch   (miss_epoch),
+                .allocate_blocked (allocate_blocked),
+                .allocate_slot    (allocate_slot),
+                .search           (miss_any),
+                .search_key       (miss_key),
+                .search_epoch     (miss_epoch),
+                .match            (entry_match[position]),
+                .write_done       (write_response_valid),
+                .write_slot       (write_response_id),
+                .read_issue       (read_pick & read_grant[position]),
+                .read_return      (read_select[position]),
+                .read_fault       (read_fault),
+                .read_error       (read_error),
+                .read_lpi         (read_response_lpi),
+                .read_collection  (read_response_collection),
+                .fill_start       (fill_begin & fill_grant[position]),
+                .fill_end         (fill_end_select[position]),
+                .deliver          (delivery_granted & deliver_grant[position]),
+                .retire           (retire_grant[position]),
+                .free             (entry_free[position]),
+                .read_waiting     (entry_read_waiting[position]),
+                .fill_waiting     (entry_fill_waiting[position]),
+                .deliverable      (entry_deliverable[position]),
+                .deliverable_two  (entry_deliverable_two[position]),
+                .even_waiting     (entry_even_waiting[position]),
+                .drained          (entry_drained[position]),
+                .key              (entry_key[36*position +: 36]),
+                .lpi              (entry_lpi[16*position +: 16]),
+                .collection       (entry_collection[6*position +: 6]),
+                .fault            (entry_fault[position]),
+                .error            (entry_error[position])
+            );
+        end
+    endgenerate
+
+    // Allocate the lowest free slot to a victim, else to a command write
+    wire [DEPTH-1:0] slot_grant;
+
+    itc_miss_first #(
+        .WIDTH (DEPTH)
+    ) u_slot (
+        .request (slot_free),
+        .grant   (slot_grant)
+    );
+
+    assign cwr_ready = slot_free_any && fill_state != FILL_SLOT;
+
+    wire        command_take = cwr_valid && cwr_ready;
+    wire        write_allocate = victim_take || command_take;
+    wire [35:0] write_key = victim_take ? victim_key : cwr_key;
+    wire        write_entry_valid = victim_take || cwr_entry_valid;
+    wire [15:0] write_lpi = victim_take ? victim_lpi : cwr_lpi;
+    wire [5:0]  write_collection = victim_take ? victim_collection : cwr_collection;
+
+    // Order writes of one key behind the newest one pending
+    wire       write_blocked = |slot_write_conflict;
+    wire [4:0] write_predecessor = encode(slot_write_conflict);
+
+    // Stage the next write
+    wire [DEPTH-1:0] issue_grant;
+
+    itc_miss_first #(
+        .WIDTH (DEPTH)
+    ) u_issue (
+        .request (slot_ready),
+        .grant   (issue_grant)
+    );
+
+    reg        staged_write_valid;
+    reg [4:0]  staged_write_slot;
+    reg [35:0] staged_write_key;
+    reg        staged_write_entry_valid;
+    reg [15:0] staged_write_lpi;
+    reg [5:0]  staged_write_collection;
+    reg        staged_address_sent;
+    reg        staged_data_sent;
+
+    wire write_pick = !staged_write_valid && slot_ready != {DEPTH{1'b0}};
+    wire address_write_open = !axi_awvalid || axi_awready;
+    wire data_write_open = !axi_wvalid || axi_wready;
+    wire address_write_take = address_write_open && staged_write_valid && !staged_address_sent;
+    wire data_write_take = data_write_open && staged_write_valid && !staged_data_sent;
+    wire address_done = staged_address_sent || address_write_take;
+    wire data_done = staged_data_sent || data_write_take;
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            staged_write_valid <= 1'b0;
+        end else if (write_pick) begin
+            staged_write_valid <= 1'b1;
+        end else if (address_done && data_done) begin
+            staged_write_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (write_pick) begin
+            staged_address_sent <= 1'b0;
+            staged_data_sent <= 1'b0;
+        end else begin
+            staged_address_sent <= address_done;
+            staged_data_sent <= data_done;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (write_pick) begin
+            staged_write_slot <= encode(issue_grant);
+            staged_write_key <= pick_key(slot_key, issue_grant);
+            staged_write_entry_valid <= (slot_entry_valid & issue_grant) != {DEPTH{1'b0}};
+            staged_write_lpi <= pick_lpi(slot_lpi, issue_grant);
+            staged_write_collection <= pick_collection(slot_collection, issue_grant);
+        end
+    end
+
+    // Present the write address
+    wire [47:4] write_address;
+    reg  [47:4] write_address_held;
+
+    itc_miss_address u_write_address (
+        .key        (staged_write_key),
+        .table_base (table_base),
+        .event_bits (event_bits),
+        .address    (write_address)
+    );
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            axi_awvalid <= 1'b0;
+        end else if (address_write_open) begin
+            axi_awvalid <= address_write_take;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (address_write_take) begin
+            axi_awid <= staged_write_slot;
+            write_address_held <= write_address;
+        end
+    end
+
+    assign axi_awaddr = {write_address_held, 4'd0};
+    assign axi_awlen = 8'd0;
+    assign axi_awsize = 3'd4;
+    assign axi_awburst = 2'd1;
+
+    // Present the table entry
+    // An invalid entry is written as all zero, which is how DISCARD clears it.
+    reg        write_data_valid;
+    reg [15:0] write_data_lpi;
+    reg [5:0]  write_data_collection;
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            axi_wvalid <= 1'b0;
+        end else if (data_write_open) begin
+            axi_wvalid <= data_write_take;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (data_write_take) begin
+            write_data_valid <= staged_write_entry_valid;
+            write_data_lpi <= staged_write_lpi & {16{staged_write_entry_valid}};
+            write_data_collection <= staged_write_collection & {6{staged_write_entry_valid}};
+        end
+    end
+
+    assign axi_wdata = {80'd0, write_data_lpi, 10'd0, write_data_collection, 15'd0, write_data_valid};
+    assign axi_wstrb = 16'hffff;
+    assign axi_wlast = 1'b1;
+
+    // Build the slots
+    generate
+        for (position = 0; position < DEPTH; position = position + 1) begin : g_slot
+            itc_miss_slot u_slot (
+                .clk                 (gclk),
+                .reset               (reset),
+                .allocate            (write_allocate & slot_grant[position]),
+                .allocate_key        (write_key),
+                .allocate_command    (command_take),
+                .allocate_valid      (write_entry_valid),
+                .allocate_lpi        (write_lpi),
+                .allocate_collection (write_collection),
+                .allocate_blocked    (write_blocked),
+                .allocate_slot       (write_predecessor),
+                .write_allocate      (write_allocate),
+                .write_key           (write_key),
+                .write_conflict      (slot_write_conflict[position]),
+                .entry_key           (allocate_key),
+                .entry_conflict      (slot_entry_conflict[position]),
+                .issue               (write_pick & issue_grant[position]),
+                .complete            (write_select[position]),
+                .write_done          (write_response_valid),
+                .write_slot          (write_response_id),
+                .free                (slot_free[position]),
+                .ready               (slot_ready[position]),
+                .key                 (slot_key[36*position +: 36]),
+                .command             (slot_command[position]),
+                .entry_valid         (slot_entry_valid[position]),
+                .lpi                 (slot_lpi[16*position +: 16]),
+                .collection          (slot_collection[6*position +: 6])
+            );
+        end
+    endgenerate
+
+    // Report write responses
+    always @(posedge gclk) begin
+        if (reset) begin
+            cwr_done <= 1'b0;
+            axi_write_error <= 1'b0;
+        end else begin
+            cwr_done <= write_response_valid && (slot_command & write_select) != {DEPTH{1'b0}};
+            axi_write_error <= write_response_valid && write_response_code != 2'd0;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (write_response_valid) begin
+            cwr_error <= write_response_code != 2'd0;
+        end
+    end
+
+    // Report credits and events
+    wire read_for_lookup = !(command_fill_active && encode(read_grant) == command_fill_entry);
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            credit_merge <= 1'b0;
+            credit_free <= 1'b0;
+            miss_event <= 1'b0;
+            axi_read_error <= 1'b0;
+        end else begin
+            credit_merge <= merge;
+            credit_free <= entry_drained != {DEPTH{1'b0}};
+            miss_event <= read_pick && read_for_lookup;
+            axi_read_error <= read_response_valid && read_error;
+        end
+    end
+
+    // Find entries and writes in locked sets
+    reg [3:0] entry_locked;
+    reg [3:0] slot_locked;
+    reg [3:0] miss_locked;
+    reg [9:0] entry_index;
+    reg [9:0] slot_index_bits;
+    reg [9:0] miss_index;
+
+    integer item;
+
+    always @(*) begin
+        entry_locked = 4'd0;
+        slot_locked = 4'd0;
+        for (item = 0; item < DEPTH; item = item + 1) begin
+            entry_index = key_index(entry_key[36*item+16 +: 20], entry_key[36*item +: 10]);
+            slot_index_bits = key_index(slot_key[36*item+16 +: 20], slot_key[36*item +: 10]);
+            for (bank = 0; bank < 4; bank = bank + 1) begin
+                entry_locked[bank] = entry_locked[bank] | (!entry_free[item] && entry_index[1:0] == bank[1:0]
+                                     && entry_index[9:2] == lock_set[8*bank +: 8]);
+                slot_locked[bank] = slot_locked[bank] | (!slot_free[item] && slot_index_bits[1:0] == bank[1:0]
+                                    && slot_index_bits[9:2] == lock_set[8*bank +: 8]);
+            end
+        end
+    end
+
+    always @(*) begin
+        miss_locked = 4'd0;
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            miss_index = key_index(c_key[36*bank+16 +: 20], c_key[36*bank +: 10]);
+            miss_locked[bank] = c_miss[bank] && miss_index == {lock_set[8*bank +: 8], bank[1:0]};
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (reset) begin
+            lock_busy <= 4'd0;
+            miss_busy <= 1'b0;
+        end else begin
+            lock_busy <= lock_valid & (entry_locked | slot_locked | miss_locked);
+            miss_busy <= ~&entry_free || ~&slot_free || command_fill_pending;
+        end
+    end
+
+    // Answer every response from a flop that leaves reset high
+    always @(posedge clk) begin
+        if (reset) begin
+            axi_rready <= 1'b0;
+            axi_bready <= 1'b0;
+        end else begin
+            axi_rready <= 1'b1;
+            axi_bready <= 1'b1;
+        end
+    end
+
+    // Run the clock while anything is pending or arriving
+    wire engine_active = ~&entry_free || ~&slot_free || command_fill_pending || fill_state != FILL_IDLE
+                       || staged_read_valid || staged_write_valid || axi_arvalid || axi_awvalid || axi_wvalid
+                       || read_response_valid || write_response_valid
+                       || delivery_granted || delivery_pending || dlv_valid || dlv_req
+                       || credit_merge || credit_free || miss_event || cfill_done || cwr_done
+                       || axi_read_error || axi_write_error || miss_busy || lock_busy != 4'd0;
+
+    assign clock_enable = miss_any || cfill_valid || cwr_valid || dlv_grant || engine_active;
+
+    // Check the credit and ordering invariants
+    always @(posedge gclk) begin
+        if (!reset) begin
+            assert ($onehot0(c_miss));
+            assert (!allocate || entry_free != {DEPTH{1'b0}});
+            assert (!write_allocate || slot_free_any);
+            assert (!delivery_granted || deliverable_any);
+            assert ($onehot0(slot_entry_conflict));
+            assert ($onehot0(slot_write_conflict));
+            assert (!(cfill_valid && command_fill_pending));
+        end
+    end
+
+endmodule
