@@ -1,0 +1,45 @@
+# itc synthesis
+
+lassign $argv out_dir miss_depth
+set sources [lrange $argv 2 end]
+
+set_thread_count 8
+
+# Read the slow corner, RVT first and macros last
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+    read_liberty [list \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+read_liberty [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_32x46.lib]
+
+# Bar cells without a scan twin, async and falling-edge flops, latches and the thin cells
+# that crowd the router. Scan flops and lockup latches are put in after the floorplan.
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Keep every register of the RTL under its own name and polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set parameters {}
+if {$miss_depth ne ""} {
+    set parameters [list -parameter MISS_DEPTH=$miss_depth]
+}
+read_rtl -top itc {*}$parameters {*}$sources
+
+read_sdc -read_dir /opt/signoff $::env(ITC_SDC)
+
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+synthesize -stages $out_dir/stages
+
+report_results
+report_cell_usage -flat
+report_checks -path_count 10
+
+write_netlist $out_dir/itc.v

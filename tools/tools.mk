@@ -1,0 +1,34 @@
+# Tool invocations
+
+LAYOUT_EXE = /usr/local/bin/laypnr
+
+# Synthesize the RTL at the slow corner
+define run_synthesis
+	@echo "synthesis: $(words $(RTL_FILES)) RTL files, MISS_DEPTH=$(MISS_DEPTH)"
+	@mkdir -p $(SYNTH_DIR)
+	@rm -rf $(SYNTH_DIR)/stages
+	ITC_SDC=$(FUNC_SDC) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+		$(SYNTH_DIR) "$(MISS_DEPTH)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^area|^worst slack" $(SYNTH_DIR)/synth.log
+endef
+
+# Run stages of the layout flow, named by their flow targets
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
+	OPENROAD_EXE=$(LAYOUT_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+
+# Write the reference model of the RTL for equivalence
+define run_reference
+	@mkdir -p $(EQ_DIR)/inputs
+	gatesyn ref --top itc $(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) $(if $(MISS_DEPTH),-G MISS_DEPTH=$(MISS_DEPTH)) \
+		--remove-port scan_out -o $(EQ_DIR)/inputs/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+endef
+
+# Prove the placed netlist equal to the RTL
+define run_equivalence
+	tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(SYNTH_DIR)/stages $(PLACED_NETLIST)
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		tail -5 eqcheck.log; exit $$status
+endef
