@@ -1,0 +1,136 @@
+# itc
+
+STAMPS = build/stamps
+SYNTH_DIR = build/synth
+LAYOUT_DIR = $(abspath build/flow)
+RESULTS = $(LAYOUT_DIR)/results/asap7/itc/base
+EQ_DIR = $(realpath build)/equivalence
+EARLY_DIR = build/signoff/early
+CI_DIR = build/signoff/ci
+CASES_DIR = build/check_cases
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+MISS_DEPTH ?= 24
+FUNC_SDC = constraints/itc_func.sdc
+SHIFT_SDC = constraints/itc_shift.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/itc.v
+PLACED_NETLIST = $(RESULTS)/3_3_place_gp.v
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+OPENROAD = openroad -exit -no_splash -threads 8
+REFERENCE_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/fakeram_256x64.lib \
+	$(LIB_DIR)/fakeregfile_32x46.lib
+
+FLOORPLAN_INPUTS = flow/config.mk flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+	flow/floorplan_def.tcl flow/rc.tcl $(FUNC_SDC)
+PLACE_INPUTS = flow/scan_stitch.tcl flow/place_report.tcl
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/bench.mk
+
+.PHONY: synth floorplan place cts route final equivalence early check-floorplan check-cases ci FORCE
+
+# Write a stage's input hash, touching it only when the content changed
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.hash: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(RTL_FILES) MISS_DEPTH=$(MISS_DEPTH))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.hash
+	$(run_synthesis)
+
+# Rename the macros' typical view for the fast corner
+MACRO_VIEWS = $(LAYOUT_DIR)/macro_views
+FAST_MACRO_LIBS = $(MACRO_VIEWS)/fakeram_256x64_fast.lib $(MACRO_VIEWS)/fakeregfile_32x46_fast.lib
+
+$(MACRO_VIEWS)/%_fast.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '1s/^library(\(.*\))/library(\1_fast)/' $< > $@
+
+# Floorplan, macros, taps, power grid and scan swap
+floorplan: $(RESULTS)/2_floorplan.def
+
+$(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS))
+
+$(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash $(FAST_MACRO_LIBS)
+	@echo "floorplan: from $(SYNTH_NETLIST)"
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) do-1_synth do-floorplan
+
+check-floorplan: $(RESULTS)/2_floorplan.def
+	CHECK_DEF=$< CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl
+
+# Global placement with pins and scan chains, then the CI checks
+place: $(STAMPS)/place.checked
+
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
+	$(call stamp,$(STAMPS)/floorplan.hash $(PLACE_INPUTS))
+
+$(RESULTS)/3_3_place_gp.def: $(STAMPS)/place.hash $(RESULTS)/2_floorplan.def $(FAST_MACRO_LIBS)
+	@echo "place: global placement"
+	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(STAMPS)/place.checked: $(RESULTS)/3_3_place_gp.def scripts/check_place.tcl scripts/check_floorplan.tcl
+	CHECK_DEF=$< CHECK_SDC=$(FUNC_SDC) CHECK_MODE=func $(OPENROAD) scripts/check_place.tcl
+	CHECK_DEF=$< CHECK_SDC=$(SHIFT_SDC) CHECK_MODE=shift $(OPENROAD) scripts/check_place.tcl
+	CHECK_DEF=$< CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
+	touch $@
+
+# Clock tree, routing and final views, each from the last stage's database
+cts: $(STAMPS)/place.checked
+	@echo "cts: detailed placement and clock tree"
+	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+
+route: cts
+	@echo "route: global and detailed routing"
+	$(LAYOUT_FLOW) do-route
+
+final: route
+	@echo "final: fill, reports, DEF and GDS"
+	$(LAYOUT_FLOW) do-finish do-gds
+
+# Equivalence of the placed netlist and the RTL
+equivalence: $(STAMPS)/place.checked
+	@echo "equivalence: placed netlist against the RTL"
+	@rm -rf $(EQ_DIR)
+	$(run_reference)
+	$(run_equivalence)
+
+# Constraints and taps of the placed design
+early: $(RESULTS)/3_3_place_gp.def
+	signoff run signoff/itc.toml -j 8 --early $< --out $(EARLY_DIR)
+
+# Reject each bad input in tests/cases with the named check
+define expect_failure
+	@echo "check-cases: $(2) on $(notdir $(3))"
+	@mkdir -p $(CASES_DIR)
+	@if CHECK_DEF=$(3) $(4) $(OPENROAD) scripts/$(1).tcl > $(CASES_DIR)/$(notdir $(3)).log 2>&1; then \
+		echo "  passed a bad input, see $(CASES_DIR)/$(notdir $(3)).log"; exit 1; fi
+	@grep "^$(1): $(2): .*FAIL$$" $(CASES_DIR)/$(notdir $(3)).log | cut -c 1-160 | sed 's/^/  /' | grep . \
+		|| { echo "  failed for another reason, see $(CASES_DIR)/$(notdir $(3)).log"; exit 1; }
+endef
+
+check-cases:
+	$(call expect_failure,check_place,macros,tests/cases/macro_overlap.def,CHECK_MODE=func CHECK_ONLY=macros)
+	$(call expect_failure,check_place,supplies,tests/cases/supply_pin_open.def,CHECK_MODE=func CHECK_ONLY=supplies)
+	$(call expect_failure,check_floorplan,pins,tests/cases/pin_on_wrong_edge.def,CHECK_STAGE=pins)
+	@echo "check-cases: every bad input rejected"
+
+# Continuous integration
+ci:
+	signoff run signoff/itc.toml -j 8 --only lock,design,bench --out $(CI_DIR)
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan

@@ -1,0 +1,3 @@
+# Floorplan DEF
+
+write_def $::env(RESULTS_DIR)/2_floorplan.def

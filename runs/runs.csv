@@ -1,0 +1,10 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_pct
+synth-first,2026-12-20,uncommitted,synthesis,-186.4,-30599.4,,,,6436.2,
+place-1,2026-12-20,uncommitted,global placement,-13.4,-17.6,,,,,
+place-2,2026-12-20,uncommitted,global placement,30.3,0.0,-5.4,,,7483.5,55.3
+cts-1,2026-12-20,uncommitted,detailed placement (failed),,,,,,,
+place-3,2026-12-20,uncommitted,global placement,4.1,0.0,-3.4,,,,55.1
+place-4,2026-12-20,uncommitted,global placement (chain check failed),35.5,0.0,-3.5,,,,
+place-5,2026-12-20,uncommitted,global placement,92.3,0.0,-2.4,,,7565.3,55.3
+cts-2,2026-12-20,uncommitted,clock tree with repair,25.8,0.0,10.2,,,7803.6,56.2
+cts-3,2026-12-20,uncommitted,clock tree with repair,34.4,0.0,10.0,,,7748.2,56.1
