@@ -1,7 +1,7 @@
 // Bregenz-ITC top level
 
 module itc #(
-    parameter MISS_DEPTH = 16
+    parameter MISS_DEPTH = 24
 ) (
     input  wire         clk,
     input  wire         rst_n,

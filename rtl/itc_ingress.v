@@ -49,7 +49,7 @@ module itc_ingress #(
     output reg         lookup_accepted
 );
 
-    localparam [4:0] MISS_CREDITS = MISS_DEPTH;
+    localparam [4:0] MISS_CREDITS = MISS_DEPTH[4:0];
     localparam [3:0] EGRESS_SLOTS = 4'd10;
     localparam [5:0] WAITER_LIMIT = 6'd63;
 

@@ -87,3 +87,22 @@ Open items
   driven.
 - Three reads in the egress queue can pass the end of a 9-entry array
   (SV-276, ``itc_egress.v`` lines 221 to 223).
+
+Choice of MISS_DEPTH
+--------------------
+
+The whole RTL was then synthesized at the other depths with the same script.
+One miss entry with its writeback slot costs about 1,080 cells, far more than
+the plan's 200, because every entry and slot holds a full key with its own
+comparators.
+
+=============  ========  ==================  ============
+MISS_DEPTH     Cells     Area, macros incl.  Worst slack
+=============  ========  ==================  ============
+16             43,371    17,785 um2          -186 ps
+20             47,697    18,315 um2          -189 ps
+24             52,009    18,827 um2          -168 ps
+=============  ========  ==================  ============
+
+24 comes nearest the planned 50,000 cells (4% over, against 5% under at 20),
+so it is the default from here on. The die is sized again from its area.
