@@ -247,7 +247,8 @@ command has no effect beyond the ones its row names.
    * - 0x01
      - MAPTI
      - writes the table entry {valid, LPI, collection} to memory and updates a cached copy of the key clean
-     - key out of range (nothing written), or the write got an error response
+     - key out of range (nothing written), or the write got an error response (the cached copy is still
+       updated, so the cache and memory differ until MAPTI is issued again)
    * - 0x02
      - MAPC
      - writes collection table entry ``collection`` with the redistributor ID and the valid bit
@@ -315,7 +316,8 @@ to a read-only register has no effect. Fields not listed read as zero.
      - ``STATUS``
      - RO
      - 
-     - bit 0: reset walk running; bit 1: command running; bit 2: a miss or write outstanding
+     - bit 1: command running; bit 2: a miss or write outstanding. Bit 0 (reset walk running) always reads 0,
+       because a register access waits for the walk to end
    * - 0x008
      - ``TABLE_BASE_LO``
      - RW
@@ -362,12 +364,12 @@ to a read-only register has no effect. Fields not listed read as zero.
      - ``ECC_CORRECTED``
      - RO
      - 0
-     - set reads in which at least one way had a corrected single-bit error
+     - set reads (by a lookup, a fill or a command) in which at least one way had a corrected single-bit error
    * - 0x050
      - ``ECC_UNCORRECTABLE``
      - RO
      - 0
-     - set reads in which at least one way had an uncorrectable error
+     - set reads (by a lookup, a fill or a command) in which at least one way had an uncorrectable error
    * - 0x054
      - ``DROPPED``
      - RO
@@ -409,8 +411,8 @@ Resets
 ------
 
 ``rst_n`` resets the core: the cache, the collection table, the registers and counters, and every queue. After
-``rst_n`` is released, the block clears all 4,096 entries and the pseudo-LRU state, which takes 260 cycles,
-and only then raises ``in_ready`` and ``cmd_ready``. A command or interrupt accepted before the reset is lost. The
+``rst_n`` is released, the block clears all 4,096 entries and the pseudo-LRU state, and only then raises
+``in_ready`` and ``cmd_ready``, at most 270 cycles after ``rst_n`` rises. A command or interrupt accepted before the reset is lost. The
 fabric's side of the AXI4 port must be reset by ``rst_n`` too, so no response of a transaction from before the reset
 arrives after it.
 
