@@ -32,3 +32,7 @@ define run_equivalence
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		tail -5 eqcheck.log; exit $$status
 endef
+
+# Run the testbench in four states: $(call sim_four_state,FILE_LIST,TOP,SEED,PLUSARGS)
+SIM_FOUR_STATE_DIR = build/tb_four_state
+sim_four_state = poppy sim --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3) $(4)
