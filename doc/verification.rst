@@ -26,6 +26,8 @@ Testbench
      - one directed case for each plan review finding that the bench covers
    * - ``tests/cases/model_cases.svh``
      - the counterexamples of the protocol models, replayed as directed cases
+   * - ``tb/macros/``, ``tb/cells/``
+     - simulation models of the SRAM macros and the clock-gate cell
    * - ``tb/bench.mk``
      - the make targets ``sim`` and ``sim-four-state``
 
@@ -87,12 +89,19 @@ Checks
        model's latest mapping.
    * - registers
      - Reset values, field masks, clamping of ``TABLE_SIZE``, read-only and unlisted addresses, write-one-to-clear
-       records, and the counters ``LOOKUPS``, ``DROPPED`` and ``AXI_ERRORS`` at the end of every phase.
+       records, ``STATUS`` bit 0 always 0, and the counters ``LOOKUPS``, ``DROPPED`` and ``AXI_ERRORS`` at the end
+       of every phase. ``AXI_ERRORS`` must equal the number of responses other than OKAY plus the reads with
+       ``axi_rlast`` low that the memory model sent since the last core reset.
    * - resets
      - From the fourth ``clk`` edge after ``rst_n`` falls until the walk ends, ``in_ready``, ``cmd_ready``,
-       ``out_valid``, ``cmd_done`` and the AXI valid and ready outputs must be low. The walk must end within 310
-       cycles of the release (300 cycles of walk and the reset synchronizer). ``mgmt_ack`` must be low from the
-       fourth ``clk_mgmt`` edge of ``rst_mgmt_n``.
+       ``out_valid``, ``cmd_done``, ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` must be low.
+       ``axi_rready`` and ``axi_bready`` must be low from that edge while ``rst_n`` is low, and high from the
+       fourth edge after ``rst_n`` rises. ``in_ready`` and ``cmd_ready`` must both rise within 270 cycles of the
+       release. ``mgmt_ack`` must be low from the fourth ``clk_mgmt`` edge of ``rst_mgmt_n``.
+   * - register access across ``rst_n``
+     - The rise of ``mgmt_ack`` is timed at the port. A write acknowledged before ``rst_n`` fell must read as reset
+       after the walk. One acknowledged within 30 ns after the fall may read either way. One acknowledged later
+       must be acknowledged after the walk and hold its value.
    * - port rules
      - ``axi_rready`` and ``axi_bready`` high whenever the core is out of reset, ``out_valid`` and its data held
        until the transfer, ``scan_out`` low, and no unknown control output after reset in four-state simulation.
@@ -108,7 +117,8 @@ Running the bench
 in the four-state simulator, whose command line is defined in the tools include. Logs are written to ``build/tb/``
 and to the four-state simulator's build folder, one per run, and the make target prints each run's figures.
 A run stops at its first failure. Add ``+keep_going`` to see up to 20 failures, for example
-``build/tb/obj/Vitc_tb +test=resets +keep_going``. All eleven runs take about 3.5 seconds in Verilator.
+``build/tb/obj/Vitc_tb +test=resets +keep_going``. All eleven runs take about 3.5 seconds in Verilator and about
+9 seconds in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +131,9 @@ A run stops at its first failure. Add ``+keep_going`` to see up to 20 failures, 
      - 480 misses to distinct sets with a fixed memory latency, 200 misses that each evict a dirty entry, and one
        key at full rate behind a 300-cycle read
    * - ``+test=commands``
-     - illegal commands, keys out of range and error responses, SYNC ordering under a full-rate stream, random
-       commands under traffic, and the review cases R1, R2, R5 and case 2
+     - illegal commands, keys out of range and error responses (a failed MAPTI write on a cached key included),
+       SYNC ordering under a full-rate stream, random commands under traffic, and the review cases R1, R2, R5 and
+       case 2
    * - ``+test=ecc``
      - single and double flips on clean and dirty entries, the ``ECC_RECORD`` fields, the counters, the victim
        choice after an uncorrectable error and the arming of ``ECC_INJECT``
@@ -137,7 +148,8 @@ A run stops at its first failure. Add ``+keep_going`` to see up to 20 failures, 
      - ``rst_n`` with transfers outstanding and during register accesses, a 3-cycle ``rst_n`` pulse,
        ``rst_mgmt_n`` alone under traffic, and an access in the first cycle after each reset
    * - ``+test=pipeline``
-     - fills in one bank while lookups stream to every bank, and lookups held by commands on their sets
+     - fills in one bank while lookups stream to every bank, lookups held by commands on their sets, and the
+       protocol model counterexamples
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random traffic, commands, latencies, ready patterns, way locks and single-bit injections in eight phases
 
@@ -174,9 +186,72 @@ Figures
 
 The workload run fails when fewer than one hit per cycle leaves in the window, when a single hit takes other than
 seven cycles, or when any hit takes more than nine. The misses run fails when either miss figure is below 80% of
-``MISS_DEPTH`` / 128. The margin covers the cycles that each miss spends in the pipeline and in its fill besides
-the memory latency, and it still fails a design that can keep only four writebacks in flight, which reaches 25%.
-The bench assumes ``MISS_DEPTH`` = 16, the default of the RTL, because it may not override parameters.
+``MISS_DEPTH`` / 128, which is 0.150 misses per cycle. The bench assumes ``MISS_DEPTH`` = 24, the default of the
+RTL, because it may not override parameters.
+
+The bar follows from the lifetime of a miss entry. Misses reach ``MISS_DEPTH`` over the latency only if an entry
+is free again as its read returns, but the design plan (section "Misses, fills and writebacks") keeps it longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the lifetime
+     - cycles
+   * - issue at stage S to allocation at stage C, and the read address
+     - 4
+   * - memory latency, read address to read data
+     - 128
+   * - read data registered, delivery grant
+     - 2
+   * - fill read and fill write as bank operations
+     - 6
+   * - entry kept after the fill write reaches the macro
+     - 3
+   * - entry freed and its credit back at the steering
+     - 2
+   * - total
+     - 145
+
+A design that meets the plan therefore reaches 128 / 145 = 88% of ``MISS_DEPTH`` / 128. The bar of 80% allows an
+entry 160 cycles, so 15 cycles remain for fills that wait for the bank or for other fills, and for deliveries
+that wait behind hits. Dirty victims do not lengthen the entry, because each writeback holds a slot of its own.
+The bar fails a design that keeps only four writebacks in flight (25%), and one that takes eight cycles or more
+for each fill one at a time (at most 1/8 per cycle, 67%).
+
+Results
+~~~~~~~
+
+The latest runs on the current RTL give these results. Every other run passes in both simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure or run
+     - Verilator
+     - four-state simulator
+     - bar
+   * - ``hit_mtps``
+     - 850.3
+     - 850.3
+     - 850
+   * - ``hit_latency_cycles``
+     - 7
+     - 7
+     - 7 single, 9 at most
+   * - ``miss_per_cycle``
+     - 0.1575 (84.0%)
+     - 0.1575 (84.0%)
+     - 0.150
+   * - ``miss_dirty_per_cycle``
+     - 0.1477 (78.8%)
+     - 0.1477 (78.8%)
+     - 0.150
+   * - ``test=misses``
+     - fails at cycle 11091
+     - fails at cycle 11194
+     - 
+
+The misses run fails on the dirty-victim figure because the miss engine fills one entry at a time.
 
 Review coverage
 ---------------
@@ -221,12 +296,12 @@ clock tree, the die size and hold repair, and are covered by the flow's runs, no
      - resets
      - ``r6_reset_with_transfers``
      - ``rst_n`` arrives with reads and writes outstanding, an interrupt and a command are offered during the
-       reset and must be taken in the first ready cycle, and 24 misses after the reset reuse the IDs.
+       reset and must be taken in the first ready cycle, and ``MISS_DEPTH`` misses after the reset reuse the IDs.
    * - R7
      - resets
      - ``r7_reset_in_register_write``
-     - ``rst_n`` arrives at five points of a ``WAY_LOCK`` write. The write must be acknowledged after the walk and
-       hold its value, unless it was acknowledged before the reset.
+     - ``rst_n`` arrives at twelve points of a ``WAY_LOCK`` write, eight of them within 30 ns of the acknowledge.
+       The outcome is judged as in the checks above.
    * - R8
      - ecc
      - ``r8_double_flip_dirty``
@@ -239,37 +314,124 @@ clock tree, the die size and hold repair, and are covered by the flow's runs, no
        follow a random pattern for 2,000.
    * - case 1
      - pipeline
-     - ``case_1_fill_collisions``
+     - ``1_fill_collisions``
      - Hits to two banks and misses to one are interleaved at full rate, so that fills take the bank of the next
        lookup, for each bank in turn.
    * - case 2
      - commands
-     - ``case_2_movi_active_key``
+     - ``2_movi_active_key``
      - MOVI of an uncached key while the same key is offered 80 times at full rate, at three offsets.
    * - case 3
      - locks
-     - ``case_3_invall_held_lookups``
+     - ``3_invall_held_lookups``
      - INVALL locks set 0 of every bank while a 200-cycle miss is outstanding in each, more lookups of those sets
        are held, and ``out_ready`` is low for 120 cycles.
    * - case 4
      - resets
-     - ``case_4_short_reset``
-     - A 3-cycle ``rst_n`` pulse falls between two ``clk_mgmt`` edges during a register write or read, at six
-       points. The access must complete once, after the walk.
+     - ``4_short_reset_in_register_access``
+     - A 3-cycle ``rst_n`` pulse falls between two ``clk_mgmt`` edges during a register write or read, at eight
+       points. A read of ``ID`` or ``STATUS`` must return its value, and a write is judged as for R7.
    * - case 5
      - misses
-     - ``case_5_dirty_victims``
+     - ``5_dirty_victims``
      - 200 entries made dirty by MOVI are evicted by new keys with a fixed latency of 128 cycles. The miss rate
        must reach 80% of ``MISS_DEPTH`` / 128 and every victim must reach the table.
 
 Protocol model counterexamples
 ------------------------------
 
-A counterexample of a protocol model becomes a task in ``tests/cases/model_cases.svh``, named after its trace, and
-is called from ``run_model_cases``, which the commands run calls before its final flush. Write the case with the
-same helpers as the review cases: ``new_key`` with the bank and set of the trace, ``offer`` for interrupts, the
-command functions, and the memory model's latency and write delay to force the order of responses that the trace
-shows.
+Each trace in the protocol models' counterexamples is replayed as a case of ``test=pipeline`` with the trace's name,
+for example "run test=pipeline, case lock_without_wait". The cases work at full size, so they reproduce the shape
+of a trace rather than its exact cycles. Where the trace's order of events depends on timing, the case steps the
+offset between the command and the lookups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what the case does
+   * - ``held_lookups_take_egress_slots``
+     - A 160-cycle miss is outstanding in set 0 of bank 0 when INVALL locks set 0 of every bank. Lookups of set 0
+       fill every hold queue and hits fill the egress while ``out_ready`` is low for 260 cycles. Every interrupt
+       must leave and INVALL must complete.
+   * - ``hold_queue_overflow``
+     - MAPTI keeps a set locked behind a 200-cycle write response. With zero, one and two lookups already held,
+       eight more lookups of that set arrive on consecutive cycles. None may be lost, and a lookup after the SYNC
+       must see the MAPTI.
+   * - ``lock_without_wait``
+     - MAPTI of an uncached key, then twelve lookups of the key from 0 to 9 cycles later, and a SYNC. Lookups after
+       the SYNC must see the MAPTI.
+   * - ``movi_fill_entry_outlives_update``
+     - With one unlocked way, MOVI of an uncached key, a SYNC, and a key of the same set offered 0 to 30 cycles
+       later to evict it, followed by 30 lookups of the moved key. Lookups after the SYNC must see the new
+       collection.
+   * - ``two_results_at_stage_e``
+     - Hits to bank 1 at full rate with a miss of bank 0 every 25 cycles and a key held by MAPTI on its set.
+       The number of outputs must equal the number of accepted interrupts.
+   * - ``writes_of_one_key_reordered``
+     - MOVI fills an uncached key and makes it dirty, its eviction's writeback is held 300 cycles, and MAPTI of
+       the key follows. The memory model fails the MAPTI write if it is issued before the writeback's response, and
+       the table must hold the MAPTI at its ``cmd_done``.
+
+Checks seen failing
+-------------------
+
+Each check below was seen to fail once, on a copy of the RTL or of the bench with the named fault, built outside
+the source tree. The RTL itself is never changed for this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault in the copy
+     - run and first failure
+   * - one write of a key at a time
+     - writes of one key not ordered, and commands not waiting for writes of their set
+     - commands, ``r1_reordered_writes``, and pipeline, ``writes_of_one_key_reordered``: "write of ... before an
+       earlier write of it has its response"
+   * - reserved bits of written entries
+     - bit 48 of ``axi_wdata`` set
+     - commands: "write data ... has reserved bits set"
+   * - AXI valid and data stability
+     - bit 0 of ``axi_araddr`` follows ``axi_arready`` inverted
+     - backpressure: "read address changed or withdrawn before its transfer"
+   * - output valid and data stability
+     - bit 0 of ``out_lpi`` inverted while ``out_ready`` is low
+     - backpressure: "out_valid or its data changed before the transfer"
+   * - ``DROP_KEY_LO`` and ``DROP_CAUSE``
+     - the drop record keeps the last drop, not the first
+     - faults: "first of three causes DROP_KEY_LO"
+   * - ``ECC_RECORD``
+     - bit 16 always 0
+     - ecc: "ECC_RECORD of a dirty entry"
+   * - ``STATUS``
+     - bit 2 always 0
+     - faults: "STATUS with a miss outstanding is 0"
+   * - ``AXI_ERRORS``
+     - write responses not counted
+     - commands: "AXI_ERRORS reads 0x00000001, expected 0x00000006"
+   * - ECC counters
+     - only lookups counted, not fill and command reads
+     - ecc: "ECC_UNCORRECTABLE by the lookup and the fill increase is 1"
+   * - response ready in reset
+     - ``axi_rready`` high in reset
+     - workload: "rready 1 and bready 0 must be low while rst_n is asserted"
+   * - response ready in the walk
+     - ``axi_rready`` rises only with the first read address
+     - workload: "rready 0 and bready 1 must be high in walk cycle 4"
+   * - end of the walk
+     - bench limit set to 250 cycles
+     - workload: "in_ready 0 and cmd_ready 0 are not both high 250 cycles after rst_n rose"
+   * - register access across ``rst_n``
+     - bench window set to 5 ns
+     - resets: "acknowledged 20.7 ns after rst_n fell, before the walk ended"
+   * - hold queue room
+     - a lookup issued while the bank's request register holds one and the hold queue has one place
+     - pipeline, ``hold_queue_overflow``: the RTL's own assertion, and without it "interrupt ... never left"
+
+Two model cases were not seen failing. ``held_lookups_take_egress_slots`` passes with the delivery reserve
+removed, because four hold queues of two hold at most eight of the ten egress slots, so held lookups alone cannot
+take every slot at full size. ``lock_without_wait`` passes with the command's lock wait cut to zero cycles.
 
 Limits
 ------
@@ -279,6 +441,7 @@ These are not checked, because the interface leaves them open or does not show t
 - which way a fill replaces, except where ``WAY_LOCK`` leaves a single way or an uncorrectable error names one;
 - the exact ``HITS``, ``MISSES`` and ECC counts in the random and traffic phases, which depend on replacement;
   directed phases check them exactly;
-- ``STATUS`` bit 0, since a register access waits for the end of the walk;
 - the table contents after a write that got an error response. The bench's memory drops such a write, and the key
-  is mapped again before the final comparison.
+  is mapped again before the final comparison;
+- whether a register write acknowledged within 30 ns after ``rst_n`` falls was performed once or twice, which no
+  register shows.

@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 module itc_axi_mem #(
-  parameter int ID_LIMIT = 16
+  parameter int ID_LIMIT = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -7,11 +7,12 @@ module itc_tb;
   import itc_ref_pkg::*;
 
   // Must equal the default of the RTL, because the bench may not override parameters
-  localparam int MISS_DEPTH = 16;
+  localparam int MISS_DEPTH = 24;
 
   localparam real MGMT_PERIOD_NS = 10.0;
-  localparam int WALK_LIMIT = 310;
+  localparam int WALK_LIMIT = 270;
   localparam int RESET_GRACE = 3;
+  localparam real ACK_CROSSING_NS = 30.0;
   localparam int HIT_LATENCY = 7;
 
   localparam int READY_ALWAYS = 0;
@@ -203,6 +204,11 @@ module itc_tb;
   bit core_up;
   int reset_edges;
   longint walk_end_cycle;
+  realtime walk_end_ns;
+  realtime reset_fall_ns;
+  realtime reset_rise_ns;
+  realtime last_ack_ns;
+  bit late_ready_reported;
   longint first_in_ready = -1;
   longint first_cmd_ready = -1;
   longint first_in_accept = -1;
@@ -232,12 +238,12 @@ module itc_tb;
   } command_record_t;
 
   pending_t pending[$];
+  bit [15:0] rdist_of[64];
   command_record_t commands_open[$];
   longint accepted_since_reset;
   longint drops_since_reset;
   int axi_errors_at_reset;
   int last_low_at_reset;
-  int axi_error_slack;
   longint sync_done_cycle = -1;
   longint previous_sync_seq;
   longint outputs_total;
@@ -264,9 +270,19 @@ module itc_tb;
     drops_since_reset = 0;
     axi_errors_at_reset = mem.error_responses;
     last_low_at_reset = mem.last_low_responses;
-    axi_error_slack = 0;
     previous_sync_seq = 0;
     core_resets++;
+  endfunction
+
+  always @(negedge rst_n)
+    reset_fall_ns = $realtime;
+
+  always @(posedge rst_n)
+    reset_rise_ns = $realtime;
+
+  // Time from the release of rst_n to the edge at which a ready output rose, seen one edge later
+  function automatic real ready_delay_cycles();
+    return ($realtime - period_ns - reset_rise_ns) / period_ns;
   endfunction
 
   always @(posedge clk) begin
@@ -290,6 +306,7 @@ module itc_tb;
       walking = 1'b1;
       walk_cycles = 0;
       walk_failed = 1'b0;
+      late_ready_reported = 1'b0;
     end
 
     if (rst_n && first_in_ready < 0 && in_ready === 1'b1)
@@ -303,25 +320,37 @@ module itc_tb;
         walking = 1'b0;
         core_up = 1'b1;
         walk_end_cycle = cycle;
+        walk_end_ns = $realtime;
         if (walk_cycles > walk_cycles_max)
           walk_cycles_max = walk_cycles;
-        if (walk_cycles > WALK_LIMIT)
-          fail($sformatf("reset walk took %0d cycles, more than %0d", walk_cycles, WALK_LIMIT));
       end else if (walk_cycles > WALK_LIMIT + 50 && !walk_failed) begin
         walk_failed = 1'b1;
         fail($sformatf("in_ready and cmd_ready still low %0d cycles after rst_n", walk_cycles));
       end
     end
 
+    // Check both ready outputs against the walk limit
+    if (rst_n && (core_up || walking) && !late_ready_reported &&
+        (first_in_ready < 0 || first_cmd_ready < 0) && ready_delay_cycles() > WALK_LIMIT) begin
+      late_ready_reported = 1'b1;
+      fail($sformatf("in_ready %b and cmd_ready %b are not both high %0d cycles after rst_n rose", in_ready,
+                     cmd_ready, WALK_LIMIT));
+    end
+
+    // The response readies may still be low in the first cycles of the walk, while the reset synchronizer clears
     if (((in_reset && reset_edges > RESET_GRACE) || walking) && !reset_rules_failed) begin
       reset_rules_failed = 1'b1;
       if (in_ready !== 1'b0 || cmd_ready !== 1'b0 || out_valid !== 1'b0 || cmd_done !== 1'b0)
         fail($sformatf("core port active in reset: in_ready %b cmd_ready %b out_valid %b cmd_done %b",
                        in_ready, cmd_ready, out_valid, cmd_done));
-      else if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_rready !== 1'b0 ||
-               axi_bready !== 1'b0)
-        fail($sformatf("AXI port active in reset: arvalid %b awvalid %b wvalid %b rready %b bready %b",
-                       axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
+      else if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0)
+        fail($sformatf("AXI port active in reset: arvalid %b awvalid %b wvalid %b", axi_arvalid, axi_awvalid,
+                       axi_wvalid));
+      else if (in_reset && (axi_rready !== 1'b0 || axi_bready !== 1'b0))
+        fail($sformatf("rready %b and bready %b must be low while rst_n is asserted", axi_rready, axi_bready));
+      else if (walking && walk_cycles > RESET_GRACE && (axi_rready !== 1'b1 || axi_bready !== 1'b1))
+        fail($sformatf("rready %b and bready %b must be high in walk cycle %0d", axi_rready, axi_bready,
+                       walk_cycles));
       else
         reset_rules_failed = 1'b0;
     end
@@ -542,6 +571,11 @@ module itc_tb;
   // Register port host
 
   bit mgmt_abandoned;
+  realtime ack_rise_ns;
+
+  // Time the acknowledge at the port, one clk_mgmt cycle before the host samples it
+  always @(posedge mgmt_ack)
+    ack_rise_ns = $realtime;
 
   task automatic register_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                                  output bit [31:0] rdata, output bit done);
@@ -572,6 +606,7 @@ module itc_tb;
       end
     end while (mgmt_ack !== 1'b1);
     last_ack_cycle = cycle;
+    last_ack_ns = ack_rise_ns;
     rdata = mgmt_rdata;
     if (!write && $isunknown(mgmt_rdata))
       fail($sformatf("mgmt_rdata of 0x%03h is unknown", addr));
@@ -613,7 +648,6 @@ module itc_tb;
 
   bit [15:0] next_lpi = 16'h0100;
   bit used_keys[key_t];
-  bit [15:0] rdist_of[64];
   int mapped_collections = 56;
 
   // Build a key of a given bank and set within the programmed table size
@@ -862,15 +896,16 @@ module itc_tb;
       end
     endtask
 
+    // Every response other than OKAY, and every read with rlast low, counts once
+    static function bit [31:0] axi_errors_expected();
+      return 32'(mem.error_responses - axi_errors_at_reset + mem.last_low_responses - last_low_at_reset);
+    endfunction
+
     static task check_counters(string what);
-      bit [31:0] data;
       note($sformatf("%s: counters", what));
       reg_expect(REG_LOOKUPS, 32'(accepted_since_reset), "LOOKUPS");
       reg_expect(REG_DROPPED, 32'(drops_since_reset), "DROPPED");
-      reg_read(REG_AXI_ERRORS, data);
-      expect_range("AXI_ERRORS", data, mem.error_responses - axi_errors_at_reset,
-                   mem.error_responses - axi_errors_at_reset + mem.last_low_responses - last_low_at_reset +
-                   axi_error_slack);
+      reg_expect(REG_AXI_ERRORS, axi_errors_expected(), "AXI_ERRORS");
     endtask
 
     // Compare the table in memory with the model, after every dirty entry has been written back

@@ -205,6 +205,7 @@
       key_t k6;
       key_t k7;
       key_t k8;
+      key_t k9;
       key_t outside_device;
       key_t outside_event;
       bit [255:0] data;
@@ -270,6 +271,24 @@
       next_lpi++;
       wait_commands("MAPTI with a write error");
 
+      // A failed MAPTI write still updates the cached copy, so the cache and the table differ until INV
+      k9 = new_key(0, 12);
+      prefill('{k9}, "cached MAPTI setup");
+      previous = model.current(k9);
+      mem.error_next_write(model.address(k9), mem.ERROR_SLVERR);
+      mapti(k9, 6'd15, next_lpi, 1);
+      next_lpi++;
+      sync();
+      wait_commands("MAPTI of a cached key with a write error");
+      model.uncertain.delete(k9);
+      prefill('{k9, k9}, "cached copy after the failed MAPTI write");
+      inv(k9);
+      wait_commands("INV of the clean copy");
+      model.force_mapping(k9, previous, command_seq);
+      sync();
+      wait_commands("SYNC after INV");
+      prefill('{k9}, "table copy after INV");
+
       k6 = new_key(1, 11);
       prefill('{k6}, "DISCARD setup");
       mem.error_next_write(model.address(k6), mem.ERROR_DECERR);
@@ -300,9 +319,11 @@
       next_lpi++;
       mapti(k6, 6'd14, next_lpi);
       next_lpi++;
+      mapti(k9, 6'd16, next_lpi);
+      next_lpi++;
       sync();
       wait_commands("remap");
-      prefill('{k1, k2, k3, k4, k5, k6, k7, k8}, "after command errors");
+      prefill('{k1, k2, k3, k4, k5, k6, k7, k8, k9}, "after command errors");
       check_counters("command errors");
     endtask
 
@@ -374,7 +395,6 @@
       case_r5_fill_behind_writebacks();
       case_2_movi_active_key();
       commands_traffic();
-      run_model_cases();
       flush_and_check("commands");
     endtask
 
@@ -438,7 +458,7 @@
       wait_commands("INV of the corrected entry");
       if (entry_mapping(mem.peek(model.address(k2))) != model.current(k2))
         fail("INV did not write back the corrected dirty entry");
-      reg_delta(REG_ECC_CORRECTED, corrected, 0, 1, "ECC_CORRECTED by INV");
+      reg_delta(REG_ECC_CORRECTED, corrected, 1, 1, "ECC_CORRECTED by the set read of INV");
       reg_read(REG_HITS, hits);
       reg_read(REG_MISSES, misses);
 
@@ -449,7 +469,7 @@
       reg_delta(REG_ECC_UNCORRECTABLE, uncorrectable, 0, 0, "ECC_UNCORRECTABLE after the fill");
       reg_delta(REG_MISSES, misses, 1, 1, "MISSES");
       prefill('{k3}, "double clean lookup");
-      reg_delta(REG_ECC_UNCORRECTABLE, uncorrectable, 1, 2, "ECC_UNCORRECTABLE");
+      reg_delta(REG_ECC_UNCORRECTABLE, uncorrectable, 2, 2, "ECC_UNCORRECTABLE by the lookup and the fill");
       reg_delta(REG_MISSES, misses, 1, 1, "MISSES after an uncorrectable read");
       reg_delta(REG_HITS, hits, 0, 0, "HITS after an uncorrectable read");
       reg_expect(REG_ECC_RECORD, ecc_record_word(3, 11, 0, 1'b0), "ECC_RECORD");
@@ -473,7 +493,7 @@
       prefill('{k4}, "full set after the refill");
       reg_delta(REG_HITS, hits, 4, 4, "HITS in the full set");
       reg_delta(REG_MISSES, misses, 0, 0, "MISSES in the full set");
-      reg_delta(REG_ECC_UNCORRECTABLE, uncorrectable, 1, 2, "ECC_UNCORRECTABLE");
+      reg_delta(REG_ECC_UNCORRECTABLE, uncorrectable, 2, 2, "ECC_UNCORRECTABLE by the lookup and the fill");
       reg_expect(REG_ECC_RECORD, ecc_record_word(3, 11, 0, 1'b0), "ECC_RECORD keeps the first error");
 
       // Clear the record
@@ -486,7 +506,7 @@
 
       reg_write(REG_WAY_LOCK, 32'hE);
       case_r8_double_flip_dirty();
-      reg_read(REG_ECC_UNCORRECTABLE, uncorrectable);
+      reg_delta(REG_ECC_UNCORRECTABLE, uncorrectable, 2, 2, "ECC_UNCORRECTABLE after r8");
 
       note("INVALL after the lost entry writes nothing");
       writes = mem.writes_accepted;
@@ -649,7 +669,7 @@
       prefill('{slverr}, "SLVERR");
       model.drop_allowed.delete(slverr);
       reg_delta(REG_DROPPED, dropped, 1, 1, "DROPPED");
-      reg_delta(REG_AXI_ERRORS, axi_errors, 1, 1, "AXI_ERRORS");
+      reg_delta(REG_AXI_ERRORS, axi_errors, 1, 1, "AXI_ERRORS after SLVERR");
       reg_delta(REG_FAULTS, faults, 0, 0, "FAULTS");
       expect_drop_record(slverr, 3, "cause 3");
       prefill('{slverr}, "after SLVERR");
@@ -662,8 +682,7 @@
       prefill('{decerr, decerr, decerr}, "DECERR");
       model.drop_allowed.delete(decerr);
       reg_delta(REG_DROPPED, dropped, 3, 3, "DROPPED");
-      reg_delta(REG_AXI_ERRORS, axi_errors, 1, 3, "AXI_ERRORS");
-      axi_error_slack += 2;
+      reg_delta(REG_AXI_ERRORS, axi_errors, 1, 1, "AXI_ERRORS after DECERR");
       expect_drop_record(decerr, 3, "cause 3");
       clear_drop_record();
 
@@ -673,7 +692,8 @@
       prefill('{last_low}, "rlast low");
       model.drop_allowed.delete(last_low);
       reg_delta(REG_DROPPED, dropped, 1, 1, "DROPPED");
-      reg_delta(REG_AXI_ERRORS, axi_errors, 0, 1, "AXI_ERRORS");
+      reg_delta(REG_AXI_ERRORS, axi_errors, 1, 1, "AXI_ERRORS after rlast low");
+      reg_expect(REG_AXI_ERRORS, axi_errors_expected(), "AXI_ERRORS against the memory's count");
       expect_drop_record(last_low, 3, "cause 3 with rlast low");
       clear_drop_record();
       prefill('{slverr, decerr, last_low}, "after read errors");
@@ -901,6 +921,7 @@
       setup(TABLE_BASE, TABLE_SIZE_RESET);
       case_1_fill_collisions();
       pipeline_held_lookups();
+      run_model_cases();
       flush_and_check("pipeline");
     endtask
 

@@ -38,8 +38,8 @@
       for (int offset = 0; offset < 4; offset++) begin
         keys.delete();
         for (int i = 0; i < MISS_DEPTH + 4; i++)
-          keys.push_back(new_key(i % 4, 150 + offset * 5 + i / 4));
-        moved = new_key(offset, 172 + offset);
+          keys.push_back(new_key(i % 4, 150 + offset * 8 + i / 4));
+        moved = new_key(offset, 185 + offset);
         foreach (keys[i])
           offer(keys[i]);
         wait_cycles(10 + 2 * offset);
@@ -154,7 +154,7 @@
 
       note("r6_reset_with_transfers: rst_n with reads and writes outstanding");
       mem.set_latency(200, 200, 200, 200);
-      for (int i = 0; i < 24; i++)
+      for (int i = 0; i < MISS_DEPTH; i++)
         keys.push_back(new_key(i % 4, 80 + i / 4));
       for (int i = 0; i < 3; i++) begin
         written.push_back(new_key(i, 90));
@@ -197,38 +197,46 @@
       check_counters("r6");
     endtask
 
-    // Expect a held write to land after the walk, unless it was acknowledged before the reset
-    static task check_held_write(bit [31:0] value, longint reset_at, string what);
-      if (last_ack_cycle < reset_at) begin
-        note($sformatf("%s: acknowledged before the reset", what));
+    // Judge a write across a core reset by when its acknowledge was seen
+    static task check_held_write(bit [31:0] value, string what);
+      bit [31:0] data;
+      realtime after;
+      after = last_ack_ns - reset_fall_ns;
+      if (after < 0.0) begin
+        note($sformatf("%s: acknowledged %0.1f ns before the reset", what, -after));
         reg_expect(REG_WAY_LOCK, 32'h0, {what, ", WAY_LOCK after the reset"});
+      end else if (after <= ACK_CROSSING_NS) begin
+        reg_read(REG_WAY_LOCK, data);
+        note($sformatf("%s: acknowledged %0.1f ns into the reset, WAY_LOCK 0x%0h", what, after, data));
+        if (data != 32'h0 && data != value)
+          fail($sformatf("%s: WAY_LOCK reads 0x%08h, expected 0 or 0x%08h", what, data, value));
       end else begin
-        if (last_ack_cycle < walk_end_cycle)
-          fail($sformatf("%s: acknowledged at cycle %0d, before the walk ended at %0d", what, last_ack_cycle,
-                         walk_end_cycle));
+        note($sformatf("%s: acknowledged %0.1f ns after the walk", what, last_ack_ns - walk_end_ns));
+        if (last_ack_ns < walk_end_ns)
+          fail($sformatf("%s: acknowledged %0.1f ns after rst_n fell, before the walk ended", what, after));
         reg_expect(REG_WAY_LOCK, value, {what, ", WAY_LOCK"});
       end
     endtask
 
     // R7: a register write in flight at a core reset is performed once, after the walk
     static task case_r7_reset_in_register_write();
-      longint reset_at;
+      int delays[$] = '{0, 12, 24, 27, 30, 33, 36, 39, 42, 45, 48, 60};
       bit [31:0] value;
 
+      // Step through the acknowledge, which rises about 43 core cycles after the request
       note("r7_reset_in_register_write: rst_n in the middle of a register write");
-      for (int delay = 0; delay <= 48; delay += 12) begin
-        value = 32'(1 + delay / 12);
+      foreach (delays[i]) begin
+        value = 32'(1 + i);
         fork
           reg_write(REG_WAY_LOCK, value);
           begin
             @(posedge mgmt_req);
-            wait_cycles(delay);
-            reset_at = cycle + 1;
+            wait_cycles(delays[i]);
             core_reset(20);
           end
         join
         wait_ready("r7");
-        check_held_write(value, reset_at, $sformatf("r7 with the reset %0d cycles into the access", delay));
+        check_held_write(value, $sformatf("r7 with the reset %0d cycles into the access", delays[i]));
       end
       reg_write(REG_WAY_LOCK, 32'h0);
       setup(48'h0, TABLE_SIZE_RESET);
@@ -236,23 +244,23 @@
 
     // Case 4: a 3-cycle rst_n pulse between two clk_mgmt edges
     static task case_4_short_reset_in_register_access();
-      longint reset_at;
       bit [31:0] value;
       bit [31:0] data;
+      bit [11:0] addr;
 
-      note("case_4_short_reset: 3-cycle rst_n pulse during a register access");
-      for (int delay = 0; delay < 6; delay++) begin
+      note("4_short_reset_in_register_access: 3-cycle rst_n pulse during a register access");
+      for (int delay = 0; delay < 8; delay++) begin
         value = 32'(8 + delay);
+        addr = (delay % 4 == 3) ? REG_STATUS : REG_ID;
         fork
           if (delay % 2 == 0)
             reg_write(REG_WAY_LOCK, value);
           else
-            reg_read(REG_ID, data);
+            reg_read(addr, data);
           begin
             @(posedge mgmt_req);
             repeat (delay) @(posedge clk_mgmt);
             #1.0;
-            reset_at = cycle + 1;
             rst_n = 1'b0;
             #(3.0 * period_ns);
             rst_n = 1'b1;
@@ -260,10 +268,12 @@
         join
         wait_ready("case 4");
         if (delay % 2 == 0) begin
-          check_held_write(value, reset_at, $sformatf("case 4 write with the pulse %0d cycles in", delay));
+          check_held_write(value, $sformatf("case 4 write with the pulse %0d cycles in", delay));
         end else begin
-          if (data !== ID_VALUE)
-            fail($sformatf("case 4: ID read across the pulse returned 0x%08h", data));
+
+          // STATUS bit 0 reads 0 because the access waits for the walk, and the block is idle
+          if (data !== ((addr == REG_STATUS) ? 32'h0 : ID_VALUE))
+            fail($sformatf("case 4: read of 0x%03h across the pulse returned 0x%08h", addr, data));
           reg_write(REG_WAY_LOCK, 32'h0);
         end
       end
@@ -331,7 +341,7 @@
       key_t hot[$];
       key_t cold[$];
 
-      note("case_1_fill_collisions: fills in one bank while lookups stream to every bank");
+      note("1_fill_collisions: fills in one bank while lookups stream to every bank");
       mem.set_latency(4, 12, 4, 12);
       for (int i = 0; i < 16; i++)
         hot.push_back(new_key(i % 4, i / 4));
@@ -354,7 +364,7 @@
     static task case_2_movi_active_key();
       key_t key;
 
-      note("case_2_movi_active_key: MOVI of an uncached key while its lookups fill the hold queue");
+      note("2_movi_active_key: MOVI of an uncached key while its lookups fill the hold queue");
       mem.set_latency(40, 40, 10, 10);
       for (int start = 0; start < 3; start++) begin
         key = new_key(start, 220 + start);
@@ -374,7 +384,7 @@
       key_t hot[$];
       key_t missing[$];
 
-      note("case_3_invall_held_lookups: INVALL meets a miss outstanding in set 0 of every bank");
+      note("3_invall_held_lookups: INVALL meets a miss outstanding in set 0 of every bank");
       mem.set_latency(10, 30, 10, 30);
       for (int i = 0; i < 16; i++)
         hot.push_back(new_key(i % 4, 20 + i / 4));
@@ -410,7 +420,7 @@
       real ideal;
       longint writes;
 
-      note("case_5_dirty_victims: 200 misses that each evict a dirty entry");
+      note("5_dirty_victims: 200 misses that each evict a dirty entry");
       reg_write(REG_WAY_LOCK, 32'hE);
       mem.set_latency(4, 16, 4, 16);
       for (int i = 0; i < 200; i++)
