@@ -210,7 +210,8 @@ A read with an error response or an invalid table entry delivers the waiters as 
 
 The read data goes to the entry, which asks the steering for delivery grants, one per waiter. The miss engine
 presents each delivery at stage E three cycles after its grant. Then the engine fills the bank with two bank
-operations. The fill read returns the four ways and the PLRU bits. The victim is a way that already holds the key
+operations. Each bank runs one fill at a time, and fills of different banks overlap, because one block-wide fill
+of 14 cycles would cap misses near one in 14 cycles whatever the depth. The fill read returns the four ways and the PLRU bits. The victim is a way that already holds the key
 (nothing is installed), else the first unlocked way with an uncorrectable error, else the first invalid unlocked
 way, else the PLRU victim among unlocked ways. When every way is locked nothing is installed. A dirty victim is
 written back through a writeback slot. The fill write installs the entry clean and makes its way the most recent.

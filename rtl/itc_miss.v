@@ -114,12 +114,6 @@ module itc_miss #(
 
     localparam DEPTH = MISS_DEPTH;
 
-    localparam [2:0] FILL_IDLE = 3'd0;
-    localparam [2:0] FILL_READ = 3'd1;
-    localparam [2:0] FILL_CHOOSE = 3'd2;
-    localparam [2:0] FILL_SLOT = 3'd3;
-    localparam [2:0] FILL_WRITE = 3'd4;
-
     // Set and bank of a key
     function [9:0] key_index;
         input [19:0] device;
@@ -210,6 +204,8 @@ module itc_miss #(
     reg         miss_epoch;
 
     integer bank;
+
+    genvar position;
 
     always @(*) begin
         miss_key = 36'd0;
@@ -337,7 +333,15 @@ module itc_miss #(
 
     wire        read_error = read_response_code != 2'd0 || !read_response_last;
     wire        read_fault = read_error || !read_response_entry_valid;
-    wire [DEPTH-1:0] read_select = {{(DEPTH-1){1'b0}}, read_response_valid} << read_response_id;
+    // Decode the read ID
+    // Compare rather than shift, so that the unknown ID before the first read decodes to nothing.
+    wire [DEPTH-1:0] read_select;
+
+    generate
+        for (position = 0; position < DEPTH; position = position + 1) begin : g_read_select
+            assign read_select[position] = read_response_valid && read_response_id == position;
+        end
+    endgenerate
 
     // Stage the next table read
     wire [DEPTH-1:0] read_grant;
@@ -353,13 +357,15 @@ module itc_miss #(
     reg [4:0]  staged_read_entry;
     reg [35:0] staged_read_key;
 
+    // Stage a new entry's read at its allocation when no older read waits, to save a cycle of its lifetime.
     wire read_pick = !staged_read_valid && entry_read_waiting != {DEPTH{1'b0}};
+    wire read_direct = !staged_read_valid && entry_read_waiting == {DEPTH{1'b0}} && allocate && !allocate_blocked;
     wire address_read_open = !axi_arvalid || axi_arready;
 
     always @(posedge gclk) begin
         if (reset) begin
             staged_read_valid <= 1'b0;
-        end else if (read_pick) begin
+        end else if (read_pick || read_direct) begin
             staged_read_valid <= 1'b1;
         end else if (address_read_open) begin
             staged_read_valid <= 1'b0;
@@ -370,6 +376,9 @@ module itc_miss #(
         if (read_pick) begin
             staged_read_entry <= encode(read_grant);
             staged_read_key <= pick_key(entry_key, read_grant);
+        end else if (read_direct) begin
+            staged_read_entry <= encode(free_grant);
+            staged_read_key <= allocate_key;
         end
     end
 
@@ -404,187 +413,213 @@ module itc_miss #(
     assign axi_arsize = 3'd4;
     assign axi_arburst = 2'd1;
 
-    // Fill one entry at a time
+    // Find the bank and the fill of each entry
+    wire [2*DEPTH-1:0] entry_bank;
+    wire [DEPTH-1:0]   entry_startable;
+    wire [DEPTH-1:0]   fill_end_select;
+    wire [3:0]         fill_idle;
+    wire [3:0]         fill_finish;
+    wire [19:0]        fill_entry;
+
+    generate
+        for (position = 0; position < DEPTH; position = position + 1) begin : g_bank_of
+            assign entry_bank[2*position +: 2] = entry_key[36*position+26 +: 2] ^ entry_key[36*position+16 +: 2]
+                                               ^ entry_key[36*position +: 2];
+            assign entry_startable[position] = (entry_fill_waiting[position] | (read_select[position] & !read_fault))
+                                               & fill_idle[entry_bank[2*position +: 2]];
+            assign fill_end_select[position] = (fill_finish[0] && fill_entry[4:0] == position)
+                                             || (fill_finish[1] && fill_entry[9:5] == position)
+                                             || (fill_finish[2] && fill_entry[14:10] == position)
+                                             || (fill_finish[3] && fill_entry[19:15] == position);
+        end
+    endgenerate
+
+    // Start one fill a cycle, in a bank with no fill running
+    // The op port carries one op a cycle, and a waiting fill write goes ahead of a new fill read.
+    wire [3:0]  fill_write_request;
+    wire        write_any = fill_write_request != 4'd0;
     wire [DEPTH-1:0] fill_grant;
 
     itc_miss_first #(
         .WIDTH (DEPTH)
     ) u_fill (
-        .request (entry_fill_waiting),
+        .request (entry_startable),
         .grant   (fill_grant)
     );
 
-    reg  [2:0]  fill_state;
-    reg  [4:0]  fill_entry;
-    reg  [1:0]  fill_bank;
-    reg  [15:0] fill_lpi;
-    reg  [5:0]  fill_collection;
-
-    wire        fill_begin = fill_state == FILL_IDLE && entry_fill_waiting != {DEPTH{1'b0}};
+    wire        fill_begin = !write_any && entry_startable != {DEPTH{1'b0}};
     wire [35:0] fill_key = pick_key(entry_key, fill_grant);
     wire [9:0]  fill_key_index = key_index(fill_key[35:16], fill_key[9:0]);
-    wire [3:0]  fill_bank_select = 4'b0001 << fill_bank;
+    wire [3:0]  fill_start = {3'd0, fill_begin} << fill_key_index[1:0];
+    wire [4:0]  fill_start_entry = encode(fill_grant);
 
-    // Catch the bank's answer to a fill op
-    wire fill_response = (op_rsp_valid & ~op_rsp_owner & fill_bank_select) != 4'd0;
-    wire fill_response_write = (op_rsp_write & fill_bank_select) != 4'd0;
-    wire fill_read_done = fill_state == FILL_READ && fill_response && !fill_response_write;
-    wire fill_write_done = fill_state == FILL_WRITE && fill_response && fill_response_write;
+    // Take the table entry from the read data
+    // A fill can start in the cycle that its read data lands, before the entry holds the data.
+    wire        fill_on_data = (fill_grant & read_select) != {DEPTH{1'b0}};
+    wire [15:0] fill_start_lpi = fill_on_data ? read_response_lpi : pick_lpi(entry_lpi, fill_grant);
+    wire [5:0]  fill_start_collection = fill_on_data ? read_response_collection
+                                                     : pick_collection(entry_collection, fill_grant);
 
-    reg [227:0] response_data;
-    reg [3:0]   response_match;
-    reg [3:0]   response_valid_way;
-    reg [3:0]   response_ue;
-    reg [2:0]   response_plru;
+    // Give one waiting victim a slot
+    wire [3:0] fill_slot_request;
+    wire [3:0] victim_first;
 
-    always @(*) begin
-        response_data = 228'd0;
-        response_match = 4'd0;
-        response_valid_way = 4'd0;
-        response_ue = 4'd0;
-        response_plru = 3'd0;
-        for (bank = 0; bank < 4; bank = bank + 1) begin
-            response_data = response_data | (op_rsp_data[228*bank +: 228] & {228{fill_bank_select[bank]}});
-            response_match = response_match | (op_rsp_match[4*bank +: 4] & {4{fill_bank_select[bank]}});
-            response_valid_way = response_valid_way | (op_rsp_valid_way[4*bank +: 4] & {4{fill_bank_select[bank]}});
-            response_ue = response_ue | (op_rsp_ue[4*bank +: 4] & {4{fill_bank_select[bank]}});
-            response_plru = response_plru | (op_rsp_plru[3*bank +: 3] & {3{fill_bank_select[bank]}});
-        end
-    end
-
-    // Choose the victim way
-    wire        choice_present;
-    wire        choice_install;
-    wire [1:0]  choice_way;
-    wire        choice_dirty;
-    wire [25:0] choice_tag;
-    wire [15:0] choice_lpi;
-    wire [5:0]  choice_collection;
-
-    itc_miss_victim u_victim (
-        .match         (response_match),
-        .valid_way     (response_valid_way),
-        .uncorrectable (response_ue),
-        .plru          (response_plru),
-        .way_lock      (way_lock),
-        .data          (response_data),
-        .present       (choice_present),
-        .install       (choice_install),
-        .way           (choice_way),
-        .dirty         (choice_dirty),
-        .tag           (choice_tag),
-        .lpi           (choice_lpi),
-        .collection    (choice_collection)
+    itc_miss_first #(
+        .WIDTH (4)
+    ) u_victim_slot (
+        .request (fill_slot_request),
+        .grant   (victim_first)
     );
 
-    reg        victim_present;
-    reg        victim_install;
-    reg        victim_dirty;
-    reg [25:0] victim_tag;
+    wire       slot_free_any = slot_free != {DEPTH{1'b0}};
+    wire       command_take;
+    wire [3:0] victim_grant = victim_first & {4{slot_free_any && !command_take}};
+    wire       victim_take = victim_grant != 4'd0;
+
+    // Give the op port to one fill write
+    wire [3:0] write_grant;
+
+    itc_miss_first #(
+        .WIDTH (4)
+    ) u_write (
+        .request (fill_write_request),
+        .grant   (write_grant)
+    );
+
+    // Build the bank fills
+    wire [3:0]   fill_present;
+    wire [3:0]   fill_install;
+    wire [31:0]  fill_set;
+    wire [103:0] fill_tag;
+    wire [63:0]  fill_lpi;
+    wire [23:0]  fill_collection;
+    wire [7:0]   fill_way;
+    wire [143:0] fill_victim_key;
+    wire [63:0]  fill_victim_lpi;
+    wire [23:0]  fill_victim_collection;
+
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : g_fill
+            itc_miss_fill #(
+                .BANK (position)
+            ) u_fill (
+                .clk                (gclk),
+                .reset              (reset),
+                .start              (fill_start[position]),
+                .start_entry        (fill_start_entry),
+                .start_set          (fill_key_index[9:2]),
+                .start_tag          (fill_key[35:10]),
+                .start_lpi          (fill_start_lpi),
+                .start_collection   (fill_start_collection),
+                .response           (op_rsp_valid[position] & ~op_rsp_owner[position]),
+                .response_write     (op_rsp_write[position]),
+                .response_data      (op_rsp_data[228*position +: 228]),
+                .response_match     (op_rsp_match[4*position +: 4]),
+                .response_valid_way (op_rsp_valid_way[4*position +: 4]),
+                .response_ue        (op_rsp_ue[4*position +: 4]),
+                .response_plru      (op_rsp_plru[3*position +: 3]),
+                .way_lock           (way_lock),
+                .slot_grant         (victim_grant[position]),
+                .write_grant        (write_grant[position]),
+                .idle               (fill_idle[position]),
+                .slot_request       (fill_slot_request[position]),
+                .write_request      (fill_write_request[position]),
+                .finish             (fill_finish[position]),
+                .entry              (fill_entry[5*position +: 5]),
+                .set                (fill_set[8*position +: 8]),
+                .tag                (fill_tag[26*position +: 26]),
+                .lpi                (fill_lpi[16*position +: 16]),
+                .collection         (fill_collection[6*position +: 6]),
+                .way                (fill_way[2*position +: 2]),
+                .present            (fill_present[position]),
+                .install            (fill_install[position]),
+                .victim_key         (fill_victim_key[36*position +: 36]),
+                .victim_lpi         (fill_victim_lpi[16*position +: 16]),
+                .victim_collection  (fill_victim_collection[6*position +: 6])
+            );
+        end
+    endgenerate
+
+    // Select the fill that owns the op port or the slot
+    reg [7:0]  port_set;
+    reg [25:0] port_tag;
+    reg [1:0]  port_way;
+    reg [15:0] port_lpi;
+    reg [5:0]  port_collection;
+    reg [35:0] victim_key;
     reg [15:0] victim_lpi;
     reg [5:0]  victim_collection;
+    reg [3:0]  command_fill_match;
+    reg [15:0] command_fill_lpi;
+    reg [5:0]  command_fill_collection;
 
-    always @(posedge gclk) begin
-        if (fill_read_done) begin
-            victim_present <= choice_present;
-            victim_install <= choice_install;
-            victim_dirty <= choice_dirty;
-            victim_tag <= choice_tag;
-            victim_lpi <= choice_lpi;
-            victim_collection <= choice_collection;
-            fop_way <= choice_way;
+    always @(*) begin
+        port_set = 8'd0;
+        port_tag = 26'd0;
+        port_way = 2'd0;
+        port_lpi = 16'd0;
+        port_collection = 6'd0;
+        victim_key = 36'd0;
+        victim_lpi = 16'd0;
+        victim_collection = 6'd0;
+        command_fill_lpi = 16'd0;
+        command_fill_collection = 6'd0;
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            port_set = port_set | (fill_set[8*bank +: 8] & {8{write_grant[bank]}});
+            port_tag = port_tag | (fill_tag[26*bank +: 26] & {26{write_grant[bank]}});
+            port_way = port_way | (fill_way[2*bank +: 2] & {2{write_grant[bank]}});
+            port_lpi = port_lpi | (fill_lpi[16*bank +: 16] & {16{write_grant[bank]}});
+            port_collection = port_collection | (fill_collection[6*bank +: 6] & {6{write_grant[bank]}});
+            victim_key = victim_key | (fill_victim_key[36*bank +: 36] & {36{victim_grant[bank]}});
+            victim_lpi = victim_lpi | (fill_victim_lpi[16*bank +: 16] & {16{victim_grant[bank]}});
+            victim_collection = victim_collection | (fill_victim_collection[6*bank +: 6] & {6{victim_grant[bank]}});
+            command_fill_match[bank] = fill_finish[bank] && fill_entry[5*bank +: 5] == command_fill_entry;
+            command_fill_lpi = command_fill_lpi | (fill_lpi[16*bank +: 16] & {16{command_fill_match[bank]}});
+            command_fill_collection = command_fill_collection | (fill_collection[6*bank +: 6] & {6{command_fill_match[bank]}});
         end
     end
 
-    // Rebuild the victim key from its tag, set and bank
-    wire [35:0] victim_key = {victim_tag, {fop_set, fill_bank} ^ victim_tag[25:16] ^ victim_tag[15:6]};
-
-    // Step the fill
-    wire slot_free_any = slot_free != {DEPTH{1'b0}};
-    wire victim_take = fill_state == FILL_SLOT && slot_free_any;
-    wire fill_finish = (fill_state == FILL_CHOOSE && !victim_install) || fill_write_done;
-
+    // Drive the op port for one cycle per op
     always @(posedge gclk) begin
         if (reset) begin
-            fill_state <= FILL_IDLE;
+            fop_valid <= 4'd0;
+        end else if (write_any) begin
+            fop_valid <= write_grant;
         end else begin
-            case (fill_state)
-                FILL_IDLE: begin
-                    if (fill_begin) begin
-                        fill_state <= FILL_READ;
-                    end
-                end
-                FILL_READ: begin
-                    if (fill_read_done) begin
-                        fill_state <= FILL_CHOOSE;
-                    end
-                end
-                FILL_CHOOSE: begin
-                    if (!victim_install) begin
-                        fill_state <= FILL_IDLE;
-                    end else if (victim_dirty) begin
-                        fill_state <= FILL_SLOT;
-                    end else begin
-                        fill_state <= FILL_WRITE;
-                    end
-                end
-                FILL_SLOT: begin
-                    if (victim_take) begin
-                        fill_state <= FILL_WRITE;
-                    end
-                end
-                default: begin
-                    if (fill_write_done) begin
-                        fill_state <= FILL_IDLE;
-                    end
-                end
-            endcase
+            fop_valid <= fill_start;
         end
     end
 
     always @(posedge gclk) begin
-        if (fill_begin) begin
-            fill_entry <= encode(fill_grant);
-            fill_bank <= fill_key_index[1:0];
-            fill_lpi <= pick_lpi(entry_lpi, fill_grant);
-            fill_collection <= pick_collection(entry_collection, fill_grant);
+        if (write_any) begin
+            fop_write <= 1'b1;
+            fop_set <= port_set;
+            fop_tag <= port_tag;
+        end else if (fill_begin) begin
+            fop_write <= 1'b0;
             fop_set <= fill_key_index[9:2];
             fop_tag <= fill_key[35:10];
         end
     end
 
-    // Drive the fill ops
-    wire fill_write_issue = (fill_state == FILL_CHOOSE && victim_install && !victim_dirty) || victim_take;
+    reg [15:0] fop_lpi;
+    reg [5:0]  fop_collection;
 
     always @(posedge gclk) begin
-        if (reset) begin
-            fop_valid <= 4'd0;
-        end else if (fill_begin) begin
-            fop_valid <= 4'b0001 << fill_key_index[1:0];
-        end else if (fill_write_issue) begin
-            fop_valid <= fill_bank_select;
-        end else if ((fop_valid & fop_ready) != 4'd0) begin
-            fop_valid <= 4'd0;
+        if (write_any) begin
+            fop_way <= port_way;
+            fop_lpi <= port_lpi;
+            fop_collection <= port_collection;
         end
     end
 
-    always @(posedge gclk) begin
-        if (fill_begin) begin
-            fop_write <= 1'b0;
-        end else if (fill_write_issue) begin
-            fop_write <= 1'b1;
-        end
-    end
-
-    assign fop_data = {8'd0, 1'b1, fill_collection, fill_lpi, fop_tag};
+    assign fop_data = {8'd0, 1'b1, fop_collection, fop_lpi, fop_tag};
     assign fop_plru = 1'b1;
-
-    wire [DEPTH-1:0] fill_end_select = {{(DEPTH-1){1'b0}}, fill_finish} << fill_entry;
 
     // Report the command fill
     wire command_fill_fault = read_response_valid && read_fault && command_fill_active
                               && read_response_id == command_fill_entry;
-    wire command_fill_finish = fill_finish && command_fill_active && fill_entry == command_fill_entry;
+    wire command_fill_finish = command_fill_active && command_fill_match != 4'd0;
 
     assign command_fill_report = command_fill_fault || command_fill_finish;
 
@@ -600,9 +635,9 @@ module itc_miss #(
         if (command_fill_report) begin
             cfill_ok <= !command_fill_fault;
             cfill_cause <= command_fill_fault ? {2'b01, read_error} : 3'd0;
-            cfill_installed <= command_fill_finish && (victim_present || victim_install);
-            cfill_lpi <= fill_lpi;
-            cfill_collection <= fill_collection;
+            cfill_installed <= command_fill_finish && (command_fill_match & (fill_present | fill_install)) != 4'd0;
+            cfill_lpi <= command_fill_lpi;
+            cfill_collection <= command_fill_collection;
         end
     end
 
@@ -670,8 +705,6 @@ module itc_miss #(
     );
 
     // Build the entries
-    genvar position;
-
     generate
         for (position = 0; position < DEPTH; position = position + 1) begin : g_entry
             itc_miss_entry u_entry (
@@ -690,7 +723,7 @@ module itc_miss #(
                 .match            (entry_match[position]),
                 .write_done       (write_response_valid),
                 .write_slot       (write_response_id),
-                .read_issue       (read_pick & read_grant[position]),
+                .read_issue       ((read_pick & read_grant[position]) | (read_direct & free_grant[position])),
                 .read_return      (read_select[position]),
                 .read_fault       (read_fault),
                 .read_error       (read_error),
@@ -726,9 +759,24 @@ module itc_miss #(
         .grant   (slot_grant)
     );
 
-    assign cwr_ready = slot_free_any && fill_state != FILL_SLOT;
+    // Alternate the slots between victims and a waiting command write
+    // Four bank fills can keep a victim waiting at every free slot, so a command write takes the next one after a
+    // victim that went ahead of it.
+    reg command_turn;
 
-    wire        command_take = cwr_valid && cwr_ready;
+    always @(posedge gclk) begin
+        if (reset) begin
+            command_turn <= 1'b0;
+        end else if (command_take) begin
+            command_turn <= 1'b0;
+        end else if (victim_take && cwr_valid) begin
+            command_turn <= 1'b1;
+        end
+    end
+
+    assign cwr_ready = slot_free_any && (fill_slot_request == 4'd0 || command_turn);
+    assign command_take = cwr_valid && cwr_ready;
+
     wire        write_allocate = victim_take || command_take;
     wire [35:0] write_key = victim_take ? victim_key : cwr_key;
     wire        write_entry_valid = victim_take || cwr_entry_valid;
@@ -916,7 +964,7 @@ module itc_miss #(
         end else begin
             credit_merge <= merge;
             credit_free <= entry_drained != {DEPTH{1'b0}};
-            miss_event <= read_pick && read_for_lookup;
+            miss_event <= (read_pick && read_for_lookup) || (read_direct && allocate_lookup);
             axi_read_error <= read_response_valid && read_error;
         end
     end
@@ -976,7 +1024,7 @@ module itc_miss #(
     end
 
     // Run the clock while anything is pending or arriving
-    wire engine_active = ~&entry_free || ~&slot_free || command_fill_pending || fill_state != FILL_IDLE
+    wire engine_active = ~&entry_free || ~&slot_free || command_fill_pending || fill_idle != 4'hf
                        || staged_read_valid || staged_write_valid || axi_arvalid || axi_awvalid || axi_wvalid
                        || read_response_valid || write_response_valid
                        || delivery_granted || delivery_pending || dlv_valid || dlv_req
@@ -989,6 +1037,7 @@ module itc_miss #(
     always @(posedge gclk) begin
         if (!reset) begin
             assert ($onehot0(c_miss));
+            assert ((fop_valid & ~fop_ready) == 4'd0);
             assert (!allocate || entry_free != {DEPTH{1'b0}});
             assert (!write_allocate || slot_free_any);
             assert (!delivery_granted || deliverable_any);

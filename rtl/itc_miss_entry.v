@@ -86,7 +86,7 @@ module itc_miss_entry (
         if (reset) begin
             state <= FREE;
         end else if (allocate) begin
-            state <= allocate_blocked ? BLOCKED : QUEUED;
+            state <= allocate_blocked ? BLOCKED : read_issue ? READING : QUEUED;
         end else begin
             case (state)
                 BLOCKED: begin
@@ -100,8 +100,10 @@ module itc_miss_entry (
                     end
                 end
                 READING: begin
-                    if (read_return) begin
-                        state <= read_fault ? DRAINING : LOADED;
+                    if (read_return && read_fault) begin
+                        state <= DRAINING;
+                    end else if (read_return) begin
+                        state <= fill_start ? FILLING : LOADED;
                     end
                 end
                 LOADED: begin
