@@ -28,7 +28,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 
-.PHONY: synth floorplan place cts route final equivalence early check-floorplan check-cases ci FORCE
+.PHONY: synth floorplan place cts route final equivalence early image check-floorplan check-cases ci FORCE
 
 # Write a stage's input hash, touching it only when the content changed
 define stamp
@@ -110,6 +110,11 @@ equivalence: $(STAMPS)/place.checked
 # Constraints and taps of the placed design
 early: $(RESULTS)/3_3_place_gp.def
 	signoff run signoff/itc.toml -j 8 --early $< --out $(EARLY_DIR)
+
+# Picture of the placed design
+image: $(RESULTS)/3_3_place_gp.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=doc/layout.png openroad -gui -exit -no_splash -threads 1 \
+		scripts/layout_image.tcl
 
 # Reject each bad input in tests/cases with the named check
 define expect_failure

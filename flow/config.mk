@@ -31,12 +31,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
 # its smallest buffer for ports and slew repair. Hold repair frees them after the clock tree.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-# Floorplan. The first synthesis of the whole RTL has 6,436 um2 of cells. Scan adds 0.073 um2
-# to each of its 9,583 flops (699 um2) and the taps about 140 um2, so with 11,644 um2 of macros
-# the core needs about 35,000 um2 at 54% utilization. A core of 236.736 x 147.15 um (545 rows,
-# 34,836 um2) gives 54.3%, and a margin of 1.08 um a die of 238.896 x 149.31 um, 1.6 to 1.
-export DIE_AREA = 0 0 238.896 149.31
-export CORE_AREA = 1.08 1.08 237.816 148.23
+# Floorplan. Synthesis at MISS_DEPTH 24 gives 7,490 um2 of standard cells. Scan adds 0.073 um2
+# to each of its 10,855 flops (791 um2) and the taps about 140 um2, so with 11,644 um2 of macros
+# the core needs about 37,160 um2 at 54% utilization. A core of 244.512 x 152.01 um (4,528 sites
+# by 563 rows, 37,168 um2) gives 54.0%, and a margin of 1.08 um a die of 246.672 x 154.17 um,
+# 1.6 to 1.
+export DIE_AREA = 0 0 246.672 154.17
+export CORE_AREA = 1.08 1.08 245.592 153.09
 export MACRO_PLACEMENT_TCL = $(ITC_ROOT)/flow/macros.tcl
 # The horizontal halo is half a pin channel, so that no row runs through a channel
 export MACRO_ROWS_HALO_X = 5

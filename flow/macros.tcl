@@ -9,7 +9,8 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
 # Place a macro and pull it back into the core if the snap of its pins to the tracks pushed
-# it over an edge
+# it over an edge. Each retry steps back further than the overshoot, because the snap undoes
+# a move smaller than half its pitch.
 proc place_inside {inst x y orient} {
     set block [$inst getBlock]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -29,8 +30,17 @@ proc place_inside {inst x y orient} {
         if {max($over_top, $under_bottom, $over_right, $under_left) <= 0} {
             break
         }
-        set y [expr {$y - max($over_top, 0) + max($under_bottom, 0)}]
-        set x [expr {$x - max($over_right, 0) + max($under_left, 0)}]
+        set margin [expr {0.05 * ($attempt + 1)}]
+        if {$over_top > 0} {
+            set y [expr {$y - $over_top - $margin}]
+        } elseif {$under_bottom > 0} {
+            set y [expr {$y + $under_bottom + $margin}]
+        }
+        if {$over_right > 0} {
+            set x [expr {$x - $over_right - $margin}]
+        } elseif {$under_left > 0} {
+            set x [expr {$x + $under_left + $margin}]
+        }
     }
     $inst setPlacementStatus FIRM
 }

@@ -10,15 +10,22 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Read the latest rising arrival at a pin, in ps
-proc rise_arrival {iterm} {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set pin [get_pins [string map {\\ "" [ \\[ ] \\]} $name]]
+proc pin_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
     set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
     if {$path eq "NULL"} {
         return ""
     }
     return [expr {[$path arrival] * 1e12}]
+}
+
+proc timing_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return [get_pins [string map {\\ "" [ \\[ ] \\]} $name]]
+}
+
+proc rise_arrival {iterm} {
+    return [pin_arrival [timing_pin $iterm]]
 }
 
 # Collect a branch's clock buffer outputs and register clock pins below one net
@@ -66,15 +73,21 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Hang each bank's macro clock pins on its own branch, 30 to 40 ps ahead of the branch's
-# flops, so that the macro inputs keep their 50 ps of hold. Each macro gets an LVT buffer
-# beside its clock pins, and a trunk buffer at their centre feeds them from a tap of the
-# branch. The clock pins load 25 fF each, too much for one buffer across a row.
+# Earliest and latest, leaving out pins without an arrival
+proc spread {values} {
+    set values [lsort -real [lsearch -all -inline -not -exact $values ""]]
+    return [list [lindex $values 0] [lindex $values end]]
+}
+
+# Hang each bank's macro clock pins on the output of its gate, 30 to 40 ps ahead of the bank's
+# flops, so that the macro inputs keep their 50 ps of hold. The flops sit three buffers below
+# the gate. Each macro gets an LVT leaf buffer beside its clock pins, because the pins load
+# 25 fF each, and the leaves take the size that brings the lead nearest 35 ps.
 set lead_min 30.0
 set lead_max 40.0
 set lead_target 35.0
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+file delete $::env(REPORTS_DIR)/4_macro_clocks.rpt
 foreach bank {0 1 2 3} {
     set macros {}
     foreach entry $::macro_clock_pins {
@@ -96,67 +109,74 @@ foreach bank {0 1 2 3} {
         error "no coarse clock gate for bank $bank"
     }
     lassign [clock_branch $root] taps sinks
-    set flop_mean [mean [lmap sink $sinks {rise_arrival $sink}]]
+    puts [format "macro clocks: bank %d, gate output at %.1f ps, %d flops at %.1f ps through %d buffers" \
+        $bank [rise_arrival [net_driver $root]] [llength $sinks] [mean [lmap sink $sinks {rise_arrival $sink}]] \
+        [expr {[llength $taps] - 1}]]
 
-    # Put a leaf buffer beside each macro's clock pins
-    set trunk_net [odb::dbNet_create $block "macro_clock_trunk_$bank"]
-    $trunk_net setSigType CLOCK
+    # Put a leaf buffer beside each macro's clock pins, fed from the gate's output
+    set leaves {}
     set pins {}
-    set sum_x 0
-    set sum_y 0
     foreach {inst_name iterms} $macros {
         set box [[lindex $iterms 0] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set leaf [odb::dbInst_create $block $leaf_master "macro_clock_leaf_${bank}_[llength $pins]"]
-        $leaf setLocation $x $y
+        set leaf [odb::dbInst_create $block [$db findMaster [lindex $leaf_sizes 0]] "macro_clock_leaf_${bank}_[llength $leaves]"]
+        $leaf setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $leaf setPlacementStatus PLACED
-        set leaf_net [odb::dbNet_create $block "macro_clock_leaf_${bank}_[llength $pins]"]
+        set leaf_net [odb::dbNet_create $block "macro_clock_leaf_${bank}_[llength $leaves]"]
         $leaf_net setSigType CLOCK
-        [$leaf findITerm A] connect $trunk_net
+        [$leaf findITerm A] connect $root
         [$leaf findITerm Y] connect $leaf_net
         foreach iterm $iterms {
             $iterm connect $leaf_net
             lappend pins $iterm
         }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        lappend leaves $leaf
     }
-    set count [dict size $macros]
-    set trunk [odb::dbInst_create $block $trunk_master "macro_clock_trunk_$bank"]
-    $trunk setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $trunk setPlacementStatus PLACED
-    [$trunk findITerm Y] connect $trunk_net
 
-    # Measure the macro branch from the gate, then move it to the tap that gives the lead
-    [$trunk findITerm A] connect $root
-    estimate_parasitics -placement
-    set branch_delay [expr {[mean [lmap iterm $pins {rise_arrival $iterm}]] - [rise_arrival [net_driver $root]]}]
-    set wanted [expr {$flop_mean - $lead_target - $branch_delay}]
-    set chosen $root
+    # Size the leaves for the lead
     set best ""
-    foreach tap $taps {
-        set driver [net_driver $tap]
-        if {$driver eq ""} {
-            continue
+    foreach size $leaf_sizes {
+        foreach leaf $leaves {
+            $leaf swapMaster [$db findMaster $size]
         }
-        set miss [expr {abs([rise_arrival $driver] - $wanted)}]
-        if {$best eq "" || $miss < $best} {
-            set best $miss
-            set chosen $tap
+        estimate_parasitics -placement
+        set lead [expr {[mean [lmap sink $sinks {rise_arrival $sink}]] - [mean [lmap iterm $pins {rise_arrival $iterm}]]}]
+        puts [format "macro clocks: bank %d, leaves %s, macros lead by %.1f ps" $bank $size $lead]
+        if {$best eq "" || abs($lead - $lead_target) < abs([lindex $best 1] - $lead_target)} {
+            set best [list $size $lead]
         }
     }
-    [$trunk findITerm A] disconnect
-    [$trunk findITerm A] connect $chosen
+    lassign $best size lead
+    foreach leaf $leaves {
+        $leaf swapMaster [$db findMaster $size]
+    }
     estimate_parasitics -placement
-    set lead [expr {$flop_mean - [mean [lmap iterm $pins {rise_arrival $iterm}]]}]
-    puts [format "macro clocks: bank %d, %d pins on %s, flops at %.1f ps, macro branch %.1f ps, macros lead by %.1f ps" \
-        $bank [llength $pins] [$chosen getName] $flop_mean $branch_delay $lead]
+    puts [format "macro clocks: bank %d, %d pins on %d %s leaves, flops from %.1f to %.1f ps, macros from %.1f to %.1f ps, lead %.1f ps" \
+        $bank [llength $pins] [llength $leaves] $size {*}[spread [lmap sink $sinks {rise_arrival $sink}]] \
+        {*}[spread [lmap iterm $pins {rise_arrival $iterm}]] $lead]
     if {$lead < $lead_min || $lead > $lead_max} {
         puts "macro clocks: bank $bank lead outside $lead_min to $lead_max ps"
     }
+    report_checks -from [timing_pin [lindex $pins 0]] -path_delay max -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1 >> $::env(REPORTS_DIR)/4_macro_clocks.rpt
 }
 global_connect
+
+# Report each coarse gate's branch and each clock's insertion and skew at its registers
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] &&
+            [regexp {^(g_bank\\?\[\d\\?\]\.u_gate|u_gate_miss|u_gate_cmd)\.} [$inst getName]]} {
+        lassign [clock_branch [[$inst findITerm GCLK] getNet]] taps sinks
+        lassign [spread [lmap sink $sinks {rise_arrival $sink}]] low high
+        puts [format "clock tree: %s, %d flops from %.1f to %.1f ps, skew %.1f ps" [$inst getName] \
+            [llength $sinks] $low $high [expr {$high - $low}]]
+    }
+}
+foreach clock {clk clk_mgmt} {
+    set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {pin_arrival $pin}]
+    lassign [spread $arrivals] low high
+    puts [format "clock tree: %s, %d register clock pins from %.1f to %.1f ps, skew %.1f ps" $clock \
+        [llength $arrivals] $low $high [expr {$high - $low}]]
+}
 
 # Repair setup with the delay cells barred, then hold with them free
 repair_timing_helper -setup

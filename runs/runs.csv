@@ -8,3 +8,12 @@ place-4,2026-12-20,uncommitted,global placement (chain check failed),35.5,0.0,-3
 place-5,2026-12-20,uncommitted,global placement,92.3,0.0,-2.4,,,7565.3,55.3
 cts-2,2026-12-20,uncommitted,clock tree with repair,25.8,0.0,10.2,,,7803.6,56.2
 cts-3,2026-12-20,uncommitted,clock tree with repair,34.4,0.0,10.0,,,7748.2,56.1
+place-6,2026-12-20,uncommitted,global placement (macro check failed),-150.2,-417.7,-1.8,0.099,,8762.0,54.9
+place-7,2026-12-20,uncommitted,global placement,-17.2,-17.2,-1.4,0.099,,8748.0,54.9
+place-8,2026-12-20,uncommitted,global placement (RTL under edit),38.5,0.0,-6.0,0.099,,9033.0,55.6
+cts-4,2026-12-20,uncommitted,clock tree (hook error),,,,,,,
+cts-5,2026-12-20,uncommitted,clock tree with repair,34.9,0.0,10.5,,,8884.3,55.6
+cts-6,2026-12-20,uncommitted,clock tree with repair,25.2,0.0,10.0,,,8805.1,55.4
+cts-7,2026-12-20,uncommitted,clock tree with repair,25.2,0.0,10.0,,,8805.1,55.4
+cts-8,2026-12-20,uncommitted,clock tree with repair,28.5,0.0,10.0,,,8831.5,55.5
+place-9,2026-12-20,uncommitted,global placement,34.1,0.0,-4.9,0.100,,9040.0,55.7
