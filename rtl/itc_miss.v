@@ -357,10 +357,16 @@ module itc_miss #(
     reg [4:0]  staged_read_entry;
     reg [35:0] staged_read_key;
 
-    // Stage a new entry's read at its allocation when no older read waits, to save a cycle of its lifetime.
-    wire read_pick = !staged_read_valid && entry_read_waiting != {DEPTH{1'b0}};
-    wire read_direct = !staged_read_valid && entry_read_waiting == {DEPTH{1'b0}} && allocate && !allocate_blocked;
+    // Start a new entry's read at its allocation
+    // When no older read waits, the new read goes straight to the address register if the stage is empty, else
+    // into the stage. The stage refills in the cycle that it hands its read on, so reads can leave one a cycle.
     wire address_read_open = !axi_arvalid || axi_arready;
+    wire read_stage_open = !staged_read_valid || address_read_open;
+    wire read_waiting_any = entry_read_waiting != {DEPTH{1'b0}};
+    wire read_pick = read_stage_open && read_waiting_any;
+    wire read_start = read_stage_open && !read_waiting_any && allocate && !allocate_blocked;
+    wire read_bypass = read_start && !staged_read_valid && address_read_open;
+    wire read_direct = read_start && !read_bypass;
 
     always @(posedge gclk) begin
         if (reset) begin
@@ -383,11 +389,12 @@ module itc_miss #(
     end
 
     // Present the read address
+    wire [35:0] read_key = staged_read_valid ? staged_read_key : allocate_key;
     wire [47:4] read_address;
     reg  [47:4] read_address_held;
 
     itc_miss_address u_read_address (
-        .key        (staged_read_key),
+        .key        (read_key),
         .table_base (table_base),
         .event_bits (event_bits),
         .address    (read_address)
@@ -397,13 +404,16 @@ module itc_miss #(
         if (reset) begin
             axi_arvalid <= 1'b0;
         end else if (address_read_open) begin
-            axi_arvalid <= staged_read_valid;
+            axi_arvalid <= staged_read_valid || read_bypass;
         end
     end
 
     always @(posedge gclk) begin
         if (address_read_open && staged_read_valid) begin
             axi_arid <= staged_read_entry;
+            read_address_held <= read_address;
+        end else if (read_bypass) begin
+            axi_arid <= encode(free_grant);
             read_address_held <= read_address;
         end
     end
@@ -643,7 +653,9 @@ module itc_miss #(
 
     // Deliver one waiter per grant
     // While a grant is still on its way to the entries, dlv_req asks for a second waiter, so the steering never
-    // grants a delivery that has no waiter behind it.
+    // grants a delivery that has no waiter behind it. The request also rests for two cycles after an entry is
+    // freed, because a delivery takes the steering's issue slot and would hold back the lookup that waits for
+    // that credit.
     wire [DEPTH-1:0] deliver_grant;
 
     itc_miss_first #(
@@ -653,6 +665,7 @@ module itc_miss #(
         .grant   (deliver_grant)
     );
 
+    reg             credit_recent;
     reg             delivery_granted;
     reg             delivery_pending;
     reg [DEPTH-1:0] delivery_select;
@@ -664,15 +677,18 @@ module itc_miss #(
 
     always @(posedge gclk) begin
         if (reset) begin
+            credit_recent <= 1'b0;
             delivery_granted <= 1'b0;
             delivery_pending <= 1'b0;
             dlv_valid <= 1'b0;
             dlv_req <= 1'b0;
         end else begin
+            credit_recent <= credit_free;
             delivery_granted <= dlv_grant;
             delivery_pending <= delivery_granted;
             dlv_valid <= delivery_pending;
-            dlv_req <= (dlv_grant || delivery_granted) ? deliverable_several : deliverable_any;
+            dlv_req <= !credit_free && !credit_recent
+                       && ((dlv_grant || delivery_granted) ? deliverable_several : deliverable_any);
         end
     end
 
@@ -723,7 +739,7 @@ module itc_miss #(
                 .match            (entry_match[position]),
                 .write_done       (write_response_valid),
                 .write_slot       (write_response_id),
-                .read_issue       ((read_pick & read_grant[position]) | (read_direct & free_grant[position])),
+                .read_issue       ((read_pick & read_grant[position]) | (read_start & free_grant[position])),
                 .read_return      (read_select[position]),
                 .read_fault       (read_fault),
                 .read_error       (read_error),
@@ -806,13 +822,13 @@ module itc_miss #(
     reg        staged_address_sent;
     reg        staged_data_sent;
 
-    wire write_pick = !staged_write_valid && slot_ready != {DEPTH{1'b0}};
     wire address_write_open = !axi_awvalid || axi_awready;
     wire data_write_open = !axi_wvalid || axi_wready;
     wire address_write_take = address_write_open && staged_write_valid && !staged_address_sent;
     wire data_write_take = data_write_open && staged_write_valid && !staged_data_sent;
     wire address_done = staged_address_sent || address_write_take;
     wire data_done = staged_data_sent || data_write_take;
+    wire write_pick = (!staged_write_valid || (address_done && data_done)) && slot_ready != {DEPTH{1'b0}};
 
     always @(posedge gclk) begin
         if (reset) begin
@@ -964,7 +980,7 @@ module itc_miss #(
         end else begin
             credit_merge <= merge;
             credit_free <= entry_drained != {DEPTH{1'b0}};
-            miss_event <= (read_pick && read_for_lookup) || (read_direct && allocate_lookup);
+            miss_event <= (read_pick && read_for_lookup) || (read_start && allocate_lookup);
             axi_read_error <= read_response_valid && read_error;
         end
     end

@@ -74,12 +74,18 @@ module itc_miss_entry (
     assign deliverable = has_data && (even_waiting || odd_waiting);
     assign deliverable_two = has_data && (waiters_even[5:1] != 5'd0 || waiters_odd[5:1] != 5'd0
                                           || (even_waiting && odd_waiting));
-    assign drained = state == DRAINING && !even_waiting && !odd_waiting;
 
     // Search by key
     assign match = mergeable && key == search_key;
 
     wire merge = search && match;
+
+    // Retire at the end of the fill when no lookup waits
+    // A miss in that cycle may still merge, and its key compare would lengthen the retire path, so the entry then
+    // drains a cycle later.
+    wire fill_closing = state == FILLING && fill_end && !search;
+
+    assign drained = (state == DRAINING || fill_closing) && !even_waiting && !odd_waiting;
 
     // Step the entry
     always @(posedge clk) begin
@@ -113,7 +119,7 @@ module itc_miss_entry (
                 end
                 FILLING: begin
                     if (fill_end) begin
-                        state <= DRAINING;
+                        state <= retire ? FREE : DRAINING;
                     end
                 end
                 default: begin

@@ -44,10 +44,9 @@ module itc_miss_fill #(
 
     localparam [2:0] IDLE = 3'd0;
     localparam [2:0] READ = 3'd1;
-    localparam [2:0] CHOOSE = 3'd2;
-    localparam [2:0] SLOT = 3'd3;
-    localparam [2:0] QUEUED = 3'd4;
-    localparam [2:0] WRITE = 3'd5;
+    localparam [2:0] CHOSEN = 3'd2;
+    localparam [2:0] QUEUED = 3'd3;
+    localparam [2:0] WRITE = 3'd4;
 
     localparam [1:0] BANK_INDEX = BANK;
 
@@ -100,38 +99,32 @@ module itc_miss_fill #(
     assign victim_key = {victim_tag, {set, BANK_INDEX} ^ victim_tag[25:16] ^ victim_tag[15:6]};
 
     // Ask for a slot and the op port
-    assign idle = state == IDLE;
-    assign slot_request = state == SLOT;
-    assign write_request = (state == CHOOSE && install && !dirty) || (state == SLOT && slot_grant) || state == QUEUED;
-    assign finish = (state == CHOOSE && !install) || write_done;
+    wire placed = state == CHOSEN && install && (!dirty || slot_grant);
+
+    // Take the next fill in the cycle of the write response. Its set read reaches the bank after the PLRU write of
+    // this fill, so it never picks the same way.
+    assign idle = state == IDLE || finish;
+    assign slot_request = state == CHOSEN && install && dirty;
+    assign write_request = placed || state == QUEUED;
+    assign finish = (state == CHOSEN && !install) || write_done;
 
     // Step the fill
     always @(posedge clk) begin
         if (reset) begin
             state <= IDLE;
+        end else if (start) begin
+            state <= READ;
         end else begin
             case (state)
-                IDLE: begin
-                    if (start) begin
-                        state <= READ;
-                    end
-                end
                 READ: begin
                     if (read_done) begin
-                        state <= CHOOSE;
+                        state <= CHOSEN;
                     end
                 end
-                CHOOSE: begin
+                CHOSEN: begin
                     if (!install) begin
                         state <= IDLE;
-                    end else if (dirty) begin
-                        state <= SLOT;
-                    end else begin
-                        state <= write_grant ? WRITE : QUEUED;
-                    end
-                end
-                SLOT: begin
-                    if (slot_grant) begin
+                    end else if (placed) begin
                         state <= write_grant ? WRITE : QUEUED;
                     end
                 end
@@ -163,9 +156,9 @@ module itc_miss_fill #(
     // Check the handshakes
     always @(posedge clk) begin
         if (!reset) begin
-            assert (!start || state == IDLE);
+            assert (!start || idle);
             assert (!write_grant || write_request);
-            assert (!slot_grant || state == SLOT);
+            assert (!slot_grant || slot_request);
         end
     end
 
