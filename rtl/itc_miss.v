@@ -115,7 +115,7 @@ module itc_miss #(
     localparam DEPTH = MISS_DEPTH;
 
     // Set and bank of a key
-    function [9:0] key_index;
+    function automatic [9:0] key_index;
         input [19:0] device;
         input [9:0]  event_low;
         begin
@@ -124,7 +124,7 @@ module itc_miss #(
     endfunction
 
     // One-hot selects of entry and slot fields
-    function [35:0] pick_key;
+    function automatic [35:0] pick_key;
         input [36*DEPTH-1:0] keys;
         input [DEPTH-1:0]    select;
         integer position;
@@ -136,7 +136,7 @@ module itc_miss #(
         end
     endfunction
 
-    function [15:0] pick_lpi;
+    function automatic [15:0] pick_lpi;
         input [16*DEPTH-1:0] lpis;
         input [DEPTH-1:0]    select;
         integer position;
@@ -148,7 +148,7 @@ module itc_miss #(
         end
     endfunction
 
-    function [5:0] pick_collection;
+    function automatic [5:0] pick_collection;
         input [6*DEPTH-1:0] collections;
         input [DEPTH-1:0]   select;
         integer position;
@@ -160,7 +160,7 @@ module itc_miss #(
         end
     endfunction
 
-    function [4:0] encode;
+    function automatic [4:0] encode;
         input [DEPTH-1:0] select;
         integer position;
         begin
@@ -203,11 +203,10 @@ module itc_miss #(
     reg  [35:0] miss_key;
     reg         miss_epoch;
 
-    integer bank;
-
     genvar position;
 
-    always @(*) begin
+    always @(*) begin : merge_misses
+        integer bank;
         miss_key = 36'd0;
         miss_epoch = 1'b0;
         for (bank = 0; bank < 4; bank = bank + 1) begin
@@ -563,7 +562,8 @@ module itc_miss #(
     reg [15:0] command_fill_lpi;
     reg [5:0]  command_fill_collection;
 
-    always @(*) begin
+    always @(*) begin : port_select
+        integer bank;
         port_set = 8'd0;
         port_tag = 26'd0;
         port_way = 2'd0;
@@ -995,7 +995,8 @@ module itc_miss #(
 
     integer item;
 
-    always @(*) begin
+    always @(*) begin : set_lock_match
+        integer bank;
         entry_locked = 4'd0;
         slot_locked = 4'd0;
         for (item = 0; item < DEPTH; item = item + 1) begin
@@ -1010,7 +1011,8 @@ module itc_miss #(
         end
     end
 
-    always @(*) begin
+    always @(*) begin : arrival_lock_match
+        integer bank;
         miss_locked = 4'd0;
         for (bank = 0; bank < 4; bank = bank + 1) begin
             miss_index = key_index(c_key[36*bank+16 +: 20], c_key[36*bank +: 10]);

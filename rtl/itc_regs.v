@@ -70,14 +70,14 @@ module itc_regs (
     localparam [1:0] STATE_REQUEST = 2'd2;
     localparam [1:0] STATE_ACKNOWLEDGED = 2'd3;
 
-    function [2:0] count_ones;
+    function automatic [2:0] count_ones;
         input [3:0] bits;
         begin
             count_ones = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
         end
     endfunction
 
-    function [4:0] saturate;
+    function automatic [4:0] saturate;
         input [4:0] value;
         input [4:0] limit;
         begin
