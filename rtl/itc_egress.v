@@ -103,12 +103,12 @@ module itc_egress (
     wire [1023:0] table_rdist;
 
     genvar group;
+    genvar entry;
     generate
         for (group = 0; group < 8; group = group + 1) begin : g_group
             wire        group_clock;
             wire        group_write = ctab_write & (ctab_index[5:3] == group);
             reg [7:0]   mapped;
-            reg [127:0] rdist;
 
             itc_clock_gate u_gate (
                 .clk       (clk),
@@ -125,14 +125,20 @@ module itc_egress (
                 end
             end
 
-            always @(posedge group_clock) begin
-                if (group_write) begin
-                    rdist[16*ctab_index[2:0] +: 16] <= ctab_rdist;
+            // Write each entry on its own so no tool sees a variable part-select on a register
+            for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+                reg [15:0] rdist;
+
+                always @(posedge group_clock) begin
+                    if (group_write && ctab_index[2:0] == entry) begin
+                        rdist <= ctab_rdist;
+                    end
                 end
+
+                assign table_rdist[128*group+16*entry +: 16] = rdist;
             end
 
             assign table_mapped[8*group +: 8] = mapped;
-            assign table_rdist[128*group +: 128] = rdist;
         end
     endgenerate
 
