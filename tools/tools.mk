@@ -36,3 +36,9 @@ endef
 # Run the testbench in four states: $(call sim_four_state,FILE_LIST,TOP,SEED,PLUSARGS)
 SIM_FOUR_STATE_DIR = build/tb_four_state
 sim_four_state = poppy sim --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3) $(4)
+
+# Simulate a netlist from X with the kit's cell models: $(call sim_gate,FILE_LIST,TOP,PLUSARGS)
+sim_gate = poppy sim --timescale 1ns/1ps -nospecify -f $(1) --top $(2) $(3)
+
+# The same, dumping every signal to a VCD: $(call sim_gate_vcd,FILE_LIST,TOP,PLUSARGS,VCD)
+sim_gate_vcd = $(call sim_gate,$(1),$(2),$(3)) -vcd $(4)
