@@ -1,0 +1,1 @@
++chain_invert_7=0
