@@ -68,24 +68,27 @@ result is in the README's table of results.
      - high
      - The collection table is gated in groups of eight entries and the register file by its writes and counter
        events. LVT and SLVT cells are used only where timing needs them.
-     - Idle and full-load power at SS of the placed netlist. Not yet run.
+     - Idle and full-load power at SS of the placed netlist (``make power-idle``): idle is 42.1% of full load,
+       so the limit of 15% is not met yet.
    * - R10
      - An RVT clock tree from the south edge reaches the north row with about 405 ps of insertion, over the 350 ps
        limit, and the macros have 24 clock pins, not 20.
      - medium
      - LVT clock cells, clock nets on M5 and above, and the north row flipped so that every macro's clock end
        faces the central band.
-     - Clock report after the first tree. Not yet run.
+     - Clock report after the tree (``make clock-report``): 306 ps of insertion and 56 ps of skew over
+       11,197 clock pins, macros included.
    * - R11
      - 50,000 cells do not fit a 215 x 135 um die at 54% next to 11,644 um2 of macros.
      - medium
      - The die is sized from the first synthesis area with scan.
-     - First synthesis, recorded in runs/.
+     - First synthesis, recorded in the run record of the first synthesis.
    * - R12
      - Hold into 1,424 macro inputs can use the whole hold-buffer budget of 10% of cell area.
      - medium
      - Macro clock pins arrive 30 to 40 ps before their bank's flops, and hold repair may use the HB delay cells.
-     - Hold-buffer area after clock-tree repair and after routing. Not yet run.
+     - Hold-buffer area (``make check-hold-buffers``): 0.81% of cell area after clock-tree repair and 2.05%
+       after routing.
    * - R13
      - A registered ready input sends one transfer twice.
      - high
