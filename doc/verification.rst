@@ -66,7 +66,9 @@ the specification's memory accesses section:
 
 Tests can set the latency range, ready patterns (always, toggling every cycle, random), an error response or a low
 ``axi_rlast`` on the next read of an entry, an error on the next write, and a long delay for the next write of an
-entry. Read data carries random bits in the reserved fields, which the block must ignore. The model drops every
+entry. Read data carries random bits in the reserved fields, which the block must ignore. A directed phase can also
+have the model log the address of every read and write it accepts, and compare the log with the accesses it
+predicted. The model drops every
 outstanding transfer while ``rst_n`` is low, as the integration notes require of the fabric.
 
 Checks
@@ -102,6 +104,10 @@ Checks
      - The rise of ``mgmt_ack`` is timed at the port. A write acknowledged before ``rst_n`` fell must read as reset
        after the walk. One acknowledged within 30 ns after the fall may read either way. One acknowledged later
        must be acknowledged after the walk and hold its value.
+   * - exact accesses
+     - In the directed phases below, the bench predicts every lookup as a hit or a miss and every victim, using the
+       victim rule of the design plan and its pseudo-LRU tree. Each round must make exactly the predicted table
+       reads and victim writes, and ``HITS`` and ``MISSES`` must change by exactly the predicted counts.
    * - port rules
      - ``axi_rready`` and ``axi_bready`` high whenever the core is out of reset, ``out_valid`` and its data held
        until the transfer, ``scan_out`` low, and no unknown control output after reset in four-state simulation.
@@ -117,8 +123,8 @@ Running the bench
 in the four-state simulator, whose command line is defined in the tools include. Logs are written to ``build/tb/``
 and to the four-state simulator's build folder, one per run, and the make target prints each run's figures.
 A run stops at its first failure. Add ``+keep_going`` to see up to 20 failures, for example
-``build/tb/obj/Vitc_tb +test=resets +keep_going``. All eleven runs take about 3.5 seconds in Verilator and about
-9 seconds in the four-state simulator.
+``build/tb/obj/Vitc_tb +test=resets +keep_going``. All eleven runs take about 9 seconds in Verilator and about
+14 seconds in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -128,25 +134,31 @@ A run stops at its first failure. Add ``+keep_going`` to see up to 20 failures, 
    * - ``+test=workload``
      - 256 keys prefilled, eight single hits timed, then 2,600 hits at full rate and a 2,000-cycle idle window
    * - ``+test=misses``
-     - 480 misses to distinct sets with a fixed memory latency, 200 misses that each evict a dirty entry, and one
-       key at full rate behind a 300-cycle read
+     - 480 misses to distinct sets with a fixed memory latency, 200 misses that each evict a dirty entry, one
+       key at full rate behind a 300-cycle read, and the replacement order in eight sets of every bank (one set
+       for each tree group of a PLRU row), with dirty victims and exact accesses
    * - ``+test=commands``
      - illegal commands, keys out of range and error responses (a failed MAPTI write on a cached key included),
-       SYNC ordering under a full-rate stream, random commands under traffic, and the review cases R1, R2, R5 and
-       case 2
+       SYNC ordering under a full-rate stream, random commands under traffic, the review cases R1, R2, R5 and
+       case 2, and DISCARD, MAPTI and MOVI write-through of a key behind its slow victim write, with 0 to 11 other
+       writes outstanding
    * - ``+test=ecc``
      - single and double flips on clean and dirty entries, the ``ECC_RECORD`` fields, the counters, the victim
-       choice after an uncorrectable error and the arming of ``ECC_INJECT``
+       choice after an uncorrectable error, the arming of ``ECC_INJECT``, and a single flip at each of the 64 stored
+       bits of every way in every bank, 1,024 entries each in a set of its own, with exact counters
    * - ``+test=faults``
      - register reset values and fields, drops of causes 1 to 4 with their counters and record, table addresses
        that wrap at 2**48, and ``STATUS``
    * - ``+test=locks``
-     - ``WAY_LOCK`` through fills and commands, MOVI write-through with every way locked, and INVALL under traffic
+     - ``WAY_LOCK`` through fills and commands, MOVI write-through with every way locked, INVALL with dirty entries
+       in the first, middle and last sets of every bank (exact writes and misses), and INVALL under traffic
    * - ``+test=backpressure``
      - ``out_ready`` and the AXI ready inputs toggling every cycle, then at random, with commands
    * - ``+test=resets``
      - ``rst_n`` with transfers outstanding and during register accesses, a 3-cycle ``rst_n`` pulse,
-       ``rst_mgmt_n`` alone under traffic, and an access in the first cycle after each reset
+       ``rst_mgmt_n`` alone under traffic, an access in the first cycle after each reset, and an entry in each of
+       the 1,024 sets before ``rst_n``, every one of which must miss after the walk, followed by the INVALL case
+       of the locks run
    * - ``+test=pipeline``
      - fills in one bank while lookups stream to every bank, lookups held by commands on their sets, and the
        protocol model counterexamples
@@ -221,7 +233,7 @@ for each fill one at a time (at most 1/8 per cycle, 67%).
 Results
 ~~~~~~~
 
-The latest runs on the current RTL give these results. Every other run passes in both simulators.
+The latest runs on the current RTL give these results, and every run passes in both simulators.
 
 .. list-table::
    :header-rows: 1
@@ -239,19 +251,13 @@ The latest runs on the current RTL give these results. Every other run passes in
      - 7
      - 7 single, 9 at most
    * - ``miss_per_cycle``
-     - 0.1575 (84.0%)
-     - 0.1575 (84.0%)
+     - 0.1600 (85.3%)
+     - 0.1600 (85.3%)
      - 0.150
    * - ``miss_dirty_per_cycle``
-     - 0.1477 (78.8%)
-     - 0.1477 (78.8%)
+     - 0.1553 (82.8%)
+     - 0.1553 (82.8%)
      - 0.150
-   * - ``test=misses``
-     - fails at cycle 11091
-     - fails at cycle 11194
-     - 
-
-The misses run fails on the dirty-victim figure because the miss engine fills one entry at a time.
 
 Review coverage
 ---------------
@@ -425,6 +431,23 @@ the source tree. The RTL itself is never changed for this.
    * - register access across ``rst_n``
      - bench window set to 5 ns
      - resets: "acknowledged 20.7 ns after rst_n fell, before the walk ended"
+   * - single flips at every stored bit
+     - mutant 11 of the mutants check (one syndrome compare stuck in bank 3, way 2)
+     - ecc: "output lpi ... matches no accepted interrupt"
+   * - exact accesses in the replacement test
+     - mutants 19, 20, 23, 92 and 101 (a PLRU write bit stuck, a tag bit inverted, a fill in the wrong way, every
+       victim dirty, fills that do not update the PLRU)
+     - misses: for example "replacement pass 0 round 5: 0 writes of key ..., expected 1" and "replacement fill
+       0: unexpected writes of address ..."
+   * - writes behind a slow victim write
+     - bench copy that expects one write fewer
+     - commands: "writes with 0 others outstanding is 4 (0x4), expected 3 (0x3)"
+   * - every set cleared by the walk
+     - bench copy with the ``rst_n`` pulse left out
+     - resets: "output lpi ... matches no accepted interrupt", then "reads after the walk"
+   * - exact INVALL writebacks
+     - bench copy that sends SYNC in place of INVALL
+     - locks: "INVALL in every bank: 0 writes of key ... (bank 0 set 0), expected 1"
    * - hold queue room
      - a lookup issued while the bank's request register holds one and the hold queue has one place
      - pipeline, ``hold_queue_overflow``: the RTL's own assertion, and without it "interrupt ... never left"
@@ -433,14 +456,39 @@ Two model cases were not seen failing. ``held_lookups_take_egress_slots`` passes
 removed, because four hold queues of two hold at most eight of the ten egress slots, so held lookups alone cannot
 take every slot at full size. ``lock_without_wait`` passes with the command's lock wait cut to zero cycles.
 
+Mutants
+-------
+
+The mutants check of the sign-off command gives these results with the current bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+   * - all modules
+     - 29 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 14
+
+Four mutants survive. Mutants 13 and 102 change writeback slot 6 when its write waits behind an earlier write of
+the same key. The write-queue case of the commands run puts 0 to 11 other writes in flight and has not shown them.
+Mutant 103 inverts bit 6 of a bank's walk counter, and mutant 106 a start value of the command processor's bank
+counter. Each counter still seems to visit every set or bank, only in another order, so no test at the ports has
+shown either.
+
 Limits
 ------
 
 These are not checked, because the interface leaves them open or does not show them:
 
-- which way a fill replaces, except where ``WAY_LOCK`` leaves a single way or an uncorrectable error names one;
-- the exact ``HITS``, ``MISSES`` and ECC counts in the random and traffic phases, which depend on replacement;
-  directed phases check them exactly;
+- which way a fill replaces in the random and traffic phases, and the exact ``HITS``, ``MISSES`` and ECC counts
+  there. The directed phases predict and check them exactly;
+- the pseudo-LRU state right after the walk, because the first four fills of a set go to its invalid ways and
+  write every tree bit before the tree chooses a victim;
 - the table contents after a write that got an error response. The bench's memory drops such a write, and the key
   is mapped again before the final comparison;
 - whether a register write acknowledged within 30 ns after ``rst_n`` falls was performed once or twice, which no

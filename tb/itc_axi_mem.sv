@@ -97,6 +97,11 @@ module itc_axi_mem #(
   int failures;
   int max_reads_outstanding;
 
+  // Addresses of accepted requests, kept while a test asks for them
+  bit log_addresses;
+  bit [47:0] read_log[$];
+  bit [47:0] write_log[$];
+
   read_t reads[$];
   address_t write_addresses[$];
   bit [127:0] write_beats[$];
@@ -242,6 +247,8 @@ module itc_axi_mem #(
     end
     reads.push_back(read);
     reads_accepted++;
+    if (log_addresses)
+      read_log.push_back(addr);
     if (reads.size() > max_reads_outstanding)
       max_reads_outstanding = reads.size();
   endfunction
@@ -260,6 +267,8 @@ module itc_axi_mem #(
     write_addresses.push_back(entry);
     writes_open.push_back(entry);
     writes_accepted++;
+    if (log_addresses)
+      write_log.push_back(addr);
   endfunction
 
   function void accept_write_data(bit [127:0] data);

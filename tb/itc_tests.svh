@@ -190,6 +190,7 @@
 
       case_5_dirty_victims();
       case_r3_waiter_bound();
+      misses_replacement_order();
       flush_and_check("misses");
     endtask
 
@@ -394,6 +395,7 @@
       case_r2_movi_miss_credit();
       case_r5_fill_behind_writebacks();
       case_2_movi_active_key();
+      commands_write_queue();
       commands_traffic();
       flush_and_check("commands");
     endtask
@@ -529,6 +531,7 @@
       reg_delta(REG_ECC_UNCORRECTABLE, uncorrectable, 0, 0, "ECC_UNCORRECTABLE");
 
       reg_write(REG_WAY_LOCK, 32'h0);
+      ecc_every_position();
       flush_and_check("ecc");
     endtask
 
@@ -758,6 +761,7 @@
       key_t others[$];
       key_t through;
       key_t through_mapped;
+      key_t none[$];
       bit [31:0] hits;
       bit [31:0] misses;
       longint writes;
@@ -821,6 +825,8 @@
       prefill('{through_mapped}, "after DISCARD with every way locked");
       reg_write(REG_WAY_LOCK, 32'h0);
 
+      empty_cache("INVALL setup");
+      invall_every_bank(none, "INVALL in every bank");
       case_r4_invall_all_banks();
       case_3_invall_held_lookups();
       flush_and_check("locks");
@@ -844,6 +850,7 @@
       case_r7_reset_in_register_write();
       case_4_short_reset_in_register_access();
       resets_management_alone();
+      resets_walk_clears_every_set();
       flush_and_check("resets");
     endtask
 
@@ -965,4 +972,402 @@
       reg_write(REG_WAY_LOCK, 32'h0);
       reg_write(REG_ECC_INJECT, 32'h0);
       flush_and_check("random");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Exact accesses: hits, misses, victims and writebacks that the specification fixes
+
+    static int reads_expected[bit [47:0]];
+    static int writes_expected[bit [47:0]];
+    static key_t key_of_address[bit [47:0]];
+
+    static function void expect_read(key_t key);
+      key_of_address[model.address(key)] = key;
+      reads_expected[model.address(key)]++;
+    endfunction
+
+    static function void expect_write(key_t key);
+      key_of_address[model.address(key)] = key;
+      writes_expected[model.address(key)]++;
+    endfunction
+
+    static function string address_name(bit [47:0] addr);
+      if (key_of_address.exists(addr))
+        return $sformatf("key 0x%09h (bank %0d set %0d)", key_of_address[addr], key_bank(key_of_address[addr]),
+                         key_set(key_of_address[addr]));
+      return $sformatf("address 0x%012h", addr);
+    endfunction
+
+    // Compare one kind of logged access with the expected count per address
+    static function void compare_accesses(bit [47:0] seen[$], int expected[bit [47:0]], string kind, string what);
+      int count[bit [47:0]];
+      foreach (seen[i])
+        count[seen[i]]++;
+      foreach (expected[addr])
+        if (!count.exists(addr) || count[addr] != expected[addr])
+          fail($sformatf("%s: %0d %s of %s, expected %0d", what, count.exists(addr) ? count[addr] : 0, kind,
+                         address_name(addr), expected[addr]));
+      foreach (count[addr])
+        if (!expected.exists(addr))
+          fail($sformatf("%s: unexpected %s of %s (%0d)", what, kind, address_name(addr), count[addr]));
+    endfunction
+
+    static function void start_accesses();
+      reads_expected.delete();
+      writes_expected.delete();
+      mem.read_log.delete();
+      mem.write_log.delete();
+      mem.log_addresses = 1'b1;
+    endfunction
+
+    static function void check_accesses(string what);
+      compare_accesses(mem.read_log, reads_expected, "reads", what);
+      compare_accesses(mem.write_log, writes_expected, "writes", what);
+      mem.log_addresses = 1'b0;
+      mem.read_log.delete();
+      mem.write_log.delete();
+    endfunction
+
+    // Empty the cache, writing back what is dirty
+    static task empty_cache(string what);
+      sync();
+      invall();
+      sync();
+      wait_commands(what);
+      drain(what);
+    endtask
+
+    // Tree bit 0 names the victim half, bit 1 the victim of ways 0 and 1, bit 2 the victim of ways 2 and 3
+    static function bit [2:0] plru_touch(bit [2:0] tree, int way);
+      tree[0] = (way < 2);
+      if (way < 2)
+        tree[1] = (way == 0);
+      else
+        tree[2] = (way == 2);
+      return tree;
+    endfunction
+
+    static function int plru_victim(bit [2:0] tree);
+      if (tree[0])
+        return tree[2] ? 3 : 2;
+      return tree[1] ? 1 : 0;
+    endfunction
+
+    // Four-way model of the sets under test, with the victim rule of the specification
+    localparam int REPLACEMENT_SETS = 32;
+    static key_t held_key[REPLACEMENT_SETS][4];
+    static bit held_valid[REPLACEMENT_SETS][4];
+    static bit held_dirty[REPLACEMENT_SETS][4];
+    static bit [2:0] held_tree[REPLACEMENT_SETS];
+    static int hits_expected;
+    static int misses_expected;
+
+    static function void predict_lookup(int slot, key_t key);
+      int way;
+      way = -1;
+      for (int w = 0; w < 4; w++)
+        if (held_valid[slot][w] && held_key[slot][w] == key)
+          way = w;
+      if (way >= 0) begin
+        hits_expected++;
+        held_tree[slot] = plru_touch(held_tree[slot], way);
+        return;
+      end
+
+      // Miss: the first invalid way, else the pseudo-LRU victim
+      misses_expected++;
+      expect_read(key);
+      for (int w = 3; w >= 0; w--)
+        if (!held_valid[slot][w])
+          way = w;
+      if (way < 0)
+        way = plru_victim(held_tree[slot]);
+      if (held_valid[slot][way] && held_dirty[slot][way])
+        expect_write(held_key[slot][way]);
+      held_key[slot][way] = key;
+      held_valid[slot][way] = 1'b1;
+      held_dirty[slot][way] = 1'b0;
+      held_tree[slot] = plru_touch(held_tree[slot], way);
+    endfunction
+
+    // One lookup in each set under test, then every access of the round must be the predicted one
+    static task replacement_round(key_t keys[REPLACEMENT_SETS], string what);
+      start_accesses();
+      for (int slot = 0; slot < REPLACEMENT_SETS; slot++) begin
+        predict_lookup(slot, keys[slot]);
+        offer(keys[slot]);
+      end
+      drain(what);
+
+      // Let the last fill write and its victim write reach the port
+      wait_cycles(40);
+      check_accesses(what);
+    endtask
+
+    static task misses_replacement_order();
+      key_t pool[REPLACEMENT_SETS][6];
+      key_t round_keys[REPLACEMENT_SETS];
+      int order[REPLACEMENT_SETS][4];
+      int bank;
+      int set;
+      int way;
+      bit [31:0] hits;
+      bit [31:0] misses;
+
+      note("replacement order: eight sets of every bank, one per PLRU bit group, with dirty victims");
+      empty_cache("replacement setup");
+      mem.set_latency(4, 12, 4, 12);
+      for (int slot = 0; slot < REPLACEMENT_SETS; slot++) begin
+        bank = slot % 4;
+        set = 8 * (20 + slot / 4) + slot / 4;
+        for (int i = 0; i < 6; i++)
+          pool[slot][i] = new_key(bank, set);
+        for (int w = 0; w < 4; w++)
+          held_valid[slot][w] = 1'b0;
+      end
+      hits_expected = 0;
+      misses_expected = 0;
+      reg_read(REG_HITS, hits);
+      reg_read(REG_MISSES, misses);
+
+      // Fill ways 0 to 3 in order, which writes every tree bit
+      for (int round = 0; round < 4; round++) begin
+        foreach (round_keys[slot])
+          round_keys[slot] = pool[slot][round];
+        replacement_round(round_keys, $sformatf("replacement fill %0d", round));
+      end
+
+      for (int pass = 0; pass < 3; pass++) begin
+
+        // Make two ways of each set dirty
+        start_accesses();
+        for (int slot = 0; slot < REPLACEMENT_SETS; slot++)
+          for (int i = 0; i < 2; i++) begin
+            way = (pass + 2 * i + slot) % 4;
+            movi(held_key[slot][way], 6'((model.current(held_key[slot][way]).coll + 1 + i) % mapped_collections));
+            held_dirty[slot][way] = 1'b1;
+          end
+        sync();
+        wait_commands("replacement MOVI");
+        check_accesses("MOVI of cached keys");
+
+        // Touch the four ways in a random order, which fixes the tree whatever the commands did to it
+        for (int slot = 0; slot < REPLACEMENT_SETS; slot++) begin
+          for (int i = 0; i < 4; i++)
+            order[slot][i] = i;
+          for (int i = 3; i > 0; i--) begin
+            way = random_range(0, i);
+            {order[slot][i], order[slot][way]} = {order[slot][way], order[slot][i]};
+          end
+        end
+        for (int round = 0; round < 4; round++) begin
+          foreach (round_keys[slot])
+            round_keys[slot] = held_key[slot][order[slot][round]];
+          replacement_round(round_keys, $sformatf("replacement pass %0d touch %0d", pass, round));
+        end
+
+        // Random lookups from six keys per set
+        for (int round = 0; round < 12; round++) begin
+          foreach (round_keys[slot])
+            round_keys[slot] = pool[slot][random_range(0, 5)];
+          replacement_round(round_keys, $sformatf("replacement pass %0d round %0d", pass, round));
+        end
+        note($sformatf("replacement pass %0d: %0d hits and %0d misses as predicted", pass, hits_expected,
+                       misses_expected));
+      end
+
+      reg_delta(REG_HITS, hits, hits_expected, hits_expected, "HITS in the replacement test");
+      reg_delta(REG_MISSES, misses, misses_expected, misses_expected, "MISSES in the replacement test");
+      mem.set_latency(10, 30, 10, 30);
+    endtask
+
+    // A single flip at each stored bit of each way of each bank, in a set of its own
+    static task ecc_every_position();
+      key_t keys[$];
+      key_t key;
+      longint outputs;
+      bit [31:0] corrected;
+      bit [31:0] uncorrectable;
+      bit [31:0] hits;
+      bit [31:0] misses;
+
+      note("single flips at every stored bit of every way in every bank");
+      empty_cache("flip sweep setup");
+      mem.set_latency(2, 6, 2, 6);
+      reg_read(REG_ECC_CORRECTED, corrected);
+      reg_read(REG_ECC_UNCORRECTABLE, uncorrectable);
+      reg_read(REG_HITS, hits);
+      reg_read(REG_MISSES, misses);
+
+      // Leave one way unlocked, so that each fill lands in it
+      for (int way = 0; way < 4; way++) begin
+        reg_write(REG_WAY_LOCK, 32'(4'hF & ~(4'h1 << way)));
+        for (int position = 0; position < 64; position++)
+          for (int bank = 0; bank < 4; bank++) begin
+            key = new_key(bank, 64 * way + position);
+            reg_write(REG_ECC_INJECT, ecc_inject_word(bank, position, 0, 1'b1, 1'b0));
+            outputs = outputs_total;
+            offer(key);
+            wait_outputs(outputs + 1, "flip sweep fill");
+
+            // Keep the next arming clear of this fill's write
+            wait_cycles(12);
+            keys.push_back(key);
+          end
+        note($sformatf("flip sweep: way %0d filled with a flip at each of 64 positions in every bank", way));
+      end
+      reg_write(REG_WAY_LOCK, 32'h0);
+      reg_expect(REG_ECC_INJECT, ecc_inject_word(3, 63, 0, 1'b1, 1'b0) & 32'h7FFF_FFFF,
+                 "ECC_INJECT after the last flipped fill");
+      reg_delta(REG_MISSES, misses, keys.size(), keys.size(), "MISSES by the flipped fills");
+      reg_delta(REG_HITS, hits, 0, 0, "HITS by the flipped fills");
+      reg_delta(REG_ECC_CORRECTED, corrected, 0, 0, "ECC_CORRECTED by the flipped fills");
+
+      // Every lookup must hit and correct its word
+      prefill(keys, "flip sweep lookups");
+      reg_delta(REG_HITS, hits, keys.size(), keys.size(), "HITS of the flipped entries");
+      reg_delta(REG_MISSES, misses, 0, 0, "MISSES of the flipped entries");
+      reg_delta(REG_ECC_CORRECTED, corrected, keys.size(), keys.size(), "ECC_CORRECTED of the flipped entries");
+      reg_delta(REG_ECC_UNCORRECTABLE, uncorrectable, 0, 0, "ECC_UNCORRECTABLE of the flipped entries");
+      mem.set_latency(10, 30, 10, 30);
+    endtask
+
+    // Writes of one key queue behind its slow victim write, with 0 to 11 other writes outstanding
+    static task commands_write_queue();
+      key_t background[$];
+      key_t key;
+      int serial;
+      int written;
+      longint writes;
+
+      note("write_queue: DISCARD, MAPTI and MOVI of a key behind its slow victim write, among other writes");
+      serial = 0;
+      for (int depth = 0; depth < 12; depth++) begin
+        reg_write(REG_WAY_LOCK, 32'hE);
+        mem.set_latency(5, 10, 5, 10);
+        background.delete();
+        for (int i = 0; i < depth; i++) begin
+          background.push_back(new_key(serial % 4, 60 + serial / 4));
+          serial++;
+        end
+        key = new_key(serial % 4, 60 + serial / 4);
+        serial++;
+        prefill(background, "write queue setup");
+        prefill('{key}, "write queue setup");
+        foreach (background[i])
+          movi(background[i], 6'((model.current(background[i]).coll + 1) % mapped_collections));
+        movi(key, 6'((model.current(key).coll + 1) % mapped_collections));
+        sync();
+        wait_commands("write queue MOVI");
+
+        // Evict every dirty entry, with responses reordered and the key's own write last
+        writes = mem.writes_accepted;
+        mem.set_latency(5, 10, 500, 900);
+        foreach (background[i])
+          offer(new_key(key_bank(background[i]), key_set(background[i])));
+        wait_cycles(30);
+        mem.delay_next_write(model.address(key), 1000);
+        offer(new_key(key_bank(key), key_set(key)));
+        wait_cycles(30);
+
+        // Every way locked, so that MOVI writes through
+        reg_write(REG_WAY_LOCK, 32'hF);
+        discard(key);
+        mapti(key, 6'(random_collection()), next_lpi);
+        next_lpi++;
+        movi(key, 6'(random_collection()));
+        sync();
+        wait_commands("write queue commands");
+        drain("write queue");
+        written = int'(mem.writes_accepted - writes);
+        expect_equal($sformatf("writes with %0d others outstanding", depth), written, depth + 4);
+
+        background.push_back(key);
+        foreach (background[i])
+          if (entry_mapping(mem.peek(model.address(background[i]))) != model.current(background[i]))
+            fail($sformatf("write queue: table entry of key 0x%09h is not its last write", background[i]));
+
+        // Read every key that was written, which must wait for nothing now
+        prefill('{key, key}, "write queue lookups");
+        reg_write(REG_WAY_LOCK, 32'h0);
+        prefill(background, "write queue lookups");
+      end
+      note($sformatf("write_queue: %0d keys written in order", serial));
+      mem.set_latency(10, 30, 10, 30);
+    endtask
+
+    // The walk after rst_n must clear every set of every bank
+    static task resets_walk_clears_every_set();
+      key_t keys[$];
+      bit [31:0] hits;
+      bit [31:0] misses;
+      longint reads;
+
+      note("walk_clears_every_set: an entry in each of the 1,024 sets, then rst_n");
+      mem.set_latency(4, 20, 4, 20);
+      for (int i = 0; i < 1024; i++)
+        keys.push_back(new_key(i % 4, i / 4));
+      prefill(keys, "walk setup");
+      core_reset(10);
+      wait_ready("walk");
+      setup(48'h0, TABLE_SIZE_RESET);
+
+      // Change every entry in memory, so that an entry left in the cache would show its old LPI
+      foreach (keys[i]) begin
+        table_put(keys[i], 1'b1, 6'(random_collection()), next_lpi);
+        next_lpi++;
+      end
+      reads = mem.reads_accepted;
+      prefill(keys, "lookups after the walk");
+      expect_equal("reads after the walk", mem.reads_accepted - reads, keys.size());
+      reg_read(REG_HITS, hits);
+      reg_read(REG_MISSES, misses);
+      expect_equal("HITS after the walk", hits, 0);
+      expect_equal("MISSES after the walk", misses, keys.size());
+      check_counters("walk");
+      invall_every_bank(keys, "INVALL after the walk");
+    endtask
+
+    // INVALL must write back exactly the dirty entries and leave every set empty, in every bank
+    static task invall_every_bank(key_t cached[$], string what);
+      key_t dirty[$];
+      int sets[6] = '{0, 1, 127, 128, 254, 255};
+      bit [31:0] hits;
+      bit [31:0] misses;
+
+      note($sformatf("%s: dirty entries in sets 0, 1, 127, 128, 254 and 255 of every bank", what));
+      mem.set_latency(4, 20, 4, 20);
+      for (int bank = 0; bank < 4; bank++)
+        foreach (sets[i])
+          dirty.push_back(new_key(bank, sets[i]));
+      prefill(dirty, what);
+      foreach (dirty[i])
+        movi(dirty[i], 6'((model.current(dirty[i]).coll + 1) % mapped_collections));
+      sync();
+      wait_commands(what);
+
+      start_accesses();
+      foreach (dirty[i])
+        expect_write(dirty[i]);
+      invall();
+      sync();
+      wait_commands(what);
+      drain(what);
+      check_accesses(what);
+      check_table(what);
+
+      // Nothing may hit after INVALL
+      start_accesses();
+      foreach (dirty[i])
+        expect_read(dirty[i]);
+      foreach (cached[i])
+        expect_read(cached[i]);
+      reg_read(REG_HITS, hits);
+      reg_read(REG_MISSES, misses);
+      prefill(dirty, what);
+      prefill(cached, what);
+      wait_cycles(40);
+      check_accesses({what, ", lookups"});
+      reg_delta(REG_HITS, hits, 0, 0, {what, ", HITS"});
+      reg_delta(REG_MISSES, misses, dirty.size() + cached.size(), dirty.size() + cached.size(), {what, ", MISSES"});
     endtask
