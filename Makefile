@@ -23,12 +23,16 @@ REFERENCE_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/fa
 FLOORPLAN_INPUTS = flow/config.mk flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	flow/floorplan_def.tcl flow/rc.tcl $(FUNC_SDC)
 PLACE_INPUTS = flow/scan_stitch.tcl flow/place_report.tcl
+CTS_INPUTS = flow/cts_prepare.tcl flow/post_cts.tcl $(SHIFT_SDC)
+ROUTE_INPUTS = flow/global_route_report.tcl flow/route_def.tcl
+FINAL_INPUTS = flow/final_timing.tcl
 
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
+-include scripts/checks.mk
 
-.PHONY: synth floorplan place cts route final equivalence early image check-floorplan check-cases ci FORCE
+.PHONY: views signoff synth floorplan place cts route final equivalence early image check-floorplan check-cases ci FORCE
 
 # Write a stage's input hash, touching it only when the content changed
 define stamp
@@ -87,17 +91,34 @@ $(STAMPS)/place.checked: $(RESULTS)/3_3_place_gp.def scripts/check_place.tcl scr
 	CHECK_DEF=$< CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
 	touch $@
 
-# Clock tree, routing and final views, each from the last stage's database
-cts: $(STAMPS)/place.checked
+# Clock tree from the placed database
+cts: $(RESULTS)/4_cts.def
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.checked FORCE
+	$(call stamp,$(STAMPS)/place.hash $(CTS_INPUTS))
+
+$(RESULTS)/4_cts.def: $(STAMPS)/cts.hash
 	@echo "cts: detailed placement and clock tree"
 	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
-route: cts
-	@echo "route: global and detailed routing"
+# Global and detailed routing, antenna repair and fill cells
+route: $(RESULTS)/5_route.def
+
+$(STAMPS)/route.hash: $(RESULTS)/4_cts.def FORCE
+	$(call stamp,$(STAMPS)/cts.hash $(ROUTE_INPUTS))
+
+$(RESULTS)/5_route.def: $(STAMPS)/route.hash
+	@echo "route: global route, detailed route and fill cells"
 	$(LAYOUT_FLOW) do-route
 
-final: route
-	@echo "final: fill, reports, DEF and GDS"
+# Final DEF, netlist and GDS
+final: $(RESULTS)/6_final.gds
+
+$(STAMPS)/final.hash: $(RESULTS)/5_route.def FORCE
+	$(call stamp,$(STAMPS)/route.hash $(FINAL_INPUTS))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash
+	@echo "final: reports, DEF, netlist and GDS"
 	$(LAYOUT_FLOW) do-finish do-gds
 
 # Equivalence of the placed netlist and the RTL
@@ -111,9 +132,9 @@ equivalence: $(STAMPS)/place.checked
 early: $(RESULTS)/3_3_place_gp.def
 	signoff run signoff/itc.toml -j 8 --early $< --out $(EARLY_DIR)
 
-# Picture of the placed design
-image: $(RESULTS)/3_3_place_gp.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=doc/layout.png openroad -gui -exit -no_splash -threads 1 \
+# Picture of the routed design
+image: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_PNG=doc/layout.png openroad -gui -exit -no_splash -threads 1 \
 		scripts/layout_image.tcl
 
 # Reject each bad input in tests/cases with the named check
@@ -134,8 +155,31 @@ check-cases:
 
 # Continuous integration
 ci:
-	signoff run signoff/itc.toml -j 8 --only lock,design,bench --out $(CI_DIR)
+	signoff run signoff/itc.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+
+# Hand-off views of the routed design, one timing session for each corner
+VIEWS_DIR = build/views
+
+views: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/itc.gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/itc.v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/itc.spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	for corner in ss tt ff; do \
+		VIEWS_RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(OPENROAD) scripts/views.tcl \
+			> $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+		grep '^views:' $(VIEWS_DIR)/views_$$corner.log; \
+	done
+	$(MAKE) --no-print-directory clock-report OWN_CTS_DEF=$(RESULTS)/6_final.def CLOCK_REPORT_FILE=$(VIEWS_DIR)/clock_report.txt
+
+# Every level from a clean checkout to GDS, then the sign-off command and the own checks
+signoff: views
+	signoff run signoff/itc.toml -j 8
+	$(MAKE) --no-print-directory sim
+	$(MAKE) --no-print-directory own-checks OWN_PLACED_DEF=$(RESULTS)/6_final.def OWN_PLACED_NETLIST=$(RESULTS)/6_final.v \
+		OWN_ROUTE_DEF=$(RESULTS)/5_route.def

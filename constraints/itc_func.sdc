@@ -13,6 +13,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Hold scan_en low outside the layout flow. The flow leaves it free, so that repair also covers the shift paths.
 if {![info exists ::env(ITC_SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The scan outputs are gated by scan_en, which with scan_en free makes a path from port
+    # to port that both budgets together cannot meet. Sign-off holds scan_en, so it never
+    # times this path.
+    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
 
 # Drive and load the ports
@@ -88,6 +93,7 @@ set_input_delay {*}$mgmt -min 0 [get_ports rst_mgmt_n]
 # acknowledge, read data and core reset state return the same way. Bound each path to one core period
 # without clock latency, so that the held words settle before the synchronized strobe is seen.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_mgmt] -to [get_clocks clk]
+# The acknowledge, the read data and the core's not-ready level return under the same bound.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_mgmt]
 # The two clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks clk_mgmt] -to [get_clocks clk]

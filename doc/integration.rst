@@ -25,14 +25,16 @@ Hand-off views
    * - flat netlist
      - ``itc.v``
    * - parasitics
-     - ``itc_ss.spef``, ``itc_ff.spef``
+     - ``itc.spef``, extracted once by the flow
    * - constraints
      - ``itc_func.sdc``, ``itc_shift.sdc``
    * - clock report
      - ``clock_report.txt``, insertion and skew per macro group and per gated branch
 
 Each timing view is written in a session of its own, with one corner loaded, because with several corners loaded
-the fast view takes the slow clock-to-output and hides hold misses at the level above.
+the fast view takes the slow clock-to-output and hides hold misses at the level above. The views are written with
+the functional constraints as they stand, so their input arcs include the BUFx2 driver that the constraints put on
+every port.
 
 Clocks and resets
 -----------------

@@ -9,6 +9,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(ITC_ROOT)/constraints/itc_func.sdc
 export ITC_SDC = $(SDC_FILE)
+export ITC_SHIFT_SDC = $(ITC_ROOT)/constraints/itc_shift.sdc
 export ITC_SCAN_EN_FREE = 1
 
 # Libraries and corners
@@ -64,8 +65,9 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITC_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ITC_ROOT)/flow/place_report.tcl
 
-# Wire parasitics, with clock wires on M5 and resistance on M8 and M9
-override export SET_RC_TCL = $(ITC_ROOT)/flow/rc.tcl
+# Wire parasitics, with clock wires on M5 and resistance on M8 and M9. The flow reads
+# LAYER_PARASITICS_FILE in place of the platform's setRC.tcl at every stage.
+export LAYER_PARASITICS_FILE = $(ITC_ROOT)/flow/rc.tcl
 
 # Clock tree and repair
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -74,7 +76,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ITC_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# Routing and final views. The fake macros have no layout.
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(ITC_ROOT)/flow/global_route_report.tcl
+export POST_FILLCELL_TCL = $(ITC_ROOT)/flow/route_def.tcl
+
+# Final views. The fake macros have no layout.
+export POST_FINAL_REPORT_TCL = $(ITC_ROOT)/flow/final_timing.tcl
 export GDS_ALLOW_EMPTY = fake.*
 
 # Runs

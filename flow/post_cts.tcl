@@ -113,7 +113,9 @@ foreach bank {0 1 2 3} {
         $bank [rise_arrival [net_driver $root]] [llength $sinks] [mean [lmap sink $sinks {rise_arrival $sink}]] \
         [expr {[llength $taps] - 1}]]
 
-    # Put a leaf buffer beside each macro's clock pins, fed from the gate's output
+    # Put a leaf buffer beside each macro's clock pins, fed from the gate's output. The
+    # buffer and its net take different names, since the netlist readers refuse a cell
+    # that shares its name with a wire.
     set leaves {}
     set pins {}
     foreach {inst_name iterms} $macros {
@@ -121,7 +123,7 @@ foreach bank {0 1 2 3} {
         set leaf [odb::dbInst_create $block [$db findMaster [lindex $leaf_sizes 0]] "macro_clock_leaf_${bank}_[llength $leaves]"]
         $leaf setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $leaf setPlacementStatus PLACED
-        set leaf_net [odb::dbNet_create $block "macro_clock_leaf_${bank}_[llength $leaves]"]
+        set leaf_net [odb::dbNet_create $block "macro_clock_${bank}_[llength $leaves]"]
         $leaf_net setSigType CLOCK
         [$leaf findITerm A] connect $root
         [$leaf findITerm Y] connect $leaf_net
@@ -182,7 +184,23 @@ foreach clock {clk clk_mgmt} {
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold
+
+# Repair hold in scan shift as well. Both clocks there come from one source, so the
+# handshake paths from clk_mgmt to clk get a hold check that the functional mode
+# leaves out, and the late core tree fails it by up to 66 ps.
+read_sdc -mode shift $::env(ITC_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*]
+
+# Go back to the functional mode for the rest of the flow. Reading the shift mode
+# dropped the first one, and read_sdc -mode returns to the mode that was current, so
+# set_mode is needed too. The new mode has no corners in this session and is timed
+# again from the next stage, which reads the constraints written here.
+read_sdc -mode func $::env(ITC_SDC)
+set_mode func
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 

@@ -143,10 +143,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # Move the scan_out port from its tie-off to the last flop
+    # Drive the scan_out port from the last flop through an AND with scan_en. The port
+    # then stays low in functional operation, as the RTL ties it, and does not toggle.
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+    $gate setLocation {*}[[lindex $members end] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     $bterm disconnect
-    $bterm connect $previous
+    $bterm connect $gated
     puts "scan stitch: chain $chain has [expr {[llength $members] + ($chain == $chain_count - 1 ? [llength $mgmt_ordered] : 0)}] flops"
 }
 

@@ -213,7 +213,8 @@ if {$stage ne "floorplan"} {
     report pins [expr {$top_layer <= 7}] "pin layers up to M$top_layer (M7)"
 }
 
-# Follow a scan net to the next flop, latch or scan output, through buffers and inverters
+# Follow a scan net to the next flop, latch or scan output, through buffers, inverters
+# and the AND gates that hold the scan outputs low outside shift
 proc next_stage {net depth} {
     foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
@@ -234,7 +235,7 @@ proc next_stage {net depth} {
     if {$depth < 16} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB|CKINV|AND2x)} [[$inst getMaster] getName]]} {
                 set found [next_stage [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
                 if {[llength $found]} {
                     return $found

@@ -9,16 +9,11 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(IMAGE_DEF)
 
-# Draw macros and cell density without the power grid. The display controls act only
-# when the tool runs with -gui, offscreen where there is no display.
+# Draw macros, cells and signal wires without the power grid. The display controls act
+# only when the tool runs with -gui, offscreen where there is no display.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-
-# Show cell density in 4 um tiles, since single cells vanish at this width
-gui::set_heatmap Placement GridX 4
-gui::set_heatmap Placement GridY 4
-gui::set_heatmap Placement rebuild
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -1,0 +1,19 @@
+# Final timing
+
+# Read the extracted parasitics into each corner. A single read_spef leaves the fast
+# corner on the slow corner's values, which was seen to shift hold by several ps.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set report $::env(REPORTS_DIR)/6_final_timing.rpt
+set channel [open $report w]
+puts $channel "setup wns [worst_slack -max] tns [total_negative_slack -max]"
+puts $channel "hold wns [worst_slack -min] tns [total_negative_slack -min]"
+close $channel
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 20 -format end >> $report
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "final timing: [exec head -2 $report]"

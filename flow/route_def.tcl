@@ -1,0 +1,3 @@
+# Routed DEF
+
+write_def $::env(RESULTS_DIR)/5_route.def
