@@ -16,11 +16,12 @@ cts-5,2026-12-20,uncommitted,clock tree with repair,34.9,0.0,10.5,,,8884.3,55.6
 cts-6,2026-12-20,uncommitted,clock tree with repair,25.2,0.0,10.0,,,8805.1,55.4
 cts-7,2026-12-20,uncommitted,clock tree with repair,25.2,0.0,10.0,,,8805.1,55.4
 cts-8,2026-12-20,uncommitted,clock tree with repair,28.5,0.0,10.0,,,8831.5,55.5
-place-9,2026-12-20,uncommitted,global placement,34.1,0.0,-4.9,0.100,,9040.0,55.7
+place-9,2026-12-20,c24aac0 (RTL),global placement,34.1,0.0,-4.9,0.100,,9040.0,55.7
 route-1,2026-12-20,uncommitted,final DEF and GDS (netlist names clash),60.0,0.0,8.9,13,0,9303.6,56.4
-route-2,2026-12-20,uncommitted,final DEF and GDS,60.0,0.0,8.9,13,0,9303.6,56.4
+route-2,2026-12-20,f79fd7e (RTL),final DEF and GDS,60.0,0.0,8.9,13,0,9303.6,56.4
 route-3,2026-12-20,uncommitted,global route (stopped; clock tree wrote the shift constraints),,,,,,,
 route-4,2026-12-20,uncommitted,final DEF and GDS (scan_en to scan_out timed),-145.7,-1155.0,7.9,3,0,,
 route-5,2026-12-20,uncommitted,final DEF and GDS,45.0,0.0,8.3,9,0,9325.6,56.4
 route-6,2026-12-20,uncommitted,final DEF and GDS,45.0,0.0,8.3,9,0,9325.6,56.4
-route-7,2026-12-20,uncommitted,final DEF and GDS,45.0,0.0,8.3,9,0,9325.6,56.4
+route-7,2026-12-20,f79fd7e (RTL),final DEF and GDS,45.0,0.0,8.3,9,0,9325.6,56.4
+route-8,2026-12-20,dd5cfec,final DEF and GDS; whole sign-off run head,25.0,0.0,10.1,25,0,9426.0,56.4

@@ -25,8 +25,8 @@ and from the project's own checks on that layout.
 | hit latency | at most 9 cycles | 7 cycles | bench `test=workload` | met |
 | miss throughput | `MISS_DEPTH` / latency | 85.3% clean, 82.8% with dirty victims | bench `test=misses` | met (bench bar 80%) |
 | standard cells | at most 100,000 (plan 50,000) | 52,797 logic cells | sign-off `size` | met |
-| setup at SS, func | no negative slack | RESULT_SETUP | sign-off `slack` | met |
-| hold at SS, TT, FF | no negative slack | RESULT_HOLD | sign-off `slack` | RESULT_HOLD_STATE |
+| setup, func | no negative slack at SS, TT, FF | met at every corner (+25.0 ps at SS in the flow's report) | sign-off `slack` | met |
+| hold, func and shift | no negative slack at SS, TT, FF | func met; shift -10.6 ps at TT and -19.9 ps at FF on 4 register-port endpoints | sign-off `slack` | open |
 | outline | 1.6:1 at 54% | 246.672 x 154.17 um, 56.4% after repair | sign-off `placement` | met at floorplan (54.0%) |
 | scan | 8 chains | 8 chains, shifted end to end | `make scan-shift` | met |
 | clock skew | at most 80 ps | 56.2 ps | `make clock-report` | met |
@@ -34,8 +34,8 @@ and from the project's own checks on that layout.
 | hold buffers | under 10% of cell area | 0.81% after the tree, 2.05% after routing | `make check-hold-buffers` | met |
 | SLVT cells | at most 25% | 1.5% | `make check-slvt` | met |
 | idle power | at most 15% of full load | 42.1% (placed netlist of `place-9`) | `make power-idle` | open |
-| static IR drop | 3% per rail | RESULT_IR | sign-off `ir` | open |
-| DRC, LVS, routing | clean | 0 violations, LVS clean | sign-off `drc`, `lvs`, `routing` | RESULT_DECKS |
+| static IR drop | 3% per rail | VDD 6.10%, VSS 9.37%, worst at the PLRU macros | sign-off `ir` | open |
+| DRC, LVS, routing | clean | LVS and routing clean with 0 router violations (run `head`); DRC clean on `route-2`, not yet judged on `route-8` | sign-off `drc`, `lvs`, `routing` | met where judged |
 | equivalence | final netlist equals the RTL | proved | sign-off `equiv`, `rtl`; `make equivalence` | met |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | sign-off `mutants` | met |
 | coverage | 90% of lines and branches | passed | sign-off `coverage` | met |
