@@ -23,7 +23,7 @@ and the functional hold misses.
 Check          route-2             route-8
 =============  ==================  ==================
 bench          fail (stale row)    pass
-mutants        error               not finished (passed in CI)
+mutants        error               pass
 gatesim        fail                pass, 22 of 22
 rtl            fail                pass
 structure      fail                pass
@@ -32,10 +32,10 @@ power          error               pass
 ir             error               fail
 slack          fail                fail
 exceptions     fail                pass
-drc            pass                not finished
+drc            pass                pass
 =============  ==================  ==================
 
-Two items still fail::
+Two checks still fail, besides ``record``::
 
     fail drop/VDD: 6.0998 % (at most 3), 38.4 mV at g_bank[1].u_bank.u_plru.u_macro
     fail drop/VSS: 9.3683 % (at most 3), 59 mV at g_bank[0].u_bank.u_plru.u_macro
@@ -54,6 +54,13 @@ ECO stage on the routed database.
 Not run
 -------
 
-``record`` has no row yet, since no whole run has passed. The run had not
-finished its DRC and mutants checks when this record was written, so it has
-no verdict line; the mutants check passed on the same RTL and bench in CI.
+``record`` has no row yet, since no whole run has passed. This run read no
+pending list, because its configuration lies outside ``signoff/``, so it ends
+in FAIL rather than OPEN::
+
+    SIGNOFF FAIL itc (not signed off): 26 passed; failed: ir, slack, record;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its main figures: setup slack +28.6 ps at SS in func, hold +10.8 ps at FF in
+func, 54,278 logic cells, 9,354 um2 of standard cells, 91.5 mW in the workload
+(86.2 mW of it the macro estimates), IR drop 9.37% at VSS.

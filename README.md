@@ -9,7 +9,8 @@ It is taken flat to GDS in ASAP7 at 850 MHz.
 
 ![Routed layout: way macros in rows on the north and south edges, logic in the central band](doc/layout.png)
 
-**Status: not signed off.** The design is routed to GDS and the whole sign-off has run on it. Static IR drop at the
+**Status: not signed off.** The design is routed to GDS, and the whole sign-off on it ended `SIGNOFF FAIL` with 26
+checks passed and ir, slack and record failed. Static IR drop at the
 memories, hold in scan shift at the fast corners and idle power miss their targets, and each miss is listed in
 `signoff/pending` with its figure. RTL freeze has not been declared.
 
@@ -24,8 +25,8 @@ and from the project's own checks on that layout.
 | hit throughput | at least 850 M/s | 850.3 M/s | bench `test=workload` | met |
 | hit latency | at most 9 cycles | 7 cycles | bench `test=workload` | met |
 | miss throughput | `MISS_DEPTH` / latency | 85.3% clean, 82.8% with dirty victims | bench `test=misses` | met (bench bar 80%) |
-| standard cells | at most 100,000 (plan 50,000) | 52,797 logic cells | sign-off `size` | met |
-| setup, func | no negative slack at SS, TT, FF | met at every corner (+25.0 ps at SS in the flow's report) | sign-off `slack` | met |
+| standard cells | at most 100,000 (plan 50,000) | 54,278 logic cells (52,009 at first synthesis) | sign-off `size` | met |
+| setup, func | no negative slack at SS, TT, FF | met at every corner, +28.6 ps at SS | sign-off `slack` | met |
 | hold, func and shift | no negative slack at SS, TT, FF | func met; shift -10.6 ps at TT and -19.9 ps at FF on 4 register-port endpoints | sign-off `slack` | open |
 | outline | 1.6:1 at 54% | 246.672 x 154.17 um, 56.4% after repair | sign-off `placement` | met at floorplan (54.0%) |
 | scan | 8 chains | 8 chains, shifted end to end | `make scan-shift` | met |
@@ -35,7 +36,7 @@ and from the project's own checks on that layout.
 | SLVT cells | at most 25% | 1.5% | `make check-slvt` | met |
 | idle power | at most 15% of full load | 42.1% (placed netlist of `place-9`) | `make power-idle` | open |
 | static IR drop | 3% per rail | VDD 6.10%, VSS 9.37%, worst at the PLRU macros | sign-off `ir` | open |
-| DRC, LVS, routing | clean | LVS and routing clean with 0 router violations (run `head`); DRC clean on `route-2`, not yet judged on `route-8` | sign-off `drc`, `lvs`, `routing` | met where judged |
+| DRC, LVS, routing | clean | DRC, LVS and routing clean, 0 router violations | sign-off `drc`, `lvs`, `routing` | met |
 | equivalence | final netlist equals the RTL | proved | sign-off `equiv`, `rtl`; `make equivalence` | met |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | sign-off `mutants` | met |
 | coverage | 90% of lines and branches | passed | sign-off `coverage` | met |
