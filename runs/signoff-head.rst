@@ -51,12 +51,13 @@ after the tree left four of them. Both stand in ``signoff/pending``, and
 neither fix has been tried: the next steps are a denser macro grid and an
 ECO stage on the routed database.
 
-Not run
+Verdict
 -------
 
-``record`` has no row yet, since no whole run has passed. This run read no
-pending list, because its configuration lies outside ``signoff/``, so it ends
-in FAIL rather than OPEN::
+``record`` has no row yet, since no whole run has passed. The run applied
+none of the rows in ``signoff/pending``, which name ir, slack and record, most
+likely because its configuration lay in ``build/``, so it ends in FAIL rather
+than OPEN::
 
     SIGNOFF FAIL itc (not signed off): 26 passed; failed: ir, slack, record;
       not applicable: frozen, antenna, rebuilt, levels, faults
