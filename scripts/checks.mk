@@ -105,10 +105,10 @@ check-cases-own:
 	$(call expect_miss,clock_report,skew,tests/cases/clock_skewed.def,CHECK_DEF=tests/cases/clock_skewed.def \
 		CHECK_SDC=tests/cases/clock_skewed.sdc CLOCK_REPORT=$(OWN_CASES_DIR)/clock_skewed.txt \
 		$(OWN_OPENROAD) scripts/clock_report.tcl)
-	$(call expect_miss,check_latency,latency,tests/cases/latency_missing.log,\
-		scripts/check_latency.sh tests/cases/latency_missing.log)
-	$(call expect_miss,check_latency,latency,tests/cases/latency_slow.log,\
-		scripts/check_latency.sh tests/cases/latency_slow.log)
+	$(call expect_miss,check_latency,latency,tests/cases/latency_missing.txt,\
+		scripts/check_latency.sh tests/cases/latency_missing.txt)
+	$(call expect_miss,check_latency,latency,tests/cases/latency_slow.txt,\
+		scripts/check_latency.sh tests/cases/latency_slow.txt)
 	$(call expect_miss,xprop_reset,xprop,tests/cases/xprop_no_reset.f,\
 		XPROP_SIM='$(call sim_four_state,$(OWN_CASES_DIR)/xprop/files.f,itc_reset_idle_tb,1,-f tests/cases/xprop_no_reset.f)' \
 		scripts/xprop_reset.sh $(OWN_CASES_DIR)/xprop)
@@ -120,7 +120,7 @@ check-cases-own:
 		tests/cases/scan_wrong_polarity.f)
 	@mkdir -p $(OWN_CASES_DIR)/power
 	@ln -sf $(abspath $(POWER_DIR))/workload.vcd $(OWN_CASES_DIR)/power/workload.vcd
-	$(call expect_miss,power_idle,idle,tests/cases/power_busy_idle.log,\
+	$(call expect_miss,power_idle,idle,tests/cases/power_busy_idle.txt,\
 		OPENROAD_COMMAND='$(OWN_OPENROAD)' scripts/power_idle.sh measure $(POWER_DIR)/placed.def $(OWN_CASES_DIR)/power \
-		tests/cases/power_busy_idle.log)
+		tests/cases/power_busy_idle.txt)
 	@echo "check-cases-own: every bad input failed on its item"
