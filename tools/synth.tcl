@@ -34,6 +34,12 @@ read_rtl -top itc {*}$parameters {*}$sources
 
 read_sdc -read_dir /opt/signoff $::env(ITC_SDC)
 
+# Gate the clock of the ungated units' enabled registers: ingress and egress queues, the
+# output register, the bank request registers and the command register. Their test enable
+# is tied to scan_en after the floorplan.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 \
+    {u_ingress.* u_egress.queue_* u_egress.merged_* u_egress.drop_* u_egress.out_* g_bank*.u_bank.request_* u_cmd.command*}
+
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 synthesize -stages $out_dir/stages
@@ -43,3 +49,4 @@ report_cell_usage -flat
 report_checks -path_count 10
 
 write_netlist $out_dir/itc.v
+write_hints $out_dir/hints

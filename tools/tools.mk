@@ -6,7 +6,7 @@ LAYOUT_EXE = /usr/local/bin/laypnr
 define run_synthesis
 	@echo "synthesis: $(words $(RTL_FILES)) RTL files, MISS_DEPTH=$(MISS_DEPTH)"
 	@mkdir -p $(SYNTH_DIR)
-	@rm -rf $(SYNTH_DIR)/stages
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	ITC_SDC=$(FUNC_SDC) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 		$(SYNTH_DIR) "$(MISS_DEPTH)" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -28,7 +28,7 @@ endef
 
 # Prove the placed netlist equal to the RTL
 define run_equivalence
-	tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(SYNTH_DIR)/stages $(PLACED_NETLIST)
+	tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(SYNTH_DIR)/hints $(PLACED_NETLIST)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		tail -5 eqcheck.log; exit $$status
 endef
