@@ -72,8 +72,9 @@ Units
      - ``clk_mgmt`` and gated ``clk``
      - register port, its handshake across the clocks, registers, counters and error records
 
-The request register and lock copy of each bank, the ingress and the egress stay on the ungated clock, so that a
-request can arrive at a bank whose gate is closed.
+The request register and lock copy of each bank, the ingress and the egress stay outside the coarse gates, so that
+a request can arrive at a bank whose gate is closed. Their load-enabled registers get fine gates from synthesis
+(see Clocks).
 
 Keys and memories
 -----------------
@@ -258,7 +259,15 @@ Clocks
 test enable on ``scan_en``) sit near the root: one for each bank, covering its gated flops, four way macros and its
 PLRU macro, one for the miss engine and one for the command processor. Each unit raises its gate's enable one cycle
 ahead of work from its own registered state. The collection table is gated in groups of eight entries and the
-register file by its writes and counter events. Synthesis may add fine gates on other load enables.
+register file by its writes and counter events.
+
+Outside the coarse gates, synthesis turns the load enables of the ingress queue, the egress queue and output
+register, each bank's request register and the command register into fine gates (ICGx1, at least four bits a
+gate), about 190 gates for 1,060 bits. Idle power needs them: without them these flops stay clocked with no
+traffic, at about 0.9 uW each at SS, which alone is a third of full-load standard-cell power. Synthesis ties the
+test enable of these gates low, and the scan swap after the floorplan moves it to ``scan_en`` so that the chains
+shift through them. Only the lock copies, the queue counts and credits and the synchronizers (about 120 flops)
+remain clocked in idle.
 
 The 20 macros have 24 clock pins, since each PLRU macro has a read and a write clock. The macro clock pins hang on
 their bank's gated branch and arrive 30 to 40 ps before that branch's flops, within the skew limit of 80 ps, so

@@ -40,3 +40,33 @@ foreach inst [$block getInsts] {
     }
 }
 puts "scan swap: $swapped flops replaced"
+
+# Tie the test enable of every synthesized clock gate to scan_en. Synthesis ties it low,
+# which would stop the clock of the gated flops while the chains shift.
+set hooked 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    if {$net eq "NULL"} {
+        error "clock gate [$inst getName] has an open SE pin"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getMaster]
+        }
+    }
+    if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+        error "clock gate [$inst getName] has SE on [$net getName], which is no tie-low net"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr hooked
+}
+puts "scan swap: $hooked synthesized clock gates take scan_en"
