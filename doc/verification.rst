@@ -136,7 +136,8 @@ A run stops at its first failure. Add ``+keep_going`` to see up to 20 failures, 
    * - ``+test=misses``
      - 480 misses to distinct sets with a fixed memory latency, 200 misses that each evict a dirty entry, one
        key at full rate behind a 300-cycle read, and the replacement order in eight sets of every bank (one set
-       for each tree group of a PLRU row), with dirty victims and exact accesses
+       for each tree group of a PLRU row), with dirty victims and exact accesses, and twelve dirty victims queued
+       behind a stalled write channel, each of which must reach memory with its own mapping
    * - ``+test=commands``
      - illegal commands, keys out of range and error responses (a failed MAPTI write on a cached key included),
        SYNC ordering under a full-rate stream, random commands under traffic, the review cases R1, R2, R5 and

@@ -191,6 +191,7 @@
       case_5_dirty_victims();
       case_r3_waiter_bound();
       misses_replacement_order();
+      misses_victims_behind_stalled_writes();
       flush_and_check("misses");
     endtask
 
@@ -1293,6 +1294,72 @@
         prefill(background, "write queue lookups");
       end
       note($sformatf("write_queue: %0d keys written in order", serial));
+      mem.set_latency(10, 30, 10, 30);
+    endtask
+
+    localparam int STALLED_VICTIMS = 12;
+
+    // Dirty victims wait in the writeback slots while the write channel is stalled, after a DISCARD wrote an
+    // invalid entry. Each must still be written back with its own valid entry, whichever slot holds it.
+    static task misses_victims_behind_stalled_writes();
+      key_t dirty[$];
+      key_t fresh[$];
+      key_t discarded;
+      longint reads;
+      longint writes;
+      int waited;
+
+      note($sformatf("victims_behind_stalled_writes: %0d dirty victims queue while the AXI ready inputs are low",
+                     STALLED_VICTIMS));
+      empty_cache("stalled writes setup");
+      reg_write(REG_WAY_LOCK, 32'hE);
+      mem.set_latency(4, 12, 4, 12);
+
+      // Make one entry dirty in each of twelve sets
+      for (int i = 0; i < STALLED_VICTIMS; i++)
+        dirty.push_back(new_key(i % 4, 232 + i / 4));
+      prefill(dirty, "stalled writes fill");
+      foreach (dirty[i])
+        movi(dirty[i], 6'((model.current(dirty[i]).coll + 1) % mapped_collections));
+
+      // End the commands with a write of an invalid entry
+      discarded = new_key(0, 240);
+      discard(discarded);
+      sync();
+      wait_commands("stalled writes commands");
+      drain("stalled writes commands");
+
+      // Start the misses, then stall the AXI ready inputs before the first read data returns
+      for (int i = 0; i < STALLED_VICTIMS; i++)
+        fresh.push_back(new_key(key_bank(dirty[i]), key_set(dirty[i])));
+      mem.set_latency(60, 60, 4, 12);
+      reads = mem.reads_accepted;
+      writes = mem.writes_accepted;
+      foreach (fresh[i])
+        offer(fresh[i]);
+      waited = 0;
+      while (mem.reads_accepted - reads < STALLED_VICTIMS && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      expect_equal("reads accepted before the stall", mem.reads_accepted - reads, STALLED_VICTIMS);
+      mem.ready_mode = mem.READY_RANDOM;
+      mem.ready_percent = 0;
+
+      // Hold the stall until every fill has queued its victim
+      wait_cycles(250);
+      expect_equal("writes accepted during the stall", mem.writes_accepted - writes, 0);
+      mem.ready_mode = mem.READY_ALWAYS;
+      mem.ready_percent = 70;
+      drain("stalled writes");
+
+      // Compare every victim's table entry with its dirty mapping
+      expect_equal("victim writebacks after the stall", mem.writes_accepted - writes, STALLED_VICTIMS);
+      foreach (dirty[i])
+        if (entry_mapping(mem.peek(model.address(dirty[i]))) != model.current(dirty[i]))
+          fail($sformatf("stalled writes: victim 0x%09h (victim %0d) left table entry 0x%032h", dirty[i], i,
+                         mem.peek(model.address(dirty[i]))));
+      reg_write(REG_WAY_LOCK, 32'h0);
       mem.set_latency(10, 30, 10, 30);
     endtask
 
