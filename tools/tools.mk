@@ -18,6 +18,17 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
 	OPENROAD_EXE=$(LAYOUT_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
 
+# Repair the routed database. The script reads 5_3_fillcell.odb and writes 5_route.odb,
+# 5_route.def and 5_eco.rpt, or 5_eco-failed.odb and 5_eco-failed.rpt.
+define run_eco
+	@mkdir -p $(LOGS)
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		ITC_SDC=$(abspath $(FUNC_SDC)) ITC_SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+		$(LAYOUT_EXE) -exit -no_splash -threads 4 flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
+		|| { grep "^eco:" $(LOGS)/5_4_eco.log; tail -5 $(LOGS)/5_4_eco.log; exit 1; }
+	@grep "^eco:\|^vt recovery:" $(LOGS)/5_4_eco.log
+endef
+
 # Write the reference model of the RTL for equivalence
 define run_reference
 	@mkdir -p $(EQ_DIR)/inputs
