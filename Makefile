@@ -4,6 +4,8 @@ STAMPS = build/stamps
 SYNTH_DIR = build/synth
 LAYOUT_DIR = $(abspath build/flow)
 RESULTS = $(LAYOUT_DIR)/results/asap7/itc/base
+REPORTS = $(LAYOUT_DIR)/reports/asap7/itc/base
+LOGS = $(LAYOUT_DIR)/logs/asap7/itc/base
 EQ_DIR = $(realpath build)/equivalence
 EARLY_DIR = build/signoff/early
 CI_DIR = build/signoff/ci
@@ -25,6 +27,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/macros.tcl flow/pins.tcl flow/pdn.tcl flo
 PLACE_INPUTS = flow/scan_stitch.tcl flow/place_report.tcl
 CTS_INPUTS = flow/cts_prepare.tcl flow/post_cts.tcl $(SHIFT_SDC)
 ROUTE_INPUTS = flow/global_route_report.tcl flow/route_def.tcl
+ECO_INPUTS = flow/eco.tcl flow/vt_recover.tcl $(FUNC_SDC) $(SHIFT_SDC)
 FINAL_INPUTS = flow/final_timing.tcl
 
 include tools/tools.mk
@@ -32,7 +35,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include scripts/checks.mk
 
-.PHONY: views signoff synth floorplan place cts route final equivalence early image check-floorplan check-cases ci FORCE
+.PHONY: views signoff synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE
 
 # Write a stage's input hash, touching it only when the content changed
 define stamp
@@ -111,11 +114,21 @@ $(RESULTS)/5_route.def: $(STAMPS)/route.hash
 	@echo "route: global route, detailed route and fill cells"
 	$(LAYOUT_FLOW) do-route
 
+# Threshold recovery and hold repair on the routed database
+eco: $(REPORTS)/5_eco.rpt
+
+$(STAMPS)/eco.hash: $(RESULTS)/5_route.def FORCE
+	$(call stamp,$(STAMPS)/route.hash $(ECO_INPUTS))
+
+$(REPORTS)/5_eco.rpt: $(STAMPS)/eco.hash
+	@echo "eco: threshold recovery and hold repair on the routed database"
+	$(run_eco)
+
 # Final DEF, netlist and GDS
 final: $(RESULTS)/6_final.gds
 
-$(STAMPS)/final.hash: $(RESULTS)/5_route.def FORCE
-	$(call stamp,$(STAMPS)/route.hash $(FINAL_INPUTS))
+$(STAMPS)/final.hash: $(REPORTS)/5_eco.rpt FORCE
+	$(call stamp,$(STAMPS)/eco.hash $(FINAL_INPUTS))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 	@echo "final: reports, DEF, netlist and GDS"
@@ -177,9 +190,17 @@ views: $(RESULTS)/6_final.gds
 	done
 	$(MAKE) --no-print-directory clock-report OWN_CTS_DEF=$(RESULTS)/6_final.def CLOCK_REPORT_FILE=$(VIEWS_DIR)/clock_report.txt
 
-# Every level from a clean checkout to GDS, then the sign-off command and the own checks
+# Every level from a clean checkout to GDS, then the sign-off command and the own checks. The
+# whole sign-off needs about 30 GB at four jobs. Give SIGNOFF_FLAGS=--record to renew
+# runs/signoff.csv. The own checks run even when the sign-off fails, and the target fails
+# if either does.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+
 signoff: views
-	signoff run signoff/itc.toml -j 8
-	$(MAKE) --no-print-directory sim
-	$(MAKE) --no-print-directory own-checks OWN_PLACED_DEF=$(RESULTS)/6_final.def OWN_PLACED_NETLIST=$(RESULTS)/6_final.v \
-		OWN_ROUTE_DEF=$(RESULTS)/5_route.def
+	@status=0; \
+	signoff run signoff/itc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory sim || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_PLACED_DEF=$(RESULTS)/6_final.def \
+		OWN_PLACED_NETLIST=$(RESULTS)/6_final.v OWN_ROUTE_DEF=$(RESULTS)/5_route.def || status=1; \
+	exit $$status
