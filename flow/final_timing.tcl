@@ -6,6 +6,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# Hold scan_en low, as the functional mode of sign-off does. The flow leaves it free for
+# repair, and its paths at the functional clock mean nothing once the design is built.
+set_case_analysis 0 [get_ports scan_en]
+
 set report $::env(REPORTS_DIR)/6_final_timing.rpt
 set channel [open $report w]
 puts $channel "setup wns [worst_slack -max] tns [total_negative_slack -max]"

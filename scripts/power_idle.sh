@@ -64,7 +64,9 @@ measure)
 
     # Cut one VCD for each window
     # The timer reads no time window, so each window is written as a VCD of its own that
-    # starts with every value as it stood at the window's start.
+    # starts with every value as it stood at the window's start. Its times count from the
+    # window's start, because the timer takes a net's time high from zero, which gave a
+    # constant high net a duty above one and state-dependent leakage far above the library's.
     timescale_ps=$(awk '/\$timescale/ { getline line; $0 = $0 " " line; if (match($0, /1 *ps/)) print 1; else if (match($0, /1 *ns/)) print 1000; exit }' "$dir/workload.vcd")
     [ -n "$timescale_ps" ] || fail activity "the VCD has a time unit other than 1 ps or 1 ns"
     windows=""
@@ -82,7 +84,7 @@ measure)
             time = substr($0, 2) + 0
             if (state == "before" && time >= begin) {
                 for (line = 1; line <= lines; line++) print header[line] > file
-                printf "#%d\n$dumpvars\n", begin > file
+                printf "#0\n$dumpvars\n" > file
                 for (id in value) {
                     if (length(value[id]) == 1) print value[id] id > file
                     else print value[id] " " id > file
@@ -91,14 +93,14 @@ measure)
                 state = "inside"
             }
             if (state == "inside" && time > stop) {
-                print "#" stop > file
+                print "#" (stop - begin) > file
                 close(file)
                 slot += 3
                 if (slot > count) exit
                 begin = field[slot]; stop = field[slot + 1]; file = field[slot + 2]
                 state = "before"
             }
-            if (state == "inside" && time > begin) print > file
+            if (state == "inside" && time > begin) print "#" (time - begin) > file
             next
         }
         /^[01xzXZ]/ { value[substr($0, 2)] = substr($0, 1, 1); if (state == "inside") print > file; next }
