@@ -303,7 +303,26 @@ Floorplan
 ---------
 
 The die is a rectangle 1.6 times as wide as tall, sized for 54% utilization from the macros (11,644 um2) and the
-synthesized cells with scan.
+synthesized cells with scan. The outline is fixed at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 246.672 x 154.17 um (38,029 um2)
+   * - core
+     - 244.512 x 152.01 um (37,168 um2), 1.08 um inside the die
+   * - width over height
+     - 1.600
+   * - standard cells at the floorplan, with scan and taps
+     - 8,575 um2
+   * - utilization at the floorplan
+     - 54.4%
+
+Synthesis with the fine clock gates gives 7,370 um2 of standard cells, and the scan swap adds 0.073 um2 to each of
+the 11,264 flops.
 
 The way macros (16.72 x 42.0 um) stand in rows against the north edge (banks 0 and 1) and the south edge (banks 2
 and 3). Their pins are on one vertical side, so neighbours are mirrored in pairs to face a shared pin channel. The
@@ -324,3 +343,9 @@ The plan estimates 50,000 standard cells. Cells are counted at the first synthes
 8 to 24 to come nearest that size. One miss entry with its writeback slot is a few hundred cells, so the range moves
 the count by a few percent either way, and a larger difference corrects the planned size instead. The locked ceiling
 is 100,000 cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 84d746d. From then on an RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit message, and CI runs coverage and mutants on it.

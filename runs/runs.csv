@@ -25,3 +25,6 @@ route-5,2026-12-20,uncommitted,final DEF and GDS,45.0,0.0,8.3,9,0,9325.6,56.4
 route-6,2026-12-20,uncommitted,final DEF and GDS,45.0,0.0,8.3,9,0,9325.6,56.4
 route-7,2026-12-20,f79fd7e (RTL),final DEF and GDS,45.0,0.0,8.3,9,0,9325.6,56.4
 route-8,2026-12-20,dd5cfec,final DEF and GDS; whole sign-off run head,25.0,0.0,10.1,25,0,9426.0,56.4
+route-9,2026-12-20,0c14401,final DEF and GDS (fine clock gates),32.0,0.0,9.5,45,0,9276.0,56.0
+route-10,2026-12-20,8853e6b and uncommitted repair stage,final DEF and GDS (denser grid; repair stage without limit guard),-77.4,-2465.3,10.7,60,0,9299.0,56.0
+route-11,2026-12-20,0fdf1d0,final DEF and GDS (repair stage with limit guard),1.0,0.0,10.7,60,0,9299.0,56.0
