@@ -16,13 +16,13 @@ idle; 1,205 flops outside them stayed clocked at about 0.9 uW each at SS
 ICGx1 gates, and the scan swap moves their test enable to ``scan_en``.
 Equivalence of the placed netlist with the RTL passes with the gating hints.
 
-======================================  =========  ===========
-placed netlist, SS                      ``place-9``  ``route-9``
-======================================  =========  ===========
-full load, standard cells               3.196 mW   2.659 mW
-idle, standard cells                    1.345 mW   0.596 mW
-idle share                              42.1%      22.4%
-======================================  =========  ===========
+=========================  ===========  ===========
+placed netlist, SS         ``place-9``  ``route-9``
+=========================  ===========  ===========
+full load, standard cells  3.196 mW     2.659 mW
+idle, standard cells       1.345 mW     0.596 mW
+idle share                 42.1%        22.4%
+=========================  ===========  ===========
 
 On the routed layout the clock tree adds its running part to both windows.
 
