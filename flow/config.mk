@@ -70,9 +70,7 @@ export POST_GLOBAL_PLACE_TCL = $(ITC_ROOT)/flow/place_report.tcl
 export LAYER_PARASITICS_FILE = $(ITC_ROOT)/flow/rc.tcl
 
 # Clock tree and repair
-# The tree takes no BUFx12f. The trunk that runs in idle, from the root to the clock gates
-# and the ungated flops, used 65 of them, which alone drew 0.41 mW of the 0.93 mW idle power.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(ITC_ROOT)/flow/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ITC_ROOT)/flow/post_cts.tcl

@@ -79,6 +79,84 @@ proc spread {values} {
     return [list [lindex $values 0] [lindex $values end]]
 }
 
+# Find whether a clock net leads to one of the six coarse gates, behind which lie the
+# deepest branches of the tree
+proc feeds_coarse_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUF} $master]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL" && [feeds_coarse_gate [$output getNet]]} {
+                return 1
+            }
+        } elseif {[string match ICG* $master] &&
+                [regexp {^(g_bank\\?\[\d\\?\]\.u_gate|u_gate_miss|u_gate_cmd)\.} [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Collect the buffers of the part of the tree that runs in idle, below one net
+proc running_buffers {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend buffers {*}[running_buffers [$output getNet]]
+            }
+        }
+    }
+    return $buffers
+}
+
+# Shrink the running buffers that lead to no coarse gate. They feed only the fine gates
+# and the ungated flops, which sit earlier than the banks, and in idle their BUFx12f took
+# 0.41 mW of 0.93 mW. Each takes the smallest size that keeps the slew at its loads under
+# 45 ps at the slow corner.
+set clock_slew_limit 45.0
+set shrunk [dict create]
+foreach buffer [running_buffers [[$block findBTerm clk] getNet]] {
+    set output_net [[$buffer findITerm Y] getNet]
+    if {[feeds_coarse_gate $output_net]} {
+        continue
+    }
+    set original [$buffer getMaster]
+    foreach size {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+        if {[$original getName] eq $size} {
+            break
+        }
+        $buffer swapMaster [$db findMaster $size]
+        set worst 0.0
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set worst [expr {max($worst, [get_property [timing_pin $iterm] slew_max])}]
+            }
+        }
+        if {$worst <= $clock_slew_limit} {
+            break
+        }
+        $buffer swapMaster $original
+    }
+    if {[[$buffer getMaster] getName] ne [$original getName]} {
+        dict incr shrunk "[$original getName] to [[$buffer getMaster] getName]"
+    }
+}
+estimate_parasitics -placement
+dict for {change count} $shrunk {
+    puts "clock tree: $count running buffers $change"
+}
+
 # Hang each bank's macro clock pins on the output of its gate, 30 to 40 ps ahead of the bank's
 # flops, so that the macro inputs keep their 50 ps of hold. The flops sit three buffers below
 # the gate. Each macro gets an LVT leaf buffer beside its clock pins, because the pins load
