@@ -28,3 +28,5 @@ route-8,2026-12-20,dd5cfec,final DEF and GDS; whole sign-off run head,25.0,0.0,1
 route-9,2026-12-20,0c14401,final DEF and GDS (fine clock gates),32.0,0.0,9.5,45,0,9276.0,56.0
 route-10,2026-12-20,8853e6b and uncommitted repair stage,final DEF and GDS (denser grid; repair stage without limit guard),-77.4,-2465.3,10.7,60,0,9299.0,56.0
 route-11,2026-12-20,0fdf1d0,final DEF and GDS (repair stage with limit guard),1.0,0.0,10.7,60,0,9299.0,56.0
+route-12,2026-12-20,1611a10,final DEF and GDS (tree without BUFx12f; trial),11.2,0.0,,,0,,
+route-13,2026-12-20,c86476f,final DEF and GDS (running clock buffers shrunk),15.3,0.0,8.7,38,0,9277.0,56.0
