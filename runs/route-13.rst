@@ -31,8 +31,8 @@ routed layout, SS            ``route-11``  ``route-12``  ``route-13``
 full load, standard cells    5.687 mW      5.497 mW      5.544 mW
 idle, standard cells         0.931 mW      0.749 mW      0.783 mW
 idle share (limit 15%)       16.4%         13.6%         14.1%
-clock insertion (350 ps)     306.3 ps      357.2 ps      323.7 ps
-clock skew (80 ps)           56.2 ps       66.7 ps       72.0 ps
+clock insertion (350 ps)     310.1 ps      357.2 ps      323.7 ps
+clock skew (80 ps)           58.0 ps       66.7 ps       72.0 ps
 ===========================  ============  ============  ============
 
 The insertion and skew figures come from ``make clock-report`` on each
