@@ -114,10 +114,10 @@ check-cases-own:
 		scripts/xprop_reset.sh $(OWN_CASES_DIR)/xprop)
 	$(call take_copy,$(OWN_PLACED_NETLIST),$(OWN_CASES_DIR)/scan/placed.v,scan_shift)
 	$(call take_copy,$(OWN_PLACED_DEF),$(OWN_CASES_DIR)/scan/placed.def,scan_shift)
-	$(call expect_miss,scan_shift,shift,tests/cases/scan_wrong_polarity.f,\
+	$(call expect_miss,scan_shift,shift,tests/cases/scan_wrong_length.f,\
 		SCAN_SIM='$(call sim_gate,$(OWN_CASES_DIR)/scan/files.f,itc_scan_shift_tb,)' OPENROAD_COMMAND='$(OWN_OPENROAD)' \
 		scripts/scan_shift.sh $(OWN_CASES_DIR)/scan/placed.v $(OWN_CASES_DIR)/scan/placed.def $(OWN_CASES_DIR)/scan \
-		tests/cases/scan_wrong_polarity.f)
+		tests/cases/scan_wrong_length.f)
 	@mkdir -p $(OWN_CASES_DIR)/power
 	@ln -sf $(abspath $(POWER_DIR))/workload.vcd $(OWN_CASES_DIR)/power/workload.vcd
 	$(call expect_miss,power_idle,idle,tests/cases/power_busy_idle.txt,\

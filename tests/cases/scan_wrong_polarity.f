@@ -1,1 +1,0 @@
-+chain_invert_7=0
