@@ -21,7 +21,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 puts "check_hold_buffers: $stage: $def_file, [llength [$block getInsts]] instances"
 
 # Add up standard-cell area
-# Hold repair names each buffer it inserts hold<N>, which is how the buffers are found here.
+# Hold repair names each buffer it inserts hold<N>, and the routed-database repair names its
+# delay cells eco_hold<N>, which is how the buffers are found here.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -33,7 +34,7 @@ foreach inst [$block getInsts] {
     }
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {^(hold\d+|eco_hold\d*)$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
         dict incr hold_masters [$master getName]
@@ -50,7 +51,7 @@ if {$cell_area == 0.0} {
     exit 1
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
-set text [format "%s: %d hold buffers (named hold<N>), %.1f um2, %.2f%% of standard-cell area, limit under %.0f%%" \
+set text [format "%s: %d hold buffers (named hold<N> or eco_hold<N>), %.1f um2, %.2f%% of standard-cell area, limit under %.0f%%" \
     $stage $hold_count $hold_area $share $limit_pct]
 if {$share >= $limit_pct} {
     puts "check_hold_buffers: hold: $text: FAIL"
