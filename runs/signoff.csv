@@ -1,0 +1,23 @@
+name,figure,value
+itc,bench_cycles,7018
+itc,bench_hit_latency_cycles,7
+itc,bench_hit_mtps,850.3
+itc,bench_idle_end_ns,8253.76
+itc,bench_idle_start_ns,5901.76
+itc,bench_load_end_ns,4741.04
+itc,bench_load_start_ns,2389.04
+itc,bench_miss_dirty_per_cycle,0.1553
+itc,bench_miss_per_cycle,0.16
+itc,cell_area_um2,9205.27
+itc,core_area_um2,37168.3
+itc,die_area_um2,38029.4
+itc,excepted_endpoints,396
+itc,exceptions,6
+itc,hold_slack_ns,0.007262
+itc,max_delays_ns,1.176
+itc,period_ns,1.176
+itc,power_mw,90.5679
+itc,setup_slack_ns,0.024071
+itc,synth_cells,52218
+itc,timed_endpoints,48718
+itc,wire_length_um,563479

@@ -9,40 +9,56 @@ It is taken flat to GDS in ASAP7 at 850 MHz.
 
 ![Routed layout: way macros in rows on the north and south edges, logic in the central band](doc/layout.png)
 
-**Status: not signed off.** The design is routed to GDS, and the whole sign-off on it ended `SIGNOFF FAIL` with 26
-checks passed and ir, slack and record failed. Static IR drop at the
-memories, hold in scan shift at the fast corners and idle power miss their targets, and each miss is listed in
-`signoff/pending` with its figure. RTL freeze has not been declared.
+**Status: signed off.** `make signoff` in a clean checkout of commit `c86476f` rebuilt the
+design to GDS and ended `SIGNOFF PASS` (28 checks passed, 6 not applicable), and every one of the project's own
+checks passed on that layout. `signoff/pending` is empty. Two later commits change only the own checks: one bad
+input of the scan shift check had to be replaced, since it no longer failed on this layout, and the hold-buffer
+check now also counts the delay cells of the repair stage (`runs/signoff-route-13.rst`).**
+
+RTL freeze is declared at commit `84d746d`: from then on an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit message. The outline is fixed at 246.672 x 154.17 um (die area
+38,029 um2, 1.6:1, 54.4% utilization at the floorplan with scan); `doc/plan.rst` gives its derivation.
 
 ## Targets and results
 
-Bench figures come from `signoff run --only bench` on commit `2fa538e`. Layout figures come from the whole sign-off
-run `head` on the layout built from the RTL of commit `84d746d` (the RTL of `2fa538e`) with the flow of `dd5cfec`,
-and from the project's own checks on that layout.
+All layout figures come from one run of `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
+`c86476f` (run `route-13` in `runs/`), which rebuilt the design from the RTL to GDS, ran the whole sign-off
+(recorded in `runs/signoff.csv`) and the project's own checks. Bench figures come from that sign-off run.
 
-| target | limit | result | run | state |
+| target | limit | result | measured by | state |
 |---|---|---|---|---|
-| hit throughput | at least 850 M/s | 850.3 M/s | bench `test=workload` | met |
-| hit latency | at most 9 cycles | 7 cycles | bench `test=workload` | met |
-| miss throughput | `MISS_DEPTH` / latency | 85.3% clean, 82.8% with dirty victims | bench `test=misses` | met (bench bar 80%) |
-| standard cells | at most 100,000 (plan 50,000) | 54,278 logic cells (52,009 at first synthesis) | sign-off `size` | met |
-| setup, func | no negative slack at SS, TT, FF | met at every corner, +28.6 ps at SS | sign-off `slack` | met |
-| hold, func and shift | no negative slack at SS, TT, FF | func met; shift -10.6 ps at TT and -19.9 ps at FF on 4 register-port endpoints | sign-off `slack` | open |
-| outline | 1.6:1 at 54% | 246.672 x 154.17 um, 56.4% after repair | sign-off `placement` | met at floorplan (54.0%) |
-| scan | 8 chains | 8 chains, shifted end to end | `make scan-shift` | met |
-| clock skew | at most 80 ps | 56.2 ps | `make clock-report` | met |
-| clock insertion | at most 350 ps | 306.3 ps | `make clock-report` | met |
-| hold buffers | under 10% of cell area | 0.81% after the tree, 2.05% after routing | `make check-hold-buffers` | met |
-| SLVT cells | at most 25% | 1.5% | `make check-slvt` | met |
-| idle power | at most 15% of full load | 42.1% (placed netlist of `place-9`) | `make power-idle` | open |
-| static IR drop | 3% per rail | VDD 6.10%, VSS 9.37%, worst at the PLRU macros | sign-off `ir` | open |
-| DRC, LVS, routing | clean | DRC, LVS and routing clean, 0 router violations | sign-off `drc`, `lvs`, `routing` | met |
+| hit throughput | at least 850 M/s | 850.3 M/s | sign-off `bench`, `goals` | met |
+| hit latency | at most 9 cycles | 7 cycles | sign-off `goals`; `make check-latency` | met |
+| miss throughput | `MISS_DEPTH` / latency | 0.16 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | bench `test=misses` | met (bench bar 80%) |
+| standard cells | at most 100,000 (plan 50,000) | 52,218 at synthesis, 11,264 registers | sign-off `size` | met |
+| setup, func | no negative slack at SS, TT, FF | +24.1 / +185.3 / +262.9 ps | sign-off `slack` | met |
+| hold, func and shift | no negative slack at SS, TT, FF | func +33.3 / +17.7 / +9.5 ps, shift +33.3 / +17.7 / +7.3 ps | sign-off `slack` | met |
+| outline | 1.6:1 at 54% | 246.672 x 154.17 um, 54.4% at the floorplan, 56.3% routed | `make check-floorplan`; sign-off `placement` | met |
+| scan | 8 chains | 8 chains of 1,408 flops, shifted end to end on the final netlist | `make scan-shift` | met |
+| clock skew | at most 80 ps | 72.0 ps at the tree (own report), 58.8 ps extracted (sign-off) | `make clock-report`; sign-off `clocks` | met |
+| clock insertion | at most 350 ps | 323.7 ps | `make clock-report` | met |
+| hold buffers | under 10% of cell area | 0.91% after the tree, 2.16% after routing and repair | `make check-hold-buffers` | met |
+| SLVT cells | at most 25% | 0.5% | `make check-slvt` | met |
+| idle power | at most 15% of full load at SS | 14.1% (0.783 of 5.544 mW, routed netlist) | `make power-idle` | met |
+| static IR drop | 3% per rail at SS | VDD 2.02%, VSS 2.06% | sign-off `ir` | met |
+| power on the workload | none | 90.6 mW at SS, 86.2 mW of it in the memories | sign-off `power` | recorded |
+| DRC, LVS, routing | clean | clean, 0 router violations | sign-off `drc`, `lvs`, `routing` | met |
 | equivalence | final netlist equals the RTL | proved | sign-off `equiv`, `rtl`; `make equivalence` | met |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | sign-off `mutants` | met |
-| coverage | 90% of lines and branches | passed | sign-off `coverage` | met |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | sign-off `mutants` | met |
+| coverage | 90% of lines and branches | 99.04% of lines, 97.49% of branches | sign-off `coverage` | met |
+| control outputs after reset | never unknown | none unknown in 600 cycles | `make xprop-reset` | met |
 
-The macro timing views are typical only, so every path that touches a memory is an estimate. The idle-power figure
-comes from a gate-level run of the placed netlist before the clock tree, so it leaves out the tree's power.
+The macro timing views are typical only, so every path that touches a memory is an estimate. Idle and full-load
+power come from a gate-level run of the routed netlist with the workload test, the idle window being 2,000 cycles
+with the clock running and no traffic.
+
+Known limits of these results: the memories have typical timing views only, so paths through them are estimates;
+the DRC deck ran on 80 of the die's 400 windows, as the sign-off command chooses; three mutants survive (13, 103
+and 106), each argued to be invisible at the ports and registers but not proved so; the writeback slot's blocked
+state (`itc_miss_slot.v`, lines 60 to 86) is never reached by any run, since a command drains its set first; the
+routed-database repair reads setup from the router's extraction, which was up to 28 ps more pessimistic than
+sign-off's on an earlier layout; the macro clock lead (30 to 40 ps) is set and checked on the tree before routing
+only.
 
 ## Building
 
@@ -56,12 +72,16 @@ command's early check on the placed design, and the floorplan check. `.ci/run` i
 | `make sim` | every testbench run in Verilator |
 | `make sim-four-state` | every testbench run in the four-state simulator |
 | `make model` | the two protocol models (needs rumur, outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, into `build/` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow, stage by stage, into `build/` |
 | `make equivalence` | the placed netlist against the RTL |
 | `make early` | the sign-off command's early check of the placed design |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and the clock report |
 | `make own-checks` | the project's checks of the targets that the sign-off command does not measure |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks (about 2 hours) |
+
+Each stage redoes itself when the content of its inputs changes. The `eco` stage works on the routed database: it
+moves logic cells with setup slack to a higher threshold and puts delay cells where hold in either mode is under
+10 ps at TT or FF.
 
 The project needs the installed `signoff` command, which is its sign-off, OpenROAD-flow-scripts with the ASAP7
 platform, Verilator and OpenROAD. The tools that run synthesis, layout, simulation and equivalence, with their
@@ -70,11 +90,12 @@ and is not committed; make it a link to a roomy folder.
 
 ## Documents
 
-- `doc/plan.rst`: the design plan, with the pipeline, credits, clocking and floorplan
+- `doc/plan.rst`: the design plan, with the pipeline, credits, clocking, floorplan, outline and RTL freeze
 - `doc/interface.rst`: the ports, commands, table format, registers and resets
 - `doc/integration.rst`: integration notes and hand-off views
 - `doc/design_review.rst`: the review findings with their fixes and covering tests
 - `doc/verification.rst`: the testbench runs and what each checks
 - `model/README.rst`: the protocol models and what they leave out
-- `runs/`: the table of layout runs and a record of each run that decided something
+- `runs/`: the table of layout runs, a record of each run that decided something, and `signoff.csv`
+- `runs/signoff-route-13.rst`: excerpts of the whole sign-off and own-check reports of the recorded run
 - `signoff/pending`: every open item with its figure
