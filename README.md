@@ -11,9 +11,9 @@ It is taken flat to GDS in ASAP7 at 850 MHz.
 
 **Status: signed off.** `make signoff` in a clean checkout of commit `c86476f` rebuilt the
 design to GDS and ended `SIGNOFF PASS` (28 checks passed, 6 not applicable), and every one of the project's own
-checks passed on that layout. `signoff/pending` is empty. Two later commits change only the own checks: one bad
-input of the scan shift check had to be replaced, since it no longer failed on this layout, and the hold-buffer
-check now also counts the delay cells of the repair stage (`runs/signoff-route-13.rst`).**
+checks passed on that layout. `signoff/pending` is empty. Later commits change only documents and two own checks:
+one bad input of the scan shift check had to be replaced, since it no longer failed on this layout, and the
+hold-buffer check now also counts the delay cells of the repair stage (`runs/signoff-route-13.rst`).
 
 RTL freeze is declared at commit `84d746d`: from then on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. The outline is fixed at 246.672 x 154.17 um (die area
