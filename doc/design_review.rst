@@ -67,17 +67,19 @@ result is in the README's table of results.
      - About 1,700 flops stay ungated with only six coarse gates, which gives 17 to 22% of full-load power at idle.
      - high
      - The collection table is gated in groups of eight entries and the register file by its writes and counter
-       events. LVT and SLVT cells are used only where timing needs them.
-     - Idle and full-load power at SS of the placed netlist (``make power-idle``): idle is 42.1% of full load,
-       so the limit of 15% is not met yet.
+       events. Synthesis gates the load enables outside the coarse gates (190 fine gates). The routed-database
+       repair moves cells with setup slack to a higher threshold, and the running part of the clock tree that
+       leads to no coarse gate is built of small buffers.
+     - Idle and full-load power at SS of the routed netlist (``make power-idle``, run ``route-13``): idle is
+       14.1% of full load.
    * - R10
      - An RVT clock tree from the south edge reaches the north row with about 405 ps of insertion, over the 350 ps
        limit, and the macros have 24 clock pins, not 20.
      - medium
      - LVT clock cells, clock nets on M5 and above, and the north row flipped so that every macro's clock end
        faces the central band.
-     - Clock report after the tree (``make clock-report``): 306 ps of insertion and 56 ps of skew over
-       11,197 clock pins, macros included.
+     - Clock report after the tree (``make clock-report``, run ``route-13``): 323.7 ps of insertion and
+       72.0 ps of skew over 11,197 clock pins, macros included.
    * - R11
      - 50,000 cells do not fit a 215 x 135 um die at 54% next to 11,644 um2 of macros.
      - medium
@@ -87,8 +89,8 @@ result is in the README's table of results.
      - Hold into 1,424 macro inputs can use the whole hold-buffer budget of 10% of cell area.
      - medium
      - Macro clock pins arrive 30 to 40 ps before their bank's flops, and hold repair may use the HB delay cells.
-     - Hold-buffer area (``make check-hold-buffers``): 0.81% of cell area after clock-tree repair and 2.05%
-       after routing.
+     - Hold-buffer area (``make check-hold-buffers``, run ``route-13``): 0.91% of cell area after clock-tree
+       repair and 2.16% after routing and the routed-database repair.
    * - R13
      - A registered ready input sends one transfer twice.
      - high
