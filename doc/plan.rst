@@ -274,6 +274,11 @@ their bank's gated branch and arrive 30 to 40 ps before that branch's flops, wit
 that hold into the macro inputs needs fewer buffers. Clock buffers and gates are LVT, and clock nets run on M5 and
 above to keep insertion under 350 ps from the south edge to the north row.
 
+The part of the tree that runs in idle, from the root to the clock gates and the ungated flops, sets most of the
+idle power. After the tree is built, each of its buffers that leads to none of the six coarse gates takes the
+smallest size that keeps the slew at its loads under 45 ps at SS, while the trunk to the coarse gates keeps the
+strong buffers that the banks' insertion needs.
+
 ``clk_mgmt`` has a small tree of its own for the management side of the register port.
 
 Resets
