@@ -33,10 +33,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name ways -voltage_domains CORE -macro -cells fakeram_256x64 -halo 2.0
 add_pdn_stripe -grid ways -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
 add_pdn_stripe -grid ways -layer M7 -width 0.288 -spacing 0.352 -pitch 5.4 -offset 0.5
-add_pdn_connect -grid ways -layers {M4 M5}
-add_pdn_connect -grid ways -layers {M5 M6}
-add_pdn_connect -grid ways -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid ways -layers {M7 M8}
 
 # Strap the PLRU macros more densely. Each one draws about 5 mA on a 6 x 17 um
 # footprint, five times the current density of a way macro, and the thin M5 and M6
@@ -45,7 +41,11 @@ define_pdn_grid -name plru -voltage_domains CORE -macro -cells fakeregfile_32x46
 add_pdn_stripe -grid plru -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 0.9
 add_pdn_stripe -grid plru -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid plru -layer M7 -width 0.288 -spacing 0.352 -pitch 5.4 -offset 0.5
-add_pdn_connect -grid plru -layers {M4 M5}
-add_pdn_connect -grid plru -layers {M5 M6}
-add_pdn_connect -grid plru -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid plru -layers {M7 M8}
+
+# Join both macro grids from the macros' M4 pins up to the core's M8
+foreach grid {ways plru} {
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid $grid -layers {M7 M8}
+}
