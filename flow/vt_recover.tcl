@@ -62,10 +62,17 @@ proc vt_guard_limits {original} {
         with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
         set drivers {}
         foreach line [split $text "\n"] {
-            if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            if {![string match {*(VIOLATED)*} $line]} {
                 continue
             }
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+                error "vt recovery: cannot read the limit report line '$line'"
+            }
+            set pattern [string map {[ \\[ ] \\]} $name]
+            set pin [expr {[string match */* $name] ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
+            if {$pin eq ""} {
+                error "vt recovery: no pin or port $name from the limit report"
+            }
             foreach net [get_nets -quiet -of_objects $pin] {
                 foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
                     lappend drivers [get_full_name [get_cells -of_objects $driver]]
