@@ -35,8 +35,9 @@ strap and a single two-cut V5 via, with no M6 to M7 via over the macro. Way
 macros had no M7 over them in half of the cases. The grid now runs M8 and M9
 at 5.4 um, gives the way macros M7 straps to M8, and gives the PLRU macros
 their own M5 at 1.62 um with M6 and M7 at 5.4 um. Sign-off's ir check on a
-routed layout of this grid read VDD 2.02% and VSS 2.06%; its grid, routing
-and DRC checks passed.
+routed layout of this grid (trial ``ir-1``) read VDD 2.02% and VSS 2.06%; its
+grid, routing and DRC checks passed. That layout's hold fell to +3.2 ps in the
+flow's report, which the repair stage below covers.
 
 Routed-database repair
 ----------------------
@@ -53,7 +54,10 @@ mode at TT and FF and reroutes only the touched nets::
     eco: after  shift_FF       10.07    4651.16          0          0
     eco: 57 delay cells added, 3458 cells on a higher threshold
 
-In ``route-10`` the stage had no limit guard, and sign-off's electrical
+Its first version (trial ``eco-1``, on the route-8 database) put five delay
+cells at the register-port endpoints, and sign-off's slack check then met
+every mode and corner (shift hold +7.4 ps at FF). In ``route-10`` the stage
+had no limit guard, and sign-off's electrical
 check found one pin over the 320 ps slew limit (331 ps) behind a full adder
 moved to RVT; the guard now takes such swaps back. Sign-off's slack check on
 ``route-10`` passed every mode and corner, the shift-mode hold included.

@@ -40,3 +40,10 @@ layout's clock tree. The fine-gated flops now arrive later than before, so
 skew rose toward the limit, and the threshold recovery moved fewer cells
 (1,968 against 3,458), since setup slack fell. The shrinking happens before
 timing repair, which then works on the final tree.
+
+Two clean-checkout runs of ``make signoff`` were stopped before this one. The
+first, of 4483e42, rebuilt ``route-11`` exactly (``route-11b``) and was
+stopped after eight sign-off checks, because it ran in a folder where the
+lock could not be compared and because ``route-12`` was under way. The
+second, of 1611a10 (``route-12b``), was stopped in synthesis once ``route-12``
+had missed insertion.

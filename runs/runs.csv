@@ -26,7 +26,12 @@ route-6,2026-12-20,uncommitted,final DEF and GDS,45.0,0.0,8.3,9,0,9325.6,56.4
 route-7,2026-12-20,f79fd7e (RTL),final DEF and GDS,45.0,0.0,8.3,9,0,9325.6,56.4
 route-8,2026-12-20,dd5cfec,final DEF and GDS; whole sign-off run head,25.0,0.0,10.1,25,0,9426.0,56.4
 route-9,2026-12-20,0c14401,final DEF and GDS (fine clock gates),32.0,0.0,9.5,45,0,9276.0,56.0
+ir-1,2026-12-20,0c14401 with the grid of 8853e6b,final DEF and GDS (grid trial; sign-off ir 2.02% and 2.06%),51.9,0.0,3.2,60,0,,
+eco-1,2026-12-20,dd5cfec with the first repair stage,repair of the route-8 database (trial; sign-off slack met),28.6,0.0,7.4,,0,,
 route-10,2026-12-20,8853e6b and uncommitted repair stage,final DEF and GDS (denser grid; repair stage without limit guard),-77.4,-2465.3,10.7,60,0,9299.0,56.0
 route-11,2026-12-20,0fdf1d0,final DEF and GDS (repair stage with limit guard),1.0,0.0,10.7,60,0,9299.0,56.0
 route-12,2026-12-20,1611a10,final DEF and GDS (tree without BUFx12f; trial),11.2,0.0,,,0,,
 route-13,2026-12-20,c86476f,final DEF and GDS (running clock buffers shrunk),15.3,0.0,8.7,38,0,9277.0,56.0
+route-11b,2026-12-20,4483e42,clean-checkout rebuild of route-11 (same layout); whole sign-off stopped after 8 checks,1.0,0.0,10.7,60,0,,
+route-12b,2026-12-20,1611a10,clean-checkout run stopped in synthesis (route-12 missed insertion),,,,,,,
+route-13c,2026-12-21,b6537dd,clean-checkout rebuild to final DEF; floorplan, routed and final DEF byte-identical to route-13,15.3,0.0,8.7,38,0,9277.0,56.0

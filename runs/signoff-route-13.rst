@@ -18,6 +18,11 @@ every bad input. Commit 70c6b3b made the hold-buffer check count the repair
 stage's ``eco_hold`` cells as well (2,823 buffers, 2.16%, in place of 2,808,
 2.15%).
 
+Commits a885431 and b6537dd then joined the two macro grids' connections in
+one loop and made the threshold guard refuse a limit report line that it
+cannot read. A rebuild of b6537dd in the same checkout (``route-13c``) gave
+floorplan, routed and final DEF files byte-identical to those of c86476f.
+
 Sign-off
 --------
 

@@ -11,9 +11,11 @@ It is taken flat to GDS in ASAP7 at 850 MHz.
 
 **Status: signed off.** `make signoff` in a clean checkout of commit `c86476f` rebuilt the
 design to GDS and ended `SIGNOFF PASS` (28 checks passed, 6 not applicable), and every one of the project's own
-checks passed on that layout. `signoff/pending` is empty. Later commits change only documents and two own checks:
-one bad input of the scan shift check had to be replaced, since it no longer failed on this layout, and the
-hold-buffer check now also counts the delay cells of the repair stage (`runs/signoff-route-13.rst`).
+checks passed on that layout. `signoff/pending` is empty. Later commits change documents, two own checks (one bad
+input of the scan shift check had to be replaced, since it no longer failed on this layout, and the hold-buffer
+check now also counts the delay cells of the repair stage) and two flow scripts without changing their result: a
+rebuild of commit `b6537dd` (run `route-13c`) gave floorplan, routed and final DEF files byte-identical to those
+of `c86476f` (`runs/signoff-route-13.rst`).
 
 RTL freeze is declared at commit `84d746d`: from then on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. The outline is fixed at 246.672 x 154.17 um (die area
@@ -21,32 +23,33 @@ finding or a failing test, named in its commit message. The outline is fixed at 
 
 ## Targets and results
 
-All layout figures come from one run of `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
-`c86476f` (run `route-13` in `runs/`), which rebuilt the design from the RTL to GDS, ran the whole sign-off
-(recorded in `runs/signoff.csv`) and the project's own checks. Bench figures come from that sign-off run.
+The figures come from one run of `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `c86476f`
+(run `route-13` in `runs/`), which rebuilt the design from the RTL to GDS, ran the whole sign-off (recorded in
+`runs/signoff.csv`) and the project's own checks, except where the table names another run. Every target is
+closed; nothing stands in `signoff/pending`. What the results leave out is listed below the table.
 
-| target | limit | result | measured by | state |
+| target | limit | result | run (commit) and check | state |
 |---|---|---|---|---|
-| hit throughput | at least 850 M/s | 850.3 M/s | sign-off `bench`, `goals` | met |
-| hit latency | at most 9 cycles | 7 cycles | sign-off `goals`; `make check-latency` | met |
-| miss throughput | `MISS_DEPTH` / latency | 0.16 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | bench `test=misses` | met (bench bar 80%) |
-| standard cells | at most 100,000 (plan 50,000) | 52,218 at synthesis, 11,264 registers | sign-off `size` | met |
-| setup, func | no negative slack at SS, TT, FF | +24.1 / +185.3 / +262.9 ps | sign-off `slack` | met |
-| hold, func and shift | no negative slack at SS, TT, FF | func +33.3 / +17.7 / +9.5 ps, shift +33.3 / +17.7 / +7.3 ps | sign-off `slack` | met |
-| outline | 1.6:1 at 54% | 246.672 x 154.17 um, 54.4% at the floorplan, 56.3% routed | `make check-floorplan`; sign-off `placement` | met |
-| scan | 8 chains | 8 chains of 1,408 flops, shifted end to end on the final netlist | `make scan-shift` | met |
-| clock skew | at most 80 ps | 72.0 ps at the tree (own report), 58.8 ps extracted (sign-off) | `make clock-report`; sign-off `clocks` | met |
-| clock insertion | at most 350 ps | 323.7 ps | `make clock-report` | met |
-| hold buffers | under 10% of cell area | 0.91% after the tree, 2.16% after routing and repair | `make check-hold-buffers` | met |
-| SLVT cells | at most 25% | 0.5% | `make check-slvt` | met |
-| idle power | at most 15% of full load at SS | 14.1% (0.783 of 5.544 mW, routed netlist) | `make power-idle` | met |
-| static IR drop | 3% per rail at SS | VDD 2.02%, VSS 2.06% | sign-off `ir` | met |
-| power on the workload | none | 90.6 mW at SS, 86.2 mW of it in the memories | sign-off `power` | recorded |
-| DRC, LVS, routing | clean | clean, 0 router violations | sign-off `drc`, `lvs`, `routing` | met |
-| equivalence | final netlist equals the RTL | proved | sign-off `equiv`, `rtl`; `make equivalence` | met |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | sign-off `mutants` | met |
-| coverage | 90% of lines and branches | 99.04% of lines, 97.49% of branches | sign-off `coverage` | met |
-| control outputs after reset | never unknown | none unknown in 600 cycles | `make xprop-reset` | met |
+| hit throughput | at least 850 M/s | 850.3 M/s | route-13 (c86476f), sign-off `bench`, `goals` | closed |
+| hit latency | at most 9 cycles | 7 cycles | route-13 (c86476f), sign-off `goals`, `make check-latency` | closed |
+| miss throughput | `MISS_DEPTH` / latency | 0.16 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | route-13 (c86476f), sign-off `bench`, run `test=misses` | closed (bench bar 80%) |
+| standard cells | at most 100,000 (plan 50,000) | 52,218 at synthesis, 11,264 registers | route-13 (c86476f), sign-off `size` | closed |
+| setup, func | no negative slack at SS, TT, FF | +24.1 / +185.3 / +262.9 ps | route-13 (c86476f), sign-off `slack` | closed |
+| hold, func and shift | no negative slack at SS, TT, FF | func +33.3 / +17.7 / +9.5 ps, shift +33.3 / +17.7 / +7.3 ps | route-13 (c86476f), sign-off `slack` | closed |
+| outline | 1.6:1 at 54% | 246.672 x 154.17 um, 54.4% at the floorplan, 56.3% routed | floorplan: route-11 (0fdf1d0, same floorplan inputs as c86476f), `make check-floorplan`; routed: route-13, sign-off `placement` | closed |
+| scan | 8 chains | 8 chains of 1,408 flops, shifted end to end on the final netlist | route-13 (c86476f), `make scan-shift` | closed |
+| clock skew | at most 80 ps | 72.0 ps at the tree (own report), 58.8 ps extracted (sign-off) | route-13 (c86476f), `make clock-report`, sign-off `clocks` | closed |
+| clock insertion | at most 350 ps | 323.7 ps | route-13 (c86476f), `make clock-report` | closed |
+| hold buffers | under 10% of cell area | 0.91% after the tree, 2.16% after routing and repair | route-13 (c86476f) layout, check of 70c6b3b, `make check-hold-buffers` | closed |
+| SLVT cells | at most 25% | 0.5% | route-13 (c86476f), `make check-slvt` | closed |
+| idle power | at most 15% of full load at SS | 14.1% (0.783 of 5.544 mW, routed netlist) | route-13 (c86476f), `make power-idle` | closed |
+| static IR drop | 3% per rail at SS | VDD 2.02%, VSS 2.06% | route-13 (c86476f), sign-off `ir` | closed |
+| power on the workload | none | 90.6 mW at SS, 86.2 mW of it in the memories | route-13 (c86476f), sign-off `power` | recorded |
+| DRC, LVS, routing | clean | clean, 0 router violations | route-13 (c86476f), sign-off `drc`, `lvs`, `routing` | closed |
+| equivalence | final netlist equals the RTL | proved | route-13 (c86476f), sign-off `equiv`, `rtl` | closed |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | route-13 (c86476f), sign-off `mutants` | closed |
+| coverage | 90% of lines and branches | 99.04% of lines, 97.49% of branches | route-13 (c86476f), sign-off `coverage` | closed |
+| control outputs after reset | never unknown | none unknown in 600 cycles | route-13 (c86476f), `make xprop-reset` | closed |
 
 The macro timing views are typical only, so every path that touches a memory is an estimate. Idle and full-load
 power come from a gate-level run of the routed netlist with the workload test, the idle window being 2,000 cycles
