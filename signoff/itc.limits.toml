@@ -118,3 +118,9 @@ min = 850
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# the outline fixed at RTL freeze: 1.6:1 at 54% starting utilization of the first synthesis at
+# MISS_DEPTH 24 (246.672 x 154.17 um); the block may not grow to ease closure
+[[goal]]
+figure = "die_area_um2"
+max = 38030
