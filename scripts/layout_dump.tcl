@@ -1,0 +1,67 @@
+# Layout dump for the pictures
+
+read_db $::env(DUMP_ODB)
+set block [ord::get_db_block]
+set out [open $::env(DUMP_FILE) w]
+puts $out "dbu [$block getDbUnitsPerMicron]"
+set die [$block getDieArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+
+# List the cells, leaving out fillers
+set index 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set box [$inst getBBox]
+    puts $out "inst $index [$inst getName] [$master getName] [$master getType]\
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    set number([$inst getName]) $index
+    incr index
+}
+
+# List the pins of every signal and clock net
+foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type ne "SIGNAL" && $type ne "CLOCK"} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[info exists number($name)]} {
+            lappend pins "$number($name):[[$iterm getMTerm] getName]:[$iterm getIoType]"
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins "port:[$bterm getName]:[$bterm getIoType]"
+    }
+    puts $out "net [$net getName] $type [join $pins { }]"
+}
+
+# Write the wires of the clock nets
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        puts $out "wire [$net getName] [[$shape getTechLayer] getName]\
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    }
+}
+
+# List the ports
+foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    puts $out "port [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+close $out
+puts "layout dump: $index cells into $::env(DUMP_FILE)"
