@@ -97,6 +97,8 @@ proc vt_guard_limits {original} {
 }
 
 proc recover_vt {margin} {
+    # Stop after two rounds. Each later round retries about a thousand cells that were taken
+    # back before, and keeps a few dozen more for under 1% of the logic's leakage.
     set original {}
     for {set round 1} {$round <= 2} {incr round} {
         set swaps {}
@@ -155,8 +157,8 @@ proc recover_vt {margin} {
     }
     set original [vt_guard_limits $original]
 
-    # Time the design afresh, since later rounds were seen to leave the timer's incremental
-    # state far from a fresh run on the same cells
+    # Time the design afresh before the hold repair, which costs a few seconds. One run read
+    # a worst slack here 1 ns below a fresh session's, which later runs did not repeat.
     sta::delays_invalid
     puts [format "vt recovery: %d cells moved up, setup wns %.1f ps timed afresh" [dict size $original] [worst_slack -max]]
     return [dict size $original]
