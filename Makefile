@@ -36,7 +36,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 include scripts/pictures.mk
 
-.PHONY: views signoff synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE
+.PHONY: views views-commit signoff synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE
 
 # Write a stage's input hash, touching it only when the content changed
 define stamp
@@ -177,19 +177,34 @@ ci:
 
 # Hand-off views of the routed design, one timing session for each corner
 VIEWS_DIR = build/views
+VIEWS_OPENROAD = openroad -exit -no_splash -threads 4
 
 views: $(RESULTS)/6_final.gds
+	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/itc.gds
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/itc.v
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/itc.spef
+	gzip -n -9 -c $(RESULTS)/6_final.gds > $(VIEWS_DIR)/itc.gds.gz
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
 	for corner in ss tt ff; do \
-		VIEWS_RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(OPENROAD) scripts/views.tcl \
+		VIEWS_RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) scripts/views.tcl \
 			> $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 		grep '^views:' $(VIEWS_DIR)/views_$$corner.log; \
 	done
-	$(MAKE) --no-print-directory clock-report OWN_CTS_DEF=$(RESULTS)/6_final.def CLOCK_REPORT_FILE=$(VIEWS_DIR)/clock_report.txt
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef \
+		CLOCK_REPORT_DIR=$(VIEWS_DIR) || echo "views: the clock report misses a target, which own-checks fails on"
+	test -s $(VIEWS_DIR)/clock_report_ss.txt && test -s $(VIEWS_DIR)/clock_report_ff.txt
+	@cd $(VIEWS_DIR) && for file in itc.v itc.gds.gz itc.spef; do \
+		echo "views: $$file, $$(stat -c %s $$file) bytes, sha256 $$(sha256sum $$file | cut -d ' ' -f 1)"; \
+	done
+
+# Copy the views that the repository keeps, which the sign-off compares with each rebuild
+COMMITTED_VIEWS = itc.lef itc_ss.lib itc_tt.lib itc_ff.lib itc_func.sdc itc_shift.sdc clock_report_ss.txt \
+	clock_report_ff.txt
+
+views-commit: views
+	@mkdir -p views
+	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
 
 # Every level from a clean checkout to GDS, then the sign-off command and the own checks. The
 # whole sign-off needs about 30 GB at four jobs. Give SIGNOFF_FLAGS=--record to renew

@@ -11,7 +11,10 @@ OWN_CTS_DEF ?= $(RESULTS)/4_cts.def
 OWN_ROUTE_DEF ?= $(RESULTS)/5_route.def
 OWN_HOLD_DEFS ?= $(OWN_CTS_DEF) $(OWN_ROUTE_DEF)
 OWN_LATENCY_LOG ?= build/tb/test=workload.log
-CLOCK_REPORT_FILE ?= $(OWN_DIR)/clock_report.txt
+CLOCK_DEF ?= $(RESULTS)/6_final.def
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_REPORT_DIR ?= $(OWN_DIR)/clock
+CLOCK_CORNERS = ss ff
 
 POWER_DIR = $(OWN_DIR)/power
 SCAN_DIR = $(OWN_DIR)/scan
@@ -55,13 +58,21 @@ check-hold-buffers:
 	done; \
 	exit $$status
 
-# Clock insertion and skew table of the clock tree
+# Clock insertion and skew of the routed tree, in one session for each corner
 clock-report:
-	$(call take_copy,$(OWN_CTS_DEF),$(OWN_DIR)/clock/4_cts.def,clock_report)
-	@CHECK_DEF=$(OWN_DIR)/clock/4_cts.def CLOCK_REPORT=$(CLOCK_REPORT_FILE) $(OWN_OPENROAD) scripts/clock_report.tcl \
-		> $(OWN_DIR)/clock/clock_report.log 2>&1; status=$$?; \
-	grep "^clock_report:" $(OWN_DIR)/clock/clock_report.log | grep -v ": ok$$"; \
-	cat $(CLOCK_REPORT_FILE) 2>/dev/null; exit $$status
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		log=$(CLOCK_REPORT_DIR)/clock_report_$$corner.log; \
+		echo "clock_report: $$corner: $(CLOCK_DEF) with $(CLOCK_SPEF)"; \
+		CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) CHECK_CORNER=$$corner \
+			CLOCK_REPORT=$(CLOCK_REPORT_DIR)/clock_report_$$corner.txt $(OWN_OPENROAD) scripts/clock_report.tcl \
+			> $$log 2>&1 || status=1; \
+		grep "^clock_report:" $$log | grep -v ": \(loads\|parasitics\|arrivals\|macros\): .*: ok$$"; \
+		grep -q "^clock_report: \(all passed\|[0-9]* failed\)$$" $$log \
+			|| { echo "clock_report: $$corner: no result, see $$log: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # Idle against full-load power of the placed netlist
 power-idle:

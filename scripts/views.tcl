@@ -22,8 +22,13 @@ foreach macro {fakeram_256x64 fakeregfile_32x46} {
 }
 read_def $results/6_final.def
 
-# Time the block with its own parasitics and the functional constraints
+# Read the functional constraints without their port drivers. The timing model would take the
+# clock port's driving cell into every arc, and the level above drives the ports itself.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc constraints/itc_func.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 read_spef $results/6_final.spef
 

@@ -109,5 +109,38 @@ scheme = "qualified"
 from = ["u_regs.held_address", "u_regs.held_data", "u_regs.held_write"]
 reason = "the access is held on the management side while the request is up, and the core acts on it only once the synchronized request is seen"
 
+# hand-off views, built by make views
+[[rebuilt]]
+committed = "views/itc.lef"
+built = "build/views/itc.lef"
+
+[[rebuilt]]
+committed = "views/itc_ss.lib"
+built = "build/views/itc_ss.lib"
+
+[[rebuilt]]
+committed = "views/itc_tt.lib"
+built = "build/views/itc_tt.lib"
+
+[[rebuilt]]
+committed = "views/itc_ff.lib"
+built = "build/views/itc_ff.lib"
+
+[[rebuilt]]
+committed = "views/itc_func.sdc"
+built = "build/views/itc_func.sdc"
+
+[[rebuilt]]
+committed = "views/itc_shift.sdc"
+built = "build/views/itc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/clock_report_ss.txt"
+built = "build/views/clock_report_ss.txt"
+
+[[rebuilt]]
+committed = "views/clock_report_ff.txt"
+built = "build/views/clock_report_ff.txt"
+
 [power]
 workload = "test=workload"
