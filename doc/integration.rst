@@ -1,91 +1,485 @@
 Bregenz-ITC integration notes
 =============================
 
-Bregenz-ITC is delivered as one flat hard block for each I/O quadrant. You place it next to the quadrant's PCIe
-root ports, with its ingress and command ports facing west, the redistributor output east, the AXI4 master north
-and the register port, clocks, resets and scan south. What the ports do is specified in the interface
-specification (doc/interface.rst).
+Bregenz-ITC is the interrupt translation cache of one I/O quadrant. It is delivered as a flat hard block of
+246.672 x 154.17 um in ASAP7, closed at 850 MHz at the SS corner (0.63 V, 100 C), and you place one instance in each
+quadrant next to its PCIe root ports. The ingress and command ports face west, the redistributor output east, the
+AXI4 master north, and the register port, clocks, resets and scan south. What the ports do is specified in
+*Bregenz-ITC interface*, and how the block is built is described in *Bregenz-ITC design plan*.
+
+The figures on this page come from run ``route-13``, in which ``make signoff`` rebuilt commit c86476f from a clean
+checkout and passed the whole sign-off. Its record is *Whole sign-off of c86476f*.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database into ``build/views/``.
+``make views`` writes every view from the routed database into ``build/views/``. The abstract, the timing models,
+the constraints and the clock reports are committed as copies in ``views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout
-     - ``itc.gds``
+     - contents
    * - abstract
-     - ``itc.lef``
-   * - timing, SS, TT and FF
-     - ``itc_ss.lib``, ``itc_tt.lib``, ``itc_ff.lib``
+     - ``views/itc.lef``
+     - outline, signal pins, the VDD and VSS pins on M9, obstructions
+   * - timing model, SS
+     - ``views/itc_ss.lib``
+     - slow corner, 0.63 V, 100 C
+   * - timing model, TT
+     - ``views/itc_tt.lib``
+     - typical corner, 0.70 V, 25 C
+   * - timing model, FF
+     - ``views/itc_ff.lib``
+     - fast corner, 0.77 V, 0 C
+   * - constraints, functional mode
+     - ``views/itc_func.sdc``
+     - copy of the block's functional constraints
+   * - constraints, shift mode
+     - ``views/itc_shift.sdc``
+     - copy of the block's scan shift constraints
+   * - clock report, SS
+     - ``views/clock_report_ss.txt``
+     - insertion and skew for each memory group and each gated branch
+   * - clock report, FF
+     - ``views/clock_report_ff.txt``
+     - insertion and skew for each memory group and each gated branch
+
+The flat netlist and the GDS are not committed, because the project keeps no netlists or layout in its repository.
+Rebuild them with ``make views`` in a checkout of the closing commit. The sizes and checksums below are those that
+the closing run wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - size
+     - SHA-256
    * - flat netlist
-     - ``itc.v``
-   * - parasitics
-     - ``itc.spef``, extracted once by the flow
-   * - constraints
-     - ``itc_func.sdc``, ``itc_shift.sdc``
-   * - clock report
-     - ``clock_report.txt``, insertion and skew per macro group and per gated branch
+     - ``build/views/itc.v``
+     - from the closing run
+     - from the closing run
+   * - layout
+     - ``build/views/itc.gds.gz``
+     - from the closing run
+     - from the closing run
 
-Each timing view is written in a session of its own, with one corner loaded, because with several corners loaded
-the fast view takes the slow clock-to-output and hides hold misses at the level above. The views are written with
-the functional constraints as they stand, so their input arcs include the BUFx2 driver that the constraints put on
-every port.
+``make views`` also copies the flow's extracted parasitics to ``build/views/itc.spef``. The netlist instantiates the
+20 memories as ``fakeram_256x64`` and ``fakeregfile_32x46`` cells of the ASAP7 platform. These have no layout, so
+the GDS holds them as empty cells, and their pins and obstructions are only in the platform's LEF.
 
-Clocks and resets
------------------
+Pins
+----
 
-``clk`` runs at up to 850 MHz and ``clk_mgmt`` at up to 100 MHz, with no phase relation between them. Drive both
-from the south edge. In scan shift both clocks must come from one tester source at 10 ns.
+Each interface has its own edge. The pins are placed on the routing tracks within the regions below, at least two
+tracks apart (0.096 um on M4 and M5, 0.128 um on M6 and M7). Coordinates count from the lower left corner of the
+die, and the exact position of every pin is in the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - region
+   * - west
+     - ``in_*``, ``cmd_*``
+     - 298
+     - M4, M6
+     - y from 46.0 to 108.17 um
+   * - east
+     - ``out_*``
+     - 34
+     - M4, M6
+     - y from 46.0 to 108.17 um
+   * - north
+     - ``axi_*``
+     - 430
+     - M5, M7
+     - the whole edge
+   * - south
+     - ``clk``
+     - 1
+     - M5
+     - the centre of the edge, x = 123.336 um
+   * - south
+     - ``clk_mgmt``, ``rst_n``, ``rst_mgmt_n``, ``mgmt_*``, ``scan_*``
+     - 99
+     - M5, M7
+     - x from 83.336 to 163.336 um
+
+The west and east pins stay between the memory rows, which fill the outer 46 um at the north and south edges. The
+south pins stay within 40 um of the centre, next to the register file and the synchronizers.
+
+Clocks
+------
+
+``clk`` runs at up to 850 MHz and ``clk_mgmt`` at up to 100 MHz. In functional operation the two clocks have no
+phase relation, and the register port crosses between them through synchronizers inside the block. In scan shift
+both run at 10 ns from one tester source (see Scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional
+     - period, shift
+     - mean arrival at the registers, SS / TT / FF
+   * - ``clk``
+     - 1.176 ns
+     - 10 ns
+     - 241.6 / 174.7 / 138.1 ps
+   * - ``clk_mgmt``
+     - 10 ns
+     - 10 ns
+     - 65.7 / 47.3 / 37.3 ps
+
+The mean arrival is counted from the clock pin. It is taken over the registers of each clock, midway between early
+and late arrival, with the memories and clock gates left out, as the sign-off of ``route-13`` measured it.
+
+Inside the block, ``clk`` feeds six coarse clock gates near the root (one for each bank, one for the miss engine and
+one for the command processor) and 190 fine gates that synthesis made from load enables. The clock pins of each
+bank's memories arrive 30 to 40 ps before that bank's flops. ``clk_mgmt`` has a small tree of its own for the 91
+management flops and the scan lockup latch. The timing models carry the insertion of both clocks, and the clock
+reports give the earliest and latest arrival and the skew of every gated branch, of the ungated root of each clock,
+of each bank's way memories and of the PLRU memories.
+
+Resets
+------
+
+``rst_n`` resets the core and ``rst_mgmt_n`` the management side of the register port. Both are active low and
+asynchronous at the pin. Each is synchronized by two flops on its own clock and then acts synchronously, because
+the ASAP7 scan flops have no asynchronous reset. Its clock must therefore run while the reset is asserted.
+
+Bring the block up as follows:
+
+#. Start ``clk`` and ``clk_mgmt``, hold ``scan_en`` low, and assert ``rst_n`` and ``rst_mgmt_n``. Each reset takes
+   effect at the third edge of its clock.
+#. Hold ``rst_n`` for at least three ``clk`` cycles and ``rst_mgmt_n`` for at least four ``clk_mgmt`` cycles.
+   These are the shortest resets that the testbench applies.
+#. Release the two resets in either order. After ``rst_n`` rises, the banks clear all 4,096 entries and their
+   pseudo-LRU state, and ``in_ready`` and ``cmd_ready`` rise at most 270 ``clk`` cycles later. A register access
+   made during this walk waits for its end.
 
 ``rst_n`` must also reset the fabric's side of the AXI4 port (the interconnect and the memory controller's queues
-for this master), so that no response of a transaction from before the reset reaches the block after it. The block
+for this master), so that no response to a transaction from before the reset reaches the block after it. The block
 reuses its AXI IDs from zero after a reset and cannot tell a stale response from a new one.
 
-``rst_mgmt_n`` resets only the register port, so you can reset the management domain without stopping
-translations.
+``rst_mgmt_n`` alone resets only the register port, so you can reset the management domain without stopping
+translations. An access in flight at that reset is abandoned and may or may not have been performed. The behaviour
+of each reset at the ports is specified in *Bregenz-ITC interface*, sections Handshakes and Resets.
 
 Port budgets
 ------------
 
-The port budgets count from the mean clock arrival at the block's registers. Every input is driven by a BUFx2 cell
-(clocks by a BUFx4 cell), and every output sees 4 fF.
+The constraints give each port a share of the cycle outside the block. The share counts from the mean clock arrival
+at the block's registers (see Clocks), not from the clock pin. An input delay is the time that your logic may take
+from that edge to bring the input to the pin. An output delay is the time that your logic needs from the pin to its
+register before the next edge. Every minimum delay is 0, so you must hold each input until that edge, and no output
+changes before it. Your clock tree must bring the edge to your registers on these paths at the block's mean arrival,
+or you must count the difference against your share.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
-     - edge
-     - budget inside the block
+     - inputs
+     - outputs
+     - clock
+     - input delay, max
+     - output delay, max
    * - ingress
-     - west
-     - 530 ps in and out
+     - ``in_valid``, ``in_device_id``, ``in_event_id``
+     - ``in_ready``
+     - ``clk``
+     - 530 ps
+     - 530 ps
    * - command
-     - west
-     - 470 ps in and out
+     - ``cmd_valid``, ``cmd_data``
+     - ``cmd_ready``, ``cmd_done``, ``cmd_error``
+     - ``clk``
+     - 470 ps
+     - 470 ps
    * - AXI4 master
-     - north
-     - 470 ps in and out
+     - ``axi_arready``, ``axi_awready``, ``axi_wready``, ``axi_rvalid``, ``axi_rid``, ``axi_rdata``,
+       ``axi_rresp``, ``axi_rlast``, ``axi_bvalid``, ``axi_bid``, ``axi_bresp``
+     - the other ``axi_*`` ports
+     - ``clk``
+     - 470 ps
+     - 470 ps
    * - redistributor output
-     - east
-     - 640 ps in and out
+     - ``out_ready``
+     - ``out_valid``, ``out_lpi``, ``out_rdist``
+     - ``clk``
+     - 640 ps
+     - 640 ps
    * - register port
-     - south
-     - 5 ns in and out on ``clk_mgmt``
-   * - resets and scan
-     - south
-     - half the clock period
+     - ``mgmt_req``, ``mgmt_we``, ``mgmt_addr``, ``mgmt_wdata``
+     - ``mgmt_ack``, ``mgmt_rdata``
+     - ``clk_mgmt``
+     - 5,000 ps
+     - 5,000 ps
+   * - core reset and scan
+     - ``rst_n``, ``scan_en``, ``scan_in``
+     - ``scan_out``
+     - ``clk``
+     - 588 ps
+     - 588 ps
+   * - management reset
+     - ``rst_mgmt_n``
+     -
+     - ``clk_mgmt``
+     - 5,000 ps
+     -
 
-A ready input drives only its own channel's register load enable and queue pop, so a neighbour may change ready in
-any cycle. Valid, ready and data outputs come straight from flops.
+In shift mode every port has 5,000 ps in and out, on the clock of its own domain.
+
+The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input (``BUFx4_ASAP7_75t_R`` on ``clk`` and
+``clk_mgmt``) and 4 fF on every output, which is one neighbour's input and about 20 um of wire. The clock
+uncertainty is 35 ps for setup and 10 ps for hold. The derate is 5% early and late on cells and nets, and 10% on
+the memories.
+
+Valid, ready and data outputs come straight from flops, and valid and data inputs land in flops. A ready input
+drives only its own channel's register load enable and queue pop, so your side may change ready in any cycle.
+
+Both constraint files source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which finds the register
+nearest the mean arrival once the clock tree is built and sets every delay against its clock pin with
+``-reference_pin``. Where that command is not installed, give the same delays against a register clock pin of the
+block near the mean arrival. Read outside the layout flow, the functional constraints hold ``scan_en`` at 0.
+
+Scan
+----
+
+In shift mode ``scan_en`` is held high and both clocks run at 10 ns from one tester source, in phase. The shift
+constraints time the two clocks together. The test enable of every clock gate in the block is tied to ``scan_en``,
+so that every flop is clocked while the chains shift. Each ``scan_out`` pin is the AND of its chain's last flop and
+``scan_en``, so it stays low in functional operation.
+
+The eight chains were stitched by location after global placement. In ``route-13`` the stitch step reported these
+lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - pins
+     - contents
+     - length
+   * - 0 to 6
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - ``clk`` flops
+     - 1,408 flops each
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - 91 ``clk_mgmt`` flops, the lockup latch, then 1,317 ``clk`` flops
+     - 1,408 flops and the latch
+
+The lockup latch (``scan_lockup_mgmt``, a ``DLLx1_ASAP7_75t_R``) sits between the last ``clk_mgmt`` flop and the
+first ``clk`` flop of chain 7. It is clocked by ``clk_mgmt`` and is transparent while that clock is low, so a bit
+launched by the last management flop reaches the first ``clk`` flop half a cycle later and is taken at the next
+edge. That half cycle covers the skew between the two clock trees, as long as both clocks come from one source. No
+chain ends on the first stage of a synchronizer.
+
+The scan flops have only an inverted output, which feeds the next flop, so a bit is inverted at every flop it
+passes. The chains are 1,408 flops long, an even number, so each delivers at ``scan_out`` what entered at
+``scan_in`` 1,408 shifts earlier, without inversion. ``make scan-shift`` shifted all eight chains end to end on the
+final netlist of ``route-13``.
 
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. The block carries its power on M8 and M9, and you connect to its M9 straps
-from above. The static IR-drop limit of 3% of the supply applies to the block and the level above together, so your
-grid must leave room for the block's own drop, given in the README's results.
+The supply nets are ``VDD`` and ``VSS``, at 0.63 V at the SS corner. Signals use M1 to M7, and M8 and M9 carry only
+power. The core grid runs from the cell rails to M9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - strap width
+     - pitch of each net
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical
+     - 0.12 um
+     - 10.8 um
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 21.6 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 5.4 um
+   * - M9
+     - vertical
+     - 1.6 um
+     - 5.4 um
+
+The block's power pins are its M9 straps, 45 for each net, running north to south from y = 1.071 to 153.099 um. The
+first ``VSS`` strap lies at x = 4.28 um and the first ``VDD`` strap at x = 6.88 um, and each net repeats every
+5.4 um. Your grid connects to these straps from above, through V9 from the Pad layer, and should meet every strap
+along its length, since the IR analysis fed the block there (see IR drop). The M8 straps run at the same pitch, so
+straps of both nets pass over every memory.
+
+Each memory has a grid of its own from its M4 pins up to the core's M8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - straps
+     - grid halo
+   * - ``fakeram_256x64`` (16)
+     - M5 0.12 um at 2.7 um, M7 0.288 um at 5.4 um
+     - 2 um
+   * - ``fakeregfile_32x46`` (4)
+     - M5 0.12 um at 1.62 um, M6 and M7 0.288 um at 5.4 um
+     - 2 um at the sides, 1 um above and below
+
+The PLRU memories are strapped more densely because each draws about 5 mA on a 6 x 17 um footprint, five times the
+current density of a way memory.
+
+IR drop
+-------
+
+Static IR drop is judged at SS with the power of the testbench's workload run on the routed netlist. The sign-off
+configuration adds the specification's estimate to the Liberty power of each memory instance: 3.5 mW for each
+``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_32x46``. The supply is ideal along all 45 M9 straps of each
+net, and the layer resistances are those of the kit.
+
+The limit of 3% for each rail covers the block and the level above together, because their drops add. At 0.63 V
+this is 18.9 mV, and your grid may drop the rest between its source and the block's M9 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop in the block
+     - limit
+     - left for the level above
+   * - ``VDD``
+     - 12.8 mV (2.02%)
+     - 18.9 mV (3%)
+     - 6.1 mV (0.98%)
+   * - ``VSS``
+     - 13.0 mV (2.06%)
+     - 18.9 mV (3%)
+     - 5.9 mV (0.94%)
+
+The workload drew 90.6 mW at SS in ``route-13``, 86.2 mW of it in the memories.
+
+Keep-outs and halos
+-------------------
+
+The abstract obstructs M1 to M9 and the threshold-voltage layers over the whole outline. You can place and route
+nothing over the block, apart from your connection to its M9 power straps. The core lies 1.08 um inside the die on
+every side, and the abstract asks for no halo outside the outline, so the spacing to your neighbours follows your
+own rules.
+
+Inside the block, standard-cell rows stop 5 um to the side of each memory and 2 um above and below it. The 10 um
+pin channels between facing way memories are hard placement blockages over the height of the memory row, and a soft
+blockage 6 um deep keeps logic out of the mouth of each channel. The memory grid halos are given under Power.
+
+Timing models
+-------------
+
+Each timing model was written in a session of its own with one corner loaded, because with several corners loaded
+the fast model takes the slow clock-to-output and hides hold misses at the level above. The models were written
+from the block's parasitics and the functional constraints without their ``set_driving_cell`` lines, so no arc
+includes a driver, and your timing adds your own drivers.
+
+The models leave out the following:
+
+- The memories have a typical timing view only, and the SS and FF models use it with the 10% derate. Every path
+  through a memory is therefore an estimate at SS and FF.
+- The models describe functional mode, with ``scan_en`` held at 0, so ``scan_en``, ``scan_in`` and ``scan_out``
+  have no arcs. Time scan shift with the netlist and the shift constraints.
+- The 156 output bits that the sign-off configuration lists as constant (fixed AXI fields and unused bits of a table
+  entry) and the 105 ``axi_rdata`` bits that the block does not read have no arcs.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - result in ``route-13``
+   * - setup slack, functional, SS / TT / FF
+     - no negative slack
+     - +24.1 / +185.3 / +262.9 ps
+   * - hold slack, functional, SS / TT / FF
+     - no negative slack
+     - +33.3 / +17.7 / +9.5 ps
+   * - hold slack, shift, SS / TT / FF
+     - no negative slack
+     - +33.3 / +17.7 / +7.3 ps
+   * - clock insertion, latest pin
+     - 350 ps
+     - 323.7 ps at SS on the tree
+   * - clock skew
+     - 80 ps
+     - 72.0 ps on the tree, 58.8 ps extracted
+   * - static IR drop, VDD / VSS
+     - 3%
+     - 2.02% / 2.06%
+   * - standard-cell idle power
+     - 15% of full load
+     - 14.1% (0.783 of 5.544 mW)
+   * - power on the workload, SS
+     - none
+     - 90.6 mW, 86.2 mW of it in the memories
+   * - outline and utilization
+     - 1.6:1 at 54% at the floorplan
+     - 246.672 x 154.17 um, 56.3% routed
+   * - DRC, LVS, routing
+     - clean
+     - clean, 0 router violations
+   * - scan
+     - 8 chains
+     - 8 chains of 1,408 flops, shifted end to end
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - figure in ``route-13``
+   * - The memories have typical timing views only, so every path through a memory is an estimate at SS and FF.
+     - The constraints widen the derate on the memories to 10%.
+   * - The memories have no layout, and DRC and LVS took them as their LEF pins.
+     - 20 empty cells in the GDS.
+   * - DRC ran on part of the die, as the sign-off command chooses.
+     - 80 of the die's 400 windows. 53,641 markers in 14 rules that stock blocks also break were not judged.
+   * - ASAP7 has no LVS deck, so the metal and vias were traced to the cells' pins and no device was extracted.
+     - 7 of 7 LVS items passed.
+   * - Power and IR drop rest on estimates of the memory power, and the activity comes from a run without cell
+       delays, so glitch power is left out.
+     - 3.5 or 1.2 mW added to the Liberty power of each memory. 86.2 of the 90.6 mW are in the memories.
+   * - The clock skew differs between the tree with placement parasitics and the extracted layout.
+     - 72.0 ps on the tree, 58.8 ps extracted.
+   * - The memory clock lead is set and checked on the tree before routing only.
+     - 30 to 40 ps ahead of the bank's flops.
+   * - The repair of the routed database reads setup from the router's extraction, not the sign-off's.
+     - Up to 28 ps more pessimistic than the sign-off's on an earlier layout.
+   * - Equivalence with the RTL holds only with ``scan_en`` at 0, leaves out ``scan_out``, and is not a full proof.
+     - 208 of 35,772 compare points rest on 20,000 random cycles.
+   * - Three mutants survive. Each is argued to be invisible at the ports and registers, but none is proved so.
+     - Mutant 13 of the 30 drawn, and mutants 103 and 106 of the 20 control mutants.
+   * - The blocked state of a writeback slot is never reached by any run, since a command drains its set first.
+     - Lines 60 to 86 of ``itc_miss_slot.v``.
