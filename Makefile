@@ -184,7 +184,8 @@ views: $(RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/itc.v
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/itc.spef
-	gzip -n -9 -c $(RESULTS)/6_final.gds > $(VIEWS_DIR)/itc.gds.gz
+	$(or $(PYTHON_EXE),python3) scripts/gds_views.py $(RESULTS)/6_final.gds $(VIEWS_DIR)/itc.gds
+	gzip -n -9 $(VIEWS_DIR)/itc.gds
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
 	for corner in ss tt ff; do \
 		VIEWS_RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) scripts/views.tcl \
