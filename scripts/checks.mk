@@ -20,7 +20,7 @@ POWER_DIR = $(OWN_DIR)/power
 SCAN_DIR = $(OWN_DIR)/scan
 XPROP_DIR = $(OWN_DIR)/xprop
 
-.PHONY: own-checks check-slvt check-hold-buffers clock-report power-idle check-latency xprop-reset scan-shift \
+.PHONY: own-checks check-slvt check-hold-buffers clock-report power-idle power-idle-windows worst-paths check-latency xprop-reset scan-shift \
 	check-cases-own
 
 # Copy a layout file of the flow into $(2), failing when it is missing
@@ -135,3 +135,42 @@ check-cases-own:
 		OPENROAD_COMMAND='$(OWN_OPENROAD)' scripts/power_idle.sh measure $(POWER_DIR)/placed.def $(OWN_CASES_DIR)/power \
 		tests/cases/power_busy_idle.txt)
 	@echo "check-cases-own: every bad input failed on its item"
+
+# Idle power on a longer idle window at SS, where the limit is judged, and both windows at FF
+POWER_LONG_DIR = $(OWN_DIR)/power_long
+POWER_FF_DIR = $(OWN_DIR)/power_ff
+POWER_LONG_FF_DIR = $(OWN_DIR)/power_long_ff
+POWER_LONG_CYCLES = 10000
+
+power-idle-windows:
+	$(call take_copy,$(POWER_DIR)/placed.v,$(POWER_LONG_DIR)/placed.v,power_idle)
+	@POWER_SIM='$(call sim_gate_vcd,$(POWER_LONG_DIR)/files.f,itc_tb,+test=workload +idle_cycles=$(POWER_LONG_CYCLES) +period_ns=$(OWN_TB_PERIOD_NS),$(POWER_LONG_DIR)/workload.vcd)' \
+		scripts/power_idle.sh simulate $(POWER_LONG_DIR)/placed.v $(POWER_LONG_DIR)
+	@echo "power-idle-windows: SS, idle window of $(POWER_LONG_CYCLES) cycles"
+	@OPENROAD_COMMAND='$(OWN_OPENROAD)' scripts/power_idle.sh measure $(POWER_DIR)/placed.def $(POWER_LONG_DIR) \
+		$(POWER_LONG_DIR)/workload.log
+	@mkdir -p $(POWER_FF_DIR) $(POWER_LONG_FF_DIR)
+	@ln -sf $(abspath $(POWER_DIR))/workload.vcd $(POWER_FF_DIR)/workload.vcd
+	@ln -sf $(abspath $(POWER_LONG_DIR))/workload.vcd $(POWER_LONG_FF_DIR)/workload.vcd
+	@echo "power-idle-windows: FF, idle window of 2000 cycles"
+	@POWER_CORNER=ff OPENROAD_COMMAND='$(OWN_OPENROAD)' scripts/power_idle.sh measure $(POWER_DIR)/placed.def \
+		$(POWER_FF_DIR) $(POWER_DIR)/workload.log
+	@echo "power-idle-windows: FF, idle window of $(POWER_LONG_CYCLES) cycles"
+	@POWER_CORNER=ff OPENROAD_COMMAND='$(OWN_OPENROAD)' scripts/power_idle.sh measure $(POWER_DIR)/placed.def \
+		$(POWER_LONG_FF_DIR) $(POWER_LONG_DIR)/workload.log
+
+# Ten worst setup paths at SS and hold paths at FF in both modes, from the sign-off's parasitics
+PATHS_DIR = $(OWN_DIR)/paths
+PATHS_PARASITICS ?= build/signoff/itc/parasitics
+
+worst-paths:
+	@mkdir -p $(PATHS_DIR)
+	@for job in "setup ss func SS" "hold ff func FF" "hold ff shift FF"; do \
+		set -- $$job; \
+		log=$(PATHS_DIR)/$$1_$$2_$$3.log; \
+		test -r $(PATHS_PARASITICS)/$$4.spef || { echo "worst_paths: $(PATHS_PARASITICS)/$$4.spef is missing: FAIL"; exit 1; }; \
+		PATHS_DEF=$(RESULTS)/6_final.def PATHS_SPEF=$(PATHS_PARASITICS)/$$4.spef PATHS_SDC=constraints/itc_$$3.sdc \
+			PATHS_CORNER=$$2 PATHS_CHECK=$$1 $(OWN_OPENROAD) scripts/worst_paths.tcl > $$log 2>&1 \
+			|| { tail -5 $$log; exit 1; }; \
+		grep -v '^\[\|^$$' $$log; \
+	done

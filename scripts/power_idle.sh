@@ -111,10 +111,10 @@ measure)
     done
     echo "power_idle: windows cut in $(( $(date +%s) - start )) s"
 
-    # Report standard-cell power in each window at SS
-    echo "power_idle: power at SS on $def"
+    # Report standard-cell power in each window
+    echo "power_idle: power at ${POWER_CORNER:-ss} on $def"
     POWER_DEF=$def POWER_DIR=$dir $OPENROAD_COMMAND scripts/power_idle.tcl 2>&1 | tee "$dir/power.log" | grep "^power_idle:"
-    grep -q "^power_idle: idle: .*: ok$" "$dir/power.log"
+    grep -q "^power_idle: idle: .*: \(ok\|info\)$" "$dir/power.log"
     ;;
 
 *)

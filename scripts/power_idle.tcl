@@ -1,19 +1,21 @@
-# Idle power at SS
+# Idle power
 
 package require json
 set limit_pct 15.0
 set def_file $::env(POWER_DEF)
 set dir $::env(POWER_DIR)
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "ss"}]
+set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 set start [clock seconds]
 
-# Read the placed design at the slow corner
+# Read the placed design at one corner
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
         regexp {^(\w+)_(\d+)\.(.*)$} $group -> kind date suffix
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}VT_SS_nldm_$date.$suffix
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}VT_${corner_tag}_nldm_$date.$suffix
     }
 }
 foreach macro {fakeram_256x64 fakeregfile_32x46} {
@@ -26,7 +28,7 @@ set ::env(PLATFORM_DIR) $platform
 source flow/rc.tcl
 estimate_parasitics -placement
 puts "power_idle: design read in [expr {[clock seconds] - $::start}] s"
-puts "power_idle: $def_file at SS, [llength [get_cells *]] instances"
+puts "power_idle: $def_file at $corner_tag, [llength [get_cells *]] instances"
 
 # Report each window from its own activity
 set figures {}
@@ -51,6 +53,11 @@ foreach window {load idle} {
 set share [expr {100.0 * [dict get $figures idle] / [dict get $figures load]}]
 set text [format "standard-cell idle power %.3f mW is %.1f%% of full load %.3f mW, limit %.0f%%" \
     [expr {[dict get $figures idle] * 1e3}] $share [expr {[dict get $figures load] * 1e3}] $limit_pct]
+# The limit is judged at SS, so other corners are only reported
+if {$corner ne "ss"} {
+    puts "power_idle: idle: $text, at $corner_tag not judged: info"
+    exit 0
+}
 if {$share > $limit_pct} {
     puts "power_idle: idle: $text: FAIL"
     exit 1

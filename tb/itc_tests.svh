@@ -87,6 +87,7 @@
       real load_end_ns;
       real idle_start_ns;
       real idle_end_ns;
+      int idle_cycles;
       real mtps;
       int probe_max;
       int stream_latency;
@@ -153,10 +154,12 @@
       check_counters("workload");
 
       // Idle with the clock running
-      note("idle window");
+      if (!$value$plusargs("idle_cycles=%d", idle_cycles))
+        idle_cycles = 2000;
+      note($sformatf("idle window of %0d cycles", idle_cycles));
       wait_cycles(100);
       idle_start_ns = $realtime;
-      wait_cycles(2000);
+      wait_cycles(idle_cycles);
       idle_end_ns = $realtime;
       $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
       $display("FIGURE idle_end_ns %0.3f", idle_end_ns);
