@@ -35,3 +35,4 @@ route-13,2026-12-20,c86476f,final DEF and GDS (running clock buffers shrunk),15.
 route-11b,2026-12-20,4483e42,clean-checkout rebuild of route-11 (same layout); whole sign-off stopped after 8 checks,1.0,0.0,10.7,60,0,,
 route-12b,2026-12-20,1611a10,clean-checkout run stopped in synthesis (route-12 missed insertion),,,,,,,
 route-13c,2026-12-21,b6537dd,clean-checkout rebuild to final DEF; floorplan, routed and final DEF byte-identical to route-13,15.3,0.0,8.7,38,0,9277.0,56.0
+route-13d,2026-12-21,68e0e57,working-checkout rebuild to final DEF and views; final DEF byte-identical to route-13c,15.3,0.0,8.7,38,0,9277.0,56.0
