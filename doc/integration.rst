@@ -429,10 +429,10 @@ Results
      - +33.3 / +17.7 / +7.3 ps
    * - clock insertion, latest pin
      - 350 ps
-     - 323.7 ps at SS on the tree
-   * - clock skew
+     - 299.6 ps at SS and 168.8 ps at FF, routed
+   * - clock skew, early and late arrivals
      - 80 ps
-     - 72.0 ps on the tree, 58.8 ps extracted
+     - 57.8 / 70.7 ps at SS and 35.1 / 41.5 ps at FF, routed
    * - static IR drop, VDD / VSS
      - 3%
      - 2.02% / 2.06%
@@ -471,10 +471,12 @@ Known limits
    * - Power and IR drop rest on estimates of the memory power, and the activity comes from a run without cell
        delays, so glitch power is left out.
      - 3.5 or 1.2 mW added to the Liberty power of each memory. 86.2 of the 90.6 mW are in the memories.
-   * - The clock skew differs between the tree with placement parasitics and the extracted layout.
-     - 72.0 ps on the tree, 58.8 ps extracted.
-   * - The memory clock lead is set and checked on the tree before routing only.
-     - 30 to 40 ps ahead of the bank's flops.
+   * - The latest late arrival less the earliest early one, over all clock pins, exceeds the skew target at SS. It
+       holds the 5% early and late derates over the whole insertion, which the timing checks count with common-path
+       credit. The target is judged on the early and on the late arrivals separately.
+     - 99.9 ps at SS (88.8 ps less the shared path of the two pins), 57.0 ps at FF.
+   * - At FF the memory clock lead is below the plan's 30 to 40 ps, which holds at SS.
+     - 32.9 to 39.8 ps at SS, 19.3 to 20.7 ps at FF, as bank means.
    * - The repair of the routed database reads setup from the router's extraction, not the sign-off's.
      - Up to 28 ps more pessimistic than the sign-off's on an earlier layout.
    * - Equivalence with the RTL holds only with ``scan_en`` at 0, leaves out ``scan_out``, and is not a full proof.
