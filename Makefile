@@ -34,6 +34,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/prove.mk
 include scripts/pictures.mk
 
 .PHONY: views views-commit signoff synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE

@@ -132,3 +132,33 @@ The protocol models found one more case, which the plan did not cover. A MOVI of
 while its own fill's miss entry still held the old mapping, and a later lookup merged into that entry and left with
 the old mapping after a SYNC. MOVI now drains its set again after its fill. The case is in ``test=pipeline`` with
 the other model traces.
+
+Mutants without a test
+----------------------
+
+Three mutants of the sign-off command's mutants check survive the bench (run ``build/mutproof/signoff``, 29 of 30
+over all modules and 18 of 20 in control logic). No port or register shows two of them, so they are answered by
+proofs. The proofs and their limits are described in "Bregenz-ITC verification", section "Mutants".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 35 20
+
+   * - mutant
+     - change
+     - result
+     - command and run
+   * - 13
+     - Writeback slot 6 takes a write that must wait behind an outstanding write of its key as already issued.
+     - Not proved and not caught. The waiting state seems unreachable, because commands and dirty entries wait
+       for their set's writes (R1), and no run reaches it.
+     - none
+   * - 103
+     - Bank 0 walks its sets in another order after reset.
+     - Proved equal at the ports of ``itc`` from a start of zeros: the bank by k-induction (546 s), and the
+       quiet inputs of the bank during its walk over the whole block (672 s).
+     - ``make prove-mutants``, run ``build/mutproof/prove``
+   * - 106
+     - The command processor's bank counter resets to 1.
+     - Proved equal at the ports of ``itc_cmd`` by k-induction (38 s).
+     - ``make prove-mutants``, run ``build/mutproof/prove``

@@ -460,7 +460,8 @@ take every slot at full size. ``lock_without_wait`` passes with the command's lo
 Mutants
 -------
 
-The mutants check of the sign-off command gives these results with the current bench.
+The mutants check of the sign-off command gives these results with the current bench (sign-off 1.6d,
+``signoff run signoff/itc.toml --only mutants -j 4``, run ``build/mutproof/signoff``, 459 s).
 
 .. list-table::
    :header-rows: 1
@@ -472,14 +473,125 @@ The mutants check of the sign-off command gives these results with the current b
      - 29 of 30
      - 26
    * - control logic
-     - 17 of 20
+     - 18 of 20
      - 14
 
-Four mutants survive. Mutants 13 and 102 change writeback slot 6 when its write waits behind an earlier write of
-the same key. The write-queue case of the commands run puts 0 to 11 other writes in flight and has not shown them.
-Mutant 103 inverts bit 6 of a bank's walk counter, and mutant 106 a start value of the command processor's bank
-counter. Each counter still seems to visit every set or bank, only in another order, so no test at the ports has
-shown either.
+Mutant 102, which made writeback slot 6 load the valid bit of its entry in every cycle, survived earlier and is
+now caught by the stalled-write case of the misses run ("victim 6 left table entry 0"). Three mutants survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place and change
+     - outcome
+   * - 13
+     - ``rtl/itc_miss_slot.v`` line 60, writeback slot 6: a write allocated behind an outstanding write of the same
+       key goes to ``ISSUED`` in place of ``BLOCKED``
+     - no test, not proved
+   * - 103
+     - ``rtl/itc_bank.v`` line 300, bank 0: bit 6 of ``walk_set`` inverted wherever it is read
+     - proved equal at the ports of ``itc``, from a start of zeros
+   * - 106
+     - ``rtl/itc_cmd.v`` line 410: the reset value of the command processor's ``bank`` counter is 1, not 0
+     - proved equal at the ports of ``itc_cmd``, from any equal start
+
+Proofs
+~~~~~~
+
+No port or register shows mutants 103 and 106, so they are answered by proofs rather than tests. ``make
+prove-mutants`` (file ``scripts/prove.mk``, included from the Makefile) runs them with the open formal tools. For
+each mutant it applies the mutant's patch in ``tests/mutants/`` to a copy of the RTL file that the patch names,
+renames the copied module, and proves the mutant's harness by k-induction. The harness drives the module and its
+mutant from the same inputs and asserts that every output and every other register of the two are equal, together
+with an invariant that ties the mutated register to the original one. A cover run then shows that the mutant's
+difference is reached under the harness's assumptions. The target fails when a proof or a cover fails, ends
+without an answer, or runs past ``PROVE_SECONDS`` (1,800 s) or ``PROVE_BLOCK_SECONDS`` (2,400 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - harness
+     - what it proves
+   * - ``cmd_bank_reset.sv`` (106)
+     - ``itc_cmd`` and its mutant give equal outputs. The two ``bank`` counters are equal in every state but
+       idle, MAPC and SYNC, none of which reads them, because every command that reads the counter sets it
+       first.
+   * - ``bank_walk_order.sv`` (103)
+     - ``itc_bank`` of bank 0 and its mutant give equal outputs. In step n the mutant walk clears set n XOR 64
+       for even n and set n for odd n, which visits every set once and ends with set 255, as the original does.
+       During the walk each set that a bank has passed is zero in that bank, and outside the walk the way memories
+       of the two banks are equal.
+   * - ``walk_quiet.sv``
+     - Over the whole block, while bank 0 walks, no lookup is issued to it and neither the miss engine nor the
+       command processor sends it an operation. At any time its operations are granted at once and a held lookup
+       resumes only where it asks. These are the assumptions of ``bank_walk_order.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - result
+     - proof time
+     - cover time
+   * - ``walk_quiet.sv``
+     - proved
+     - 672 s
+     - none
+   * - 103
+     - proved, difference reached in step 3
+     - 546 s
+     - 25 s
+   * - 106
+     - proved, difference reached in step 1 and both counters set by a command in step 7
+     - 38 s
+     - 44 s
+
+The figures are those of ``make prove-mutants`` at the current RTL (run ``build/mutproof/prove``, 22 minutes in
+all). The times vary with the machine's load, and the block proof took 1,051 s in an earlier run.
+
+The bank proof of 103 holds as long as the bank's inputs follow the rules that ``walk_quiet.sv`` proves for the
+original block. While the two banks agree, the rest of the block sees the same outputs and gives the same inputs,
+so the block with the mutant bank follows the same rules, cycle by cycle, and the two blocks agree at their ports.
+
+These choices keep the proofs small:
+
+- The mutant proofs start from any state in which the module and its mutant are equal (for 103, outside the
+  walk). ``walk_quiet.sv`` starts from zeros, as the sign-off command's own proofs do, and cuts the macros out,
+  so their read data is free.
+- The memory invariant of 103 is asserted for one set that the solver chooses freely, and each way memory keeps
+  only the word of that set and returns any word on a read. Reads outside the walk are assumed to return equal
+  words in both banks. That holds wherever the invariant held at the read set one cycle earlier, so the first
+  difference of any trace would still be found, at the set where it starts.
+- In the mutant proofs the gated clock comes from the clock-gate cell model with a free enable, so every gating
+  pattern is covered. ``walk_quiet.sv`` keeps the block's own gates, with the cell's latch written as a flop on
+  the proof's time step (``tests/mutants/clock_gate_latch.v``), which opens exactly when the model's latch does.
+- Unknown values in the RTL are free at every step, and scan is held off.
+
+Each check was seen to fail on a bad input. In place of mutant 106, ``bank <= 2'd1`` at line 414 of
+``rtl/itc_cmd.v`` (the INVALL set advance) fails the counter invariant at step 1, and ``cmd_error`` without
+``reject`` fails the output comparison at step 1. In place of mutant 103, bit 6 of ``walk_set`` read as 1, so
+that the walk skips half of the sets, fails the induction at the walk invariant and leaves the proof undecided. An
+earlier version of the 103 proof, with whole way memories, ran into a limit of 1,200 s and failed the target as a
+time-out. ``walk_quiet.sv`` with the property that bank 0 never walks fails at step 1.
+A bad mutant is given as ``make prove-mutants PROVE_BLOCK= PROVE_MUTANTS=106 PROVE_PATCH_106=PATCH``.
+
+The equivalence checker of the flow was tried first on mutant 106, with the command processor's reference model
+against a synthesized netlist of its mutant, in its reset mode. It ended without an answer after its budget of
+120 s, having found no relation between the registers, which is why the proofs use the open formal tools.
+
+Mutant 13
+~~~~~~~~~
+
+No proof was run for mutant 13. A slot enters ``BLOCKED`` only when a write is allocated while an earlier write
+of the same key is outstanding. A command write cannot meet one, because the command waits until no write of a
+key in its set is outstanding before it reads the set, and holds the set's lock until its own writes have their
+responses. A victim write comes from a dirty entry. An entry becomes dirty only by MOVI, which waits in the same
+way, and a key that was written back is read again only after that write's response. So the state seems
+unreachable, and the coverage agrees: lines 60, 63, 64 and 86 of ``itc_miss_slot.v`` are never reached by the
+bench. A proof needs invariants over the contents of the way memories across the whole block, such as no dirty
+entry whose key has a write outstanding and no key twice in a set, and was not attempted. Mutant 13 stays a
+survivor, which the bar allows.
 
 Limits
 ------

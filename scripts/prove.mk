@@ -1,0 +1,26 @@
+# Mutant proofs
+
+PROVE_DIR ?= build/prove
+PROVE_SECONDS ?= 1800
+PROVE_MUTANTS ?= 103 106
+PROVE_BLOCK_SECONDS ?= 2400
+PROVE_BLOCK ?= walk_quiet
+
+# Harness, proof depth and cover depth of each mutant
+PROVE_103 = tests/mutants/bank_walk_order.sv 1 6
+PROVE_106 = tests/mutants/cmd_bank_reset.sv 4 12
+PROVE_PATCH_103 ?= tests/mutants/103.patch
+PROVE_PATCH_106 ?= tests/mutants/106.patch
+
+.PHONY: prove-mutants
+
+# Prove the block properties that the mutant proofs assume, then every listed mutant equal to the RTL at the ports
+# of its module, going on past a failure
+prove-mutants:
+	@status=0; \
+	$(foreach property,$(PROVE_BLOCK),scripts/prove_block.sh $(property) tests/mutants/$(property).sv \
+		tests/mutants/clock_gate_latch.v $(PROVE_BLOCK_SECONDS) $(PROVE_DIR)/$(property) || status=1;) \
+	$(foreach mutant,$(PROVE_MUTANTS),scripts/prove_mutant.sh $(mutant) $(PROVE_PATCH_$(mutant)) $(PROVE_$(mutant)) \
+		$(PROVE_SECONDS) $(PROVE_DIR)/$(mutant) || status=1;) \
+	if [ $$status -ne 0 ]; then echo "prove-mutants: not every proof passed"; exit 1; fi; \
+	echo "prove-mutants: $(words $(PROVE_BLOCK)) block properties and $(words $(PROVE_MUTANTS)) mutants proved"
