@@ -7,8 +7,9 @@ quadrant next to its PCIe root ports. The ingress and command ports face west, t
 AXI4 master north, and the register port, clocks, resets and scan south. What the ports do is specified in
 *Bregenz-ITC interface*, and how the block is built is described in *Bregenz-ITC design plan*.
 
-The figures on this page come from run ``route-13``, in which ``make signoff`` rebuilt commit c86476f from a clean
-checkout and passed the whole sign-off. Its record is *Whole sign-off of c86476f*.
+The figures on this page come from run ``route-14``, in which ``make signoff`` rebuilt commit c466b43 from a clean
+checkout and passed the whole sign-off and the release run. Its layout and figures equal those of the earlier run
+``route-13``. The record is *Whole sign-off of c466b43 (route-14)*.
 
 Hand-off views
 --------------
@@ -49,7 +50,8 @@ the constraints and the clock reports are committed as copies in ``views/``.
 
 The flat netlist and the GDS are not committed, because the project keeps no netlists or layout in its repository.
 Rebuild them with ``make views`` in a checkout of the closing commit. The sizes and checksums below are those that
-the closing run wrote.
+the closing run ``route-14`` wrote. The GDS is written again without time stamps before it is
+compressed, so a rebuild of the same layout gives the same bytes.
 
 .. list-table::
    :header-rows: 1
@@ -60,12 +62,16 @@ the closing run wrote.
      - SHA-256
    * - flat netlist
      - ``build/views/itc.v``
-     - from the closing run
-     - from the closing run
-   * - layout
+     - 8,152,459 bytes
+     - f0bd2f48fae6aa021fe6a88bbe47a92d15e042704737b17fe4f7debbe426c2c3
+   * - layout, compressed
      - ``build/views/itc.gds.gz``
-     - from the closing run
-     - from the closing run
+     - 13,775,953 bytes
+     - 4f1aab2c9dbc0262d2677923455640110da6813f4d933e6254de2d1be7db7607
+   * - parasitics
+     - ``build/views/itc.spef``
+     - 88,484,421 bytes
+     - b058634005c08aae7925e3457ef934f55f104aa0f7bb6711d1f1cf95f804146e
 
 ``make views`` also copies the flow's extracted parasitics to ``build/views/itc.spef``. The netlist instantiates the
 20 memories as ``fakeram_256x64`` and ``fakeregfile_32x46`` cells of the ASAP7 platform. These have no layout, so
@@ -139,7 +145,7 @@ both run at 10 ns from one tester source (see Scan).
      - 65.7 / 47.3 / 37.3 ps
 
 The mean arrival is counted from the clock pin. It is taken over the registers of each clock, midway between early
-and late arrival, with the memories and clock gates left out, as the sign-off of ``route-13`` measured it.
+and late arrival, with the memories and clock gates left out, as the sign-off of ``route-14`` measured it.
 
 Inside the block, ``clk`` feeds six coarse clock gates near the root (one for each bank, one for the miss engine and
 one for the command processor) and 190 fine gates that synthesis made from load enables. The clock pins of each
@@ -259,7 +265,7 @@ constraints time the two clocks together. The test enable of every clock gate in
 so that every flop is clocked while the chains shift. Each ``scan_out`` pin is the AND of its chain's last flop and
 ``scan_en``, so it stays low in functional operation.
 
-The eight chains were stitched by location after global placement. In ``route-13`` the stitch step reported these
+The eight chains were stitched by location after global placement. In ``route-14`` the stitch step reported these
 lengths:
 
 .. list-table::
@@ -287,7 +293,7 @@ chain ends on the first stage of a synchronizer.
 The scan flops have only an inverted output, which feeds the next flop, so a bit is inverted at every flop it
 passes. The chains are 1,408 flops long, an even number, so each delivers at ``scan_out`` what entered at
 ``scan_in`` 1,408 shifts earlier, without inversion. ``make scan-shift`` shifted all eight chains end to end on the
-final netlist of ``route-13``.
+final netlist of ``route-14``.
 
 Power
 -----
@@ -378,7 +384,7 @@ this is 18.9 mV, and your grid may drop the rest between its source and the bloc
      - 18.9 mV (3%)
      - 5.9 mV (0.94%)
 
-The workload drew 90.6 mW at SS in ``route-13``, 86.2 mW of it in the memories.
+The workload drew 90.6 mW at SS in ``route-14``, 86.2 mW of it in the memories.
 
 Keep-outs and halos
 -------------------
@@ -417,7 +423,7 @@ Results
 
    * - figure
      - limit
-     - result in ``route-13``
+     - result in ``route-14``
    * - setup slack, functional, SS / TT / FF
      - no negative slack
      - +24.1 / +185.3 / +262.9 ps
@@ -459,13 +465,14 @@ Known limits
    :header-rows: 1
 
    * - limit
-     - figure in ``route-13``
+     - figure in ``route-14``
    * - The memories have typical timing views only, so every path through a memory is an estimate at SS and FF.
      - The constraints widen the derate on the memories to 10%.
    * - The memories have no layout, and DRC and LVS took them as their LEF pins.
      - 20 empty cells in the GDS.
    * - DRC ran on part of the die, as the sign-off command chooses.
-     - 80 of the die's 400 windows. 53,641 markers in 14 rules that stock blocks also break were not judged.
+     - 80 of the die's 400 windows in the whole run, 178 over five draws, all clean. 53,641 markers in 14 rules
+       that stock blocks also break were not judged.
    * - ASAP7 has no LVS deck, so the metal and vias were traced to the cells' pins and no device was extracted.
      - 7 of 7 LVS items passed.
    * - Power and IR drop rest on estimates of the memory power, and the activity comes from a run without cell
@@ -481,7 +488,8 @@ Known limits
      - Up to 28 ps more pessimistic than the sign-off's on an earlier layout.
    * - Equivalence with the RTL holds only with ``scan_en`` at 0, leaves out ``scan_out``, and is not a full proof.
      - 208 of 35,772 compare points rest on 20,000 random cycles.
-   * - Three mutants survive. Each is argued to be invisible at the ports and registers, but none is proved so.
+   * - Three mutants survive the bench. Mutants 103 and 106 are proved to change no output, 103 with its last step
+       argued by hand. Mutant 13 is neither caught nor proved.
      - Mutant 13 of the 30 drawn, and mutants 103 and 106 of the 20 control mutants.
    * - The blocked state of a writeback slot is never reached by any run, since a command drains its set first.
      - Lines 60 to 86 of ``itc_miss_slot.v``.

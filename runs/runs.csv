@@ -36,3 +36,4 @@ route-11b,2026-12-20,4483e42,clean-checkout rebuild of route-11 (same layout); w
 route-12b,2026-12-20,1611a10,clean-checkout run stopped in synthesis (route-12 missed insertion),,,,,,,
 route-13c,2026-12-21,b6537dd,clean-checkout rebuild to final DEF; floorplan, routed and final DEF byte-identical to route-13,15.3,0.0,8.7,38,0,9277.0,56.0
 route-13d,2026-12-21,68e0e57,working-checkout rebuild to final DEF and views; final DEF byte-identical to route-13c,15.3,0.0,8.7,38,0,9277.0,56.0
+route-14,2026-12-21,c466b43,clean-checkout closing run: whole sign-off with record and release runs; final DEF byte-identical to route-13,15.3,0.0,8.7,38,0,9277.0,56.0

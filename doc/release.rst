@@ -1,0 +1,152 @@
+Bregenz-ITC release 1.0
+=======================
+
+Release 1.0 is the first hand-off of Bregenz-ITC to chip integration. It holds the RTL as frozen at commit
+84d746d, the layout of run ``route-14`` and the views written from it. The release is built from commit c466b43,
+on which ``make signoff SIGNOFF_FLAGS=--record`` rebuilt the block from a clean checkout and passed the whole
+sign-off and every own check, and ``signoff run signoff/itc.toml --release`` then passed on the same build. The tag
+``v1.0`` marks the commit that adds this note. The commits in between add documents, run records and the mutant
+proofs, and change nothing that a build produces.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - RTL, frozen at commit 84d746d
+     - ``rtl/``
+   * - testbench and reference model
+     - ``tb/``, ``model/``
+   * - constraints of the functional and the shift mode
+     - ``constraints/``
+   * - synthesis, scan, floorplan, power grid, placement, clock tree, routing and repair scripts
+     - ``flow/``, ``tools/``
+   * - sign-off configuration with the locked limits
+     - ``signoff/``
+   * - abstract, timing models at SS, TT and FF, constraints as handed off, clock reports at SS and FF
+     - ``views/``
+   * - flat netlist, SPEF and GDS, which the repository does not keep
+     - ``make views`` writes them into ``build/views/``
+   * - integration notes
+     - *Bregenz-ITC integration notes*
+
+You can check a rebuilt netlist and GDS against these sizes and checksums from ``route-14``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256
+   * - ``build/views/itc.v``
+     - 8,152,459
+     - f0bd2f48fae6aa021fe6a88bbe47a92d15e042704737b17fe4f7debbe426c2c3
+   * - ``build/views/itc.gds.gz``
+     - 13,775,953
+     - 4f1aab2c9dbc0262d2677923455640110da6813f4d933e6254de2d1be7db7607
+   * - ``build/views/itc.spef``
+     - 88,484,421
+     - b058634005c08aae7925e3457ef934f55f104aa0f7bb6711d1f1cf95f804146e
+
+Figures
+-------
+
+Every figure comes from run ``route-14`` (commit c466b43). The record of the run is *Whole sign-off of c466b43*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - result
+   * - clock
+     - 850 MHz
+     - 1.176 ns at SS, TT and FF
+   * - setup slack, functional, SS / TT / FF
+     - no negative slack
+     - +24.1 / +185.3 / +262.9 ps
+   * - hold slack, functional and shift, SS / TT / FF
+     - no negative slack
+     - +33.3 / +17.7 / +9.5 ps and +33.3 / +17.7 / +7.3 ps
+   * - hit throughput and latency
+     - 850 M/s, 9 cycles
+     - 850.3 M/s, 7 cycles
+   * - die
+     - 1.6:1, at most 38,030 um2
+     - 246.672 x 154.17 um, 38,029 um2, 56.3% utilization
+   * - standard cells
+     - at most 100,000
+     - 52,218 after synthesis, 60,801 placed
+   * - clock insertion, routed, SS / FF
+     - 350 ps
+     - 299.6 / 168.8 ps
+   * - clock skew of early and late arrivals, routed, SS / FF
+     - 80 ps
+     - 57.8 and 70.7 ps / 35.1 and 41.5 ps
+   * - hold buffers, after the tree and after routing
+     - under 10% of cell area
+     - 0.91% and 2.16%
+   * - SLVT cells
+     - at most 25%
+     - 0.5%
+   * - standard-cell idle power at SS
+     - 15% of full load
+     - 14.1% (0.783 of 5.544 mW)
+   * - static IR drop, VDD / VSS
+     - 3%
+     - 2.02% / 2.06%
+   * - power on the workload at SS
+     - none
+     - 90.6 mW, 86.2 mW of it in the memories
+   * - DRC, LVS, routing
+     - clean
+     - clean, 0 router violations
+   * - coverage of lines and branches
+     - 90%
+     - 99.04% and 97.49%
+   * - mutants caught, all modules and control logic
+     - 26 of 30, 14 of 20
+     - 29 of 30, 18 of 20
+   * - scan
+     - 8 chains
+     - 8 chains of 1,408 flops, shifted end to end
+
+Known limits
+------------
+
+The following figures stay open or rest on estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - figure
+   * - The memories have typical timing views only, so paths through them are estimates at SS and FF.
+     - The constraints derate the memories by 10%.
+   * - The latest late clock arrival less the earliest early one exceeds 80 ps at SS. It holds the 5% derates over
+       the whole insertion. The skew target is judged on early and late arrivals separately.
+     - 99.9 ps at SS (88.8 ps less the shared path), 57.0 ps at FF
+   * - The memory clock lead at FF is below the plan's 30 to 40 ps.
+     - 19.3 to 20.7 ps at FF, 32.9 to 39.8 ps at SS
+   * - DRC ran on samples of the die.
+     - 178 of 400 windows over five draws, all clean
+   * - Equivalence holds with ``scan_en`` at 0 and leaves out ``scan_out``. Part of it rests on simulation.
+     - 208 of 35,772 compare points on 20,000 random cycles
+   * - Three mutants survive the bench. Mutants 103 and 106 are proved to change no output (103 with its last step
+       argued by hand). Mutant 13 changes only the writeback slot's blocked state, which no run reaches.
+     - 29 of 30 and 18 of 20 caught, ``make prove-mutants`` for 103 and 106
+   * - The handed-off constraints read the sign-off command's helper ``/opt/signoff/sdc.tcl``.
+     - The integration notes give the delays to use without it.
+   * - Power and IR drop rest on the memory power estimates of the specification.
+     - 3.5 mW per way memory and 1.2 mW per PLRU memory
+
+Rebuilding
+----------
+
+In a checkout of the release, ``make views`` rebuilds every view and prints the sizes and checksums of the files
+that the repository does not keep. ``make signoff`` rebuilds every result and runs the whole sign-off and the own
+checks. Make ``build/`` a link to a roomy folder first, because the whole sign-off needs about 30 GB of memory at
+four jobs. ``tools/README.rst`` lists the installed tools and the step that each runs.
