@@ -6,24 +6,12 @@ set sdc $::env(PATHS_SDC)
 set corner $::env(PATHS_CORNER)
 set check $::env(PATHS_CHECK)
 set count [expr {[info exists ::env(PATHS_COUNT)] ? $::env(PATHS_COUNT) : 10}]
-set platform $::env(FLOW_HOME)/platforms/asap7
 set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 set path_delay [dict get {setup max hold min} $check]
 puts "worst_paths: $check at $corner from $def, $spef, $sdc"
 
 # Read the cells of this corner alone
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
-        regexp {^(\w+)_(\d+)\.(.*)$} $group -> kind date suffix
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}VT_${corner_tag}_nldm_$date.$suffix
-    }
-}
-foreach macro {fakeram_256x64 fakeregfile_32x46} {
-    read_lef $platform/lef/$macro.lef
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+source scripts/corner_libraries.tcl
 read_def $def
 # Count the port budgets from the built tree, as the constraints do after clock tree synthesis
 set ::clock_tree_built 1
