@@ -53,3 +53,12 @@ sim_gate = poppy sim --timescale 1ns/1ps -nospecify -f $(1) --top $(2) $(3)
 
 # The same, dumping every signal to a VCD: $(call sim_gate_vcd,FILE_LIST,TOP,PLUSARGS,VCD)
 sim_gate_vcd = $(call sim_gate,$(1),$(2),$(3)) -vcd $(4)
+
+# Patch, repair and route the release 1.0 database for release 1.1
+define run_functional_eco
+	ECO_START_ODB=$(ECO_START) ECO_PATCH_TCL=$(ECO_PATCH) ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_REPORTS_DIR=$(ECO_REPORTS) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ITC_SDC=$(abspath $(FUNC_SDC)) ITC_SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+		$(LAYOUT_EXE) -exit -no_splash -threads 8 eco/functional.tcl > $(ECO_LOGS)/eco_layout.log 2>&1 \
+		|| { grep "^eco:" $(ECO_LOGS)/eco_layout.log | tail -20; exit 1; }
+	@grep "^eco:" $(ECO_LOGS)/eco_layout.log | grep -v "^eco: spare"
+endef
