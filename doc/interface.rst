@@ -407,6 +407,39 @@ in one cycle counts both. An uncorrectable error counts as a miss of that way, a
 its victim. An uncorrectable error in a dirty entry loses its collection change, and bit 16 of ``ECC_RECORD`` says
 so.
 
+Counters in release 1.1
+-----------------------
+
+Release 1.1 changes the eight counters at 0x040 to 0x05C (``LOOKUPS`` to ``AXI_ERRORS``). Everything else is as in
+release 1.0.
+
+Each counter saturates at 0xFFFFFFFF instead of wrapping. Events that would take it past that value leave it there,
+whatever their number in one cycle. The most that a counter can gain in one ``clk`` cycle is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - events in one cycle
+   * - ``LOOKUPS``, ``HITS``, ``MISSES``, ``DROPPED``, ``FAULTS``
+     - 1
+   * - ``AXI_ERRORS``
+     - 2 (a read and a write response)
+   * - ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE``
+     - 3 (a lookup, a fill and a command each read one set)
+
+The counter logic itself adds up to four events of ``HITS``, ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` in one
+cycle, one from each bank, but only one lookup reaches the hit check in a cycle, and no more than three set reads
+meet in one.
+
+Each counter is read-write. A write loads the written 32-bit value, so you clear a counter by writing 0. The write
+takes effect at one rising edge of ``clk`` after ``mgmt_req`` rises and before ``mgmt_ack`` rises. Events up to and
+including that edge are overwritten, and events after it count from the written value. Which edge it is cannot be
+seen at the ports, so a count taken while events arrive is exact only to within the events of that window. A read
+returns the counter's value at one ``clk`` edge in the same window of its own access. A write of another register
+leaves the counters unchanged, and ``rst_n`` still clears every counter. A write held over ``rst_n`` (see Resets) is
+performed after the reset walk, on the cleared counter.
+
 Resets
 ------
 
