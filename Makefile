@@ -36,8 +36,9 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/prove.mk
 include scripts/pictures.mk
+include eco/eco.mk
 
-.PHONY: views views-commit signoff synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE
+.PHONY: views views-run views-commit signoff signoff-1.0 synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE
 
 # Write a stage's input hash, touching it only when the content changed
 define stamp
@@ -176,46 +177,59 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 
-# Hand-off views of the routed design, one timing session for each corner
-VIEWS_DIR = build/views
+# Hand-off views of a routed design, one timing session for each corner
+VIEWS_BUILD = build/views
 VIEWS_OPENROAD = openroad -exit -no_splash -threads 4
 
 views: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views-run VIEWS_FROM=$(RESULTS) VIEWS_DIR=$(VIEWS_BUILD)/1.0
+
+views-run:
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/itc.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/itc.spef
-	$(or $(PYTHON_EXE),python3) scripts/gds_views.py $(RESULTS)/6_final.gds $(VIEWS_DIR)/itc.gds
+	cp $(VIEWS_FROM)/6_final.v $(VIEWS_DIR)/itc.v
+	cp $(VIEWS_FROM)/6_final.spef $(VIEWS_DIR)/itc.spef
+	$(or $(PYTHON_EXE),python3) scripts/gds_views.py $(VIEWS_FROM)/6_final.gds $(VIEWS_DIR)/itc.gds
 	gzip -n -9 $(VIEWS_DIR)/itc.gds
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	@VIEWS_SDC_PLACEHOLDER
 	for corner in ss tt ff; do \
-		VIEWS_RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) scripts/views.tcl \
+		VIEWS_RESULTS=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) scripts/views.tcl \
 			> $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 		grep '^views:' $(VIEWS_DIR)/views_$$corner.log; \
 	done
-	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef \
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(VIEWS_FROM)/6_final.def CLOCK_SPEF=$(VIEWS_FROM)/6_final.spef \
 		CLOCK_REPORT_DIR=$(VIEWS_DIR) || echo "views: the clock report misses a target, which own-checks fails on"
 	test -s $(VIEWS_DIR)/clock_report_ss.txt && test -s $(VIEWS_DIR)/clock_report_ff.txt
 	@cd $(VIEWS_DIR) && for file in itc.v itc.gds.gz itc.spef; do \
 		echo "views: $$file, $$(stat -c %s $$file) bytes, sha256 $$(sha256sum $$file | cut -d ' ' -f 1)"; \
 	done
 
-# Copy the views that the repository keeps, which the sign-off compares with each rebuild
+# Copy the views that the repository keeps for each release, which the sign-off compares with each rebuild
 COMMITTED_VIEWS = itc.lef itc_ss.lib itc_tt.lib itc_ff.lib itc_func.sdc itc_shift.sdc clock_report_ss.txt \
 	clock_report_ff.txt
 
-views-commit: views
-	@mkdir -p views
-	cd $(VIEWS_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
+views-commit: views eco-views
+	@for release in 1.0 1.1; do \
+		mkdir -p views/$$release; \
+		(cd $(VIEWS_BUILD)/$$release && cp $(COMMITTED_VIEWS) $(CURDIR)/views/$$release/); \
+	done
 
-# Every level from a clean checkout to GDS, then the sign-off command and the own checks. The
-# whole sign-off needs about 30 GB at four jobs. Give SIGNOFF_FLAGS=--record to renew
-# runs/signoff.csv. The own checks run even when the sign-off fails, and the target fails
-# if either does.
+# Every level from a clean checkout to GDS, then the sign-off command and the own checks, for release
+# 1.0 and for its ECO, release 1.1. Each whole sign-off needs about 30 GB at four jobs, and they run one
+# after the other. Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv. The own checks run even when the
+# sign-off fails, and the target fails if either does.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_RELEASES ?= 1.0 1.1
 
-signoff: views
+signoff:
+	@status=0; \
+	for release in $(SIGNOFF_RELEASES); do \
+		$(MAKE) --no-print-directory signoff-$$release || status=1; \
+	done; \
+	exit $$status
+
+signoff-1.0: views
 	@status=0; \
 	signoff run signoff/itc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory sim || status=1; \

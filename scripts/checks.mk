@@ -17,6 +17,9 @@ CLOCK_REPORT_DIR ?= $(OWN_DIR)/clock
 CLOCK_CORNERS = ss ff
 
 POWER_DIR = $(OWN_DIR)/power
+
+# Bench and RTL of a patched release, for the gate simulations and the four-state run
+export POWER_BENCH_DIR XPROP_RTL_DIR
 SCAN_DIR = $(OWN_DIR)/scan
 XPROP_DIR = $(OWN_DIR)/xprop
 

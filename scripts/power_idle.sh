@@ -26,12 +26,13 @@ simulate)
     echo "power_idle: netlist $netlist"
     sed -E "s/^( *assign scan_out\[[0-7]\] = ).*;$/\11'b0;/" "$netlist" > "$dir/netlist.v"
 
-    # List the files
+    # List the files, with the bench of POWER_BENCH_DIR when a release patches it
+    bench=${POWER_BENCH_DIR:-tb}
     {
-        printf '%s\n' +incdir+tb +incdir+tests/cases tb/itc_ref.sv tb/itc_axi_mem.sv tb/macros/*.v
+        printf '%s\n' +incdir+$bench +incdir+tests/cases $bench/itc_ref.sv $bench/itc_axi_mem.sv tb/macros/*.v
         ls "$dir"/models/*.v
         echo "$dir/netlist.v"
-        echo tb/itc_tb.sv
+        echo $bench/itc_tb.sv
     } > "$dir/files.f"
 
     # Run the workload on the netlist

@@ -6,8 +6,9 @@ dir=${1:?usage: scripts/xprop_reset.sh DIR}
 : "${XPROP_SIM:?XPROP_SIM must hold the four-state simulation command}"
 mkdir -p "$dir"
 
-# List the RTL and the reset top
-printf '%s\n' tb/macros/*.v tb/cells/*.v rtl/*.v tests/cases/itc_reset_idle_tb.sv > "$dir/files.f"
+# List the RTL of XPROP_RTL_DIR and the reset top
+rtl=${XPROP_RTL_DIR:-rtl}
+printf '%s\n' tb/macros/*.v tb/cells/*.v $rtl/*.v tests/cases/itc_reset_idle_tb.sv > "$dir/files.f"
 echo "xprop_reset: four-state simulation of the RTL, reset then idle"
 
 # Run and judge by the exit status and the printed items

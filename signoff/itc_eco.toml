@@ -1,0 +1,62 @@
+name = "itc-eco"
+include = ["signoff/itc.limits.toml", "signoff/itc.common.toml", "signoff/itc_eco.frozen.toml"]
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/itc.v"
+def = "build/flow/results/asap7/itc/eco/6_final.def"
+gds = "build/flow/results/asap7/itc/eco/6_final.gds"
+
+# the ECO's own budget, as a share of the 52,218 cells of release 1.0
+[[goal]]
+figure = "cells_added"
+max = 1570
+
+[[goal]]
+figure = "cells_removed"
+max = 520
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
+# hand-off views, built by make eco-views
+[[rebuilt]]
+committed = "views/1.1/itc.lef"
+built = "build/views/1.1/itc.lef"
+
+[[rebuilt]]
+committed = "views/1.1/itc_ss.lib"
+built = "build/views/1.1/itc_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.1/itc_tt.lib"
+built = "build/views/1.1/itc_tt.lib"
+
+[[rebuilt]]
+committed = "views/1.1/itc_ff.lib"
+built = "build/views/1.1/itc_ff.lib"
+
+[[rebuilt]]
+committed = "views/1.1/itc_func.sdc"
+built = "build/views/1.1/itc_func.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/itc_shift.sdc"
+built = "build/views/1.1/itc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/clock_report_ss.txt"
+built = "build/views/1.1/clock_report_ss.txt"
+
+[[rebuilt]]
+committed = "views/1.1/clock_report_ff.txt"
+built = "build/views/1.1/clock_report_ff.txt"
