@@ -191,7 +191,7 @@ views-run:
 	cp $(VIEWS_FROM)/6_final.spef $(VIEWS_DIR)/itc.spef
 	$(or $(PYTHON_EXE),python3) scripts/gds_views.py $(VIEWS_FROM)/6_final.gds $(VIEWS_DIR)/itc.gds
 	gzip -n -9 $(VIEWS_DIR)/itc.gds
-	@VIEWS_SDC_PLACEHOLDER
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
 	for corner in ss tt ff; do \
 		VIEWS_RESULTS=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) scripts/views.tcl \
 			> $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
