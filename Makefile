@@ -38,7 +38,7 @@ include tools/tools.mk
 include scripts/pictures.mk
 include eco/eco.mk
 
-.PHONY: views views-run views-commit signoff signoff-1.0 synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE
+.PHONY: views views-run check-view-sdc views-commit signoff signoff-1.0 synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE
 
 # Write a stage's input hash, touching it only when the content changed
 define stamp
@@ -191,7 +191,11 @@ views-run:
 	cp $(VIEWS_FROM)/6_final.spef $(VIEWS_DIR)/itc.spef
 	$(or $(PYTHON_EXE),python3) scripts/gds_views.py $(VIEWS_FROM)/6_final.gds $(VIEWS_DIR)/itc.gds
 	gzip -n -9 $(VIEWS_DIR)/itc.gds
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	for mode in func shift; do \
+		VIEWS_RESULTS=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$$mode $(VIEWS_OPENROAD) scripts/views_sdc.tcl \
+			> $(VIEWS_DIR)/views_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$mode.log; exit 1; }; \
+		grep '^views:' $(VIEWS_DIR)/views_$$mode.log; \
+	done
 	for corner in ss tt ff; do \
 		VIEWS_RESULTS=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) scripts/views.tcl \
 			> $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
@@ -203,6 +207,10 @@ views-run:
 	@cd $(VIEWS_DIR) && for file in itc.v itc.gds.gz itc.spef; do \
 		echo "views: $$file, $$(stat -c %s $$file) bytes, sha256 $$(sha256sum $$file | cut -d ' ' -f 1)"; \
 	done
+
+# Time the block alone with each constraint view and with the block's own constraints, which must agree
+check-view-sdc:
+	VIEWS_RESULTS=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_DIR)/check scripts/check_view_sdc.sh
 
 # Copy the views that the repository keeps for each release, which the sign-off compares with each rebuild
 COMMITTED_VIEWS = itc.lef itc_ss.lib itc_tt.lib itc_ff.lib itc_func.sdc itc_shift.sdc clock_report_ss.txt \
@@ -232,6 +240,7 @@ signoff:
 signoff-1.0: views
 	@status=0; \
 	signoff run signoff/itc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-view-sdc VIEWS_FROM=$(RESULTS) VIEWS_DIR=$(VIEWS_BUILD)/1.0 || status=1; \
 	$(MAKE) --no-print-directory sim || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_PLACED_DEF=$(RESULTS)/6_final.def \
 		OWN_PLACED_NETLIST=$(RESULTS)/6_final.v OWN_ROUTE_DEF=$(RESULTS)/5_route.def || status=1; \

@@ -134,6 +134,9 @@ eco-own-checks:
 signoff-1.1: eco-views
 	@status=0; \
 	signoff run signoff/itc_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-view-sdc VIEWS_FROM=$(ECO_RESULTS) VIEWS_DIR=$(VIEWS_BUILD)/1.1 || status=1; \
+	$(MAKE) --no-print-directory eco-verify || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence-run || status=1; \
 	$(MAKE) --no-print-directory eco-sim || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
