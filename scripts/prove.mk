@@ -6,6 +6,12 @@ PROVE_MUTANTS ?= 103 106
 PROVE_BLOCK_SECONDS ?= 2400
 PROVE_BLOCK ?= walk_quiet
 
+# Block invariants proved by induction. None is run by default, because the writeback order proof of mutant 13
+# did not close in 40 minutes; give PROVE_INVARIANT=writeback_order to run it.
+PROVE_INVARIANT ?=
+PROVE_INVARIANT_DEPTH ?= 2
+PROVE_INVARIANT_SECONDS ?= 1800
+
 # Harness, proof depth and cover depth of each mutant
 PROVE_103 = tests/mutants/bank_walk_order.sv 1 6
 PROVE_106 = tests/mutants/cmd_bank_reset.sv 4 12
@@ -20,7 +26,11 @@ prove-mutants:
 	@status=0; \
 	$(foreach property,$(PROVE_BLOCK),scripts/prove_block.sh $(property) tests/mutants/$(property).sv \
 		tests/mutants/clock_gate_latch.v $(PROVE_BLOCK_SECONDS) $(PROVE_DIR)/$(property) || status=1;) \
+	$(foreach property,$(PROVE_INVARIANT),scripts/prove_invariant.sh $(property) tests/mutants/$(property).sv \
+		tests/mutants/clock_gate_latch.v tests/mutants/clock_step.v $(PROVE_INVARIANT_DEPTH) \
+		$(PROVE_INVARIANT_SECONDS) $(PROVE_DIR)/$(property) || status=1;) \
 	$(foreach mutant,$(PROVE_MUTANTS),scripts/prove_mutant.sh $(mutant) $(PROVE_PATCH_$(mutant)) $(PROVE_$(mutant)) \
 		$(PROVE_SECONDS) $(PROVE_DIR)/$(mutant) || status=1;) \
 	if [ $$status -ne 0 ]; then echo "prove-mutants: not every proof passed"; exit 1; fi; \
-	echo "prove-mutants: $(words $(PROVE_BLOCK)) block properties and $(words $(PROVE_MUTANTS)) mutants proved"
+	echo "prove-mutants: $(words $(PROVE_BLOCK) $(PROVE_INVARIANT)) block properties and" \
+		"$(words $(PROVE_MUTANTS)) mutants proved"
