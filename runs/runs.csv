@@ -37,3 +37,7 @@ route-12b,2026-12-20,1611a10,clean-checkout run stopped in synthesis (route-12 m
 route-13c,2026-12-21,b6537dd,clean-checkout rebuild to final DEF; floorplan, routed and final DEF byte-identical to route-13,15.3,0.0,8.7,38,0,9277.0,56.0
 route-13d,2026-12-21,68e0e57,working-checkout rebuild to final DEF and views; final DEF byte-identical to route-13c,15.3,0.0,8.7,38,0,9277.0,56.0
 route-14,2026-12-21,c466b43,clean-checkout closing run: whole sign-off with record and release runs; final DEF byte-identical to route-13,15.3,0.0,8.7,38,0,9277.0,56.0
+eco-1,2026-12-21,uncommitted,release 1.1 ECO routed: 597 patch cells; frozen passed; equivalence failed on 256 counter registers,15.3,0.0,10.0,,0,,
+eco-2,2026-12-21,uncommitted,release 1.1 ECO: 847 patch cells; detailed route not closed,-53.0,,10.1,,2458,,
+eco-3,2026-12-21,uncommitted,release 1.1 ECO routed: 723 patch cells; patch check failed on 91 registers,-6.1,,10.1,,0,,
+eco-4,2026-12-21,uncommitted,release 1.1 ECO routed: 752 patch cells; 878 repair buffers,17.0,0.0,10.1,,0,,
