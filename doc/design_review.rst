@@ -133,6 +133,60 @@ while its own fill's miss entry still held the old mapping, and a later lookup m
 the old mapping after a SYNC. MOVI now drains its set again after its fill. The case is in ``test=pipeline`` with
 the other model traces.
 
+Release 1.1 ECO
+---------------
+
+The plan of the release 1.1 ECO (design plan, section "Release 1.1 ECO") was reviewed in the same way, and its
+findings are E1 to E5. The runs named ``eco-1`` to ``eco-5`` are runs of the ECO stage, recorded in
+*Release 1.1 ECO runs* (``runs/eco.rst``), and ``eco-5`` is the one that was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The write data reaches 256 counter flops on new paths from ``clk_mgmt``. In shift mode at FF they need about
+       100 ps of hold at D pins that also end a setup path with 24 ps to spare, and per-endpoint hold repair either
+       stops at its endpoint limit or takes that setup slack.
+     - high
+     - Delay cells go on the management-side registers (``held_data``, ``held_address``, ``held_write``) where
+       their paths first enter the new cones, one chain for all counters, and each chain stops before the
+       crossing's bound loses more than 20 ps. Setup and the remaining hold are repaired with new cells only.
+     - Run ``eco-5``: 27 shared delay cells take the counters' shift hold at FF from -37.1 to +12.2 ps before
+       the repair; the sign-off's slack check at every corner.
+   * - E2
+     - The frozen placement fails if the repair upsizes a start cell and the legalizer moves it.
+     - high
+     - Start cells are locked and marked don't-touch for the whole ECO, so only new cells are sized and placed.
+       Buffering uses new cells.
+     - Run ``eco-5``: frozen check, placement kept, ``cells_moved`` and ``cells_resized`` 0. Run ``eco-1`` moved four
+       start cells, whose lock did not yet cover the repair.
+   * - E3
+     - The counters' clock gate opens only on events, so a write with no event never loads the counter, and a patch
+       of the D cones alone fails equivalence.
+     - high
+     - The gate's enable includes the decoded counter write, and the patch copies the enable's cone with the D
+       cones.
+     - ``test=counters``, case "a write of 0 with no event"; run ``eco-5``: equivalence check.
+   * - E4
+     - Editing ``rtl/`` in place and adding a frozen table to the release 1.0 configuration breaks the 1.0
+       sign-off and the rule that the frozen design rebuilds its database.
+     - high
+     - RTL, model and bench changes are patches in ``eco/``, applied to a copy. Release 1.1 has its own sign-off
+       configuration with the same limits, a frozen table and its own goals.
+     - ``make signoff``: both configurations; the 1.0 final DEF keeps its SHA-256.
+   * - E5
+     - "The same core cycle" cannot be seen at the ports, and a counter can gain several events in one cycle.
+     - medium
+     - The interface specification states the write window at the ports and the most events per cycle.
+     - ``test=counters``: writes during traffic checked against the window, and cycles with two and three events
+       across the top.
+
 Mutants without a test
 ----------------------
 
@@ -151,8 +205,10 @@ proofs. The proofs and their limits are described in "Bregenz-ITC verification",
    * - 13
      - Writeback slot 6 takes a write that must wait behind an outstanding write of its key as already issued.
      - Not proved and not caught. The waiting state seems unreachable, because commands and dirty entries wait
-       for their set's writes (R1), and no run reaches it.
-     - none
+       for their set's writes (R1), and no run reaches it. A proof by k-induction over the whole block with 22
+       groups of invariants was attempted: its base case passes, and its induction step ran 40 minutes without an
+       answer, so the item stays open.
+     - ``make prove-mutants PROVE_INVARIANT=writeback_order`` (ends by time-out)
    * - 103
      - Bank 0 walks its sets in another order after reset.
      - Proved equal at the ports of ``itc`` from a start of zeros: the bank by k-induction (546 s), and the

@@ -7,75 +7,106 @@ quadrant next to its PCIe root ports. The ingress and command ports face west, t
 AXI4 master north, and the register port, clocks, resets and scan south. What the ports do is specified in
 *Bregenz-ITC interface*, and how the block is built is described in *Bregenz-ITC design plan*.
 
-The figures on this page come from run ``route-14``, in which ``make signoff`` rebuilt commit c466b43 from a clean
-checkout and passed the whole sign-off and the release run. Its layout and figures equal those of the earlier run
-``route-13``. The record is *Whole sign-off of c466b43 (route-14)*.
+Two releases are delivered. Release 1.0 is the layout of run ``route-14``, built from commit c466b43. Release 1.1
+makes the eight counters saturating and writable (*Bregenz-ITC interface*, section "Counters in release 1.1") by a
+functional ECO on that layout, run ``eco-5``. The ECO keeps every start cell in its place, the pins, the outline
+and the clock tree, so what this page says of pins, clocks, resets, power and keep-outs holds for both releases.
+The figures on this page come from run ``route-14`` unless they are named as release 1.1 figures. The records are
+*Whole sign-off of c466b43 (route-14)* and *Release 1.1 ECO runs*.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the routed database into ``build/views/``. The abstract, the timing models,
-the constraints and the clock reports are committed as copies in ``views/``.
+``make views`` writes every view of release 1.0 from its routed database into ``build/views/1.0/``, and ``make
+eco-views`` those of release 1.1 into ``build/views/1.1/``. The abstract, the timing models, the constraints and
+the clock reports of each release are committed as copies in ``views/1.0/`` and ``views/1.1/``, and each sign-off
+configuration compares them with the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file in ``views/1.0/`` and ``views/1.1/``
      - contents
    * - abstract
-     - ``views/itc.lef``
+     - ``itc.lef``
      - outline, signal pins, the VDD and VSS pins on M9, obstructions
    * - timing model, SS
-     - ``views/itc_ss.lib``
+     - ``itc_ss.lib``
      - slow corner, 0.63 V, 100 C
    * - timing model, TT
-     - ``views/itc_tt.lib``
+     - ``itc_tt.lib``
      - typical corner, 0.70 V, 25 C
    * - timing model, FF
-     - ``views/itc_ff.lib``
+     - ``itc_ff.lib``
      - fast corner, 0.77 V, 0 C
    * - constraints, functional mode
-     - ``views/itc_func.sdc``
-     - copy of the block's functional constraints
+     - ``itc_func.sdc``
+     - the functional constraints, with the port budgets resolved on the routed layout
    * - constraints, shift mode
-     - ``views/itc_shift.sdc``
-     - copy of the block's scan shift constraints
+     - ``itc_shift.sdc``
+     - the scan shift constraints, with the port budgets resolved on the routed layout
    * - clock report, SS
-     - ``views/clock_report_ss.txt``
+     - ``clock_report_ss.txt``
      - insertion and skew for each memory group and each gated branch
    * - clock report, FF
-     - ``views/clock_report_ff.txt``
+     - ``clock_report_ff.txt``
      - insertion and skew for each memory group and each gated branch
 
+The two constraint views are written from the routed layout. For each mode, ``make views`` reads the block's
+constraints of that mode in a timing session of its own, with the SS libraries, the routed DEF and its parasitics,
+and writes back what the session holds. The views therefore source no file and need neither the sign-off command
+nor its helper. They contain the clocks with propagated latency, the clock uncertainty, the case analysis on
+``scan_en``, the exceptions, the derates, and the drivers and loads of the ports, in ps and fF. Every
+``set_input_delay`` and ``set_output_delay`` names its clock and, with ``-reference_pin``, the clock pin of the
+register nearest the mean clock arrival at SS (see Port budgets). These pins were chosen at SS, and you use the same
+pins at TT and FF. The written reason for each exception stays in the block's own constraints. ``make
+check-view-sdc`` times the block alone with each view, the flat netlist and the SPEF, and with the block's own
+constraints, and every port gives the same setup and hold slack at SS to within 0.5 ps. The memory derates name the
+memories' Liberty library, so a session that loads renamed memory libraries must repeat them.
+
 The flat netlist and the GDS are not committed, because the project keeps no netlists or layout in its repository.
-Rebuild them with ``make views`` in a checkout of the closing commit. The sizes and checksums below are those that
-the closing run ``route-14`` wrote. The GDS is written again without time stamps before it is
-compressed, so a rebuild of the same layout gives the same bytes.
+Rebuild them with ``make views`` or ``make eco-views`` in a checkout of the closing commit. The sizes and checksums
+below are those of the release 1.0 closing run ``route-14`` and of the release 1.1 run ``eco-5``. The GDS is written
+again without time stamps before it is compressed, so a rebuild of the same layout gives the same bytes.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - release
      - file
      - size
      - SHA-256
-   * - flat netlist
-     - ``build/views/itc.v``
+   * - 1.0
+     - ``build/views/1.0/itc.v``
      - 8,152,459 bytes
      - f0bd2f48fae6aa021fe6a88bbe47a92d15e042704737b17fe4f7debbe426c2c3
-   * - layout, compressed
-     - ``build/views/itc.gds.gz``
+   * - 1.0
+     - ``build/views/1.0/itc.gds.gz``
      - 13,775,953 bytes
      - 4f1aab2c9dbc0262d2677923455640110da6813f4d933e6254de2d1be7db7607
-   * - parasitics
-     - ``build/views/itc.spef``
+   * - 1.0
+     - ``build/views/1.0/itc.spef``
      - 88,484,421 bytes
      - b058634005c08aae7925e3457ef934f55f104aa0f7bb6711d1f1cf95f804146e
+   * - 1.1
+     - ``build/views/1.1/itc.v``
+     - 8,301,069 bytes
+     - 94111d144c023c08751501da49b24fd1f3647317e08c930d48e175a0141c5c0e
+   * - 1.1
+     - ``build/views/1.1/itc.gds.gz``
+     - 14,164,274 bytes
+     - e078ea9acf40f08f1892afcd5ecd356f71184d6f312c9dcf8f040c474d8124f1
+   * - 1.1
+     - ``build/views/1.1/itc.spef``
+     - 90,908,779 bytes
+     - 45e568113a6e775648e1aae98bc667470edb32bf32f4d9042f5e7671d886e1e8
 
-``make views`` also copies the flow's extracted parasitics to ``build/views/itc.spef``. The netlist instantiates the
-20 memories as ``fakeram_256x64`` and ``fakeregfile_32x46`` cells of the ASAP7 platform. These have no layout, so
-the GDS holds them as empty cells, and their pins and obstructions are only in the platform's LEF.
+``make views`` also copies the flow's extracted parasitics to ``itc.spef``. The netlist instantiates the 20
+memories as ``fakeram_256x64`` and ``fakeregfile_32x46`` cells of the ASAP7 platform. These have no layout, so the
+GDS holds them as empty cells, and their pins and obstructions are only in the platform's LEF. The release 1.1
+netlist also holds 601 spare cells and 53 tie cells named ``spare_`` (*Bregenz-ITC design plan*, section "Spare
+cells"), which have inputs tied low and no load.
 
 Pins
 ----
@@ -252,10 +283,10 @@ the memories.
 Valid, ready and data outputs come straight from flops, and valid and data inputs land in flops. A ready input
 drives only its own channel's register load enable and queue pop, so your side may change ready in any cycle.
 
-Both constraint files source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which finds the register
-nearest the mean arrival once the clock tree is built and sets every delay against its clock pin with
-``-reference_pin``. Where that command is not installed, give the same delays against a register clock pin of the
-block near the mean arrival. Read outside the layout flow, the functional constraints hold ``scan_en`` at 0.
+The block's own constraint files source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which finds the
+register nearest the mean arrival once the clock tree is built and sets every delay against its clock pin with
+``-reference_pin``. The views in ``views/`` carry the resolved delays, so use them where that command is not
+installed. Read outside the layout flow, the functional constraints hold ``scan_en`` at 0.
 
 Scan
 ----
@@ -457,6 +488,10 @@ Results
    * - scan
      - 8 chains
      - 8 chains of 1,408 flops, shifted end to end
+
+Release 1.1 (run ``eco-5``) gives setup slack of +30.5 / +196.0 / +273.5 ps at SS / TT / FF, hold slack of +33.2 /
++17.6 / +8.9 ps in both modes, 14.4% idle power, and the same clock insertion and skew within 0.2 ps. *Bregenz-ITC
+release notes*, section "Release 1.1", compares its figures with those of release 1.0.
 
 Known limits
 ------------

@@ -354,3 +354,58 @@ RTL freeze
 
 The RTL is frozen at commit 84d746d. From then on an RTL change needs a reason from a report, a review finding or
 a failing test, named in its commit message, and CI runs coverage and mutants on it.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 makes the eight counters saturating and writable (interface specification, "Counters in release
+1.1"). It is made as a functional ECO on the routed database of release 1.0, which ``make`` rebuilds unchanged from
+``rtl/``, ``flow/`` and ``constraints/``. The RTL, model and bench changes are patches in ``eco/`` that ``make
+eco-src`` applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src``.
+
+The patched RTL is synthesized with the settings of release 1.0. The counters' next-state cones and the enable of
+their clock gate (``u_regs.u_gate_counters``) are then copied from that netlist into the routed database by
+``eco/patch_cones.py``. Both netlists are simulated from the same 8,192 start states, drawn by register name, and
+each net of a new cone is cut where the routed netlist already has a net of the same values (or its complement,
+through a new inverter). Registers keep their names, so the cut points are registers, ports and shared logic. The
+old cells that only fed the replaced cones are swept. The write mux is the last gate before each counter's D pin,
+and the saturation flag (the high bits all ones and a carry out of the low three bits) joins there too, so the
+carry chain from the events keeps its 1.0 depth.
+
+The ECO script (``eco/functional.tcl`` with ``repair.tcl`` and ``route.tcl``) then works on the routed database
+with every start cell locked:
+
+#. The patch cells are seeded at the mean of their placed neighbours and legalized alone.
+#. ``repair_design`` buffers the nets that the patch loads, since some old nets gain up to 99 pins.
+#. The management-side registers that the patch reads (``held_data``, ``held_address``, ``held_write``) get delay
+   cells where their paths first enter a new cell, shared by all counters. In shift mode both clocks are one, and
+   ``clk`` reaches the counters about 100 ps after ``clk_mgmt`` reaches these registers. Each chain stops before the
+   crossing's 1,176 ps bound would lose more than 20 ps.
+#. Setup and the remaining hold are repaired with new cells only, since start cells are marked don't-touch.
+#. Changed and new nets are routed by incremental global and detailed routing, antennas are checked, and the rows
+   are filled again.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO also places spare cells for later metal-only changes. There is one spare for about 100 logic cells,
+spread over 20 x 20 um bins of the core in proportion to the standard-cell area in each bin, so that a change finds
+spares near the logic that it touches. The kinds repeat in the ratio below. ASAP7 has no MUX2 cell, so an AO22 with
+a spare inverter serves as a multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - share
+   * - INVx2, NAND2x1, NOR2x1
+     - 3 in 20 each
+   * - BUFx2, AOI21x1, OAI21x1, AO22x1
+     - 2 in 20 each
+   * - AOI22x1, OAI22x1, DFFHQNx1
+     - 1 in 20 each
+
+Each bin has one TIELOx1 cell that holds every spare input low, flop clocks included, so the spares draw only
+leakage. Spares are named ``spare_`` with their kind and a number, and tie cells ``spare_tie_``. A metal-only change
+disconnects a spare's inputs from the tie net, connects them and its output by new wires on the existing cells, and
+leaves the base layers as they are (the ``base_layers`` item of the sign-off's frozen check).

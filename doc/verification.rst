@@ -583,15 +583,94 @@ against a synthesized netlist of its mutant, in its reset mode. It ended without
 Mutant 13
 ~~~~~~~~~
 
-No proof was run for mutant 13. A slot enters ``BLOCKED`` only when a write is allocated while an earlier write
-of the same key is outstanding. A command write cannot meet one, because the command waits until no write of a
-key in its set is outstanding before it reads the set, and holds the set's lock until its own writes have their
-responses. A victim write comes from a dirty entry. An entry becomes dirty only by MOVI, which waits in the same
-way, and a key that was written back is read again only after that write's response. So the state seems
-unreachable, and the coverage agrees: lines 60, 63, 64 and 86 of ``itc_miss_slot.v`` are never reached by the
-bench. A proof needs invariants over the contents of the way memories across the whole block, such as no dirty
-entry whose key has a write outstanding and no key twice in a set, and was not attempted. Mutant 13 stays a
-survivor, which the bar allows.
+A slot enters ``BLOCKED`` only when a write is allocated while an earlier write of the same key is outstanding. A
+command write cannot meet one, because the command waits until no write of a key in its set is outstanding before
+it reads the set, and holds the set's lock until its own writes have their responses. A victim write comes from a
+dirty entry. An entry becomes dirty only by MOVI, which waits in the same way, and a key that was written back is
+read again only after that write's response. So the state seems unreachable, and the coverage agrees: lines 60, 63,
+64 and 86 of ``itc_miss_slot.v`` are never reached by the bench.
+
+A proof that no writeback slot enters ``BLOCKED`` was attempted and does not close, so mutant 13 stays a survivor.
+The harness ``tests/mutants/writeback_order.sv`` runs the whole block from the first reset edge, with the core
+clock toggling on every proof step. It watches one key that the solver chooses freely. Each way memory keeps only
+the word of that key's set and returns any word for the other sets, which cannot hold the key. The memory answers a
+read or a write only while its entry or slot waits for it, once each, as the interface specification requires of
+the fabric, and scan is held off. Nothing else is assumed. The claim, that no slot holding the watched key is in
+``BLOCKED``, is strengthened by 22 groups of invariants on the walk, the lookups in each bank stage, the miss
+credits, the bank operations in flight, the lock wait and the drained set, the command's writes, and the copies of
+the key in the cache. You can run it with ``make prove-mutants PROVE_INVARIANT=writeback_order`` (k-induction, a
+depth of one clock cycle). The base case passes in about 30 s. The induction step failed 17 times, each time on a
+state that the block cannot reach, such as two fills naming one entry or a hold grant from an empty hold queue, and
+each was removed by an invariant. No counterexample reached ``BLOCKED``. With the final set the induction step ran
+40 minutes without an answer, and a PDR run from a start of zeros ran 28 minutes without converging, so nothing is
+proved. The check was seen to fail on a bad claim: the key held in one way at most, stated without excepting the
+walk, fails the base case at step 1. No bench case reaches the state either, since the release 1.0 bench is frozen
+and no path to it was found.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the counters (interface specification, "Counters in release 1.1"). Its bench is the release
+1.0 bench with the patches ``eco/model.patch`` and ``eco/bench.patch``, which ``make eco-src`` applies to a copy in
+``build/eco/src``. ``make eco-sim`` runs all twelve runs on the patched RTL, and ``signoff/itc_eco.toml`` gives the
+sign-off the same list through ``eco/design.json``.
+
+The model keeps each counter's last written value, clears it on ``rst_n`` and saturates it at 0xFFFFFFFF. The bench
+records its own event counts when ``mgmt_req`` and ``mgmt_ack`` rise, so a counter read is checked against the range
+that the write window of the specification allows: the written value plus the events after the latest possible write
+edge at least, and plus the events after the earliest possible one at most. The faults run's write to ``LOOKUPS``,
+which release 1.0 ignores, now expects the written value. The memory model can hold its responses back and release a
+read and a write error in the same cycle.
+
+The run ``+test=counters`` (about 211,000 cycles, 1.5 s) checks, for each of the eight counters:
+
+- loads of 0xFFFFFFFC, 0xFFFFFFFD and 0xFFFFFFFE, each read straight after the load, then the counter's own events up
+  to 0xFFFFFFFF, where it stays;
+- a write of 0 with no event in that cycle, then counting from 0;
+- loads of 0x7FFFFFFB and 0xFFFFFFF5, then events that carry into the upper bits;
+- a write and a read while 300 of its own events stream in, both against the write window;
+- every other register unchanged by counter writes, and the counters unchanged by writes to other, unlisted or
+  unaligned addresses;
+- ``rst_n`` clearing every counter, and a counter write held over ``rst_n`` landing on the cleared counter.
+
+``AXI_ERRORS`` also takes a read and a write error in one cycle, from 0xFFFFFFFE. The ECC counters take a mix of
+lookups, fills and commands in three banks, repeated from each start below the top that its events reach, so that
+the top falls on each event once, including cycles with three events. A probe copy of ``itc_regs.v`` outside the
+source tree showed such three-event cycles crossing the top from 0xFFFFFFFC, 0xFFFFFFFD and 0xFFFFFFFE for both ECC
+counters on seeds 1 and 3. Four ECC events or two hits in one cycle cannot occur, so the four-hit case is four hits
+on consecutive cycles.
+
+Each new check was seen to fail on a copy of the patched RTL outside the source tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the copy
+     - first failure
+   * - saturation removed
+     - counters: "LOOKUPS four more events (0x040) reads 0x00000002, expected 0xffffffff"
+   * - counter write left out of the clock gate's enable
+     - counters: "LOOKUPS right after a load of 0x5b111111 (0x040) reads 0x00000023, expected 0x5b111111"
+   * - saturation only from 0xFFFFFFFF, so a jump of several events wraps
+     - counters: "AXI_ERRORS four more events (0x05c) reads 0x00000002, expected 0xffffffff"
+   * - a ``LOOKUPS`` write lost when an event meets it
+     - counters: "LOOKUPS read in the stream is 0xffffffff, expected 0x00001022 to 0x00001077"
+   * - release 1.0 RTL
+     - counters, "right after a load", and faults, the write of 0x55 to ``LOOKUPS``
+
+On the release 1.1 sign-off of run ``eco-5`` all twelve runs passed, coverage was 99.12% of lines and 97.72% of
+branches, and 29 of 30 mutants and 18 of 20 control mutants were caught. The survivors are mutants 13, 103 and 106
+of release 1.0, since that draw put no mutant in the new lines. The gate-level runs passed on the patched synthesis
+and on the ECO netlist.
+
+These are limits of the release 1.1 bench:
+
+- The number of events in one cycle is not visible at the ports. The three-event cases rest on the repeatable timing
+  of the mix, shown only with the probe copy, and would still pass, untested, if that timing changed.
+- Fills that go on after their delivery are waited for through bit 2 of ``STATUS``.
+- A counter write across ``rst_n`` is tested only with the reset right after the request rises. A write acknowledged
+  before the reset, or within 30 ns after it, is not tested with a counter.
+- A design that also counts the events of the write's own edge cannot be told apart at the ports.
 
 Limits
 ------

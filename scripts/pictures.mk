@@ -24,6 +24,10 @@ $(PICTURE_DIR)/final.txt: $(RESULTS)/6_final.odb scripts/layout_dump.tcl
 $(PICTURE_DIR)/global_route.txt: $(RESULTS)/5_1_grt.odb scripts/congestion_dump.tcl
 	$(call picture_dump,scripts/congestion_dump.tcl)
 
+# The release 1.1 rules come later, in eco/eco.mk, so the ECO results are named here in full
+$(PICTURE_DIR)/eco_final.txt: $(LAYOUT_DIR)/results/asap7/itc/eco/6_final.odb scripts/layout_dump.tcl
+	$(call picture_dump,scripts/layout_dump.tcl)
+
 # Draw the committed pictures in doc/
 doc/placement.png: $(PICTURE_DIR)/final.txt scripts/pictures.py
 	$(PICTURE_PYTHON) scripts/pictures.py placement $< $@ "6_final.odb, $(PICTURE_RUN)"
@@ -36,3 +40,7 @@ doc/congestion.png: $(PICTURE_DIR)/global_route.txt scripts/pictures.py
 		> $(PICTURE_DIR)/congestion.log || { cat $(PICTURE_DIR)/congestion.log; exit 1; }
 	@grep -v "^pictures: overflow" $(PICTURE_DIR)/congestion.log
 	@echo "pictures: overflow list in $(PICTURE_DIR)/congestion.log"
+
+# Release 1.1 picture, drawn on request
+doc/eco_layout.png: $(PICTURE_DIR)/eco_final.txt $(PICTURE_DIR)/final.txt scripts/pictures.py
+	$(PICTURE_PYTHON) scripts/pictures.py eco $< $@ "eco/6_final.odb, $(PICTURE_RUN)" $(PICTURE_DIR)/final.txt

@@ -417,6 +417,78 @@ def clock_picture(dump_path, png_path, run):
     canvas.save(png_path, db.DBox(die[0] - 4, die[1] - 4, die[2] + 80, die[3] + 14), 1400)
 
 
+def eco_picture(dump_path, png_path, run, start_path):
+    dump = Dump(dump_path)
+    start = {name for name, _, _, _ in Dump(start_path).cells}
+    canvas = Canvas()
+    die = dump.die
+    black = frame(canvas, die, f"itc release 1.1 ECO, {run}")
+    grey = canvas.style(0xD0D0D0)
+    marks = {
+        "eco": canvas.style(0xD62728, frame=0x7F0000, width=1),
+        "spare": canvas.style(0x1F77B4, frame=0x08306B, width=1),
+        "tie": canvas.style(0x08306B, frame=0x000000, width=1),
+    }
+
+    # Sort the cells by the start database, then by prefix
+    groups = collections.defaultdict(list)
+    for name, _, kind, box in dump.cells:
+        if kind == "BLOCK":
+            continue
+        if name in start:
+            group = "start"
+        elif name.startswith("spare_tie_"):
+            group = "tie"
+        elif name.startswith("spare_"):
+            group = "spare"
+        elif name.startswith("eco_"):
+            group = "eco"
+        else:
+            group = "unnamed"
+        groups[group].append((name, box))
+    if groups["unnamed"]:
+        names = " ".join(name for name, _ in groups["unnamed"][:5])
+        raise SystemExit(f"pictures: {len(groups['unnamed'])} added cells lack the prefix eco_ or spare_ ({names}): FAIL")
+    if not groups["eco"] or not groups["spare"]:
+        raise SystemExit(f"pictures: {dump_path} adds no eco_ or no spare_ cells to the start: FAIL")
+    removed = len(start) - len(dump.macros) - len(groups["start"])
+    older = sum(1 for name, _ in groups["start"] if name.startswith(("eco_", "spare_")))
+    say(f"{len(groups['start'])} start cells kept and {removed} removed")
+    if older:
+        say(f"{older} start cells carry the prefix eco_ or spare_ from release 1.0 and are drawn grey")
+    say(f"{len(groups['eco'])} eco_ cells, {len(groups['spare'])} spare_ cells and {len(groups['tie'])} spare_ ties")
+
+    # Draw the start cells, then the added cells grown so that they show at this scale
+    for _, box in groups["start"]:
+        canvas.box(grey, box)
+    draw_macros(canvas, dump.macros, 0x000000, True)
+    for group in ("spare", "tie", "eco"):
+        for _, box in groups[group]:
+            canvas.box(marks[group], [box[0] - 0.5, box[1] - 0.5, box[2] + 0.5, box[3] + 0.5])
+
+    # Write the legend beside the die
+    x = die[2] + 8
+    y = die[3] - 6
+    canvas.text(black, "cells", x, y, LEGEND_TEXT)
+    for label, layer in (
+        (f"start ({len(groups['start'])})", grey),
+        (f"eco_ ({len(groups['eco'])})", marks["eco"]),
+        (f"spare_ ({len(groups['spare'])})", marks["spare"]),
+        (f"spare_ tie ({len(groups['tie'])})", marks["tie"]),
+    ):
+        y -= 7
+        legend_entry(canvas, black, [layer, layer], label, x, y)
+    y -= 10
+    notes = ["start: in release 1.0", f"{removed} start cells were", "removed by the patch",
+             "added cells are drawn", "0.5 um larger"]
+    if older:
+        notes += [f"{older} start cells keep", "their eco_ name", "from release 1.0"]
+    for line in notes:
+        canvas.text(black, line, x, y, NOTE_TEXT)
+        y -= 5
+    canvas.save(png_path, db.DBox(die[0] - 4, die[1] - 4, die[2] + 80, die[3] + 14), 1400)
+
+
 CONGESTION_STEPS = [
     (0.5, 0xFFF7BC),
     (0.6, 0xFEE391),
@@ -549,7 +621,10 @@ def congestion(dump_path, png_path, run):
 
 # Called by make pictures (scripts/pictures.mk) for the pictures in doc/
 if __name__ == "__main__":
-    if len(sys.argv) != 5:
-        raise SystemExit("usage: pictures.py placement|clock|congestion DUMP PNG RUN")
-    picture, dump_path, png_path, run = sys.argv[1:]
-    {"placement": placement, "clock": clock_picture, "congestion": congestion}[picture](dump_path, png_path, run)
+    if len(sys.argv) == 6 and sys.argv[1] == "eco":
+        eco_picture(*sys.argv[2:])
+    elif len(sys.argv) == 5:
+        picture, dump_path, png_path, run = sys.argv[1:]
+        {"placement": placement, "clock": clock_picture, "congestion": congestion}[picture](dump_path, png_path, run)
+    else:
+        raise SystemExit("usage: pictures.py placement|clock|congestion DUMP PNG RUN, or eco DUMP PNG RUN START_DUMP")
