@@ -134,7 +134,6 @@ def read_netlist(path):
     body = text[text.index(";") + 1:]
     for left, right in re.findall(r"\bassign\s+(\S+(?:\s*\[\d+\])?)\s*=\s*([^;]+);", body):
         netlist["assigns"].append((clean(left.replace(" ", "")), clean(right)))
-    pattern = re.compile(r"(?:^|;)\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S)
     for statement in body.split(";\n"):
         match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", statement, re.S)
         if not match or match.group(1) in ("input", "output", "wire", "assign", "module", "endmodule"):
@@ -162,7 +161,6 @@ class Simulation:
         self.loads = defaultdict(list)
         mask = self.mask
         functions = {}
-        order = []
         waiting = {}
         for name, (master, pins) in netlist["cells"].items():
             cell = library.get(master)
@@ -190,7 +188,6 @@ class Simulation:
                 continue
             inputs = [pins.get(pin) for pin in cell["inputs"]]
             waiting[name] = sum(1 for net in inputs if net is not None)
-        ready = [name for name, count in waiting.items() if count == 0]
         pending = dict(waiting)
         fed = defaultdict(list)
         for name in waiting:
@@ -203,8 +200,6 @@ class Simulation:
         for net in known:
             for name in fed.get(net, []):
                 pending[name] -= 1
-        for left, right in netlist["assigns"]:
-            pass
         ready = [name for name, count in pending.items() if count == 0]
         while ready:
             name = ready.pop()
@@ -223,14 +218,12 @@ class Simulation:
                     pending[reader] -= 1
                     if pending[reader] == 0:
                         ready.append(reader)
-            order.append(name)
         stuck = [name for name, count in pending.items() if count > 0]
         if stuck:
             fail(f"{len(stuck)} cells never evaluated (loop or undriven input), first {stuck[0]}")
         for left, right in netlist["assigns"]:
             if right in self.value:
                 self.value[left] = self.value[right]
-        self.order = order
 
 
 def main():
