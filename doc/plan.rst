@@ -405,7 +405,9 @@ a spare inverter serves as a multiplexer.
    * - AOI22x1, OAI22x1, DFFHQNx1
      - 1 in 20 each
 
-Each bin has one TIELOx1 cell that holds every spare input low, flop clocks included, so the spares draw only
-leakage. Spares are named ``spare_`` with their kind and a number, and tie cells ``spare_tie_``. A metal-only change
-disconnects a spare's inputs from the tie net, connects them and its output by new wires on the existing cells, and
-leaves the base layers as they are (the ``base_layers`` item of the sign-off's frozen check).
+In run ``eco-5`` this gave 601 spares (91 INVx2, 60 BUFx2, 90 NAND2x1, 90 NOR2x1, 60 AOI21x1, 60 OAI21x1, 30
+AOI22x1, 30 OAI22x1, 60 AO22x1 and 30 DFFHQNx1) in 53 bins, for 60,082 logic cells before the patch. Each bin has
+one TIELOx1 cell that holds every spare input low, flop clocks included, so the spares draw only leakage. Spares are
+named ``spare_`` with their kind and a number, and tie cells ``spare_tie_``. A metal-only change disconnects a
+spare's inputs from the tie net, connects them and its output by new wires on the existing cells, and leaves the
+base layers as they are (the ``base_layers`` item of the sign-off's frozen check).
