@@ -5,7 +5,7 @@ ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl tb
 
-.PHONY: eco-src eco-synth eco-synth-run eco-patch eco-layout eco-final eco-frozen eco-equivalence eco-equivalence-run eco-sim eco-views eco-own-checks signoff-1.1 eco-verify
+.PHONY: eco-src eco-synth eco-synth-run eco-patch eco-layout eco-final eco-frozen eco-equivalence eco-equivalence-run eco-sim eco-views eco-own-checks signoff-1.1 eco-verify eco-power-idle-windows
 
 # Copy the frozen sources and apply the release 1.1 patches
 eco-src: $(ECO_SRC)/applied
@@ -129,6 +129,12 @@ eco-own-checks:
 		OWN_PLACED_NETLIST=$(ECO_RESULTS)/6_final.v OWN_HOLD_DEFS=$(ECO_RESULTS)/6_final.def \
 		OWN_LATENCY_LOG="$(ECO_DIR)/tb/test=workload.log" CLOCK_DEF=$(ECO_RESULTS)/6_final.def \
 		CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef POWER_BENCH_DIR=$(ECO_SRC)/tb XPROP_RTL_DIR=$(ECO_SRC)/rtl
+
+# Idle power of the ECO layout with the long idle window at SS, and both windows at FF
+eco-power-idle-windows: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory power-idle power-idle-windows OWN_DIR=$(ECO_OWN_DIR)_windows \
+		OWN_PLACED_DEF=$(ECO_RESULTS)/6_final.def OWN_PLACED_NETLIST=$(ECO_RESULTS)/6_final.v \
+		POWER_BENCH_DIR=$(ECO_SRC)/tb
 
 # Sign-off of release 1.1, its bench runs and the own checks on its layout
 signoff-1.1: eco-views
