@@ -41,3 +41,6 @@ eco-1,2026-12-21,uncommitted,release 1.1 ECO routed: 597 patch cells; frozen pas
 eco-2,2026-12-21,uncommitted,release 1.1 ECO: 847 patch cells; detailed route not closed,-53.0,,10.1,,2458,,
 eco-3,2026-12-21,uncommitted,release 1.1 ECO routed: 723 patch cells; patch check failed on 91 registers,-6.1,,10.1,,0,,
 eco-4,2026-12-21,uncommitted,release 1.1 ECO routed: 752 patch cells; 878 repair buffers,17.0,0.0,10.1,,0,,
+eco-5,2026-12-21,9c2fc10 with the configuration of 4a00bf6,release 1.1 ECO routed: 752 patch cells; 213 repair cells; 601 spares; whole sign-off failed goals (cells_added) and record,8.9,0.0,10.1,,0,,56.6
+route-14b,2026-12-21,08a1166,clean-checkout rebuild on a new machine; final DEF byte-identical to route-14; whole sign-off of signoff/itc.toml passed with the same recorded figures,15.3,0.0,8.7,38,0,9277.0,56.0
+eco-5b,2026-12-21,08a1166,clean-checkout rebuild on a new machine; final DEF byte-identical to eco-5; whole sign-off of signoff/itc_eco.toml passed with record; every own check passed,8.9,0.0,10.1,,0,,56.6

@@ -21,3 +21,25 @@ itc,setup_slack_ns,0.024071
 itc,synth_cells,52218
 itc,timed_endpoints,48718
 itc,wire_length_um,563479
+itc-eco,bench_cycles,7018
+itc-eco,bench_hit_latency_cycles,7
+itc-eco,bench_hit_mtps,850.3
+itc-eco,bench_idle_end_ns,8253.76
+itc-eco,bench_idle_start_ns,5901.76
+itc-eco,bench_load_end_ns,4741.04
+itc-eco,bench_load_start_ns,2389.04
+itc-eco,bench_miss_dirty_per_cycle,0.1553
+itc-eco,bench_miss_per_cycle,0.16
+itc-eco,cell_area_um2,9334.42
+itc-eco,core_area_um2,37168.3
+itc-eco,die_area_um2,38029.4
+itc-eco,excepted_endpoints,910
+itc-eco,exceptions,6
+itc-eco,hold_slack_ns,0.008899
+itc-eco,max_delays_ns,1.176
+itc-eco,period_ns,1.176
+itc-eco,power_mw,90.5892
+itc-eco,setup_slack_ns,0.030468
+itc-eco,synth_cells,51909
+itc-eco,timed_endpoints,48718
+itc-eco,wire_length_um,576984
