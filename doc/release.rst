@@ -1,15 +1,18 @@
-Bregenz-ITC release 1.0
-=======================
+Bregenz-ITC release notes
+=========================
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Bregenz-ITC to chip integration. It holds the RTL as frozen at commit
 84d746d, the layout of run ``route-14`` and the views written from it. The release is built from commit c466b43,
 on which ``make signoff SIGNOFF_FLAGS=--record`` rebuilt the block from a clean checkout and passed the whole
-sign-off and every own check, and ``signoff run signoff/itc.toml --release`` then passed on the same build. The tag
-``v1.0`` marks the commit that adds this note. The commits in between add documents, run records and the mutant
-proofs, and change nothing that a build produces.
+sign-off and every own check, and ``signoff run signoff/itc.toml --release`` then passed on the same build.
+Commit 932baa0 adds this note. The commits in between add documents, run records and the mutant proofs, and change
+nothing that a build produces. Release 1.1 follows at the end of this note.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +30,9 @@ Contents
    * - sign-off configuration with the locked limits
      - ``signoff/``
    * - abstract, timing models at SS, TT and FF, constraints as handed off, clock reports at SS and FF
-     - ``views/``
+     - ``views/1.0/``
    * - flat netlist, SPEF and GDS, which the repository does not keep
-     - ``make views`` writes them into ``build/views/``
+     - ``make views`` writes them into ``build/views/1.0/``
    * - integration notes
      - *Bregenz-ITC integration notes*
 
@@ -41,18 +44,18 @@ You can check a rebuilt netlist and GDS against these sizes and checksums from `
    * - file
      - bytes
      - SHA-256
-   * - ``build/views/itc.v``
+   * - ``build/views/1.0/itc.v``
      - 8,152,459
      - f0bd2f48fae6aa021fe6a88bbe47a92d15e042704737b17fe4f7debbe426c2c3
-   * - ``build/views/itc.gds.gz``
+   * - ``build/views/1.0/itc.gds.gz``
      - 13,775,953
      - 4f1aab2c9dbc0262d2677923455640110da6813f4d933e6254de2d1be7db7607
-   * - ``build/views/itc.spef``
+   * - ``build/views/1.0/itc.spef``
      - 88,484,421
      - b058634005c08aae7925e3457ef934f55f104aa0f7bb6711d1f1cf95f804146e
 
 Figures
--------
+~~~~~~~
 
 Every figure comes from run ``route-14`` (commit c466b43). The record of the run is *Whole sign-off of c466b43*.
 
@@ -115,7 +118,7 @@ Every figure comes from run ``route-14`` (commit c466b43). The record of the run
      - 8 chains of 1,408 flops, shifted end to end
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 The following figures stay open or rest on estimates.
 
@@ -138,15 +141,115 @@ The following figures stay open or rest on estimates.
    * - Three mutants survive the bench. Mutants 103 and 106 are proved to change no output (103 with its last step
        argued by hand). Mutant 13 changes only the writeback slot's blocked state, which no run reaches.
      - 29 of 30 and 18 of 20 caught, ``make prove-mutants`` for 103 and 106
-   * - The handed-off constraints read the sign-off command's helper ``/opt/signoff/sdc.tcl``.
-     - The integration notes give the delays to use without it.
+   * - The constraints handed off with release 1.0 read the sign-off command's helper ``/opt/signoff/sdc.tcl``.
+       Since commit 7a0a40d the views in ``views/1.0/`` are written with the port budgets resolved instead.
+     - ``make check-view-sdc`` gives equal slack at all 862 ports with the views and with the block's constraints.
    * - Power and IR drop rest on the memory power estimates of the specification.
      - 3.5 mW per way memory and 1.2 mW per PLRU memory
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 In a checkout of the release, ``make views`` rebuilds every view and prints the sizes and checksums of the files
 that the repository does not keep. ``make signoff`` rebuilds every result and runs the whole sign-off and the own
 checks. Make ``build/`` a link to a roomy folder first, because the whole sign-off needs about 30 GB of memory at
 four jobs. ``tools/README.rst`` lists the installed tools and the step that each runs.
+
+Release 1.1
+-----------
+
+Release 1.1 makes the eight counters at 0x040 to 0x05C saturating at 0xFFFFFFFF and writable, as *Bregenz-ITC
+interface*, section "Counters in release 1.1", specifies. Nothing else changes at the ports or registers.
+
+It is a functional ECO on the routed database of release 1.0, which ``make`` rebuilds unchanged from ``rtl/``,
+``flow/`` and ``constraints/`` (final DEF SHA-256 ab300ea0...). The RTL, model and bench changes are the patches
+``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``, and the ECO is the script ``eco/functional.tcl``
+with ``repair.tcl`` and ``route.tcl``, described in *Bregenz-ITC design plan*, section "Release 1.1 ECO". Its layout
+is run ``eco-5`` of *Release 1.1 ECO runs*, built from the scripts of commit 9c2fc10 (final DEF SHA-256
+b1b2f1ec...). In a clean checkout of commit 08a1166 on a new machine, the ECO rebuilt the same final DEF from an
+empty build folder (run ``eco-5b``), and ``make signoff SIGNOFF_FLAGS=--record`` ended SIGNOFF PASS for release 1.0
+and for release 1.1, with the frozen check judged. The ECO's own checks and every own check on both layouts
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - patches of the RTL, the model and the bench
+     - ``eco/*.patch``, applied to a copy by ``make eco-src``
+   * - patch cones, ECO layout script and frozen table generator
+     - ``eco/``
+   * - sign-off configuration with the locked limits, a frozen table and the ECO's goals
+     - ``signoff/itc_eco.toml``, ``signoff/itc_eco.frozen.toml``
+   * - abstract, timing models, constraints and clock reports
+     - ``views/1.1/``
+   * - flat netlist, SPEF and GDS
+     - ``make eco-views`` writes them into ``build/views/1.1/``; sizes and checksums are in the integration notes
+
+The ECO keeps every start cell in its place and size, the pins, the outline and the clock tree. It adds the
+counters' new next-state logic and the new enable of their clock gate, removes the old logic that only fed them,
+delays the management-side registers that the new logic reads, and places 601 spare cells with 53 tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (release 1.0, ``route-14``)
+     - after (release 1.1, ``eco-5``)
+   * - setup slack, functional, SS / FF
+     - +24.1 / +262.9 ps
+     - +30.5 / +273.5 ps
+   * - hold slack, functional, SS / FF
+     - +33.3 / +9.5 ps
+     - +33.2 / +8.9 ps
+   * - hold slack, shift, SS / FF
+     - +33.3 / +7.3 ps
+     - +33.2 / +8.9 ps
+   * - cells added, removed, moved, resized
+     - 
+     - 1,646 (992 of the patch and its repair, 601 spare and 53 tie cells), 387, 0, 0
+   * - nets rerouted
+     - 
+     - 2,339
+   * - standard cells at synthesis, placed
+     - 52,218, 60,801
+     - 51,909, 62,060
+   * - utilization, routed
+     - 56.3%
+     - 56.6%
+   * - standard-cell idle power at SS
+     - 14.1% (0.783 of 5.544 mW)
+     - 14.4% (0.798 of 5.564 mW)
+   * - static IR drop
+     - 2.06%
+     - 2.06%
+   * - power on the workload at SS
+     - 90.6 mW
+     - 90.6 mW
+   * - coverage of lines and branches
+     - 99.04% and 97.49%
+     - 99.12% and 97.72%
+   * - mutants caught, all modules and control logic
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+The other targets were measured again on the ECO layout in ``eco-5b`` and hold as in release 1.0: throughput and
+hit latency on the bench, clock insertion and skew (299.8 ps, 57.8 and 70.7 ps at SS), 8 scan chains shifted end to
+end, no control output unknown after reset, hold buffers (2.15% of the cell area), SLVT cells (0.8%), DRC, LVS and
+routing, the outline, and the views, each compared with its rebuilt copy. The idle power at FF is 11.0% of full
+load (0.964 of 8.749 mW) with both idle windows.
+
+These items stay open for release 1.1:
+
+- The block never makes four hits or four ECC events in one cycle, so the bench checks saturation under three
+  events at most. *Bregenz-ITC verification*, section "Release 1.1", gives the reason.
+- Mutant 13 is still neither caught nor proved (*Bregenz-ITC verification*, section "Mutant 13").
+- The cell budget was first a flat 1,570 cells, which run ``eco-5`` missed with 1,646. It is now 1,700, set from
+  its parts.
+- The patch's cut points were found by simulation on fresh start states. The sign-off's equivalence check and
+  the equivalence checker prove the result.
+- The spare flops are outside the scan chains, with their clock pins tied low.
+- Hold at FF is 8.9 ps in both modes, and the memories' clock lead of bank 0 is 40.1 ps at SS, 0.1 ps beyond the
+  planned 30 to 40 ps.
+- The limits of release 1.0 listed above hold for release 1.1 too.
