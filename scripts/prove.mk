@@ -6,11 +6,12 @@ PROVE_MUTANTS ?= 103 106
 PROVE_BLOCK_SECONDS ?= 2400
 PROVE_BLOCK ?= walk_quiet
 
-# Block invariants proved by induction. None is run by default, because the writeback order proof of mutant 13
-# did not close in 40 minutes; give PROVE_INVARIANT=writeback_order to run it.
+# Block invariants proved lemma by lemma, each by one step of induction over its listed supports. None is run by
+# default, because some lemmas of the writeback order proof of mutant 13 are still undecided; give
+# PROVE_INVARIANT=writeback_order to run it.
 PROVE_INVARIANT ?=
-PROVE_INVARIANT_DEPTH ?= 2
-PROVE_INVARIANT_SECONDS ?= 1800
+PROVE_INVARIANT_SECONDS ?= 600
+PROVE_INVARIANT_JOBS ?= 2
 
 # Harness, proof depth and cover depth of each mutant
 PROVE_103 = tests/mutants/bank_walk_order.sv 1 6
@@ -27,8 +28,9 @@ prove-mutants:
 	$(foreach property,$(PROVE_BLOCK),scripts/prove_block.sh $(property) tests/mutants/$(property).sv \
 		tests/mutants/clock_gate_latch.v $(PROVE_BLOCK_SECONDS) $(PROVE_DIR)/$(property) || status=1;) \
 	$(foreach property,$(PROVE_INVARIANT),scripts/prove_invariant.sh $(property) tests/mutants/$(property).sv \
-		tests/mutants/clock_gate_latch.v tests/mutants/clock_step.v $(PROVE_INVARIANT_DEPTH) \
-		$(PROVE_INVARIANT_SECONDS) $(PROVE_DIR)/$(property) || status=1;) \
+		tests/mutants/$(property).lemmas tests/mutants/clock_gate_latch.v tests/mutants/clock_step.v \
+		tests/mutants/step_hold.v $(PROVE_INVARIANT_SECONDS) $(PROVE_INVARIANT_JOBS) $(PROVE_DIR)/$(property) \
+		|| status=1;) \
 	$(foreach mutant,$(PROVE_MUTANTS),scripts/prove_mutant.sh $(mutant) $(PROVE_PATCH_$(mutant)) $(PROVE_$(mutant)) \
 		$(PROVE_SECONDS) $(PROVE_DIR)/$(mutant) || status=1;) \
 	if [ $$status -ne 0 ]; then echo "prove-mutants: not every proof passed"; exit 1; fi; \

@@ -71,7 +71,17 @@ module writeback_order (
     endfunction
 
     function automatic at_most_one(input [31:0] bits);
-        at_most_one = (bits & (bits - 32'd1)) == 32'd0;
+        reg seen;
+        reg twice;
+        begin
+            seen = 1'b0;
+            twice = 1'b0;
+            for (int position = 0; position < 32; position++) begin
+                twice = twice | (seen & bits[position]);
+                seen = seen | bits[position];
+            end
+            at_most_one = !twice;
+        end
     endfunction
 
     // Run the core clock on every step and hold scan off
@@ -144,8 +154,6 @@ module writeback_order (
                         && !(`MISS(read_response_valid) && `MISS(read_response_id) == read_offer_id);
     assign axi_bvalid = write_offer && write_offer_id < DEPTH && slot_issued[write_offer_id]
                         && !(`MISS(write_response_valid) && `MISS(write_response_id) == write_offer_id);
-
-    wire any_slot_watched = slot_watched != {DEPTH{1'b0}};
 
     // Take the fill and the bank of the watched key
     wire [2:0]   fill_state_of [4];
@@ -472,11 +480,6 @@ module writeback_order (
         assign slot_waiting[item] = slot_watched[item] && `MISS(g_slot[item].u_slot.state) == SLOT_BLOCKED;
     end
 
-    wire never_waits = slot_waiting == {DEPTH{1'b0}};
-
-    // Hold at most one write of the watched key
-    wire one_write = at_most_one(32'(slot_watched));
-
     // Keep the block idle during the walk
     // Keep every state machine in its own states
     wire [DEPTH-1:0] entry_known;
@@ -638,7 +641,8 @@ module writeback_order (
                                  && dut.u_ingress.bank_loaded[bank] == `BANK(bank, request_lookup);
     end
 
-    wire credits = credits_held <= 7'(DEPTH) && hold_sane == 4'hf;
+    wire credit_count = credits_held <= 7'(DEPTH);
+    wire holds_sane = hold_sane == 4'hf;
 
     // Tie the command fill to its state
     wire command_fill = (`COMMAND(cfill_req) == (command_state == FILL_REQUEST))
@@ -678,16 +682,8 @@ module writeback_order (
                                              || (cfill_done && cfill_ok && cfill_installed)));
     end
 
-    wire set_drained = (!(drained_state && locks_watched)
-                        || (entry_kept_out == {DEPTH{1'b1}} && slot_kept_out == {DEPTH{1'b1}}))
-                       && (!(command_state == DRAIN && locks_watched && !lock_busy)
-                           || (entry_in_set == {DEPTH{1'b0}} && slot_in_set == {DEPTH{1'b0}}))
-                       && (!(fill_on_set && drained_state && locks_watched)
-                           || (command_state == FILL && fill_active && fill_entry_of_command == fill_entry));
-
     // Count the command's writes
     wire [DEPTH-1:0] slot_of_command;
-    wire [DEPTH-1:0] slot_watched_of_command;
 
     for (genvar item = 0; item < DEPTH; item++) begin : g_command_slot
         wire [9:0] index = index_of(`MISS(g_slot[item].u_slot.key));
@@ -695,22 +691,20 @@ module writeback_order (
         assign slot_of_command[item] = !slot_command[item]
                                        || (index[9:2] == command_set && index[1:0] <= command_bank
                                            && (index[1:0] != command_bank || select_or_write));
-        assign slot_watched_of_command[item] = slot_command[item] && slot_watched[item];
     end
 
-    wire command_writes_counted = outstanding_writes == command_slot_count[DEPTH] + {4'd0, cwr_done}
-                                  && ((select_or_write || (is_invall && (command_state == READ
-                                                                         || command_state == DECIDE)))
-                                      || (command_slot_count[DEPTH] == 5'd0 && !cwr_done))
-                                  && slot_of_command == {DEPTH{1'b1}}
-                                  && (cwr_valid == (command_state == HANDOFF))
-                                  && (command_state != HANDOFF
-                                      || (cwr_key == (is_invall ? `COMMAND(selected_key) : command_key)
-                                          && (!is_invalidate || (pending[first_way] && captured_dirty[first_way]))))
-                                  && (!(is_movi && (command_state == SELECT || command_state == WRITE)
-                                        && pending != 4'd0) || (command_slot_count[DEPTH] == 5'd0 && !cwr_done))
-                                  && (!(is_movi && (command_state == FILL_REQUEST || command_state == FILL
-                                                    || command_state == HANDOFF)) || pending == 4'd0);
+    wire write_count = outstanding_writes == command_slot_count[DEPTH] + {4'd0, cwr_done};
+    wire writes_after_select = (select_or_write || (is_invall && (command_state == READ || command_state == DECIDE)))
+                               || (slot_command == {DEPTH{1'b0}} && !cwr_done);
+    wire writes_in_set = slot_of_command == {DEPTH{1'b1}};
+    wire handoff_valid = cwr_valid == (command_state == HANDOFF);
+    wire handoff_key = command_state != HANDOFF
+                       || (cwr_key == (is_invall ? `COMMAND(selected_key) : command_key)
+                           && (!is_invalidate || (pending[first_way] && captured_dirty[first_way])));
+    wire movi_writes = (!(is_movi && (command_state == SELECT || command_state == WRITE) && pending != 4'd0)
+                        || (slot_command == {DEPTH{1'b0}} && !cwr_done))
+                       && (!(is_movi && (command_state == FILL_REQUEST || command_state == FILL
+                                         || command_state == HANDOFF)) || pending == 4'd0);
 
     // Hand each invalidated way of the watched key over once
     wire [3:0] way_handed;
@@ -719,10 +713,6 @@ module writeback_order (
         assign way_handed[way] = !(pending[way] && captured_dirty[way] && captured_tag[26*way +: 26] == watched_tag)
                                  || (command_state == WRITE && command_way == way);
     end
-
-    wire handed_once = !(captured_state && on_watched && is_invalidate
-                         && slot_watched_of_command != {DEPTH{1'b0}})
-                       || way_handed == 4'hf;
 
     // Mirror the watched set in the reads of the watched bank
     wire fill_reads_watched = fill_state == FILL_READ && fill_set == watched_set;
@@ -747,13 +737,6 @@ module writeback_order (
         assign fill_other_way[way] = way == fill_way || !stored_fill_tag[way];
     end
 
-    wire fill_mirrored = (!fill_holds_choice
-                          || ((!fill_dirty || (stored_dirty[fill_way] && stored[fill_way][25:0] == fill_victim_tag))
-                              && fill_present == (stored_fill_tag != 4'd0)))
-                         && (!(fill_set == watched_set && fill_state == FILL_WRITE && fill_op_landed)
-                             || (holds(stored[fill_way], fill_word, stored_broken[fill_way])
-                                 && fill_other_way == 4'hf));
-
     // Mirror the watched set in the command's capture
     wire [3:0] capture_kept;
 
@@ -764,18 +747,15 @@ module writeback_order (
                                        && (is_invall || stored_command_tag[way]));
     end
 
-    wire command_mirrored = (!(captured_state && on_watched) || capture_kept == 4'hf)
-                            && (!(!is_invall && (command_state == DECIDE || command_state == HANDOFF) && on_watched)
-                                || (stored_command_tag & ~pending) == 4'd0)
-                            && (!(command_state == WRITE && on_watched && command_op_landed)
-                                || holds(stored[command_way], command_word, stored_broken[command_way]))
-                            && (!(is_movi && on_watched
-                                  && ((command_state == FILL && cfill_done && cfill_ok && !cfill_installed)
-                                      || command_state == HANDOFF))
-                                || stored_command_tag == 4'd0);
+    // Keep every tag in one way at most, once the walk has cleared the set
+    wire [5:0] tag_clash;
 
-    // Keep the watched key in one way at most, once the walk has cleared the set
-    wire one_way = walking || at_most_one(32'(stored_watched));
+    assign tag_clash[0] = stored_valid[0] && stored_valid[1] && stored[0][25:0] == stored[1][25:0];
+    assign tag_clash[1] = stored_valid[0] && stored_valid[2] && stored[0][25:0] == stored[2][25:0];
+    assign tag_clash[2] = stored_valid[0] && stored_valid[3] && stored[0][25:0] == stored[3][25:0];
+    assign tag_clash[3] = stored_valid[1] && stored_valid[2] && stored[1][25:0] == stored[2][25:0];
+    assign tag_clash[4] = stored_valid[1] && stored_valid[3] && stored[1][25:0] == stored[3][25:0];
+    assign tag_clash[5] = stored_valid[2] && stored_valid[3] && stored[2][25:0] == stored[3][25:0];
 
     // Keep a dirty copy of the watched key only where its write is on its way to replace it
     wire [3:0] dirty_covered;
@@ -787,18 +767,157 @@ module writeback_order (
                                     || (captured_state && on_watched && locks_watched && handing && pending[way]);
     end
 
-    wire dirty_alone = !any_slot_watched || dirty_covered == 4'hf;
+    wire victim_match = !(`MISS(victim_take) && `MISS(victim_key) == watched_key)
+                        || (fill_state == FILL_CHOSEN && fill_set == watched_set && fill_install && fill_dirty
+                            && fill_victim_tag == watched_tag);
 
-    // Allocate writes of the watched key only when none is pending
-    wire command_write_alone = !(command_state == HANDOFF && cwr_key == watched_key) || !any_slot_watched;
-    wire victim_alone = !(fill_state == FILL_CHOSEN && fill_set == watched_set && fill_install && fill_dirty
-                          && fill_victim_tag == watched_tag) || !any_slot_watched;
+    // Split the set, fill and command lemmas by way
+    wire fill_landed = fill_set == watched_set && fill_state == FILL_WRITE && fill_op_landed;
+    wire drained_fill = !(fill_on_set && drained_state && locks_watched)
+                        || (command_state == FILL && fill_active && fill_entry_of_command == fill_entry);
 
-    wire [31:0] invariant = {states_known, credits, never_waits, one_write, walk_idle, one_lookup, responses,
-                             fill_ops, command_ops,
-                             command_lock, lookups_held, command_fill, fill_entry_held, set_drained,
-                             command_writes_counted, handed_once, reads_mirrored, fill_mirrored, command_mirrored,
-                             one_way, dirty_alone, command_write_alone, victim_alone, 9'h1ff};
+    wire [3:0] fill_dirty_way;
+    wire [3:0] fill_present_way;
+    wire [3:0] fill_landed_way;
+    wire [3:0] fill_other_kept;
+    wire [3:0] capture_way;
+    wire [3:0] command_only_way;
+    wire [3:0] command_landed_way;
+    wire [3:0] movi_clear_way;
+
+    for (genvar way = 0; way < 4; way++) begin : g_way_lemma
+        assign fill_dirty_way[way] = !(fill_holds_choice && fill_dirty && fill_way == way)
+                                     || (stored_dirty[way] && stored[way][25:0] == fill_victim_tag);
+        assign fill_present_way[way] = !(fill_holds_choice && stored_fill_tag[way]) || fill_present;
+        assign fill_landed_way[way] = !(fill_landed && fill_way == way)
+                                      || holds(stored[way], fill_word, stored_broken[way]);
+        assign fill_other_kept[way] = !fill_landed || fill_other_way[way];
+        assign capture_way[way] = !(captured_state && on_watched) || capture_kept[way];
+        assign command_only_way[way] = !(!is_invall && (command_state == DECIDE || command_state == HANDOFF)
+                                         && on_watched) || !(stored_command_tag[way] && !pending[way]);
+        assign command_landed_way[way] = !(command_state == WRITE && on_watched && command_op_landed
+                                           && command_way == way)
+                                         || holds(stored[way], command_word, stored_broken[way]);
+        assign movi_clear_way[way] = !(is_movi && on_watched
+                                       && ((command_state == FILL && cfill_done && cfill_ok && !cfill_installed)
+                                           || command_state == HANDOFF))
+                                     || !stored_command_tag[way];
+    end
+
+    // Follow the write of the watched key
+    // The harness keeps the slot that holds the watched key, so that no lemma needs to search every slot for it.
+    wire victim_watched = fill_state == FILL_CHOSEN && fill_set == watched_set && fill_install && fill_dirty
+                          && fill_victim_tag == watched_tag;
+    wire command_watched = command_state == HANDOFF && cwr_key == watched_key;
+    wire allocation_watched = `MISS(write_allocate) && `MISS(write_key) == watched_key;
+
+    wire [DEPTH-1:0] slot_grant = `MISS(slot_grant);
+    wire [DEPTH-1:0] slot_complete = `MISS(write_select);
+    reg  [4:0]       granted_slot;
+
+    always @(*) begin
+        granted_slot = 5'd0;
+        for (int item = 0; item < DEPTH; item++)
+            if (slot_grant[item])
+                granted_slot = granted_slot | 5'(item);
+    end
+
+    reg       owner_valid;
+    reg [4:0] owner;
+    reg       owner_command;
+
+    always @(posedge `MISS(gclk)) begin
+        if (dut.reset) begin
+            owner_valid <= 1'b0;
+        end else if (allocation_watched) begin
+            owner_valid <= 1'b1;
+            owner <= granted_slot;
+            owner_command <= `MISS(command_take);
+        end else if (owner_valid && owner < DEPTH && slot_complete[owner] && slot_issued[owner]) begin
+            owner_valid <= 1'b0;
+        end
+    end
+
+    wire victim_alone = !victim_watched || !owner_valid;
+    wire command_alone = !command_watched || !owner_valid;
+    wire allocation_alone = !allocation_watched || !owner_valid;
+    wire handed_once = !(captured_state && on_watched && is_invalidate && owner_valid && owner_command)
+                       || way_handed == 4'hf;
+    wire [3:0] dirty_alone = dirty_covered | {4{!owner_valid}};
+
+    // Split the slot and entry lemmas by slot and entry
+    wire [DEPTH-1:0] slot_owned;
+    wire [DEPTH-1:0] slot_never_waits;
+    wire [DEPTH-1:0] slot_allocation_clear;
+    wire [DEPTH-1:0] entry_drained;
+    wire [DEPTH-1:0] slot_drained;
+    wire [DEPTH-1:0] entry_drain;
+    wire [DEPTH-1:0] slot_drain;
+
+    for (genvar item = 0; item < DEPTH; item++) begin : g_slot_lemma
+        wire owns = owner_valid && owner == item;
+
+        assign slot_owned[item] = slot_watched[item] == owns
+                                  && (!owns || slot_command[item] == owner_command);
+        assign slot_never_waits[item] = !slot_waiting[item];
+        assign slot_allocation_clear[item] = !(allocation_watched && `MISS(slot_write_conflict[item]));
+        assign entry_drained[item] = !(drained_state && locks_watched) || entry_kept_out[item];
+        assign slot_drained[item] = !(drained_state && locks_watched) || slot_kept_out[item];
+        assign entry_drain[item] = !(command_state == DRAIN && locks_watched && !lock_busy) || !entry_in_set[item];
+        assign slot_drain[item] = !(command_state == DRAIN && locks_watched && !lock_busy) || !slot_in_set[item];
+    end
+
+    // Decode every way write of the watched bank
+    wire [63:0] written_word_of [4];
+    wire [56:0] written_data_of [4];
+    wire        write_of [4];
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_written
+        assign written_word_of[bank] = `BANK(bank, way_write_data);
+        assign written_data_of[bank] = `BANK(bank, request_data);
+        assign write_of[bank] = `BANK(bank, op_write);
+    end
+
+    wire [56:0] written_raw;
+    wire [5:0]  written_syndrome;
+    wire        written_parity;
+    wire [56:0] written;
+    wire        written_single;
+    wire        written_broken;
+
+    itc_ecc_check u_written_check (
+        .word     (written_word_of[watched_bank]),
+        .data     (written_raw),
+        .syndrome (written_syndrome),
+        .parity   (written_parity)
+    );
+
+    itc_ecc_correct u_written_correct (
+        .data         (written_raw),
+        .syndrome     (written_syndrome),
+        .parity       (written_parity),
+        .corrected    (written),
+        .single_error (written_single),
+        .double_error (written_broken)
+    );
+
+    wire write_decodes = !write_of[watched_bank] || walking
+                         || holds(written, written_data_of[watched_bank], written_broken);
+
+    wire owner_known = !owner_valid || owner < DEPTH;
+
+    localparam LEMMAS = 69 + 7 * DEPTH;
+
+    wire [LEMMAS-1:0] lemma = {owner_known, slot_drain, entry_drain, slot_drained, entry_drained, slot_allocation_clear,
+                               slot_never_waits, slot_owned,
+                               dirty_alone, ~tag_clash | {6{walking}},
+                               movi_clear_way, command_landed_way, command_only_way, capture_way,
+                               fill_other_kept, fill_landed_way, fill_present_way, fill_dirty_way,
+                               handed_once, allocation_alone, command_alone, victim_alone, write_decodes,
+                               victim_match, reads_mirrored, movi_writes, handoff_key, handoff_valid,
+                               writes_in_set, writes_after_select, write_count, drained_fill, fill_entry_held,
+                               command_fill, lookups_held, command_lock, command_ops, fill_ops, responses,
+                               one_lookup, walk_idle, holds_sane, credit_count, states_known};
 
     // Check from the first reset edge on, which every gated flop also sees, because the gates open in reset
     reg reset_seen = 1'b0;
@@ -808,7 +927,15 @@ module writeback_order (
             reset_seen <= 1'b1;
     end
 
-    wire assertion_ok = !reset_seen || invariant == 32'hffffffff;
+    for (genvar index = 0; index < LEMMAS; index++) begin : g_lemma
+        wire now = !reset_seen || lemma[index];
+        wire earlier;
+
+        step_hold u_earlier (
+            .d (now),
+            .q (earlier)
+        );
+    end
 
 endmodule
 
