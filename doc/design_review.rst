@@ -205,10 +205,11 @@ proofs. The proofs and their limits are described in "Bregenz-ITC verification",
    * - 13
      - Writeback slot 6 takes a write that must wait behind an outstanding write of its key as already issued.
      - Not proved and not caught. The waiting state seems unreachable, because commands and dirty entries wait
-       for their set's writes (R1), and no run reaches it. A proof by k-induction over the whole block with 22
-       groups of invariants was attempted: its base case passes, and its induction step ran 40 minutes without an
-       answer, so the item stays open.
-     - ``make prove-mutants PROVE_INVARIANT=writeback_order`` (ends by time-out)
+       for their set's writes (R1), and no run reaches it. The proof over the whole block is split into 237
+       lemmas, each proved by one step of induction over listed supports. 232 are proved, and ``command_alone``
+       and the four ``dirty_alone`` lemmas are undecided after 300 s each, so the item stays open.
+     - ``make prove-mutants PROVE_INVARIANT=writeback_order``, run ``build/prove/writeback_order`` (5 lemmas
+       undecided)
    * - 103
      - Bank 0 walks its sets in another order after reset.
      - Proved equal at the ports of ``itc`` from a start of zeros: the bank by k-induction (546 s), and the

@@ -590,22 +590,82 @@ dirty entry. An entry becomes dirty only by MOVI, which waits in the same way, a
 read again only after that write's response. So the state seems unreachable, and the coverage agrees: lines 60, 63,
 64 and 86 of ``itc_miss_slot.v`` are never reached by the bench.
 
-A proof that no writeback slot enters ``BLOCKED`` was attempted and does not close, so mutant 13 stays a survivor.
-The harness ``tests/mutants/writeback_order.sv`` runs the whole block from the first reset edge, with the core
-clock toggling on every proof step. It watches one key that the solver chooses freely. Each way memory keeps only
-the word of that key's set and returns any word for the other sets, which cannot hold the key. The memory answers a
-read or a write only while its entry or slot waits for it, once each, as the interface specification requires of
-the fabric, and scan is held off. Nothing else is assumed. The claim, that no slot holding the watched key is in
-``BLOCKED``, is strengthened by 22 groups of invariants on the walk, the lookups in each bank stage, the miss
-credits, the bank operations in flight, the lock wait and the drained set, the command's writes, and the copies of
-the key in the cache. You can run it with ``make prove-mutants PROVE_INVARIANT=writeback_order`` (k-induction, a
-depth of one clock cycle). The base case passes in about 30 s. The induction step failed 17 times, each time on a
-state that the block cannot reach, such as two fills naming one entry or a hold grant from an empty hold queue, and
-each was removed by an invariant. No counterexample reached ``BLOCKED``. With the final set the induction step ran
-40 minutes without an answer, and a PDR run from a start of zeros ran 28 minutes without converging, so nothing is
-proved. The check was seen to fail on a bad claim: the key held in one way at most, stated without excepting the
-walk, fails the base case at step 1. No bench case reaches the state either, since the release 1.0 bench is frozen
-and no path to it was found.
+A proof that no writeback slot enters ``BLOCKED`` is attempted and does not close yet, so mutant 13 stays a
+survivor. The harness ``tests/mutants/writeback_order.sv`` runs the whole block from the first reset edge, with the
+core clock toggling on every proof step. It watches one key that the solver chooses freely. Each way memory keeps
+only the word of that key's set and returns any word for the other sets, which cannot hold the key. The memory
+answers a read or a write only while its entry or slot waits for it, once each, as the interface specification
+requires of the fabric, and scan is held off. Nothing else is assumed.
+
+The claim is split into 237 lemmas, which ``tests/mutants/writeback_order.lemmas`` lists with the lemmas that each
+proof assumes. The claim itself is ``slot_never_waits``, one lemma per slot. Every lemma is proved alone by one step
+of induction: from any state in which its supports held one step earlier, and its same-step supports hold, one
+step of the block keeps it true. A same-step support must have a lower number than the lemma, and the script checks
+that. All lemmas hold before the first reset edge, so once every lemma is proved, none can be the first to fail at
+any step, and the claim holds in every reachable state. The harness keeps the slot that holds the watched key in a
+register of its own (``owner``), tied to the slots by ``slot_owned``, so that no lemma has to search all 24 slots.
+
+You can run it with ``make prove-mutants PROVE_INVARIANT=writeback_order`` (``scripts/prove_invariant.sh``). It
+builds one model of the block (about a minute), then runs one solver per lemma, two at a time, each limited to
+``PROVE_INVARIANT_SECONDS`` (600 s). The induction step of a lemma is run with the ``ind`` command of yosys-abc.
+The lemma ``write_decodes``, that the SEC-DED decoder returns every word written to the watched bank, or flags it
+when an injection flipped two bits, holds in every state and is proved on decision diagrams, because neither the
+induction nor SAT sweeping proved it within minutes. The target fails when a lemma is not proved.
+
+The earlier attempt proved its 22 groups as one claim, and its step did not finish in 40 minutes. Single lemmas
+showed where the time went:
+
+- claims over all 24 slots at once, such as "no slot holding the watched key waits", which ran more than 10 minutes
+  even with three supports, while the same claim for one slot is proved in 2 s;
+- the decoder, wherever a lemma compares a written word with its decoded value;
+- the group on the command's writes, with its count of outstanding writes, which turned a 2 s counterexample of the
+  never-wait step into a time-out of 150 s when it was assumed.
+
+One gap in the old invariant was also found. In SELECT of an INV, the watched set could hold the command's key in a
+second way that was not pending, which failed the capture invariant in HANDOFF. No run can reach that state. The
+lemma "the watched key in one way at most" is now "no tag in two ways" (``tag_apart``), which rules it out.
+
+The table gives the run of ``scripts/prove_invariant.sh`` at the current RTL with a limit of 300 s a lemma (run
+``build/prove/writeback_order``, 28 minutes in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - lemmas
+     - result
+     - time each
+   * - 21 lemmas on the walk, the lookups, the credits, the fills, the command's state, lock and writes
+     - proved
+     - 2 s to 93 s
+   * - ``write_decodes``
+     - proved on decision diagrams
+     - 116 s
+   * - 32 lemmas that tie the fill and the command to each way of the watched set, and the six of ``tag_apart``
+     - proved
+     - 4 s to 67 s
+   * - ``victim_alone``, ``allocation_alone``, ``handed_once``, ``owner_known``
+     - proved
+     - 1 s to 58 s
+   * - ``slot_owned``, ``slot_never_waits``, ``slot_allocation_clear`` and the drained set, 24 lemmas each
+     - proved
+     - 1 s to 26 s
+   * - ``command_alone``, that no command hands over the watched key while its write is outstanding
+     - undecided
+     - 300 s
+   * - ``dirty_alone``, four lemmas, that a dirty copy of the watched key is stored only while its write is on its
+       way, one lemma per way
+     - undecided
+     - 300 s
+
+So 232 of the 237 lemmas are proved, and the claim is not, because the chain that clears each allocation
+(``allocation_alone`` and ``slot_allocation_clear``) rests on ``command_alone``, and every lemma of the watched set
+assumes ``dirty_alone``. In an earlier form of the harness, with one copy of these two lemmas per slot in place of
+the ``owner`` register, ``command_alone`` was proved in 2 s and ``dirty_alone`` for one slot and one way in 109 s,
+but the 96 copies of the latter were too many to run. No counterexample was found to either.
+
+The check was seen to fail on a bad claim. ``slot_never_waits[6]`` assumed only by itself, without the lemmas that
+clear each allocation, fails its induction step in 2 s, and is proved in 1 s with them. No bench case reaches the
+state either, since the release 1.0 bench is frozen and no path to it was found.
 
 Release 1.1
 -----------
