@@ -207,8 +207,8 @@ proofs. The proofs and their limits are described in "Bregenz-ITC verification",
      - Not proved and not caught. The waiting state seems unreachable, because commands and dirty entries wait
        for their set's writes (R1), and no run reaches it. The proof over the whole block is split into 237
        lemmas, each proved by one step of induction over listed supports. 232 are proved, and ``command_alone``
-       and the four ``dirty_alone`` lemmas are undecided after 300 s each, so the item stays open.
-     - ``make prove-mutants PROVE_INVARIANT=writeback_order``, run ``build/prove/writeback_order`` (5 lemmas
+       and the four ``dirty_alone`` lemmas are undecided after 150 s each, so the item stays open.
+     - ``make prove-mutants PROVE_INVARIANT=writeback_order``, run ``build/prove/writeback_order_final`` (5 lemmas
        undecided)
    * - 103
      - Bank 0 walks its sets in another order after reset.

@@ -625,8 +625,9 @@ One gap in the old invariant was also found. In SELECT of an INV, the watched se
 second way that was not pending, which failed the capture invariant in HANDOFF. No run can reach that state. The
 lemma "the watched key in one way at most" is now "no tag in two ways" (``tag_apart``), which rules it out.
 
-The table gives the run of ``scripts/prove_invariant.sh`` at the current RTL with a limit of 300 s a lemma (run
-``build/prove/writeback_order``, 28 minutes in all).
+The table gives the run of ``scripts/prove_invariant.sh`` at the current RTL with a limit of 150 s a lemma (run
+``build/prove/writeback_order_final``, 26 minutes in all). An earlier run with 300 s a lemma left the same five
+lemmas undecided.
 
 .. list-table::
    :header-rows: 1
@@ -636,26 +637,26 @@ The table gives the run of ``scripts/prove_invariant.sh`` at the current RTL wit
      - time each
    * - 21 lemmas on the walk, the lookups, the credits, the fills, the command's state, lock and writes
      - proved
-     - 2 s to 93 s
+     - 2 s to 91 s
    * - ``write_decodes``
      - proved on decision diagrams
-     - 116 s
+     - 157 s
    * - 32 lemmas that tie the fill and the command to each way of the watched set, and the six of ``tag_apart``
      - proved
-     - 4 s to 67 s
+     - 5 s to 86 s
    * - ``victim_alone``, ``allocation_alone``, ``handed_once``, ``owner_known``
      - proved
-     - 1 s to 58 s
+     - 3 s to 72 s
    * - ``slot_owned``, ``slot_never_waits``, ``slot_allocation_clear`` and the drained set, 24 lemmas each
      - proved
-     - 1 s to 26 s
+     - 1 s to 30 s
    * - ``command_alone``, that no command hands over the watched key while its write is outstanding
      - undecided
-     - 300 s
+     - 150 s
    * - ``dirty_alone``, four lemmas, that a dirty copy of the watched key is stored only while its write is on its
        way, one lemma per way
      - undecided
-     - 300 s
+     - 150 s
 
 So 232 of the 237 lemmas are proved, and the claim is not, because the chain that clears each allocation
 (``allocation_alone`` and ``slot_allocation_clear``) rests on ``command_alone``, and every lemma of the watched set
