@@ -38,9 +38,10 @@ count=$(wc -l < "$dir/lemmas.txt")
 [ "$count" -gt 0 ] || fail "no lemma in $lemmas"
 awk -v count="$count" '$1 != NR - 1 { exit 1 } END { if (NR != count) exit 1 }' "$dir/lemmas.txt" \
     || fail "the lemmas of $lemmas are not numbered 0 to $((count - 1)) in order"
-# Allow same-step supports only from lower numbers, so that the supports form a chain
-awk '$4 != "-" { split($4, support, ","); for (k in support) if (support[k] + 0 >= $1 + 0) exit 1 }' \
-    "$dir/lemmas.txt" || fail "a lemma of $lemmas assumes a lemma in the same step that is not numbered below it"
+# Refuse a loop of same-step supports, which would let lemmas prove each other
+awk '{ print $1, $1 } $4 != "-" { split($4, support, ",");
+    for (k in support) { if (support[k] == $1) exit 1; print support[k], $1 } }' \
+    "$dir/lemmas.txt" | tsort > /dev/null 2>&1 || fail "the same-step supports of $lemmas form a loop"
 echo "prove: $name: harness $top over the whole block, $count lemmas"
 
 # Build the model
@@ -97,6 +98,22 @@ echo "prove: $name: model built in $(( $(date +%s) - start )) s"
 # Find the bad states of every lemma
 python3 "$here/invariant_order.py" "$dir/model.ywa" "$dir/asserts.il" "$count" "$dir/order.json" \
     || fail "the bad states of the model do not match the lemmas"
+
+# Check every lemma from the initial state over the first clock cycles, which the induction steps take for granted
+frames=30
+echo "prove: $name: checking every lemma from the initial state over $frames steps ($((frames / 2)) clock cycles)"
+start=$(date +%s)
+python3 "$here/invariant_base.py" "$dir/model.aig" "$dir/order.json" "$dir/base.aig"
+timeout $((seconds + 60)) yosys-abc -c "read_aiger $dir/base.aig; bmc3 -F $frames" > "$dir/base.log" 2>&1 || true
+rm -f "$dir/base.aig"
+if ! grep -q "No output asserted in $frames frames" "$dir/base.log"; then
+    output=$(sed -n 's/^Output \([0-9]*\) .* was asserted in frame \([0-9]*\).*/\1 \2/p' "$dir/base.log")
+    [ -n "$output" ] || fail "the base case is undecided, see $dir/base.log"
+    set -- $output
+    lemma=$(awk -v lemma="$1" '$1 == lemma { print $2 }' "$dir/lemmas.txt")
+    fail "lemma $1 $lemma fails in step $2 from the initial state"
+fi
+echo "prove: $name: every lemma holds over the first $frames steps, checked in $(( $(date +%s) - start )) s"
 
 # Prove every lemma
 prove_lemma() {

@@ -845,6 +845,20 @@ module writeback_order (
                        || way_handed == 4'hf;
     wire [3:0] dirty_alone = dirty_covered | {4{!owner_valid}};
 
+    // Split the owner lemmas by slot
+    // Each owner lemma follows in the same step from its slot copies and slot_owned. The solver could not close
+    // them over the owner index in 300 s, while a copy for one slot closes alone.
+    wire [DEPTH-1:0]   command_alone_slot;
+    wire [4*DEPTH-1:0] dirty_alone_slot;
+
+    for (genvar item = 0; item < DEPTH; item++) begin : g_slot_alone
+        assign command_alone_slot[item] = !command_watched || !slot_watched[item];
+
+        for (genvar way = 0; way < 4; way++) begin : g_way
+            assign dirty_alone_slot[DEPTH*way+item] = dirty_covered[way] || !slot_watched[item];
+        end
+    end
+
     // Split the slot and entry lemmas by slot and entry
     wire [DEPTH-1:0] slot_owned;
     wire [DEPTH-1:0] slot_never_waits;
@@ -906,9 +920,10 @@ module writeback_order (
 
     wire owner_known = !owner_valid || owner < DEPTH;
 
-    localparam LEMMAS = 69 + 7 * DEPTH;
+    localparam LEMMAS = 69 + 12 * DEPTH;
 
-    wire [LEMMAS-1:0] lemma = {owner_known, slot_drain, entry_drain, slot_drained, entry_drained, slot_allocation_clear,
+    wire [LEMMAS-1:0] lemma = {dirty_alone_slot, command_alone_slot,
+                               owner_known, slot_drain, entry_drain, slot_drained, entry_drained, slot_allocation_clear,
                                slot_never_waits, slot_owned,
                                dirty_alone, ~tag_clash | {6{walking}},
                                movi_clear_way, command_landed_way, command_only_way, capture_way,
