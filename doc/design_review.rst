@@ -191,7 +191,7 @@ Mutants without a test
 ----------------------
 
 Three mutants of the sign-off command's mutants check survive the bench (run ``build/mutproof/signoff``, 29 of 30
-over all modules and 18 of 20 in control logic). No port or register shows two of them, so they are answered by
+over all modules and 18 of 20 in control logic). No port or register shows them, so they are answered by
 proofs. The proofs and their limits are described in "Bregenz-ITC verification", section "Mutants".
 
 .. list-table::
@@ -204,12 +204,12 @@ proofs. The proofs and their limits are described in "Bregenz-ITC verification",
      - command and run
    * - 13
      - Writeback slot 6 takes a write that must wait behind an outstanding write of its key as already issued.
-     - Not proved and not caught. The waiting state seems unreachable, because commands and dirty entries wait
-       for their set's writes (R1), and no run reaches it. The proof over the whole block is split into 237
-       lemmas, each proved by one step of induction over listed supports. 232 are proved, and ``command_alone``
-       and the four ``dirty_alone`` lemmas are undecided after 150 s each, so the item stays open.
-     - ``make prove-mutants PROVE_INVARIANT=writeback_order``, run ``build/prove/writeback_order_final`` (5 lemmas
-       undecided)
+     - Not caught, and proved harmless. Commands and dirty entries wait for their set's writes (R1), and a proof
+       over the whole block shows that no slot ever waits, so ``BLOCKED`` is unreachable. The proof is split into
+       357 lemmas, each proved by one step of induction over listed supports, with the base case checked by a
+       bounded model check from the initial state over 15 cycles.
+     - ``make prove-mutants PROVE_INVARIANT=writeback_order``, run ``build/prove/writeback_order`` (all 357 lemmas
+       proved)
    * - 103
      - Bank 0 walks its sets in another order after reset.
      - Proved equal at the ports of ``itc`` from a start of zeros: the bank by k-induction (546 s), and the

@@ -488,7 +488,7 @@ now caught by the stalled-write case of the misses run ("victim 6 left table ent
    * - 13
      - ``rtl/itc_miss_slot.v`` line 60, writeback slot 6: a write allocated behind an outstanding write of the same
        key goes to ``ISSUED`` in place of ``BLOCKED``
-     - no test, not proved
+     - no test, ``BLOCKED`` proved unreachable over the whole block
    * - 103
      - ``rtl/itc_bank.v`` line 300, bank 0: bit 6 of ``walk_set`` inverted wherever it is read
      - proved equal at the ports of ``itc``, from a start of zeros
@@ -587,33 +587,44 @@ A slot enters ``BLOCKED`` only when a write is allocated while an earlier write 
 command write cannot meet one, because the command waits until no write of a key in its set is outstanding before
 it reads the set, and holds the set's lock until its own writes have their responses. A victim write comes from a
 dirty entry. An entry becomes dirty only by MOVI, which waits in the same way, and a key that was written back is
-read again only after that write's response. So the state seems unreachable, and the coverage agrees: lines 60, 63,
-64 and 86 of ``itc_miss_slot.v`` are never reached by the bench.
+read again only after that write's response. The coverage agrees: lines 60, 63, 64 and 86 of ``itc_miss_slot.v``
+are never reached by the bench.
 
-A proof that no writeback slot enters ``BLOCKED`` is attempted and does not close yet, so mutant 13 stays a
-survivor. The harness ``tests/mutants/writeback_order.sv`` runs the whole block from the first reset edge, with the
-core clock toggling on every proof step. It watches one key that the solver chooses freely. Each way memory keeps
-only the word of that key's set and returns any word for the other sets, which cannot hold the key. The memory
-answers a read or a write only while its entry or slot waits for it, once each, as the interface specification
-requires of the fabric, and scan is held off. Nothing else is assumed.
+A proof over the whole block shows that no writeback slot enters ``BLOCKED`` in any reachable state. Line 60 then
+never sees ``allocate_blocked`` true, so mutant 13 cannot change the block's behaviour. It stays a survivor of the
+bench, answered by the proof. The harness ``tests/mutants/writeback_order.sv`` runs the whole block from the first
+reset edge, with the core clock toggling on every proof step. It watches one key that the solver chooses freely.
+Each way memory keeps only the word of that key's set and returns any word for the other sets, which cannot hold
+the key. The memory answers a read or a write only while its entry or slot waits for it, once each, as the
+interface specification requires of the fabric, and scan is held off. Nothing else is assumed.
 
-The claim is split into 237 lemmas, which ``tests/mutants/writeback_order.lemmas`` lists with the lemmas that each
+The claim is split into 357 lemmas, which ``tests/mutants/writeback_order.lemmas`` lists with the lemmas that each
 proof assumes. The claim itself is ``slot_never_waits``, one lemma per slot. Every lemma is proved alone by one step
-of induction: from any state in which its supports held one step earlier, and its same-step supports hold, one
-step of the block keeps it true. A same-step support must have a lower number than the lemma, and the script checks
-that. All lemmas hold before the first reset edge, so once every lemma is proved, none can be the first to fail at
-any step, and the claim holds in every reachable state. The harness keeps the slot that holds the watched key in a
-register of its own (``owner``), tied to the slots by ``slot_owned``, so that no lemma has to search all 24 slots.
+of induction: from any state in which its supports held one step earlier, and its same-step supports hold, one step
+of the block keeps it true. The script refuses a table in which the same-step supports form a loop. The ``ind``
+command of yosys-abc, which runs these steps, checks only the inductive case ("runs the inductive case of the K-step
+induction", in its usage text). So the script checks the base case itself before the steps: one bounded model check
+(``bmc3``) of every lemma from the model's initial state over 30 steps (15 core clock cycles). The lemmas are
+checked from the first reset edge on, which can come in step 1 (the first false claim below fails there), so the
+check reaches 14 cycles past a reset. With the base case and every step proved, no lemma can be the first to fail at
+any step, and the claim holds in every reachable state.
+
+The harness keeps the slot that holds the watched key in a register of its own (``owner``), tied to the slots by
+``slot_owned``. ``command_alone`` (no command hands over the watched key while its write is outstanding) and
+``dirty_alone`` (a dirty copy of the watched key is stored only while its write is on its way) were undecided after
+300 s when stated over the owner register. Each now has a copy per slot (``command_alone_slot``, 24 lemmas, and
+``dirty_alone_slot``, 96 lemmas for 24 slots and 4 ways), which is proved by induction. The owner forms follow in
+the same step from these copies, ``slot_owned`` and ``owner_known``.
 
 You can run it with ``make prove-mutants PROVE_INVARIANT=writeback_order`` (``scripts/prove_invariant.sh``). It
-builds one model of the block (about a minute), then runs one solver per lemma, two at a time, each limited to
-``PROVE_INVARIANT_SECONDS`` (600 s). The induction step of a lemma is run with the ``ind`` command of yosys-abc.
-The lemma ``write_decodes``, that the SEC-DED decoder returns every word written to the watched bank, or flags it
-when an injection flipped two bits, holds in every state and is proved on decision diagrams, because neither the
-induction nor SAT sweeping proved it within minutes. The target fails when a lemma is not proved.
+builds one model of the block, checks the base case, then runs one solver per lemma, ``PROVE_INVARIANT_JOBS`` at a
+time (2 by default), each limited to ``PROVE_INVARIANT_SECONDS`` (600 s). The lemma ``write_decodes``, that the
+SEC-DED decoder returns every word written to the watched bank, or flags it when an injection flipped two bits,
+holds in every state and is proved on decision diagrams, because neither the induction nor SAT sweeping proved it
+within minutes. The target fails when the base case fails or a lemma is not proved.
 
-The earlier attempt proved its 22 groups as one claim, and its step did not finish in 40 minutes. Single lemmas
-showed where the time went:
+The first attempt proved 22 groups of invariants as one claim, and its step did not finish in 40 minutes. Single
+lemmas showed where the time went:
 
 - claims over all 24 slots at once, such as "no slot holding the watched key waits", which ran more than 10 minutes
   even with three supports, while the same claim for one slot is proved in 2 s;
@@ -625,48 +636,71 @@ One gap in the old invariant was also found. In SELECT of an INV, the watched se
 second way that was not pending, which failed the capture invariant in HANDOFF. No run can reach that state. The
 lemma "the watched key in one way at most" is now "no tag in two ways" (``tag_apart``), which rules it out.
 
-The table gives the run of ``scripts/prove_invariant.sh`` at the current RTL with a limit of 150 s a lemma (run
-``build/prove/writeback_order_final``, 26 minutes in all). An earlier run with 300 s a lemma left the same five
-lemmas undecided.
+The table gives the run of ``scripts/prove_invariant.sh`` at the current RTL with 10 solvers at a time and 600 s
+a lemma (run ``build/prove/writeback_order``, 14 minutes in all, 118 minutes of solver time). It ended with this
+line::
+
+    prove: writeback_order: all 357 lemmas proved in 756 s
 
 .. list-table::
    :header-rows: 1
 
-   * - lemmas
+   * - step
      - result
-     - time each
+     - time
+   * - model build
+     - built
+     - 59 s
+   * - base case, every lemma over the first 30 steps
+     - holds
+     - 40 s
    * - 21 lemmas on the walk, the lookups, the credits, the fills, the command's state, lock and writes
      - proved
-     - 2 s to 91 s
+     - 2 s to 68 s
    * - ``write_decodes``
      - proved on decision diagrams
-     - 157 s
+     - 80 s
    * - 32 lemmas that tie the fill and the command to each way of the watched set, and the six of ``tag_apart``
      - proved
-     - 5 s to 86 s
+     - 4 s to 122 s
    * - ``victim_alone``, ``allocation_alone``, ``handed_once``, ``owner_known``
      - proved
-     - 3 s to 72 s
+     - 2 s to 3 s
    * - ``slot_owned``, ``slot_never_waits``, ``slot_allocation_clear`` and the drained set, 24 lemmas each
      - proved
-     - 1 s to 30 s
-   * - ``command_alone``, that no command hands over the watched key while its write is outstanding
-     - undecided
-     - 150 s
-   * - ``dirty_alone``, four lemmas, that a dirty copy of the watched key is stored only while its write is on its
-       way, one lemma per way
-     - undecided
-     - 150 s
+     - 1 s to 45 s
+   * - ``command_alone_slot``, 24 lemmas
+     - proved
+     - 2 s to 4 s
+   * - ``dirty_alone_slot``, 96 lemmas
+     - proved
+     - 20 s to 119 s
+   * - ``command_alone`` and the four ``dirty_alone``, from their copies in the same step
+     - proved
+     - 1 s to 2 s
 
-So 232 of the 237 lemmas are proved, and the claim is not, because the chain that clears each allocation
-(``allocation_alone`` and ``slot_allocation_clear``) rests on ``command_alone``, and every lemma of the watched set
-assumes ``dirty_alone``. In an earlier form of the harness, with one copy of these two lemmas per slot in place of
-the ``owner`` register, ``command_alone`` was proved in 2 s and ``dirty_alone`` for one slot and one way in 109 s,
-but the 96 copies of the latter were too many to run. No counterexample was found to either.
+Before the per-slot copies, runs with 150 s and 300 s a lemma proved 232 of 237 lemmas and left ``command_alone``
+and the four ``dirty_alone`` lemmas undecided.
 
-The check was seen to fail on a bad claim. ``slot_never_waits[6]`` assumed only by itself, without the lemmas that
-clear each allocation, fails its induction step in 2 s, and is proved in 1 s with them. No bench case reaches the
-state either, since the release 1.0 bench is frozen and no path to it was found.
+The check was seen to fail on false claims, in a scratch copy of the harness with one more lemma,
+``never_cached``, that the watched key is never in the cache. The second form passes the base case and fails its
+induction step, which ``ind`` reports as undecided and the script as failed. It was numbered 0 in that copy, so
+that it ran first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - claim
+     - line of the script
+   * - ``stored_watched == 4'd0``, false at once because the way memories hold any word until the walk clears them
+     - ``prove: writeback_order: lemma 357 never_cached fails in step 1 from the initial state: FAIL``
+   * - ``walking || stored_watched == 4'd0``, false once a fill installs the watched key, with the supports of
+       ``dirty_alone_slot`` and all 120 slot copies
+     - ``prove: writeback_order: lemma 0 never_cached (step): failed, a counterexample was found in 16 s``, and at
+       the end ``prove: writeback_order: 357 of 358 lemmas proved after 721 s: FAIL``
+
+``slot_never_waits[6]`` assumed only by itself, without the lemmas that clear each allocation, also fails its
+induction step in 2 s, and is proved in 1 s with them.
 
 Release 1.1
 -----------

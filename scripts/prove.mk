@@ -6,9 +6,9 @@ PROVE_MUTANTS ?= 103 106
 PROVE_BLOCK_SECONDS ?= 2400
 PROVE_BLOCK ?= walk_quiet
 
-# Block invariants proved lemma by lemma, each by one step of induction over its listed supports. None is run by
-# default, because some lemmas of the writeback order proof of mutant 13 are still undecided; give
-# PROVE_INVARIANT=writeback_order to run it.
+# Block invariants proved lemma by lemma, each by one step of induction over its listed supports, after a bounded
+# check of every lemma from the initial state. None is run by default, because the writeback order proof of
+# mutant 13 takes about an hour with two solvers. Give PROVE_INVARIANT=writeback_order to run it.
 PROVE_INVARIANT ?=
 PROVE_INVARIANT_SECONDS ?= 600
 PROVE_INVARIANT_JOBS ?= 2
