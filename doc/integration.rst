@@ -524,7 +524,7 @@ Known limits
    * - Equivalence with the RTL holds only with ``scan_en`` at 0, leaves out ``scan_out``, and is not a full proof.
      - 208 of 35,772 compare points rest on 20,000 random cycles.
    * - Three mutants survive the bench. Mutants 103 and 106 are proved to change no output, 103 with its last step
-       argued by hand. Mutant 13 is neither caught nor proved.
+       argued by hand. Mutant 13 is not caught, and its blocked state is proved unreachable.
      - Mutant 13 of the 30 drawn, and mutants 103 and 106 of the 20 control mutants.
    * - The blocked state of a writeback slot is never reached by any run, since a command drains its set first.
      - Lines 60 to 86 of ``itc_miss_slot.v``.

@@ -139,8 +139,10 @@ The following figures stay open or rest on estimates.
    * - Equivalence holds with ``scan_en`` at 0 and leaves out ``scan_out``. Part of it rests on simulation.
      - 208 of 35,772 compare points on 20,000 random cycles
    * - Three mutants survive the bench. Mutants 103 and 106 are proved to change no output (103 with its last step
-       argued by hand). Mutant 13 changes only the writeback slot's blocked state, which no run reaches.
-     - 29 of 30 and 18 of 20 caught, ``make prove-mutants`` for 103 and 106
+       argued by hand). Mutant 13 changes only the writeback slot's blocked state, which no run reaches, and a proof
+       added after the release shows that state unreachable.
+     - 29 of 30 and 18 of 20 caught, ``make prove-mutants`` for 103 and 106, and with
+       ``PROVE_INVARIANT=writeback_order`` for 13
    * - The constraints handed off with release 1.0 read the sign-off command's helper ``/opt/signoff/sdc.tcl``.
        Since commit 7a0a40d the views in ``views/1.0/`` are written with the port budgets resolved instead.
      - ``make check-view-sdc`` gives equal slack at all 862 ports with the views and with the block's constraints.
@@ -244,7 +246,8 @@ These items stay open for release 1.1:
 
 - The block never makes four hits or four ECC events in one cycle, so the bench checks saturation under three
   events at most. *Bregenz-ITC verification*, section "Release 1.1", gives the reason.
-- Mutant 13 is still neither caught nor proved (*Bregenz-ITC verification*, section "Mutant 13").
+- Mutant 13 is still not caught by the bench. Its blocked state is proved unreachable in 357 lemmas
+  (*Bregenz-ITC verification*, section "Mutant 13"), a proof that ``make signoff`` does not run.
 - The cell budget was first a flat 1,570 cells, which run ``eco-5`` missed with 1,646. It is now 1,700, set from
   its parts.
 - The patch's cut points were found by simulation on fresh start states. The sign-off's equivalence check and

@@ -642,6 +642,10 @@ line::
 
     prove: writeback_order: all 357 lemmas proved in 756 s
 
+A second run of ``make prove-mutants PROVE_INVARIANT=writeback_order PROVE_INVARIANT_JOBS=6`` on the same files
+(with ``PROVE_MUTANTS`` and ``PROVE_BLOCK`` empty) passed the base case in 36 s and ended ``all 357 lemmas proved
+in 1040 s``.
+
 .. list-table::
    :header-rows: 1
 

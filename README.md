@@ -79,9 +79,10 @@ Open figures and known limits of these results:
   tracks. The detailed router ends with 0 violations.
 - Three mutants survive the bench (29 of 30 and 18 of 20 caught). `make prove-mutants` proves that mutant 106
   changes no output of the command processor and that mutant 103 changes no output of the block, the last step of
-  the latter argued by hand in `doc/verification.rst`. Mutant 13 is neither caught nor proved: it changes only the
-  writeback slot's blocked state (`itc_miss_slot.v`, lines 60 to 86), which no run reaches and which looks
-  unreachable.
+  the latter argued by hand in `doc/verification.rst`. Mutant 13 changes only the writeback slot's blocked state
+  (`itc_miss_slot.v`, lines 60 to 86), which no run reaches. `make prove-mutants PROVE_INVARIANT=writeback_order`
+  proves that state unreachable in 357 lemmas, each by one step of induction, with the base case checked over 15
+  cycles from the initial state (run `build/prove/writeback_order`, after release 1.0).
 - The constraints handed off at commit `c466b43` sourced the sign-off command's helper (`/opt/signoff/sdc.tcl`).
   Since commit `7a0a40d` the views in `views/1.0/` are written with the port budgets resolved and stand alone
   (`make check-view-sdc`).
@@ -144,9 +145,10 @@ Still open for release 1.1:
 - The bench cannot show four hits or four ECC events in one cycle, because the block never makes them: one lookup
   reaches the hit check in a cycle, and at most three set reads meet in one. The three-event cases rest on the
   repeatable timing of a mix of lookups, fills and commands (`doc/verification.rst`, "Release 1.1").
-- Mutant 13 is still neither caught nor proved. A k-induction proof over the whole block with 22 groups of
-  invariants (`make prove-mutants PROVE_INVARIANT=writeback_order`) passes its base case, and its induction step
-  ran 40 minutes without an answer.
+- Mutant 13 is still not caught by the bench. Its blocked state is proved unreachable
+  (`make prove-mutants PROVE_INVARIANT=writeback_order`, all 357 lemmas, `doc/verification.rst`, "Mutant 13"). The
+  proof runs on the release 1.0 RTL, which the ECO does not change in the miss engine, and is not part of `make
+  signoff`, because it needs about an hour at two solvers.
 - The ECO's cell budget was first a flat 3% (1,570) and was missed by `eco-5` (1,646); it is now set from its
   parts, 1,700 (`signoff/itc_eco.toml`).
 - The patch's cut points rest on simulation: each match was checked on two rounds of 8,192 fresh start states, and
