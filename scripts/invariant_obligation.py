@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Induction obligation of one lemma
+# Proof obligations of the lemmas
 
 import argparse
 import json
@@ -31,55 +31,71 @@ def indices(text):
     return [int(item) for item in text.split(",") if item.strip()]
 
 
+def read_model(path):
+    # Split the binary model into its header, latches and outputs, bad states and gates
+    data = open(path, "rb").read()
+    end = data.index(b"\n")
+    header = data[:end].split()
+    if header[0] != b"aig" or any(int(field) != 0 for field in header[7:]):
+        sys.exit("invariant_obligation: %s is not a model with bad states only" % path)
+    sizes = dict(zip(("variables", "inputs", "latches", "outputs", "gates", "bads"),
+                     (int(field) for field in header[1:7])))
+    position = end + 1
+    lines = []
+    for _ in range(sizes["latches"] + sizes["outputs"] + sizes["bads"]):
+        end = data.index(b"\n", position)
+        lines.append(data[position:end])
+        position = end + 1
+    start = position
+    for _ in range(2 * sizes["gates"]):
+        _, position = read_number(data, position)
+    kept = sizes["latches"] + sizes["outputs"]
+    return sizes, lines[:kept], lines[kept:], data[start:position], data[position:]
+
+
+def write_model(path, sizes, kept, bad_states, gate_bytes):
+    with open(path, "wb") as stream:
+        stream.write(b"aig %d %d %d %d %d %d\n" % (sizes["variables"], sizes["inputs"], sizes["latches"],
+                                                  sizes["outputs"], sizes["gates"], len(bad_states)))
+        stream.write(b"\n".join(kept + bad_states) + b"\n")
+        stream.write(gate_bytes)
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("model")
 parser.add_argument("order")
-parser.add_argument("lemma", type=int)
-parser.add_argument("earlier")
-parser.add_argument("now")
-parser.add_argument("output")
+commands = parser.add_subparsers(dest="command", required=True)
+base_command = commands.add_parser("base")
+base_command.add_argument("output")
+lemma_command = commands.add_parser("lemma")
+lemma_command.add_argument("lemma", type=int)
+lemma_command.add_argument("earlier")
+lemma_command.add_argument("now")
+lemma_command.add_argument("output")
 args = parser.parse_args()
+sizes, kept, bad_states, gate_bytes, comments = read_model(args.model)
+order = json.load(open(args.order))
 
-# Split the binary model into its header, latches, bad states and gates
-data = open(args.model, "rb").read()
-end = data.index(b"\n")
-header = data[:end].split()
-if header[0] != b"aig" or any(int(field) != 0 for field in header[7:]):
-    sys.exit("invariant_obligation: %s is not a model with bad states only" % args.model)
-variables, inputs, latches, outputs, gates, bads = (int(field) for field in header[1:7])
-position = end + 1
-lines = []
-for _ in range(latches + outputs + bads):
-    end = data.index(b"\n", position)
-    lines.append(data[position:end])
-    position = end + 1
-start = position
-for _ in range(2 * gates):
-    _, position = read_number(data, position)
-gate_bytes = data[start:position]
+# Keep the bad state of every lemma now, in lemma order, and drop the held copies, which start at any value
+if args.command == "base":
+    write_model(args.output, sizes, kept, [bad_states[index] for index in order["now"]], gate_bytes + comments)
+    sys.exit(0)
 
 # Take the lemma's bad state now and the held state of each support
-order = json.load(open(args.order))
 if not 0 <= args.lemma < len(order["now"]):
     sys.exit("invariant_obligation: lemma %d is not in the model" % args.lemma)
-bad_states = [int(line) for line in lines[latches + outputs:]]
-terms = [bad_states[order["now"][args.lemma]]]
-terms += [bad_states[order["earlier"][lemma]] ^ 1 for lemma in indices(args.earlier)]
-terms += [bad_states[order["now"][lemma]] ^ 1 for lemma in indices(args.now)]
+literals = [int(line) for line in bad_states]
+terms = [literals[order["now"][args.lemma]]]
+terms += [literals[order["earlier"][lemma]] ^ 1 for lemma in indices(args.earlier)]
+terms += [literals[order["now"][lemma]] ^ 1 for lemma in indices(args.now)]
 
 # Join the terms into one bad state with new gates
-extra = b""
 result = terms[0]
 for term in terms[1:]:
-    variables += 1
-    left = 2 * variables
+    sizes["variables"] += 1
+    left = 2 * sizes["variables"]
     high, low = max(result, term), min(result, term)
-    extra += write_number(left - high) + write_number(high - low)
+    gate_bytes += write_number(left - high) + write_number(high - low)
     result = left
-    gates += 1
-
-kept = lines[:latches + outputs] + [str(result).encode()]
-with open(args.output, "wb") as stream:
-    stream.write(b"aig %d %d %d %d %d 1\n" % (variables, inputs, latches, outputs, gates))
-    stream.write(b"\n".join(kept) + b"\n")
-    stream.write(gate_bytes + extra)
+    sizes["gates"] += 1
+write_model(args.output, sizes, kept, [str(result).encode()], gate_bytes)

@@ -103,7 +103,7 @@ python3 "$here/invariant_order.py" "$dir/model.ywa" "$dir/asserts.il" "$count" "
 frames=30
 echo "prove: $name: checking every lemma from the initial state over $frames steps ($((frames / 2)) clock cycles)"
 start=$(date +%s)
-python3 "$here/invariant_base.py" "$dir/model.aig" "$dir/order.json" "$dir/base.aig"
+python3 "$here/invariant_obligation.py" "$dir/model.aig" "$dir/order.json" base "$dir/base.aig"
 timeout $((seconds + 60)) yosys-abc -c "read_aiger $dir/base.aig; bmc3 -F $frames" > "$dir/base.log" 2>&1 || true
 rm -f "$dir/base.aig"
 if ! grep -q "No output asserted in $frames frames" "$dir/base.log"; then
@@ -123,7 +123,8 @@ prove_lemma() {
     local base=$dir/lemma_$index
     local begin
     begin=$(date +%s)
-    python3 "$here/invariant_obligation.py" "$dir/model.aig" "$dir/order.json" "$index" "$earlier" "$now" "$base.aig"
+    python3 "$here/invariant_obligation.py" "$dir/model.aig" "$dir/order.json" lemma "$index" "$earlier" "$now" \
+        "$base.aig"
 
     # Decode-heavy lemmas that hold in every state are proved on decision diagrams, the rest by induction
     local script="read_aiger $base.aig; strash; ind -F 2 -T $seconds"
