@@ -1,6 +1,6 @@
 # Equivalence job
 
-lassign $argv job_dir stages netlist
+lassign $argv job_dir stages netlist registers
 
 # Copy the hints, since the checker refuses linked inputs
 file delete -force $job_dir/inputs/stages
@@ -14,6 +14,21 @@ if {![regsub {(module\s+itc\s*\([^;]*?)\s*scan_out\s*,} $text {\1} text]} {
     regsub {(module\s+itc\s*\([^;]*?),\s*scan_out(\s*\))} $text {\1\2} text
 }
 regsub {output\s+(\[7:0\]\s+)?scan_out\s*;} $text {wire \1scan_out;} text
+
+# Give spare flops that now hold RTL registers those registers' names, so that the checker pairs them
+if {$registers ne ""} {
+    set channel [open $registers]
+    foreach line [split [string trim [read $channel]] \n] {
+        lassign $line spare register
+        set pattern "(\\s)[string map {\\ \\\\ $ \\$ . \\. [ \\[ ] \\]} $spare](\\s)"
+        if {[regsub -all $pattern $text "\\1\\\\$register \\2" text] != 1} {
+            puts "equivalence job: $spare is not one instance of $netlist"
+            exit 1
+        }
+        puts "equivalence job: $spare is named $register"
+    }
+    close $channel
+}
 set channel [open $job_dir/inputs/placed.v w]
 puts -nonewline $channel $text
 close $channel

@@ -39,7 +39,7 @@ endef
 
 # Prove the placed netlist equal to the RTL
 define run_equivalence
-	tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(SYNTH_DIR)/hints $(PLACED_NETLIST)
+	tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(SYNTH_DIR)/hints $(PLACED_NETLIST) $(EQ_REGISTERS)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		tail -5 eqcheck.log; exit $$status
 endef
@@ -61,4 +61,12 @@ define run_functional_eco
 		$(LAYOUT_EXE) -exit -no_splash -threads 8 eco/functional.tcl > $(ECO_LOGS)/eco_layout.log 2>&1 \
 		|| { grep "^eco:" $(ECO_LOGS)/eco_layout.log | tail -20; exit 1; }
 	@grep "^eco:" $(ECO_LOGS)/eco_layout.log | grep -v "^eco: spare"
+endef
+
+# Connect the release 1.2 spares on the release 1.1 layout
+define run_metal_edit
+	METAL_START_DEF=$(METAL_START_DEF) METAL_EDIT_DIR=$(METAL_EDIT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(LAYOUT_EXE) -exit -no_splash -threads 4 eco/metal/edit.tcl > $(METAL_EDIT)/edit.log 2>&1 \
+		|| { grep "^edit:" $(METAL_EDIT)/edit.log | tail -20; exit 1; }
+	@grep "^edit:" $(METAL_EDIT)/edit.log
 endef
