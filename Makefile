@@ -37,6 +37,7 @@ include tools/tools.mk
 -include scripts/prove.mk
 include scripts/pictures.mk
 include eco/eco.mk
+include eco/metal/metal.mk
 
 .PHONY: views views-run check-view-sdc views-commit signoff signoff-1.0 synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE
 

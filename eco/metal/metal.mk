@@ -1,0 +1,94 @@
+# Release 1.2: metal-only ECO on the release 1.1 database
+
+METAL_DIR = build/metal
+METAL_SRC = $(METAL_DIR)/src
+METAL_PATCHES = $(sort $(wildcard eco/metal/*.patch))
+
+.PHONY: metal-src metal-synth metal-synth-run metal-sim
+
+# Copy the patched release 1.1 sources and apply the release 1.2 patches
+metal-src: $(METAL_SRC)/applied
+
+$(STAMPS)/metal_src.hash: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(STAMPS)/eco_src.hash $(METAL_PATCHES))
+
+$(METAL_SRC)/applied: $(STAMPS)/metal_src.hash
+	@rm -rf $(METAL_SRC)
+	@mkdir -p $(METAL_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(METAL_SRC)/
+	@for patch in $(METAL_PATCHES); do \
+		echo "metal-src: $$patch"; \
+		patch -p1 --no-backup-if-mismatch -d $(METAL_SRC) < $$patch > $(METAL_SRC)/patch.log 2>&1 \
+			|| { cat $(METAL_SRC)/patch.log; exit 1; }; \
+	done
+	touch $@
+
+# Synthesize the release 1.2 RTL with the release 1.0 settings
+METAL_SYNTH_NETLIST = $(METAL_DIR)/synth/itc.v
+METAL_RTL_FILES = $(addprefix $(METAL_SRC)/rtl/,$(sort $(notdir $(wildcard rtl/*.v))))
+
+metal-synth: $(METAL_SYNTH_NETLIST)
+
+$(STAMPS)/metal_synth.hash: $(METAL_SRC)/applied FORCE
+	$(call stamp,$(METAL_RTL_FILES) tools/synth.tcl $(FUNC_SDC),MISS_DEPTH=$(MISS_DEPTH))
+
+$(METAL_SYNTH_NETLIST): $(STAMPS)/metal_synth.hash
+	$(MAKE) --no-print-directory metal-synth-run
+
+metal-synth-run: SYNTH_DIR = $(METAL_DIR)/synth
+metal-synth-run: RTL_FILES = $(METAL_RTL_FILES)
+metal-synth-run:
+	$(run_synthesis)
+
+# Release 1.2 testbench runs, with the patched bench, model and RTL
+METAL_TB_FILES = $(METAL_SRC)/tb/itc_ref.sv $(METAL_SRC)/tb/itc_axi_mem.sv $(sort $(wildcard tb/macros/*.v tb/cells/*.v)) \
+	$(METAL_RTL_FILES) $(METAL_SRC)/tb/itc_tb.sv
+METAL_TB_RUNS = $(ECO_TB_RUNS) test=drop_record
+
+metal-sim: $(METAL_SRC)/applied
+	$(MAKE) --no-print-directory sim TB_DIR=$(METAL_DIR)/tb TB_FILES="$(METAL_TB_FILES)" \
+		TB_INCLUDES="$(METAL_SRC)/tb tests/cases" TB_DEPENDS="$(METAL_TB_FILES) $(METAL_SRC)/tb/itc_tests.svh" \
+		TB_RUNS="$(METAL_TB_RUNS)"
+
+# Release 1.0 and 1.1 must rebuild byte for byte before the change starts on them
+METAL_START_DEF = $(ECO_RESULTS)/6_final.def
+METAL_RESULTS = $(LAYOUT_DIR)/results/asap7/itc/metal
+METAL_REPORTS = $(LAYOUT_DIR)/reports/asap7/itc/metal
+METAL_LOGS = $(LAYOUT_DIR)/logs/asap7/itc/metal
+
+.PHONY: metal-start metal-edit metal-route metal-final metal-views metal-equivalence metal-equivalence-run \
+	metal-own-checks metal-power-idle-windows metal-timing signoff-1.2
+
+metal-start: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	@cd $(LAYOUT_DIR)/results/asap7/itc && sha256sum --check --strict $(CURDIR)/eco/metal/start.sha256 \
+		|| { echo "metal-start: releases 1.0 and 1.1 did not rebuild as released"; exit 1; }
+
+# Connections: spares off their tie nets and into the three fixes
+METAL_EDIT = $(METAL_DIR)/edit
+
+metal-edit: $(METAL_EDIT)/edited.def
+
+$(STAMPS)/metal_edit.hash: FORCE
+	$(call stamp,eco/metal/start.sha256 eco/metal/edit.tcl)
+
+$(METAL_EDIT)/edited.def: $(STAMPS)/metal_edit.hash
+	$(MAKE) --no-print-directory metal-start
+	@mkdir -p $(METAL_EDIT)
+	$(run_metal_edit)
+
+# Equivalence of the release 1.2 netlist and its RTL
+METAL_EQ_DIR = $(realpath build)/metal_equivalence
+
+metal-equivalence: $(METAL_RESULTS)/6_final.gds $(METAL_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory metal-equivalence-run
+
+metal-equivalence-run: EQ_DIR = $(METAL_EQ_DIR)
+metal-equivalence-run: RTL_FILES = $(METAL_RTL_FILES)
+metal-equivalence-run: SYNTH_DIR = $(METAL_DIR)/synth
+metal-equivalence-run: PLACED_NETLIST = $(METAL_RESULTS)/6_final.v
+metal-equivalence-run: EQ_REGISTERS = $(METAL_EDIT)/registers.txt
+metal-equivalence-run:
+	@echo "metal-equivalence: release 1.2 netlist against its RTL"
+	@rm -rf $(EQ_DIR)
+	$(run_reference)
+	$(run_equivalence)
