@@ -132,6 +132,12 @@ check-cases-own:
 		SCAN_SIM='$(call sim_gate,$(OWN_CASES_DIR)/scan/files.f,itc_scan_shift_tb,)' OPENROAD_COMMAND='$(OWN_OPENROAD)' \
 		scripts/scan_shift.sh $(OWN_CASES_DIR)/scan/placed.v $(OWN_CASES_DIR)/scan/placed.def $(OWN_CASES_DIR)/scan \
 		tests/cases/scan_wrong_length.f)
+	$(call expect_miss,scan_shift,chains,tests/cases/scan_mux_select_wrong.tcl,\
+		SCAN_LAYOUT_EDIT=tests/cases/scan_mux_select_wrong.tcl \
+		SCAN_SIM='$(call sim_gate,$(OWN_CASES_DIR)/scan_mux/files.f,itc_scan_shift_tb,)' OPENROAD_COMMAND='$(OWN_OPENROAD)' \
+		scripts/scan_shift.sh $(OWN_CASES_DIR)/scan/placed.v $(OWN_CASES_DIR)/scan/placed.def $(OWN_CASES_DIR)/scan_mux)
+	@grep -q "no scan mux at scan_mux_gate/" $(OWN_CASES_DIR)/scan_mux_select_wrong.tcl.log \
+		|| { echo "  the planted gate mux was not the cause, see $(OWN_CASES_DIR)/scan_mux_select_wrong.tcl.log"; exit 1; }
 	@mkdir -p $(OWN_CASES_DIR)/power
 	@ln -sf $(abspath $(POWER_DIR))/workload.vcd $(OWN_CASES_DIR)/power/workload.vcd
 	$(call expect_miss,power_idle,idle,tests/cases/power_busy_idle.txt,\

@@ -16,9 +16,106 @@ read_def $def_file
 set block [ord::get_db_block]
 puts "scan_shift: chains of $def_file"
 
-# Find the next chain element behind a net, through buffers and inverters
+# Apply a test edit to the layout in memory, where one is given
+if {[info exists ::env(SCAN_LAYOUT_EDIT)] && $::env(SCAN_LAYOUT_EDIT) ne ""} {
+    puts "scan_shift: chains: layout edited by $::env(SCAN_LAYOUT_EDIT)"
+    source $::env(SCAN_LAYOUT_EDIT)
+}
+
+# Mark each net of the scan_en tree with its polarity
+# The tree holds inverter pairs as well as buffers, so a net counts as scan_en when an even
+# number of inverters lies between it and the port.
+array set enable_polarity {}
+set queue {}
+set enable_port [$block findBTerm scan_en]
+if {$enable_port ne "NULL" && [$enable_port getNet] ne "NULL"} {
+    lappend queue [list [$enable_port getNet] 0]
+}
+while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {[info exists enable_polarity([$net getName])]} {
+        continue
+    }
+    set enable_polarity([$net getName]) $inverted
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        if {[regexp {^(BUF|HB)} $master]} {
+            lappend queue [list [$output getNet] $inverted]
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
+            lappend queue [list [$output getNet] [expr {!$inverted}]]
+        }
+    }
+}
+
+# Polarity of the scan_en tree at a pin: 0, 1, or empty off the tree
+proc enable_polarity_at {inst pin} {
+    global enable_polarity
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![info exists enable_polarity([$net getName])]} {
+        return ""
+    }
+    return $enable_polarity([$net getName])
+}
+
+# Flop behind an AO22 used as a scan mux, or empty and the reason
+# The chain enters one product, whose other input must be scan_en. The other product must be
+# selected by the inverse of scan_en, and Y must drive the D pin of one DFFHQN and nothing else.
+proc gate_mux_flop {gate pin} {
+    if {[string index $pin 0] eq "A"} {
+        set shift_pins {A1 A2}
+        set function_pins {B1 B2}
+    } else {
+        set shift_pins {B1 B2}
+        set function_pins {A1 A2}
+    }
+    set enable_pin [lsearch -inline -not -exact $shift_pins $pin]
+    if {[enable_polarity_at $gate $enable_pin] ne "0"} {
+        return [list "" "$enable_pin is not scan_en"]
+    }
+    set selects {}
+    foreach function_pin $function_pins {
+        lappend selects [enable_polarity_at $gate $function_pin]
+    }
+    if {[lsort $selects] ne {{} 1}} {
+        return [list "" "[join $function_pins " and "] are not the inverse of scan_en and a functional input"]
+    }
+    set output [[$gate findITerm Y] getNet]
+    if {$output eq "NULL"} {
+        return [list "" "Y is open"]
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[[$iterm getInst] getName] ne [$gate getName]} {
+            lappend loads $iterm
+        }
+    }
+    set pins [expr {[llength $loads] + [llength [$output getBTerms]]}]
+    if {$pins != 1} {
+        return [list "" "Y drives $pins pins"]
+    }
+    set load [lindex $loads 0]
+    set flop [$load getInst]
+    set master [[$flop getMaster] getName]
+    set pin [[$load getMTerm] getName]
+    if {![regexp {^DFFHQN} $master] || $pin ne "D"} {
+        return [list "" "Y drives pin $pin of [$flop getName] ($master), not the D pin of a DFFHQN"]
+    }
+    return [list $flop ""]
+}
+
+# Find the next chain element behind a net, through buffers and inverters, and any AO22 turned down as a scan mux
 proc next_elements {net inverted} {
     set found {}
+    set rejected {}
     set queue [list [list $net $inverted]]
     while {[llength $queue]} {
         lassign [lindex $queue 0] net inverted
@@ -39,6 +136,13 @@ proc next_elements {net inverted} {
                 lappend found [list flop $inst $inverted]
             } elseif {[regexp {^DLL} $master] && $pin eq "D"} {
                 lappend found [list latch $inst $inverted]
+            } elseif {[regexp {^AO22} $master] && [regexp {^[AB][12]$} $pin]} {
+                lassign [gate_mux_flop $inst $pin] flop reason
+                if {$flop ne ""} {
+                    lappend found [list muxed $flop $inverted $inst]
+                } else {
+                    lappend rejected "[$inst getName]/$pin: $reason"
+                }
             } elseif {[regexp {^(BUF|HB)} $master] || ([regexp {^AND2} $master] && [string match scan_out_gate* [$inst getName]])} {
                 lappend queue [list [[$inst findITerm Y] getNet] $inverted]
             } elseif {[regexp {^(INV|CKINV)} $master]} {
@@ -46,7 +150,7 @@ proc next_elements {net inverted} {
             }
         }
     }
-    return $found
+    return [list $found $rejected]
 }
 
 # Follow each chain from its scan_in port to its scan_out port
@@ -65,18 +169,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set latches 0
     set end ""
     while {$end eq ""} {
-        set found [next_elements $net $inverted]
+        lassign [next_elements $net $inverted] found rejected
         if {[llength $found] != 1} {
             set end "[llength $found] elements after [$net getName]"
+            if {[llength $rejected]} {
+                append end " (no scan mux at [join $rejected {, }])"
+            }
             break
         }
-        lassign [lindex $found 0] kind object inverted
+        lassign [lindex $found 0] kind object inverted gate
         switch $kind {
             port {
                 set end $object
             }
             flop {
                 incr flops
+                set inverted [expr {!$inverted}]
+                set net [[$object findITerm QN] getNet]
+            }
+            muxed {
+                incr flops
+                puts "scan_shift: chain $chain: flop [$object getName] behind gate mux [$gate getName]"
                 set inverted [expr {!$inverted}]
                 set net [[$object findITerm QN] getNet]
             }
