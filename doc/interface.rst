@@ -440,6 +440,88 @@ returns the counter's value at one ``clk`` edge in the same window of its own ac
 leaves the counters unchanged, and ``rst_n`` still clears every counter. A write held over ``rst_n`` (see Resets) is
 performed after the reset walk, on the cleared counter.
 
+Release 1.2 changes
+-------------------
+
+Release 1.2 changes three registers: ``ID``, ``FAULTS`` and ``DROP_CAUSE``. Everything else is as in release 1.1,
+including the counter behaviour of the section above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.1
+     - release 1.2
+   * - ``ID``
+     - 0x49544301
+     - 0x49544312
+   * - ``FAULTS``
+     - drops of cause 1 or 2
+     - drops of cause 1, 2 or 3
+   * - ``DROP_CAUSE`` bit 30
+     - reads 0
+     - overflow
+
+Bits 7:0 of ``ID`` hold the revision, which is 0x01 in releases 1.0 and 1.1 and 0x12 from release 1.2 on. Bits
+31:8 are unchanged, so you can tell the release from the low byte alone.
+
+``FAULTS`` now also counts drops of cause 3, in which the table read got an AXI response other than OKAY or had
+``axi_rlast`` low. Like ``DROPPED``, it counts every interrupt that was waiting for the failed read, while
+``AXI_ERRORS`` counts the response once. An error response to a command drops no interrupt and leaves ``FAULTS``
+unchanged. ``DROPPED`` and ``AXI_ERRORS`` count as in release 1.1.
+
+``DROP_CAUSE`` has these fields in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - valid. Write 1 to clear the drop record, bit 30 included
+   * - 30
+     - overflow. Another interrupt was dropped while the record was valid
+   * - 11:8
+     - device ID bits 19:16 of the recorded drop
+   * - 2:0
+     - cause of the recorded drop
+
+Bit 30 tells you that drops went unrecorded. It is set when an interrupt is dropped while bit 31 reads 1, and the
+record keeps the key and cause of its first drop. Bit 30 then stays set through further drops and through writes
+with bit 31 low. It is cleared together with the record by a write of 1 to bit 31, and by ``rst_n``. ``rst_mgmt_n``
+leaves it unchanged. Bit 30 reads 0 whenever bit 31 reads 0, and writing bit 30 has no effect. ``DROPPED`` still
+counts every drop.
+
+The clearing write takes effect at one rising edge of ``clk`` after ``mgmt_req`` rises and before ``mgmt_ack``
+rises, as a counter write does, and which edge it is cannot be seen at the ports. Drops before that edge are
+cleared with the record, whatever they did to bit 30. A drop at that same edge starts the new record with bit 30
+low. If no drop falls on the edge, the first drop after it starts the record. Any later drop sets bit 30. Once the
+drops have settled, ``DROP_CAUSE`` therefore reads as below, where the count is of the drops at or after the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drops at or after the edge
+     - bit 31
+     - bit 30
+     - cause and key
+   * - none
+     - 0
+     - 0
+     - zero
+   * - one
+     - 1
+     - 0
+     - of that drop
+   * - two or more
+     - 1
+     - 1
+     - of the first of them
+
+When drops arrive during the write, you can expect any row that some edge of the window gives. To be sure that the
+record holds only drops after your clear, clear it while no interrupt can be dropped, for example after a SYNC's
+``cmd_done`` with no interrupt offered since the SYNC started.
+
 Resets
 ------
 

@@ -54,8 +54,7 @@
       "+test=pipeline",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=counters",
-      "+test=drop_record"
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

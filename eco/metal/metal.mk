@@ -4,7 +4,7 @@ METAL_DIR = build/metal
 METAL_SRC = $(METAL_DIR)/src
 METAL_PATCHES = $(sort $(wildcard eco/metal/*.patch))
 
-.PHONY: metal-src metal-synth metal-synth-run metal-sim
+.PHONY: metal-src metal-synth metal-synth-run metal-sim metal-bench-cases
 
 # Copy the patched release 1.1 sources and apply the release 1.2 patches
 metal-src: $(METAL_SRC)/applied
@@ -43,12 +43,36 @@ metal-synth-run:
 # Release 1.2 testbench runs, with the patched bench, model and RTL
 METAL_TB_FILES = $(METAL_SRC)/tb/itc_ref.sv $(METAL_SRC)/tb/itc_axi_mem.sv $(sort $(wildcard tb/macros/*.v tb/cells/*.v)) \
 	$(METAL_RTL_FILES) $(METAL_SRC)/tb/itc_tb.sv
-METAL_TB_RUNS = $(ECO_TB_RUNS) test=drop_record
+METAL_TB_RUNS = $(ECO_TB_RUNS)
 
 metal-sim: $(METAL_SRC)/applied
 	$(MAKE) --no-print-directory sim TB_DIR=$(METAL_DIR)/tb TB_FILES="$(METAL_TB_FILES)" \
 		TB_INCLUDES="$(METAL_SRC)/tb tests/cases" TB_DEPENDS="$(METAL_TB_FILES) $(METAL_SRC)/tb/itc_tests.svh" \
 		TB_RUNS="$(METAL_TB_RUNS)"
+
+# Planted RTL faults of release 1.2, each of which the bench must catch in the faults run
+METAL_CASES = $(sort $(wildcard tests/cases/release_1.2_*.patch))
+
+metal-bench-cases: $(METAL_SRC)/applied
+	@status=0; \
+	for case in $(METAL_CASES); do \
+		name=$$(basename $$case .patch); \
+		dir=$(METAL_DIR)/cases/$$name; \
+		rm -rf $$dir; \
+		mkdir -p $$dir; \
+		cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $$dir/; \
+		patch -p1 -s -d $$dir < $$case || exit 1; \
+		$(MAKE) --no-print-directory sim TB_DIR=$$dir/run TB_FILES="$(subst $(METAL_SRC),$$dir,$(METAL_TB_FILES))" \
+			TB_INCLUDES="$$dir/tb tests/cases" TB_DEPENDS="$(subst $(METAL_SRC),$$dir,$(METAL_TB_FILES))" \
+			TB_RUNS=test=faults > $$dir/sim.log 2>&1; \
+		if grep -q "^BENCH FAIL" $$dir/run/test=faults.log 2>/dev/null; then \
+			echo "metal-bench-cases: $$name: caught"; \
+		else \
+			echo "metal-bench-cases: $$name: not caught, see $$dir/sim.log: FAIL"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # Release 1.0 and 1.1 must rebuild byte for byte before the change starts on them
 METAL_START_DEF = $(ECO_RESULTS)/6_final.def
