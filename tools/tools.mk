@@ -70,3 +70,26 @@ define run_metal_edit
 		|| { grep "^edit:" $(METAL_EDIT)/edit.log | tail -20; exit 1; }
 	@grep "^edit:" $(METAL_EDIT)/edit.log
 endef
+
+# Route the release 1.2 nets with every other net held, and check the spliced layout
+define run_metal_route
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 METAL_EDITED_DEF=$(METAL_EDIT)/edited.def \
+		METAL_CHANGED_LIST=$(METAL_EDIT)/changed_nets.txt METAL_SCRATCH_DEF=$(METAL_ROUTE)/scratch.def \
+		METAL_REPORTS_DIR=$(METAL_ROUTE) $(LAYOUT_EXE) -exit -no_splash -threads 4 eco/metal/route.tcl \
+		> $(METAL_ROUTE)/route.log 2>&1 || { grep "^metal:" $(METAL_ROUTE)/route.log | tail -20; exit 1; }
+	@grep "^metal:" $(METAL_ROUTE)/route.log
+endef
+
+define run_metal_route_check
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 METAL_ROUTED_DEF=$(METAL_ROUTE)/spliced.def METAL_REPORTS_DIR=$(METAL_ROUTE) \
+		$(LAYOUT_EXE) -exit -no_splash -threads 4 eco/metal/check_route.tcl > $(METAL_ROUTE)/check.log 2>&1 \
+		|| { grep "^metal:" $(METAL_ROUTE)/check.log | tail -20; exit 1; }
+	@grep "^metal:" $(METAL_ROUTE)/check.log
+endef
+
+# Write the release 1.2 database for the flow's final stages
+define run_metal_database
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 METAL_ROUTED_DEF=$(METAL_ROUTE)/routed.def METAL_RESULTS_DIR=$(METAL_RESULTS) \
+		$(LAYOUT_EXE) -exit -no_splash -threads 4 eco/metal/database.tcl > $(METAL_LOGS)/metal_database.log 2>&1 \
+		|| { tail -20 $(METAL_LOGS)/metal_database.log; exit 1; }
+endef
