@@ -217,19 +217,19 @@ check-view-sdc:
 COMMITTED_VIEWS = itc.lef itc_ss.lib itc_tt.lib itc_ff.lib itc_func.sdc itc_shift.sdc clock_report_ss.txt \
 	clock_report_ff.txt
 
-views-commit: views eco-views
-	@for release in 1.0 1.1; do \
+views-commit: views eco-views metal-views
+	@for release in 1.0 1.1 1.2; do \
 		mkdir -p views/$$release; \
 		(cd $(VIEWS_BUILD)/$$release && cp $(COMMITTED_VIEWS) $(CURDIR)/views/$$release/); \
 	done
 
 # Every level from a clean checkout to GDS, then the sign-off command and the own checks, for release
-# 1.0 and for its ECO, release 1.1. Each whole sign-off needs about 30 GB at four jobs, and they run one
+# 1.0, its functional ECO, release 1.1, and the metal-only ECO on that, release 1.2. Each whole sign-off needs about 30 GB at four jobs, and they run one
 # after the other. Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv. The own checks run even when the
 # sign-off fails, and the target fails if either does.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_RELEASES ?= 1.0 1.1
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2
 
 signoff:
 	@status=0; \

@@ -102,8 +102,10 @@ proc new_net {name} {
     return $net
 }
 
-# Take the free spare of a kind nearest to the pins that it will join
+# Take the free spare of a kind nearest to the pins that it will join. The router cannot reach both pins of
+# spare_inv_38, whose M2 tracks are taken by the wires above it, so it is left out.
 set used_spares {}
+set blocked_spares {spare_inv_38}
 
 proc take_spare {kind nets} {
     set points {}
@@ -118,7 +120,7 @@ proc take_spare {kind nets} {
     set best_distance 0
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {![string match "spare_${kind}_*" $name] || [dict exists $::used_spares $name]} {
+        if {![string match "spare_${kind}_*" $name] || [dict exists $::used_spares $name] || $name in $::blocked_spares} {
             continue
         }
         lassign [$inst getLocation] ix iy
@@ -315,10 +317,11 @@ dict for {name info} $used_spares {
     }
 }
 
-# List the changed nets: those that only gain pins keep their wires
+# List the changed nets. A net with wires keeps them, and the router adds its new pins and cuts the stubs
+# to pins that it lost. A new net is routed whole.
 set channel [open $out_dir/changed_nets.txt w]
 foreach name [lsort -unique [concat [dict keys $gained] [dict keys $lost]]] {
-    set kind [expr {[dict exists $lost $name] || [[$block findNet $name] getWire] eq "NULL" ? "reroute" : "branch"}]
+    set kind [expr {[[$block findNet $name] getWire] eq "NULL" ? "reroute" : "branch"}]
     puts $channel "$name $kind"
 }
 close $channel

@@ -81,7 +81,7 @@ METAL_REPORTS = $(LAYOUT_DIR)/reports/asap7/itc/metal
 METAL_LOGS = $(LAYOUT_DIR)/logs/asap7/itc/metal
 
 .PHONY: metal-start metal-edit metal-route metal-final metal-views metal-equivalence metal-equivalence-run \
-	metal-own-checks metal-power-idle-windows metal-timing signoff-1.2
+	metal-own-checks metal-power-idle-windows metal-timing metal-check-cases signoff-1.2
 
 metal-start: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	@cd $(LAYOUT_DIR)/results/asap7/itc && sha256sum --check --strict $(CURDIR)/eco/metal/start.sha256 \
@@ -116,3 +116,88 @@ metal-equivalence-run:
 	@rm -rf $(EQ_DIR)
 	$(run_reference)
 	$(run_equivalence)
+
+# Routing of the changed nets alone, every other wire held, and the checks of the result
+METAL_ROUTE = $(METAL_DIR)/route
+METAL_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+metal-route: $(METAL_ROUTE)/routed.def
+
+$(STAMPS)/metal_route.hash: $(METAL_EDIT)/edited.def FORCE
+	$(call stamp,$(STAMPS)/metal_edit.hash eco/metal/route.tcl eco/metal/splice.py eco/metal/check_route.tcl \
+		eco/metal/check_wires.py)
+
+$(METAL_ROUTE)/routed.def: $(STAMPS)/metal_route.hash
+	@rm -rf $(METAL_ROUTE)
+	@mkdir -p $(METAL_ROUTE)
+	$(run_metal_route)
+	python3 eco/metal/splice.py --edited $(METAL_EDIT)/edited.def --list $(METAL_EDIT)/changed_nets.txt \
+		--scratch $(METAL_ROUTE)/scratch.def --out $(METAL_ROUTE)/spliced.def > $(METAL_ROUTE)/splice.log 2>&1 \
+		|| { cat $(METAL_ROUTE)/splice.log; exit 1; }
+	$(run_metal_route_check)
+	python3 eco/metal/check_wires.py --tech-lef $(METAL_TECH_LEF) --start $(METAL_START_DEF) \
+		--edited $(METAL_EDIT)/edited.def --routed $(METAL_ROUTE)/spliced.def --list $(METAL_EDIT)/changed_nets.txt \
+		--report $(METAL_ROUTE)/wires.rpt > $(METAL_ROUTE)/wires.log 2>&1 || { cat $(METAL_ROUTE)/wires.log; exit 1; }
+	@tail -5 $(METAL_ROUTE)/wires.log
+	mv $(METAL_ROUTE)/spliced.def $@
+
+# The wire check must refuse a planted layout that changes a held net and an upper layer
+metal-check-cases:
+	@mkdir -p $(METAL_DIR)
+	@if python3 eco/metal/check_wires.py --tech-lef $(METAL_TECH_LEF) --start tests/cases/metal_wires_edited.def \
+		--edited tests/cases/metal_wires_edited.def --routed tests/cases/metal_wires_routed_bad.def \
+		--list tests/cases/metal_wires.list > $(METAL_DIR)/check_wires_case.log 2>&1; then \
+		echo "metal-check-cases: the wire check passed tests/cases/metal_wires_routed_bad.def: FAIL"; \
+		exit 1; \
+	fi
+	@grep "FAIL" $(METAL_DIR)/check_wires_case.log | sed 's/^/metal-check-cases: refused as planted: /'
+
+# Final reports, DEF, netlist and GDS of release 1.2
+metal-final: $(METAL_RESULTS)/6_final.gds
+
+$(STAMPS)/metal_final.hash: $(METAL_ROUTE)/routed.def FORCE
+	$(call stamp,$(STAMPS)/metal_route.hash eco/metal/database.tcl $(FINAL_INPUTS))
+
+$(METAL_RESULTS)/6_final.gds: $(STAMPS)/metal_final.hash
+	@mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	cp $(ECO_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
+	$(run_metal_database)
+	@echo "metal-final: reports, DEF, netlist and GDS"
+	$(LAYOUT_FLOW) FLOW_VARIANT=metal do-finish do-gds
+
+# Hand-off views of release 1.2
+metal-views: $(METAL_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views-run VIEWS_FROM=$(METAL_RESULTS) VIEWS_DIR=$(VIEWS_BUILD)/1.2
+
+# Own checks on the release 1.2 layout
+METAL_OWN_DIR = build/own_checks_metal
+
+metal-own-checks:
+	$(MAKE) --no-print-directory own-checks OWN_DIR=$(METAL_OWN_DIR) OWN_PLACED_DEF=$(METAL_RESULTS)/6_final.def \
+		OWN_PLACED_NETLIST=$(METAL_RESULTS)/6_final.v OWN_HOLD_DEFS=$(METAL_RESULTS)/6_final.def \
+		OWN_LATENCY_LOG="$(METAL_DIR)/tb/test=workload.log" CLOCK_DEF=$(METAL_RESULTS)/6_final.def \
+		CLOCK_SPEF=$(METAL_RESULTS)/6_final.spef POWER_BENCH_DIR=$(METAL_SRC)/tb XPROP_RTL_DIR=$(METAL_SRC)/rtl
+
+# Idle power of the release 1.2 layout with the long idle window at SS, and both windows at FF
+metal-power-idle-windows: $(METAL_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory power-idle power-idle-windows OWN_DIR=$(METAL_OWN_DIR)_windows \
+		OWN_PLACED_DEF=$(METAL_RESULTS)/6_final.def OWN_PLACED_NETLIST=$(METAL_RESULTS)/6_final.v \
+		POWER_BENCH_DIR=$(METAL_SRC)/tb
+
+# Slack at the endpoints of the change, from the sign-off runs of releases 1.1 and 1.2
+metal-timing:
+	python3 eco/metal/slack_table.py build/signoff/itc-eco build/signoff/itc-metal
+
+# Sign-off of release 1.2, its bench runs and planted faults, and the own checks on its layout
+signoff-1.2: metal-views
+	@status=0; \
+	signoff run signoff/itc_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-view-sdc VIEWS_FROM=$(METAL_RESULTS) VIEWS_DIR=$(VIEWS_BUILD)/1.2 || status=1; \
+	$(MAKE) --no-print-directory metal-equivalence || status=1; \
+	$(MAKE) --no-print-directory metal-sim || status=1; \
+	$(MAKE) --no-print-directory metal-bench-cases || status=1; \
+	$(MAKE) --no-print-directory metal-check-cases || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	$(MAKE) --no-print-directory metal-power-idle-windows || status=1; \
+	$(MAKE) --no-print-directory metal-timing || status=1; \
+	exit $$status

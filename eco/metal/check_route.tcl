@@ -1,0 +1,51 @@
+# Release 1.2 checks of the spliced layout
+
+set platform $::env(PLATFORM_DIR)
+set routed_def $::env(METAL_ROUTED_DEF)
+set reports $::env(METAL_REPORTS_DIR)
+file mkdir $reports
+
+# Read the technology and the spliced layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_32x46.lef
+read_def $routed_def
+
+# Check rules, antennas, opens and routing
+set failures {}
+detailed_route -check_only -output_drc $reports/metal_drc.rpt
+set channel [open $reports/metal_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "metal: $drc_count routing violations"
+if {$drc_count > 0} {
+    lappend failures "$drc_count routing violations"
+}
+
+# The ASAP7 LEFs carry no antenna rules, so this count is zero whatever the wiring
+set antenna_count [check_antennas -report_file $reports/metal_antenna.rpt]
+puts "metal: $antenna_count antenna violations"
+if {$antenna_count > 0} {
+    lappend failures "$antenna_count antenna violations"
+}
+
+set wiring_count [check_wiring -verbose]
+puts "metal: $wiring_count wiring faults"
+if {$wiring_count > 0} {
+    lappend failures "$wiring_count wiring faults"
+}
+
+if {![design_is_routed]} {
+    lappend failures "unrouted nets"
+}
+
+foreach failure $failures {
+    puts "metal: FAIL $failure"
+}
+if {[llength $failures]} {
+    exit 1
+}
+puts "metal: layout checks pass"
