@@ -358,11 +358,11 @@ foreach clock {clk clk_mgmt} {
     }
 }
 
-# Name the pins below a gate by their longest shared prefix
+# Name the pins below a gate by their longest shared prefix, which may be empty
 proc shared_prefix {names} {
     set prefix [lindex $names 0]
     foreach name $names {
-        while {[string first $prefix $name] != 0} {
+        while {$prefix ne "" && [string first $prefix $name] != 0} {
             set prefix [string range $prefix 0 end-1]
         }
     }
