@@ -63,5 +63,41 @@ foreach bterm [$block getBTerms] {
     puts $out "port [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
+# Write the wires of the nets listed in DUMP_WIRE_NETS, when it is set
+if {[info exists ::env(DUMP_WIRE_NETS)]} {
+    set list [open $::env(DUMP_WIRE_NETS)]
+    set names {}
+    foreach line [split [read $list] \n] {
+        if {[regexp {^\S+} $line name]} {
+            lappend names $name
+        }
+    }
+    close $list
+    if {$names eq {}} {
+        error "layout dump: $::env(DUMP_WIRE_NETS) lists no nets"
+    }
+    set routes 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "layout dump: net $name of $::env(DUMP_WIRE_NETS) is not in the database"
+        }
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                continue
+            }
+            puts $out "route $name [[$shape getTechLayer] getName]\
+                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+            incr routes
+        }
+    }
+    puts "layout dump: $routes wires of [llength $names] listed nets"
+}
+
 close $out
 puts "layout dump: $index cells into $::env(DUMP_FILE)"

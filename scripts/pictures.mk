@@ -9,10 +9,10 @@ PICTURES = doc/placement.png doc/clock_tree.png doc/congestion.png
 
 pictures: $(PICTURES)
 
-# Dump a database to text: $(call picture_dump,SCRIPT)
+# Dump a database to text, with the wires of the nets that NET_LIST names: $(call picture_dump,SCRIPT[,NET_LIST])
 define picture_dump
 	@mkdir -p $(PICTURE_DIR)
-	DUMP_ODB=$< DUMP_FILE=$@.new $(LAYOUT_EXE) -exit -no_splash -threads 1 $(1) > $@.log 2>&1 \
+	$(if $(2),DUMP_WIRE_NETS=$(2) )DUMP_ODB=$< DUMP_FILE=$@.new $(LAYOUT_EXE) -exit -no_splash -threads 1 $(1) > $@.log 2>&1 \
 		|| { tail -5 $@.log; exit 1; }
 	@grep "dump:" $@.log
 	mv $@.new $@
@@ -27,6 +27,11 @@ $(PICTURE_DIR)/global_route.txt: $(RESULTS)/5_1_grt.odb scripts/congestion_dump.
 # The release 1.1 rules come later, in eco/eco.mk, so the ECO results are named here in full
 $(PICTURE_DIR)/eco_final.txt: $(LAYOUT_DIR)/results/asap7/itc/eco/6_final.odb scripts/layout_dump.tcl
 	$(call picture_dump,scripts/layout_dump.tcl)
+
+# And the release 1.2 rules later still, in eco/metal/metal.mk
+$(PICTURE_DIR)/metal_final.txt: $(LAYOUT_DIR)/results/asap7/itc/metal/6_final.odb build/metal/edit/changed_nets.txt \
+		scripts/layout_dump.tcl
+	$(call picture_dump,scripts/layout_dump.tcl,build/metal/edit/changed_nets.txt)
 
 # Draw the committed pictures in doc/
 doc/placement.png: $(PICTURE_DIR)/final.txt scripts/pictures.py
@@ -44,3 +49,9 @@ doc/congestion.png: $(PICTURE_DIR)/global_route.txt scripts/pictures.py
 # Release 1.1 picture, drawn on request
 doc/eco_layout.png: $(PICTURE_DIR)/eco_final.txt $(PICTURE_DIR)/final.txt scripts/pictures.py
 	$(PICTURE_PYTHON) scripts/pictures.py eco $< $@ "eco/6_final.odb, $(PICTURE_RUN)" $(PICTURE_DIR)/final.txt
+
+# Release 1.2 picture, drawn on request
+doc/metal_layout.png: $(PICTURE_DIR)/metal_final.txt build/metal/edit/spares.txt build/metal/edit/changed_nets.txt \
+		build/metal/route/wires.log scripts/pictures.py
+	$(PICTURE_PYTHON) scripts/pictures.py metal $< $@ "metal/6_final.odb, $(PICTURE_RUN)" \
+		build/metal/edit/spares.txt build/metal/edit/changed_nets.txt build/metal/route/wires.log

@@ -2,6 +2,7 @@
 # Layout pictures
 
 import collections
+import os
 import re
 import sys
 
@@ -28,6 +29,16 @@ TITLE_TEXT = 5.0
 MACRO_TEXT = 3.8
 LEGEND_TEXT = 3.2
 NOTE_TEXT = 3.0
+LABEL_TEXT = 2.6
+WIRE_LAYERS = [
+    ("M1", 0x7F7F7F),
+    ("M2", 0x1F77B4),
+    ("M3", 0x2CA02C),
+    ("M4", 0xFF7F0E),
+    ("M5", 0x9467BD),
+    ("M6", 0x8C564B),
+    ("M7", 0x17BECF),
+]
 
 
 def say(message):
@@ -59,12 +70,13 @@ def macro_label(name):
 
 
 class Dump:
-    """Cells, nets and clock wires written by layout_dump.tcl"""
+    """Cells, nets and clock wires written by layout_dump.tcl, and the wires of listed nets"""
 
     def __init__(self, path):
         self.cells = []
         self.nets = {}
         self.wires = collections.defaultdict(list)
+        self.routes = collections.defaultdict(list)
         self.ports = {}
         for line in open(path):
             fields = line.split()
@@ -82,6 +94,9 @@ class Dump:
             elif kind == "wire":
                 box = [int(value) / self.dbu for value in fields[3:7]]
                 self.wires[fields[1]].append((fields[2], box))
+            elif kind == "route":
+                box = [int(value) / self.dbu for value in fields[3:7]]
+                self.routes[fields[1]].append((fields[2], box))
             elif kind == "port":
                 self.ports[fields[1]] = [int(value) / self.dbu for value in fields[2:6]]
             else:
@@ -489,6 +504,276 @@ def eco_picture(dump_path, png_path, run, start_path):
     canvas.save(png_path, db.DBox(die[0] - 4, die[1] - 4, die[2] + 80, die[3] + 14), 1400)
 
 
+def read_rows(path, what):
+    """Rows of a text table up to its first blank line"""
+    if not os.path.isfile(path):
+        raise SystemExit(f"pictures: {what} {path} is missing: FAIL")
+    rows = []
+    for line in open(path):
+        if not line.strip():
+            break
+        rows.append(line.split())
+    return rows
+
+
+class Panel:
+    """A window of the die, drawn at its own scale and place on the canvas"""
+
+    def __init__(self, window, scale, x, y):
+        self.window = window
+        self.scale = scale
+        self.x = x
+        self.y = y
+        self.width = (window[2] - window[0]) * scale
+        self.height = (window[3] - window[1]) * scale
+
+    def place(self, box):
+        left, bottom = max(box[0], self.window[0]), max(box[1], self.window[1])
+        right, top = min(box[2], self.window[2]), min(box[3], self.window[3])
+        if left >= right or bottom >= top:
+            return None
+        return [self.x + (left - self.window[0]) * self.scale, self.y + (bottom - self.window[1]) * self.scale,
+                self.x + (right - self.window[0]) * self.scale, self.y + (top - self.window[1]) * self.scale]
+
+    def draw(self, canvas, layer, box):
+        placed = self.place(box)
+        if placed:
+            canvas.box(layer, placed)
+
+
+def widened(box, width):
+    """Grow the narrow side of a wire to at least width so that it shows"""
+    grow_x = max(0, width - (box[2] - box[0])) / 2
+    grow_y = max(0, width - (box[3] - box[1])) / 2
+    return [box[0] - grow_x, box[1] - grow_y, box[2] + grow_x, box[3] + grow_y]
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def metal_picture(dump_path, png_path, run, spares_path, nets_path, wires_path):
+    for path, what in ((dump_path, "dump"), (wires_path, "wire check log")):
+        if not os.path.isfile(path):
+            raise SystemExit(f"pictures: {what} {path} is missing: FAIL")
+    changed_layers = set()
+    for line in open(wires_path):
+        if "layers changed:" in line:
+            changed_layers = set(line.split("layers changed:")[1].split())
+    if not changed_layers:
+        raise SystemExit(f"pictures: {wires_path} names no changed layers: FAIL")
+    spares = read_rows(spares_path, "spare list")[1:]
+    changed = read_rows(nets_path, "changed net list")
+    if not spares:
+        raise SystemExit(f"pictures: {spares_path} lists no spares: FAIL")
+    if not changed:
+        raise SystemExit(f"pictures: {nets_path} lists no nets: FAIL")
+    dump = Dump(dump_path)
+
+    # Find the used spares and the changed nets in the dump
+    numbers = {name: number for number, (name, _, _, _) in enumerate(dump.cells)}
+    used = {}
+    for name, kind, *_ in spares:
+        if name not in numbers:
+            raise SystemExit(f"pictures: spare {name} is not in {dump_path}: FAIL")
+        master = dump.cells[numbers[name]][1]
+        if master != kind:
+            raise SystemExit(f"pictures: spare {name} is {master} in {dump_path}, not {kind}: FAIL")
+        used[numbers[name]] = master.split("_")[0]
+    nets = [fields[0] for fields in changed]
+    missing = [net for net in nets if net not in dump.nets]
+    if missing:
+        raise SystemExit(f"pictures: changed nets not in {dump_path}: {' '.join(missing[:5])}: FAIL")
+    if not any(net in dump.routes for net in nets):
+        raise SystemExit(f"pictures: {dump_path} holds no wires of the changed nets: FAIL")
+    clocks = [net for net in nets if dump.nets[net][0] == "CLOCK"]
+    if not clocks:
+        raise SystemExit(f"pictures: {nets_path} lists no clock net: FAIL")
+    sinks = {int(cell) for net in clocks for cell, _, _ in dump.nets[net][1] if cell != "port"} & set(used)
+    drivers = {int(cell) for net in clocks for cell, _, direction in dump.nets[net][1]
+               if cell != "port" and direction == "OUTPUT"}
+    unrouted = [net for net in nets if net not in dump.routes]
+    kinds = collections.Counter(fields[1] if len(fields) > 1 else "unknown" for fields in changed)
+    say(f"{len(used)} spares used, {len(nets)} nets changed: "
+        + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    say(f"clock nets changed: {' '.join(clocks)}, driven by "
+        + " ".join(dump.cells[cell][0] for cell in sorted(drivers))
+        + ", with the new sinks " + " ".join(dump.cells[cell][0] for cell in sorted(sinks)))
+    if unrouted:
+        say(f"{len(unrouted)} changed nets keep no wire: {' '.join(unrouted)}")
+
+    # Take the used spares and the pins of the changed nets, with a margin, as the zoomed window
+    boxes = [dump.cells[cell][3] for cell in used]
+    for net in nets:
+        for cell, pin, _ in dump.nets[net][1]:
+            boxes.append(dump.ports[pin] if cell == "port" else dump.cells[int(cell)][3])
+    margin = 2.0
+    window = [min(box[0] for box in boxes) - margin, min(box[1] for box in boxes) - margin,
+              max(box[2] for box in boxes) + margin, max(box[3] for box in boxes) + margin]
+    say(f"zoomed window ({window[0]:.1f}, {window[1]:.1f}) to ({window[2]:.1f}, {window[3]:.1f}) um")
+
+    # Place the die at the upper left and the zoomed window at the right, both 190 units high or less
+    die = dump.die
+    size = 190.0
+    zoom_scale = min(size / (window[3] - window[1]), size / (window[2] - window[0]))
+    overview_scale = 0.55
+    overview_width = (die[2] - die[0]) * overview_scale
+    zoom_height = (window[3] - window[1]) * zoom_scale
+    overview = Panel(die, overview_scale, 0, zoom_height - (die[3] - die[1]) * overview_scale)
+    zoom = Panel(window, zoom_scale, overview_width + 12, 0)
+    say(f"die drawn at {overview_scale} and the window at {zoom_scale:.2f} units per um")
+
+    canvas = Canvas()
+    black = canvas.style(0x000000)
+    canvas.text(black, f"itc release 1.2 metal-only ECO, {run}", 0, zoom_height + 5, TITLE_TEXT)
+
+    # Draw the whole die with the window marked
+    grey = canvas.style(0xC8C8C8)
+    for _, _, kind, box in dump.cells:
+        overview.draw(canvas, black if kind == "BLOCK" else grey, box)
+    outline = canvas.style(0x000000, width=1, hollow=True)
+    canvas.box(outline, overview.place(die))
+    marker = canvas.style(0xE41A1C, width=2, hollow=True)
+    canvas.box(marker, overview.place(window))
+
+    # Draw the cells of the window, faint spares and ties, then the wires by layer over a clock halo
+    cells = canvas.style(0xEDEDED, frame=0xD4D4D4, width=1)
+    macros = canvas.style(0x000000)
+    ties = canvas.style(0xBDBDBD, frame=0x969696, width=1)
+    spare = canvas.style(0xC6DBEF, frame=0x9ECAE1, width=1)
+    counts = collections.Counter()
+    for index, (name, _, kind, box) in enumerate(dump.cells):
+        if index in used or index in drivers:
+            continue
+        if kind == "BLOCK":
+            layer, group = macros, "macro"
+        elif name.startswith("spare_tie_"):
+            layer, group = ties, "tie"
+        elif name.startswith("spare_"):
+            layer, group = spare, "spare"
+        else:
+            layer, group = cells, "cell"
+        if zoom.place(box):
+            counts[group] += 1
+            zoom.draw(canvas, layer, box)
+    wire_width = 0.08
+    halo = canvas.style(0xFFD92F)
+    for net in clocks:
+        for _, box in dump.routes[net]:
+            grown = [box[0] - 0.12, box[1] - 0.12, box[2] + 0.12, box[3] + 0.12]
+            zoom.draw(canvas, halo, widened(grown, wire_width + 0.24))
+    present = {layer for net in nets for layer, _ in dump.routes[net]}
+    unknown = present - {layer for layer, _ in WIRE_LAYERS}
+    if unknown:
+        raise SystemExit(f"pictures: wires on layers without a colour: {' '.join(sorted(unknown))}: FAIL")
+    layers = {name: canvas.style(colour) for name, colour in WIRE_LAYERS if name in present}
+    wires = collections.Counter()
+    for name, layer in layers.items():
+        for net in nets:
+            for wire_layer, box in dump.routes[net]:
+                if wire_layer == name:
+                    zoom.draw(canvas, layer, widened(box, wire_width))
+                    wires[name] += 1
+    say("wires by layer: " + ", ".join(f"{name} {wires[name]}" for name in layers))
+
+    # Mark the used spares and the clock leaf buffer, and label each beside it where there is room
+    rewired = canvas.style(0xE41A1C, frame=0x000000, width=2)
+    buffer = canvas.style(0xFFD92F, frame=0x000000, width=2)
+    leader = canvas.style(0x000000)
+    backing = canvas.style(0xFFFFFF, frame=0x000000, width=1)
+    labels = canvas.style(0x000000)
+    tags = []
+    for cell in list(used) + sorted(drivers):
+        box = dump.cells[cell][3]
+        mark = zoom.place([box[0] - 0.12, box[1] - 0.12, box[2] + 0.12, box[3] + 0.12])
+        if mark is None:
+            continue
+        if cell in used:
+            canvas.box(rewired, mark)
+            tags.append((cell, mark, used[cell] + (", new clock sink" if cell in sinks else "")))
+        else:
+            canvas.box(buffer, mark)
+            tags.append((cell, mark, "clock leaf buffer"))
+    taken = [mark for _, mark, _ in tags]
+    gap = 0.3 * LABEL_TEXT
+    for cell, mark, label in sorted(tags, key=lambda tag: (-tag[1][3], tag[1][0])):
+        bounds = canvas.font.text(label, canvas.layout.dbu, LABEL_TEXT).bbox()
+        width = bounds.width() * canvas.layout.dbu
+        height = bounds.height() * canvas.layout.dbu
+        middle_x, middle_y = (mark[0] + mark[2]) / 2, (mark[1] + mark[3]) / 2
+        for distance in (1.5, 5, 9, 13, 17):
+            spots = [
+                (mark[2] + distance, middle_y - height / 2),
+                (mark[0] - distance - width, middle_y - height / 2),
+                (middle_x - width / 2, mark[3] + distance),
+                (middle_x - width / 2, mark[1] - distance - height),
+            ]
+            free = []
+            for x, y in spots:
+                area = [x - gap, y - gap, x + width + gap, y + height + gap]
+                inside = area[0] > zoom.x and area[2] < zoom.x + zoom.width
+                inside = inside and area[1] > zoom.y and area[3] < zoom.y + zoom.height
+                if inside and not any(overlaps(area, other) for other in taken):
+                    free.append((x, y))
+            if free:
+                break
+        else:
+            raise SystemExit(f"pictures: no room for the label of {dump.cells[cell][0]}: FAIL")
+        x, y = free[0]
+        if distance > 1.5:
+            end_x = min(max(middle_x, x), x + width)
+            end_y = min(max(middle_y, y), y + height)
+            line = db.DPath([db.DPoint(middle_x, middle_y), db.DPoint(end_x, end_y)], 0.25)
+            canvas.top.shapes(leader).insert(line)
+        canvas.text(labels, label, x, y, LABEL_TEXT, backing=backing)
+        taken.append([x - gap, y - gap, x + width + gap, y + height + gap])
+    zoom_frame = canvas.style(0x000000, width=2, hollow=True)
+    canvas.box(zoom_frame, [zoom.x, zoom.y, zoom.x + zoom.width, zoom.y + zoom.height])
+
+    # Draw a 5 um scale under the window
+    canvas.box(black, [zoom.x, -4, zoom.x + 5 * zoom_scale, -3.4])
+    canvas.text(black, "5 um", zoom.x + 5 * zoom_scale + 2, -5, NOTE_TEXT)
+
+    # Write the legend under the die
+    top = overview.y - 8
+    x, y = 0, top
+    canvas.text(black, "changed nets by layer", x, y, LEGEND_TEXT)
+    for name, layer in layers.items():
+        y -= 7
+        label = name if name in changed_layers else f"{name}, not changed"
+        legend_entry(canvas, black, [layer, layer], label, x, y)
+    y -= 7
+    canvas.box(halo, [x, y, x + 10, y + 4])
+    canvas.box(layers[min(layers)], [x, y + 1.4, x + 10, y + 2.6])
+    canvas.text(black, "clock leaf", x + 12, y + 0.5, LEGEND_TEXT)
+    x, y = 72, top
+    canvas.text(black, "cells in the window", x, y, LEGEND_TEXT)
+    entries = [
+        (f"rewired spare ({len(used)})", rewired),
+        ("clock leaf buffer", buffer),
+        (f"other spare ({counts['spare']})", spare),
+        (f"spare tie ({counts['tie']})", ties),
+        (f"other cell ({counts['cell']})", cells),
+    ]
+    if counts["macro"]:
+        entries.append((f"macro ({counts['macro']})", macros))
+    for label, layer in entries:
+        y -= 7
+        legend_entry(canvas, black, [layer, layer], label, x, y)
+    y = min(y, top - 7 * (len(layers) + 1)) - 10
+    notes = [f"{len(nets)} nets changed, {kinds['reroute']} of them new",
+             f"clock leaf: {', '.join(clocks)}"]
+    if unrouted:
+        notes.append(f"{len(unrouted)} trimmed nets keep no wire")
+    if "M1" not in layers:
+        notes.append("no M1 wires: V1 vias reach the pins")
+    notes += [f"wires drawn at least {wire_width} um wide", "vias are not drawn"]
+    for line in notes:
+        canvas.text(black, line, 0, y, NOTE_TEXT)
+        y -= 5
+    canvas.save(png_path, db.DBox(-4, min(y, -8), zoom.x + zoom.width + 4, zoom_height + 14), 1400)
+
+
 CONGESTION_STEPS = [
     (0.5, 0xFFF7BC),
     (0.6, 0xFEE391),
@@ -623,8 +908,13 @@ def congestion(dump_path, png_path, run):
 if __name__ == "__main__":
     if len(sys.argv) == 6 and sys.argv[1] == "eco":
         eco_picture(*sys.argv[2:])
+    elif len(sys.argv) == 8 and sys.argv[1] == "metal":
+        metal_picture(*sys.argv[2:])
     elif len(sys.argv) == 5:
         picture, dump_path, png_path, run = sys.argv[1:]
         {"placement": placement, "clock": clock_picture, "congestion": congestion}[picture](dump_path, png_path, run)
     else:
-        raise SystemExit("usage: pictures.py placement|clock|congestion DUMP PNG RUN, or eco DUMP PNG RUN START_DUMP")
+        raise SystemExit(
+            "usage: pictures.py placement|clock|congestion DUMP PNG RUN, or eco DUMP PNG RUN START_DUMP, "
+            "or metal DUMP PNG RUN SPARES CHANGED_NETS WIRE_LOG"
+        )
