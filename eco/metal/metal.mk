@@ -188,8 +188,9 @@ metal-power-idle-windows: $(METAL_RESULTS)/6_final.gds
 metal-timing:
 	python3 eco/metal/slack_table.py build/signoff/itc-eco build/signoff/itc-metal
 
-# Sign-off of release 1.2, its bench runs and planted faults, and the own checks on its layout
-signoff-1.2: metal-views
+# Sign-off of release 1.2, its bench runs and planted faults, and the own checks on its layout. The sign-off also
+# reads the 1.2 sources and their synthesis, which the metal stage does not need.
+signoff-1.2: metal-views $(METAL_SYNTH_NETLIST)
 	@status=0; \
 	signoff run signoff/itc_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-view-sdc VIEWS_FROM=$(METAL_RESULTS) VIEWS_DIR=$(VIEWS_BUILD)/1.2 || status=1; \
