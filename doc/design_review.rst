@@ -187,6 +187,83 @@ findings are E1 to E5. The runs named ``eco-1`` to ``eco-5`` are runs of the ECO
      - ``test=counters``: writes during traffic checked against the window, and cycles with two and three events
        across the top.
 
+Release 1.2 metal ECO
+---------------------
+
+The plan of the release 1.2 metal ECO (design plan, section "Release 1.2 metal ECO") was reviewed in the same way,
+and its findings are P1 to P5. R1 to R4 are faults of release 1.1 that the review of that release found, and
+release 1.2 answers them. The run ``metal-1`` is recorded in *Release 1.2 metal ECO runs* (``runs/metal.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - The 1.1 build applies every ``eco/*.patch``, so 1.2 patches there would change the 1.1 synthesis, its patch
+       cones would stop on the new register, and release 1.1 would no longer rebuild.
+     - high
+     - The 1.2 patches stand in ``eco/metal/`` and apply to a copy of the patched 1.1 sources. ``make`` checks
+       the 1.0 and 1.1 final DEFs against their released SHA-256 sums before the 1.2 stage starts.
+     - ``make metal-start``; clean-checkout rebuild of all three releases
+   * - P2
+     - The scan trace follows only SDFH SI pins and buffers, so a flop whose scan mux is an AO22 ends the trace
+       and ``make scan-shift`` fails before it simulates.
+     - high
+     - The trace accepts an AO22 whose one product is ``scan_en`` with the chain and whose other is the inverse
+       of ``scan_en`` with a functional input, when it drives the D pin of one DFFHQN alone.
+     - ``make scan-shift`` on 1.0, 1.1 (unchanged) and 1.2 (one flop longer); planted case
+       ``tests/cases/scan_mux_select_wrong.tcl``
+   * - P3
+     - Clocks route on M5 and above, so the new sink needs M5 and V4, and the 1.1 route script deletes the whole
+       wire of a net whose pins change. A frozen list of layers from an M1 to M4 aim fails.
+     - high
+     - The frozen layers are V5 to V9, M6 to M9 and the pad layer. Nets with wires keep them and only gain or lose
+       branches, and every other net is held while the router works.
+     - ``eco/metal/check_wires.py`` and the frozen check, run ``metal-1``
+   * - P4
+     - Stitched next to a ``clk_mgmt`` flop at the head of chain 7, the new flop takes shift hold from a domain
+       about 100 ps early at FF through one gate, and no spare hold cell or latch can repair it.
+     - high
+     - The flop is stitched after the drop record's valid flop, on the same ``clk`` leaf, and ahead of the next
+       ``clk`` flop of that chain.
+     - shift hold at FF of both scan paths, run ``metal-1``
+   * - P5
+     - The existing drop-record, ``FAULTS`` and ``ID`` checks fail on release 1.2 as written.
+     - medium
+     - Their expectations change in the 1.2 bench patch alone. The overflow set is masked by the clearing write,
+       since the record already keeps a drop that meets the clear.
+     - ``make metal-sim``, ``make sim`` and ``make eco-sim``; planted RTL faults in ``make metal-bench-cases``
+   * - R1
+     - ``ID`` reads 0x49544301 in releases 1.0 and 1.1, so software cannot tell which counter behaviour it has.
+     - medium
+     - Bits 7:0 of ``ID`` are the revision, 0x12 from release 1.2 on.
+     - ``test=faults``, case "ID carries revision 0x12"
+   * - R2
+     - The spare flops are not scan flops, so a state element added in metal breaks full scan unless its scan
+       mux is built from spare gates.
+     - medium
+     - The overflow flop's scan mux is a spare AO22 and inverter. A future base-layer release should place scan
+       flops as spares.
+     - ``make scan-shift``, run ``metal-1``
+   * - R3
+     - The 1.1 cell budget was raised from 1,570 to 1,700 after run ``eco-5`` missed it.
+     - medium
+     - The 1.2 goals were set from the plan before the first run: no cell added, removed, moved or resized, and at
+       most 39 nets rerouted.
+     - goals, run ``metal-1``
+   * - R4
+     - Bank 0's memory clock lead moved from 39.8 to 40.1 ps at SS in release 1.1 with the clock tree kept, and
+       the cause was not traced.
+     - low
+     - Traced to two wires that the 1.1 setup repair placed on the M6 tracks beside two of bank 0's flop clock
+       nets. Release 1.2 changes no clock net but the new sink's leaf, and only by a branch.
+     - *Release 1.2 metal ECO runs*, "Bank 0 clock lead"; clock report of run ``metal-1``
+
 Mutants without a test
 ----------------------
 

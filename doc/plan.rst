@@ -411,3 +411,79 @@ one TIELOx1 cell that holds every spare input low, flop clocks included, so the 
 named ``spare_`` with their kind and a number, and tie cells ``spare_tie_``. A metal-only change disconnects a
 spare's inputs from the tie net, connects them and its output by new wires on the existing cells, and leaves the
 base layers as they are (the ``base_layers`` item of the sign-off's frozen check).
+
+Release 1.2 metal ECO
+---------------------
+
+Release 1.2 changes ``ID``, ``FAULTS`` and ``DROP_CAUSE`` (interface specification, "Release 1.2 changes") with
+new wiring on the spare cells of release 1.1 alone. Every base-layer object stays as it was: cells, spares, tie,
+tap and fill cells, their places, sizes and threshold implants. ``make`` first rebuilds releases 1.0 and 1.1 and
+checks their final DEFs against the released SHA-256 sums (``eco/metal/start.sha256``). The 1.2 RTL, model and bench
+changes are patches in ``eco/metal/``, where the 1.1 rule for ``eco/*.patch`` cannot pick them up, and ``make
+metal-src`` applies them to a copy of the patched 1.1 sources in ``build/metal/src``.
+
+Logic
+~~~~~
+
+The change is drawn by hand on the 1.1 netlist and found by query in ``eco/metal/edit.tcl``, which checks each
+structure that it expects and stops otherwise. The equivalence checks then prove the result against the 1.2 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - change
+     - cut in the 1.1 netlist
+     - spares
+   * - ``FAULTS`` counts cause 3
+     - The XOR of cause bits 1 and 0 in the fault gain is replaced by their OR, a NAND2 of the flops' inverted
+       outputs. Cause bit 2 low still keeps out cause 4.
+     - NAND2x1
+   * - ``ID`` bit 0 reads 0
+     - The AND5 that forms bit 0 of the read data takes its "not ``ID``" input from its neighbour pin instead.
+     - none
+   * - ``ID`` bits 1 and 4 read 1
+     - A NAND2 of each bit's term and the "not ``ID``" select takes the place of the term's inverter.
+     - 2 NAND2x1
+   * - ``DROP_CAUSE`` bit 30
+     - The drop-record group of read data bit 30 is ANDed with "not (valid record at ``DROP_CAUSE`` and
+       overflow)".
+     - OAI21x1, INVx2
+   * - overflow flop
+     - A DFFHQNx1 on the drop record's clock leaf. Its next state is the record's valid bit, not cleared, not
+       reset, and set or dropped, built from the valid flop's own next-state terms.
+     - DFFHQNx1, NOR2x1, INVx2, AOI21x1
+   * - scan of the overflow flop
+     - An AO22 selects the chain on ``scan_en`` and the next state on its inverse, so the flop shifts as an SDFH
+       does. It is stitched between the drop record's valid flop and the next flop of that chain, both on ``clk``.
+     - AO22x1, INVx2
+
+The RTL writes the overflow flag so that it holds only while the record is valid. At the ports this is the
+specified behaviour, since the flag is set only while the record is valid and is cleared with it, and it lets the
+flop reuse the record's next-state terms. Each spare is the free one of its kind nearest to the pins that it joins,
+11 in all, from 3.6 to 12.0 um away. One inverter (``spare_inv_38``) is passed over, because its pins lie under
+fully used M2 tracks and the router could not reach both. Logic that the change leaves without a load (the cause
+XOR and two inverters of the read data) stays in place, and every input of a used spare is connected.
+
+Wiring
+~~~~~~
+
+A metal fix respins the masks of every layer that it touches, so the wiring is held to M1 to M5 with V1 to V4.
+Clock nets route on M5 and above, so the new clock sink needs M5 and V4. ``eco/metal/route.tcl`` reads the edited
+DEF and holds every other net by marking it special for that session, so the router neither moves nor routes it.
+The 11 new nets are routed whole. The 20 existing nets keep their wires, and the router adds the new pins and cuts
+the stubs to pins that moved. The clock leaf of the new sink is one of those, so no other clock net changes. The
+router may not add a diode or a repeater, and an antenna would be mended by a layer change. ``eco/metal/splice.py``
+then puts the changed nets' wiring into the edited DEF, and ``eco/metal/check_wires.py`` fails unless every other
+net's wiring and every wire and via on V5 to V9 and M6 to M9 is as in release 1.1.
+
+Timing is repaired, where needed, by spare buffers and inverters and by wire alone. No constraint is relaxed.
+
+Spares after release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+590 spares remain for a later metal fix: 88 INVx2, 60 BUFx2, 87 NAND2x1, 89 NOR2x1, 59 AOI21x1, 59 OAI21x1, 30
+AOI22x1, 30 OAI22x1, 59 AO22x1 and 29 DFFHQNx1. The change took its 11 spares from three bins, and every kind has another
+spare within about 20 um of the drop record. A fix that adds state is limited by the DFFHQNx1, which has no scan pin,
+so each new flop also takes an AO22x1 and an inverter, and its chain grows by one. A change of a clock gate or of
+a memory's timing is out of reach of the spares.

@@ -771,6 +771,62 @@ These are limits of the release 1.1 bench:
   before the reset, or within 30 ns after it, is not tested with a counter.
 - A design that also counts the events of the write's own edge cannot be told apart at the ports.
 
+Release 1.2
+-----------
+
+Release 1.2 changes ``ID``, ``FAULTS`` and ``DROP_CAUSE`` (interface specification, "Release 1.2 changes"). Its
+bench is the release 1.1 bench with ``eco/metal/model.patch`` and ``eco/metal/bench.patch``, which ``make
+metal-src`` applies to a copy of the patched 1.1 sources in ``build/metal/src``. The 1.0 and 1.1 benches are
+unchanged. ``make metal-sim`` runs the same twelve runs, and the new cases run inside ``+test=faults``, since the
+sign-off allows twelve runs. ``+test=drop_record`` runs them alone.
+
+The model reads ``ID`` as 0x49544312, counts causes 1 to 3 in ``FAULTS`` and keeps the drop record with its
+overflow bit. For a clearing write it lists every record that some edge of the write's window can leave, taking the
+drops in order, each between its earliest and latest edge. The faults run's existing checks now expect bit 30 after
+repeated drops, and ``FAULTS`` increases of 1, 3 and 1 after a read error, an error with three waiting interrupts and
+``axi_rlast`` low. The new cases check:
+
+- ``ID`` reads 0x49544312, also after a write to it;
+- ``FAULTS`` and ``DROPPED`` after drops of cause 1, cause 2, cause 3 from SLVERR, from DECERR with three waiting
+  interrupts and from ``axi_rlast`` low, and cause 4, which ``FAULTS`` does not count; command read and write errors
+  leave both unchanged;
+- bit 30 clear after a first drop, set by a second, held through further drops and through writes of 0x7FFFFFFF and
+  0x40000000, cleared by a write of 0x80000000, and clear again after the next first drop;
+- ``rst_mgmt_n`` keeping the record and ``rst_n`` clearing it with bit 30;
+- 64 rounds of one drop offered 0 to 31 cycles after ``mgmt_req`` rises for a clearing write, and 56 rounds of three
+  drops (causes 1, 2 and 4) with the write starting three cycles later each round, each judged by the model's list.
+  The single drops were recorded in 40 rounds and cleared in 24, and the three-drop rounds cleared 0, 1, 2 and 3
+  drops in 15, 13, 15 and 13 rounds.
+
+``make metal-bench-cases`` applies two planted faults to a copy of the 1.2 sources and runs the faults run on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the copy
+     - first failure
+   * - cause 3 not counted (``tests/cases/release_1.2_cause3_uncounted.patch``)
+     - faults: "FAULTS increase is 0, expected 1 to 1"
+   * - overflow set by a drop at the clearing write's edge (``tests/cases/release_1.2_overflow_unmasked.patch``)
+     - faults: "single drop, round 12: DROP_CAUSE 0xc0000101 ... allowed key 0x10f7bd3dc cause 1, empty"
+
+The 1.2 bench on the 1.1 RTL fails on ``ID``, the ``FAULTS`` increases, bit 30 and the three-drop rounds. Mutants
+of the 1.2 RTL outside the source tree (overflow not cleared by the write, set on the first drop, a drop at the
+clearing edge not recorded, cause 4 counted, ``ID`` 0x49544311) were caught too. One was not: the overflow flop
+without its reset. The RTL clears the flag at the next edge whenever the record is not valid, and a read masks it
+with bit 31, so no port shows the reset. No test was added for it.
+
+The sign-off's mutants check drew none of its 50 mutants in the new lines, and gave 29 of 30 and 18 of 20 caught on
+the 1.2 bench, coverage 99.12% of lines and 97.72% of branches (``signoff run --only bench,coverage,mutants``).
+
+These are limits of the release 1.2 bench:
+
+- Whether a single drop lands exactly on the write's edge depends on the synchronizer's timing. The sweep hit it
+  in both passes, but the check only requires outcomes on both sides of the edge.
+- The window's bounds assume that a drop reaches the record at least one edge after its interrupt is accepted, and
+  no later than the ``cmd_done`` of a SYNC issued behind it.
+- The four-state simulator was not run on the 1.2 bench.
+
 Limits
 ------
 
