@@ -7,26 +7,29 @@ quadrant next to its PCIe root ports. The ingress and command ports face west, t
 AXI4 master north, and the register port, clocks, resets and scan south. What the ports do is specified in
 *Bregenz-ITC interface*, and how the block is built is described in *Bregenz-ITC design plan*.
 
-Two releases are delivered. Release 1.0 is the layout of run ``route-14``, built from commit c466b43. Release 1.1
+Three releases are delivered. Release 1.0 is the layout of run ``route-14``, built from commit c466b43. Release 1.1
 makes the eight counters saturating and writable (*Bregenz-ITC interface*, section "Counters in release 1.1") by a
-functional ECO on that layout, run ``eco-5``. The ECO keeps every start cell in its place, the pins, the outline
-and the clock tree, so what this page says of pins, clocks, resets, power and keep-outs holds for both releases.
-The figures on this page come from run ``route-14`` unless they are named as release 1.1 figures. The records are
-*Whole sign-off of c466b43 (route-14)* and *Release 1.1 ECO runs*.
+functional ECO on that layout, run ``eco-5``. Release 1.2 changes ``ID``, ``FAULTS`` and ``DROP_CAUSE``
+(*Bregenz-ITC interface*, section "Release 1.2 changes") by a metal-only ECO on the 1.1 layout, run ``metal-1``.
+Both ECOs keep every start cell in its place, the pins, the outline and the clock tree, so what this page says of
+pins, clocks, resets, power and keep-outs holds for every release. The figures on this page come from run
+``route-14`` unless they are named as release 1.1 or 1.2 figures. The records are *Whole sign-off of c466b43
+(route-14)*, *Release 1.1 ECO runs* and *Release 1.2 metal ECO runs*.
 
 Hand-off views
 --------------
 
-``make views`` writes every view of release 1.0 from its routed database into ``build/views/1.0/``, and ``make
-eco-views`` those of release 1.1 into ``build/views/1.1/``. The abstract, the timing models, the constraints and
-the clock reports of each release are committed as copies in ``views/1.0/`` and ``views/1.1/``, and each sign-off
-configuration compares them with the rebuilt ones.
+``make views`` writes every view of release 1.0 from its routed database into ``build/views/1.0/``, ``make
+eco-views`` those of release 1.1 into ``build/views/1.1/`` and ``make metal-views`` those of release 1.2 into
+``build/views/1.2/``. The abstract, the timing models, the constraints and the clock reports of each release are
+committed as copies in ``views/1.0/``, ``views/1.1/`` and ``views/1.2/``, and each sign-off configuration compares
+them with the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file in ``views/1.0/`` and ``views/1.1/``
+     - file in ``views/1.0/``, ``views/1.1/`` and ``views/1.2/``
      - contents
    * - abstract
      - ``itc.lef``
@@ -66,8 +69,9 @@ constraints, and every port gives the same setup and hold slack at SS to within 
 memories' Liberty library, so a session that loads renamed memory libraries must repeat them.
 
 The flat netlist and the GDS are not committed, because the project keeps no netlists or layout in its repository.
-Rebuild them with ``make views`` or ``make eco-views`` in a checkout of the closing commit. The sizes and checksums
-below are those of the release 1.0 closing run ``route-14`` and of the release 1.1 run ``eco-5``. The GDS is written
+Rebuild them with ``make views``, ``make eco-views`` or ``make metal-views`` in a checkout of the closing commit.
+The sizes and checksums below are those of the release 1.0 closing run ``route-14``, the release 1.1 run ``eco-5``
+and the release 1.2 run ``metal-1``. The GDS is written
 again without time stamps before it is compressed, so a rebuild of the same layout gives the same bytes.
 
 .. list-table::
@@ -101,12 +105,25 @@ again without time stamps before it is compressed, so a rebuild of the same layo
      - ``build/views/1.1/itc.spef``
      - 90,908,779 bytes
      - 45e568113a6e775648e1aae98bc667470edb32bf32f4d9042f5e7671d886e1e8
+   * - 1.2
+     - ``build/views/1.2/itc.v``
+     - 8,301,581 bytes
+     - 7817817d7ca16c0c2c42b84fe059aa4ae2145538ea06ed5cbcc185c760ae2f23
+   * - 1.2
+     - ``build/views/1.2/itc.gds.gz``
+     - 14,170,424 bytes
+     - 1deb37045c47b9561da2a799e0a2fb088f7de151c741ccbb34578192ea416a39
+   * - 1.2
+     - ``build/views/1.2/itc.spef``
+     - 91,467,694 bytes
+     - bffebce40766d65e7c92e243b58b95e1fdcf65fcf3424c5356a05dca5651e742
 
 ``make views`` also copies the flow's extracted parasitics to ``itc.spef``. The netlist instantiates the 20
 memories as ``fakeram_256x64`` and ``fakeregfile_32x46`` cells of the ASAP7 platform. These have no layout, so the
 GDS holds them as empty cells, and their pins and obstructions are only in the platform's LEF. The release 1.1
 netlist also holds 601 spare cells and 53 tie cells named ``spare_`` (*Bregenz-ITC design plan*, section "Spare
-cells"), which have inputs tied low and no load.
+cells"), which have inputs tied low and no load. In release 1.2, 11 of those spares are wired in, among them
+``spare_dffhqn_12``, which holds the ``DROP_CAUSE`` overflow bit, and 590 remain.
 
 Pins
 ----
@@ -326,6 +343,13 @@ passes. The chains are 1,408 flops long, an even number, so each delivers at ``s
 ``scan_in`` 1,408 shifts earlier, without inversion. ``make scan-shift`` shifted all eight chains end to end on the
 final netlist of ``route-14``.
 
+Release 1.2 adds the overflow flop to chain 3. It is a spare DFFHQNx1 without a scan pin, so a spare AO22 selects
+the chain while ``scan_en`` is high and the flop's next state while it is low, through a spare inverter of
+``scan_en``. It sits after the drop record's valid flop (``u_regs.drop_record_valid``) and before
+``u_regs.dropped[0]``, all three on ``clk``. Chain 3 is then 1,409 flops long, an odd number, so it delivers at
+``scan_out[3]`` the inverse of what entered at ``scan_in[3]``. ``make scan-shift`` traces the gate-built multiplexer
+and shifted all eight chains end to end on the final netlist of ``metal-1``.
+
 Power
 -----
 
@@ -491,7 +515,9 @@ Results
 
 Release 1.1 (run ``eco-5``) gives setup slack of +30.5 / +196.0 / +273.5 ps at SS / TT / FF, hold slack of +33.2 /
 +17.6 / +8.9 ps in both modes, 14.4% idle power, and the same clock insertion and skew within 0.2 ps. *Bregenz-ITC
-release notes*, section "Release 1.1", compares its figures with those of release 1.0.
+release notes*, section "Release 1.1", compares its figures with those of release 1.0. Release 1.2 (run
+``metal-1b``) gives the same slack, idle power, clock insertion and skew as release 1.1, and its section of the
+release notes compares the two.
 
 Known limits
 ------------

@@ -256,3 +256,96 @@ These items stay open for release 1.1:
 - Hold at FF is 8.9 ps in both modes, and the memories' clock lead of bank 0 is 40.1 ps at SS, 0.1 ps beyond the
   planned 30 to 40 ps.
 - The limits of release 1.0 listed above hold for release 1.1 too.
+
+Release 1.2
+-----------
+
+Release 1.2 changes three registers, as *Bregenz-ITC interface*, section "Release 1.2 changes", specifies: bits 7:0
+of ``ID`` give the revision (``ID`` reads 0x49544312), ``FAULTS`` also counts drops of cause 3, and bit 30 of
+``DROP_CAUSE`` flags drops that met a valid record. Nothing else changes at the ports or registers.
+
+It is a metal-only ECO on the layout of release 1.1, which ``make`` rebuilds unchanged and checks against the
+released checksums before the change starts. Every base-layer object of release 1.1 stays: cells, spares, tie,
+tap and fill cells, their places, sizes and threshold implants. Eleven of the 601 spare cells are taken off their
+tie nets and wired in on M1 to M5 and V1 to V4, and no layer from V5 up changes. *Bregenz-ITC design plan*, section
+"Release 1.2 metal ECO", describes the logic, the wiring and the spares left. The layout is run ``metal-1`` of
+*Release 1.2 metal ECO runs* (final DEF SHA-256 f82e0ccf...). In a clean checkout of commit f5e6f8a, ``make
+signoff-1.2 SIGNOFF_FLAGS=--record`` rebuilt releases 1.0, 1.1 and 1.2 from an empty build folder, with the same
+final DEF, and signed release 1.2 off (run ``metal-1b``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - patches of the RTL, the model and the bench, applied to a copy of the 1.1 sources
+     - ``eco/metal/*.patch``, applied by ``make metal-src``
+   * - connection, routing, splice and wire check scripts
+     - ``eco/metal/``
+   * - sign-off configuration with the locked limits, the frozen table and the release's goals
+     - ``signoff/itc_metal.toml``
+   * - abstract, timing models, constraints and clock reports
+     - ``views/1.2/``
+   * - flat netlist, SPEF and GDS
+     - ``make metal-views`` writes them into ``build/views/1.2/``; sizes and checksums are in the integration notes
+
+The change adds one register, the overflow flag, on a spare DFFHQNx1 clocked from the drop record's clock leaf. A
+spare AO22 and inverter make it a scan flop, stitched into chain 3 after the drop record's valid flop, so the
+design stays full scan with chain 3 one flop longer (1,409 flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (release 1.1, ``eco-5b``)
+     - after (release 1.2, ``metal-1b``)
+   * - setup slack, functional, SS / TT / FF
+     - +30.5 / +196.0 / +273.5 ps
+     - +30.5 / +196.0 / +273.5 ps
+   * - hold slack, functional and shift, SS / TT / FF
+     - +33.2 / +17.6 / +8.9 ps
+     - +33.2 / +17.6 / +8.9 ps
+   * - cells added, removed, moved, resized
+     - 1,646, 387, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 2,339
+     - 31 (11 new, 20 extended or trimmed)
+   * - layers changed
+     - all
+     - M1 to M5, V1 to V4
+   * - registers
+     - 11,264
+     - 11,265
+   * - standard-cell idle power at SS
+     - 14.4% (0.798 of 5.564 mW)
+     - 14.4% (0.798 of 5.564 mW)
+   * - static IR drop
+     - 2.06%
+     - 2.06%
+   * - coverage of lines and branches
+     - 99.12% and 97.72%
+     - 99.12% and 97.72%
+   * - mutants caught, all modules and control logic
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+The new paths close without a repair: the overflow flop's D pin has +342.2 ps of setup at SS and +58.7 and
++44.1 ps of hold at FF in the functional and shift modes, the chain's next flop +31.2 ps of shift hold, and the
+``FAULTS`` D pins +71.8 ps of setup at SS (+78.8 ps in release 1.1). No spare buffer was needed. The other targets
+were measured again on the 1.2 layout and hold as in release 1.1: throughput and hit latency, clock insertion and
+skew (299.8 ps, 57.8 and 70.7 ps at SS; 168.8 ps at FF), 8 scan chains shifted end to end, no control output
+unknown after reset, hold buffers (2.15% of the cell area), SLVT cells (0.8%), DRC, LVS and routing, and the
+views. The idle power at FF is 11.0% of full load (0.964 of 8.749 mW) with both idle windows.
+
+These items stay open for release 1.2:
+
+- The overflow flop's reset cannot be seen at the ports, because the flag clears at the next edge whenever the
+  record is not valid and reads are masked by bit 31. A mutant without that reset survives the bench.
+- The change was drawn by hand on the 1.1 netlist. The connection script finds each cut by query and stops on a
+  structure it does not expect, and the sign-off's equivalence check and the equivalence checker prove the result.
+- The equivalence checker pairs the overflow flop with its RTL register only when the job names the spare after
+  that register, which the connection step writes.
+- Bank 0's memory clock lead is still 40.1 ps at SS, 0.1 ps beyond the planned 30 to 40 ps. Its cause in release
+  1.1 is now traced (*Release 1.2 metal ECO runs*, "Bank 0 clock lead"), and release 1.2 leaves it unchanged.
+- The limits of releases 1.0 and 1.1 listed above hold for release 1.2 too.

@@ -43,3 +43,25 @@ itc-eco,setup_slack_ns,0.030468
 itc-eco,synth_cells,51909
 itc-eco,timed_endpoints,48718
 itc-eco,wire_length_um,576984
+itc-metal,bench_cycles,7018
+itc-metal,bench_hit_latency_cycles,7
+itc-metal,bench_hit_mtps,850.3
+itc-metal,bench_idle_end_ns,8253.76
+itc-metal,bench_idle_start_ns,5901.76
+itc-metal,bench_load_end_ns,4741.04
+itc-metal,bench_load_start_ns,2389.04
+itc-metal,bench_miss_dirty_per_cycle,0.1553
+itc-metal,bench_miss_per_cycle,0.16
+itc-metal,cell_area_um2,9334.42
+itc-metal,core_area_um2,37168.3
+itc-metal,die_area_um2,38029.4
+itc-metal,excepted_endpoints,912
+itc-metal,exceptions,6
+itc-metal,hold_slack_ns,0.008897
+itc-metal,max_delays_ns,1.176
+itc-metal,period_ns,1.176
+itc-metal,power_mw,90.5894
+itc-metal,setup_slack_ns,0.030457
+itc-metal,synth_cells,52116
+itc-metal,timed_endpoints,48720
+itc-metal,wire_length_um,577169

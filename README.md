@@ -10,14 +10,15 @@ It is taken flat to GDS in ASAP7 at 850 MHz.
 ![Placement by unit: way macros in rows on the north and south edges, logic in the central band](doc/placement.png)
 
 **Status: release 1.0 signed off; release 1.1 (saturating, writable counters, an ECO on the 1.0 layout) signed
-off.** Release 1.0: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `c466b43` rebuilt the design
+off; release 1.2 (revision in `ID`, cause 3 in `FAULTS`, overflow bit in `DROP_CAUSE`, a metal-only ECO on the 1.1
+layout) signed off.** Release 1.0: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `c466b43` rebuilt the design
 to GDS (run `route-14`, the same layout as `route-13`) and ended `SIGNOFF PASS`, with the outline goal, the
 committed views compared with the rebuilt ones and the own checks' planted faults. Every own check passed on that
 layout. `signoff run signoff/itc.toml --release` then passed on the same build. On a new machine, a clean checkout
 of commit `08a1166` rebuilt both layouts byte for byte from an empty build folder, and `make signoff
 SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS itc` (run `route-14b`) and `SIGNOFF PASS itc-eco` (run `eco-5b`), with
-every own check passing on both layouts. Release 1.1 is described under Release 1.1 below. `signoff/pending` is
-empty. `doc/release.rst` is the release note of both.
+every own check passing on both layouts. Releases 1.1 and 1.2 are described in their sections below.
+`signoff/pending` is empty. `doc/release.rst` is the release note of all three.
 
 RTL freeze is declared at commit `84d746d`: from then on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. The outline is fixed at 246.672 x 154.17 um (die area
@@ -158,10 +159,59 @@ Still open for release 1.1:
   register, so the chains are those of release 1.0.
 - Hold at FF is 8.9 ps in both modes, 0.6 ps below release 1.0's functional figure.
 - The memories' clock lead in bank 0 is 40.1 ps at SS, 0.1 ps beyond the planned 30 to 40 ps (39.8 ps in
-  release 1.0). The clock report lists it and does not judge it. Its cause in the patch was not traced.
+  release 1.0). The clock report lists it and does not judge it. Its cause, traced for release 1.2, is two M6
+  wires of the ECO's setup repair beside two of bank 0's clock nets (`runs/metal.rst`).
 - The limits of release 1.0 listed above (typical-only memory views, the early-to-late clock spread at SS, the FF
   memory clock lead, DRC on 80 of 400 windows) hold for release 1.1 too.
 
+
+## Release 1.2
+
+Release 1.2 changes three registers (`doc/interface.rst`, section "Release 1.2 changes"): bits 7:0 of `ID` are the
+revision (`ID` reads 0x49544312), `FAULTS` also counts drops of cause 3, and bit 30 of `DROP_CAUSE` flags drops that
+met a valid record. It is a metal-only ECO on the layout of release 1.1: `make` rebuilds releases 1.0 and 1.1,
+checks their final DEFs against the released SHA-256 sums, and only then changes the 1.1 layout. Eleven spare
+cells are taken off their tie nets and wired in, and every other net and every layer from V5 up is held while the
+changed nets are routed (`doc/plan.rst`, section "Release 1.2 metal ECO"). The patches stand in `eco/metal/`, and
+`signoff/itc_metal.toml` signs the release off with the same locked limits, a frozen table that keeps the base
+layers and the upper layers, and goals of no cell added, removed, moved or resized. `doc/metal_layout.png` marks
+the rewired spares and the changed nets:
+
+![Release 1.2 layout: rewired spares in red and the changed nets' wires by layer](doc/metal_layout.png)
+
+The layout is run `metal-1` (`runs/metal.rst`), final DEF SHA-256 f82e0ccf... In a clean checkout of commit
+`f5e6f8a`, `make signoff-1.2 SIGNOFF_FLAGS=--record` rebuilt all three layouts from an empty build folder, the 1.2
+final DEF byte for byte, and signed release 1.2 off (run `metal-1b`). The figures below come from `metal-1b`.
+
+| target | limit | result | run and check | state |
+|---|---|---|---|---|
+| setup, func | no negative slack at SS, TT, FF | +30.5 / +196.0 / +273.5 ps (1.1 the same) | metal-1b (f5e6f8a), sign-off `slack` | closed |
+| hold, func and shift | no negative slack at SS, TT, FF | +33.2 / +17.6 / +8.9 ps in both modes | metal-1b (f5e6f8a), sign-off `slack` | closed |
+| new paths | close without new cells or relaxed constraints | overflow flop D setup +342.2 ps at SS, hold +58.7 / +44.1 ps at FF (func / shift); chain's next flop +31.2 ps; `FAULTS` D +71.8 ps at SS; no spare buffer needed | metal-1b (f5e6f8a), `make metal-timing` | closed |
+| frozen start | ports, base layers, pins, pin order, outline, clock tree and V5 to M9 kept | kept; one clock sink added, as listed | metal-1b (f5e6f8a), sign-off `frozen` | closed |
+| metal-only budget | no cell added, removed, moved or resized; at most 39 nets rerouted | 0, 0, 0, 0; 31 nets | metal-1b (f5e6f8a), sign-off `goals` | closed |
+| layers | M1 to M5 and V1 to V4 | M1 to M5, V1 to V4; no other net changed | metal-1b (f5e6f8a), `eco/metal/check_wires.py` | closed |
+| equivalence | final netlist equals the 1.2 synthesis and RTL | proved | metal-1b (f5e6f8a), sign-off `equiv`, `rtl`; `make metal-equivalence` | closed |
+| bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 12 runs pass, 2 planted faults caught; 99.12% and 97.72%; 29 of 30 and 18 of 20 | metal-1b (f5e6f8a), sign-off `bench`, `coverage`, `mutants`; `make metal-bench-cases` | closed |
+| scan | 8 chains, full scan | 8 chains shifted end to end, chain 3 with 1,409 flops through the gate-built scan mux | metal-1b (f5e6f8a), `make metal-own-checks` | closed |
+| clock insertion and skew | 350 ps, 80 ps | 299.8 ps, skew 57.8 / 70.7 ps at SS; 168.8 ps, 35.1 / 41.5 ps at FF | metal-1b (f5e6f8a), clock report | closed |
+| idle power | at most 15% of full load at SS | 14.4% (0.798 of 5.564 mW), also with 10,000 idle cycles; 11.0% at FF (0.964 of 8.749 mW) with either window | metal-1b (f5e6f8a), `make metal-own-checks`, `make metal-power-idle-windows` | closed |
+| hold buffers, SLVT, latency, reset | under 10%, at most 25%, 9 cycles, no unknown output | 2.15%, 0.8%, 7 cycles, none unknown | metal-1b (f5e6f8a), `make metal-own-checks` | closed |
+| static IR drop, DRC, LVS, routing | 3%; clean | 2.06%; clean on 80 windows, 0 router violations | metal-1b (f5e6f8a), sign-off `ir`, `drc`, `lvs`, `routing` | closed |
+| hand-off views | equal to the rebuilt views; constraints stand alone | 8 of 8 equal; view and block constraints agree at all 1,724 port slacks | metal-1b (f5e6f8a), sign-off `rebuilt`, `make check-view-sdc` | closed |
+
+Still open for release 1.2:
+
+- The overflow flop's reset cannot be seen at the ports, and a mutant that removes it survives the bench.
+- The change was drawn by hand on the 1.1 netlist and is found by query; the equivalence checks prove it.
+- The equivalence checker pairs the overflow flop with its RTL register only when the job names the spare after
+  it, from the list that the connection step writes.
+- Bank 0's memory clock lead is 40.1 ps at SS, 0.1 ps beyond the plan, as in release 1.1. Its cause there is now
+  traced to two M6 wires of the 1.1 repair beside two bank 0 clock nets (`runs/metal.rst`), and release 1.2 leaves
+  it unchanged.
+- The limits of releases 1.0 and 1.1 above hold for release 1.2 too. Releases 1.0 and 1.1 were last signed off as a
+  whole in the clean checkout of `08a1166`; the clean checkout of `f5e6f8a` rebuilt their final DEFs byte for byte
+  and did not sign them off again.
 
 ## Building
 
@@ -180,14 +230,16 @@ command's early check on the placed design, and the floorplan check. `.ci/run` i
 | `make early` | the sign-off command's early check of the placed design |
 | `make views` | release 1.0's compressed GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and clock reports at SS and FF |
 | `make check-view-sdc` | times the block alone with each constraint view and with its own constraints, which must agree |
-| `make views-commit` | copies the views that the repository keeps into `views/1.0/` and `views/1.1/` |
+| `make views-commit` | copies the views that the repository keeps into `views/1.0/`, `views/1.1/` and `views/1.2/` |
 | `make own-checks` | the project's checks of the targets that the sign-off command does not measure |
 | `make eco-src`, `eco-synth`, `eco-patch`, `eco-layout`, `eco-final` | release 1.1: patched sources, synthesis, patch cones, ECO layout, final DEF and GDS |
 | `make eco-sim`, `eco-views`, `eco-own-checks` | release 1.1's bench runs, views and own checks |
 | `make eco-power-idle-windows` | release 1.1's idle power with the 10,000-cycle window at SS, and both windows at FF |
 | `make eco-verify`, `eco-equivalence` | the ECO netlist against the patched synthesis on fresh start states, and against the patched RTL |
 | `make eco-frozen` | writes `signoff/itc_eco.frozen.toml` from the cells that the patch removes |
-| `make signoff` | both releases from a clean checkout: GDS, the whole sign-off, the own checks (`signoff-1.0`, `signoff-1.1` alone), about three hours |
+| `make metal-src`, `metal-synth`, `metal-edit`, `metal-route`, `metal-final` | release 1.2: patched sources, synthesis, spare connections, routing of the changed nets with their checks, final DEF and GDS |
+| `make metal-sim`, `metal-bench-cases`, `metal-views`, `metal-own-checks`, `metal-equivalence`, `metal-timing` | release 1.2's bench runs, planted RTL faults, views, own checks, equivalence and the slack of its new paths |
+| `make signoff` | all three releases from a clean checkout: GDS, the whole sign-off, the own checks (`signoff-1.0`, `signoff-1.1`, `signoff-1.2` alone), about four hours |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF, from the sign-off's parasitics |
 | `make power-idle-windows` | idle power with a 10,000-cycle idle window at SS, and both windows at FF |
 | `make pictures` | the placement, clock-tree and congestion pictures in `doc/` |
@@ -207,7 +259,7 @@ and is not committed; make it a link to a roomy folder.
 - `doc/plan.rst`: the design plan, with the pipeline, credits, clocking, floorplan, outline and RTL freeze
 - `doc/interface.rst`: the ports, commands, table format, registers and resets
 - `doc/integration.rst`: integration notes and hand-off views
-- `doc/release.rst`: the release notes of releases 1.0 and 1.1
+- `doc/release.rst`: the release notes of releases 1.0, 1.1 and 1.2
 - `doc/design_review.rst`: the review findings with their fixes and covering tests, and the mutants without a test
 - `doc/verification.rst`: the testbench runs and what each checks
 - `doc/placement.png`, `doc/clock_tree.png`, `doc/congestion.png`: the placement by unit, the routed clock tree and
@@ -218,4 +270,7 @@ and is not committed; make it a link to a roomy folder.
 - `runs/signoff-route-14.rst`: excerpts of the whole sign-off, release and own-check reports of the closing run
 - `runs/closure-route-13.rst`: the routed clock figures, worst paths, congestion, idle windows and the timer trial
 - `runs/drc-seeds.rst`: DRC on four further draws of the die
+- `runs/eco.rst`, `runs/signoff-eco-5.rst`, `runs/metal.rst`: the ECO runs of releases 1.1 and 1.2 and their
+  sign-off excerpts
+- `doc/eco_layout.png`, `doc/metal_layout.png`: the layouts of releases 1.1 and 1.2 with their changes marked
 - `signoff/pending`: every open item with its figure
