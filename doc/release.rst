@@ -9,7 +9,7 @@ Release 1.0 is the first hand-off of Bregenz-ITC to chip integration. It holds t
 on which ``make signoff SIGNOFF_FLAGS=--record`` rebuilt the block from a clean checkout and passed the whole
 sign-off and every own check, and ``signoff run signoff/itc.toml --release`` then passed on the same build.
 Commit 932baa0 adds this note. The commits in between add documents, run records and the mutant proofs, and change
-nothing that a build produces. Release 1.1 follows at the end of this note.
+nothing that a build produces. Releases 1.1 and 1.2 follow at the end of this note.
 
 Contents
 ~~~~~~~~
