@@ -75,13 +75,15 @@ endef
 define run_metal_route
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 METAL_EDITED_DEF=$(METAL_EDIT)/edited.def \
 		METAL_CHANGED_LIST=$(METAL_EDIT)/changed_nets.txt METAL_SCRATCH_DEF=$(METAL_ROUTE)/scratch.def \
-		METAL_REPORTS_DIR=$(METAL_ROUTE) $(LAYOUT_EXE) -exit -no_splash -threads 4 eco/metal/route.tcl \
+		METAL_REPORTS_DIR=$(METAL_ROUTE) METAL_ROUTER_CALLS=tools/metal_route.tcl \
+		$(LAYOUT_EXE) -exit -no_splash -threads 4 eco/metal/route.tcl \
 		> $(METAL_ROUTE)/route.log 2>&1 || { grep "^metal:" $(METAL_ROUTE)/route.log | tail -20; exit 1; }
 	@grep "^metal:" $(METAL_ROUTE)/route.log
 endef
 
 define run_metal_route_check
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 METAL_ROUTED_DEF=$(METAL_ROUTE)/spliced.def METAL_REPORTS_DIR=$(METAL_ROUTE) \
+		METAL_ROUTER_CALLS=tools/metal_route.tcl \
 		$(LAYOUT_EXE) -exit -no_splash -threads 4 eco/metal/check_route.tcl > $(METAL_ROUTE)/check.log 2>&1 \
 		|| { grep "^metal:" $(METAL_ROUTE)/check.log | tail -20; exit 1; }
 	@grep "^metal:" $(METAL_ROUTE)/check.log
