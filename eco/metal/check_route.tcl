@@ -4,6 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set routed_def $::env(METAL_ROUTED_DEF)
 set reports $::env(METAL_REPORTS_DIR)
 file mkdir $reports
+source $::env(METAL_ROUTER_CALLS)
 
 # Read the technology and the spliced layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -16,10 +17,7 @@ read_def $routed_def
 
 # Check rules, antennas, opens and routing
 set failures {}
-detailed_route -check_only -output_drc $reports/metal_drc.rpt
-set channel [open $reports/metal_drc.rpt]
-set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
+set drc_count [metal_rule_violations $reports/metal_drc.rpt]
 puts "metal: $drc_count routing violations"
 if {$drc_count > 0} {
     lappend failures "$drc_count routing violations"
@@ -32,7 +30,7 @@ if {$antenna_count > 0} {
     lappend failures "$antenna_count antenna violations"
 }
 
-set wiring_count [check_wiring -verbose]
+set wiring_count [metal_wiring_faults]
 puts "metal: $wiring_count wiring faults"
 if {$wiring_count > 0} {
     lappend failures "$wiring_count wiring faults"

@@ -125,7 +125,7 @@ metal-route: $(METAL_ROUTE)/routed.def
 
 $(STAMPS)/metal_route.hash: $(METAL_EDIT)/edited.def FORCE
 	$(call stamp,$(STAMPS)/metal_edit.hash eco/metal/route.tcl eco/metal/splice.py eco/metal/check_route.tcl \
-		eco/metal/check_wires.py)
+		eco/metal/check_wires.py tools/metal_route.tcl)
 
 $(METAL_ROUTE)/routed.def: $(STAMPS)/metal_route.hash
 	@rm -rf $(METAL_ROUTE)

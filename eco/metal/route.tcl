@@ -6,6 +6,7 @@ set changed_list $::env(METAL_CHANGED_LIST)
 set scratch_def $::env(METAL_SCRATCH_DEF)
 set reports $::env(METAL_REPORTS_DIR)
 file mkdir $reports
+source $::env(METAL_ROUTER_CALLS)
 
 proc metal_fail {text} {
     puts "metal: FAIL $text"
@@ -102,9 +103,9 @@ proc route_nets {names signal_layers clock_layers report} {
     }
     puts "metal: routing [llength $names] nets on $signal_layers, [llength $held] nets held"
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_net_routing -layers M2-M5 $sta_nets
+    metal_keep_low $sta_nets
     global_route
-    detailed_route -output_drc $report -no_timing -bridge_antennas -verbose 1
+    metal_route $report
     foreach net $held {
         $net clearSpecial
     }
@@ -129,10 +130,7 @@ if {[llength $above]} {
 }
 
 # Count the violations left, with every net released
-detailed_route -check_only -output_drc $reports/metal_scratch_drc.rpt
-set channel [open $reports/metal_scratch_drc.rpt]
-set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
+set drc_count [metal_rule_violations $reports/metal_scratch_drc.rpt]
 puts "metal: $drc_count routing violations in the scratch layout"
 
 # Write the scratch result
