@@ -213,3 +213,6 @@ The figures equal those of ``metal-1``. The same target then ran, all passing, i
 
 In the same checkout ``make views`` and ``make eco-views``, with the scripts of this release, rebuilt every
 committed view of releases 1.0 and 1.1 byte for byte.
+
+Commit bdca633 moved the router's own commands and options of the routing and check scripts into one file under
+``tools/``. The rebuild after it gave the same routed DEF and the same final DEF (SHA-256 f82e0ccf...) and netlist.

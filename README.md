@@ -209,6 +209,10 @@ Still open for release 1.2:
 - Bank 0's memory clock lead is 40.1 ps at SS, 0.1 ps beyond the plan, as in release 1.1. Its cause there is now
   traced to two M6 wires of the 1.1 repair beside two bank 0 clock nets (`runs/metal.rst`), and release 1.2 leaves
   it unchanged.
+- The repair script of release 1.0 (`flow/eco.tcl`) and the ECO script of release 1.1 (`eco/functional.tcl`) call
+  `detailed_route -check_only`, an option of the layout tool that OpenROAD lacks, outside `tools/`. They are left
+  as they are, because each rebuilds its release's database; the release 1.2 scripts take such calls from
+  `tools/metal_route.tcl`.
 - The limits of releases 1.0 and 1.1 above hold for release 1.2 too. Releases 1.0 and 1.1 were last signed off as a
   whole in the clean checkout of `08a1166`; the clean checkout of `f5e6f8a` rebuilt their final DEFs byte for byte
   and did not sign them off again.
