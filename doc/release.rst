@@ -271,7 +271,9 @@ tie nets and wired in on M1 to M5 and V1 to V4, and no layer from V5 up changes.
 "Release 1.2 metal ECO", describes the logic, the wiring and the spares left. The layout is run ``metal-1`` of
 *Release 1.2 metal ECO runs* (final DEF SHA-256 f82e0ccf...). In a clean checkout of commit f5e6f8a, ``make
 signoff-1.2 SIGNOFF_FLAGS=--record`` rebuilt releases 1.0, 1.1 and 1.2 from an empty build folder, with the same
-final DEF, and signed release 1.2 off (run ``metal-1b``).
+final DEF, and signed release 1.2 off (run ``metal-1b``). In the same checkout ``make signoff-1.1`` and ``make
+signoff-1.0`` passed again on the rebuilt layouts of releases 1.1 and 1.0, own checks included (runs ``eco-5c`` and
+``route-14c``).
 
 .. list-table::
    :header-rows: 1

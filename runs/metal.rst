@@ -214,5 +214,24 @@ The figures equal those of ``metal-1``. The same target then ran, all passing, i
 In the same checkout ``make views`` and ``make eco-views``, with the scripts of this release, rebuilt every
 committed view of releases 1.0 and 1.1 byte for byte.
 
+The same checkout then ran ``make signoff-1.1`` and ``make signoff-1.0`` on the rebuilt layouts of releases 1.1 and
+1.0, with their own configurations and without ``--record``, so that the record check compared their figures with
+``runs/signoff.csv``::
+
+    PASS  frozen       7 of 7 items passed, 131 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS itc-eco: 31 passed; not applicable: antenna, levels, faults
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 16 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS itc: 31 passed; not applicable: frozen, antenna, levels
+
+Every check that each target runs after its sign-off passed too: for release 1.1 the constraint views, the patch
+check on fresh start states, the equivalence checker, the twelve bench runs and the own checks, and for release 1.0
+the constraint views, the bench and the own checks with their planted faults. The runs are ``eco-5c`` (51 minutes)
+and ``route-14c`` (48 minutes).
+
 Commit bdca633 moved the router's own commands and options of the routing and check scripts into one file under
 ``tools/``. The rebuild after it gave the same routed DEF and the same final DEF (SHA-256 f82e0ccf...) and netlist.

@@ -46,3 +46,5 @@ route-14b,2026-12-21,08a1166,clean-checkout rebuild on a new machine; final DEF 
 eco-5b,2026-12-21,08a1166,clean-checkout rebuild on a new machine; final DEF byte-identical to eco-5; whole sign-off of signoff/itc_eco.toml passed with record; every own check passed,8.9,0.0,10.1,,0,,56.6
 metal-1,2026-12-21,c3289d3,release 1.2 metal ECO routed: 11 spares rewired; 31 nets rerouted on M1 to M5; flow report figures; whole sign-off (setup +30.5 ps and hold +8.9 ps) passed every check but record,8.5,0.0,8.7,,0,9334.4,56.6
 metal-1b,2026-12-21,f5e6f8a,clean-checkout rebuild of releases 1.0 to 1.2; final DEF byte-identical to metal-1; whole sign-off of signoff/itc_metal.toml passed with record; every own check passed,8.5,0.0,8.7,,0,9334.4,56.6
+eco-5c,2026-12-21,f5e6f8a,clean-checkout rebuild with the release 1.2 scripts; final DEF byte-identical to eco-5; whole sign-off of signoff/itc_eco.toml passed with the record compared; every own check passed,8.9,0.0,10.1,,0,,56.6
+route-14c,2026-12-21,f5e6f8a,clean-checkout rebuild with the release 1.2 scripts; final DEF byte-identical to route-14; whole sign-off of signoff/itc.toml passed with the record compared; every own check passed,15.3,0.0,8.7,38,0,9277.0,56.0

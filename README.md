@@ -17,7 +17,10 @@ committed views compared with the rebuilt ones and the own checks' planted fault
 layout. `signoff run signoff/itc.toml --release` then passed on the same build. On a new machine, a clean checkout
 of commit `08a1166` rebuilt both layouts byte for byte from an empty build folder, and `make signoff
 SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS itc` (run `route-14b`) and `SIGNOFF PASS itc-eco` (run `eco-5b`), with
-every own check passing on both layouts. Releases 1.1 and 1.2 are described in their sections below.
+every own check passing on both layouts. A clean checkout of commit `f5e6f8a` rebuilt all three layouts byte for
+byte and ran `make signoff-1.2 SIGNOFF_FLAGS=--record`, `make signoff-1.1` and `make signoff-1.0`: `SIGNOFF PASS`
+for `itc-metal` (run `metal-1b`), `itc-eco` (`eco-5c`) and `itc` (`route-14c`), with every own check passing and
+the record of 1.0 and 1.1 compared. Releases 1.1 and 1.2 are described in their sections below.
 `signoff/pending` is empty. `doc/release.rst` is the release note of all three.
 
 RTL freeze is declared at commit `84d746d`: from then on an RTL change needs a reason from a report, a review
@@ -213,9 +216,7 @@ Still open for release 1.2:
   `detailed_route -check_only`, an option of the layout tool that OpenROAD lacks, outside `tools/`. They are left
   as they are, because each rebuilds its release's database; the release 1.2 scripts take such calls from
   `tools/metal_route.tcl`.
-- The limits of releases 1.0 and 1.1 above hold for release 1.2 too. Releases 1.0 and 1.1 were last signed off as a
-  whole in the clean checkout of `08a1166`; the clean checkout of `f5e6f8a` rebuilt their final DEFs byte for byte
-  and did not sign them off again.
+- The limits of releases 1.0 and 1.1 above hold for release 1.2 too.
 
 ## Building
 
