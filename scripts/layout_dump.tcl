@@ -40,21 +40,29 @@ foreach net [$block getNets] {
     puts $out "net [$net getName] $type [join $pins { }]"
 }
 
-# Write the wires of the clock nets
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-        continue
-    }
+# Write a net's wires, leaving out vias, as lines of one kind
+proc write_wires {out kind net} {
+    set shape [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
     $shapes begin [$net getWire]
+    set count 0
     while {[$shapes next $shape]} {
         if {[$shape isVia]} {
             continue
         }
-        puts $out "wire [$net getName] [[$shape getTechLayer] getName]\
+        puts $out "$kind [$net getName] [[$shape getTechLayer] getName]\
             [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        incr count
     }
+    return $count
+}
+
+# Write the wires of the clock nets
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    write_wires $out wire $net
 }
 
 # List the ports
@@ -85,16 +93,7 @@ if {[info exists ::env(DUMP_WIRE_NETS)]} {
         if {[$net getWire] eq "NULL"} {
             continue
         }
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin [$net getWire]
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
-                continue
-            }
-            puts $out "route $name [[$shape getTechLayer] getName]\
-                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-            incr routes
-        }
+        incr routes [write_wires $out route $net]
     }
     puts "layout dump: $routes wires of [llength $names] listed nets"
 }

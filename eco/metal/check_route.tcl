@@ -7,13 +7,8 @@ file mkdir $reports
 source $::env(METAL_ROUTER_CALLS)
 
 # Read the technology and the spliced layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeregfile_32x46.lef
-read_def $routed_def
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout $platform $routed_def
 
 # Check rules, antennas, opens and routing
 set failures {}

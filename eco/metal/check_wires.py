@@ -7,6 +7,8 @@ import sys
 from collections import Counter
 from functools import lru_cache
 
+from changed_nets import read_changed_nets
+
 UPPER = "M6..M9, V5..V9"
 KEYWORDS = {"RECT", "TAPER", "VIRTUAL", "MASK", "STYLE", "N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
@@ -114,18 +116,6 @@ def element_layers(element, via_layers):
     return layers
 
 
-def read_list(path):
-    kinds = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split("#")[0].split()
-            if not words:
-                continue
-            if len(words) != 2 or words[1] not in ("reroute", "branch"):
-                raise SystemExit(f"check-wires: FAIL: {path}:{number}: expected 'NET reroute' or 'NET branch'")
-            kinds[words[0]] = words[1]
-    return kinds
-
 
 def layer_text(layers):
     return " ".join(sorted(layers, key=layer_rank)) or "none"
@@ -143,7 +133,7 @@ def main():
 
     failures = []
     try:
-        kinds = read_list(arguments.list)
+        kinds = read_changed_nets(arguments.list, "check-wires")
         layouts = {}
         for role in ("start", "edited", "routed"):
             layouts[role] = Def(getattr(arguments, role))

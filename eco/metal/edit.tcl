@@ -6,13 +6,8 @@ set platform $::env(PLATFORM_DIR)
 file mkdir $out_dir
 
 # Read the layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeregfile_32x46.lef
-read_def $start_def
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout $platform $start_def
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "edit: read $start_def"

@@ -93,7 +93,7 @@ METAL_EDIT = $(METAL_DIR)/edit
 metal-edit: $(METAL_EDIT)/edited.def
 
 $(STAMPS)/metal_edit.hash: FORCE
-	$(call stamp,eco/metal/start.sha256 eco/metal/edit.tcl)
+	$(call stamp,eco/metal/start.sha256 eco/metal/edit.tcl eco/metal/read_layout.tcl)
 
 $(METAL_EDIT)/edited.def: $(STAMPS)/metal_edit.hash
 	$(MAKE) --no-print-directory metal-start

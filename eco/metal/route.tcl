@@ -14,13 +14,8 @@ proc metal_fail {text} {
 }
 
 # Read the technology and the edited layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeregfile_32x46.lef
-read_def $edited_def
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout $platform $edited_def
 set block [ord::get_db_block]
 set start_insts [llength [$block getInsts]]
 

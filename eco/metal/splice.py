@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from changed_nets import read_changed_nets
+
 
 def progress(text):
     print(f"splice: {text}", flush=True)
@@ -81,18 +83,6 @@ def split_statement(text):
     return body[:match.start()], wiring
 
 
-def read_list(path):
-    kinds = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split("#")[0].split()
-            if not words:
-                continue
-            if len(words) != 2 or words[1] not in ("reroute", "branch"):
-                fail(f"{path}:{number}: expected 'NET reroute' or 'NET branch'")
-            kinds[words[0]] = words[1]
-    return kinds
-
 
 def main():
     parser = argparse.ArgumentParser(description="Splice the wiring of the changed nets into the edited DEF")
@@ -104,7 +94,7 @@ def main():
 
     edited = Def(arguments.edited)
     scratch = Def(arguments.scratch)
-    kinds = read_list(arguments.list)
+    kinds = read_changed_nets(arguments.list, "splice")
     progress(f"{len(kinds)} changed nets, {len(edited.nets)} nets in {arguments.edited}")
 
     # Check that the router left every other net as it was
