@@ -234,4 +234,6 @@ the constraint views, the bench and the own checks with their planted faults. Th
 and ``route-14c`` (48 minutes).
 
 Commit bdca633 moved the router's own commands and options of the routing and check scripts into one file under
-``tools/``. The rebuild after it gave the same routed DEF and the same final DEF (SHA-256 f82e0ccf...) and netlist.
+``tools/``, and commit f13b496 made the release 1.2 scripts share their layout reading and their reading of the list
+of changed nets. The rebuild after each gave the same routed DEF and the same final DEF (SHA-256 f82e0ccf...) and
+netlist.
