@@ -487,3 +487,160 @@ AOI22x1, 30 OAI22x1, 59 AO22x1 and 29 DFFHQNx1. The change took its 11 spares fr
 spare within about 20 um of the drop record. A fix that adds state is limited by the DFFHQNx1, which has no scan pin,
 so each new flop also takes an AO22x1 and an inverter, and its chain grows by one. A change of a clock gate or of
 a memory's timing is out of reach of the spares.
+
+Release 2.0, the 1 GHz grade
+----------------------------
+
+Release 2.0 is release 1.2's function, with the same ports, registers and cycle-by-cycle behaviour (``ID`` stays
+0x49544312), implemented anew for ``clk`` at 1.000 ns at SS with the same derates, uncertainty and port budgets.
+It takes release 1.2's place in the chip: the outline, the signal pins in their places and on their layers, and
+the M8 and M9 straps (the M9 straps are the block's power pins) stay. The RTL, placement, clock tree and routing
+are new. The sign-off configuration ``signoff/itc_g1000.toml`` holds these under [frozen] against release 1.2's
+final DEF.
+
+Budgets at 1,000 ps
+~~~~~~~~~~~~~~~~~~~
+
+The neighbours give their budgets in ps, so every interface keeps less of the cycle than at 850 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget outside the block (ps)
+     - left inside the block at 1,000 ps (ps)
+     - at 1,176 ps (ps)
+   * - ingress (``in_*``)
+     - 530
+     - 470
+     - 646
+   * - command port (``cmd_*``), AXI4 (``axi_*``)
+     - 470
+     - 530
+     - 706
+   * - redistributor output (``out_*``)
+     - 640
+     - 360
+     - 536
+   * - register port (``mgmt_*``, on ``clk_mgmt``)
+     - 5,000
+     - 5,000
+     - 5,000
+
+Resets and scan ports keep half the period (500 ps), and the register port's crossing keeps its bound of one core
+period (1,000 ps), as in release 1.x. The setup uncertainty of 35 ps and the 5% derates stay, so a register path
+has 965 ps less its setup time.
+
+Path classes
+~~~~~~~~~~~~
+
+The timing study (run records, "Timing study of the 1 GHz grade") timed the release 1.2 RTL at 1,000 ps. Placed
+with ideal clocks, only ``out_ready`` into the egress queue failed (36 endpoints, -54.9 ps). Release 1.2's routed
+layout had 1,909 endpoints under 176 ps of slack, in every class. The register-to-register classes (bank read,
+correct and compare, miss engine, command engine) already meet 1,000 ps at placement, so repair and thresholds
+close them. The port classes lost their time to wires from the south centre to their pins, so the floorplan moves
+their registers to the edges. The event counters (30 levels) and the late port inputs keep their depth wherever they
+stand, so the RTL changes them.
+
+RTL changes
+~~~~~~~~~~~
+
+The release 2.0 RTL is the release 1.2 RTL with one patch, ``g1000/rtl.patch``. No pipeline stage is added, no
+lock-copy read, set read, miss-buffer search or set write moves, and no multicycle or false path is added, so the
+pipeline model, the command wait and the miss entry's keep window are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - synthesis at 1,000 ps, before and after
+   * - event counters (``itc_regs.v``)
+     - The events reach only the low three bits. The high word's increment, its all-ones flag and the written
+       word are computed from the register and the write alone, and the low carry selects in the last gate.
+     - 24 to 12 cells from the event flops, -39 to +103 ps
+   * - egress (``itc_egress.v``)
+     - Each next state of the queue and output register is built for a free and for a stalled output, and
+       ``out_ready`` selects last.
+     - -148 to +60 ps
+   * - ingress (``itc_ingress.v``)
+     - The queue count, ``in_ready`` and the epoch counts are built for ``in_valid`` high and low, and
+       ``in_valid`` selects last.
+     - -185 to +151 ps
+   * - miss engine (``itc_miss.v``, ``itc_miss_slot.v``)
+     - The read stage and address register are built for ``axi_arready`` high and low, the write handshake is
+       split into the part that the registers decide and the part that ``axi_awready`` and ``axi_wready`` complete,
+       and a slot's issue selects last.
+     - ``axi_arready`` -160 to +42 ps
+
+The synthesized netlist has 54,386 cells, 238 fewer than release 1.2's at 1,000 ps. The locked release 1.2
+testbench passes every run at ``+period_ns=1.0``.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the macro rows and the power grid are release 1.2's. The signal pins are drawn at the floorplan from
+release 1.2's final DEF (``g1000/pins.tcl``) and fixed, so that the flow's pin placement leaves them. During global
+placement the port-facing registers are held in 8 um strips at their own edges (``g1000/place_start.tcl``), and
+the placer pulls the logic between them and their pins along:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - registers
+   * - west, the central band
+     - ingress (``u_ingress``), command register and command handshake (``u_cmd.command*``, ``u_cmd.cmd_*``)
+   * - east, the central band
+     - output register and queue (``u_egress.out_*``, ``u_egress.queue_*``, ``u_egress.leave_output*``)
+   * - north, between the PLRU macros
+     - AXI4 channel registers of the miss engine (``u_miss.axi_*``, read response, write response, held addresses,
+       write data)
+   * - south, between the PLRU macros
+     - the register port's held words, read data and handshake (``u_regs.held_*``, ``u_regs.mgmt_*``)
+
+The placer keeps other cells out of a region, so the strips are narrow, and they are released after global
+placement. The long wires then fall between registers: the egress sits at the east edge with its collection table,
+and the ingress and command register at the west edge. At the floorplan the standard cells, scan flops and taps
+take 8,761 um2, 54.9% of the core, under the 9,170 um2 that the floorplan check's 56% leaves.
+
+Scan shift and the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode both clocks come from one source, and the core's tree is about 180 ps later than the management
+clock's, so the held words of the register port miss hold into the core registers. Release 1.x mended that with
+delay cells at the core registers' D pins, which at 1 GHz lie on the counters' setup paths. After the tree,
+``g1000/post_cts.tcl`` puts the delay cells on the held words' own branches instead, until each path has 30 ps of
+hold slack at the slow and fast corners. Those branches reach the core only through the crossing's one-period bound.
+
+Spares
+~~~~~~
+
+After global placement ``g1000/spares.tcl`` spreads about 1% of the logic cells as spares over 20 um bins, in
+proportion to the logic area, as release 1.1 did: 601 spares with 61 tie cells. The 30 spare flops are scan flops
+(SDFHx1) with D, SI and SE tied low, so that a flop added in metal joins a chain through its own scan pins.
+
+Thresholds
+~~~~~~~~~~
+
+Synthesis maps to RVT first, and repair may take LVT and SLVT. After routing, cells move back up to the highest
+threshold that keeps 15 ps of setup slack. The final netlist of run g1000-7 has 60,304 RVT, 3,423 LVT and 1,107
+SLVT cells (1.7% SLVT).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built with release 1.x's settings and buffers. On run g1000-7 it has 299.1 ps of insertion at SS and
+165.6 ps at FF, with early and late skew of 55.4 and 69.1 ps at SS and 33.2 and 40.4 ps at FF. The mean arrival at
+the registers, from which the port budgets count, is 240.8 ps at SS and 136.0 ps at FF, against 241.2 and 137.6 ps
+in release 1.2, so the chip keeps its balance within 2 ps.
+
+The macro clock lead stays planned at 30 to 40 ps at SS: the SRAM outputs into the ECC registers need the macros
+clocked ahead of their flops, and the lead is small against the 1,000 ps period. It is 32.7 to 39.2 ps per bank
+at SS and 16.5 to 23.5 ps at FF, where it shrinks with the buffer delays, as in release 1.2. Hold from the SRAM
+outputs into the ECC registers passes under OCV at every corner.
+
+The latest late arrival less the earliest early one is 98.8 ps at SS (1.2: 99.9 ps), a tenth of the period. Most
+of it is the late skew, and the rest is the 5% derates over the whole insertion, which the timing checks credit on
+the shared path. The new tree does nothing to shrink it: the same builder and settings give the same spread, and
+the sign-off's slack with common-path credit is the measure that counts.

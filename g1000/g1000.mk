@@ -205,3 +205,52 @@ $(STAMPS)/g1000_final.hash: $(G1000_REPORTS)/5_eco.rpt FORCE
 
 $(G1000_RESULTS)/6_final.gds: $(STAMPS)/g1000_final.hash
 	$(G1000_FLOW) do-finish do-gds
+
+# Pictures of release 2.0, drawn on request: the layout, and the placement by unit
+.PHONY: g1000-pictures
+
+g1000-pictures: doc/g1000_layout.png doc/g1000_placement.png
+
+$(PICTURE_DIR)/g1000_final.txt: $(G1000_RESULTS)/6_final.gds scripts/layout_dump.tcl
+	@mkdir -p $(PICTURE_DIR)
+	DUMP_ODB=$(G1000_RESULTS)/6_final.odb DUMP_FILE=$@.new $(LAYOUT_EXE) -exit -no_splash -threads 1 scripts/layout_dump.tcl \
+		> $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	@grep "dump:" $@.log
+	mv $@.new $@
+
+doc/g1000_placement.png: $(PICTURE_DIR)/g1000_final.txt scripts/pictures.py
+	$(PICTURE_PYTHON) scripts/pictures.py placement $< $@ "g1000/6_final.odb, $(PICTURE_RUN)"
+
+doc/g1000_layout.png: $(G1000_RESULTS)/6_final.gds scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(G1000_RESULTS)/6_final.def IMAGE_PNG=$@ openroad -gui -exit -no_splash -threads 1 \
+		scripts/layout_image.tcl
+
+# Outline, signal pins and power pins of the 2.0 LEF against 1.2's, and the port arcs of both Liberty views
+.PHONY: g1000-compare-views g1000-compare-cases
+
+g1000-compare-views:
+	python3 g1000/compare_views.py --old views/1.2 --new $(VIEWS_BUILD)/2.0 --out $(VIEWS_BUILD)/2.0/compare.rst
+
+# Refuse a copy of the 1.2 views whose first M9 strap moved by 20 nm
+g1000-compare-cases:
+	@rm -rf $(G1000_DIR)/compare_case
+	@mkdir -p $(G1000_DIR)/compare_case
+	@cp views/1.2/itc.lef views/1.2/itc_ss.lib views/1.2/itc_tt.lib views/1.2/itc_ff.lib $(G1000_DIR)/compare_case/
+	@sed -i '0,/RECT  244.48 /s//RECT  244.50 /' $(G1000_DIR)/compare_case/itc.lef
+	@if python3 g1000/compare_views.py --old views/1.2 --new $(G1000_DIR)/compare_case \
+		--out $(G1000_DIR)/compare_case/compare.rst > $(G1000_DIR)/compare_case/compare.log 2>&1; then \
+		echo "g1000-compare-cases: a moved power strap passed: FAIL"; exit 1; fi
+	@grep "pin VDD differs: FAIL" $(G1000_DIR)/compare_case/compare.log | sed 's/^/g1000-compare-cases: refused as planted: /'
+
+# Mean clock arrival at the registers of releases 1.2 and 2.0, from which the port budgets count
+.PHONY: g1000-mean-arrival
+
+g1000-mean-arrival:
+	@for corner in ss ff; do \
+		ARRIVAL_NAME=1.2 ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(METAL_RESULTS)/6_final.def ARRIVAL_SPEF=$(METAL_RESULTS)/6_final.spef \
+			ARRIVAL_SDC=$(FUNC_SDC) $(OPENROAD) g1000/mean_arrival.tcl 2>&1 | grep '^mean_arrival:' \
+			|| { echo "g1000-mean-arrival: no figure for 1.2 at $$corner: FAIL"; exit 1; }; \
+		ARRIVAL_NAME=2.0 ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(G1000_RESULTS)/6_final.def ARRIVAL_SPEF=$(G1000_RESULTS)/6_final.spef \
+			ARRIVAL_SDC=$(G1000_FUNC_SDC) $(OPENROAD) g1000/mean_arrival.tcl 2>&1 | grep '^mean_arrival:' \
+			|| { echo "g1000-mean-arrival: no figure for 2.0 at $$corner: FAIL"; exit 1; }; \
+	done
