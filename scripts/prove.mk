@@ -19,7 +19,15 @@ PROVE_106 = tests/mutants/cmd_bank_reset.sv 4 12
 PROVE_PATCH_103 ?= tests/mutants/103.patch
 PROVE_PATCH_106 ?= tests/mutants/106.patch
 
-.PHONY: prove-mutants
+# Mutants of later releases, each proved on the sources of every release that holds its line. They are not part of
+# prove-mutants, which reads the release 1.0 RTL.
+PROVE_RELEASES ?= 1.2 2.0
+PROVE_RTL_1.2 = $(METAL_SRC)/rtl
+PROVE_RTL_2.0 = $(G1000_SRC)/rtl
+PROVE_OVERFLOW_RESET = tests/mutants/drop_overflow_reset.sv 1 6
+PROVE_PATCH_OVERFLOW_RESET ?= tests/mutants/overflow_reset.patch
+
+.PHONY: prove-mutants prove-overflow-reset
 
 # Prove the block properties that the mutant proofs assume, then every listed mutant equal to the RTL at the ports
 # of its module, going on past a failure
@@ -36,3 +44,12 @@ prove-mutants:
 	if [ $$status -ne 0 ]; then echo "prove-mutants: not every proof passed"; exit 1; fi; \
 	echo "prove-mutants: $(words $(PROVE_BLOCK) $(PROVE_INVARIANT)) block properties and" \
 		"$(words $(PROVE_MUTANTS)) mutants proved"
+
+# Prove the DROP_CAUSE overflow flop without its reset equal to the RTL at the ports of itc_regs
+prove-overflow-reset: metal-src g1000-src
+	@status=0; \
+	$(foreach release,$(PROVE_RELEASES),PROVE_RTL_DIR=$(PROVE_RTL_$(release)) scripts/prove_mutant.sh \
+		overflow_reset_$(release) $(PROVE_PATCH_OVERFLOW_RESET) $(PROVE_OVERFLOW_RESET) $(PROVE_SECONDS) \
+		$(PROVE_DIR)/overflow_reset_$(release) || status=1;) \
+	if [ $$status -ne 0 ]; then echo "prove-overflow-reset: not every release passed"; exit 1; fi; \
+	echo "prove-overflow-reset: proved on releases $(PROVE_RELEASES)"

@@ -15,6 +15,9 @@ seconds=$6
 dir=$7
 top=$(basename "$harness" .sv)
 
+# Read the RTL from PROVE_RTL_DIR, for example the sources of a later release
+rtl_dir=${PROVE_RTL_DIR:-rtl}
+
 fail() {
     echo "prove: $name: $1: FAIL"
     exit 1
@@ -25,6 +28,9 @@ for file in "$patch_file" "$harness"; do
     [ -r "$file" ] || fail "cannot read $file"
 done
 target=$(sed -n 's#^+++ b/\([^[:space:]]*\).*#\1#p' "$patch_file" | head -n 1)
+case $target in
+    rtl/*) target=$rtl_dir/${target#rtl/} ;;
+esac
 [ -n "$target" ] && [ -r "$target" ] || fail "the patch names no RTL file that exists"
 module=$(basename "$target" .v)
 
@@ -44,7 +50,7 @@ grep -q "^module ${module}_mutant\b" "$mutant" || fail "no module $module in $ta
 echo "prove: $name: $target patched by $patch_file, harness $top"
 
 # Write the job, leaving out each model that the harness replaces
-sources=$(ls rtl/*.v)
+sources=$(ls "$rtl_dir"/*.v)
 for model in tb/macros/*.v tb/cells/*.v; do
     grep -q "^module $(basename "$model" .v)\b" "$harness" || sources="$sources $model"
 done
