@@ -264,6 +264,77 @@ release 1.2 answers them. The run ``metal-1`` is recorded in *Release 1.2 metal 
        nets. Release 1.2 changes no clock net but the new sink's leaf, and only by a branch.
      - *Release 1.2 metal ECO runs*, "Bank 0 clock lead"; clock report of run ``metal-1``
 
+Release 2.0, the 1 GHz grade
+----------------------------
+
+The plan of the 1 GHz grade (design plan, section "Release 2.0, the 1 GHz grade") was reviewed in the same way, and
+its findings are G1 to G5. Q1 to Q3 are faults of release 1.2 that the review of that release found. The runs
+``g1000-1`` to ``g1000-7`` are recorded in *Release 2.0 layout runs* (``runs/g1000.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The port budgets count from the block's own mean clock arrival, so a new tree 40 ps shorter at SS shifts
+       40 ps of the ingress, command and AXI4 neighbours' time into the block, and the outputs move 20 ps earlier
+       at FF against minimum budgets of 0, unseen by the block's sign-off.
+     - high
+     - The chip balances its clock to the 2.0 insertion, which the integration notes give beside 1.2's with the
+       differences of the Liberty port arcs. The 2.0 mean arrival is within 2 ps of 1.2's at SS and FF.
+     - ``make g1000-mean-arrival`` and ``make g1000-compare-views``, run ``g1000-7``
+   * - G2
+     - The block's power pins are its M9 straps, which the chip's grid lands on, and the frozen ``pins`` item
+       skips supply ports.
+     - high
+     - M8, V8, M9 and V9 are kept under [frozen] layers, and the LEF comparison checks the supply pins' shapes.
+     - frozen ``layers``; ``make g1000-compare-views``, planted case ``make g1000-compare-cases``
+   * - G3
+     - The outline and 54 +-2% at the floorplan cap standard cells, scan and taps at about 9,170 um2, and a
+       synthesis recipe that costs 23% more area fails it.
+     - medium
+     - The synthesis settings stay those of release 1.0, and every change was judged against the cap. Release
+       2.0 takes 8,761 um2 (54.9%) at the floorplan.
+     - timing study; floorplan check of run ``g1000-7``
+   * - G4
+     - Moving the hit decision and the miss search from stage C to E keeps 7 cycles at the ports, so the locked
+       bench passes, but a lookup that read the set one cycle before a fill's write then reaches the search after
+       the entry is freed and starts a second fill.
+     - high
+     - No stage moves. The RTL changes are next-state selects and the counters' carry, so the pipeline model, the
+       command wait and the miss entry's keep window stand.
+     - ``make model`` unchanged; the locked bench at 1 ns
+   * - G5
+     - A locked pending row ``*`` also lets rows for the 1.x releases stand, and a 1.x sign-off target that checks
+       only the exit status passes on SIGNOFF OPEN.
+     - high
+     - The locked row is ``itc-g1000:*``, and every sign-off target fails on any verdict but SIGNOFF PASS.
+     - ``make signoff-verdict-cases`` (planted SIGNOFF OPEN and SIGNOFF FAIL logs)
+   * - Q1
+     - The mutant that removes the overflow flop's reset survives, and the reset was called invisible at the
+       ports without proof.
+     - medium
+     - Proved: the read is masked by the record's valid bit, and while the record is invalid the flop's next state
+       is 0. Two copies of the register file, one without the reset, give equal outputs from any equal state.
+     - ``make prove-overflow-reset``, releases 1.2 and 2.0 (induction at depth 1, three covers reached)
+   * - Q2
+     - The 1.2 routing let the router use M2 to M7 and refused M6 and M7 only afterwards, in the wire check.
+     - low
+     - A later metal fix gives the router only the layers that its plan allows. Release 2.0 is a base-layer
+       release, whose routing uses M2 to M7 as the specification allows.
+     - none for release 2.0; recorded for the next metal fix
+   * - Q3
+     - The 1.2 sign-off lists no planted faults of its own, while the own checks have planted cases behind make
+       targets.
+     - low
+     - The 2.0 configuration lists its own [[fault]] entries for the own checks' planted cases.
+     - ``faults`` check of the 2.0 sign-off
+
 Mutants without a test
 ----------------------
 

@@ -462,8 +462,10 @@ including the counter behaviour of the section above.
      - reads 0
      - overflow
 
-Bits 7:0 of ``ID`` hold the revision, which is 0x01 in releases 1.0 and 1.1 and 0x12 from release 1.2 on. Bits
-31:8 are unchanged, so you can tell the release from the low byte alone.
+Bits 7:0 of ``ID`` hold the revision of the function, which is 0x01 in releases 1.0 and 1.1 and 0x12 from release
+1.2 on. Bits 31:8 are unchanged, so the low byte alone tells you which function the block has. Release 2.0, the
+1 GHz grade, has release 1.2's function and reads 0x12 as well. ``ID`` therefore does not tell it from release
+1.2, and the grade is known from the part, not from the register.
 
 ``FAULTS`` now also counts drops of cause 3, in which the table read got an AXI response other than OKAY or had
 ``axi_rlast`` low. Like ``DROPPED``, it counts every interrupt that was waiting for the failed read, while

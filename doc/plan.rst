@@ -528,8 +528,11 @@ The neighbours give their budgets in ps, so every interface keeps less of the cy
      - 5,000
 
 Resets and scan ports keep half the period (500 ps), and the register port's crossing keeps its bound of one core
-period (1,000 ps), as in release 1.x. The setup uncertainty of 35 ps and the 5% derates stay, so a register path
-has 965 ps less its setup time.
+period (1,000 ps), as in release 1.x. The setup uncertainty of 35 ps and the 5% derates stay. A register path
+therefore has 965 ps less its setup time and the clock skew between its ends, and its data and the late clock are
+derated by 5%, so a path of about 20 ps setup with no skew holds at most (965 - 20) / 1.05 = 900 ps of nominal
+delay. Between far branches of the tree the early-to-late spread (below) comes off as well, less the credit for
+the shared part of the tree.
 
 Path classes
 ~~~~~~~~~~~~

@@ -48,3 +48,12 @@ metal-1,2026-12-21,c3289d3,release 1.2 metal ECO routed: 11 spares rewired; 31 n
 metal-1b,2026-12-21,f5e6f8a,clean-checkout rebuild of releases 1.0 to 1.2; final DEF byte-identical to metal-1; whole sign-off of signoff/itc_metal.toml passed with record; every own check passed,8.5,0.0,8.7,,0,9334.4,56.6
 eco-5c,2026-12-21,f5e6f8a,clean-checkout rebuild with the release 1.2 scripts; final DEF byte-identical to eco-5; whole sign-off of signoff/itc_eco.toml passed with the record compared; every own check passed,8.9,0.0,10.1,,0,,56.6
 route-14c,2026-12-21,f5e6f8a,clean-checkout rebuild with the release 1.2 scripts; final DEF byte-identical to route-14; whole sign-off of signoff/itc.toml passed with the record compared; every own check passed,15.3,0.0,8.7,38,0,9277.0,56.0
+study-1,2026-12-22,cbe498c,global placement of the release 1.2 RTL at 1000 ps on the release 1.2 floorplan (placement estimate),-54.9,-1441.1,-0.3,,,9163.0,56.0
+study-2,2026-12-22,cbe498c,final DEF and GDS of study-1 (global route WNS; repair stage failed at -41.8 ps),14.1,0.0,10.1,,,9526.0,57.0
+g1000-1,2026-12-22,uncommitted,global placement with 30 um edge regions (pins moved by the flow),-13.5,-21.9,,,,,
+g1000-2,2026-12-22,uncommitted,final DEF (global route WNS; repair stage failed at -33.0 ps),13.5,0.0,10.1,,,9575.0,57.1
+g1000-3,2026-12-22,uncommitted,final DEF (global route WNS; repair stage failed at -35.5 ps; sign-off of the unrepaired layout hold -92.6 ps),15.3,0.0,10.1,,,,
+g1000-4,2026-12-22,uncommitted,routed (repair stage stopped at 231 endpoints under 10 ps),,,,,,,
+g1000-5,2026-12-22,uncommitted,final DEF and GDS with the release 2.0 RTL (repair stage setup +1.9 ps; pins moved),13.5,0.0,10.1,,,,
+g1000-6,2026-12-22,uncommitted,final DEF and GDS with the pins fixed (sign-off setup +25.9 ps and hold +7.0 ps),3.2,0.0,10.1,,0,,
+g1000-7,2026-12-22,1549f9f,final DEF and GDS with spares; whole sign-off (working build) setup +12.0 ps hold +6.1 ps,12.0,0.0,6.1,106,0,9534.3,57.0
