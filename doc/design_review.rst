@@ -268,7 +268,8 @@ Release 2.0, the 1 GHz grade
 ----------------------------
 
 The plan of the 1 GHz grade (design plan, section "Release 2.0, the 1 GHz grade") was reviewed in the same way, and
-its findings are G1 to G5. Q1 to Q3 are faults of release 1.2 that the review of that release found. The runs
+its findings are G1 to G5. A second reading of the written plan found V1 to V4. Q1 to Q3 are faults of release
+1.2 that the review of that release found. The runs
 ``g1000-1`` to ``g1000-7`` are recorded in *Release 2.0 layout runs* (``runs/g1000.rst``).
 
 .. list-table::
@@ -315,6 +316,35 @@ its findings are G1 to G5. Q1 to Q3 are faults of release 1.2 that the review of
      - high
      - The locked row is ``itc-g1000:*``, and every sign-off target fails on any verdict but SIGNOFF PASS.
      - ``make signoff-verdict-cases`` (planted SIGNOFF OPEN and SIGNOFF FAIL logs)
+   * - V1
+     - The requirement caps skew at 80 ps across flops and SRAM clock pins. The latest late arrival less the
+       earliest early one is 98.8 ps at SS, and common-path credit cannot bring it to 80 ps, since the earliest
+       sink's whole path is about 211 ps.
+     - medium
+     - None to the tree. As in release 1.x, the own clock report judges the early and the late arrivals each
+       (55.4 and 69.1 ps at SS) and reports the early-to-late spread, and the timing checks count the derates
+       with common-path credit. A reader who takes the mixed figure as the limit counts this as a miss, and it
+       stays listed as open.
+     - ``make clock-report`` on run ``g1000-7``; sign-off ``clocks``
+   * - V2
+     - Static IR drop scales with the access rate on a grid whose M8 and M9 cannot change, so a release 1.2 drop
+       over 2.55% would exceed 3% at 1 GHz, and the plan gave no figure.
+     - medium
+     - Measured with the memories' power scaled by 1000/850 (4.12 and 1.42 mW): VDD 2.35%, VSS 2.39%.
+     - sign-off ``ir``, run ``g1000-power1`` on the layout of ``g1000-7``
+   * - V3
+     - The starting utilization of 54.9% is not the requirement's 54%.
+     - low
+     - None. The outline is release 1.2's, sized at 54% for release 1.0, and the grade keeps it. The grade is held
+       to the floorplan check's 54 +-2%.
+     - floorplan check of run ``g1000-7``
+   * - V4
+     - The plan gave a register path 965 ps less its setup time, leaving out the derates on the data and the clock
+       spread between far branches, which together take up to about 140 ps.
+     - low
+     - The plan states the budget with its derates, and the run records give the propagated-clock slack of the
+       routed layout (setup +12.0 ps, hold +6.1 ps).
+     - whole sign-off of run ``g1000-7``
    * - Q1
      - The mutant that removes the overflow flop's reset survives, and the reset was called invisible at the
        ports without proof.
