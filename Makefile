@@ -30,6 +30,9 @@ ROUTE_INPUTS = flow/global_route_report.tcl flow/route_def.tcl
 ECO_INPUTS = flow/eco.tcl flow/vt_recover.tcl $(FUNC_SDC) $(SHIFT_SDC)
 FINAL_INPUTS = flow/final_timing.tcl
 
+# Rebuild every release, checking the final layouts of 1.0, 1.1 and 1.2 against their released sums
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
@@ -38,8 +41,10 @@ include tools/tools.mk
 include scripts/pictures.mk
 include eco/eco.mk
 include eco/metal/metal.mk
+include g1000/g1000.mk
+include g1000/signoff.mk
 
-.PHONY: views views-run check-view-sdc views-commit signoff signoff-1.0 synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE
+.PHONY: all views views-run check-view-sdc views-commit signoff signoff-1.0 synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE
 
 # Write a stage's input hash, touching it only when the content changed
 define stamp
@@ -47,6 +52,8 @@ define stamp
 	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
+
+all: g1000-final
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -177,6 +184,8 @@ ci:
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory g1000-src
+	signoff run signoff/itc_g1000.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-g1000
 
 # Hand-off views of a routed design, one timing session for each corner
 VIEWS_BUILD = build/views
@@ -224,12 +233,14 @@ views-commit: views eco-views metal-views
 	done
 
 # Every level from a clean checkout to GDS, then the sign-off command and the own checks, for release
-# 1.0, its functional ECO, release 1.1, and the metal-only ECO on that, release 1.2. Each whole sign-off needs about 30 GB at four jobs, and they run one
-# after the other. Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv. The own checks run even when the
-# sign-off fails, and the target fails if either does.
+# 1.0, its functional ECO, release 1.1, the metal-only ECO on that, release 1.2, and the 1 GHz grade, release
+# 2.0. Each whole sign-off needs about 30 GB at four jobs, and they run one after the other. Give
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv. The own checks run even when the sign-off fails, and the
+# target fails if either does.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_RELEASES ?= 1.0 1.1 1.2
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2 2.0
+SIGNOFF_LOGS = build/signoff/logs
 
 signoff:
 	@status=0; \
@@ -239,10 +250,28 @@ signoff:
 	exit $$status
 
 signoff-1.0: views
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run signoff/itc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/itc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/itc.log; \
+	$(call signoff_verdict,$(SIGNOFF_LOGS)/itc.log) || status=1; \
 	$(MAKE) --no-print-directory check-view-sdc VIEWS_FROM=$(RESULTS) VIEWS_DIR=$(VIEWS_BUILD)/1.0 || status=1; \
 	$(MAKE) --no-print-directory sim || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_PLACED_DEF=$(RESULTS)/6_final.def \
 		OWN_PLACED_NETLIST=$(RESULTS)/6_final.v OWN_ROUTE_DEF=$(RESULTS)/5_route.def || status=1; \
 	exit $$status
+
+# Take a sign-off log only when its last line, the verdict, is SIGNOFF PASS. SIGNOFF OPEN and SIGNOFF PARTIAL
+# exit 0, so the exit status alone would let them through.
+signoff_verdict = { tail -n 1 $(1) | grep -q '^SIGNOFF PASS' \
+	|| { echo "signoff verdict: $(1) ends in \"$$(tail -n 1 $(1))\", not SIGNOFF PASS"; false; }; }
+
+.PHONY: signoff-verdict-cases
+
+# Refuse the planted SIGNOFF OPEN and SIGNOFF FAIL logs, and take the SIGNOFF PASS one
+signoff-verdict-cases:
+	@for log in tests/cases/signoff_open.log tests/cases/signoff_fail.log; do \
+		if $(call signoff_verdict,$$log); then echo "signoff-verdict-cases: $$log taken: FAIL"; exit 1; fi; \
+	done
+	@$(call signoff_verdict,tests/cases/signoff_pass.log) \
+		|| { echo "signoff-verdict-cases: tests/cases/signoff_pass.log refused: FAIL"; exit 1; }
+	@echo "signoff-verdict-cases: OPEN and FAIL refused, PASS taken"

@@ -138,8 +138,10 @@ eco-power-idle-windows: $(ECO_RESULTS)/6_final.gds
 
 # Sign-off of release 1.1, its bench runs and the own checks on its layout
 signoff-1.1: eco-views
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run signoff/itc_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/itc_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/itc-eco.log; \
+	$(call signoff_verdict,$(SIGNOFF_LOGS)/itc-eco.log) || status=1; \
 	$(MAKE) --no-print-directory check-view-sdc VIEWS_FROM=$(ECO_RESULTS) VIEWS_DIR=$(VIEWS_BUILD)/1.1 || status=1; \
 	$(MAKE) --no-print-directory eco-verify || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence-run || status=1; \

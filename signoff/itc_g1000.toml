@@ -47,3 +47,39 @@ built = "build/views/2.0/clock_report_ss.txt"
 [[rebuilt]]
 committed = "views/2.0/clock_report_ff.txt"
 built = "build/views/2.0/clock_report_ff.txt"
+
+# own checks, each shown failing on its bad input from tests/cases
+[[fault]]
+name = "slvt_heavy"
+build = "cp tests/cases/slvt_heavy.v build/flow/results/asap7/itc/g1000/6_final.v"
+command = "tclsh scripts/check_slvt.tcl build/flow/results/asap7/itc/g1000/6_final.v"
+says = "3 of 4 standard cells are SLVT"
+needs = ["build/flow/results/asap7/itc/g1000/6_final.v"]
+
+[[fault]]
+name = "hold_heavy"
+build = "cp tests/cases/hold_heavy.def build/flow/results/asap7/itc/g1000/6_final.def"
+command = "make --no-print-directory check-hold-buffers OWN_HOLD_DEFS=build/flow/results/asap7/itc/g1000/6_final.def"
+says = "58.33% of standard-cell area, limit under 10%: FAIL"
+needs = ["build/flow/results/asap7/itc/g1000/6_final.def"]
+
+[[fault]]
+name = "macro_overlap"
+build = "cp tests/cases/macro_overlap.def build/flow/results/asap7/itc/g1000/3_3_place_gp.def"
+command = "CHECK_DEF=build/flow/results/asap7/itc/g1000/3_3_place_gp.def CHECK_MODE=func CHECK_ONLY=macros openroad -exit -no_splash -threads 2 scripts/check_place.tcl"
+says = "overlaps"
+needs = ["build/flow/results/asap7/itc/g1000/3_3_place_gp.def"]
+
+[[fault]]
+name = "supply_pin_open"
+build = "cp tests/cases/supply_pin_open.def build/flow/results/asap7/itc/g1000/3_3_place_gp.def"
+command = "CHECK_DEF=build/flow/results/asap7/itc/g1000/3_3_place_gp.def CHECK_MODE=func CHECK_ONLY=supplies openroad -exit -no_splash -threads 2 scripts/check_place.tcl"
+says = "1 supply pins off their net"
+needs = ["build/flow/results/asap7/itc/g1000/3_3_place_gp.def"]
+
+[[fault]]
+name = "pin_on_wrong_edge"
+build = "cp tests/cases/pin_on_wrong_edge.def build/flow/results/asap7/itc/g1000/3_3_place_gp.def"
+command = "CHECK_DEF=build/flow/results/asap7/itc/g1000/3_3_place_gp.def CHECK_STAGE=pins openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl"
+says = "{in_valid on east}: FAIL"
+needs = ["build/flow/results/asap7/itc/g1000/3_3_place_gp.def"]

@@ -191,8 +191,10 @@ metal-timing:
 # Sign-off of release 1.2, its bench runs and planted faults, and the own checks on its layout. The sign-off also
 # reads the 1.2 sources and their synthesis, which the metal stage does not need.
 signoff-1.2: metal-views $(METAL_SYNTH_NETLIST)
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run signoff/itc_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/itc_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/itc-metal.log; \
+	$(call signoff_verdict,$(SIGNOFF_LOGS)/itc-metal.log) || status=1; \
 	$(MAKE) --no-print-directory check-view-sdc VIEWS_FROM=$(METAL_RESULTS) VIEWS_DIR=$(VIEWS_BUILD)/1.2 || status=1; \
 	$(MAKE) --no-print-directory metal-equivalence || status=1; \
 	$(MAKE) --no-print-directory metal-sim || status=1; \
