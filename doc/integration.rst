@@ -7,14 +7,16 @@ quadrant next to its PCIe root ports. The ingress and command ports face west, t
 AXI4 master north, and the register port, clocks, resets and scan south. What the ports do is specified in
 *Bregenz-ITC interface*, and how the block is built is described in *Bregenz-ITC design plan*.
 
-Three releases are delivered. Release 1.0 is the layout of run ``route-14``, built from commit c466b43. Release 1.1
+Four releases are delivered. Release 1.0 is the layout of run ``route-14``, built from commit c466b43. Release 1.1
 makes the eight counters saturating and writable (*Bregenz-ITC interface*, section "Counters in release 1.1") by a
 functional ECO on that layout, run ``eco-5``. Release 1.2 changes ``ID``, ``FAULTS`` and ``DROP_CAUSE``
 (*Bregenz-ITC interface*, section "Release 1.2 changes") by a metal-only ECO on the 1.1 layout, run ``metal-1``.
 Both ECOs keep every start cell in its place, the pins, the outline and the clock tree, so what this page says of
-pins, clocks, resets, power and keep-outs holds for every release. The figures on this page come from run
-``route-14`` unless they are named as release 1.1 or 1.2 figures. The records are *Whole sign-off of c466b43
-(route-14)*, *Release 1.1 ECO runs* and *Release 1.2 metal ECO runs*.
+pins, clocks, resets, power and keep-outs holds for every 1.x release. Release 2.0 is the 1 GHz grade, which lays
+out release 1.2's function anew for ``clk`` at 1.000 ns on the same outline, signal pins and M8 and M9 straps (run
+``g1000-7``). Its section at the end of this page gives what changes for the chip. The figures on this page come
+from run ``route-14`` unless they are named as release 1.1, 1.2 or 2.0 figures. The records are *Whole sign-off of
+c466b43 (route-14)*, *Release 1.1 ECO runs*, *Release 1.2 metal ECO runs* and *Release 2.0 layout runs*.
 
 Hand-off views
 --------------
@@ -23,7 +25,7 @@ Hand-off views
 eco-views`` those of release 1.1 into ``build/views/1.1/`` and ``make metal-views`` those of release 1.2 into
 ``build/views/1.2/``. The abstract, the timing models, the constraints and the clock reports of each release are
 committed as copies in ``views/1.0/``, ``views/1.1/`` and ``views/1.2/``, and each sign-off configuration compares
-them with the rebuilt ones.
+them with the rebuilt ones. The views of release 2.0 are listed in its section.
 
 .. list-table::
    :header-rows: 1
@@ -554,3 +556,628 @@ Known limits
      - Mutant 13 of the 30 drawn, and mutants 103 and 106 of the 20 control mutants.
    * - The blocked state of a writeback slot is never reached by any run, since a command drains its set first.
      - Lines 60 to 86 of ``itc_miss_slot.v``.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz grade. It has release 1.2's function, ports, registers and cycle-by-cycle behaviour, and
+``ID`` reads 0x49544312 as in release 1.2, so your software cannot tell the two apart and the grade is known from
+the part. The block is laid out anew for ``clk`` at 1.000 ns at SS (run ``g1000-7``) and takes release 1.2's place
+in your floorplan unchanged. *Bregenz-ITC design plan*, section "Release 2.0, the 1 GHz grade", describes how.
+
+What stays
+~~~~~~~~~~
+
+The following are those of release 1.2, and the sections above hold for them:
+
+- the outline of 246.672 x 154.17 um and the keep-outs of the abstract;
+- every signal pin, in its place, on its layer and in its order;
+- the power pins on M9 and the M8 and M9 straps, at the same widths and pitch;
+- the function, the ``ID`` value, the register port with its 100 MHz clock and 5,000 ps budgets, and the resets
+  with their bring-up;
+- the scan interface: eight chains between the same pins, shifted at 10 ns with both clocks from one source, with
+  the lockup latch between the ``clk_mgmt`` and ``clk`` flops of chain 7.
+
+The sign-off of ``g1000-7`` (run ``g1000-full1``) found no change in the ports, pins, pin order, outline and the
+layers M8, V8, M9, V9 and Pad against the release 1.2 final DEF. ``make g1000-compare-views`` compares the 2.0
+abstract with the 1.2 one and reports the outline, the 862 signal pins and the 2 supply pins (90 shapes) all
+equal. The two abstracts in ``views/1.2/`` and ``views/2.0/`` are also identical byte for byte.
+
+What changes
+~~~~~~~~~~~~
+
+``clk`` runs at up to 1 GHz, so its functional period is 1.000 ns. The port budgets outside the block stay in ps
+as the Port budgets table gives them, so the block keeps less of the cycle. ``rst_n`` and the scan ports keep half
+the ``clk`` period, which is now 500 ps in and out. Shift mode is unchanged.
+
+The port budgets count from the mean clock arrival at the block's registers, so balance your clock tree to the 2.0
+figures below. ``make g1000-mean-arrival`` measured them on both routed layouts in the same way, and the table
+gives release 1.2's beside them. Compare the two releases in this table rather than with the Clocks table above,
+which the sign-off of ``route-14`` measured and which differs from release 1.2's figures here by up to 0.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional
+     - mean arrival, release 1.2, SS / FF
+     - mean arrival, release 2.0, SS / FF
+   * - ``clk``
+     - 1.000 ns (release 1.2: 1.176 ns)
+     - 241.2 / 137.6 ps
+     - 240.8 / 136.0 ps
+   * - ``clk_mgmt``
+     - 10 ns
+     - 65.7 / 37.4 ps
+     - 56.9 / 33.2 ps
+
+If your tree stays balanced to release 1.2, the 2.0 registers see ``clk`` 0.4 ps earlier at SS and 1.6 ps earlier
+at FF, and ``clk_mgmt`` 8.8 ps and 4.2 ps earlier. Count the difference against your input budgets and against the
+hold of the paths that the block's outputs start. The latest clock pin of ``clk`` is at 299.1 ps at SS and 165.6 ps
+at FF (release 1.2: 299.8 and 168.8 ps), and that of ``clk_mgmt`` at 63.2 ps and 36.6 ps.
+
+The scan chains were stitched again by location, so your test patterns must come from the 2.0 netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - contents
+     - length
+     - at ``scan_out``
+   * - 0 to 6
+     - ``clk`` flops
+     - 1,409 flops each
+     - the inverse of what entered
+   * - 7
+     - the ``clk_mgmt`` flops, the lockup latch, then ``clk`` flops
+     - 1,402 flops and the latch
+     - what entered
+
+The netlist holds 601 spare cells and 61 tie cells named ``spare_``, with their inputs tied low and no load. The
+30 spare flops among them are scan flops outside the chains.
+
+The block draws more from your grid. The sign-off configuration of the grade takes the memories at 4.12 mW for
+each ``fakeram_256x64`` and 1.42 mW for each ``fakeregfile_32x46``, the specification's estimates scaled by
+1000/850. With the workload run at 1 ns (run ``g1000-power1``) the block drew 105.6 mW at SS, 100.5 mW of it in the
+memories, and the static IR drop leaves your grid less than release 1.x did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop in the block
+     - limit
+     - left for the level above
+   * - ``VDD``
+     - 14.8 mV (2.35%)
+     - 18.9 mV (3%)
+     - 4.1 mV (0.65%)
+   * - ``VSS``
+     - 15.0 mV (2.39%)
+     - 18.9 mV (3%)
+     - 3.9 mV (0.61%)
+
+Timing models
+~~~~~~~~~~~~~
+
+The 2.0 timing models were written in the same way as those of release 1.x, and they leave out the same arcs.
+Single ports moved by up to 169 ps, so time the chip again with the 2.0 models. ``make g1000-compare-views``
+(``g1000/compare_views.py``) generates the table below from the Liberty views of both releases. Each row gives the
+range, over the interface's ports, of the arc's value at the smallest slew and load in ps, in release 1.2 and in
+release 2.0, and the largest change of one port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Interface
+     - Arc
+     - Release 1.2
+     - Release 2.0
+     - Largest change
+   * - SS
+     - AXI4 (clk)
+     - clock to output
+     - 359.0 to 461.7
+     - 354.4 to 528.0
+     - +159.4
+   * - SS
+     - AXI4 (clk)
+     - hold
+     - 51.8 to 107.8
+     - 49.7 to 107.9
+     - -36.2
+   * - SS
+     - AXI4 (clk)
+     - setup
+     - -46.3 to 355.4
+     - -38.4 to 194.0
+     - -168.6
+   * - SS
+     - command (clk)
+     - clock to output
+     - 394.5 to 449.9
+     - 354.7 to 385.3
+     - -64.6
+   * - SS
+     - command (clk)
+     - hold
+     - -30.0 to 190.5
+     - -15.0 to 101.0
+     - -118.1
+   * - SS
+     - command (clk)
+     - setup
+     - -140.2 to 258.0
+     - -56.2 to 210.3
+     - -135.1
+   * - SS
+     - ingress (clk)
+     - clock to output
+     - 444.6 to 444.6
+     - 417.9 to 417.9
+     - -26.7
+   * - SS
+     - ingress (clk)
+     - hold
+     - 62.4 to 139.9
+     - 55.7 to 96.0
+     - -71.3
+   * - SS
+     - ingress (clk)
+     - setup
+     - -56.9 to 289.7
+     - -36.8 to 128.1
+     - -161.6
+   * - SS
+     - redistributor (clk)
+     - clock to output
+     - 382.5 to 496.3
+     - 316.2 to 410.0
+     - -161.7
+   * - SS
+     - redistributor (clk)
+     - hold
+     - 122.5 to 122.5
+     - 90.6 to 90.6
+     - -31.9
+   * - SS
+     - redistributor (clk)
+     - setup
+     - 161.2 to 161.2
+     - 43.4 to 43.4
+     - -117.8
+   * - SS
+     - register port (clk_mgmt)
+     - clock to output
+     - 205.8 to 311.4
+     - 195.2 to 222.6
+     - -106.4
+   * - SS
+     - register port (clk_mgmt)
+     - hold
+     - -30.1 to -0.4
+     - -34.2 to -3.6
+     - +25.2
+   * - SS
+     - register port (clk_mgmt)
+     - setup
+     - 44.6 to 80.8
+     - 44.3 to 85.5
+     - +26.3
+   * - SS
+     - resets (clk)
+     - hold
+     - 101.8 to 101.8
+     - 102.9 to 102.9
+     - +1.1
+   * - SS
+     - resets (clk)
+     - setup
+     - -40.7 to -40.7
+     - -38.5 to -38.5
+     - +2.1
+   * - SS
+     - resets (clk_mgmt)
+     - hold
+     - -10.8 to -10.8
+     - -22.9 to -22.9
+     - -12.1
+   * - SS
+     - resets (clk_mgmt)
+     - setup
+     - 52.3 to 52.3
+     - 57.3 to 57.3
+     - +5.0
+   * - SS
+     - scan (clk)
+     - hold
+     - 72.4 to 142.5
+     - 56.2 to 123.8
+     - -38.5
+   * - SS
+     - scan (clk)
+     - setup
+     - -95.7 to -10.6
+     - -79.7 to 22.6
+     - +72.1
+   * - SS
+     - scan (clk_mgmt)
+     - hold
+     - 21.8 to 21.8
+     - 27.8 to 27.8
+     - +6.0
+   * - SS
+     - scan (clk_mgmt)
+     - setup
+     - 18.4 to 18.4
+     - 11.2 to 11.2
+     - -7.2
+   * - TT
+     - AXI4 (clk)
+     - clock to output
+     - 253.8 to 317.7
+     - 252.4 to 363.9
+     - +103.5
+   * - TT
+     - AXI4 (clk)
+     - hold
+     - 54.4 to 89.1
+     - 55.5 to 87.7
+     - +24.4
+   * - TT
+     - AXI4 (clk)
+     - setup
+     - -46.8 to 215.5
+     - -42.5 to 119.1
+     - -108.6
+   * - TT
+     - command (clk)
+     - clock to output
+     - 276.2 to 311.5
+     - 251.1 to 272.5
+     - -39.0
+   * - TT
+     - command (clk)
+     - hold
+     - -3.6 to 141.9
+     - 4.4 to 86.3
+     - -72.2
+   * - TT
+     - command (clk)
+     - setup
+     - -106.5 to 147.2
+     - -54.3 to 117.4
+     - -87.5
+   * - TT
+     - ingress (clk)
+     - clock to output
+     - 311.8 to 311.8
+     - 297.5 to 297.5
+     - -14.2
+   * - TT
+     - ingress (clk)
+     - hold
+     - 51.7 to 105.2
+     - 52.4 to 82.3
+     - -46.1
+   * - TT
+     - ingress (clk)
+     - setup
+     - -54.3 to 184.1
+     - -42.1 to 71.5
+     - -112.7
+   * - TT
+     - redistributor (clk)
+     - clock to output
+     - 268.8 to 346.1
+     - 228.3 to 293.8
+     - -102.5
+   * - TT
+     - redistributor (clk)
+     - hold
+     - 91.9 to 91.9
+     - 73.6 to 73.6
+     - -18.3
+   * - TT
+     - redistributor (clk)
+     - setup
+     - 93.7 to 93.7
+     - 19.3 to 19.3
+     - -74.3
+   * - TT
+     - register port (clk_mgmt)
+     - clock to output
+     - 139.7 to 209.1
+     - 132.6 to 149.8
+     - -70.5
+   * - TT
+     - register port (clk_mgmt)
+     - hold
+     - -13.3 to 6.1
+     - -16.3 to 3.6
+     - +16.0
+   * - TT
+     - register port (clk_mgmt)
+     - setup
+     - 23.1 to 48.2
+     - 24.9 to 51.5
+     - +17.0
+   * - TT
+     - resets (clk)
+     - hold
+     - 83.7 to 83.7
+     - 81.1 to 81.1
+     - -2.6
+   * - TT
+     - resets (clk)
+     - setup
+     - -47.1 to -47.1
+     - -45.3 to -45.3
+     - +1.8
+   * - TT
+     - resets (clk_mgmt)
+     - hold
+     - -3.1 to -3.1
+     - -8.6 to -8.6
+     - -5.5
+   * - TT
+     - resets (clk_mgmt)
+     - setup
+     - 28.3 to 28.3
+     - 32.8 to 32.8
+     - +4.6
+   * - TT
+     - scan (clk)
+     - hold
+     - 65.2 to 107.2
+     - 53.4 to 98.3
+     - -22.1
+   * - TT
+     - scan (clk)
+     - setup
+     - -73.4 to -23.8
+     - -65.2 to -6.9
+     - +35.8
+   * - TT
+     - scan (clk_mgmt)
+     - hold
+     - 19.6 to 19.6
+     - 24.0 to 24.0
+     - +4.4
+   * - TT
+     - scan (clk_mgmt)
+     - setup
+     - 8.2 to 8.2
+     - 4.3 to 4.3
+     - -3.9
+   * - FF
+     - AXI4 (clk)
+     - clock to output
+     - 195.8 to 237.2
+     - 195.4 to 272.5
+     - +71.9
+   * - FF
+     - AXI4 (clk)
+     - hold
+     - 56.3 to 78.7
+     - 58.7 to 78.8
+     - +18.3
+   * - FF
+     - AXI4 (clk)
+     - setup
+     - -45.8 to 146.4
+     - -45.6 to 80.4
+     - -75.0
+   * - FF
+     - command (clk)
+     - clock to output
+     - 210.3 to 234.3
+     - 192.1 to 209.0
+     - -25.3
+   * - FF
+     - command (clk)
+     - hold
+     - 9.1 to 111.7
+     - 16.5 to 74.4
+     - -47.2
+   * - FF
+     - command (clk)
+     - setup
+     - -86.5 to 88.2
+     - -50.0 to 67.1
+     - -70.4
+   * - FF
+     - ingress (clk)
+     - clock to output
+     - 235.7 to 235.7
+     - 230.3 to 230.3
+     - -5.4
+   * - FF
+     - ingress (clk)
+     - hold
+     - 45.0 to 88.0
+     - 55.0 to 72.7
+     - -31.1
+   * - FF
+     - ingress (clk)
+     - setup
+     - -50.5 to 128.4
+     - -41.3 to 44.8
+     - -83.6
+   * - FF
+     - redistributor (clk)
+     - clock to output
+     - 204.8 to 261.5
+     - 178.0 to 228.8
+     - -70.3
+   * - FF
+     - redistributor (clk)
+     - hold
+     - 77.8 to 77.8
+     - 62.5 to 62.5
+     - -15.2
+   * - FF
+     - redistributor (clk)
+     - setup
+     - 61.8 to 61.8
+     - 7.6 to 7.6
+     - -54.2
+   * - FF
+     - register port (clk_mgmt)
+     - clock to output
+     - 102.8 to 151.2
+     - 97.5 to 108.8
+     - -49.3
+   * - FF
+     - register port (clk_mgmt)
+     - hold
+     - -6.1 to 7.6
+     - -8.2 to 5.9
+     - +11.8
+   * - FF
+     - register port (clk_mgmt)
+     - setup
+     - 14.7 to 31.8
+     - 15.7 to 34.5
+     - +11.8
+   * - FF
+     - resets (clk)
+     - hold
+     - 73.9 to 73.9
+     - 70.6 to 70.6
+     - -3.2
+   * - FF
+     - resets (clk)
+     - setup
+     - -46.6 to -46.6
+     - -46.6 to -46.6
+     - -0.0
+   * - FF
+     - resets (clk_mgmt)
+     - hold
+     - 1.8 to 1.8
+     - -2.4 to -2.4
+     - -4.2
+   * - FF
+     - resets (clk_mgmt)
+     - setup
+     - 18.3 to 18.3
+     - 22.1 to 22.1
+     - +3.8
+   * - FF
+     - scan (clk)
+     - hold
+     - 62.6 to 90.0
+     - 54.4 to 85.2
+     - -14.3
+   * - FF
+     - scan (clk)
+     - setup
+     - -63.2 to -33.8
+     - -58.8 to -23.1
+     - +16.1
+   * - FF
+     - scan (clk_mgmt)
+     - hold
+     - 20.0 to 20.0
+     - 22.6 to 22.6
+     - +2.6
+   * - FF
+     - scan (clk_mgmt)
+     - setup
+     - 1.3 to 1.3
+     - -1.6 to -1.6
+     - -2.9
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make g1000-views`` writes every view of release 2.0 from its routed database into ``build/views/2.0/``. The
+repository keeps these in ``views/2.0/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``views/2.0/``
+   * - abstract
+     - ``itc.lef``
+   * - timing models, SS, TT and FF
+     - ``itc_ss.lib``, ``itc_tt.lib``, ``itc_ff.lib``
+   * - constraints, functional and shift mode, with the port budgets resolved
+     - ``itc_func.sdc``, ``itc_shift.sdc``
+   * - clock reports, SS and FF
+     - ``clock_report_ss.txt``, ``clock_report_ff.txt``
+
+The constraint views are written from the 1,000 ps constraints of the grade and stand alone, as those of release
+1.x do. ``make g1000-check-view-sdc`` timed the block alone with each view and with its own constraints, and all
+1,724 port slacks agreed in both modes. The flat netlist, the SPEF and the GDS are not committed. ``make
+g1000-views`` wrote them from run ``g1000-7`` with these sizes and checksums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - size
+     - SHA-256
+   * - ``build/views/2.0/itc.v``
+     - 8,575,959 bytes
+     - 1003a3075df5f2046304c5a84a5c4aad71524c8222c9bef672decb85d9078566
+   * - ``build/views/2.0/itc.gds.gz``
+     - 14,224,549 bytes
+     - 7f4862d0534b79b8f3ff5b6ca72514ef68c35973231d98dbb03debac5206b044
+   * - ``build/views/2.0/itc.spef``
+     - 92,935,241 bytes
+     - 81b355c5fd5b09de285d7cdf38c1bfc31629d8a4a832cf7dede69ea0b59a5af4
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - result in ``g1000-7``
+   * - setup slack, functional, SS / TT / FF
+     - no negative slack
+     - +12.0 / +121.5 / +170.8 ps
+   * - hold slack, functional, SS / TT / FF
+     - no negative slack
+     - +26.7 / +17.8 / +9.7 ps
+   * - hold slack, shift, SS / TT / FF
+     - no negative slack
+     - +26.7 / +17.8 / +6.1 ps
+   * - clock insertion, latest pin
+     - 350 ps
+     - 299.1 ps at SS and 165.6 ps at FF, routed
+   * - clock skew, early and late arrivals
+     - 80 ps
+     - 55.4 / 69.1 ps at SS and 33.2 / 40.4 ps at FF, routed
+   * - static IR drop, VDD / VSS
+     - 3%
+     - 2.35% / 2.39%
+   * - standard-cell idle power
+     - 15% of full load
+     - 13.7% (0.889 of 6.491 mW)
+   * - power on the workload, SS
+     - none
+     - 105.6 mW, 100.5 mW of it in the memories
+   * - outline and utilization
+     - as release 1.2
+     - 246.672 x 154.17 um, 54.9% at the floorplan, 57.2% routed
+   * - DRC, LVS, routing
+     - clean
+     - clean, 0 router violations
+   * - scan
+     - 8 chains
+     - 8 chains shifted end to end
+
+The timing figures come from the whole sign-off ``g1000-full1``, the IR drop and power from ``g1000-power1``, and
+the clock and idle power figures from the project's own checks on ``g1000-7``. The known limits of release 1.x
+above hold for release 2.0 with these figures: the latest late clock arrival less the earliest early one is
+98.8 ps at SS and 56.0 ps at FF, the memory clock lead is 32.7 to 39.2 ps at SS and 16.5 to 23.5 ps at FF by bank,
+DRC ran on 80 of the die's 400 windows, and 208 of 35,775 compare points of the equivalence with the RTL rest on
+20,000 random cycles.

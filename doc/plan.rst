@@ -576,7 +576,7 @@ pipeline model, the command wait and the miss entry's keep window are unchanged.
        and a slot's issue selects last.
      - ``axi_arready`` -160 to +42 ps
 
-The synthesized netlist has 54,386 cells, 238 fewer than release 1.2's at 1,000 ps. The locked release 1.2
+Synthesis counts 54,386 cells, 238 fewer than for release 1.2's RTL at 1,000 ps (the sign-off's size check counts 54,366). The locked release 1.2
 testbench passes every run at ``+period_ns=1.0``.
 
 Floorplan

@@ -9,7 +9,7 @@ Release 1.0 is the first hand-off of Bregenz-ITC to chip integration. It holds t
 on which ``make signoff SIGNOFF_FLAGS=--record`` rebuilt the block from a clean checkout and passed the whole
 sign-off and every own check, and ``signoff run signoff/itc.toml --release`` then passed on the same build.
 Commit 932baa0 adds this note. The commits in between add documents, run records and the mutant proofs, and change
-nothing that a build produces. Releases 1.1 and 1.2 follow at the end of this note.
+nothing that a build produces. Releases 1.1, 1.2 and 2.0 follow at the end of this note.
 
 Contents
 ~~~~~~~~
@@ -343,7 +343,8 @@ views. The idle power at FF is 11.0% of full load (0.964 of 8.749 mW) with both 
 These items stay open for release 1.2:
 
 - The overflow flop's reset cannot be seen at the ports, because the flag clears at the next edge whenever the
-  record is not valid and reads are masked by bit 31. A mutant without that reset survives the bench.
+  record is not valid and reads are masked by bit 31. A mutant without that reset survives the bench. A proof added
+  with release 2.0 shows that it changes no output of the register file.
 - The change was drawn by hand on the 1.1 netlist. The connection script finds each cut by query and stops on a
   structure it does not expect, and the sign-off's equivalence check and the equivalence checker prove the result.
 - The equivalence checker pairs the overflow flop with its RTL register only when the job names the spare after
@@ -351,3 +352,137 @@ These items stay open for release 1.2:
 - Bank 0's memory clock lead is still 40.1 ps at SS, 0.1 ps beyond the planned 30 to 40 ps. Its cause in release
   1.1 is now traced (*Release 1.2 metal ECO runs*, "Bank 0 clock lead"), and release 1.2 leaves it unchanged.
 - The limits of releases 1.0 and 1.1 listed above hold for release 1.2 too.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz grade of Bregenz-ITC. It has the function of release 1.2, with the same ports, registers
+and cycle-by-cycle behaviour, and ``ID`` reads 0x49544312 as in release 1.2. *Bregenz-ITC interface*, section
+"Release 1.2 changes", explains why ``ID`` names the function and not the grade. ``clk`` closes at 1.000 ns at SS,
+with the derates, uncertainty and port budgets in ps of release 1.x.
+
+It is a new implementation on the base layers, not an ECO. The RTL is the release 1.2 RTL with the patch
+``g1000/rtl.patch``, frozen at commit 77ed8b1, where placed timing at SS after detailed placement was +17.9 ps, within
+5% of the period. Synthesis, placement, clock tree and routing are new. The outline, the signal pins in their places
+and on their layers, and the M8 and M9 straps, whose M9 straps are the power pins, are those of release 1.2, so the
+grade takes release 1.2's place in the chip. *Bregenz-ITC design plan*, section "Release 2.0, the 1 GHz grade",
+describes the design, and *Release 2.0 layout runs* records the runs. The layout is run ``g1000-7``, built from the
+layout inputs of commit 1549f9f (final DEF SHA-256 825acb7b...).
+
+The whole sign-off of ``g1000-7`` in the working build (run ``g1000-full1``) passed every timing, layout and
+function check. Its ``power`` and ``ir`` checks stopped on the name of the workload run, and run ``g1000-power1``
+measured both on the same layout. The views and the record were not yet written, so ``rebuilt`` and ``record`` did
+not pass, and the planted faults ran alone as run ``g1000-faults``. The release is closed by ``make signoff-2.0
+SIGNOFF_FLAGS=--record`` in a clean checkout, whose verdict is kept with the repository's status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - patch of the RTL, applied to a copy of the 1.2 sources
+     - ``g1000/rtl.patch``, applied by ``make g1000-src``
+   * - constraints at 1,000 ps
+     - ``constraints/itc_g1000_func.sdc``, ``constraints/itc_g1000_shift.sdc``
+   * - pins, edge strips, spares, held-word delay and the flow settings of the grade
+     - ``g1000/``
+   * - sign-off configuration with the locked limits of the grade, the frozen table and the planted faults
+     - ``signoff/itc_g1000.toml``
+   * - testbench
+     - the release 1.2 bench, unchanged, run at ``+period_ns=1.0``
+   * - abstract, timing models, constraints and clock reports
+     - ``views/2.0/``
+   * - flat netlist, SPEF and GDS
+     - ``make g1000-views`` writes them into ``build/views/2.0/``; sizes and checksums are in the integration notes
+
+The RTL patch moves the late inputs to the last gate before their flops. The event counters take their events into
+the low three bits only, and ``in_valid``, ``out_ready`` and the AXI4 ready inputs select last between next states
+built for both of their values. No pipeline stage moves and no timing exception is added. During global placement
+the port registers are held in 8 um strips at their own edges. The signal pins are drawn from the 1.2 final DEF
+and fixed. In scan shift the register port's held words get their hold delay on their own clock branches after the
+tree, off the counters' setup paths. 601 spare cells with 61 tie cells are spread as in release 1.1, and the 30 spare
+flops among them are scan flops with D, SI and SE tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (release 1.2, ``metal-1b``)
+     - after (release 2.0, ``g1000-7``)
+   * - ``clk`` period
+     - 1.176 ns
+     - 1.000 ns
+   * - hit throughput
+     - 850.3 M/s
+     - 1,000.0 M/s
+   * - setup slack, functional, SS / TT / FF
+     - +30.5 / +196.0 / +273.5 ps
+     - +12.0 / +121.5 / +170.8 ps
+   * - hold slack, functional, SS / TT / FF
+     - +33.2 / +17.6 / +8.9 ps
+     - +26.7 / +17.8 / +9.7 ps
+   * - hold slack, shift, SS / TT / FF
+     - +33.2 / +17.6 / +8.9 ps
+     - +26.7 / +17.8 / +6.1 ps
+   * - standard cells placed, registers
+     - 62,060, 11,265
+     - 64,834, 11,265
+   * - utilization, routed
+     - 56.6%
+     - 57.2%
+   * - clock insertion, SS / FF
+     - 299.8 / 168.8 ps
+     - 299.1 / 165.6 ps
+   * - clock skew of early and late arrivals, SS
+     - 57.8 and 70.7 ps
+     - 55.4 and 69.1 ps
+   * - mean ``clk`` arrival at the registers, SS / FF
+     - 241.2 / 137.6 ps
+     - 240.8 / 136.0 ps
+   * - scan chains
+     - chain 3 of 1,409 flops, the others of 1,408
+     - chains 0 to 6 of 1,409 flops, chain 7 of 1,402
+   * - hold buffers, SLVT cells
+     - 2.15%, 0.8%
+     - 2.29%, 1.7%
+   * - standard-cell idle power at SS
+     - 14.4% (0.798 of 5.564 mW)
+     - 13.7% (0.889 of 6.491 mW)
+   * - static IR drop, worst rail
+     - 2.06%
+     - 2.39%
+   * - power on the workload at SS
+     - 90.6 mW
+     - 105.6 mW
+   * - coverage of lines and branches
+     - 99.12% and 97.72%
+     - 99.21% and 98.03%
+   * - mutants caught, all modules and control logic
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+The release 2.0 figures come from the sign-off runs ``g1000-full1`` (timing, cells, coverage, mutants) and
+``g1000-power1`` (IR drop and power), from the own checks on ``g1000-7``, and from ``make g1000-mean-arrival``,
+which measured both releases. The IR drop and power take the memories at 4.12 and 1.42 mW, the specification's
+estimates scaled by 1000/850. The other targets hold as well: hit latency (7 cycles), every bench run on the RTL and
+on both netlists, the frozen outline, pins and top layers, DRC, LVS and routing, equivalence, no control output
+unknown after reset, and the idle power at FF (9.9% with both idle windows). The abstract equals release 1.2's in
+its outline, signal pins and supply pins.
+
+These items stay open for release 2.0:
+
+- The views in ``views/2.0/`` were committed after ``g1000-full1``, so the sign-off has not yet compared them with
+  a rebuild, and the run is not yet recorded.
+- The latest late clock arrival less the earliest early one is 98.8 ps at SS and 56.0 ps at FF. It is reported and
+  not judged, as in release 1.x.
+- The memory clock lead at FF is 16.5 to 23.5 ps by bank, below the planned 30 to 40 ps, as in release 1.x. At SS it
+  is 32.7 to 39.2 ps.
+- The four-state simulator was not run on the 2.0 bench, apart from the check of the control outputs after reset.
+- Mutant 25 survives the bench. It changes the step that takes a waiting writeback slot from ``BLOCKED`` to
+  ``READY``, and the release 1.0 proof that no slot waits ran on the 1.0 RTL.
+- PENDING: the writeback-order proof on the release 2.0 RTL is running, and its result for mutant 25 goes here.
+- Control mutants 107 and 110 survive. They repeat mutants 103 and 106 of release 1.0 in files that release 2.0
+  leaves unchanged, and the 1.0 proofs were not run again on the 2.0 RTL. *Bregenz-ITC verification*, section
+  "Release 2.0", says how far those proofs reach.
+- The limits of release 1.0 listed above (typical-only memory views, DRC on 80 of 400 windows, the repair's
+  extraction, equivalence with ``scan_en`` at 0) hold for release 2.0 too.

@@ -814,7 +814,8 @@ The 1.2 bench on the 1.1 RTL fails on ``ID``, the ``FAULTS`` increases, bit 30 a
 of the 1.2 RTL outside the source tree (overflow not cleared by the write, set on the first drop, a drop at the
 clearing edge not recorded, cause 4 counted, ``ID`` 0x49544311) were caught too. One was not: the overflow flop
 without its reset. The RTL clears the flag at the next edge whenever the record is not valid, and a read masks it
-with bit 31, so no port shows the reset. No test was added for it.
+with bit 31, so no port shows the reset. No test was added for it, and a proof added with release 2.0 shows that it
+changes no output (section "Release 2.0", "Overflow flop reset").
 
 The sign-off's mutants check drew none of its 50 mutants in the new lines, and gave 29 of 30 and 18 of 20 caught on
 the 1.2 bench, coverage 99.12% of lines and 97.72% of branches (``signoff run --only bench,coverage,mutants``).
@@ -826,6 +827,215 @@ These are limits of the release 1.2 bench:
 - The window's bounds assume that a drop reaches the record at least one edge after its interrupt is accepted, and
   no later than the ``cmd_done`` of a SYNC issued behind it.
 - The four-state simulator was not run on the 1.2 bench.
+
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.2, so its bench is the release 1.2 bench, locked and unchanged. ``make
+g1000-src`` applies ``g1000/rtl.patch`` to a copy of the 1.2 sources in ``build/g1000/src``, and ``make g1000-sim``
+runs the twelve runs on the 2.0 RTL with ``+period_ns=1.0``. The sign-off configuration ``signoff/itc_g1000.toml``
+gives the sign-off the same runs at the same period, and raises the hit throughput goal to 1,000 M/s, which is one
+hit a cycle at 1 GHz. ``make ci`` runs its lock, design, bench, coverage and mutants checks on every landing.
+
+Every run passed on the 2.0 RTL in the whole sign-off of ``g1000-7`` (run ``g1000-full1``), and the synthesized and
+final netlists passed every run from four start states (three seeds and all ones) in its gate-level simulation. The
+CI run ``ci-g1000`` gave the same bench, coverage and mutant figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result in ``g1000-full1``
+     - bar
+   * - runs
+     - 12 of 12 pass at 1.0 ns
+     - every run
+   * - ``hit_mtps``
+     - 1000.0
+     - 1000
+   * - ``hit_latency_cycles``
+     - 7
+     - 7 single, 9 at most
+   * - ``miss_per_cycle``
+     - 0.1600 (85.3%)
+     - 0.150
+   * - ``miss_dirty_per_cycle``
+     - 0.1553 (82.8%)
+     - 0.150
+   * - lines covered
+     - 99.21% (1,250 of 1,260)
+     - 90%
+   * - branches covered
+     - 98.03% (647 of 660)
+     - 90%
+   * - mutants caught, all modules
+     - 29 of 30, one more proved equivalent by the sign-off command
+     - 26
+   * - mutants caught, control logic
+     - 18 of 20, one more set aside by rule and redrawn
+     - 14
+
+The miss figures equal those of release 1.x, because the bench counts misses per cycle and the miss engine keeps
+its cycles.
+
+Equivalence
+~~~~~~~~~~~
+
+In ``g1000-full1`` the sign-off's ``equiv`` check proved all 352 outputs, the next states of all 11,269 registers
+and all 1,624 memory inputs of the final netlist equal to the synthesized netlist. Its ``rtl`` check proved the 352
+outputs equal to the RTL, with 11,173 of the 11,269 next states and 1,512 of the 1,624 memory inputs proved, and
+208 of 35,775 compare points resting on 20,000 random cycles, which showed no difference in 64 runs. Both hold
+with ``scan_en`` at 0 and leave out ``scan_out``. ``make g1000-equivalence`` found the final netlist of ``g1000-7``
+equivalent to the 2.0 RTL in the equivalence checker, with ``scan_en`` held at 0, registers not paired one to one,
+and the 20 memories compared at their pins.
+
+Own checks
+~~~~~~~~~~
+
+``make g1000-own-checks`` runs the project's own checks on the layout of ``g1000-7`` with the bench at 1 ns, and
+``make g1000-power-idle-windows`` adds the long idle window at SS and both windows at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on ``g1000-7``
+   * - scan shift, final netlist, 1,665 cycles at 10 ns
+     - all 8 chains shifted end to end, chains 0 to 6 of 1,409 flops, chain 7 of 1,402 with the lockup latch
+   * - control outputs after reset, 2.0 RTL in the four-state simulator
+     - none unknown in 600 cycles after both resets were held for 16 cycles
+   * - hit latency, from the workload run at 1 ns
+     - 7 cycles
+   * - clock report, SS / FF
+     - insertion 299.1 / 165.6 ps, skew of early and late arrivals 55.4 and 69.1 / 33.2 and 40.4 ps, memory lead
+       32.7 to 39.2 / 16.5 to 23.5 ps by bank
+   * - hold buffers
+     - 3,060 cells, 2.29% of the standard-cell area
+   * - standard-cell idle power, SS
+     - 13.7% (0.889 of 6.491 mW) with the 2,000-cycle and the 10,000-cycle window
+   * - standard-cell idle power, FF
+     - 9.9% (1.005 of 10.148 mW) with either window, not judged
+
+The SLVT check ran within ``make g1000-own-checks`` and keeps no log. The final netlist has 1,107 SLVT cells of
+64,834 (1.7%), as *Release 2.0 layout runs* gives them.
+
+Each own check refused its planted case from ``tests/cases/`` in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted case
+     - line of the check
+   * - ``clock_skewed``
+     - "clock_report: 6 failed"
+   * - ``hold_heavy.def``
+     - "58.33% of standard-cell area, limit under 10%: FAIL"
+   * - ``latency_missing.txt``
+     - "no FIGURE hit_latency_cycles in tests/cases/latency_missing.txt: FAIL"
+   * - ``latency_slow.txt``
+     - "hit latency 11 cycles, limit 9: FAIL"
+   * - ``power_busy_idle.txt``
+     - "standard-cell idle power 0.889 mW is 100.0% of full load 0.889 mW, limit 15%: FAIL"
+   * - ``scan_mux_select_wrong.tcl``
+     - "chain 6 from scan_in[6] ends ... after 494 flops: FAIL"
+   * - ``scan_wrong_length.f``
+     - "chain 7, 1407 flops, 148 of 258 bits wrong: FAIL"
+   * - ``slvt_heavy.v``
+     - "3 of 4 standard cells are SLVT (master suffix _SL), 75.0%, limit 25%: FAIL"
+   * - ``xprop_no_reset.f``
+     - "the simulation ended with status 1 ...: FAIL"
+
+The sign-off's ``faults`` check, run alone on the 2.0 configuration (run ``g1000-faults``), saw all five of its
+planted faults fail: ``slvt_heavy``, ``hold_heavy``, ``pin_on_wrong_edge``, ``macro_overlap`` and
+``supply_pin_open``.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutants check drew its mutants afresh on the 2.0 RTL in ``g1000-full1``. Three survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place and change
+     - outcome
+   * - 25
+     - ``itc_miss_slot.v`` line 63, slot 10: ``write_slot == predecessor`` inverted in the step that takes a
+       waiting slot from ``BLOCKED`` to ``READY``
+     - no test, proof pending
+   * - 107
+     - ``itc_bank.v`` line 300, bank 0: bit 6 of ``walk_set`` inverted, the change of mutant 103 of release 1.0
+     - no test, answered by the proof of 103 by analogy only
+   * - 110
+     - ``itc_cmd.v`` line 410: the reset value of the ``bank`` counter is 1, the change of mutant 106 of release 1.0
+     - no test, covered by the proof of 106 on the unchanged file
+
+Mutant 25 can act only in ``BLOCKED``, which release 1.0's proof (section "Mutant 13") shows unreachable. That
+proof ran on the 1.0 RTL, and release 2.0 changes the slot's issue and the write handshake in ``itc_miss_slot.v``
+and ``itc_miss.v``, so it must be made again on the 2.0 RTL.
+
+PENDING: the writeback-order proof on the release 2.0 RTL is running, and its result for mutant 25 goes here.
+
+Release 2.0 leaves ``itc_bank.v`` and ``itc_cmd.v`` as they are in release 1.0, and neither 1.0 proof was run
+again on the 2.0 RTL. The proof of 106 is made on ``itc_cmd`` alone from any equal start, so it applies to mutant
+110 as it stands. The proof of 103 also assumes the quiet inputs of the walking bank, which ``walk_quiet.sv``
+proved over the whole 1.0 block. Release 2.0 changes the miss engine and the ports of that block, so mutant 107 is
+answered by analogy only.
+
+Overflow flop reset
+~~~~~~~~~~~~~~~~~~~
+
+The mutant that removes the reset of the ``DROP_CAUSE`` overflow flop survives the release 1.2 bench, and the
+reset was said to be invisible at the ports. ``make prove-overflow-reset`` proves it, on the release 1.2 and the
+release 2.0 RTL. It applies ``tests/mutants/overflow_reset.patch`` to a copy of ``itc_regs.v`` of each release,
+and the harness ``tests/mutants/drop_overflow_reset.sv`` drives the register file and its copy without the reset
+from the same inputs. Both clocks, both resets and scan are free at every step, and the two copies start from any
+equal state, which includes every state after a reset. The harness asserts that every output and every other
+register of the two are equal, and that the two overflow flags differ only while the drop record is empty. That
+holds because a read masks bit 30 with the record's valid bit, and the flag's next state is 0 while the record is
+empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - proof, induction at depth 1
+     - covers, at most 6 steps
+   * - 1.2
+     - proved in 5 s
+     - all three reached in 1 s
+   * - 2.0
+     - proved in 6 s
+     - all three reached in 2 s
+
+The covers show that the proof is not empty. The flags differ after a reset edge that meets a valid record with an
+overflow (step 1), ``DROP_CAUSE`` is read while they differ (step 3), and a new record makes them equal again
+(step 3).
+
+The proof was seen to fail on two bad copies, given as ``make prove-overflow-reset
+PROVE_PATCH_OVERFLOW_RESET=PATCH``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad copy
+     - result
+   * - bit 30 read without the valid mask
+     - the comparison of the other registers fails the induction step on both releases (1 s and 2 s), and with
+       depth 10 the base case gives a counterexample at step 1 on release 1.2
+   * - flag held while the record is empty, in place of cleared
+     - the flag comparison fails the induction step on both releases (2 s and 4 s), and with depth 10 the base case
+       gives a counterexample at step 1 on release 1.2
+
+Limits of the release 2.0 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The four-state simulator was not run on the 2.0 bench. Only the check of the control outputs after reset ran in
+  it, on the 2.0 RTL.
+- The bench is that of release 1.2 at a shorter period and has no case of its own for the changes of the grade.
+  The changed next-state logic of the counters and the ports is checked by the existing runs and by equivalence.
+- The limits of the 1.1 and 1.2 benches above hold for release 2.0 too.
 
 Limits
 ------

@@ -5,13 +5,14 @@ message-signalled interrupts as a device ID and an event ID, and the block retur
 redistributor. It caches 4,096 translations in four banks of 256 sets by four ways (16 way SRAMs under SEC-DED and
 4 pseudo-LRU SRAMs), fills misses from the translation table in memory over a 128-bit AXI4 master, writes dirty
 victims back, takes mapping commands while traffic runs, and has a register port on a 100 MHz management clock.
-It is taken flat to GDS in ASAP7 at 850 MHz.
+It is taken flat to GDS in ASAP7 at 850 MHz, and release 2.0 takes the same function to 1 GHz.
 
 ![Placement by unit: way macros in rows on the north and south edges, logic in the central band](doc/placement.png)
 
 **Status: release 1.0 signed off; release 1.1 (saturating, writable counters, an ECO on the 1.0 layout) signed
 off; release 1.2 (revision in `ID`, cause 3 in `FAULTS`, overflow bit in `DROP_CAUSE`, a metal-only ECO on the 1.1
-layout) signed off.** Release 1.0: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `c466b43` rebuilt the design
+layout) signed off; release 2.0 (the 1 GHz grade, a new layout of the release 1.2 function on the same outline
+and pins) waiting for its closing run.** Release 1.0: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `c466b43` rebuilt the design
 to GDS (run `route-14`, the same layout as `route-13`) and ended `SIGNOFF PASS`, with the outline goal, the
 committed views compared with the rebuilt ones and the own checks' planted faults. Every own check passed on that
 layout. `signoff run signoff/itc.toml --release` then passed on the same build. On a new machine, a clean checkout
@@ -21,7 +22,12 @@ every own check passing on both layouts. A clean checkout of commit `f5e6f8a` re
 byte and ran `make signoff-1.2 SIGNOFF_FLAGS=--record`, `make signoff-1.1` and `make signoff-1.0`: `SIGNOFF PASS`
 for `itc-metal` (run `metal-1b`), `itc-eco` (`eco-5c`) and `itc` (`route-14c`), with every own check passing and
 the record of 1.0 and 1.1 compared. Releases 1.1 and 1.2 are described in their sections below.
-`signoff/pending` is empty. `doc/release.rst` is the release note of all three.
+Release 2.0 closes `clk` at 1.000 ns at SS with release 1.2's ports, registers and cycle-by-cycle behaviour. Its
+layout `g1000-7` passed every timing, layout and function check of a whole sign-off in a working build, and its
+closing sign-off from a clean checkout is described in its section. `signoff/pending` is empty.
+`doc/release.rst` is the release note of all four.
+
+CLOSING RUN: the verdict of `make signoff-2.0 SIGNOFF_FLAGS=--record` in a clean checkout goes here when that run ends.
 
 RTL freeze is declared at commit `84d746d`: from then on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. The outline is fixed at 246.672 x 154.17 um (die area
@@ -205,7 +211,8 @@ final DEF byte for byte, and signed release 1.2 off (run `metal-1b`). The figure
 
 Still open for release 1.2:
 
-- The overflow flop's reset cannot be seen at the ports, and a mutant that removes it survives the bench.
+- The overflow flop's reset cannot be seen at the ports, and a mutant that removes it survives the bench. A proof
+  added with release 2.0 (`make prove-overflow-reset`) shows that the mutant changes no output of the register file.
 - The change was drawn by hand on the 1.1 netlist and is found by query; the equivalence checks prove it.
 - The equivalence checker pairs the overflow flop with its RTL register only when the job names the spare after
   it, from the list that the connection step writes.
@@ -218,12 +225,130 @@ Still open for release 1.2:
   `tools/metal_route.tcl`.
 - The limits of releases 1.0 and 1.1 above hold for release 1.2 too.
 
+## Release 2.0
+
+Release 2.0 is the 1 GHz grade. It has the function of release 1.2, with the same ports, registers and
+cycle-by-cycle behaviour, and `ID` still reads 0x49544312 (`doc/interface.rst`, section "Release 1.2 changes"), so
+the grade is known from the part and not from the register. `clk` closes at 1.000 ns at SS with the derates,
+uncertainty and port budgets of release 1.x, against the locked limits of the grade. Release 2.0 is a new
+implementation on the base layers, not an ECO. The RTL, placement, clock tree and routing are new, while the
+outline, the signal pins in their places and on their layers, and the M8 and M9 straps (the M9 straps are the power
+pins) are those of release 1.2, so the grade takes release 1.2's place in the chip. `signoff/itc_g1000.toml` holds
+them under [frozen] against the 1.2 final DEF. `doc/plan.rst`, section "Release 2.0, the 1 GHz grade", gives the
+design and its budgets at 1,000 ps.
+
+Against release 1.2, release 2.0 changes the following:
+
+- RTL: one patch, `g1000/rtl.patch` on the 1.2 RTL. The event counters take their events into the low three bits
+  only, and their high word is computed ahead from the register and the write. `in_valid`, `out_ready`,
+  `axi_arready`, `axi_awready` and `axi_wready` select last between next states built for both of their values.
+  No pipeline stage moves and no timing exception is added.
+- Floorplan strips: during global placement the port registers are held in 8 um strips at their own edges (ingress
+  and command register west, egress east, AXI4 channel registers north, the register port's held words south)
+  and released afterwards (`g1000/place_start.tcl`).
+- Pins: the signal pins are drawn at the floorplan from the 1.2 final DEF and fixed, so that the flow's pin
+  placement leaves them (`g1000/pins.tcl`).
+- Held-word delay: the hold delay that scan shift needs from the register port's held words into the core goes on
+  the held words' own clock branches after the tree (`g1000/post_cts.tcl`), off the counters' setup paths.
+- Spares: 601 spare cells with 61 tie cells are spread after global placement as in release 1.1. The 30 spare
+  flops are scan flops (SDFHx1) with D, SI and SE tied low, so that a flop added in metal joins a chain through its
+  own scan pins (`g1000/spares.tcl`).
+
+The release 2.0 RTL, `g1000/rtl.patch` on the 1.2 RTL, is frozen at commit `77ed8b1`: placed timing at SS after
+detailed placement is +17.9 ps (run `g1000-7`), within 5% of the period. From then on a change to it needs a reason
+from a report, a review finding or a failing test, named in its commit message.
+
+![Release 2.0 placement by unit: ingress at the west edge, egress at the east edge, register file at the south centre](doc/g1000_placement.png)
+
+To build release 2.0, run `make`, which builds every release. It rebuilds releases 1.0, 1.1 and 1.2, checks their
+final DEFs against the released SHA-256 sums (`g1000/start.sha256`) and stops if one differs, because release 2.0
+takes its pins from release 1.2. It then lays out release 2.0 into `build/flow/results/asap7/itc/g1000/`, which
+`make g1000-final` also does alone. `make signoff-2.0` writes the 2.0 views, runs the whole sign-off of
+`signoff/itc_g1000.toml`, and then the view constraint check, equivalence, the bench at 1 ns, the own checks, the
+idle windows, the comparison of the LEF and the Liberty port arcs with release 1.2 and its planted case, and the
+mean clock arrival of both releases. It fails on any verdict but `SIGNOFF PASS` and on any failing script.
+
+The layout is run `g1000-7` (`runs/g1000.rst`), built from the layout inputs of commit `1549f9f`, final DEF
+SHA-256 825acb7b... The runs named below checked that layout or its RTL. The whole sign-off in the working build
+(`g1000-full1`) passed 27 checks, every timing, layout and function check among them. Four ended in an error:
+`power` and `ir`, because the configuration named the workload run without its period (fixed since, and run
+`g1000-power1` measured both on the same layout), and `rebuilt` and `record`, because the views were not yet
+committed and `runs/signoff.csv` had no row for the grade. The `faults` check had no entries then and was run alone
+as `g1000-faults`. The verdict of `g1000-full1` is therefore FAIL. The closing sign-off is `make signoff-2.0
+SIGNOFF_FLAGS=--record` in a clean checkout. It rebuilds all four layouts from an empty build folder, compares the
+views in `views/2.0/` with the rebuilt ones, records the run and runs every own check, and its verdict is given in
+the status above. `ci-g1000` is the 2.0 part of `make ci`.
+
+| target | limit | result | run and check | state |
+|---|---|---|---|---|
+| hit throughput | at least 1,000 M/s | 1,000.0 M/s | g1000-full1, sign-off `bench`, `goals` | closed |
+| hit latency | at most 9 cycles | 7 cycles | g1000-full1, sign-off `goals`; g1000-7, `make g1000-own-checks` | closed |
+| miss throughput | `MISS_DEPTH` / latency | 0.16 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | g1000-full1, sign-off `bench`, run `test=misses` | closed (bench bar 80%) |
+| standard cells | at most 100,000 | 54,366 at synthesis (11,265 registers), 64,834 placed | g1000-full1, sign-off `size`, `placement` | closed |
+| setup, func | no negative slack at SS, TT, FF | +12.0 / +121.5 / +170.8 ps | g1000-full1, sign-off `slack` | closed |
+| hold, func and shift | no negative slack at SS, TT, FF | func +26.7 / +17.8 / +9.7 ps, shift +26.7 / +17.8 / +6.1 ps | g1000-full1, sign-off `slack` | closed |
+| frozen start | outline, signal pins, pin order and M8, V8, M9, V9 and Pad as in release 1.2 | 0 changes in each | g1000-full1, sign-off `frozen` | closed |
+| outline | die area at most 38,030 um2 | 246.672 x 154.17 um (38,029 um2), 54.9% at the floorplan, 57.2% routed | g1000-full1, sign-off `goals`, `placement`; floorplan check of g1000-7 | closed |
+| mean clock arrival | that of release 1.2, to which the chip is balanced | 240.8 ps at SS, 136.0 ps at FF (1.2: 241.2 and 137.6 ps) | g1000-7, `make g1000-mean-arrival` | closed |
+| scan | 8 chains | 8 chains shifted end to end on the final netlist, seven of 1,409 flops and one of 1,402 with the lockup latch | g1000-7, `make g1000-own-checks` | closed |
+| clock skew | at most 80 ps | early / late arrivals 55.4 / 69.1 ps at SS, 33.2 / 40.4 ps at FF (routed, own report); 51.9 ps (sign-off) | g1000-7, `make g1000-own-checks`; g1000-full1, sign-off `clocks` | closed |
+| clock insertion | at most 350 ps | 299.1 ps at SS, 165.6 ps at FF (routed) | g1000-7, `make g1000-own-checks` | closed |
+| hold buffers | under 10% of cell area | 2.29% after routing and repair | g1000-7, `make g1000-own-checks` | closed |
+| SLVT cells | at most 25% | 1.7% (1,107 of 64,834 cells) | g1000-7, thresholds of the final netlist (`runs/g1000.rst`) | closed |
+| idle power | at most 15% of full load at SS | 13.7% (0.889 of 6.491 mW), also with 10,000 idle cycles; 9.9% at FF (1.005 of 10.148 mW) with either window | g1000-7, `make g1000-own-checks`, `make g1000-power-idle-windows` | closed |
+| static IR drop | 3% per rail at SS | VDD 2.35%, VSS 2.39%, with the memories at 4.12 and 1.42 mW | g1000-power1, sign-off `ir` | closed |
+| power on the workload | none | 105.6 mW at SS, 100.5 mW of it in the memories | g1000-power1, sign-off `power` | recorded |
+| DRC, LVS, routing | clean | clean on 80 windows, 0 router violations | g1000-full1, sign-off `drc`, `lvs`, `routing` | closed |
+| equivalence | final netlist equals the RTL | proved | g1000-full1, sign-off `equiv`, `rtl`; g1000-7, `make g1000-equivalence` | closed |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | g1000-full1 and ci-g1000, sign-off `mutants` | closed |
+| coverage | 90% of lines and branches | 99.21% of lines, 98.03% of branches | g1000-full1 and ci-g1000, sign-off `coverage` | closed |
+| control outputs after reset | never unknown | none unknown in 600 cycles, on the 2.0 RTL | g1000-7, `make g1000-own-checks` | closed |
+| LEF against release 1.2 | outline, signal pins and supply pins equal | equal: 862 signal pins, 2 supply pins of 90 shapes | g1000-7, `make g1000-compare-views` | closed |
+| hand-off views | equal to the rebuilt views; constraints stand alone | committed from g1000-7 in `views/2.0/` after g1000-full1; view and block constraints agree at all 1,724 port slacks in both modes | sign-off `rebuilt`; g1000-7, `make g1000-check-view-sdc` | open until the closing run |
+| own checks' bad inputs | each fails | 5 of 5 planted faults caught; 9 of 9 planted cases refused by the own checks | g1000-faults, sign-off `faults`; g1000-7, `make g1000-own-checks` | closed |
+| sign-off record | a row in `runs/signoff.csv` | not written | sign-off `record` | open until the closing run |
+
+Open figures and known limits of release 2.0:
+
+- The memories have typical timing views only, so paths through them are estimates, as in release 1.x. Power and
+  IR drop rest on the specification's memory power, scaled by 1000/850 to 4.12 and 1.42 mW.
+- Clock skew is judged on the early and on the late arrivals separately. The latest late arrival less the earliest
+  early one is 98.8 ps at SS (91.4 ps after the two pins part) and 56.0 ps at FF. The clock report gives it and does
+  not judge it, and at SS it exceeds 80 ps (`doc/design_review.rst`, V1).
+- The memory clock lead at FF is 16.5 to 23.5 ps by bank, bank 0 the lowest, below the planned 30 to 40 ps as in
+  release 1.x. At SS it is 32.7 to 39.2 ps, inside the plan.
+- DRC ran on 80 of the die's 400 windows, and no further draws were made on this layout. 51,628 markers in 13 rules
+  that stock blocks also break were not judged.
+- The four-state simulator was not run on the 2.0 bench. Only the own check of the control outputs after reset
+  ran in it, on the 2.0 RTL.
+- Mutant 25 of the all-modules draw survives the bench. It inverts `write_slot == predecessor` in the step of
+  `itc_miss_slot.v` that takes a waiting slot from `BLOCKED` to `READY` (line 63). The release 1.0 proof that no
+  slot enters `BLOCKED` ran on the 1.0 RTL, and release 2.0 changes the slot's issue and the write handshake, so
+  the proof must be made again on the 2.0 RTL.
+- PENDING: the writeback-order proof on the release 2.0 RTL is running, and its result for mutant 25 goes here.
+- Control mutants 107 (bank 0 reads bit 6 of `walk_set` inverted) and 110 (the command processor's `bank` counter
+  resets to 1) survive. They are the mutations of mutants 103 and 106 of release 1.0, in `itc_bank.v` and
+  `itc_cmd.v`, which release 2.0 leaves unchanged, and neither 1.0 proof was run again on the 2.0 RTL. The proof of
+  106 is made on `itc_cmd` alone, so it applies to 110 as it stands. The proof of 103 also rests on `walk_quiet.sv`
+  over the whole block, whose miss engine and ports release 2.0 changes, so 107 is answered by analogy only.
+- The SLVT share is counted from the final netlist's thresholds in the run record. `make check-slvt` ran within
+  `make g1000-own-checks`, which keeps no log of it.
+- The routed-database repair is release 1.0's (`flow/eco.tcl`). It reads setup from the router's extraction, and it
+  holds the layout-tool call outside `tools/` that is noted for release 1.2.
+- Global routing leaves 106 tracks of overflow on 92 edges, none of them shorts. The detailed router ends with 0
+  violations.
+- Equivalence holds with `scan_en` at 0 and leaves out `scan_out`. In the sign-off's comparison with the RTL, 208
+  of 35,775 compare points rest on 20,000 random cycles.
+
 ## Building
 
 `make ci` runs what CI runs: the sign-off command's lock, design, bench, coverage and mutants checks, synthesis,
 the floorplan and global placement with their checks, equivalence of the placed netlist with the RTL, the sign-off
-command's early check on the placed design, and the floorplan check. `.ci/run` installs what it needs and calls
-`make ci`.
+command's early check on the placed design, and the floorplan check. It then runs the lock, design, bench, coverage
+and mutants checks of release 2.0 (`signoff/itc_g1000.toml`, the bench at 1 ns). `.ci/run` installs what it needs
+and calls `make ci`. Every sign-off target fails on any verdict but `SIGNOFF PASS`, because `SIGNOFF OPEN` and
+`SIGNOFF PARTIAL` exit with status 0. `make signoff-verdict-cases` shows the check refusing planted `SIGNOFF OPEN`
+and `SIGNOFF FAIL` logs.
 
 | target | what it does |
 |---|---|
@@ -235,7 +360,7 @@ command's early check on the placed design, and the floorplan check. `.ci/run` i
 | `make early` | the sign-off command's early check of the placed design |
 | `make views` | release 1.0's compressed GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and clock reports at SS and FF |
 | `make check-view-sdc` | times the block alone with each constraint view and with its own constraints, which must agree |
-| `make views-commit` | copies the views that the repository keeps into `views/1.0/`, `views/1.1/` and `views/1.2/` |
+| `make views-commit` | copies the views that the repository keeps into `views/1.0/`, `views/1.1/` and `views/1.2/` (`make g1000-views-commit` into `views/2.0/`) |
 | `make own-checks` | the project's checks of the targets that the sign-off command does not measure |
 | `make eco-src`, `eco-synth`, `eco-patch`, `eco-layout`, `eco-final` | release 1.1: patched sources, synthesis, patch cones, ECO layout, final DEF and GDS |
 | `make eco-sim`, `eco-views`, `eco-own-checks` | release 1.1's bench runs, views and own checks |
@@ -244,11 +369,17 @@ command's early check on the placed design, and the floorplan check. `.ci/run` i
 | `make eco-frozen` | writes `signoff/itc_eco.frozen.toml` from the cells that the patch removes |
 | `make metal-src`, `metal-synth`, `metal-edit`, `metal-route`, `metal-final` | release 1.2: patched sources, synthesis, spare connections, routing of the changed nets with their checks, final DEF and GDS |
 | `make metal-sim`, `metal-bench-cases`, `metal-views`, `metal-own-checks`, `metal-equivalence`, `metal-timing` | release 1.2's bench runs, planted RTL faults, views, own checks, equivalence and the slack of its new paths |
-| `make signoff` | all three releases from a clean checkout: GDS, the whole sign-off, the own checks (`signoff-1.0`, `signoff-1.1`, `signoff-1.2` alone), about four hours |
+| `make g1000-src`, `g1000-synth`, `g1000-floorplan`, `g1000-place`, `g1000-cts`, `g1000-route`, `g1000-eco`, `g1000-final` | release 2.0: patched sources, synthesis at 1,000 ps, the layout stage by stage, final DEF and GDS |
+| `make g1000-sim`, `g1000-views`, `g1000-own-checks`, `g1000-power-idle-windows`, `g1000-equivalence`, `g1000-check-view-sdc` | release 2.0's bench runs at 1 ns, views, own checks, idle windows, equivalence and view constraint check |
+| `make g1000-compare-views`, `g1000-compare-cases`, `g1000-mean-arrival` | the 2.0 LEF and Liberty port arcs against 1.2's, the same with a planted moved power strap, and the mean clock arrival of both releases |
+| `make g1000-study`, `g1000-pictures` | the timing study of the 1 GHz grade, and the 2.0 placement and layout pictures |
+| `make signoff` | all four releases from a clean checkout: GDS, the whole sign-off, the own checks (`signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-2.0` alone), about four hours for the three 1.x releases |
+| `make signoff-verdict-cases` | the verdict check of every sign-off target on planted logs |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF, from the sign-off's parasitics |
 | `make power-idle-windows` | idle power with a 10,000-cycle idle window at SS, and both windows at FF |
 | `make pictures` | the placement, clock-tree and congestion pictures in `doc/` |
 | `make prove-mutants` | the proofs that two surviving mutants change no output |
+| `make prove-overflow-reset` | the proof that the overflow flop's reset changes no output of the register file, on releases 1.2 and 2.0 |
 
 Each stage redoes itself when the content of its inputs changes. The `eco` stage works on the routed database: it
 moves logic cells with setup slack to a higher threshold and puts delay cells where hold in either mode is under
@@ -264,7 +395,7 @@ and is not committed; make it a link to a roomy folder.
 - `doc/plan.rst`: the design plan, with the pipeline, credits, clocking, floorplan, outline and RTL freeze
 - `doc/interface.rst`: the ports, commands, table format, registers and resets
 - `doc/integration.rst`: integration notes and hand-off views
-- `doc/release.rst`: the release notes of releases 1.0, 1.1 and 1.2
+- `doc/release.rst`: the release notes of releases 1.0, 1.1, 1.2 and 2.0
 - `doc/design_review.rst`: the review findings with their fixes and covering tests, and the mutants without a test
 - `doc/verification.rst`: the testbench runs and what each checks
 - `doc/placement.png`, `doc/clock_tree.png`, `doc/congestion.png`: the placement by unit, the routed clock tree and
@@ -278,4 +409,7 @@ and is not committed; make it a link to a roomy folder.
 - `runs/eco.rst`, `runs/signoff-eco-5.rst`, `runs/metal.rst`: the ECO runs of releases 1.1 and 1.2 and their
   sign-off excerpts
 - `doc/eco_layout.png`, `doc/metal_layout.png`: the layouts of releases 1.1 and 1.2 with their changes marked
+- `runs/g1000-study.rst`, `runs/g1000.rst`: the timing study of the 1 GHz grade and the release 2.0 layout runs
+- `doc/g1000_placement.png`, `doc/g1000_layout.png`: the placement by unit and the layout of release 2.0, run
+  `g1000-7`, drawn by `make g1000-pictures`
 - `signoff/pending`: every open item with its figure
