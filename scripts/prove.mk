@@ -53,3 +53,14 @@ prove-overflow-reset: metal-src g1000-src
 		$(PROVE_DIR)/overflow_reset_$(release) || status=1;) \
 	if [ $$status -ne 0 ]; then echo "prove-overflow-reset: not every release passed"; exit 1; fi; \
 	echo "prove-overflow-reset: proved on releases $(PROVE_RELEASES)"
+
+# Writeback order invariant on the release 2.0 sources, whose slot and write handshake differ from release 1.0. The
+# release 1.0 harness and lemmas name no signal that the release 2.0 patch removed, so both releases share them. It
+# answers mutant 25 of release 2.0 and, like the release 1.0 proof, runs only on request.
+.PHONY: prove-writeback-order-2.0
+
+prove-writeback-order-2.0: g1000-src
+	@PROVE_RTL_DIR=$(PROVE_RTL_2.0) scripts/prove_invariant.sh writeback_order_2.0 tests/mutants/writeback_order.sv \
+		tests/mutants/writeback_order.lemmas tests/mutants/clock_gate_latch.v tests/mutants/clock_step.v \
+		tests/mutants/step_hold.v $(PROVE_INVARIANT_SECONDS) $(PROVE_INVARIANT_JOBS) \
+		$(PROVE_DIR)/writeback_order_2.0

@@ -18,6 +18,9 @@ dir=$9
 top=$(basename "$harness" .sv)
 here=$(cd "$(dirname "$0")" && pwd -P)
 
+# Read the RTL from PROVE_RTL_DIR, for example the sources of a later release
+rtl_dir=${PROVE_RTL_DIR:-rtl}
+
 fail() {
     echo "prove: $name: $1: FAIL"
     exit 1
@@ -26,6 +29,7 @@ fail() {
 for file in "$harness" "$lemmas" "$gate_model" "$clock_source" "$step_source"; do
     [ -r "$file" ] || fail "cannot read $file"
 done
+ls "$rtl_dir"/*.v > /dev/null 2>&1 || fail "no RTL in $rtl_dir"
 rm -rf "$dir"
 mkdir -p "$dir"
 dir=$(cd "$dir" && pwd -P)
@@ -43,11 +47,12 @@ awk '{ print $1, $1 } $4 != "-" { split($4, support, ",");
     for (k in support) { if (support[k] == $1) exit 1; print support[k], $1 } }' \
     "$dir/lemmas.txt" | tsort > /dev/null 2>&1 || fail "the same-step supports of $lemmas form a loop"
 echo "prove: $name: harness $top over the whole block, $count lemmas"
+[ "$rtl_dir" = rtl ] || echo "prove: $name: RTL read from $rtl_dir"
 
 # Build the model
 # Every lemma becomes two bad states, one for its value now and one for its value one step earlier. A lemma
 # is proved by one step of induction that assumes its listed supports, so that each solver run stays small.
-sources="$(ls rtl/*.v) $harness"
+sources="$(ls "$rtl_dir"/*.v) $harness"
 {
     echo "read_verilog -sv $gate_model $clock_source $step_source"
     echo "read_slang --ignore-assertions $(echo $sources) --top $top"
