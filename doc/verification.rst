@@ -977,11 +977,12 @@ again on the 2.0 RTL with the same harness and lemmas, which name no signal that
 writeback-order-2.0``). All 357 lemmas were proved in 2,092 s, the 24 lemmas that no slot waits among them. No slot
 ever enters ``BLOCKED``, so the inverted comparison, which is taken only there, changes nothing.
 
-Release 2.0 leaves ``itc_bank.v`` and ``itc_cmd.v`` as they are in release 1.0, and neither 1.0 proof was run
-again on the 2.0 RTL. The proof of 106 is made on ``itc_cmd`` alone from any equal start, so it applies to mutant
-110 as it stands. The proof of 103 also assumes the quiet inputs of the walking bank, which ``walk_quiet.sv``
-proved over the whole 1.0 block. Release 2.0 changes the miss engine and the ports of that block, so mutant 107 is
-answered by analogy only.
+Release 2.0 leaves ``itc_bank.v`` and ``itc_cmd.v`` as they are in release 1.0. The proof of 106 was run again on
+the 2.0 RTL (``PROVE_RTL_DIR=build/g1000/src/rtl scripts/prove_mutant.sh`` with the arguments that
+``scripts/prove.mk`` gives mutant 106), and mutant 110 is equal at the ports of ``itc_cmd``, with both covers
+reached. The proof of 103 also assumes the quiet inputs of the walking bank, which ``walk_quiet.sv`` proved over the
+whole 1.0 block. Release 2.0 changes the miss engine and the ports of that block, and that proof was not run again,
+so mutant 107 is answered by analogy only.
 
 Overflow flop reset
 ~~~~~~~~~~~~~~~~~~~
