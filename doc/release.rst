@@ -483,8 +483,7 @@ These items stay open for release 2.0:
   (``make prove-writeback-order-2.0``, all 357 lemmas proved in 2,092 s), so no slot ever enters ``BLOCKED``, and
   the mutant changes nothing.
 - Control mutants 107 and 110 survive. They repeat mutants 103 and 106 of release 1.0 in files that release 2.0
-  leaves unchanged. The proof of 106 was run again on the 2.0 RTL and answers 110, while 107 is answered by the
-  1.0 proof of 103 by analogy only. *Bregenz-ITC verification*, section "Release 2.0", says how far the proofs
-  reach.
+  leaves unchanged. The proofs of 103, with the quiet walk it assumes, and of 106 were run again on the 2.0 RTL
+  and show both equal at their modules' ports (*Bregenz-ITC verification*, section "Release 2.0").
 - The limits of release 1.0 listed above (typical-only memory views, DRC on 80 of 400 windows, the repair's
   extraction, equivalence with ``scan_en`` at 0) hold for release 2.0 too.

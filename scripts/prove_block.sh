@@ -21,15 +21,20 @@ fail() {
 for file in "$harness" "$gate_model"; do
     [ -r "$file" ] || fail "cannot read $file"
 done
+
+# Read the RTL from PROVE_RTL_DIR, for example the sources of a later release
+rtl_dir=${PROVE_RTL_DIR:-rtl}
+ls "$rtl_dir"/*.v > /dev/null 2>&1 || fail "no RTL in $rtl_dir"
 rm -rf "$dir"
 mkdir -p "$dir"
 dir=$(cd "$dir" && pwd -P)
 echo "prove: $name: harness $top over the whole block, from a start of zeros"
+[ "$rtl_dir" = rtl ] || echo "prove: $name: RTL read from $rtl_dir"
 
 # Write the job
 # The RTL's own assertions use system functions that the reader lacks, so they are dropped and the harness names
 # its property as the wire assertion_ok. Unknown values become free at every step, and registers start at zero.
-sources="$(ls rtl/*.v) $harness"
+sources="$(ls "$rtl_dir"/*.v) $harness"
 {
     echo "[options]"
     echo "mode prove"

@@ -328,10 +328,10 @@ Open figures and known limits of release 2.0:
   in `BLOCKED`, changes nothing.
 - Control mutants 107 (bank 0 reads bit 6 of `walk_set` inverted) and 110 (the command processor's `bank` counter
   resets to 1) survive. They are the mutations of mutants 103 and 106 of release 1.0, in `itc_bank.v` and
-  `itc_cmd.v`, which release 2.0 leaves unchanged. The proof of 106 was run again on the 2.0 RTL
-  (`PROVE_RTL_DIR=build/g1000/src/rtl scripts/prove_mutant.sh 106 ...`, the arguments of `scripts/prove.mk`) and
-  shows 110 equal at the ports of `itc_cmd`. The proof of 103 also rests on `walk_quiet.sv` over the whole block,
-  whose miss engine and ports release 2.0 changes, and was not run again, so 107 is answered by analogy only.
+  `itc_cmd.v`, which release 2.0 leaves unchanged. The 1.0 proofs were run again on the 2.0 RTL with
+  `PROVE_RTL_DIR=build/g1000/src/rtl` and the arguments that `scripts/prove.mk` gives them: the quiet inputs of the
+  walking bank over the whole block (`walk_quiet`, 357 s), then 103 (250 s) and 106, each equal at the ports of its
+  module with its covers reached, so 107 and 110 change no output.
 - The SLVT share is counted from the final netlist's thresholds in the run record. `make check-slvt` ran within
   `make g1000-own-checks`, which keeps no log of it.
 - The routed-database repair is release 1.0's (`flow/eco.tcl`). It reads setup from the router's extraction, and it
