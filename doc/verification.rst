@@ -966,10 +966,10 @@ The sign-off's mutants check drew its mutants afresh on the 2.0 RTL in ``g1000-f
      - no test, proof pending
    * - 107
      - ``itc_bank.v`` line 300, bank 0: bit 6 of ``walk_set`` inverted, the change of mutant 103 of release 1.0
-     - no test, answered by the proof of 103 by analogy only
+     - no test, proved harmless: the proof of 103 run again on the 2.0 RTL
    * - 110
      - ``itc_cmd.v`` line 410: the reset value of the ``bank`` counter is 1, the change of mutant 106 of release 1.0
-     - no test, covered by the proof of 106 on the unchanged file
+     - no test, proved harmless: the proof of 106 run again on the 2.0 RTL
 
 Mutant 25 can act only in ``BLOCKED``, which release 1.0's proof (section "Mutant 13") shows unreachable. Release
 2.0 changes the slot's issue and the write handshake in ``itc_miss_slot.v`` and ``itc_miss.v``, so the proof was run
