@@ -963,7 +963,7 @@ The sign-off's mutants check drew its mutants afresh on the 2.0 RTL in ``g1000-f
    * - 25
      - ``itc_miss_slot.v`` line 63, slot 10: ``write_slot == predecessor`` inverted in the step that takes a
        waiting slot from ``BLOCKED`` to ``READY``
-     - no test, proof pending
+     - no test, proved harmless: no slot ever waits, by the writeback-order proof run again on the 2.0 RTL
    * - 107
      - ``itc_bank.v`` line 300, bank 0: bit 6 of ``walk_set`` inverted, the change of mutant 103 of release 1.0
      - no test, proved harmless: the proof of 103 run again on the 2.0 RTL
