@@ -578,7 +578,7 @@ The following are those of release 1.2, and the sections above hold for them:
 - the scan interface: eight chains between the same pins, shifted at 10 ns with both clocks from one source, with
   the lockup latch between the ``clk_mgmt`` and ``clk`` flops of chain 7.
 
-The sign-off of ``g1000-7`` (run ``g1000-full1``) found no change in the ports, pins, pin order, outline and the
+The sign-off of release 2.0 (run ``g1000-8``) found no change in the ports, pins, pin order, outline and the
 layers M8, V8, M9, V9 and Pad against the release 1.2 final DEF. ``make g1000-compare-views`` compares the 2.0
 abstract with the 1.2 one and reports the outline, the 862 signal pins and the 2 supply pins (90 shapes) all
 equal. The two abstracts in ``views/1.2/`` and ``views/2.0/`` are also identical byte for byte.
@@ -639,7 +639,7 @@ The netlist holds 601 spare cells and 61 tie cells named ``spare_``, with their 
 
 The block draws more from your grid. The sign-off configuration of the grade takes the memories at 4.12 mW for
 each ``fakeram_256x64`` and 1.42 mW for each ``fakeregfile_32x46``, the specification's estimates scaled by
-1000/850. With the workload run at 1 ns (run ``g1000-power1``) the block drew 105.6 mW at SS, 100.5 mW of it in the
+1000/850. With the workload run at 1 ns (run ``g1000-8``) the block drew 105.6 mW at SS, 100.5 mW of it in the
 memories, and the static IR drop leaves your grid less than release 1.x did:
 
 .. list-table::
@@ -1175,8 +1175,8 @@ Results
      - 8 chains
      - 8 chains shifted end to end
 
-The timing figures come from the whole sign-off ``g1000-full1``, the IR drop and power from ``g1000-power1``, and
-the clock and idle power figures from the project's own checks on ``g1000-7``. The known limits of release 1.x
+The figures come from the closing run ``g1000-8``: its whole sign-off and the project's own checks on the rebuilt
+layout, which is that of ``g1000-7``. The known limits of release 1.x
 above hold for release 2.0 with these figures: the latest late clock arrival less the earliest early one is
 98.8 ps at SS and 56.0 ps at FF, the memory clock lead is 32.7 to 39.2 ps at SS and 16.5 to 23.5 ps at FF by bank,
 DRC ran on 80 of the die's 400 windows, and 208 of 35,775 compare points of the equivalence with the RTL rest on

@@ -369,11 +369,12 @@ grade takes release 1.2's place in the chip. *Bregenz-ITC design plan*, section 
 describes the design, and *Release 2.0 layout runs* records the runs. The layout is run ``g1000-7``, built from the
 layout inputs of commit 1549f9f (final DEF SHA-256 825acb7b...).
 
-The whole sign-off of ``g1000-7`` in the working build (run ``g1000-full1``) passed every timing, layout and
-function check. Its ``power`` and ``ir`` checks stopped on the name of the workload run, and run ``g1000-power1``
-measured both on the same layout. The views and the record were not yet written, so ``rebuilt`` and ``record`` did
-not pass, and the planted faults ran alone as run ``g1000-faults``. The release is closed by ``make signoff-2.0
-SIGNOFF_FLAGS=--record`` in a clean checkout, whose verdict is kept with the repository's status.
+A clean checkout of commit 0311550 rebuilt all four layouts byte for byte, and ``make signoff-2.0
+SIGNOFF_FLAGS=--record`` (run ``g1000-8``) ended ``SIGNOFF PASS itc-g1000`` with 31 checks passed, among them
+[frozen] against the 1.2 final DEF, the committed views against the rebuilt ones and the planted faults. Every own
+check of the target passed on that layout, and the run's figures are recorded in ``runs/signoff.csv``. An earlier
+whole sign-off of the same layout in the working build (``g1000-full1``) had failed only ``power`` and ``ir``, on
+the name of the workload run, and ``rebuilt`` and ``record``, before the views and the record were committed.
 
 .. list-table::
    :header-rows: 1
@@ -461,9 +462,8 @@ flops among them are scan flops with D, SI and SE tied low.
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20
 
-The release 2.0 figures come from the sign-off runs ``g1000-full1`` (timing, cells, coverage, mutants) and
-``g1000-power1`` (IR drop and power), from the own checks on ``g1000-7``, and from ``make g1000-mean-arrival``,
-which measured both releases. The IR drop and power take the memories at 4.12 and 1.42 mW, the specification's
+The release 2.0 figures come from run ``g1000-8``: its whole sign-off, its own checks and ``make
+g1000-mean-arrival``, which measured both releases. The IR drop and power take the memories at 4.12 and 1.42 mW, the specification's
 estimates scaled by 1000/850. The other targets hold as well: hit latency (7 cycles), every bench run on the RTL and
 on both netlists, the frozen outline, pins and top layers, DRC, LVS and routing, equivalence, no control output
 unknown after reset, and the idle power at FF (9.9% with both idle windows). The abstract equals release 1.2's in
@@ -471,8 +471,6 @@ its outline, signal pins and supply pins.
 
 These items stay open for release 2.0:
 
-- The views in ``views/2.0/`` were committed after ``g1000-full1``, so the sign-off has not yet compared them with
-  a rebuild, and the run is not yet recorded.
 - The latest late clock arrival less the earliest early one is 98.8 ps at SS and 56.0 ps at FF. It is reported and
   not judged, as in release 1.x.
 - The memory clock lead at FF is 16.5 to 23.5 ps by bank, below the planned 30 to 40 ps, as in release 1.x. At SS it

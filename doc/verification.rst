@@ -837,7 +837,7 @@ runs the twelve runs on the 2.0 RTL with ``+period_ns=1.0``. The sign-off config
 gives the sign-off the same runs at the same period, and raises the hit throughput goal to 1,000 M/s, which is one
 hit a cycle at 1 GHz. ``make ci`` runs its lock, design, bench, coverage and mutants checks on every landing.
 
-Every run passed on the 2.0 RTL in the whole sign-off of ``g1000-7`` (run ``g1000-full1``), and the synthesized and
+Every run passed on the 2.0 RTL in the whole sign-off of release 2.0 (run ``g1000-8``), and the synthesized and
 final netlists passed every run from four start states (three seeds and all ones) in its gate-level simulation. The
 CI run ``ci-g1000`` gave the same bench, coverage and mutant figures.
 
@@ -845,7 +845,7 @@ CI run ``ci-g1000`` gave the same bench, coverage and mutant figures.
    :header-rows: 1
 
    * - figure
-     - result in ``g1000-full1``
+     - result in ``g1000-8``
      - bar
    * - runs
      - 12 of 12 pass at 1.0 ns
@@ -881,7 +881,7 @@ its cycles.
 Equivalence
 ~~~~~~~~~~~
 
-In ``g1000-full1`` the sign-off's ``equiv`` check proved all 352 outputs, the next states of all 11,269 registers
+In ``g1000-8`` the sign-off's ``equiv`` check proved all 352 outputs, the next states of all 11,269 registers
 and all 1,624 memory inputs of the final netlist equal to the synthesized netlist. Its ``rtl`` check proved the 352
 outputs equal to the RTL, with 11,173 of the 11,269 next states and 1,512 of the 1,624 memory inputs proved, and
 208 of 35,775 compare points resting on 20,000 random cycles, which showed no difference in 64 runs. Both hold
@@ -952,7 +952,8 @@ planted faults fail: ``slvt_heavy``, ``hold_heavy``, ``pin_on_wrong_edge``, ``ma
 Mutants
 ~~~~~~~
 
-The sign-off's mutants check drew its mutants afresh on the 2.0 RTL in ``g1000-full1``. Three survive.
+The sign-off's mutants check drew its mutants afresh on the 2.0 RTL in ``g1000-8``, as in ``g1000-full1``. Three
+survive.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,7 @@ It is taken flat to GDS in ASAP7 at 850 MHz, and release 2.0 takes the same func
 **Status: release 1.0 signed off; release 1.1 (saturating, writable counters, an ECO on the 1.0 layout) signed
 off; release 1.2 (revision in `ID`, cause 3 in `FAULTS`, overflow bit in `DROP_CAUSE`, a metal-only ECO on the 1.1
 layout) signed off; release 2.0 (the 1 GHz grade, a new layout of the release 1.2 function on the same outline
-and pins) waiting for its closing run.** Release 1.0: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `c466b43` rebuilt the design
+and pins) signed off.** Release 1.0: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `c466b43` rebuilt the design
 to GDS (run `route-14`, the same layout as `route-13`) and ended `SIGNOFF PASS`, with the outline goal, the
 committed views compared with the rebuilt ones and the own checks' planted faults. Every own check passed on that
 layout. `signoff run signoff/itc.toml --release` then passed on the same build. On a new machine, a clean checkout
@@ -22,12 +22,17 @@ every own check passing on both layouts. A clean checkout of commit `f5e6f8a` re
 byte and ran `make signoff-1.2 SIGNOFF_FLAGS=--record`, `make signoff-1.1` and `make signoff-1.0`: `SIGNOFF PASS`
 for `itc-metal` (run `metal-1b`), `itc-eco` (`eco-5c`) and `itc` (`route-14c`), with every own check passing and
 the record of 1.0 and 1.1 compared. Releases 1.1 and 1.2 are described in their sections below.
-Release 2.0 closes `clk` at 1.000 ns at SS with release 1.2's ports, registers and cycle-by-cycle behaviour. Its
-layout `g1000-7` passed every timing, layout and function check of a whole sign-off in a working build, and its
-closing sign-off from a clean checkout is described in its section. `signoff/pending` is empty.
+Release 2.0 closes `clk` at 1.000 ns at SS with release 1.2's ports, registers and cycle-by-cycle behaviour, and
+its closing run is described in its section. `signoff/pending` is empty.
 `doc/release.rst` is the release note of all four.
 
-CLOSING RUN: the verdict of `make signoff-2.0 SIGNOFF_FLAGS=--record` in a clean checkout goes here when that run ends.
+Release 2.0: a clean checkout of commit `0311550` rebuilt all four layouts byte for byte from an empty build
+folder, and `make signoff-2.0 SIGNOFF_FLAGS=--record` (run `g1000-8`, docs-only commits up to `f21b16d` pulled in
+first) ended `SIGNOFF PASS itc-g1000`, 31 passed, with [frozen] judged against the 1.2 final DEF, the committed 2.0
+views equal to the rebuilt ones and the own checks' planted faults caught. Every own check of the target passed on
+that layout. Because the sign-off targets and the make files that the 1.0 sign-off's planted faults run changed
+with release 2.0, the 1.x sign-offs were run again in the working build on the same commits: see "Release 2.0",
+"1.x sign-offs again".
 
 RTL freeze is declared at commit `84d746d`: from then on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. The outline is fixed at 246.672 x 154.17 um (die area
@@ -269,44 +274,41 @@ idle windows, the comparison of the LEF and the Liberty port arcs with release 1
 mean clock arrival of both releases. It fails on any verdict but `SIGNOFF PASS` and on any failing script.
 
 The layout is run `g1000-7` (`runs/g1000.rst`), built from the layout inputs of commit `1549f9f`, final DEF
-SHA-256 825acb7b... The runs named below checked that layout or its RTL. The whole sign-off in the working build
-(`g1000-full1`) passed 27 checks, every timing, layout and function check among them. Four ended in an error:
-`power` and `ir`, because the configuration named the workload run without its period (fixed since, and run
-`g1000-power1` measured both on the same layout), and `rebuilt` and `record`, because the views were not yet
-committed and `runs/signoff.csv` had no row for the grade. The `faults` check had no entries then and was run alone
-as `g1000-faults`. The verdict of `g1000-full1` is therefore FAIL. The closing sign-off is `make signoff-2.0
-SIGNOFF_FLAGS=--record` in a clean checkout. It rebuilds all four layouts from an empty build folder, compares the
-views in `views/2.0/` with the rebuilt ones, records the run and runs every own check, and its verdict is given in
-the status above. `ci-g1000` is the 2.0 part of `make ci`.
+SHA-256 825acb7b... The closing run `g1000-8` rebuilt the same final DEF in a clean checkout of commit `0311550`
+and passed the whole sign-off with four jobs in about 38 minutes (`runs/signoff-g1000.rst` holds the summary). The
+figures below come from `g1000-8` unless another run is named, and `runs/signoff.csv` holds its record. An earlier
+whole sign-off of the same layout in the working build (`g1000-full1`) failed only `power` and `ir`, whose
+configuration named the workload run without its period, and `rebuilt` and `record`, before the views and the
+record were committed. `ci-g1000` is the 2.0 part of `make ci`.
 
 | target | limit | result | run and check | state |
 |---|---|---|---|---|
-| hit throughput | at least 1,000 M/s | 1,000.0 M/s | g1000-full1, sign-off `bench`, `goals` | closed |
-| hit latency | at most 9 cycles | 7 cycles | g1000-full1, sign-off `goals`; g1000-7, `make g1000-own-checks` | closed |
-| miss throughput | `MISS_DEPTH` / latency | 0.16 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | g1000-full1, sign-off `bench`, run `test=misses` | closed (bench bar 80%) |
-| standard cells | at most 100,000 | 54,366 at synthesis (11,265 registers), 64,834 placed | g1000-full1, sign-off `size`, `placement` | closed |
-| setup, func | no negative slack at SS, TT, FF | +12.0 / +121.5 / +170.8 ps | g1000-full1, sign-off `slack` | closed |
-| hold, func and shift | no negative slack at SS, TT, FF | func +26.7 / +17.8 / +9.7 ps, shift +26.7 / +17.8 / +6.1 ps | g1000-full1, sign-off `slack` | closed |
-| frozen start | outline, signal pins, pin order and M8, V8, M9, V9 and Pad as in release 1.2 | 0 changes in each | g1000-full1, sign-off `frozen` | closed |
-| outline | die area at most 38,030 um2 | 246.672 x 154.17 um (38,029 um2), 54.9% at the floorplan, 57.2% routed | g1000-full1, sign-off `goals`, `placement`; floorplan check of g1000-7 | closed |
-| mean clock arrival | that of release 1.2, to which the chip is balanced | 240.8 ps at SS, 136.0 ps at FF (1.2: 241.2 and 137.6 ps) | g1000-7, `make g1000-mean-arrival` | closed |
-| scan | 8 chains | 8 chains shifted end to end on the final netlist, seven of 1,409 flops and one of 1,402 with the lockup latch | g1000-7, `make g1000-own-checks` | closed |
-| clock skew | at most 80 ps | early / late arrivals 55.4 / 69.1 ps at SS, 33.2 / 40.4 ps at FF (routed, own report); 51.9 ps (sign-off) | g1000-7, `make g1000-own-checks`; g1000-full1, sign-off `clocks` | closed |
-| clock insertion | at most 350 ps | 299.1 ps at SS, 165.6 ps at FF (routed) | g1000-7, `make g1000-own-checks` | closed |
-| hold buffers | under 10% of cell area | 2.29% after routing and repair | g1000-7, `make g1000-own-checks` | closed |
-| SLVT cells | at most 25% | 1.7% (1,107 of 64,834 cells) | g1000-7, thresholds of the final netlist (`runs/g1000.rst`) | closed |
-| idle power | at most 15% of full load at SS | 13.7% (0.889 of 6.491 mW), also with 10,000 idle cycles; 9.9% at FF (1.005 of 10.148 mW) with either window | g1000-7, `make g1000-own-checks`, `make g1000-power-idle-windows` | closed |
-| static IR drop | 3% per rail at SS | VDD 2.35%, VSS 2.39%, with the memories at 4.12 and 1.42 mW | g1000-power1, sign-off `ir` | closed |
-| power on the workload | none | 105.6 mW at SS, 100.5 mW of it in the memories | g1000-power1, sign-off `power` | recorded |
-| DRC, LVS, routing | clean | clean on 80 windows, 0 router violations | g1000-full1, sign-off `drc`, `lvs`, `routing` | closed |
-| equivalence | final netlist equals the RTL | proved | g1000-full1, sign-off `equiv`, `rtl`; g1000-7, `make g1000-equivalence` | closed |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | g1000-full1 and ci-g1000, sign-off `mutants` | closed |
-| coverage | 90% of lines and branches | 99.21% of lines, 98.03% of branches | g1000-full1 and ci-g1000, sign-off `coverage` | closed |
-| control outputs after reset | never unknown | none unknown in 600 cycles, on the 2.0 RTL | g1000-7, `make g1000-own-checks` | closed |
-| LEF against release 1.2 | outline, signal pins and supply pins equal | equal: 862 signal pins, 2 supply pins of 90 shapes | g1000-7, `make g1000-compare-views` | closed |
-| hand-off views | equal to the rebuilt views; constraints stand alone | committed from g1000-7 in `views/2.0/` after g1000-full1; view and block constraints agree at all 1,724 port slacks in both modes | sign-off `rebuilt`; g1000-7, `make g1000-check-view-sdc` | open until the closing run |
-| own checks' bad inputs | each fails | 5 of 5 planted faults caught; 9 of 9 planted cases refused by the own checks | g1000-faults, sign-off `faults`; g1000-7, `make g1000-own-checks` | closed |
-| sign-off record | a row in `runs/signoff.csv` | not written | sign-off `record` | open until the closing run |
+| hit throughput | at least 1,000 M/s | 1,000.0 M/s | g1000-8 (0311550), sign-off `bench`, `goals` | closed |
+| hit latency | at most 9 cycles | 7 cycles | g1000-8 (0311550), sign-off `goals`, `make g1000-own-checks` | closed |
+| miss throughput | `MISS_DEPTH` / latency | 0.16 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | g1000-8 (0311550), sign-off `bench`, run `test=misses` | closed (bench bar 80%) |
+| standard cells | at most 100,000 | 54,366 at synthesis (11,265 registers), 64,834 placed | g1000-8 (0311550), sign-off `size`, `placement` | closed |
+| setup, func | no negative slack at SS, TT, FF | +12.0 / +121.5 / +170.8 ps | g1000-8 (0311550), sign-off `slack` | closed |
+| hold, func and shift | no negative slack at SS, TT, FF | func +26.7 / +17.8 / +9.7 ps, shift +26.7 / +17.8 / +6.1 ps | g1000-8 (0311550), sign-off `slack` | closed |
+| frozen start | outline, signal pins, pin order and M8, V8, M9, V9 and Pad as in release 1.2 | 0 changes in each | g1000-8 (0311550), sign-off `frozen` | closed |
+| outline | die area at most 38,030 um2 | 246.672 x 154.17 um (38,029 um2), 54.9% at the floorplan, 57.2% routed | g1000-8 (0311550), sign-off `goals`, `placement`; floorplan check of g1000-7 | closed |
+| mean clock arrival | that of release 1.2, to which the chip is balanced | 240.8 ps at SS, 136.0 ps at FF (1.2: 241.2 and 137.6 ps) | g1000-8 (0311550), `make g1000-mean-arrival` | closed |
+| scan | 8 chains | 8 chains shifted end to end on the final netlist, seven of 1,409 flops and one of 1,402 with the lockup latch | g1000-8 (0311550), `make g1000-own-checks` | closed |
+| clock skew | at most 80 ps | early / late arrivals 55.4 / 69.1 ps at SS, 33.2 / 40.4 ps at FF (routed, own report); 51.9 ps (sign-off) | g1000-8 (0311550), `make g1000-own-checks`; g1000-8 (0311550), sign-off `clocks` | closed |
+| clock insertion | at most 350 ps | 299.1 ps at SS, 165.6 ps at FF (routed) | g1000-8 (0311550), `make g1000-own-checks` | closed |
+| hold buffers | under 10% of cell area | 2.29% after routing and repair | g1000-8 (0311550), `make g1000-own-checks` | closed |
+| SLVT cells | at most 25% | 1.7% (1,107 of 64,834 cells) | g1000-8 (0311550), `make g1000-own-checks` (`check-slvt`) | closed |
+| idle power | at most 15% of full load at SS | 13.7% (0.889 of 6.491 mW), also with 10,000 idle cycles; 9.9% at FF (1.005 of 10.148 mW) with either window | g1000-8 (0311550), `make g1000-own-checks`, `make g1000-power-idle-windows` | closed |
+| static IR drop | 3% per rail at SS | VDD 2.35%, VSS 2.39%, with the memories at 4.12 and 1.42 mW | g1000-8 (0311550), sign-off `ir` | closed |
+| power on the workload | none | 105.6 mW at SS, 100.5 mW of it in the memories | g1000-8 (0311550), sign-off `power` | recorded |
+| DRC, LVS, routing | clean | clean on 80 windows, 0 router violations | g1000-8 (0311550), sign-off `drc`, `lvs`, `routing` | closed |
+| equivalence | final netlist equals the RTL | proved | g1000-8 (0311550), sign-off `equiv`, `rtl`, `make g1000-equivalence` | closed |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | g1000-8 (0311550) and ci-g1000, sign-off `mutants` | closed |
+| coverage | 90% of lines and branches | 99.21% of lines, 98.03% of branches | g1000-8 (0311550) and ci-g1000, sign-off `coverage` | closed |
+| control outputs after reset | never unknown | none unknown in 600 cycles, on the 2.0 RTL | g1000-8 (0311550), `make g1000-own-checks` | closed |
+| LEF against release 1.2 | outline, signal pins and supply pins equal | equal: 862 signal pins, 2 supply pins of 90 shapes | g1000-8 (0311550), `make g1000-compare-views` | closed |
+| hand-off views | equal to the rebuilt views; constraints stand alone | 8 of 8 equal; view and block constraints agree at all 1,724 port slacks in both modes | g1000-8 (0311550), sign-off `rebuilt`, `make g1000-check-view-sdc` | closed |
+| own checks' bad inputs | each fails | 5 of 5 planted faults caught; 9 of 9 planted cases refused by the own checks; a moved power strap refused by the view comparison | g1000-8 (0311550), sign-off `faults`, `make g1000-own-checks`, `make g1000-compare-cases` | closed |
+| sign-off record | a row in `runs/signoff.csv` | 22 figures written | g1000-8 (0311550), sign-off `record` (`--record`) | closed |
 
 Open figures and known limits of release 2.0:
 
