@@ -58,3 +58,6 @@ g1000-5,2026-12-22,uncommitted,final DEF and GDS with the release 2.0 RTL (repai
 g1000-6,2026-12-22,uncommitted,final DEF and GDS with the pins fixed (sign-off setup +25.9 ps and hold +7.0 ps),3.2,0.0,10.1,,0,,
 g1000-7,2026-12-22,1549f9f,final DEF and GDS with spares; whole sign-off (working build) setup +12.0 ps hold +6.1 ps,12.0,0.0,6.1,106,0,9534.3,57.0
 g1000-8,2026-12-22,0311550,clean-checkout rebuild of releases 1.0 to 2.0 (final DEFs byte-identical to their releases and to g1000-7); whole sign-off of signoff/itc_g1000.toml passed with record,12.0,0.0,6.1,106,0,9534.3,57.0
+metal-1c,2026-12-22,0311550,working-build re-run of make signoff-1.2 with the release 2.0 files; final DEF byte-identical to metal-1; whole sign-off of signoff/itc_metal.toml passed with the record compared; every own check passed,,,,,,,
+eco-5d,2026-12-22,0311550,working-build re-run of make signoff-1.1 with the release 2.0 files; final DEF byte-identical to eco-5; whole sign-off of signoff/itc_eco.toml passed with the record compared; every own check passed,,,,,,,
+route-14d,2026-12-22,0311550,working-build re-run of make signoff-1.0 with the release 2.0 files; final DEF byte-identical to route-14; whole sign-off of signoff/itc.toml passed with the record compared; every own check passed,,,,,,,

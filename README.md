@@ -310,6 +310,21 @@ record were committed. `ci-g1000` is the 2.0 part of `make ci`.
 | own checks' bad inputs | each fails | 5 of 5 planted faults caught; 9 of 9 planted cases refused by the own checks; a moved power strap refused by the view comparison | g1000-8 (0311550), sign-off `faults`, `make g1000-own-checks`, `make g1000-compare-cases` | closed |
 | sign-off record | a row in `runs/signoff.csv` | 22 figures written | g1000-8 (0311550), sign-off `record` (`--record`) | closed |
 
+### 1.x sign-offs again
+
+Release 2.0 changed files that the 1.x sign-offs read without changing what they judge: the sign-off targets now
+check the verdict, the make files gained the 2.0 rules (the 1.0 configuration's planted fault `hold_heavy` runs
+`make check-hold-buffers`, whose recipe is unchanged), `doc/plan.rst`, whose presence the design check confirms,
+gained the 2.0 section, and `runs/signoff.csv` gained the 2.0 record. The 1.x sign-off targets were therefore run
+again in the working build, whose 1.0, 1.1 and 1.2 final DEFs match their released sums, on the commits of this
+release (the build inputs of `0311550`):
+
+| target | sign-off | rest of the target | run |
+|---|---|---|---|
+| `make signoff-1.2` | `SIGNOFF PASS itc-metal`, 31 passed, record compared | every other part passed; `metal-timing` needs the 1.1 sign-off's folder and passed once `signoff-1.1` had made it | metal-1c |
+| `make signoff-1.1` | `SIGNOFF PASS itc-eco`, 31 passed, record compared | every part passed (view SDC check, patch verification, equivalence, bench, own checks); target exit 0 in 48 min | eco-5d |
+| `make signoff-1.0` | `SIGNOFF PASS itc`, 31 passed, record compared | every part passed (view SDC check, bench, own checks); target exit 0 in 46 min | route-14d |
+
 Open figures and known limits of release 2.0:
 
 - The memories have typical timing views only, so paths through them are estimates, as in release 1.x. Power and
