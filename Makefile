@@ -269,9 +269,9 @@ signoff_verdict = { tail -n 1 $(1) | grep -q '^SIGNOFF PASS' \
 
 # Refuse the planted SIGNOFF OPEN and SIGNOFF FAIL logs, and take the SIGNOFF PASS one
 signoff-verdict-cases:
-	@for log in tests/cases/signoff_open.log tests/cases/signoff_fail.log; do \
+	@for log in tests/cases/signoff_open.txt tests/cases/signoff_fail.txt; do \
 		if $(call signoff_verdict,$$log); then echo "signoff-verdict-cases: $$log taken: FAIL"; exit 1; fi; \
 	done
-	@$(call signoff_verdict,tests/cases/signoff_pass.log) \
-		|| { echo "signoff-verdict-cases: tests/cases/signoff_pass.log refused: FAIL"; exit 1; }
+	@$(call signoff_verdict,tests/cases/signoff_pass.txt) \
+		|| { echo "signoff-verdict-cases: tests/cases/signoff_pass.txt refused: FAIL"; exit 1; }
 	@echo "signoff-verdict-cases: OPEN and FAIL refused, PASS taken"

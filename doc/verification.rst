@@ -980,9 +980,9 @@ ever enters ``BLOCKED``, so the inverted comparison, which is taken only there, 
 
 Release 2.0 leaves ``itc_bank.v`` and ``itc_cmd.v`` as they are in release 1.0, but changes the miss engine and the
 ports of the block around them. The 1.0 proofs were therefore run again on the 2.0 RTL, with
-``PROVE_RTL_DIR=build/g1000/src/rtl`` and the arguments that ``scripts/prove.mk`` gives them. The quiet inputs of
-the walking bank held over the whole 2.0 block (``walk_quiet``, 357 s), mutant 107 is equal to the RTL at the ports
-of ``itc_bank`` (proof 250 s, covers 7 s), and mutant 110 at the ports of ``itc_cmd``, with both covers reached.
+``make prove-mutants-2.0``, which runs ``prove-mutants`` with ``PROVE_RTL_DIR=build/g1000/src/rtl``. The quiet inputs of
+the walking bank held over the whole 2.0 block (``walk_quiet``, 206 s), mutant 107 is equal to the RTL at the ports
+of ``itc_bank`` (proof 211 s, covers 10 s), and mutant 110 at the ports of ``itc_cmd``, with both covers reached.
 
 Overflow flop reset
 ~~~~~~~~~~~~~~~~~~~

@@ -64,3 +64,10 @@ prove-writeback-order-2.0: g1000-src
 		tests/mutants/writeback_order.lemmas tests/mutants/clock_gate_latch.v tests/mutants/clock_step.v \
 		tests/mutants/step_hold.v $(PROVE_INVARIANT_SECONDS) $(PROVE_INVARIANT_JOBS) \
 		$(PROVE_DIR)/writeback_order_2.0
+
+# The block property and mutant proofs of prove-mutants on the release 2.0 sources, which keep itc_bank.v and
+# itc_cmd.v of release 1.0. They answer the release 2.0 survivors 107 and 110.
+.PHONY: prove-mutants-2.0
+
+prove-mutants-2.0: g1000-src
+	@PROVE_RTL_DIR=$(PROVE_RTL_2.0) $(MAKE) --no-print-directory prove-mutants PROVE_DIR=$(PROVE_DIR)/mutants_2.0

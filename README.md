@@ -290,7 +290,7 @@ record were committed. `ci-g1000` is the 2.0 part of `make ci`.
 | setup, func | no negative slack at SS, TT, FF | +12.0 / +121.5 / +170.8 ps | g1000-8 (0311550), sign-off `slack` | closed |
 | hold, func and shift | no negative slack at SS, TT, FF | func +26.7 / +17.8 / +9.7 ps, shift +26.7 / +17.8 / +6.1 ps | g1000-8 (0311550), sign-off `slack` | closed |
 | frozen start | outline, signal pins, pin order and M8, V8, M9, V9 and Pad as in release 1.2 | 0 changes in each | g1000-8 (0311550), sign-off `frozen` | closed |
-| outline | die area at most 38,030 um2 | 246.672 x 154.17 um (38,029 um2), 54.9% at the floorplan, 57.2% routed | g1000-8 (0311550), sign-off `goals`, `placement`; floorplan check of g1000-7 | closed |
+| outline | die area at most 38,030 um2 | 246.672 x 154.17 um (38,029 um2), 54.9% at the floorplan, 57.2% routed | g1000-8 (0311550), sign-off `goals`, `placement`; floorplan check of g1000-7 (1549f9f) | closed |
 | mean clock arrival | that of release 1.2, to which the chip is balanced | 240.8 ps at SS, 136.0 ps at FF (1.2: 241.2 and 137.6 ps) | g1000-8 (0311550), `make g1000-mean-arrival` | closed |
 | scan | 8 chains | 8 chains shifted end to end on the final netlist, seven of 1,409 flops and one of 1,402 with the lockup latch | g1000-8 (0311550), `make g1000-own-checks` | closed |
 | clock skew | at most 80 ps | early / late arrivals 55.4 / 69.1 ps at SS, 33.2 / 40.4 ps at FF (routed, own report); 51.9 ps (sign-off) | g1000-8 (0311550), `make g1000-own-checks`; g1000-8 (0311550), sign-off `clocks` | closed |
@@ -346,11 +346,11 @@ Open figures and known limits of release 2.0:
 - Control mutants 107 (bank 0 reads bit 6 of `walk_set` inverted) and 110 (the command processor's `bank` counter
   resets to 1) survive. They are the mutations of mutants 103 and 106 of release 1.0, in `itc_bank.v` and
   `itc_cmd.v`, which release 2.0 leaves unchanged. The 1.0 proofs were run again on the 2.0 RTL with
-  `PROVE_RTL_DIR=build/g1000/src/rtl` and the arguments that `scripts/prove.mk` gives them: the quiet inputs of the
-  walking bank over the whole block (`walk_quiet`, 357 s), then 103 (250 s) and 106, each equal at the ports of its
+  `make prove-mutants-2.0`, which runs `prove-mutants` with `PROVE_RTL_DIR=build/g1000/src/rtl`: the quiet inputs of the
+  walking bank over the whole block (`walk_quiet`, 206 s), then 103 (211 s) and 106, each equal at the ports of its
   module with its covers reached, so 107 and 110 change no output.
-- The SLVT share is counted from the final netlist's thresholds in the run record. `make check-slvt` ran within
-  `make g1000-own-checks`, which keeps no log of it.
+- `make check-slvt` keeps no log file of its own; its 1.7% comes from the printed output of `make signoff-2.0` in
+  run `g1000-8`.
 - The routed-database repair is release 1.0's (`flow/eco.tcl`). It reads setup from the router's extraction, and it
   holds the layout-tool call outside `tools/` that is noted for release 1.2.
 - Global routing leaves 106 tracks of overflow on 92 edges, none of them shorts. The detailed router ends with 0
