@@ -463,9 +463,10 @@ including the counter behaviour of the section above.
      - overflow
 
 Bits 7:0 of ``ID`` hold the revision of the function, which is 0x01 in releases 1.0 and 1.1 and 0x12 from release
-1.2 on. Bits 31:8 are unchanged, so the low byte alone tells you which function the block has. Release 2.0, the
-1 GHz grade, has release 1.2's function and reads 0x12 as well. ``ID`` therefore does not tell it from release
-1.2, and the grade is known from the part, not from the register.
+1.2 on, so the low byte alone tells you which function the block has. Bits 31:8 name the part: 0x495443 for the
+4,096-entry part of releases 1.0 to 2.0, and 0x49324B for the 2,048-entry part of release 3.0 (see below).
+Release 2.0, the 1 GHz grade, has release 1.2's function and part and reads 0x49544312 as well. ``ID`` therefore
+does not tell it from release 1.2, and the grade is known from the part, not from the register.
 
 ``FAULTS`` now also counts drops of cause 3, in which the table read got an AXI response other than OKAY or had
 ``axi_rlast`` low. Like ``DROPPED``, it counts every interrupt that was waiting for the failed read, while
@@ -524,12 +525,64 @@ When drops arrive during the write, you can expect any row that some edge of the
 record holds only drops after your clear, clear it while no interrupt can be dropped, for example after a SYNC's
 ``cmd_done`` with no interrupt offered since the SYNC started.
 
+Release 3.0, the 2,048-entry part
+---------------------------------
+
+Release 3.0 is the block of the chip's low-cost part, which serves fewer devices per I/O quadrant. It caches 2,048
+entries in four banks of 128 sets by four ways. Its ports, protocols, commands, registers and cycle-by-cycle
+behaviour are those of release 1.2, with ``MISS_DEPTH`` 24, except for what follows from the capacity.
+
+The index is 9 bits wide: ``(device[9:0] ^ device[19:10] ^ event[9:0])[8:0]``. Index bits 1:0 select the bank and
+bits 8:2 the set. The tag is one bit wider than in the 4,096-entry part, because ``event[9]`` is no longer implied by
+the set. It is held in data bit 52 of the way word, which is reserved in the 4,096-entry part, so the word, its
+fields and its code stay as they are. A lookup hits only when data bits 25:0 and bit 52 both match. The key of a
+cached entry is still rebuilt from its tag, set and bank: ``event[9]`` is data bit 52, and ``event[8:0]`` is the
+index XORed with ``device[8:0]`` and ``device[18:10]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 4,096-entry part (releases 1.0 to 2.0)
+     - 2,048-entry part (release 3.0)
+   * - entries
+     - 4,096
+     - 2,048
+   * - sets per bank
+     - 256
+     - 128
+   * - index
+     - 10 bits, set in bits 9:2
+     - 9 bits, set in bits 8:2
+   * - tag
+     - way-word data bits 25:0
+     - data bits 25:0, and ``event[9]`` in data bit 52
+   * - reserved way-word data bits
+     - 56:52
+     - 56:53
+   * - ``ID``
+     - 0x49544312
+     - 0x49324B12
+   * - ``ECC_RECORD`` set field
+     - bits 27:20
+     - bits 26:20. Bit 27 reads 0
+   * - reset walk, ``rst_n`` rising to ``in_ready`` and ``cmd_ready``
+     - 256 sets, at most 270 cycles
+     - 128 sets, at most 142 cycles
+   * - INVALL
+     - walks 256 sets of each bank
+     - walks 128 sets of each bank
+
+A key's place in the table in memory does not depend on the part. Two keys that share a set in the 2,048-entry part
+can fall in different sets of the 4,096-entry part, so the same traffic can miss more often, and the counters show
+it. Software tells the parts apart by bits 31:8 of ``ID``.
+
 Resets
 ------
 
 ``rst_n`` resets the core: the cache, the collection table, the registers and counters, and every queue. After
-``rst_n`` is released, the block clears all 4,096 entries and the pseudo-LRU state, and only then raises
-``in_ready`` and ``cmd_ready``, at most 270 cycles after ``rst_n`` rises. A command or interrupt accepted before the reset is lost. The
+``rst_n`` is released, the block clears all 4,096 entries (2,048 in release 3.0) and the pseudo-LRU state, and only then raises
+``in_ready`` and ``cmd_ready``, at most 270 cycles after ``rst_n`` rises (142 in release 3.0). A command or interrupt accepted before the reset is lost. The
 fabric's side of the AXI4 port must be reset by ``rst_n`` too, so no response of a transaction from before the reset
 arrives after it.
 

@@ -647,3 +647,89 @@ The latest late arrival less the earliest early one is 98.8 ps at SS (1.2: 99.9 
 of it is the late skew, and the rest is the 5% derates over the whole insertion, which the timing checks credit on
 the shared path. The new tree does nothing to shrink it: the same builder and settings give the same spread, and
 the sign-off's slack with common-path credit is the measure that counts.
+
+Release 3.0, the 2,048-entry derivative
+---------------------------------------
+
+Release 3.0 is the block of the chip's low-cost part: the function of release 2.0, which is release 1.2's, with
+2,048 entries, at 850 MHz, in an outline and a power grid of its own. The ports, protocols, commands, registers and
+cycle-by-cycle behaviour are release 1.2's, ``MISS_DEPTH`` stays 24, and the pipeline and its windows do not
+change. The interface's section *Release 3.0, the 2,048-entry part* gives what software and the chip can see.
+
+Keys and memories
+~~~~~~~~~~~~~~~~~
+
+The set count is the parameter ``SET_BITS`` of the top, the banks, the command processor and the miss engine: 8 for
+the 4,096-entry part, 7 for the derivative. The index is the low 9 bits of the 1.x index, with the bank in bits 1:0
+and the set in bits 8:2. Since ``event[9]`` no longer follows from the set, the tag gains it in way-word data bit
+52, which is reserved in the 4,096-entry part. The code, the word and every other field stay where they are, and
+the key of a cached entry is still rebuilt from its tag, set and bank.
+
+Each way is one ``fakeram7_128x64`` (16.72 x 21.6 um, 128 words of 64 bits, the same ports and read timing as
+``fakeram_256x64``). Each bank keeps its ``fakeregfile_32x46`` for the pseudo-LRU state, because the kit has no
+smaller register file. Eight sets share a row as before, so set ``s`` lives in row ``s[6:3]`` and rows 16 to 31 are
+never read or written. The reset walk and INVALL cover 128 sets, so in_ready and cmd_ready rise 132 cycles after
+``rst_n`` (at most 142).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram7_128x64``
+     - 16
+     - 16.72 x 21.6
+     - 5,778.4
+   * - ``fakeregfile_32x46``
+     - 4
+     - 6.08 x 16.8
+     - 408.6
+   * - all macros
+     - 20
+     -
+     - 6,187.0
+
+Outline
+~~~~~~~
+
+The outline follows from the derivative's own first synthesis, at 1,176 ps with scan flops and clock gates, as
+release 1.0's did. The core is sized so that the macros, the standard cells, the scan swap's 0.073 um2 per flop and
+about 140 um2 of taps fill 54% of it, and the die is 1.6 times as wide as tall with release 1.x's core margin of
+1.08 um. The standard cells lose little against release 2.0's 7,830 um2, because only the set and tag registers of
+the banks, the command processor and the miss engine narrow, so the core comes to about 27,000 um2 against the
+locked ceiling of 28,500 um2 for the die. The record *First synthesis of the 2,048-entry derivative* gives the
+figures and the outline.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is release 1.x's, scaled to the new outline. Each bank's four ways and its PLRU macro stand in a row
+against the north edge (banks 0 and 1) or the south edge (banks 2 and 3), mirrored in pairs around 10 um pin
+channels, with the clock end toward the central band. The ways are half as tall, so the central band keeps two
+thirds of the core's height. Port registers are held at their own edges during global placement as in release
+2.0: ingress and command west, redistributor output east, AXI4 north, register port and scan south.
+
+A 128x64 brings its 138 signal pins out on its 21.6 um west edge, twice the density of a 256x64. The pin channels
+stay 10 um wide, and their use is judged at global route, before any detailed routing.
+
+Power grid
+~~~~~~~~~~
+
+A 128x64 draws the 3.5 mW of a 256x64 on half the area, about 9.7 uW/um2 against 5.0, and the same strap pitch
+crosses it with half as many M8 straps and vias. Scaled by the die's average density, release 1.x's grid would drop
+about 2.7%, but the drop sits at the memories, where it would reach about 4%. The grid is therefore planned per
+memory footprint: the way macros get M5, M6 and M7 straps at half the 1.x pitch, so that each macro has as many
+vias to M8 as a 256x64 had, and M8 and M9, the power pins, run at half the 1.x pitch over the whole die. The
+sign-off's ``ir`` runs on the first routed trial, before closure, and the record of that run gives the drop per
+rail.
+
+Clock plan
+~~~~~~~~~~
+
+The tree is built with release 1.x's settings and buffers, with the memories' clock pins taken off the tree before
+it is built and hung on the register tree after. The 16 way macros and the 4 PLRU macros give 24 memory clock pins.
+The macro clock lead is planned at 30 to 40 ps at SS per bank, as in release 1.x, since the SRAM outputs into the
+ECC registers need the macros clocked ahead of their flops. Insertion stays below 350 ps and skew below 80 ps at SS
+and FF, and the early-to-late spread is reported.
