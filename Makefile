@@ -30,7 +30,8 @@ ROUTE_INPUTS = flow/global_route_report.tcl flow/route_def.tcl
 ECO_INPUTS = flow/eco.tcl flow/vt_recover.tcl $(FUNC_SDC) $(SHIFT_SDC)
 FINAL_INPUTS = flow/final_timing.tcl
 
-# Rebuild every release, checking the final layouts of 1.0, 1.1 and 1.2 against their released sums
+# Rebuild every release, checking the final layouts of 1.0 to 2.0 against their released sums before the
+# derivative, release 3.0
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -43,6 +44,8 @@ include eco/eco.mk
 include eco/metal/metal.mk
 include g1000/g1000.mk
 include g1000/signoff.mk
+include d2k/d2k.mk
+include d2k/signoff.mk
 
 .PHONY: all views views-run check-view-sdc views-commit signoff signoff-1.0 synth floorplan place cts route eco final equivalence early image check-floorplan check-cases ci FORCE
 
@@ -53,7 +56,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-all: g1000-final
+all:
+	$(MAKE) --no-print-directory d2k-start
+	$(MAKE) --no-print-directory d2k-final
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -177,15 +182,19 @@ check-cases:
 	$(call expect_failure,check_floorplan,pins,tests/cases/pin_on_wrong_edge.def,CHECK_STAGE=pins)
 	@echo "check-cases: every bad input rejected"
 
-# Continuous integration
+# Continuous integration: the RTL of releases 1.0, 2.0 and 3.0 with their benches, coverage and mutants, and the
+# derivative's flow through global placement with its checks. Release 1.0's flow stage, whose inputs are frozen,
+# gave way to the derivative's.
 ci:
 	signoff run signoff/itc.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory g1000-src
 	signoff run signoff/itc_g1000.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-g1000
+	$(MAKE) --no-print-directory d2k-src
+	signoff run signoff/itc_2k.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci-2k
+	$(MAKE) --no-print-directory d2k-check-floorplan
+	$(MAKE) --no-print-directory d2k-check-place
+	$(MAKE) --no-print-directory d2k-equivalence-placed
+	$(MAKE) --no-print-directory d2k-early
 
 # Hand-off views of a routed design, one timing session for each corner
 VIEWS_BUILD = build/views
@@ -239,7 +248,7 @@ views-commit: views eco-views metal-views
 # target fails if either does.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_RELEASES ?= 1.0 1.1 1.2 2.0
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2 2.0 3.0
 SIGNOFF_LOGS = build/signoff/logs
 
 signoff:
