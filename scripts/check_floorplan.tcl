@@ -2,7 +2,7 @@
 
 set def_file $::env(CHECK_DEF)
 set stage $::env(CHECK_STAGE)
-set config_file flow/config.mk
+set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
 
 set failures 0
 proc report {name passed text} {
@@ -15,15 +15,27 @@ proc report {name passed text} {
     }
 }
 
-# Read the flow's settings
-set settings {}
-set channel [open $config_file]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*:?=\s*(.*)$} $line -> name value]} {
-        dict set settings $name [string trim $value]
+# Read the flow's settings, following an include of the settings that a variant builds on.
+# Only the include form of the variants' files, $(dir $(DESIGN_CONFIG)) and a path, is understood.
+proc read_settings {file} {
+    global settings
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*include\s+(.+?)\s*$} $line -> path]} {
+            set path [string map [list {$(dir $(DESIGN_CONFIG))} "[file dirname $file]/"] $path]
+            if {[string first {$(} $path] >= 0 || ![file readable $path]} {
+                puts "check_floorplan: settings: cannot follow '[string trim $line]' in $file: FAIL"
+                exit 1
+            }
+            read_settings $path
+        } elseif {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*:?=\s*(.*)$} $line -> name value]} {
+            dict set settings $name [string trim $value]
+        }
     }
+    close $channel
 }
-close $channel
+set settings {}
+read_settings $config_file
 
 # Read the layout
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -31,9 +43,12 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeregfile_32x46.lef
-read_def $def_file
+source [file join [file dirname [info script]] memory_masters.tcl]
+read_memory_masters check_floorplan $platform
+if {[catch {read_def $def_file} message]} {
+    puts "check_floorplan: layout: cannot read $def_file with masters $way_master and $plru_master ($message): FAIL"
+    exit 1
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -93,7 +108,7 @@ set facing_faults 0
 foreach inst $macros {
     set box [$inst getBBox]
     set side [dict get $macro_side $inst]
-    if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    if {[[$inst getMaster] getName] eq $plru_master} {
         set middle [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
         if {($middle < $center_x) != ($side eq "east")} {
             report orientation 0 "[$inst getName] pins face $side, away from the centre"
@@ -103,7 +118,7 @@ foreach inst $macros {
     }
     set partner ""
     foreach other $macros {
-        if {$other eq $inst || [[$other getMaster] getName] ne "fakeram_256x64"} {
+        if {$other eq $inst || [[$other getMaster] getName] ne $way_master} {
             continue
         }
         set other_box [$other getBBox]
@@ -132,7 +147,7 @@ if {$stage ne "pins"} {
     set covered 0
     set mouths 0
     foreach inst $macros {
-        if {[dict get $macro_side $inst] ne "east" || [[$inst getMaster] getName] ne "fakeram_256x64"} {
+        if {[dict get $macro_side $inst] ne "east" || [[$inst getMaster] getName] ne $way_master} {
             continue
         }
         incr channels

@@ -10,10 +10,10 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeregfile_32x46.lef
+source [file join [file dirname [info script]] memory_masters.tcl]
+read_memory_masters check_hold_buffers $platform
 if {[catch {read_def $def_file} message]} {
-    puts "check_hold_buffers: hold: $stage: cannot read $def_file ($message): FAIL"
+    puts "check_hold_buffers: hold: $stage: cannot read $def_file with masters $way_master and $plru_master ($message): FAIL"
     exit 1
 }
 set block [ord::get_db_block]

@@ -33,11 +33,12 @@ foreach vt {R L SL} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}VT_SS_nldm_$date.$suffix
     }
 }
-foreach macro {fakeram_256x64 fakeregfile_32x46} {
-    read_lef $platform/lef/$macro.lef
-    read_liberty $platform/lib/NLDM/$macro.lib
+source [file join [file dirname [info script]] memory_masters.tcl]
+read_memory_masters check_place $platform 1
+if {[catch {read_def $def_file} message]} {
+    puts "check_place: layout: cannot read $def_file with masters $way_master and $plru_master ($message): FAIL"
+    exit 1
 }
-read_def $def_file
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 puts "check_place: $def_file, [llength [$block getInsts]] instances"

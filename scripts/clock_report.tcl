@@ -36,13 +36,13 @@ if {![dict exists {ss SS ff FF} $corner]} {
     give_up "corner $corner is neither ss nor ff"
 }
 
-# Read the cells of this corner alone, and the macros' typical view
+# Read the cells of this corner alone, and the typical view of way_master and plru_master
 set corner_tag [dict get {ss SS ff FF} $corner]
 source scripts/corner_libraries.tcl
 
 # Read the routed layout, its constraints and its extracted parasitics
 if {[catch {read_def $def_file} message]} {
-    give_up "cannot read $def_file ($message)"
+    give_up "cannot read $def_file with masters $way_master and $plru_master ($message)"
 }
 if {[catch {read_sdc $sdc_file} message]} {
     give_up "cannot read $sdc_file ($message)"
@@ -168,7 +168,7 @@ foreach entry $sinks {
     }
     dict set sink_arrivals $name [list $clock {*}$value [[$iterm getNet] getName]]
     set master [[$inst getMaster] getName]
-    set macro [expr {$master in {fakeram_256x64 fakeregfile_32x46}}]
+    set macro [expr {$master in [list $way_master $plru_master]}]
     dict lappend groups "clock $clock: all clock pins" $value
     dict lappend groups "clock $clock: [expr {$macro ? "SRAM clock pins" : "registers"}]" $value
     if {![llength $chain]} {
@@ -184,7 +184,7 @@ foreach entry $sinks {
             dict lappend groups "macros: outside the banks" $value
             continue
         }
-        if {$master eq "fakeram_256x64"} {
+        if {$master eq $way_master} {
             dict lappend groups "macros: bank $bank way macros" $value
         } else {
             dict lappend groups "macros: PLRU macros" $value

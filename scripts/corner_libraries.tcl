@@ -1,6 +1,7 @@
 # Cells and macros of one corner
 
-# Read the RVT, LVT and SLVT cells of the corner named by corner_tag, and the macros' typical view
+# Read the RVT, LVT and SLVT cells of the corner named by corner_tag, and the typical view of the
+# way and PLRU masters that memory_masters.tcl names
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -10,7 +11,5 @@ foreach vt {R L SL} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}VT_${corner_tag}_nldm_$date.$suffix
     }
 }
-foreach macro {fakeram_256x64 fakeregfile_32x46} {
-    read_lef $platform/lef/$macro.lef
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [info script]] memory_masters.tcl]
+read_memory_masters corner_libraries $platform 1

@@ -5,8 +5,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeregfile_32x46.lef
+source [file join [file dirname [info script]] memory_masters.tcl]
+read_memory_masters "layout image" $platform
 read_def $::env(IMAGE_DEF)
 
 # Draw macros, cells and signal wires without the power grid. The display controls act

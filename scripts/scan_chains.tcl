@@ -10,9 +10,12 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeregfile_32x46.lef
-read_def $def_file
+source [file join [file dirname [info script]] memory_masters.tcl]
+read_memory_masters scan_shift $platform
+if {[catch {read_def $def_file} message]} {
+    puts "scan_shift: chains: cannot read $def_file with masters $way_master and $plru_master ($message): FAIL"
+    exit 1
+}
 set block [ord::get_db_block]
 puts "scan_shift: chains of $def_file"
 
