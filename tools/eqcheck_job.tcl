@@ -42,7 +42,23 @@ foreach vt {RVT LVT SLVT} {
         lappend libraries "'$lib_dir/asap7sc7p5t_$file'"
     }
 }
-lappend libraries "'$lib_dir/fakeram_256x64.lib'" "'$lib_dir/fakeregfile_32x46.lib'"
+
+# Add the way and PLRU masters of the flow variant, release 1.x by default
+set way_master fakeram_256x64
+if {[info exists ::env(ITC_WAY_MASTER)] && $::env(ITC_WAY_MASTER) ne ""} {
+    set way_master $::env(ITC_WAY_MASTER)
+}
+set plru_master fakeregfile_32x46
+if {[info exists ::env(ITC_PLRU_MASTER)] && $::env(ITC_PLRU_MASTER) ne ""} {
+    set plru_master $::env(ITC_PLRU_MASTER)
+}
+foreach master [list $way_master $plru_master] {
+    if {![file readable $lib_dir/$master.lib]} {
+        puts "equivalence job: no Liberty view $lib_dir/$master.lib of master $master"
+        exit 1
+    }
+    lappend libraries "'$lib_dir/$master.lib'"
+}
 
 set channel [open [file join [file dirname [info script]] eqcheck.yaml]]
 set job [string map [list @LIBERTY@ [join $libraries {, }]] [read $channel]]

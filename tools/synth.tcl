@@ -15,7 +15,17 @@ foreach vt {RVT LVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
-read_liberty [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_32x46.lib]
+
+# Memory masters of the flow variant, release 1.x by default
+set way_master fakeram_256x64
+if {[info exists ::env(ITC_WAY_MASTER)] && $::env(ITC_WAY_MASTER) ne ""} {
+    set way_master $::env(ITC_WAY_MASTER)
+}
+set plru_master fakeregfile_32x46
+if {[info exists ::env(ITC_PLRU_MASTER)] && $::env(ITC_PLRU_MASTER) ne ""} {
+    set plru_master $::env(ITC_PLRU_MASTER)
+}
+read_liberty [list $lib_dir/$way_master.lib $lib_dir/$plru_master.lib]
 
 # Bar cells without a scan twin, async and falling-edge flops, latches and the thin cells
 # that crowd the router. Scan flops and lockup latches are put in after the floorplan.

@@ -20,11 +20,13 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Repair the routed database. The script reads 5_3_fillcell.odb and writes 5_route.odb,
 # 5_route.def and 5_eco.rpt, or 5_eco-failed.odb and 5_eco-failed.rpt.
+ECO_SCRIPT ?= flow/eco.tcl
+
 define run_eco
 	@mkdir -p $(LOGS)
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		ITC_SDC=$(abspath $(FUNC_SDC)) ITC_SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
-		$(LAYOUT_EXE) -exit -no_splash -threads 4 flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
+		$(LAYOUT_EXE) -exit -no_splash -threads 4 $(ECO_SCRIPT) > $(LOGS)/5_4_eco.log 2>&1 \
 		|| { grep "^eco:" $(LOGS)/5_4_eco.log; tail -5 $(LOGS)/5_4_eco.log; exit 1; }
 	@grep "^eco:\|^vt recovery:" $(LOGS)/5_4_eco.log
 endef
