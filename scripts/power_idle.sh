@@ -29,7 +29,7 @@ simulate)
     # List the files, with the bench of POWER_BENCH_DIR when a release patches it
     bench=${POWER_BENCH_DIR:-tb}
     {
-        printf '%s\n' +incdir+$bench +incdir+tests/cases $bench/itc_ref.sv $bench/itc_axi_mem.sv tb/macros/*.v
+        printf '%s\n' +incdir+$bench +incdir+tests/cases $bench/itc_ref.sv $bench/itc_axi_mem.sv ${ITC_MACRO_MODELS:-tb/macros/*.v}
         ls "$dir"/models/*.v
         echo "$dir/netlist.v"
         echo $bench/itc_tb.sv

@@ -25,7 +25,7 @@ grep "^scan_shift:" "$dir/chains.log"
 # List the files, with any overriding plusargs ahead of the measured ones
 scripts/cell_models.sh "$dir/models"
 {
-    printf '%s\n' tb/macros/*.v
+    printf '%s\n' ${ITC_MACRO_MODELS:-tb/macros/*.v}
     ls "$dir"/models/*.v
     echo "$netlist"
     echo tests/cases/itc_scan_shift_tb.sv

@@ -8,7 +8,7 @@ mkdir -p "$dir"
 
 # List the RTL of XPROP_RTL_DIR and the reset top
 rtl=${XPROP_RTL_DIR:-rtl}
-printf '%s\n' tb/macros/*.v tb/cells/*.v $rtl/*.v tests/cases/itc_reset_idle_tb.sv > "$dir/files.f"
+printf '%s\n' ${ITC_MACRO_MODELS:-tb/macros/*.v} tb/cells/*.v $rtl/*.v tests/cases/itc_reset_idle_tb.sv > "$dir/files.f"
 echo "xprop_reset: four-state simulation of the RTL, reset then idle"
 
 # Run and judge by the exit status and the printed items
