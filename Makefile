@@ -104,7 +104,8 @@ $(RESULTS)/3_3_place_gp.def: $(STAMPS)/place.hash $(RESULTS)/2_floorplan.def $(F
 	@echo "place: global placement"
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(STAMPS)/place.checked: $(RESULTS)/3_3_place_gp.def scripts/check_place.tcl scripts/check_floorplan.tcl
+$(STAMPS)/place.checked: $(RESULTS)/3_3_place_gp.def scripts/check_place.tcl scripts/check_floorplan.tcl \
+		scripts/memory_masters.tcl
 	CHECK_DEF=$< CHECK_SDC=$(FUNC_SDC) CHECK_MODE=func $(OPENROAD) scripts/check_place.tcl
 	CHECK_DEF=$< CHECK_SDC=$(SHIFT_SDC) CHECK_MODE=shift $(OPENROAD) scripts/check_place.tcl
 	CHECK_DEF=$< CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl

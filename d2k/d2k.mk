@@ -69,7 +69,7 @@ D2K_REPORTS = $(LAYOUT_DIR)/reports/asap7/itc/d2k
 D2K_LOGS = $(LAYOUT_DIR)/logs/asap7/itc/d2k
 D2K_FLOW = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/d2k/config.mk FLOW_VARIANT=d2k \
 	SYNTH_NETLIST_FILES=$(abspath $(D2K_SYNTH_NETLIST))
-D2K_FAST_MACRO_LIBS = $(MACRO_VIEWS)/$(D2K_WAY_MASTER)_fast.lib $(MACRO_VIEWS)/fakeregfile_32x46_fast.lib
+D2K_FAST_MACRO_LIBS = $(LAYOUT_DIR)/macro_views/$(D2K_WAY_MASTER)_fast.lib $(LAYOUT_DIR)/macro_views/fakeregfile_32x46_fast.lib
 D2K_FLOORPLAN_INPUTS = d2k/config.mk flow/config.mk d2k/macros.tcl d2k/pins.tcl d2k/pdn.tcl flow/scan_swap.tcl \
 	flow/floorplan_def.tcl flow/rc.tcl $(D2K_FUNC_SDC) $(D2K_SHIFT_SDC)
 D2K_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_report.tcl g1000/place_start.tcl g1000/place_end.tcl g1000/spares.tcl
@@ -117,7 +117,8 @@ D2K_CHECK = $(D2K_MASTERS) CHECK_CONFIG=d2k/config.mk
 
 d2k-check-place: $(STAMPS)/d2k_place.checked
 
-$(STAMPS)/d2k_place.checked: $(D2K_RESULTS)/3_3_place_gp.def scripts/check_place.tcl scripts/check_floorplan.tcl
+$(STAMPS)/d2k_place.checked: $(D2K_RESULTS)/3_3_place_gp.def scripts/check_place.tcl scripts/check_floorplan.tcl \
+		scripts/memory_masters.tcl d2k/config.mk
 	$(D2K_CHECK) CHECK_DEF=$< CHECK_SDC=$(D2K_FUNC_SDC) CHECK_MODE=func $(OPENROAD) scripts/check_place.tcl
 	$(D2K_CHECK) CHECK_DEF=$< CHECK_SDC=$(D2K_SHIFT_SDC) CHECK_MODE=shift $(OPENROAD) scripts/check_place.tcl
 	$(D2K_CHECK) CHECK_DEF=$< CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
@@ -176,3 +177,17 @@ $(STAMPS)/d2k_final.hash: $(D2K_REPORTS)/5_eco.rpt FORCE
 
 $(D2K_RESULTS)/6_final.gds: $(STAMPS)/d2k_final.hash
 	$(D2K_FLOW) do-finish do-gds
+
+# Static drop of the floorplan's grid, with the memories at the specification's power and the cells' 30 mW
+# spread over the taps, fed over the M9 straps
+.PHONY: d2k-grid-study
+
+d2k-grid-study: $(D2K_RESULTS)/2_floorplan.def
+	@mkdir -p $(D2K_DIR)/grid
+	@for net in VDD VSS; do \
+		$(D2K_MASTERS) STUDY_NET=$$net STUDY_ODB=$(D2K_RESULTS)/2_floorplan.odb STUDY_WAY_MW=3.5 STUDY_PLRU_MW=1.2 \
+			STUDY_CELL_MW=30 STUDY_OUT=$(abspath $(D2K_DIR)/grid/$$net.csv) \
+			$(LAYOUT_EXE) -exit -no_splash -threads 4 d2k/ir_study.tcl > $(D2K_DIR)/grid/$$net.log 2>&1 \
+			|| { tail -5 $(D2K_DIR)/grid/$$net.log; exit 1; }; \
+		grep "^ir_study: $$net" $(D2K_DIR)/grid/$$net.log; \
+	done

@@ -71,3 +71,19 @@ foreach box $sources {
 }
 $pin setPlacementStatus FIRM
 analyze_power_grid -net $net_name -voltage_file $::env(STUDY_OUT)
+
+# Worst drop at the memories' pins and at the other cells
+set channel [open $::env(STUDY_OUT)]
+gets $channel
+set worst [dict create memories 0.0 cells 0.0]
+while {[gets $channel line] >= 0} {
+    lassign [split $line ,] name terminal layer x y voltage
+    set drop [expr {$net_name eq "VSS" ? $voltage : $volts - $voltage}]
+    set group [expr {[string match *u_macro* $name] ? "memories" : "cells"}]
+    dict set worst $group [expr {max([dict get $worst $group], $drop)}]
+}
+close $channel
+dict for {group drop} $worst {
+    puts [format "ir_study: %s worst drop at the %s %.1f mV (%.2f%%)" $net_name $group [expr {1000 * $drop}] \
+        [expr {100 * $drop / $volts}]]
+}

@@ -6,7 +6,7 @@
 D2K_RUN = $(abspath $(D2K_DIR)/run)
 D2K_RUN_OPENROAD = env -C $(D2K_RUN) openroad -exit -no_splash -threads 4
 D2K_RUN_SETTINGS = OWN_OPENROAD='$(D2K_RUN_OPENROAD)' CHECK_SDC=$(abspath $(D2K_FUNC_SDC)) \
-	CHECK_CONFIG=$(CURDIR)/d2k/config.mk $(D2K_MASTERS)
+	CHECK_CONFIG=$(CURDIR)/d2k/config.mk $(D2K_MASTERS) ITC_MACRO_MODELS='$(D2K_MACRO_MODELS)'
 
 .PHONY: d2k-run d2k-views d2k-views-commit d2k-check-view-sdc d2k-equivalence d2k-equivalence-run \
 	d2k-own-checks d2k-power-idle-windows signoff-3.0
