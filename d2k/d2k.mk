@@ -191,3 +191,32 @@ d2k-grid-study: $(D2K_RESULTS)/2_floorplan.def
 			|| { tail -5 $(D2K_DIR)/grid/$$net.log; exit 1; }; \
 		grep "^ir_study: $$net" $(D2K_DIR)/grid/$$net.log; \
 	done
+
+# Pictures of release 3.0, drawn on request: the layout, the placement by unit and the global route congestion
+.PHONY: d2k-pictures
+
+d2k-pictures: doc/d2k_layout.png doc/d2k_placement.png doc/d2k_congestion.png
+
+$(PICTURE_DIR)/d2k_final.txt: $(D2K_RESULTS)/6_final.gds scripts/layout_dump.tcl
+	@mkdir -p $(PICTURE_DIR)
+	DUMP_ODB=$(D2K_RESULTS)/6_final.odb DUMP_FILE=$@.new $(LAYOUT_EXE) -exit -no_splash -threads 1 scripts/layout_dump.tcl \
+		> $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	@grep "dump:" $@.log
+	mv $@.new $@
+
+$(PICTURE_DIR)/d2k_global_route.txt: $(D2K_RESULTS)/6_final.gds scripts/congestion_dump.tcl
+	@mkdir -p $(PICTURE_DIR)
+	DUMP_ODB=$(D2K_RESULTS)/5_1_grt.odb DUMP_FILE=$@.new $(LAYOUT_EXE) -exit -no_splash -threads 1 \
+		scripts/congestion_dump.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	@grep "dump:" $@.log
+	mv $@.new $@
+
+doc/d2k_placement.png: $(PICTURE_DIR)/d2k_final.txt scripts/pictures.py
+	$(PICTURE_PYTHON) scripts/pictures.py placement $< $@ "d2k/6_final.odb, $(PICTURE_RUN)"
+
+doc/d2k_congestion.png: $(PICTURE_DIR)/d2k_global_route.txt scripts/pictures.py
+	$(PICTURE_PYTHON) scripts/pictures.py congestion $< $@ "d2k/5_1_grt.odb, $(PICTURE_RUN)"
+
+doc/d2k_layout.png: $(D2K_RESULTS)/6_final.gds scripts/layout_image.tcl
+	$(D2K_MASTERS) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(D2K_RESULTS)/6_final.def IMAGE_PNG=$@ \
+		openroad -gui -exit -no_splash -threads 1 scripts/layout_image.tcl

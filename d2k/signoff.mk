@@ -64,7 +64,7 @@ d2k-equivalence-run:
 
 # Run the own checks on the release 3.0 layout, with its bench
 D2K_OWN_DIR = $(abspath build/own_checks_d2k)
-D2K_OWN_SETTINGS = POWER_BENCH_DIR=$(D2K_SRC)/tb $(D2K_RUN_SETTINGS)
+D2K_OWN_SETTINGS = POWER_BENCH_DIR=$(D2K_SRC)/tb OWN_SCAN_WRONG_LENGTH=d2k/cases/scan_wrong_length.f $(D2K_RUN_SETTINGS)
 
 d2k-own-checks: d2k-run
 	$(MAKE) --no-print-directory own-checks OWN_DIR=$(D2K_OWN_DIR) OWN_PLACED_DEF=$(D2K_RESULTS)/6_final.def \

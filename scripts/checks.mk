@@ -11,6 +11,8 @@ OWN_CTS_DEF ?= $(RESULTS)/4_cts.def
 OWN_ROUTE_DEF ?= $(RESULTS)/5_route.def
 OWN_HOLD_DEFS ?= $(OWN_CTS_DEF) $(OWN_ROUTE_DEF)
 OWN_LATENCY_LOG ?= build/tb/test=workload.log
+# A chain length that the layout does not have
+OWN_SCAN_WRONG_LENGTH ?= tests/cases/scan_wrong_length.f
 CLOCK_DEF ?= $(RESULTS)/6_final.def
 CLOCK_SPEF ?= $(RESULTS)/6_final.spef
 CLOCK_REPORT_DIR ?= $(OWN_DIR)/clock
@@ -128,10 +130,10 @@ check-cases-own:
 		scripts/xprop_reset.sh $(OWN_CASES_DIR)/xprop)
 	$(call take_copy,$(OWN_PLACED_NETLIST),$(OWN_CASES_DIR)/scan/placed.v,scan_shift)
 	$(call take_copy,$(OWN_PLACED_DEF),$(OWN_CASES_DIR)/scan/placed.def,scan_shift)
-	$(call expect_miss,scan_shift,shift,tests/cases/scan_wrong_length.f,\
+	$(call expect_miss,scan_shift,shift,$(OWN_SCAN_WRONG_LENGTH),\
 		SCAN_SIM='$(call sim_gate,$(OWN_CASES_DIR)/scan/files.f,itc_scan_shift_tb,)' OPENROAD_COMMAND='$(OWN_OPENROAD)' \
 		scripts/scan_shift.sh $(OWN_CASES_DIR)/scan/placed.v $(OWN_CASES_DIR)/scan/placed.def $(OWN_CASES_DIR)/scan \
-		tests/cases/scan_wrong_length.f)
+		$(OWN_SCAN_WRONG_LENGTH))
 	$(call expect_miss,scan_shift,chains,tests/cases/scan_mux_select_wrong.tcl,\
 		SCAN_LAYOUT_EDIT=tests/cases/scan_mux_select_wrong.tcl \
 		SCAN_SIM='$(call sim_gate,$(OWN_CASES_DIR)/scan_mux/files.f,itc_scan_shift_tb,)' OPENROAD_COMMAND='$(OWN_OPENROAD)' \

@@ -104,4 +104,4 @@ from = ["u_regs.held_address", "u_regs.held_data", "u_regs.held_write"]
 reason = "the access is held on the management side while the request is up, and the core acts on it only once the synchronized request is seen"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.176"

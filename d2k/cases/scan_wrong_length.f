@@ -1,0 +1,1 @@
++chain_length_7=1406
