@@ -78,7 +78,8 @@ d2k-power-idle-windows: $(D2K_RESULTS)/6_final.gds d2k-run
 		OWN_PLACED_DEF=$(D2K_RESULTS)/6_final.def OWN_PLACED_NETLIST=$(D2K_RESULTS)/6_final.v \
 		$(D2K_OWN_SETTINGS)
 
-# Sign off release 3.0, then run its bench, the equivalence of its final netlist and the own checks on its layout
+# Sign off release 3.0, then run its bench, the equivalence of its final netlist and the own checks on its layout,
+# and compare its views with release 1.2's
 signoff-3.0: d2k-views $(D2K_SYNTH_NETLIST)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
@@ -89,5 +90,38 @@ signoff-3.0: d2k-views $(D2K_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory d2k-sim || status=1; \
 	$(MAKE) --no-print-directory d2k-own-checks || status=1; \
 	$(MAKE) --no-print-directory d2k-power-idle-windows || status=1; \
+	$(MAKE) --no-print-directory d2k-compare-views || status=1; \
 	$(MAKE) --no-print-directory d2k-mean-arrival || status=1; \
+	$(MAKE) --no-print-directory d2k-derate-report || status=1; \
 	exit $$status
+
+# Pins by edge and port arcs of the release 3.0 views beside release 1.2's, and the mean clock arrival at the
+# registers of both, from which the port budgets count
+.PHONY: d2k-compare-views d2k-mean-arrival d2k-derate-report
+
+d2k-compare-views:
+	python3 d2k/compare_views.py --old views/1.2 --new $(D2K_VIEWS) --out $(D2K_VIEWS)/compare.rst
+
+d2k-mean-arrival:
+	@for corner in ss ff; do \
+		ARRIVAL_NAME=1.2 ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(METAL_RESULTS)/6_final.def ARRIVAL_SPEF=$(METAL_RESULTS)/6_final.spef \
+			ARRIVAL_SDC=$(FUNC_SDC) $(OPENROAD) g1000/mean_arrival.tcl 2>&1 | grep '^mean_arrival:' \
+			|| { echo "d2k-mean-arrival: no figure for 1.2 at $$corner: FAIL"; exit 1; }; \
+		$(D2K_MASTERS) ARRIVAL_NAME=3.0 ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(D2K_RESULTS)/6_final.def \
+			ARRIVAL_SPEF=$(D2K_RESULTS)/6_final.spef ARRIVAL_SDC=$(D2K_FUNC_SDC) $(OPENROAD) g1000/mean_arrival.tcl 2>&1 \
+			| grep '^mean_arrival:' || { echo "d2k-mean-arrival: no figure for 3.0 at $$corner: FAIL"; exit 1; }; \
+	done
+
+# The way memories' read at SS carries the 1.10 derate of the derivative's constraints; with release 1.x's
+# constraints, whose derate names fakeram_256x64, it must not
+d2k-derate-report: $(D2K_RESULTS)/6_final.gds
+	@mkdir -p $(D2K_DIR)/derate $(D2K_DIR)/derate_case
+	$(D2K_MASTERS) DERATE_DIR=$(D2K_DIR)/derate DERATE_DEF=$(D2K_RESULTS)/6_final.def DERATE_SPEF=$(D2K_RESULTS)/6_final.spef \
+		DERATE_SDC=$(D2K_FUNC_SDC) $(OPENROAD) d2k/derate_report.tcl > $(D2K_DIR)/derate/derate.log 2>&1 \
+		|| { grep derate_report: $(D2K_DIR)/derate/derate.log; exit 1; }
+	@grep "^derate_report:" $(D2K_DIR)/derate/derate.log
+	@if $(D2K_MASTERS) DERATE_DIR=$(D2K_DIR)/derate_case DERATE_DEF=$(D2K_RESULTS)/6_final.def \
+		DERATE_SPEF=$(D2K_RESULTS)/6_final.spef DERATE_SDC=$(FUNC_SDC) $(OPENROAD) d2k/derate_report.tcl \
+		> $(D2K_DIR)/derate_case/derate.log 2>&1; then \
+		echo "d2k-derate-report: release 1.x's constraints gave the derate: FAIL"; exit 1; fi
+	@grep "does not carry" $(D2K_DIR)/derate_case/derate.log | sed 's/^/d2k-derate-report: with release 1.x constraints, as planted: /'
