@@ -719,11 +719,34 @@ Power grid
 
 A 128x64 draws the 3.5 mW of a 256x64 on half the area, about 9.7 uW/um2 against 5.0, and the same strap pitch
 crosses it with half as many M8 straps and vias. Scaled by the die's average density, release 1.x's grid would drop
-about 2.7%, but the drop sits at the memories, where it would reach about 4%. The grid is therefore planned per
-memory footprint: the way macros get M5, M6 and M7 straps at half the 1.x pitch, so that each macro has as many
-vias to M8 as a 256x64 had, and M8 and M9, the power pins, run at half the 1.x pitch over the whole die. The
-sign-off's ``ir`` runs on the first routed trial, before closure, and the record of that run gives the drop per
-rail.
+about 2.7%, but the drop sits at the memories. The grid is therefore planned per memory footprint. Over each way
+macro, M5 runs at 1.35 um, and M6 and M7 at 2.7 um, half the 1.x pitches, with M6 straps of the macro's own, so that
+every M4 pin row of the macro reaches M8 through short straps and many vias. The core grid, M8 and M9 (the power
+pins) keep release 1.x's widths and pitches, 1.6 um at 5.4 um.
+
+The choice was made on the floorplan with ``make d2k-grid-study``, which feeds each rail over its M9 straps as the
+sign-off does, gives each memory its power of the specification, and reports the worst drop at the memories' pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid over the way macros
+     - VDD at the memories
+     - VSS at the memories
+   * - release 1.x's (M5 2.7 um, M7 5.4 um), on the derivative (trial A)
+     - 1.77%
+     - 2.67%
+   * - half pitch (M5 1.35 um, M6 and M7 2.7 um), on the derivative
+     - 0.73%
+     - 0.62%
+   * - release 1.x's, on release 2.0's floorplan, for comparison
+     - 1.20%
+     - 1.31%
+
+The 1.x grid on the new macros doubles the drop at the memories, as the current density predicts, and the half-pitch
+grid takes it well below release 2.0's. The standard cells add their own drop, which the study does not model
+(it puts their power on the taps). The sign-off's ``ir`` on the first routed trial gives the whole figure (see the
+record *Layout of the 2,048-entry derivative*).
 
 Clock plan
 ~~~~~~~~~~

@@ -1,0 +1,103 @@
+Layout of the 2,048-entry derivative
+====================================
+
+Release 3.0 is laid out by the flow variant ``d2k`` (``make d2k-final``), from the first synthesis (record *First
+synthesis of the 2,048-entry derivative*) to the final DEF and GDS, in its own outline of 212.544 x 132.84 um. The
+trials A to C ran by hand in a scratch folder before the variant's make targets were complete, and decided the grid
+and the pin band. Figures named "repair stage" are the routed repair stage's own extraction (``d2k/eco.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist and change
+     - placement WNS (ps)
+     - global route WNS / overflow
+     - repair stage hold / setup at SS, hold at FF (ps)
+     - outcome
+   * - trial A
+     - release 2.0 netlist with its ways renamed to 128x64 (a stand-in), release 1.x's grid, outline of about
+       27,800 um2
+     -
+     -
+     -
+     - grid study: drop at the memories VDD 1.77%, VSS 2.67%
+   * - trial B
+     - the same stand-in, way straps at half pitch
+     - +122.5
+     - +20.9 ps / 6
+     -
+     - drop at the memories VDD 0.71%, VSS 0.62%; tightest gcell in the central band, not at the pin channels
+   * - trial C
+     - the derivative's RTL before its final review, the outline of its first synthesis
+     - +35.1
+     - +24.4 ps / 1
+     -
+     - side pins spread over the macro rows: the pin band was taken from the macros before they were placed
+   * - d2k-1
+     - the derivative's RTL (commit ``eb67a70``), pin band from the way height
+     - -82.6
+     - +13.1 ps / 0
+     - +35.4 / +15.1, +10.5 (func), +10.2 (shift)
+     - closing run
+
+Grid
+----
+
+Trial A built the floorplan with release 1.x's grid, whose way straps (M5 at 2.7 um, M7 at 5.4 um) were sized for
+the 42 um tall 256x64. ``d2k/ir_study.tcl`` feeds each rail over its M9 straps, gives each memory its power of the
+specification (3.5 and 1.2 mW) and spreads 30 mW of standard-cell power over the placed cells, which at the
+floorplan are only the taps. Its figure at the cells is therefore far too high and is not used. At the memories it
+read VSS 2.67%, twice the 1.31% of the same grid on release 2.0's floorplan, as the current density predicts. With
+M5 at 1.35 um and M6 and M7 at 2.7 um over each way (``d2k/pdn.tcl``), the drop at the memories fell to 0.62% (VSS)
+and 0.73% (VDD) on the closing floorplan (``make d2k-grid-study``). M8 and M9 keep the 1.x pitch.
+
+The sign-off's ``ir`` and ``power`` ran on the first routed layout, d2k-1, before anything else was judged
+(``signoff run signoff/itc_2k.toml --only power,ir -j 3 --out build/signoff/d2k-ir1``)::
+
+    PASS  power        4 of 4 items passed, 297 s
+    PASS  ir           2 of 2 items passed, 403 s
+       drop/VDD pass 1.0805 % (at most 3), 6.81 mV at g_bank[3].u_bank.u_plru.u_macro (119.384, 14.448)
+       drop/VSS pass 1.8732 % (at most 3), 11.8 mV at g_bank[1].u_bank.u_plru.u_macro (119.384, 119.208)
+    figures: power_mw=89.897
+
+The worst drop now sits at the PLRU macros, whose grid is release 1.x's, not at the way memories.
+
+Floorplan and placement
+-----------------------
+
+Trial B placed the stand-in netlist in the derivative's floorplan and routed it globally. The congestion map
+(``runs/d2k/trial_b_congestion.png``) shows the pin channels between the 128x64 ways below the central band's
+level, with 6 overflowing gcell edges in the band, so the channels stay 10 um wide. Trial C placed the derivative's
+own netlist. Its west and east pins reached into the macro rows, because ``d2k/pins.tcl`` took the band from the
+macros' places while the flow sources it before macro placement. The band now comes from the way master's height.
+
+.. figure:: d2k/trial_c_placement.png
+
+   Trial C, placement by unit
+
+.. figure:: d2k/trial_c_congestion.png
+
+   Trial C, global route congestion
+
+Run d2k-1
+---------
+
+The closing run needed no second layout. Global placement held the port registers in 8 um strips at their edges,
+as release 2.0 does, and the placement checks passed in both modes (``make d2k-check-place``): every name of both
+constraint files matches, 20 macros fixed without overlap, both grids connected, 8 channels blocked with their
+mouths clear, ports on their edges, 8 chains of 1,407 to 1,412 flops. The floorplan check read 54.0% at the
+floorplan. Global route had no overflow, and the tightest gcell was at the south centre below the register file.
+Detailed routing left no violation. The repair stage moved 2,772 cells to a higher threshold and added 12 hold cells.
+
+.. figure:: ../doc/d2k_placement.png
+
+   Run d2k-1, placement by unit
+
+.. figure:: ../doc/d2k_congestion.png
+
+   Run d2k-1, global route congestion
+
+.. figure:: ../doc/d2k_layout.png
+
+   Run d2k-1, routed layout
