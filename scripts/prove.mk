@@ -71,3 +71,26 @@ prove-writeback-order-2.0: g1000-src
 
 prove-mutants-2.0: g1000-src
 	@PROVE_RTL_DIR=$(PROVE_RTL_2.0) $(MAKE) --no-print-directory prove-mutants PROVE_DIR=$(PROVE_DIR)/mutants_2.0
+
+# Writeback order invariant and walk order proof on the release 3.0 sources, which have 128 sets per bank, a 27-bit
+# tag with its low bit in data bit 52, and the 128x64 way memories. The 3.0 harnesses are copies of the release 1.0
+# ones with these widths and macros. The writeback order copy keeps the lemma vector of writeback_order.sv, so both
+# share one lemma table. They answer survivors 24 and 107 of release 3.0.
+PROVE_RTL_3.0 = $(D2K_SRC)/rtl
+PROVE_MACROS_3.0 = $(D2K_MACRO_MODELS)
+PROVE_BLOCK_3.0 ?= walk_quiet_2k
+PROVE_WALK_3.0 = tests/mutants/bank_walk_order_2k.sv 1 6
+PROVE_PATCH_WALK_3.0 ?= tests/mutants/107_2k.patch
+
+.PHONY: prove-writeback-order-3.0 prove-mutants-3.0
+
+prove-writeback-order-3.0: d2k-src
+	@PROVE_RTL_DIR=$(PROVE_RTL_3.0) scripts/prove_invariant.sh writeback_order_3.0 \
+		tests/mutants/writeback_order_2k.sv tests/mutants/writeback_order.lemmas tests/mutants/clock_gate_latch.v \
+		tests/mutants/clock_step.v tests/mutants/step_hold.v $(PROVE_INVARIANT_SECONDS) $(PROVE_INVARIANT_JOBS) \
+		$(PROVE_DIR)/writeback_order_3.0
+
+prove-mutants-3.0: d2k-src
+	@PROVE_RTL_DIR=$(PROVE_RTL_3.0) ITC_MACRO_MODELS="$(PROVE_MACROS_3.0)" $(MAKE) --no-print-directory prove-mutants \
+		PROVE_DIR=$(PROVE_DIR)/mutants_3.0 PROVE_BLOCK="$(PROVE_BLOCK_3.0)" PROVE_INVARIANT= PROVE_MUTANTS=107 \
+		PROVE_107="$(PROVE_WALK_3.0)" PROVE_PATCH_107=$(PROVE_PATCH_WALK_3.0)

@@ -50,8 +50,10 @@ grep -q "^module ${module}_mutant\b" "$mutant" || fail "no module $module in $ta
 echo "prove: $name: $target patched by $patch_file, harness $top"
 
 # Write the job, leaving out each model that the harness replaces
+# ITC_MACRO_MODELS gives the memory models of a release with other macros.
 sources=$(ls "$rtl_dir"/*.v)
-for model in tb/macros/*.v tb/cells/*.v; do
+for model in ${ITC_MACRO_MODELS:-tb/macros/*.v} tb/cells/*.v; do
+    [ -r "$model" ] || fail "cannot read the model $model"
     grep -q "^module $(basename "$model" .v)\b" "$harness" || sources="$sources $model"
 done
 {
