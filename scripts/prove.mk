@@ -75,7 +75,9 @@ prove-mutants-2.0: g1000-src
 # Writeback order invariant and walk order proof on the release 3.0 sources, which have 128 sets per bank, a 27-bit
 # tag with its low bit in data bit 52, and the 128x64 way memories. The 3.0 harnesses are copies of the release 1.0
 # ones with these widths and macros. The writeback order copy keeps the lemma vector of writeback_order.sv, so both
-# share one lemma table. They answer survivors 24 and 107 of release 3.0.
+# share one lemma table. The command processor of release 3.0 differs from release 1.0's only in the set width, so
+# the 1.0 patch and harness of mutant 106 apply to it unchanged, five lines lower. They answer survivors 24, 107 and
+# 110 of release 3.0.
 PROVE_RTL_3.0 = $(D2K_SRC)/rtl
 PROVE_MACROS_3.0 = $(D2K_MACRO_MODELS)
 PROVE_BLOCK_3.0 ?= walk_quiet_2k
@@ -92,5 +94,5 @@ prove-writeback-order-3.0: d2k-src
 
 prove-mutants-3.0: d2k-src
 	@PROVE_RTL_DIR=$(PROVE_RTL_3.0) ITC_MACRO_MODELS="$(PROVE_MACROS_3.0)" $(MAKE) --no-print-directory prove-mutants \
-		PROVE_DIR=$(PROVE_DIR)/mutants_3.0 PROVE_BLOCK="$(PROVE_BLOCK_3.0)" PROVE_INVARIANT= PROVE_MUTANTS=107 \
+		PROVE_DIR=$(PROVE_DIR)/mutants_3.0 PROVE_BLOCK="$(PROVE_BLOCK_3.0)" PROVE_INVARIANT= PROVE_MUTANTS="107 106" \
 		PROVE_107="$(PROVE_WALK_3.0)" PROVE_PATCH_107=$(PROVE_PATCH_WALK_3.0)
