@@ -96,13 +96,14 @@ signoff-3.0: d2k-views $(D2K_SYNTH_NETLIST)
 	exit $$status
 
 # Pins by edge and port arcs of the release 3.0 views beside release 1.2's, and the mean clock arrival at the
-# registers of both, from which the port budgets count
+# registers of both, from which the port budgets count. The mean arrival needs the released 1.2 layout, so it
+# rebuilds releases 1.0 to 2.0 and checks their sums first.
 .PHONY: d2k-compare-views d2k-mean-arrival d2k-derate-report
 
 d2k-compare-views:
 	python3 d2k/compare_views.py --old views/1.2 --new $(D2K_VIEWS) --out $(D2K_VIEWS)/compare.rst
 
-d2k-mean-arrival:
+d2k-mean-arrival: $(STAMPS)/d2k_start.checked $(D2K_RESULTS)/6_final.gds
 	@for corner in ss ff; do \
 		ARRIVAL_NAME=1.2 ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(METAL_RESULTS)/6_final.def ARRIVAL_SPEF=$(METAL_RESULTS)/6_final.spef \
 			ARRIVAL_SDC=$(FUNC_SDC) $(OPENROAD) g1000/mean_arrival.tcl 2>&1 | grep '^mean_arrival:' \
