@@ -365,6 +365,102 @@ its findings are G1 to G5. A second reading of the written plan found V1 to V4. 
      - The 2.0 configuration lists its own [[fault]] entries for the own checks' planted cases.
      - ``faults`` check of the 2.0 sign-off
 
+Release 3.0, the 2,048-entry derivative
+---------------------------------------
+
+The plan of the derivative (design plan, section "Release 3.0, the 2,048-entry derivative") was reviewed in the
+same way, and its findings are T1 to T6. S1 to S4 are findings of a review of release 2.0 that the derivative's
+work answers. Runs ``d2k-1`` and the trials are recorded in *Layout of the 2,048-entry derivative*
+(``runs/d2k.rst``), and the sign-off runs in *Release 3.0 sign-off* (``runs/signoff-d2k.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The 1.x constraints and several shared scripts name ``fakeram_256x64``. Reused for the derivative, the
+       memory derate of 10% matches nothing (about 10.9 ps lost each way on the 218 ps read into the ECC
+       registers), synthesis and equivalence read no view of the way memory, the corner libraries stop at the
+       unknown master, and the clock report finds 8 of 24 memory clock pins and no lead per bank.
+     - high
+     - The derivative has its own constraints, whose derate names ``fakeram7_128x64``. Every script that names
+       a memory master takes it from ``ITC_WAY_MASTER`` and ``ITC_PLRU_MASTER``, release 1.x's by default, and a
+       master without its views fails the script. The frozen 1.0 flow scripts have copies under ``d2k/``.
+     - placement check in both modes, no unmatched name (``make d2k-check-place``); ``make d2k-derate-report``:
+       239.8 ps, 1.10 times 218 ps, and 228.9 ps with the 1.x constraints, refused; clock report of ``d2k-1``
+       with a lead for each bank
+   * - T2
+     - Scaling 1.x's IR drop by the die's average density gives about 2.7%, but the drop sits at the memories:
+       each 128x64 carries twice the current density of a 256x64 and is crossed by half the M8 straps.
+     - high
+     - The way macros get M5, M6 and M7 straps at half the 1.x pitch. The sign-off's ``ir`` ran on the first
+       routed trial.
+     - ``make d2k-grid-study`` (memories VSS 2.67% with the 1.x grid, 0.62% with the new one); sign-off ``ir``
+       on ``d2k-1``: VDD 1.08%, VSS 1.87%
+   * - T3
+     - CI lays out only release 1.0, whose inputs are frozen, so a derivative landing with a pin on the wrong
+       edge, a constraint that matches nothing or 57% utilization passes CI.
+     - high
+     - CI's flow stage runs on the derivative: synthesis, floorplan check, global placement with the placement
+       checks in both modes and the floorplan and pin checks, equivalence of the placed netlist and
+       ``signoff run --early``. Release 1.0's flow stage gave way to it.
+     - ``make ci``; a planted wrong-edge pin of the derivative failing ``make ci`` once (see the verification
+       record, section "Release 3.0")
+   * - T4
+     - The bench's ``key_at`` builds keys from ``{set[7:0], bank}``. Narrowed at the index instead of the set, a
+       locked case that names set 210 loops until the bench times out.
+     - medium
+     - The bench patch narrows ``key_at`` at the set, and each locked case that names a set above 127 takes it
+       modulo 128, named one by one in the patch's description.
+     - the derivative's bench, all 12 runs
+   * - T5
+     - The bench's walk limit of 270 cycles is not among the expectations that may change, so a derivative whose
+       walks still take 256 sets passes.
+     - medium
+     - The walk limit is 142 cycles and INVALL of an empty cache must end within 7,680 cycles.
+     - the derivative's bench on the 2.0 RTL fails every run at power-on (260 cycles) and the idle INVALL (9,986
+       cycles)
+   * - T6
+     - The interface says bits 7:0 of ``ID`` name the function and bits 31:8 never change, so an ``ID`` of the
+       derivative's own breaks one rule.
+     - low
+     - Bits 7:0 stay 0x12, and bits 31:8 name the part: 0x495443 for the 4,096-entry part, 0x49324B for the
+       derivative, whose ``ID`` is 0x49324B12. The interface's sentence is amended.
+     - runs ``test=faults``, ``test=resets`` and ``test=counters`` of the derivative's bench
+   * - S1
+     - The DRC of the 2.0 layout rests on one draw, 80 of the die's 400 windows, while release 1.0 had five draws
+       covering 178.
+     - medium
+     - Four further draws on the 2.0 layout (seeds 11 to 14) and on the derivative's, each with its own output
+       folder, and the windows each adds counted by ``scripts/drc_windows.py``.
+     - *DRC on further draws of the die* (``runs/drc-seeds.rst``)
+   * - S2
+     - The worst setup path of 2.0 at SS is a command-port input into ``u_cmd.command_reserved``, because the
+       command register's strip is released after global placement and the command processor sits at the
+       centre.
+     - low
+     - In the derivative the command register is held in the west strip during global placement, as in 2.0, and
+       ``u_cmd.command_reserved`` and the five OR gates of its decode end within 10 um of the west edge. The worst
+       command-port setup path at SS, ``cmd_data[104]`` into ``u_cmd.command_reserved``, has +157.1 ps, so the
+       path report asks for no further move.
+     - *Release 3.0 sign-off*, section "Command port" (run ``d2k-3``)
+   * - S3
+     - The README's equivalence rows say "proved", while 208 of 35,775 compare points of the sign-off's
+       comparison with the RTL rest on 20,000 random cycles.
+     - low
+     - The rows of 2.0 and 3.0 say which part is proved and which part is simulated.
+     - README tables of releases 2.0 and 3.0
+   * - S4
+     - After release 2.0 the 1.x sign-offs were run again in the working build, not in a clean checkout.
+     - low
+     - The release record of 3.0 says which sign-offs ran in a clean checkout and which in the working build.
+     - release notes, section "Release 3.0"
+
 Mutants without a test
 ----------------------
 
@@ -397,3 +493,8 @@ proofs. The proofs and their limits are described in "Bregenz-ITC verification",
      - The command processor's bank counter resets to 1.
      - Proved equal at the ports of ``itc_cmd`` by k-induction (38 s).
      - ``make prove-mutants``, run ``build/mutproof/prove``
+
+Releases 2.0 and 3.0 repeat these three changes in their own RTL: mutants 25, 107 and 110 of release 2.0, and
+mutants 24, 107 and 110 of release 3.0. Each was answered by the same proof run on that release's RTL, with
+harnesses of the derivative's widths for release 3.0 (*Bregenz-ITC verification*, sections "Release 2.0" and
+"Release 3.0").

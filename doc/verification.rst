@@ -1038,6 +1038,242 @@ Limits of the release 2.0 bench
   The changed next-state logic of the counters and the ports is checked by the existing runs and by equivalence.
 - The limits of the 1.1 and 1.2 benches above hold for release 2.0 too.
 
+Release 3.0
+-----------
+
+Release 3.0, the 2,048-entry derivative, has the function of release 2.0 with 128 sets a bank. Its bench is the
+locked release 1.2 bench with one patch, ``d2k/bench.patch``, which ``make d2k-src`` applies to a copy in
+``build/d2k/src/tb`` after the RTL patch ``d2k/rtl.patch``. The patch's description names every change. It keeps
+all twelve runs of the 1.2 bench, and changes an expectation only where the capacity shows:
+
+- the reference model's set count (``SETS`` 128 beside ``BANKS`` 4) and its 9-bit index;
+- ``ID``, 0x49324B12 in place of 0x49544312;
+- the ``ECC_RECORD`` set field, bits 26:20, with bit 27 reading 0;
+- the walk limits: the reset walk must end within 142 cycles (270 before), and an INVALL of an empty cache within
+  7,680 cycles.
+
+The key helper ``key_at`` narrows at the set: a locked case that names a set above 127 takes it modulo 128, and the
+patch lists each such case with its old and new sets. The sustained workload still measures one hit a cycle: it
+prefills 256 keys, one in each of sets 0 to 63 of every bank, so no four-way set holds more than one of them and
+every lookup of the stream hits. The new cases run inside the existing runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - what it checks
+   * - ``misses_folded_set`` (``test=misses``)
+     - five keys in one set of every bank whose release 1.x indices differ in bit 9; the fifth evicts the PLRU
+       victim, which is dirty, with the exact AXI4 reads and writes and the victim's written entry checked. It runs
+       once on set 127 of every bank and once on sets 0, 42, 64 and 126. Twin keys that differ in ``event[9]`` alone
+       must each hit with their own LPI (tag bit 52)
+   * - set 127 of every bank (``test=misses``, ``test=resets``)
+     - install, hit and evict in the last set, and the walks' last set
+   * - ``ECC_RECORD`` bit 27 (``test=ecc``)
+     - an uncorrectable error in set 101 of bank 1 (release 1.x set 229) reads bit 27 as 0 and bit 26 as 1
+   * - ``resets_walk_clears_every_set`` (``test=resets``)
+     - every way of the 512 sets filled before ``rst_n``; lookups and MAPC offered while ``rst_n`` is low are taken
+       in the first cycle of ``in_ready`` and ``cmd_ready``, within 142 cycles, and leave with the new LPI
+   * - ``resets_invall_walk`` (``test=resets``)
+     - INVALL of an empty cache timed against 7,680 cycles, then INVALL over dirty entries in set 127 of every bank
+       with lookups of that set streaming in and a MAPTI held behind it until INVALL completes
+
+``make d2k-sim`` runs the twelve runs at 850 MHz. In the whole sign-off of release 3.0 (run ``d2k-3``, a clean
+checkout of commit 029fcd3) the sign-off's ``bench`` check passed 16 of 16 items, and ``make d2k-sim`` in the same
+target passed every run. The synthesized and final netlists passed every run from four start states (three seeds
+and all ones) in the sign-off's gate-level simulation (24 of 24 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result in ``d2k-3``
+     - bar
+   * - runs
+     - 12 of 12 pass at 1.176 ns
+     - every run
+   * - ``hit_mtps``
+     - 850.3
+     - 850
+   * - ``hit_latency_cycles``
+     - 7
+     - 7 single, 9 at most
+   * - ``miss_per_cycle``
+     - 0.1600 (85.3%)
+     - 0.150
+   * - ``miss_dirty_per_cycle``
+     - 0.1553 (82.8%)
+     - 0.150
+   * - reset walk, ``rst_n`` rising to ``in_ready`` and ``cmd_ready``
+     - 132 cycles
+     - 142
+   * - INVALL of an empty cache
+     - 4,994 cycles; with four writebacks under traffic 5,049 cycles
+     - 7,680
+   * - lines covered
+     - 99.21% (1,253 of 1,263)
+     - 90%
+   * - branches covered
+     - 98.03% (647 of 660)
+     - 90%
+   * - mutants caught, all modules
+     - 29 of 30, one more proved equivalent by the sign-off command
+     - 26
+   * - mutants caught, control logic
+     - 19 of 20, two set aside by rule and redrawn
+     - 14
+
+The walk limits were seen to fail on the release 2.0 RTL: the derivative's bench on it fails every run at power-on
+(a walk of 260 cycles) and the idle INVALL (9,986 cycles).
+
+Equivalence
+~~~~~~~~~~~
+
+In ``d2k-3`` the sign-off's ``equiv`` check proved all 352 outputs, the next states of all 11,295 registers and all
+1,608 memory inputs of the final netlist equal to the synthesized netlist. Its ``rtl`` check proved the 352 outputs
+equal to the RTL, with 11,199 of the 11,295 next states and 1,496 of the 1,608 memory inputs proved, and 208 of
+35,837 compare points resting on 20,000 random cycles, which showed no difference in 64 runs. Both hold with
+``scan_en`` at 0 and leave out ``scan_out``. ``make d2k-equivalence``, in the same target, found the final netlist
+equivalent to the derivative's RTL in the equivalence checker, with ``scan_en`` held at 0, registers not paired one
+to one, and the 20 memories compared at their pins. CI runs the same comparison on the placed netlist.
+
+Own checks
+~~~~~~~~~~
+
+``make d2k-own-checks`` runs the project's own checks on the 3.0 layout with the derivative's bench, and ``make
+d2k-power-idle-windows`` adds the long idle window at SS and both windows at FF. Both ran in ``d2k-3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in ``d2k-3``
+   * - scan shift, final netlist, 1,668 cycles at 10 ns
+     - all 8 chains shifted end to end, chains 0 to 6 of 1,412 flops, chain 7 of 1,407 with the lockup latch
+   * - control outputs after reset, 3.0 RTL in the four-state simulator
+     - none unknown in 600 cycles after both resets were held for 16 cycles
+   * - hit latency, from the workload run
+     - 7 cycles
+   * - SLVT cells
+     - 475 of 62,147 standard cells (0.8%)
+   * - clock report, SS / FF
+     - insertion 275.1 / 155.7 ps, skew of early and late arrivals 50.4 and 65.4 / 30.3 and 40.1 ps, memory lead
+       35.6 to 42.0 / 20.4 to 24.8 ps by bank
+   * - hold buffers
+     - 2,943 cells, 2.19% of the standard-cell area
+   * - standard-cell idle power, SS
+     - 13.3% (0.720 of 5.426 mW) with the 2,000-cycle window and with the 10,000-cycle window
+   * - standard-cell idle power, FF
+     - 9.7% (0.830 of 8.537 mW) with either window, not judged
+
+Each own check refused its planted case from ``tests/cases/`` in the same run, and the scan length case has a copy
+for the derivative's chains (``d2k/cases/scan_wrong_length.f``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted case
+     - line of the check
+   * - ``clock_skewed``
+     - "skew: clk, 2 pins: early 268.8 ps, late 277.3 ps, limit 80 ps: FAIL"
+   * - ``hold_heavy.def``
+     - "58.33% of standard-cell area, limit under 10%: FAIL"
+   * - ``latency_missing.txt``
+     - "no FIGURE hit_latency_cycles in tests/cases/latency_missing.txt: FAIL"
+   * - ``latency_slow.txt``
+     - "hit latency 11 cycles, limit 9: FAIL"
+   * - ``power_busy_idle.txt``
+     - "standard-cell idle power 0.720 mW is 99.9% of full load 0.721 mW, limit 15%: FAIL"
+   * - ``scan_mux_select_wrong.tcl``
+     - "chain 5 from scan_in[5] ends at 0 elements after ... : FAIL"
+   * - ``d2k/cases/scan_wrong_length.f``
+     - "chain 7, 1406 flops inverting, 119 of 262 bits wrong: FAIL"
+   * - ``slvt_heavy.v``
+     - "3 of 4 standard cells are SLVT (master suffix _SL), 75.0%, limit 25%: FAIL"
+   * - ``xprop_no_reset.f``
+     - "in_ready is x at core cycle 16: FAIL"
+
+The sign-off's ``faults`` check of the 3.0 configuration saw all five of its planted faults fail in ``d2k-3``:
+``slvt_heavy``, ``hold_heavy``, ``pin_on_wrong_edge``, ``macro_overlap`` and ``supply_pin_open``, each run on the
+derivative's file names and memory master.
+
+CI and the planted wrong-edge pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` runs the derivative's lock, design, bench, coverage and mutants checks, then its synthesis, floorplan
+and global placement, the floorplan check, the placement checks in both modes with the pin and chain checks, the
+equivalence of the placed netlist with the RTL and the sign-off's early check. To see that this stops a bad
+landing, a copy of commit 029fcd3 had ``d2k/pins.tcl`` changed to put ``in_valid`` on the east edge, and CI ran on
+it from a fresh clone with an empty ``HOME`` (``bash .ci/run``). The RTL checks of all three configurations passed
+(in ``ci-2k`` the bench 16 of 16 items, coverage 3 of 3, and mutants 2 of 2 with survivors 24, 107 and 110),
+the floorplan check passed (it checks no pins at the floorplan), and the placement check stopped CI with exit
+status 2 after 14 minutes::
+
+    check_floorplan: pins: ports by edge, wrong: {in_valid on east}: FAIL
+    check_floorplan: 1 failed
+    make: *** [Makefile:196: ci] Error 2
+
+Mutants
+~~~~~~~
+
+The sign-off's mutants check draws its mutants on the 3.0 RTL. In ``d2k-3`` one mutant of the all-modules draw and
+one of the control draw survived. In the CI run ``ci-2k`` on the same RTL (the planted copy above), and in an
+earlier whole run of the same commit whose reports were lost with its machine, control mutant 110 survived as well,
+where ``d2k-3`` set it aside by rule. The rule's text, that the mutant changes only a RAM's idle pins, unused reads or the order of words, or scan
+mode, does not describe mutant 110, so it is answered here as a survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place and change
+     - outcome
+   * - 24
+     - ``itc_miss_slot.v`` line 63, slot 10: ``write_slot == predecessor`` inverted in the step that takes a
+       waiting slot from ``BLOCKED`` to ``READY``
+     - no test, proved harmless: no slot ever waits, by the writeback-order proof on the 3.0 RTL
+   * - 107
+     - ``itc_bank.v`` line 303, bank 0: bit 6 of ``walk_set`` inverted, the change of mutant 103 of release 1.0
+     - no test, proved harmless: the walk-order proof on the 3.0 RTL
+   * - 110
+     - ``itc_cmd.v`` line 415: the reset value of the ``bank`` counter is 1, the change of mutant 106 of release 1.0
+     - no test, proved harmless: the proof of 106 on the 3.0 RTL
+
+The derivative narrows the set, and its tag gains bit 52, so the writeback-order and walk-order harnesses have 3.0
+copies with those widths and the 128x64 memory model (``tests/mutants/writeback_order_2k.sv``,
+``tests/mutants/walk_quiet_2k.sv``, ``tests/mutants/bank_walk_order_2k.sv``, ``tests/mutants/107_2k.patch``). The
+writeback-order copy keeps the lemma vector of release 1.0, so both share one lemma table. The command
+processor's harness and the patch of mutant 106 apply to the 3.0 ``itc_cmd.v`` unchanged, five lines lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - result
+   * - ``make prove-writeback-order-3.0``
+     - all 357 lemmas proved in 2,096 s, the 24 lemmas that no slot waits among them. Two planted faults, one in
+       tag bit 52 and one in the drain, made it fail, with 356 and 333 of the 357 lemmas proved
+   * - ``make prove-mutants-3.0``: the quiet inputs of the walking bank over the whole 3.0 block
+     - proved in 254 s
+   * - the same: mutant 107 at the ports of ``itc_bank``
+     - proved by induction in 225 s, cover reached at step 3 in 38 s
+   * - the same: mutant 110 at the ports of ``itc_cmd``
+     - proved in 19 s, both covers reached (steps 1 and 7) in 34 s
+
+The ``make prove-mutants-3.0`` figures come from one run in the working build at commit 3d8360a. The writeback-order
+figures come from an earlier run of ``make prove-writeback-order-3.0`` on the same 3.0 sources, whose logs were lost
+with its machine, and are those of the commit that added the target; it was not run again.
+
+Limits of the release 3.0 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The four-state simulator was not run on the 3.0 bench. Only the check of the control outputs after reset ran in
+  it, on the 3.0 RTL.
+- Tag bit 52 is set apart from the set by ``misses_folded_set`` alone; the random and traffic runs draw
+  ``event[9]`` at random and do not count its hits separately.
+- Control mutants 107 and 110 and mutant 24 are answered by proofs, not by tests.
+- The limits of the 1.1, 1.2 and 2.0 benches above hold for release 3.0 too.
+
 Limits
 ------
 
