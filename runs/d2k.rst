@@ -90,6 +90,100 @@ mouths clear, ports on their edges, 8 chains of 1,407 to 1,412 flops. The floorp
 floorplan. Global route had no overflow, and the tightest gcell was at the south centre below the register file.
 Detailed routing left no violation. The repair stage moved 2,772 cells to a higher threshold and added 12 hold cells.
 
+Worst paths of d2k-1
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/worst_paths.tcl`` on the final DEF of ``d2k-1``, as rebuilt by ``d2k-3``, with the sign-off's parasitics of
+that run and the derivative's constraints and masters; the five worst of each ten (slack in ps, cells after the
+launch, of them logic). This script reads input ports 11 ps or more worse than the sign-off's ``slack`` check, whose
+worst setup at SS is +27.7 ps (*Release 3.0 sign-off*).
+
+.. list-table:: setup at SS, functional
+   :header-rows: 1
+
+   * - slack
+     - start
+     - end
+     - cells / logic
+   * - +16.5
+     - ``axi_arready``
+     - ``u_miss.g_entry[15].u_entry.state[1]$_DFFE_PP_/D``
+     - 10 / 6
+   * - +21.4
+     - ``out_ready``
+     - ``clockgate$_187/ENA``
+     - 4 / 2
+   * - +21.5
+     - ``out_ready``
+     - ``clockgate$_188/ENA``
+     - 4 / 2
+   * - +21.6
+     - ``axi_arready``
+     - ``u_miss.g_entry[15].u_entry.state[0]$_DFFE_PP_/D``
+     - 10 / 6
+   * - +27.7
+     - ``g_bank[3].u_bank.c_key[12]$_DFFE_PP_/QN``
+     - ``u_miss.g_entry[12].u_entry.waiters_odd[5]$_DFF_P_/D``
+     - 19 / 16
+
+.. list-table:: hold at FF, functional
+   :header-rows: 1
+
+   * - slack
+     - start
+     - end
+     - cells / logic
+   * - +10.2
+     - ``mgmt_wdata[20]``
+     - ``u_regs.held_data[20]$_DFFE_PP_/D``
+     - 1 / 1
+   * - +10.3
+     - ``g_bank[3].u_bank.injection_armed$_DFF_P_/QN``
+     - ``u_regs.hits[14]$_DFF_P_/SI``
+     - 0 / 0
+   * - +10.4
+     - ``mgmt_wdata[16]``
+     - ``u_regs.held_data[16]$_DFFE_PP_/D``
+     - 1 / 1
+   * - +10.4
+     - ``g_bank[2].u_bank.request_tag[16]$_DFFE_PP_/QN``
+     - ``g_bank[3].u_bank.hold_entry[1][30]$_DFFE_PP_/SI``
+     - 0 / 0
+   * - +10.6
+     - ``mgmt_wdata[31]``
+     - ``u_regs.held_data[31]$_DFFE_PP_/D``
+     - 1 / 1
+
+.. list-table:: hold at FF, shift
+   :header-rows: 1
+
+   * - slack
+     - start
+     - end
+     - cells / logic
+   * - +10.2
+     - ``mgmt_wdata[20]``
+     - ``u_regs.held_data[20]$_DFFE_PP_/D``
+     - 1 / 1
+   * - +10.4
+     - ``mgmt_wdata[16]``
+     - ``u_regs.held_data[16]$_DFFE_PP_/D``
+     - 1 / 1
+   * - +10.6
+     - ``mgmt_wdata[31]``
+     - ``u_regs.held_data[31]$_DFFE_PP_/D``
+     - 1 / 1
+   * - +10.6
+     - ``mgmt_wdata[6]``
+     - ``u_regs.held_data[6]$_DFFE_PP_/D``
+     - 1 / 1
+   * - +10.6
+     - ``mgmt_addr[0]``
+     - ``u_regs.held_address[0]$_DFFE_PP_/D``
+     - 1 / 1
+
+The trials A to C kept no worst-path report; their placement and global-route slacks are in the table above.
+
 .. figure:: ../doc/d2k_placement.png
 
    Run d2k-1, placement by unit

@@ -34,7 +34,7 @@ route-12,2026-12-20,1611a10,final DEF and GDS (tree without BUFx12f; trial),11.2
 route-13,2026-12-20,c86476f,final DEF and GDS (running clock buffers shrunk),15.3,0.0,8.7,38,0,9277.0,56.0
 route-11b,2026-12-20,4483e42,clean-checkout rebuild of route-11 (same layout); whole sign-off stopped after 8 checks,1.0,0.0,10.7,60,0,,
 route-12b,2026-12-20,1611a10,clean-checkout run stopped in synthesis (route-12 missed insertion),,,,,,,
-route-13c,2026-12-21,b6537dd,clean-checkout rebuild to final DEF; floorplan, routed and final DEF byte-identical to route-13,15.3,0.0,8.7,38,0,9277.0,56.0
+route-13c,2026-12-21,b6537dd,clean-checkout rebuild to final DEF; floorplan; routed and final DEF byte-identical to route-13,15.3,0.0,8.7,38,0,9277.0,56.0
 route-13d,2026-12-21,68e0e57,working-checkout rebuild to final DEF and views; final DEF byte-identical to route-13c,15.3,0.0,8.7,38,0,9277.0,56.0
 route-14,2026-12-21,c466b43,clean-checkout closing run: whole sign-off with record and release runs; final DEF byte-identical to route-13,15.3,0.0,8.7,38,0,9277.0,56.0
 eco-1,2026-12-21,uncommitted,release 1.1 ECO routed: 597 patch cells; frozen passed; equivalence failed on 256 counter registers,15.3,0.0,10.0,,0,,
@@ -61,3 +61,10 @@ g1000-8,2026-12-22,0311550,clean-checkout rebuild of releases 1.0 to 2.0 (final 
 metal-1c,2026-12-22,0311550,working-build re-run of make signoff-1.2 with the release 2.0 files; final DEF byte-identical to metal-1; whole sign-off of signoff/itc_metal.toml passed with the record compared; every own check passed,,,,,,,
 eco-5d,2026-12-22,0311550,working-build re-run of make signoff-1.1 with the release 2.0 files; final DEF byte-identical to eco-5; whole sign-off of signoff/itc_eco.toml passed with the record compared; every own check passed,,,,,,,
 route-14d,2026-12-22,0311550,working-build re-run of make signoff-1.0 with the release 2.0 files; final DEF byte-identical to route-14; whole sign-off of signoff/itc.toml passed with the record compared; every own check passed,,,,,,,
+d2k-trial-a,2026-12-22,uncommitted,floorplan of a stand-in (release 2.0 netlist with 128x64 ways) with release 1.x's grid; grid study at the memories VDD 1.77% VSS 2.67%,,,,,,,
+d2k-trial-b,2026-12-22,uncommitted,global route of the same stand-in with the way straps at half pitch; grid study VDD 0.71% VSS 0.62%,20.9,,,6,,,
+d2k-trial-c,2026-12-22,uncommitted,global route of the derivative's RTL in the outline of its first synthesis; side pins spread over the macro rows,24.4,,,1,,,
+d2k-1,2026-12-22,eb67a70,final DEF and GDS of release 3.0 (placement WNS -82.6 ps; global route +13.1 ps; sign-off setup +27.7 ps hold +7.4 ps),27.7,0.0,7.4,0,0,9375.7,56.8
+d2k-2,2026-12-22,029fcd3,clean-checkout make signoff-3.0 with record; SIGNOFF PASS itc-2k; reports lost with the machine,27.7,0.0,7.4,0,0,9375.7,56.8
+d2k-3,2026-12-22,029fcd3,clean-checkout make signoff-3.0 from an empty build folder (final DEF byte-identical to d2k-1); SIGNOFF PASS itc-2k with record; mean arrival failed (no 1.2 layout) and was fixed in 8cfea37,27.7,0.0,7.4,0,0,9375.7,56.8
+d2k-arrival,2026-12-22,8cfea37,working-build make d2k-mean-arrival from an empty build folder; releases 1.0 to 2.0 rebuilt to their released sums; 3.0 final DEF byte-identical to d2k-1,,,,,,,
