@@ -9,7 +9,7 @@ D2K_SHIFT_SDC = constraints/itc_2k_shift.sdc
 D2K_WAY_MASTER = fakeram7_128x64
 D2K_MASTERS = ITC_WAY_MASTER=$(D2K_WAY_MASTER) ITC_PLRU_MASTER=fakeregfile_32x46
 
-.PHONY: d2k-src d2k-synth d2k-synth-run d2k-sim d2k-first-synthesis
+.PHONY: d2k-src d2k-synth d2k-synth-run d2k-sim d2k-sim-four-state d2k-first-synthesis
 
 # Copy the release 2.0 sources, then turn the RTL and the release 1.2 bench into the derivative's, one diff each
 d2k-src: $(D2K_SRC)/applied
@@ -39,6 +39,12 @@ d2k-sim: $(D2K_SRC)/applied
 	$(MAKE) --no-print-directory sim TB_DIR=$(D2K_DIR)/tb TB_FILES="$(D2K_TB_FILES)" \
 		TB_INCLUDES="$(D2K_SRC)/tb tests/cases" TB_DEPENDS="$(D2K_TB_FILES) $(D2K_SRC)/tb/itc_tests.svh" \
 		TB_RUNS="$(METAL_TB_RUNS)"
+
+# The same runs in the four-state simulator
+d2k-sim-four-state: $(D2K_SRC)/applied
+	$(MAKE) --no-print-directory sim-four-state TB_DIR=$(D2K_DIR)/tb TB_FILES="$(D2K_TB_FILES)" \
+		TB_INCLUDES="$(D2K_SRC)/tb tests/cases" TB_DEPENDS="$(D2K_TB_FILES) $(D2K_SRC)/tb/itc_tests.svh" \
+		TB_RUNS="$(METAL_TB_RUNS)" SIM_FOUR_STATE_DIR=$(D2K_DIR)/tb_four_state
 
 # Synthesis at 1,176 ps with the derivative's memories
 D2K_SYNTH_NETLIST = $(D2K_DIR)/synth/itc.v

@@ -1032,8 +1032,9 @@ PROVE_PATCH_OVERFLOW_RESET=PATCH``:
 Limits of the release 2.0 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The four-state simulator was not run on the 2.0 bench. Only the check of the control outputs after reset ran in
-  it, on the 2.0 RTL.
+- The four-state simulator was not run on the 2.0 bench at its release. ``make g1000-sim-four-state``, added with
+  release 3.0, later ran all twelve runs at 1 ns in it, and all passed (working build, commit bc99c10 with the
+  target added).
 - The bench is that of release 1.2 at a shorter period and has no case of its own for the changes of the grade.
   The changed next-state logic of the counters and the ports is checked by the existing runs and by equivalence.
 - The limits of the 1.1 and 1.2 benches above hold for release 2.0 too.
@@ -1078,7 +1079,9 @@ every lookup of the stream hits. The new cases run inside the existing runs:
      - INVALL of an empty cache timed against 7,680 cycles, then INVALL over dirty entries in set 127 of every bank
        with lookups of that set streaming in and a MAPTI held behind it until INVALL completes
 
-``make d2k-sim`` runs the twelve runs at 850 MHz. In the whole sign-off of release 3.0 (run ``d2k-3``, a clean
+``make d2k-sim`` runs the twelve runs at 850 MHz, and ``make d2k-sim-four-state`` runs them in the four-state
+simulator. All twelve passed there in 8 s at commit bc99c10 in the working build, with the same hit, latency and miss
+figures, the reset walk of 132 cycles and the idle INVALL of 4,994 cycles. In the whole sign-off of release 3.0 (run ``d2k-3``, a clean
 checkout of commit 029fcd3) the sign-off's ``bench`` check passed 16 of 16 items, and ``make d2k-sim`` in the same
 target passed every run. The synthesized and final netlists passed every run from four start states (three seeds
 and all ones) in the sign-off's gate-level simulation (24 of 24 items).
@@ -1267,8 +1270,6 @@ with its machine, and are those of the commit that added the target; it was not 
 Limits of the release 3.0 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The four-state simulator was not run on the 3.0 bench. Only the check of the control outputs after reset ran in
-  it, on the 3.0 RTL.
 - Tag bit 52 is set apart from the set by ``misses_folded_set`` alone; the random and traffic runs draw
   ``event[9]`` at random and do not count its hits separately.
 - Control mutants 107 and 110 and mutant 24 are answered by proofs, not by tests.

@@ -38,6 +38,14 @@ g1000-sim: $(G1000_SRC)/applied
 		TB_INCLUDES="$(METAL_SRC)/tb tests/cases" TB_DEPENDS="$(G1000_TB_FILES) $(METAL_SRC)/tb/itc_tests.svh" \
 		TB_RUNS="$(METAL_TB_RUNS)" TB_PERIOD_NS=$(G1000_PERIOD_NS)
 
+# The same runs in the four-state simulator
+.PHONY: g1000-sim-four-state
+
+g1000-sim-four-state: $(G1000_SRC)/applied
+	$(MAKE) --no-print-directory sim-four-state TB_DIR=$(G1000_DIR)/tb TB_FILES="$(G1000_TB_FILES)" \
+		TB_INCLUDES="$(METAL_SRC)/tb tests/cases" TB_DEPENDS="$(G1000_TB_FILES) $(METAL_SRC)/tb/itc_tests.svh" \
+		TB_RUNS="$(METAL_TB_RUNS)" TB_PERIOD_NS=$(G1000_PERIOD_NS) SIM_FOUR_STATE_DIR=$(G1000_DIR)/tb_four_state
+
 # Synthesis of the release 2.0 RTL at 1,000 ps
 G1000_SYNTH_NETLIST = $(G1000_DIR)/synth/itc.v
 
