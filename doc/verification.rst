@@ -1033,8 +1033,8 @@ Limits of the release 2.0 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The four-state simulator was not run on the 2.0 bench at its release. ``make g1000-sim-four-state``, added with
-  release 3.0, later ran all twelve runs at 1 ns in it, and all passed (working build, commit bc99c10 with the
-  target added).
+  release 3.0, later ran all twelve runs at 1 ns in it, and all passed (working build, commit 4d07a33, which adds the
+  target).
 - The bench is that of release 1.2 at a shorter period and has no case of its own for the changes of the grade.
   The changed next-state logic of the counters and the ports is checked by the existing runs and by equivalence.
 - The limits of the 1.1 and 1.2 benches above hold for release 2.0 too.
@@ -1080,11 +1080,11 @@ every lookup of the stream hits. The new cases run inside the existing runs:
        with lookups of that set streaming in and a MAPTI held behind it until INVALL completes
 
 ``make d2k-sim`` runs the twelve runs at 850 MHz, and ``make d2k-sim-four-state`` runs them in the four-state
-simulator. All twelve passed there in 8 s at commit bc99c10 in the working build, with the same hit, latency and miss
-figures, the reset walk of 132 cycles and the idle INVALL of 4,994 cycles. In the whole sign-off of release 3.0 (run ``d2k-3``, a clean
-checkout of commit 029fcd3) the sign-off's ``bench`` check passed 16 of 16 items, and ``make d2k-sim`` in the same
-target passed every run. The synthesized and final netlists passed every run from four start states (three seeds
-and all ones) in the sign-off's gate-level simulation (24 of 24 items).
+simulator. All twelve passed there in 8 s in the working build at commit 4d07a33, with the same hit, latency and
+miss figures, the reset walk of 132 cycles and the idle INVALL of 4,994 cycles. In the whole sign-off of release 3.0
+(run ``d2k-3``, a clean checkout of commit 029fcd3) the sign-off's ``bench`` check passed 16 of 16 items, and ``make
+d2k-sim`` in the same target passed every run. The synthesized and final netlists passed every run from four start
+states (three seeds and all ones) in the sign-off's gate-level simulation (24 of 24 items).
 
 .. list-table::
    :header-rows: 1
@@ -1254,8 +1254,9 @@ processor's harness and the patch of mutant 106 apply to the 3.0 ``itc_cmd.v`` u
    * - proof
      - result
    * - ``make prove-writeback-order-3.0``
-     - all 357 lemmas proved in 2,096 s, the 24 lemmas that no slot waits among them. Two planted faults, one in
-       tag bit 52 and one in the drain, made it fail, with 356 and 333 of the 357 lemmas proved
+     - all 357 lemmas proved in 2,096 s and again in 2,196 s, the 24 lemmas that no slot waits among them. Two
+       planted faults, one in tag bit 52 and one in the drain, made it fail, with 356 and 333 of the 357 lemmas
+       proved
    * - ``make prove-mutants-3.0``: the quiet inputs of the walking bank over the whole 3.0 block
      - proved in 254 s
    * - the same: mutant 107 at the ports of ``itc_bank``
@@ -1263,9 +1264,10 @@ processor's harness and the patch of mutant 106 apply to the 3.0 ``itc_cmd.v`` u
    * - the same: mutant 110 at the ports of ``itc_cmd``
      - proved in 19 s, both covers reached (steps 1 and 7) in 34 s
 
-The ``make prove-mutants-3.0`` figures come from one run in the working build at commit 3d8360a. The writeback-order
-figures come from an earlier run of ``make prove-writeback-order-3.0`` on the same 3.0 sources, whose logs were lost
-with its machine, and are those of the commit that added the target; it was not run again.
+The ``make prove-mutants-3.0`` figures come from one run in the working build at commit 3d8360a. ``make
+prove-writeback-order-3.0`` ran in the same build at the same commit and proved all 357 lemmas in 2,196 s. The
+2,096 s and the two planted-fault runs come from its first runs, at the commit that added the target, whose logs were
+lost with their machine. The planted-fault runs were not repeated.
 
 Limits of the release 3.0 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
