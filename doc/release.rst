@@ -475,7 +475,9 @@ These items stay open for release 2.0:
   not judged, as in release 1.x.
 - The memory clock lead at FF is 16.5 to 23.5 ps by bank, below the planned 30 to 40 ps, as in release 1.x. At SS it
   is 32.7 to 39.2 ps.
-- The four-state simulator was not run on the 2.0 bench, apart from the check of the control outputs after reset.
+- The four-state simulator was not run on the 2.0 bench at its release. ``make g1000-sim-four-state``, added with
+  release 3.0, later ran all twelve runs at 1 ns in it, and all passed (working build, commit 4d07a33, which adds the
+  target).
 - Mutant 25 survives the bench. It changes the step that takes a waiting writeback slot from ``BLOCKED`` to
   ``READY``. The writeback-order proof of release 1.0 was run again on the 2.0 RTL with the same harness and lemmas
   (``make prove-writeback-order-2.0``, all 357 lemmas proved in 2,092 s), so no slot ever enters ``BLOCKED``, and
@@ -485,3 +487,158 @@ These items stay open for release 2.0:
   and show both equal at their modules' ports (*Bregenz-ITC verification*, section "Release 2.0").
 - The limits of release 1.0 listed above (typical-only memory views, DRC on 80 of 400 windows, the repair's
   extraction, equivalence with ``scan_en`` at 0) hold for release 2.0 too.
+
+Release 3.0
+-----------
+
+Release 3.0 is the block of the chip's low-cost part: Bregenz-ITC with 2,048 entries in four banks of 128 sets by
+four ways, one ``fakeram7_128x64`` per way and the pseudo-LRU state in one ``fakeregfile_32x46`` per bank. Apart
+from the capacity and what follows from it, the function is release 2.0's, which is release 1.2's: the same ports,
+protocols, commands, registers and cycle-by-cycle behaviour, with ``MISS_DEPTH`` 24, at 850 MHz. What software sees
+of the capacity is in *Bregenz-ITC interface*, section "Release 3.0, the 2,048-entry part": ``ID`` reads 0x49324B12,
+the ``ECC_RECORD`` set field has 7 bits, the tag gains ``event[9]`` in way-word data bit 52, and the reset walk ends
+132 cycles after ``rst_n`` rises (at most 142). It is a new block for a new slot, from RTL to GDS, in an outline of
+212.544 x 132.84 um (28,234.3 um2) derived from its own first synthesis at 54% and 1.6:1. *Bregenz-ITC design plan*,
+section "Release 3.0, the 2,048-entry derivative", describes the design, the records *First synthesis of the
+2,048-entry derivative* and *Layout of the 2,048-entry derivative* give the synthesis, the trials and the layout
+run ``d2k-1``, and *Release 3.0 sign-off* gives the closing run ``d2k-3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - patch of the RTL, applied to a copy of the 2.0 sources; the set count is the parameter ``SET_BITS``
+     - ``d2k/rtl.patch``, applied by ``make d2k-src``
+   * - patch of the locked 1.2 bench, with every changed expectation and every new case named
+     - ``d2k/bench.patch``, applied by ``make d2k-src``
+   * - constraints, the 1.x constraints with the memory derate naming ``fakeram7_128x64``
+     - ``constraints/itc_2k_func.sdc``, ``constraints/itc_2k_shift.sdc``
+   * - flow variant: outline, macro rows, pins, power grid, repair, and copies of frozen 1.0 scripts
+     - ``d2k/``
+   * - sign-off configuration with the locked limits of the derivative and its planted faults
+     - ``signoff/itc_2k.toml``, including ``signoff/itc_2k.limits.toml``
+   * - abstract, timing models, constraints and clock reports
+     - ``views/3.0/``
+   * - flat netlist, SPEF and GDS
+     - ``make d2k-views`` writes them into ``build/views/3.0/``; sizes and checksums are in the integration notes
+
+``make`` rebuilds releases 1.0, 1.1, 1.2 and 2.0 byte for byte and checks their four final DEF sums
+(``d2k/start.sha256``) before it lays out the derivative. The scripts that name a memory master take it from
+``ITC_WAY_MASTER`` and ``ITC_PLRU_MASTER``, with release 1.x's masters as default, so the earlier releases build as
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (``g1000-8``)
+     - release 3.0 (``d2k-3``)
+   * - entries, way memories
+     - 4,096, 16 x ``fakeram_256x64``
+     - 2,048, 16 x ``fakeram7_128x64``
+   * - ``clk`` period
+     - 1.000 ns
+     - 1.176 ns
+   * - die
+     - 246.672 x 154.17 um (38,029 um2)
+     - 212.544 x 132.84 um (28,234.3 um2)
+   * - hit throughput
+     - 1,000.0 M/s
+     - 850.3 M/s
+   * - setup slack, functional, SS / TT / FF
+     - +12.0 / +121.5 / +170.8 ps
+     - +27.7 / +197.9 / +278.2 ps
+   * - hold slack, functional, SS / TT / FF
+     - +26.7 / +17.8 / +9.7 ps
+     - +35.0 / +17.6 / +10.2 ps
+   * - hold slack, shift, SS / TT / FF
+     - +26.7 / +17.8 / +6.1 ps
+     - +35.0 / +17.6 / +7.4 ps
+   * - standard cells at synthesis, placed, registers
+     - 54,366, 64,834, 11,265
+     - 52,778, 62,147, 11,291
+   * - clock insertion, SS / FF
+     - 299.1 / 165.6 ps
+     - 275.1 / 155.7 ps
+   * - clock skew of early and late arrivals, SS
+     - 55.4 and 69.1 ps
+     - 50.4 and 65.4 ps
+   * - macro clock lead by bank, SS / FF
+     - 32.7 to 39.2 / 16.5 to 23.5 ps
+     - 35.6 to 42.0 / 20.4 to 24.8 ps
+   * - scan chains
+     - chains 0 to 6 of 1,409 flops, chain 7 of 1,402
+     - chains 0 to 6 of 1,412 flops, chain 7 of 1,407
+   * - hold buffers, SLVT cells
+     - 2.29%, 1.7%
+     - 2.19%, 0.8%
+   * - standard-cell idle power at SS
+     - 13.7% (0.889 of 6.491 mW)
+     - 13.3% (0.720 of 5.426 mW)
+   * - static IR drop, VDD / VSS
+     - 2.35% / 2.39%
+     - 1.08% / 1.87%
+   * - power on the workload at SS
+     - 105.6 mW
+     - 89.9 mW
+   * - coverage of lines and branches
+     - 99.21% and 98.03%
+     - 99.21% and 98.03%
+   * - mutants caught, all modules and control logic
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+
+The release 3.0 figures come from run ``d2k-3``: its whole sign-off, which ended ``SIGNOFF PASS itc-2k``, and the
+own checks in the same target. The other targets hold as well: hit latency (7 cycles), every bench run on the RTL
+and on both netlists, DRC, LVS and routing, equivalence, no control output unknown after reset, scan shift of all 8
+chains, the idle power at FF (9.7% with both idle windows), and the pins of every interface on release 1.2's edges.
+
+Where the sign-offs ran
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - where
+   * - ``d2k-3``
+     - ``make signoff-3.0 SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS itc-2k``; every other part of the target passed
+       but the mean clock arrival, which found no 1.2 layout and was fixed in commit 8cfea37
+     - clean checkout of commit 029fcd3, empty build folder
+   * - ``d2k-arrival``
+     - ``make d2k-mean-arrival`` with the fix, releases 1.0 to 2.0 rebuilt to their released sums first
+     - working build at commit 8cfea37, empty build folder
+   * - DRC seeds 11 to 14 of release 3.0
+     - four further draws of the ``drc`` check
+     - the clean checkout of ``d2k-3``
+   * - ``route-14e``, ``eco-5e``, ``metal-1d``, ``g1000-9``
+     - ``make signoff-1.0``, ``signoff-1.1``, ``signoff-1.2`` and ``signoff-2.0`` again, because release 3.0 changed
+       files that they read: ``SIGNOFF PASS`` for ``itc``, ``itc-eco`` and ``itc-metal`` with the record compared, every part
+       of each target passed and each final DEF as released; ``signoff-2.0`` had not finished when this was written
+     - the clean checkout of ``d2k-3``, one after the other after it
+   * - ``ci-2k``
+     - ``bash .ci/run`` with an empty ``HOME``: passed
+     - fresh clones of commits 3cda682 and 5339fba
+   * - the 3.0 proofs, the four-state runs of the 2.0 and 3.0 benches, the DRC seeds of release 2.0
+     - ``make prove-mutants-3.0``, ``prove-writeback-order-3.0``, ``d2k-sim-four-state``, ``g1000-sim-four-state``;
+       ``drc`` seeds 11 to 14 of the 2.0 layout
+     - working build
+
+After release 2.0, the 1.x sign-offs were run again in the working build (``route-14d``, ``eco-5d``, ``metal-1c``).
+For release 3.0 every sign-off ran in a clean checkout.
+
+These items stay open for release 3.0:
+
+- The macro clock lead of banks 1 and 3 is 42.0 ps at SS, 2 ps above the planned 30 to 40 ps, and every bank's lead
+  at FF, 20.4 to 24.8 ps, is below it, as in release 1.x. The plan is not a limit of the specification.
+- The latest late clock arrival less the earliest early one is 93.1 ps at SS and 54.6 ps at FF. It is reported and
+  not judged, as in release 1.x.
+- DRC rests on a sample of windows (*DRC on further draws of the die*).
+- 208 of 35,837 compare points of the equivalence with the RTL rest on 20,000 random cycles.
+- Mutants 24, 107 and 110 survive the bench and are answered by proofs on the 3.0 RTL (*Bregenz-ITC verification*,
+  section "Release 3.0").
+- The limits of release 1.0 listed above (typical-only memory views, the repair's extraction, equivalence with
+  ``scan_en`` at 0) hold for release 3.0 too, and the memory power of the 128x64 is the 256x64's figure, taken as
+  its bound.

@@ -68,3 +68,6 @@ d2k-1,2026-12-22,eb67a70,final DEF and GDS of release 3.0 (placement WNS -82.6 p
 d2k-2,2026-12-22,029fcd3,clean-checkout make signoff-3.0 with record; SIGNOFF PASS itc-2k; reports lost with the machine,27.7,0.0,7.4,0,0,9375.7,56.8
 d2k-3,2026-12-22,029fcd3,clean-checkout make signoff-3.0 from an empty build folder (final DEF byte-identical to d2k-1); SIGNOFF PASS itc-2k with record; mean arrival failed (no 1.2 layout) and was fixed in 8cfea37,27.7,0.0,7.4,0,0,9375.7,56.8
 d2k-arrival,2026-12-22,8cfea37,working-build make d2k-mean-arrival from an empty build folder; releases 1.0 to 2.0 rebuilt to their released sums; 3.0 final DEF byte-identical to d2k-1,,,,,,,
+route-14e,2026-12-22,029fcd3,clean-checkout re-run of make signoff-1.0 with the release 3.0 files; final DEF byte-identical to route-14; whole sign-off of signoff/itc.toml passed with the record compared; every own check passed,,,,,,,
+eco-5e,2026-12-22,029fcd3,clean-checkout re-run of make signoff-1.1 with the release 3.0 files; final DEF byte-identical to eco-5; whole sign-off of signoff/itc_eco.toml passed with the record compared; every own check passed,,,,,,,
+metal-1d,2026-12-22,029fcd3,clean-checkout re-run of make signoff-1.2 with the release 3.0 files; final DEF byte-identical to metal-1; whole sign-off of signoff/itc_metal.toml passed with the record compared; every own check passed,,,,,,,

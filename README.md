@@ -5,14 +5,16 @@ message-signalled interrupts as a device ID and an event ID, and the block retur
 redistributor. It caches 4,096 translations in four banks of 256 sets by four ways (16 way SRAMs under SEC-DED and
 4 pseudo-LRU SRAMs), fills misses from the translation table in memory over a 128-bit AXI4 master, writes dirty
 victims back, takes mapping commands while traffic runs, and has a register port on a 100 MHz management clock.
-It is taken flat to GDS in ASAP7 at 850 MHz, and release 2.0 takes the same function to 1 GHz.
+It is taken flat to GDS in ASAP7 at 850 MHz, release 2.0 takes the same function to 1 GHz, and release 3.0 is a
+2,048-entry derivative in a smaller outline of its own for the chip's low-cost part.
 
 ![Placement by unit: way macros in rows on the north and south edges, logic in the central band](doc/placement.png)
 
 **Status: release 1.0 signed off; release 1.1 (saturating, writable counters, an ECO on the 1.0 layout) signed
 off; release 1.2 (revision in `ID`, cause 3 in `FAULTS`, overflow bit in `DROP_CAUSE`, a metal-only ECO on the 1.1
 layout) signed off; release 2.0 (the 1 GHz grade, a new layout of the release 1.2 function on the same outline
-and pins) signed off.** Release 1.0: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `c466b43` rebuilt the design
+and pins) signed off; release 3.0 (the 2,048-entry derivative, a new block from RTL to GDS in its own outline)
+signed off, with the items listed under "Release 3.0" open.** Release 1.0: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `c466b43` rebuilt the design
 to GDS (run `route-14`, the same layout as `route-13`) and ended `SIGNOFF PASS`, with the outline goal, the
 committed views compared with the rebuilt ones and the own checks' planted faults. Every own check passed on that
 layout. `signoff run signoff/itc.toml --release` then passed on the same build. On a new machine, a clean checkout
@@ -24,7 +26,8 @@ for `itc-metal` (run `metal-1b`), `itc-eco` (`eco-5c`) and `itc` (`route-14c`), 
 the record of 1.0 and 1.1 compared. Releases 1.1 and 1.2 are described in their sections below.
 Release 2.0 closes `clk` at 1.000 ns at SS with release 1.2's ports, registers and cycle-by-cycle behaviour, and
 its closing run is described in its section. `signoff/pending` is empty.
-`doc/release.rst` is the release note of all four.
+`doc/release.rst` is the release note of all five. Release 3.0 is described in its section below, with its own
+table of targets.
 
 Release 2.0: a clean checkout of commit `0311550` rebuilt all four layouts byte for byte from an empty build
 folder, and `make signoff-2.0 SIGNOFF_FLAGS=--record` (run `g1000-8`, docs-only commits up to `f21b16d` pulled in
@@ -65,7 +68,7 @@ the excerpts of the reports.
 | static IR drop | 3% per rail at SS | VDD 2.02%, VSS 2.06% | route-14 (c466b43), sign-off `ir` | closed |
 | power on the workload | none | 90.6 mW at SS, 86.2 mW of it in the memories | route-14 (c466b43), sign-off `power` | recorded |
 | DRC, LVS, routing | clean | clean, 0 router violations; DRC also clean on four more draws of 80 windows | route-14 (c466b43), sign-off `drc`, `lvs`, `routing`; route-13d, `drc` seeds 11 to 14 | closed |
-| equivalence | final netlist equals the RTL | proved | route-14 (c466b43), sign-off `equiv`, `rtl` | closed |
+| equivalence | final netlist equals the RTL | proved against the synthesized netlist; against the RTL 208 of 35,772 compare points rest on 20,000 random cycles, not proved; `scan_en` at 0 | route-14 (c466b43), sign-off `equiv`, `rtl` | closed, with the 208 points open |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | route-14 (c466b43), sign-off `mutants` | closed |
 | coverage | 90% of lines and branches | 99.04% of lines, 97.49% of branches | route-14 (c466b43), sign-off `coverage` | closed |
 | control outputs after reset | never unknown | none unknown in 600 cycles | route-14 (c466b43), `make xprop-reset` | closed |
@@ -300,8 +303,8 @@ record were committed. `ci-g1000` is the 2.0 part of `make ci`.
 | idle power | at most 15% of full load at SS | 13.7% (0.889 of 6.491 mW), also with 10,000 idle cycles; 9.9% at FF (1.005 of 10.148 mW) with either window | g1000-8 (0311550), `make g1000-own-checks`, `make g1000-power-idle-windows` | closed |
 | static IR drop | 3% per rail at SS | VDD 2.35%, VSS 2.39%, with the memories at 4.12 and 1.42 mW | g1000-8 (0311550), sign-off `ir` | closed |
 | power on the workload | none | 105.6 mW at SS, 100.5 mW of it in the memories | g1000-8 (0311550), sign-off `power` | recorded |
-| DRC, LVS, routing | clean | clean on 80 windows, 0 router violations | g1000-8 (0311550), sign-off `drc`, `lvs`, `routing` | closed |
-| equivalence | final netlist equals the RTL | proved | g1000-8 (0311550), sign-off `equiv`, `rtl`, `make g1000-equivalence` | closed |
+| DRC, LVS, routing | clean | clean on 80 windows, 0 router violations; four more draws clean, 183 of 400 windows in all | g1000-8 (0311550), sign-off `drc`, `lvs`, `routing`; `drc` seeds 11 to 14 on the same layout (`runs/drc-seeds.rst`) | closed |
+| equivalence | final netlist equals the RTL | final netlist proved equal to the synthesized one; against the RTL 352 of 352 outputs proved, and 208 of 35,775 compare points rest on 20,000 random cycles, not proved; `scan_en` at 0, `scan_out` not compared | g1000-8 (0311550), sign-off `equiv`, `rtl`, `make g1000-equivalence` | closed, with the 208 points open |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | g1000-8 (0311550) and ci-g1000, sign-off `mutants` | closed |
 | coverage | 90% of lines and branches | 99.21% of lines, 98.03% of branches | g1000-8 (0311550) and ci-g1000, sign-off `coverage` | closed |
 | control outputs after reset | never unknown | none unknown in 600 cycles, on the 2.0 RTL | g1000-8 (0311550), `make g1000-own-checks` | closed |
@@ -334,10 +337,12 @@ Open figures and known limits of release 2.0:
   not judge it, and at SS it exceeds 80 ps (`doc/design_review.rst`, V1).
 - The memory clock lead at FF is 16.5 to 23.5 ps by bank, bank 0 the lowest, below the planned 30 to 40 ps as in
   release 1.x. At SS it is 32.7 to 39.2 ps, inside the plan.
-- DRC ran on 80 of the die's 400 windows, and no further draws were made on this layout. 51,628 markers in 13 rules
+- DRC ran on 80 of the die's 400 windows in the whole run. Four further draws (seeds 11 to 14) on the same layout
+  passed, and the five together covered 183 of the 400 windows (`runs/drc-seeds.rst`). 51,628 markers in 13 rules
   that stock blocks also break were not judged.
-- The four-state simulator was not run on the 2.0 bench. Only the own check of the control outputs after reset
-  ran in it, on the 2.0 RTL.
+- The four-state simulator was not run on the 2.0 bench at its release. `make g1000-sim-four-state`, added with
+  release 3.0, later ran all twelve runs at 1 ns in it, and all passed (working build, commit `4d07a33`, which adds the
+  target).
 - Mutant 25 of the all-modules draw survives the bench. It inverts `write_slot == predecessor` in the step of
   `itc_miss_slot.v` that takes a waiting slot from `BLOCKED` to `READY` (line 63). The writeback-order proof of
   release 1.0 was run again on the 2.0 RTL with the same harness and lemmas (`make prove-writeback-order-2.0`, all
@@ -358,12 +363,153 @@ Open figures and known limits of release 2.0:
 - Equivalence holds with `scan_en` at 0 and leaves out `scan_out`. In the sign-off's comparison with the RTL, 208
   of 35,775 compare points rest on 20,000 random cycles.
 
+## Release 3.0
+
+Release 3.0 is the block of the chip's low-cost part: the translation cache with 2,048 entries in four banks of 128
+sets by four ways, one `fakeram7_128x64` (16.72 x 21.6 um) per way and the pseudo-LRU state in the same
+`fakeregfile_32x46` per bank as before, 16 of its 32 rows used. Apart from the capacity and what follows from it,
+the function is release 2.0's, which is release 1.2's: the same ports, protocols, commands, registers and
+cycle-by-cycle behaviour, with `MISS_DEPTH` 24, at 850 MHz. `ID` reads 0x49324B12: bits 7:0 stay 0x12, the
+function's revision, and bits 31:8 name the part (`doc/interface.rst`, section "Release 3.0, the 2,048-entry
+part"). It is a new block for a new slot, from RTL to GDS, with its own outline, pins, power grid, placement, clock
+tree and routing. `doc/plan.rst`, section "Release 3.0, the 2,048-entry derivative", gives the design.
+
+- RTL: one patch, `d2k/rtl.patch` on the 2.0 RTL, in which the set count is the parameter `SET_BITS` of the top,
+  the banks, the command processor and the miss engine. The index keeps bits 8:0 of the 1.x index (bank in 1:0,
+  set in 8:2), and the tag gains `event[9]` in way-word data bit 52, reserved in the 4,096-entry part, so the word
+  and its code stay as they are. `ECC_RECORD` has a 7-bit set field, and the reset walk and INVALL cover 128 sets.
+- Bench: the locked 1.2 bench with one patch, `d2k/bench.patch`, whose description names every changed
+  expectation, every locked case whose set was taken modulo 128 and every new case (`doc/verification.rst`,
+  section "Release 3.0").
+- Constraints: `constraints/itc_2k_func.sdc` and `itc_2k_shift.sdc`, the 1.x constraints with the memory derate
+  naming `fakeram7_128x64`. Every script that names a memory master takes it from `ITC_WAY_MASTER` and
+  `ITC_PLRU_MASTER` (release 1.x's by default), and the frozen 1.0 flow scripts have copies under `d2k/`.
+- Layout: the flow variant `d2k` (`d2k/config.mk`, `d2k/macros.tcl`, `d2k/pins.tcl`, `d2k/pdn.tcl`,
+  `d2k/eco.tcl`). The outline of 212.544 x 132.84 um (28,234.3 um2) comes from the derivative's own first
+  synthesis at 54% and 1.6:1 (`runs/d2k-synth.rst`). The macros stand in rows at the north and south edges as in
+  release 1.x; the port registers are held at their own edges during global placement as in release 2.0 (ingress
+  and command west, redistributor output east, AXI4 north, register port and scan south). The grid over each way
+  macro has M5 at 1.35 um and M6 and M7 at 2.7 um, half the 1.x pitches, for twice the current density of a
+  256x64; M8 and M9 (the power pins) keep the 1.x widths and pitch.
+- Sign-off: `signoff/itc_2k.toml` (name `itc-2k`) includes the locked `signoff/itc_2k.limits.toml`, lists its own
+  planted faults for the own checks and its views under [[rebuilt]].
+
+![Release 3.0 placement by unit](doc/d2k_placement.png)
+
+To build release 3.0, run `make`: it rebuilds releases 1.0, 1.1, 1.2 and 2.0, checks their four final DEFs against
+the released sums (`d2k/start.sha256`) and stops if one differs, then lays out the derivative into
+`build/flow/results/asap7/itc/d2k/` (`make d2k-final` alone). `make signoff-3.0` writes the 3.0 views, runs the
+whole sign-off of `signoff/itc_2k.toml`, and then the view constraint check, equivalence of the final netlist with
+the derivative's RTL, the bench, the own checks, the idle windows, the comparison of the pins and port arcs with
+release 1.2, the mean clock arrival of both releases and the memory derate report. It fails on any verdict but
+`SIGNOFF PASS` and on any failing script.
+
+The layout is run `d2k-1` (`runs/d2k.rst`), built from the RTL of commit `eb67a70` (final DEF SHA-256 5afc26e0...). The
+closing run `d2k-3` is `make signoff-3.0 SIGNOFF_FLAGS=--record` in a clean checkout of commit `029fcd3` from an
+empty build folder: it rebuilt the same final DEF, ended `SIGNOFF PASS itc-2k` with 30 checks passed (31 minutes
+for the sign-off command with four jobs) and wrote its 22 figures to `runs/signoff.csv`. Every other part of the
+target passed but the mean clock arrival, which reads release 1.2's final DEF and found none in the empty build
+folder, so the target ended with status 2. Commit `8cfea37` makes the mean arrival rebuild and check releases 1.0 to
+2.0 first, and `make d2k-mean-arrival` then passed from an empty build folder (run `d2k-arrival`).
+`runs/signoff-d2k.rst` holds the excerpts. An earlier run of the same target at the same commit,
+`d2k-2`, also ended `SIGNOFF PASS itc-2k` with the same figures, but its reports were lost with its machine. The
+table's figures come from `d2k-3` unless another run is named; `ci-2k` is the 3.0 part of `make ci`, which passed
+in 16 minutes from a fresh clone of commit `3cda682` with an empty `HOME` (`bash .ci/run`).
+
+| target | limit | result | run (commit) and check | state |
+|---|---|---|---|---|
+| hit throughput | at least 850 M/s | 850.3 M/s | d2k-3 (029fcd3), sign-off `bench`, `goals` | closed |
+| hit latency | at most 9 cycles | 7 cycles | d2k-3 (029fcd3), sign-off `goals`, `make d2k-own-checks` | closed |
+| miss throughput | `MISS_DEPTH` / latency | 0.16 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | d2k-3 (029fcd3), sign-off `bench`, run `test=misses` | closed (bench bar 80%) |
+| standard cells | at most 100,000 | 52,778 at synthesis (11,291 registers), 62,147 placed | d2k-3 (029fcd3), sign-off `size`; `make d2k-own-checks` (`check-slvt`) | closed |
+| setup, func | no negative slack at SS, TT, FF | +27.7 / +197.9 / +278.2 ps | d2k-3 (029fcd3), sign-off `slack` | closed |
+| setup, shift | no negative slack at SS, TT, FF | +4,333.7 / +4,538.5 / +4,649.1 ps | d2k-3 (029fcd3), sign-off `slack` | closed |
+| hold, func and shift | no negative slack at SS, TT, FF | func +35.0 / +17.6 / +10.2 ps, shift +35.0 / +17.6 / +7.4 ps | d2k-3 (029fcd3), sign-off `slack` | closed |
+| memory derate | 10% on the way memories' paths at SS | 239.8 ps on the 218 ps read, 1.10 times; the 1.x constraints give 228.9 ps and are refused | d2k-3 (029fcd3), `make d2k-derate-report` | closed |
+| outline | 1.6:1 at 54 +-2% of its first synthesis, die at most 28,500 um2 | 212.544 x 132.84 um (28,234.3 um2), 54.0% at the floorplan, 56.8% routed | d2k-3 (029fcd3), sign-off `goals`, `placement`; `make d2k-check-floorplan` in CI | closed |
+| pin edges | ingress and command west, redistributor east, AXI4 north, the rest south | 862 signal pins, each interface on release 1.2's edge | d2k-3 (029fcd3), `make d2k-check-place` (pins), `make d2k-compare-views`, sign-off `faults` | closed |
+| mean clock arrival | reported beside release 1.2 | `clk` 225.1 ps at SS and 128.3 ps at FF (1.2: 241.2 and 137.6 ps); `clk_mgmt` 73.5 and 41.9 ps (1.2: 65.7 and 37.4 ps) | d2k-arrival (8cfea37), `make d2k-mean-arrival` | recorded |
+| scan | 8 chains shifted at 100 MHz | 8 chains shifted end to end on the final netlist, seven of 1,412 flops and one of 1,407 with the lockup latch | d2k-3 (029fcd3), `make d2k-own-checks` | closed |
+| clock skew | at most 80 ps at SS and FF | early / late arrivals 50.4 / 65.4 ps at SS, 30.3 / 40.1 ps at FF (routed, own report) | d2k-3 (029fcd3), `make d2k-own-checks`, sign-off `clocks` | closed |
+| clock insertion | at most 350 ps at SS and FF | 275.1 ps at SS, 155.7 ps at FF (routed) | d2k-3 (029fcd3), `make d2k-own-checks` | closed |
+| macro clock lead | planned 30 to 40 ps at SS, reported per bank | SS 35.6 / 42.0 / 39.6 / 42.0 ps for banks 0 to 3, FF 20.4 / 23.4 / 24.8 / 24.5 ps | d2k-3 (029fcd3), `make d2k-own-checks` (clock report) | open (banks 1 and 3 above the plan at SS, every bank below it at FF) |
+| early-to-late spread | reported | 93.1 ps at SS (86.3 ps after the shared path), 54.6 ps at FF | d2k-3 (029fcd3), clock report | recorded |
+| hold buffers | under 10% of cell area | 2.19% (2,943 cells) | d2k-3 (029fcd3), `make d2k-own-checks` | closed |
+| SLVT cells | at most 25% | 0.8% (475 of 62,147 cells) | d2k-3 (029fcd3), `make d2k-own-checks` (`check-slvt`) | closed |
+| idle power | at most 15% of full load at SS, both idle windows | 13.3% (0.720 of 5.426 mW) with the 2,000-cycle and with the 10,000-cycle window; at FF 9.7% (0.830 of 8.537 mW) with either window, not judged | d2k-3 (029fcd3), `make d2k-own-checks`, `make d2k-power-idle-windows` | closed |
+| static IR drop | 3% per rail at SS | VDD 1.08%, VSS 1.87%, with the memories at 3.5 and 1.2 mW | d2k-3 (029fcd3), sign-off `ir` | closed |
+| power on the workload | none | 89.9 mW at SS | d2k-3 (029fcd3), sign-off `power` | recorded |
+| DRC, LVS, routing | clean | clean on 62 of the die's 308 windows, 0 router violations; four more draws clean, 166 of 308 windows in all | d2k-3 (029fcd3), sign-off `drc`, `lvs`, `routing`; `drc` seeds 11 to 14 | closed |
+| equivalence | final netlist equals the RTL | final netlist proved equal to the synthesized one; against the RTL 352 of 352 outputs proved, and 208 of 35,837 compare points rest on 20,000 random cycles, not proved; `scan_en` at 0, `scan_out` not compared | d2k-3 (029fcd3), sign-off `equiv`, `rtl`, `make d2k-equivalence` | closed, with the 208 points open |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; survivors 24 and 107 (and 110 in `ci-2k`) answered by proofs | d2k-3 (029fcd3) and ci-2k, sign-off `mutants`; `make prove-writeback-order-3.0`, `make prove-mutants-3.0` | closed |
+| coverage | 90% of lines and branches | 99.21% of lines, 98.03% of branches | d2k-3 (029fcd3) and ci-2k, sign-off `coverage` | closed |
+| control outputs after reset | never unknown | none unknown in 600 cycles, on the 3.0 RTL | d2k-3 (029fcd3), `make d2k-own-checks` | closed |
+| hand-off views | equal to the rebuilt views; constraints stand alone | 8 of 8 equal; view and block constraints agree at all 1,724 port slacks in both modes | d2k-3 (029fcd3), sign-off `rebuilt`, `make d2k-check-view-sdc` | closed |
+| own checks' bad inputs | each fails | 5 of 5 planted faults caught; 9 of 9 planted cases refused by the own checks | d2k-3 (029fcd3), sign-off `faults`, `make d2k-own-checks` | closed |
+| CI stops a bad landing | a pin on the wrong edge fails `make ci` | a planted `in_valid` on the east edge stopped CI at the placement check | planted copy of 029fcd3, `bash .ci/run` | closed |
+| sign-off record | a row in `runs/signoff.csv` | 22 figures written | d2k-3 (029fcd3), sign-off `record` (`--record`) | closed |
+
+Open figures and known limits of release 3.0:
+
+- The way memories' timing view is typical only, so every path through a memory is an estimate, as in release 1.x.
+  The 10% derate of the 3.0 constraints does reach the 128x64 (`make d2k-derate-report`). Power and IR drop rest on
+  the specification's 256x64 figure, 3.5 mW, which stands as the bound for the 128x64.
+- The macro clock lead is outside the planned 30 to 40 ps: at SS banks 1 and 3 lead by 42.0 ps (bank 0 35.6 ps,
+  bank 2 39.6 ps), and at FF every bank leads by 20.4 to 24.8 ps, as in release 1.x. The plan is not a limit of the
+  specification, the clock report prints the figures and does not fail, and the paths out of the way memories have
+  +27.7 ps or more at SS. No further change of the tree was tried for it.
+- The latest late clock arrival less the earliest early one is 93.1 ps at SS (86.3 ps after the two pins part) and
+  54.6 ps at FF. It is reported and not judged, as in release 1.x, and at SS it exceeds 80 ps.
+- DRC ran on 62 of the die's 308 windows in the whole run, and the five draws together on 166
+  (`runs/drc-seeds.rst`). The other 142 windows were not checked. 42,331 markers in 13 rules that stock blocks also
+  break were not judged.
+- Equivalence with the RTL holds with `scan_en` at 0 and leaves out `scan_out`, and 208 of its 35,837 compare points
+  rest on 20,000 random cycles, not on a proof.
+- Mutant 24 (all modules) and control mutant 107 survive the bench in `d2k-3`, and control mutant 110 in `ci-2k`
+  and `d2k-2`; `d2k-3` set 110 aside by a rule whose text does not describe it. They repeat mutants 13, 103 and 106
+  of release 1.0 and are answered by proofs on the 3.0 RTL (`make prove-writeback-order-3.0`, `make
+  prove-mutants-3.0`), not by tests.
+- Tag bit 52, the derivative's new tag bit, is aimed at by one case (`misses_folded_set`); the random and traffic
+  runs exercise it only by chance.
+- The way macros sit one hierarchy level deeper than in release 1.x (`g_way[i].u_way.g_macro.u_macro`), because the
+  way wrapper chooses its memory by a generate block. Scripts that name macro instances must allow for it.
+- The INVALL limit of the bench, 7,680 cycles, was set from a measurement (4,994 cycles) with margin, not from the
+  interface, which gives no figure for INVALL.
+- The project's worst-path script reads the input ports 11 ps or more worse than the sign-off does; the cause was not
+  traced (`runs/signoff-d2k.rst`).
+- The routed-database repair reads setup from the router's extraction, as in release 1.x.
+- The die sits 266 um2 under the locked 28,500 um2, so the outline has no room to grow for a later change.
+
+### Earlier sign-offs again
+
+Release 3.0 changed files that the earlier sign-offs read: the synthesis script, the equivalence job, the corner
+libraries, the placement, floorplan, hold-buffer, scan and clock-report checks and the power and reset scripts now
+take the memory masters from `ITC_WAY_MASTER` and `ITC_PLRU_MASTER` (with release 1.x's masters as default), the
+make files gained the derivative's rules, and `runs/signoff.csv` and `doc/plan.rst` gained the derivative's parts.
+`make` showed the four earlier final DEFs unchanged. The four earlier sign-off targets were then run again, one
+after the other, in the clean checkout of commit `029fcd3` in which `d2k-3` had run, from its build folder, which
+held only the derivative until each target rebuilt its own release (commits after `029fcd3` change documents, the
+proof and simulation targets and the derivative's mean-arrival rule only):
+
+| target | sign-off | rest of the target | run |
+|---|---|---|---|
+| `make signoff-1.0` | `SIGNOFF PASS itc`, 31 passed, record compared (24 of 24) | every part passed (view SDC check, bench, own checks); final DEF as released; exit 0 in 55 min | route-14e |
+| `make signoff-1.1` | `SIGNOFF PASS itc-eco`, 31 passed, record compared (24 of 24) | every part passed (view SDC check, patch verification, equivalence, bench, own checks); final DEF as released; exit 0 in 60 min | eco-5e |
+| `make signoff-1.2` | `SIGNOFF PASS itc-metal`, 31 passed, record compared (24 of 24) | every part passed (view SDC check, equivalence, bench, planted RTL and routing cases, own checks, idle windows, slack table of the new paths); final DEF as released; exit 0 in 77 min | metal-1d |
+| `make signoff-2.0` | started after `metal-1d`; not finished when this table was written | not recorded | g1000-9 |
+
+An earlier re-run of `make signoff-1.0` for this release, on a machine that was then replaced, kept no log and is
+not counted.
+
 ## Building
 
-`make ci` runs what CI runs: the sign-off command's lock, design, bench, coverage and mutants checks, synthesis,
-the floorplan and global placement with their checks, equivalence of the placed netlist with the RTL, the sign-off
-command's early check on the placed design, and the floorplan check. It then runs the lock, design, bench, coverage
-and mutants checks of release 2.0 (`signoff/itc_g1000.toml`, the bench at 1 ns). `.ci/run` installs what it needs
+`make ci` runs what CI runs: the sign-off command's lock, design, bench, coverage and mutants checks on the RTL of
+releases 1.0, 2.0 (the bench at 1 ns) and 3.0 (the derivative's bench), and then the layout of release 3.0 only:
+its synthesis, floorplan and global placement, the floorplan check, the placement checks in both modes with the pin
+and chain checks, equivalence of the placed netlist with the derivative's RTL, and the sign-off command's early
+check on the placed design. So a pin on the wrong edge, a constraint name that matches nothing or a utilization off
+54 +-2% fails a landing. CI lays out no other release: release 1.0's flow stage, whose inputs are frozen, gave way to
+the derivative's, and `make` checks that releases 1.0 to 2.0 still rebuild to their released final DEFs. `.ci/run` installs what it needs
 and calls `make ci`. Every sign-off target fails on any verdict but `SIGNOFF PASS`, because `SIGNOFF OPEN` and
 `SIGNOFF PARTIAL` exit with status 0. `make signoff-verdict-cases` shows the check refusing planted `SIGNOFF OPEN`
 and `SIGNOFF FAIL` logs.
@@ -391,12 +537,17 @@ and `SIGNOFF FAIL` logs.
 | `make g1000-sim`, `g1000-views`, `g1000-own-checks`, `g1000-power-idle-windows`, `g1000-equivalence`, `g1000-check-view-sdc` | release 2.0's bench runs at 1 ns, views, own checks, idle windows, equivalence and view constraint check |
 | `make g1000-compare-views`, `g1000-compare-cases`, `g1000-mean-arrival` | the 2.0 LEF and Liberty port arcs against 1.2's, the same with a planted moved power strap, and the mean clock arrival of both releases |
 | `make g1000-study`, `g1000-pictures` | the timing study of the 1 GHz grade, and the 2.0 placement and layout pictures |
-| `make signoff` | all four releases from a clean checkout: GDS, the whole sign-off, the own checks (`signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-2.0` alone), about four hours for the three 1.x releases |
+| `make signoff` | all five releases from a clean checkout, one after the other: GDS, the whole sign-off, the own checks (`signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-2.0`, `signoff-3.0` alone) |
+| `make d2k-src`, `d2k-synth`, `d2k-first-synthesis`, `d2k-floorplan`, `d2k-place`, `d2k-cts`, `d2k-route`, `d2k-eco`, `d2k-final` | release 3.0: patched sources and bench, synthesis, the outline from the first synthesis, the layout stage by stage, final DEF and GDS |
+| `make d2k-sim`, `d2k-sim-four-state`, `d2k-views`, `d2k-own-checks`, `d2k-power-idle-windows`, `d2k-equivalence`, `d2k-check-view-sdc` | release 3.0's bench runs in both simulators, views, own checks, idle windows, equivalence and view constraint check |
+| `make d2k-check-floorplan`, `d2k-check-place`, `d2k-equivalence-placed`, `d2k-early` | release 3.0's floorplan and placement checks, placed equivalence and early check, which CI runs |
+| `make d2k-compare-views`, `d2k-mean-arrival`, `d2k-derate-report`, `d2k-grid-study`, `d2k-pictures` | the 3.0 pins and port arcs against 1.2's, the mean clock arrival of both, the memory derate with a planted refusal, the grid study, and the 3.0 pictures |
 | `make signoff-verdict-cases` | the verdict check of every sign-off target on planted logs |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF, from the sign-off's parasitics |
 | `make power-idle-windows` | idle power with a 10,000-cycle idle window at SS, and both windows at FF |
 | `make pictures` | the placement, clock-tree and congestion pictures in `doc/` |
 | `make prove-mutants` | the proofs that two surviving mutants change no output |
+| `make prove-writeback-order-3.0`, `prove-mutants-3.0` | the proofs that answer release 3.0's surviving mutants 24, 107 and 110 |
 | `make prove-overflow-reset` | the proof that the overflow flop's reset changes no output of the register file, on releases 1.2 and 2.0 |
 
 Each stage redoes itself when the content of its inputs changes. The `eco` stage works on the routed database: it
@@ -413,7 +564,7 @@ and is not committed; make it a link to a roomy folder.
 - `doc/plan.rst`: the design plan, with the pipeline, credits, clocking, floorplan, outline and RTL freeze
 - `doc/interface.rst`: the ports, commands, table format, registers and resets
 - `doc/integration.rst`: integration notes and hand-off views
-- `doc/release.rst`: the release notes of releases 1.0, 1.1, 1.2 and 2.0
+- `doc/release.rst`: the release notes of releases 1.0, 1.1, 1.2, 2.0 and 3.0
 - `doc/design_review.rst`: the review findings with their fixes and covering tests, and the mutants without a test
 - `doc/verification.rst`: the testbench runs and what each checks
 - `doc/placement.png`, `doc/clock_tree.png`, `doc/congestion.png`: the placement by unit, the routed clock tree and
@@ -428,6 +579,10 @@ and is not committed; make it a link to a roomy folder.
   sign-off excerpts
 - `doc/eco_layout.png`, `doc/metal_layout.png`: the layouts of releases 1.1 and 1.2 with their changes marked
 - `runs/g1000-study.rst`, `runs/g1000.rst`: the timing study of the 1 GHz grade and the release 2.0 layout runs
+- `runs/d2k-synth.rst`, `runs/d2k.rst`, `runs/signoff-d2k.rst`: the first synthesis and outline of release 3.0,
+  its layout trials and run `d2k-1` with their pictures, and the excerpts of its sign-off run `d2k-3`
+- `doc/d2k_placement.png`, `doc/d2k_congestion.png`, `doc/d2k_layout.png`: the 3.0 placement by unit, global-route
+  congestion and routed layout, drawn by `make d2k-pictures` from run `d2k-1`
 - `doc/g1000_placement.png`, `doc/g1000_layout.png`: the placement by unit and the layout of release 2.0, run
   `g1000-7`, drawn by `make g1000-pictures`
 - `signoff/pending`: every open item with its figure
