@@ -615,8 +615,8 @@ Where the sign-offs ran
      - the clean checkout of ``d2k-3``
    * - ``route-14e``, ``eco-5e``, ``metal-1d``, ``g1000-9``
      - ``make signoff-1.0``, ``signoff-1.1``, ``signoff-1.2`` and ``signoff-2.0`` again, because release 3.0 changed
-       files that they read: ``SIGNOFF PASS`` for ``itc``, ``itc-eco`` and ``itc-metal`` with the record compared, every part
-       of each target passed and each final DEF as released; ``signoff-2.0`` had not finished when this was written
+       files that they read: ``SIGNOFF PASS`` for ``itc``, ``itc-eco``, ``itc-metal`` and ``itc-g1000`` with the record
+       compared, every part of each target passed, and each final DEF as released
      - the clean checkout of ``d2k-3``, one after the other after it
    * - ``ci-2k``
      - ``bash .ci/run`` with an empty ``HOME``: passed

@@ -71,3 +71,4 @@ d2k-arrival,2026-12-22,8cfea37,working-build make d2k-mean-arrival from an empty
 route-14e,2026-12-22,029fcd3,clean-checkout re-run of make signoff-1.0 with the release 3.0 files; final DEF byte-identical to route-14; whole sign-off of signoff/itc.toml passed with the record compared; every own check passed,,,,,,,
 eco-5e,2026-12-22,029fcd3,clean-checkout re-run of make signoff-1.1 with the release 3.0 files; final DEF byte-identical to eco-5; whole sign-off of signoff/itc_eco.toml passed with the record compared; every own check passed,,,,,,,
 metal-1d,2026-12-22,029fcd3,clean-checkout re-run of make signoff-1.2 with the release 3.0 files; final DEF byte-identical to metal-1; whole sign-off of signoff/itc_metal.toml passed with the record compared; every own check passed,,,,,,,
+g1000-9,2026-12-22,029fcd3,clean-checkout re-run of make signoff-2.0 with the release 3.0 files; final DEF byte-identical to g1000-7; whole sign-off of signoff/itc_g1000.toml passed with the record compared; every own check passed,,,,,,,

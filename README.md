@@ -496,7 +496,7 @@ proof and simulation targets and the derivative's mean-arrival rule only):
 | `make signoff-1.0` | `SIGNOFF PASS itc`, 31 passed, record compared (24 of 24) | every part passed (view SDC check, bench, own checks); final DEF as released; exit 0 in 55 min | route-14e |
 | `make signoff-1.1` | `SIGNOFF PASS itc-eco`, 31 passed, record compared (24 of 24) | every part passed (view SDC check, patch verification, equivalence, bench, own checks); final DEF as released; exit 0 in 60 min | eco-5e |
 | `make signoff-1.2` | `SIGNOFF PASS itc-metal`, 31 passed, record compared (24 of 24) | every part passed (view SDC check, equivalence, bench, planted RTL and routing cases, own checks, idle windows, slack table of the new paths); final DEF as released; exit 0 in 77 min | metal-1d |
-| `make signoff-2.0` | started after `metal-1d`; not finished when this table was written | not recorded | g1000-9 |
+| `make signoff-2.0` | `SIGNOFF PASS itc-g1000`, 32 passed, record compared (24 of 24) | every part passed (view SDC check, equivalence, bench at 1 ns, own checks, idle windows, view comparison with 1.2 and its planted case, mean arrival); final DEF as released; exit 0 in 79 min | g1000-9 |
 
 An earlier re-run of `make signoff-1.0` for this release, on a machine that was then replaced, kept no log and is
 not counted.
