@@ -129,10 +129,10 @@ at G+6, so the hit latency L is 7 cycles against the limit of 9. Two stages stay
      - work in the cycle before the edge
    * - G-1
      - I
-     - ingress transfer into the queue
+     - ingress transfer into the queue, with the bank and set hashed
    * - G
      - S
-     - hash, range check, credits and grants, into the bank request register
+     - choice of the oldest lookup that can go, range check, credits and grants, into the bank request register
    * - G+1
      - A
      - lock check against the bank's lock copy, way addresses and chip enables into the macros
@@ -166,12 +166,23 @@ the steering in ``itc_ingress`` decides each cycle what loads each bank's reques
   gives one result at stage E four cycles later;
 - a command fill its miss credit, in place of a new lookup.
 
-A new lookup is issued to bank ``b`` only while the bank's hold queue has room for it and for the lookup that went
-into the request register at the last edge. So a lookup at stage A either reads the macros or enters the hold
-queue, and no result is ever displaced at stage C or E. Fills and command accesses are the only bank conflicts, and
-they cost a cycle only to a lookup of the same bank.
+The ingress queue holds four lookups. Each cycle the steering issues the oldest of them that can go, so a lookup
+that has to wait never stops the lookups behind it. A lookup can go when its bank has no bank operation in that
+cycle and, if its set is locked in that cycle, when its bank's hold queue has room for it and for the lookup or
+resume that the last edge loaded into the bank, if that one may be held too. The bank checks a lookup at stage A
+against its lock copy, which is the lock of the cycle in which the lookup was issued, so a lookup of a set that is
+not locked then always reads the macros and needs no hold room. A lookup at stage A therefore either reads the
+macros or enters the hold queue, and no result is ever displaced at stage C or E. Lookups of one key share their
+bank and set, so they issue in the order of their arrival.
 
-The steering keeps three budgets. Each new lookup takes one of each, and a held lookup keeps what it took.
+Fills and command accesses are the only bank conflicts, and they cost a cycle only to a lookup of the same bank.
+Lookups that wait on a lock cost the other lookups nothing while two of them are held in the bank and up to two
+more wait in the ingress queue. A third lookup waiting in the ingress queue halves the rate at which the others
+are accepted, and a fourth stops the ingress until the command's writes have their responses.
+
+The steering keeps three budgets. Each new lookup takes one of each. A held lookup keeps its miss credit and its
+waiter, and gives its egress slot back when it enters the hold queue, because it has no place in the egress while
+it waits. Its resume takes a slot again.
 
 .. list-table::
    :header-rows: 1
@@ -186,20 +197,21 @@ The steering keeps three budgets. Each new lookup takes one of each, and a held 
      - a hit, a merge, an out-of-range lookup, a freed miss entry
    * - egress slots
      - 10
-     - a lookup (needs 2 free), a miss delivery (needs 1 free)
-     - a miss at stage C, a drop at stage O, an output handshake
+     - a lookup or a resume (needs 2 free), a miss delivery (needs 1 free)
+     - a lookup entering a hold queue, a miss at stage C, a drop at stage O, an output handshake
    * - waiters
      - 63
      - a lookup
      - a hit, an out-of-range lookup, a miss delivery
 
-A lookup leaves one egress slot free, and only a miss delivery may take it. Held lookups can therefore never hold
-every slot while the deliveries that would release their locks wait. The waiter budget bounds the number of
-lookups merged into miss entries, so a 6-bit waiter count per entry never wraps.
+A lookup or resume leaves one egress slot free, and only a miss delivery may take it, so the deliveries that
+release miss entries never wait for slots that lookups hold. The waiter budget bounds the number of lookups merged
+into miss entries, so a 6-bit waiter count per entry never wraps.
 
-Ten slots cover the loop from issue to the returned slot. A slot taken at G comes back at the output handshake G+6
-and can be used by the issue decided in the cycle after it, so seven slots sustain one hit per cycle, one is kept
-for deliveries, and two are margin.
+Ten slots cover the loop from issue to the returned slot. A slot taken by the issue in the cycle before G comes
+back with the output handshake at G+6, which is registered, so it is counted free from G+7 and can be taken again
+by the issue decided in that cycle, eight cycles after the first. Eight slots sustain one hit per cycle, one is
+kept for deliveries, and one is margin.
 
 Misses, fills and writebacks
 ----------------------------
