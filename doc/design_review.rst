@@ -119,7 +119,8 @@ result is in the README's table of results.
      - A core reset shorter than a management cycle is never seen by the management side, which then waits
        forever for an acknowledge.
      - high
-     - The core's readiness includes the reset walk of 256 cycles, which the management side always sees.
+     - The core's readiness includes the reset walk, which the management side sees with ``clk_mgmt`` at 20 MHz or
+       more.
      - ``test=resets``, case ``4_short_reset_in_register_access``.
    * - S5
      - Four writeback slots cut miss throughput to a quarter of ``MISS_DEPTH`` over the latency when victims are

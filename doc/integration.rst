@@ -174,7 +174,7 @@ south pins stay within 40 um of the centre, next to the register file and the sy
 Clocks
 ------
 
-``clk`` runs at up to 850 MHz and ``clk_mgmt`` at up to 100 MHz. In functional operation the two clocks have no
+``clk`` runs at up to 850 MHz and ``clk_mgmt`` at 20 to 100 MHz. In functional operation the two clocks have no
 phase relation, and the register port crosses between them through synchronizers inside the block. In scan shift
 both run at 10 ns from one tester source (see Scan).
 
@@ -573,8 +573,8 @@ The following are those of release 1.2, and the sections above hold for them:
 - the outline of 246.672 x 154.17 um and the keep-outs of the abstract;
 - every signal pin, in its place, on its layer and in its order;
 - the power pins on M9 and the M8 and M9 straps, at the same widths and pitch;
-- the function, the ``ID`` value, the register port with its 100 MHz clock and 5,000 ps budgets, and the resets
-  with their bring-up;
+- the function, the ``ID`` value, the register port with its clock of 20 to 100 MHz and 5,000 ps budgets, and the
+  resets with their bring-up;
 - the scan interface: eight chains between the same pins, shifted at 10 ns with both clocks from one source, with
   the lockup latch between the ``clk_mgmt`` and ``clk`` flops of chain 7.
 

@@ -32,7 +32,7 @@ sampled on the rising edge of ``clk_mgmt``. Valid, ready and data outputs come s
    * - ``clk_mgmt``
      - in
      - 1
-     - management clock, 100 MHz, asynchronous to ``clk``
+     - management clock, 20 to 100 MHz, asynchronous to ``clk``
    * - ``rst_mgmt_n``
      - in
      - 1
@@ -588,11 +588,12 @@ arrives after it.
 
 A register access in flight when ``rst_n`` is asserted is held. It is performed once the reset walk has ended, on
 the registers as reset, and then acknowledged, so it is performed exactly once. This holds for a reset of any
-length, including one shorter than a ``clk_mgmt`` cycle. An access whose acknowledge was already crossing into the
-management domain when the reset took effect completes with its outcome from before the reset, and a write is then
-cleared by the reset like any earlier write. The acknowledge takes up to 30 ns to cross, so for an access
-acknowledged within 30 ns after ``rst_n`` was asserted you cannot tell which of the two applied. An access is never
-performed twice, and never lost without being performed.
+length, including one shorter than a ``clk_mgmt`` cycle, with ``clk_mgmt`` at 20 MHz or more. An access whose
+acknowledge was already crossing into the management domain when the reset took effect completes with its outcome
+from before the reset, and a write is then cleared by the reset like any earlier write. The acknowledge takes up to
+three ``clk_mgmt`` cycles to cross (30 ns at 100 MHz), so for an access acknowledged within that time after
+``rst_n`` was asserted you cannot tell which of the two applied. An access is never performed twice, and never lost
+without being performed.
 
 ``rst_mgmt_n`` resets only the register port and its handshake. An access in flight at that reset is abandoned, and
 it may or may not have been performed. Translations, commands and memory traffic go on undisturbed.

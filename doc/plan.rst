@@ -303,11 +303,11 @@ PLRU rows, and the ready outputs stay low until the walk ends.
 The register port crosses between the clocks by a four-phase handshake of request and acknowledge levels, each
 through ``itc_sync``. The address and write data are held stable by the protocol while the request is high, and the
 read data is held by the core while its acknowledge is high. The core's readiness (out of reset and not walking)
-crosses into the management domain through a synchronizer. Because the walk lasts more than 256 core cycles, which
-is more than two management cycles, even a one-cycle core reset is seen there. The management side then drops its
-request and raises it again once the core is ready, and the core acts only on a request that rises after it has
-seen the request low since its reset. A register access in flight at a core reset is therefore performed exactly
-once.
+crosses into the management domain through a synchronizer. The shortest walk, over the 128 sets of release 3.0 at
+850 MHz, lasts about 150 ns, which is more than two cycles of ``clk_mgmt`` at its lowest frequency of 20 MHz. Even a
+one-cycle core reset is seen there. The management side then drops its request and raises it again once the core
+is ready, and the core acts only on a request that rises after it has seen the request low since its reset. A
+register access in flight at a core reset is therefore performed exactly once.
 
 Test
 ----

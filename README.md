@@ -4,9 +4,9 @@ Bregenz-ITC is the interrupt translation cache of one I/O quadrant of a server p
 message-signalled interrupts as a device ID and an event ID, and the block returns the LPI number and the target
 redistributor. It caches 4,096 translations in four banks of 256 sets by four ways (16 way SRAMs under SEC-DED and
 4 pseudo-LRU SRAMs), fills misses from the translation table in memory over a 128-bit AXI4 master, writes dirty
-victims back, takes mapping commands while traffic runs, and has a register port on a 100 MHz management clock.
-It is taken flat to GDS in ASAP7 at 850 MHz, release 2.0 takes the same function to 1 GHz, and release 3.0 is a
-2,048-entry derivative in a smaller outline of its own for the chip's low-cost part.
+victims back, takes mapping commands while traffic runs, and has a register port on a management clock of 20 to
+100 MHz. It is taken flat to GDS in ASAP7 at 850 MHz, release 2.0 takes the same function to 1 GHz, and release 3.0
+is a 2,048-entry derivative in a smaller outline of its own for the chip's low-cost part.
 
 ![Placement by unit: way macros in rows on the north and south edges, logic in the central band](doc/placement.png)
 
