@@ -123,8 +123,9 @@ The block never accepts a transfer on a port while the logic behind the port is 
 ``cmd_ready``, ``out_valid``, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``cmd_done`` are low from the
 third ``clk`` edge after ``rst_n`` is asserted, while it stays asserted, and during the reset walk that follows it,
 because the reset is synchronized before it acts. ``axi_rready`` and ``axi_bready`` are low over the same reset and
-high from the first cycle after it, during the walk too, since no transfer can be outstanding then. ``mgmt_ack`` is low from the
-third ``clk_mgmt`` edge after ``rst_mgmt_n`` is asserted until the reset ends.
+high from the third ``clk`` edge after ``rst_n`` is released, during the walk too, since no transfer can be
+outstanding then. ``mgmt_ack`` is low from the third ``clk_mgmt`` edge after ``rst_mgmt_n`` is asserted until the
+reset ends.
 
 Translation
 -----------
@@ -140,7 +141,8 @@ counted.
 
 With no contention, a hit leaves seven cycles after it was accepted: the ingress transfer at edge N is followed by
 the output transfer at edge N+7 when ``out_ready`` is high. The block sustains one hit per cycle whatever the mix of
-device and event IDs, except in the cycles that a fill or a command takes in the bank of the next lookup.
+device and event IDs, except in the cycles that miss deliveries take, and those that a fill or a command takes in
+the bank of the next lookup.
 
 An interrupt is dropped, counted in ``DROPPED`` and, if it is the first since the record was cleared, recorded in
 ``DROP_KEY_LO`` and ``DROP_CAUSE``, in these cases:
@@ -205,7 +207,8 @@ Ordering on one key:
 - A key has at most one read outstanding.
 
 Memory is written in these cases. A fill that evicts an entry whose dirty bit is set writes the victim back with
-its current LPI and collection. MAPTI and DISCARD write their entry through. INV and INVALL write back dirty entries.
+its current LPI and collection. If that write gets an error response, the collection change is lost, and only
+``AXI_ERRORS`` counts it. MAPTI and DISCARD write their entry through. INV and INVALL write back dirty entries.
 MOVI writes its entry through only when it cannot install the key because every way of its set is locked.
 
 Commands
@@ -246,7 +249,7 @@ command has no effect beyond the ones its row names.
      - error when
    * - 0x01
      - MAPTI
-     - writes the table entry {valid, LPI, collection} to memory and updates a cached copy of the key clean
+     - writes the table entry {valid 1, LPI, collection} to memory and updates a cached copy of the key clean
      - key out of range (nothing written), or the write got an error response (the cached copy is still
        updated, so the cache and memory differ until MAPTI is issued again)
    * - 0x02
@@ -261,28 +264,31 @@ command has no effect beyond the ones its row names.
    * - 0x04
      - DISCARD
      - invalidates a cached copy without writeback and writes the table entry invalid (all zero)
-     - key out of range, or the write got an error response
+     - key out of range, or the write got an error response (the copy is still invalidated)
    * - 0x05
      - INV
      - writes back the cached copy if dirty, then invalidates it
      - the writeback got an error response (the copy is still invalidated)
    * - 0x06
      - INVALL
-     - writes back every dirty entry and invalidates every entry
+     - writes back every dirty entry and invalidates every entry. On a cache without dirty entries, and with no
+       other traffic, it completes within 60 ``clk`` cycles for each set of a bank and 10 more for each way that
+       it writes
      - any writeback got an error response
    * - 0x07
      - SYNC
-     - completes when every interrupt accepted before the SYNC started has left or been dropped
+     - completes when every interrupt accepted before the SYNC, or at the same edge, has left or been dropped
      - never
 
 Any other opcode, or a reserved bit set, completes with ``cmd_error`` and no effect. A command on a key that is out
 of range for INV does nothing and completes without error.
 
 Interrupts and commands meet on a key as follows. An interrupt accepted before a command may leave with the old or
-the new mapping, until a later SYNC completes. After a SYNC's ``cmd_done``, every interrupt accepted after it
-leaves with the mapping that the commands before the SYNC set, unless a later command changes it. A collection
-change by MAPC is seen by interrupts reaching the output stage after the MAPC's ``cmd_done``, and either mapping
-before it.
+the new mapping, until a later SYNC completes. An interrupt accepted after a command's ``cmd_done`` leaves with the
+mapping that the command set, unless a later command changes it. After a SYNC's ``cmd_done``, every interrupt
+accepted after it leaves with the mapping that the commands before the SYNC set, unless a later command changes it. A
+collection change by MAPC is seen by interrupts reaching the output stage after the MAPC's ``cmd_done``, and either
+mapping before it.
 
 Cached entries are locked against replacement by ``WAY_LOCK``. A locked way keeps its entries through fills, and
 commands still update and invalidate them.
@@ -344,7 +350,8 @@ to a read-only register has no effect. Fields not listed read as zero.
      - 0
      - bits 5:0: first bit; bits 13:8: second bit; bit 16: flip the first; bit 17: flip the second; bits 21:20: bank;
        bit 31: armed. While armed, the next way write in that bank has the chosen bits of its 64-bit stored word
-       inverted, and bit 31 then clears
+       inverted, and bit 31 then clears. A bit chosen as both first and second is inverted once. INVALL writes
+       only the ways that it finds valid or uncorrectable
    * - 0x040
      - ``LOOKUPS``
      - RO
@@ -403,7 +410,9 @@ to a read-only register has no effect. Fields not listed read as zero.
      - bit 31 valid (write 1 to clear the drop record); bits 2:0 cause; bits 11:8 device ID bits 19:16
 
 Counters are 32 bits, wrap at the top and are cleared only by ``rst_n``. A counter or record that two events change
-in one cycle counts both. An uncorrectable error counts as a miss of that way, and the fill then prefers that way as
+in one cycle counts both. ``LOOKUPS`` and ``AXI_ERRORS`` take an event within two ``clk`` cycles of the transfer
+that shows it at the ports. ``MISSES`` counts a table read when the block issues it, up to two reads ahead of their
+address handshakes. An uncorrectable error counts as a miss of that way, and the fill then prefers that way as
 its victim. An uncorrectable error in a dirty entry loses its collection change, and bit 16 of ``ECC_RECORD`` says
 so.
 
@@ -523,7 +532,7 @@ drops have settled, ``DROP_CAUSE`` therefore reads as below, where the count is 
 
 When drops arrive during the write, you can expect any row that some edge of the window gives. To be sure that the
 record holds only drops after your clear, clear it while no interrupt can be dropped, for example after a SYNC's
-``cmd_done`` with no interrupt offered since the SYNC started.
+``cmd_done`` with no interrupt offered since the SYNC's transfer.
 
 Release 3.0, the 2,048-entry part
 ---------------------------------
