@@ -411,8 +411,8 @@ Each memory has a grid of its own from its M4 pins up to the core's M8:
      - M5 0.12 um at 1.62 um, M6 and M7 0.288 um at 5.4 um
      - 2 um at the sides, 1 um above and below
 
-The PLRU memories are strapped more densely because each draws about 5 mA on a 6 x 17 um footprint, five times the
-current density of a way memory.
+The PLRU memories are strapped more densely because each draws about 1.9 mA on a 6 x 17 um footprint, more than
+twice the current density of a way memory.
 
 IR drop
 -------

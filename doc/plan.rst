@@ -29,7 +29,7 @@ Names
    * - modes
      - ``func`` (``scan_en`` held 0) and ``shift`` (``scan_en`` held 1, both clocks at 10 ns)
    * - sizing parameter
-     - ``MISS_DEPTH``, default 16, legal 8 to 24
+     - ``MISS_DEPTH``, default 24, legal 8 to 24
    * - way memory
      - ``fakeram_256x64``, 16 instances behind ``itc_way_ram``
    * - pseudo-LRU memory
