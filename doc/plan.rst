@@ -242,10 +242,11 @@ rate to a quarter of ``MISS_DEPTH`` over the latency. A write waits while an ear
 outstanding, because AXI orders nothing across IDs.
 
 Miss throughput is judged against ``MISS_DEPTH`` over the memory latency, which counts from a read's address
-handshake to its read data handshake.
-
-With every read answered 128 cycles after its address handshake, the block sustains 0.1568 misses a cycle when no
-victim is dirty and 0.1572 when every victim is dirty.
+handshake to its read data handshake, and for a dirty victim's write from its later address or data handshake to
+its response. With both at 128 cycles the limit is 24/128 = 0.1875 misses a cycle. The design falls short of it,
+because a miss entry is held for its read's issue, the fill and the keep window, about 25 cycles beyond the
+latency. The misses run of the testbench gives 0.160 misses a cycle with clean victims and 0.155 with dirty ones
+(85% and 83% of the limit).
 
 Commands
 --------
