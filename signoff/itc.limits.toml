@@ -119,6 +119,16 @@ min = 850
 figure = "bench_hit_latency_cycles"
 max = 9
 
+# sustained miss throughput, depth over memory latency: MISS_DEPTH 24 over the 128-cycle memory latency of the
+# misses run, with clean victims and with dirty ones, from its FIGURE miss_per_cycle and miss_dirty_per_cycle lines
+[[goal]]
+figure = "bench_miss_per_cycle"
+min = 0.1875
+
+[[goal]]
+figure = "bench_miss_dirty_per_cycle"
+min = 0.1875
+
 # the outline fixed at RTL freeze: 1.6:1 at 54% starting utilization of the first synthesis at
 # MISS_DEPTH 24 (246.672 x 154.17 um); the block may not grow to ease closure
 [[goal]]

@@ -122,6 +122,16 @@ min = 850
 figure = "bench_hit_latency_cycles"
 max = 9
 
+# sustained miss throughput, depth over memory latency: MISS_DEPTH 24 over the 128-cycle memory latency of the
+# misses run, with clean victims and with dirty ones, from its FIGURE miss_per_cycle and miss_dirty_per_cycle lines
+[[goal]]
+figure = "bench_miss_per_cycle"
+min = 0.1875
+
+[[goal]]
+figure = "bench_miss_dirty_per_cycle"
+min = 0.1875
+
 # the outline: a ceiling from 54% starting utilization of 6,187 um2 of macros and at most about
 # 8,800 um2 of standard cells, scan and taps at 1.6:1 with the 1.x core margin; the outline itself comes
 # from the derivative's own first synthesis, and the block may not grow to ease closure
