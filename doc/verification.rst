@@ -152,7 +152,10 @@ A run stops at its first failure. Add ``+keep_going`` to see up to 20 failures, 
        that wrap at 2**48, and ``STATUS``
    * - ``+test=locks``
      - ``WAY_LOCK`` through fills and commands, MOVI write-through with every way locked, INVALL with dirty entries
-       in the first, middle and last sets of every bank (exact writes and misses), and INVALL under traffic
+       in the first, middle and last sets of every bank (exact writes and misses), and INVALL under traffic. From
+       release 1.2 on it ends with the held-lookup case: a MAPTI whose write response the memory model holds
+       keeps its set locked while 0 to 3 lookups of its key wait, and cached keys of other sets, all in the key's
+       bank or all in the other banks, are offered in each of 400 cycles
    * - ``+test=backpressure``
      - ``out_ready`` and the AXI ready inputs toggling every cycle, then at random, with commands
    * - ``+test=resets``
@@ -193,6 +196,10 @@ Figures
    * - ``miss_dirty_per_cycle``
      - misses
      - the same when every miss evicts a dirty entry
+   * - ``held_same_bank_N``, ``held_other_banks_N``
+     - locks, from release 1.2 on
+     - interrupts accepted in the 400 cycles of the held-lookup case with ``N`` lookups held, to the key's bank
+       or to the other banks
    * - ``cycles``
      - every run
      - the length of the run in core cycles
@@ -200,7 +207,17 @@ Figures
 The workload run fails when fewer than one hit per cycle leaves in the window, when a single hit takes other than
 seven cycles, or when any hit takes more than nine. The misses run fails when either miss figure is below 80% of
 ``MISS_DEPTH`` / 128, which is 0.150 misses per cycle. The bench assumes ``MISS_DEPTH`` = 24, the default of the
-RTL, because it may not override parameters.
+RTL, because it may not override parameters. The held-lookup case fails when fewer than 396 interrupts are
+accepted to the key's bank, which is 400 less the MAPTI's two bank operations and two cycles, or fewer than 398
+to the other banks.
+A copy of the bench that runs the case with 4, 5 and 6 lookups held gave 400, 200 and 0 accepted in both the key's
+bank and the others. Two held lookups in the bank and two more in the ingress queue cost nothing, a fifth halves
+the rate of the others and a sixth stops the ingress until the write responds, as the plan gives. The bench keeps
+0 to 3.
+
+The sign-off judges both miss figures against the requirement itself, ``MISS_DEPTH`` / 128 = 0.1875. An entry is
+held from before its read's address handshake to after its read data, longer than the 128-cycle latency, so no
+design with 24 entries reaches that figure, and the goal stands open in every release.
 
 The bar follows from the lifetime of a miss entry. Misses reach ``MISS_DEPTH`` over the latency only if an entry
 is free again as its read returns, but the design plan (section "Misses, fills and writebacks") keeps it longer:
@@ -452,6 +469,12 @@ the source tree. The RTL itself is never changed for this.
    * - hold queue room
      - a lookup issued while the bank's request register holds one and the hold queue has one place
      - pipeline, ``hold_queue_overflow``: the RTL's own assertion, and without it "interrupt ... never left"
+   * - hits beside held lookups
+     - the steering of releases 1.0 to 1.1, in which every lookup needs hold room, only the queue head issues and a
+       held lookup keeps its egress slot
+     - locks: "hits in a window of 400 cycles beside held lookups, below their bars: held_same_bank_1 203 of 396,
+       held_same_bank_2 4 of 396, held_other_banks_2 353 of 398, held_same_bank_3 3 of 396, held_other_banks_3 3
+       of 398", the same in 1.2, 2.0 at 1 ns and 3.0
 
 Two model cases were not seen failing. ``held_lookups_take_egress_slots`` passes with the delivery reserve
 removed, because four hold queues of two hold at most eight of the ten egress slots, so held lookups alone cannot
