@@ -101,7 +101,7 @@ result is in the README's table of results.
        result is lost.
      - high
      - The steering grants every bank access, fills and command accesses included, so nothing waits in a bank
-       request register, and a lookup is issued only while its bank's hold queue can take it.
+       request register, and a lookup of a locked set is issued only while its bank's hold queue can take it.
      - ``test=pipeline``, case ``1_fill_collisions``. Pipeline model check of one result at stage E.
    * - S2
      - MOVI of an uncached key deadlocks when its bank's hold queue is full, because its fill would enter the
