@@ -20,27 +20,74 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 puts "check_hold_buffers: $stage: $def_file, [llength [$block getInsts]] instances"
 
-# Add up standard-cell area
-# Hold repair names each buffer it inserts hold<N>, and the routed-database repair names its
-# delay cells eco_hold<N>, which is how the buffers are found here.
+# Rule for hold cells
+# A hold cell is any instance on an HB delay cell, whatever its name, or any instance that a hold step
+# named. The flow bars the HB cells from synthesis on and frees them only while hold is mended, so none
+# of them serves another purpose. The names add the ordinary buffers of the flow's hold repair and any
+# inserted delay cell that a later repair resized to another master.
+set delay_masters {^HB\d}
+set hold_names {^(hold\d+|eco_hold.*|held_delay.*)$}
+set name_rule "hold<N>, eco_hold* or held_delay*"
+
+# Check that the libraries have delay cells
+set library_delays 0
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp $delay_masters [$master getName]]} {
+            incr library_delays
+        }
+    }
+}
+if {$library_delays == 0} {
+    puts "check_hold_buffers: hold: $stage: no HB delay cell in the libraries, so delay cells cannot be found: FAIL"
+    exit 1
+}
+
+# Add up standard-cell and hold cell area
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 set hold_masters {}
+set named_count 0
+set named_on_delay 0
+set unnamed_delays {}
+set named_elsewhere 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    set master_name [$master getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
         continue
     }
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^(hold\d+|eco_hold\d*)$} [$inst getName]]} {
+    set is_delay [regexp $delay_masters $master_name]
+    set is_named [regexp $hold_names [$inst getName]]
+    if {$is_named} {
+        incr named_count
+        if {$is_delay} {
+            incr named_on_delay
+        } else {
+            incr named_elsewhere
+        }
+    } elseif {$is_delay} {
+        lappend unnamed_delays [$inst getName]
+    }
+    if {$is_delay || $is_named} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
-        dict incr hold_masters [$master getName]
+        dict incr hold_masters $master_name
     }
 }
 puts [format "check_hold_buffers: %s: %.1f um2 of standard cells, macros, taps, fillers and decaps left out" $stage $cell_area]
+
+# Report each rule's share
+puts "check_hold_buffers: $stage: $named_count cells named $name_rule, $named_on_delay of them on HB delay cells"
+set unnamed_text "[llength $unnamed_delays] HB delay cells under other names"
+if {[llength $unnamed_delays]} {
+    append unnamed_text ", such as [join [lrange $unnamed_delays 0 4] {, }]"
+}
+puts "check_hold_buffers: $stage: $unnamed_text"
+puts "check_hold_buffers: $stage: $named_elsewhere named hold cells on other masters"
 foreach {master count} [lsort -stride 2 -integer -index 1 -decreasing $hold_masters] {
     puts "check_hold_buffers: $stage: $count x $master"
 }
@@ -51,8 +98,8 @@ if {$cell_area == 0.0} {
     exit 1
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
-set text [format "%s: %d hold buffers (named hold<N> or eco_hold<N>), %.1f um2, %.2f%% of standard-cell area, limit under %.0f%%" \
-    $stage $hold_count $hold_area $share $limit_pct]
+set text [format "%s: %d hold cells (HB delay cells and cells named %s), %.1f um2, %.2f%% of standard-cell area, limit under %.0f%%" \
+    $stage $hold_count $name_rule $hold_area $share $limit_pct]
 if {$share >= $limit_pct} {
     puts "check_hold_buffers: hold: $text: FAIL"
     exit 1

@@ -110,7 +110,7 @@ define expect_miss
 	@mkdir -p $(OWN_CASES_DIR)
 	@if $(4) > $(OWN_CASES_DIR)/$(notdir $(3)).log 2>&1; then \
 		echo "  passed a bad input, see $(OWN_CASES_DIR)/$(notdir $(3)).log"; exit 1; fi
-	@grep "^$(1): $(2): .*FAIL$$" $(OWN_CASES_DIR)/$(notdir $(3)).log | head -n 2 | cut -c 1-160 | sed 's/^/  /' | grep . \
+	@grep "^$(1): $(2): .*FAIL$$" $(OWN_CASES_DIR)/$(notdir $(3)).log | head -n 2 | cut -c 1-200 | sed 's/^/  /' | grep . \
 		|| { echo "  failed for another reason, see $(OWN_CASES_DIR)/$(notdir $(3)).log"; exit 1; }
 endef
 
@@ -118,6 +118,8 @@ check-cases-own:
 	$(call expect_miss,check_slvt,slvt,tests/cases/slvt_heavy.v,tclsh scripts/check_slvt.tcl tests/cases/slvt_heavy.v)
 	$(call expect_miss,check_hold_buffers,hold,tests/cases/hold_heavy.def,\
 		CHECK_DEF=tests/cases/hold_heavy.def $(OWN_OPENROAD) scripts/check_hold_buffers.tcl)
+	$(call expect_miss,check_hold_buffers,hold,tests/cases/hold_delay_heavy.def,\
+		CHECK_DEF=tests/cases/hold_delay_heavy.def $(OWN_OPENROAD) scripts/check_hold_buffers.tcl)
 	$(call expect_miss,clock_report,skew,tests/cases/clock_skewed.def,CHECK_DEF=tests/cases/clock_skewed.def \
 		CHECK_SDC=tests/cases/clock_skewed.sdc CLOCK_REPORT=$(OWN_CASES_DIR)/clock_skewed.txt \
 		$(OWN_OPENROAD) scripts/clock_report.tcl)

@@ -64,6 +64,13 @@ says = "58.33% of standard-cell area, limit under 10%: FAIL"
 needs = ["build/flow/results/asap7/itc/g1000/6_final.def"]
 
 [[fault]]
+name = "hold_delay_heavy"
+build = "cp tests/cases/hold_delay_heavy.def build/flow/results/asap7/itc/g1000/6_final.def"
+command = "make --no-print-directory check-hold-buffers OWN_HOLD_DEFS=build/flow/results/asap7/itc/g1000/6_final.def"
+says = "11.88% of standard-cell area, limit under 10%: FAIL"
+needs = ["build/flow/results/asap7/itc/g1000/6_final.def"]
+
+[[fault]]
 name = "macro_overlap"
 build = "cp tests/cases/macro_overlap.def build/flow/results/asap7/itc/g1000/3_3_place_gp.def"
 command = "CHECK_DEF=build/flow/results/asap7/itc/g1000/3_3_place_gp.def CHECK_MODE=func CHECK_ONLY=macros openroad -exit -no_splash -threads 2 scripts/check_place.tcl"
