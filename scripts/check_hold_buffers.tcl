@@ -23,8 +23,9 @@ puts "check_hold_buffers: $stage: $def_file, [llength [$block getInsts]] instanc
 # Rule for hold cells
 # A hold cell is any instance on an HB delay cell, whatever its name, or any instance that a hold step
 # named. The flow bars the HB cells from synthesis on and frees them only while hold is mended, so none
-# of them serves another purpose. The names add the ordinary buffers of the flow's hold repair and any
-# inserted delay cell that a later repair resized to another master.
+# of them serves another purpose. Hold repair also swaps port buffers (input<N>) to delay cells, and
+# these count in full. The names add the ordinary buffers of the flow's hold repair and any inserted
+# delay cell that a later repair resized to another master.
 set delay_masters {^HB\d}
 set hold_names {^(hold\d+|eco_hold.*|held_delay.*)$}
 set name_rule "hold<N>, eco_hold* or held_delay*"
