@@ -942,6 +942,15 @@ Own checks
 The SLVT check ran within ``make g1000-own-checks`` and keeps no log. The final netlist has 1,107 SLVT cells of
 64,834 (1.7%), as *Release 2.0 layout runs* gives them.
 
+The hold-buffer check counts every cell on an HB delay cell, whatever its name, and every cell that a hold step
+names (``hold<N>``, ``eco_hold*`` and ``held_delay*``). The flow bars the HB cells except while hold is mended, so
+the rule also finds the delay cells that ``g1000/post_cts.tcl`` puts on the held words, and the port buffers
+(``input<N>``) that hold repair swaps to delay cells. The hold-buffer figure above was taken with the earlier rule,
+which counted only the names ``hold<N>`` and ``eco_hold<N>`` and so left these cells out. Run ``hold-cells`` gives
+both counts on every release (3,244 cells and 2.44% on this layout). The planted case
+``tests/cases/hold_delay_heavy.def`` passes the limit only through such cells, and the check must fail on it in
+``make check-cases-own`` and in the sign-off's ``faults`` check of releases 2.0 and 3.0.
+
 Each own check refused its planted case from ``tests/cases/`` in the same run:
 
 .. list-table::
@@ -1191,6 +1200,10 @@ d2k-power-idle-windows`` adds the long idle window at SS and both windows at FF.
      - 13.3% (0.720 of 5.426 mW) with the 2,000-cycle window and with the 10,000-cycle window
    * - standard-cell idle power, FF
      - 9.7% (0.830 of 8.537 mW) with either window, not judged
+
+The hold-buffer figure in this table was also taken with the earlier rule of the hold-buffer check, so it leaves
+out the held words' delay cells, as described for release 2.0. Under the present rule this layout has 2,997 hold
+cells, 2.24% of the standard-cell area (run ``hold-cells``).
 
 Each own check refused its planted case from ``tests/cases/`` in the same run, and the scan length case has a copy
 for the derivative's chains (``d2k/cases/scan_wrong_length.f``):

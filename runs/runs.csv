@@ -72,3 +72,4 @@ route-14e,2026-12-22,029fcd3,clean-checkout re-run of make signoff-1.0 with the 
 eco-5e,2026-12-22,029fcd3,clean-checkout re-run of make signoff-1.1 with the release 3.0 files; final DEF byte-identical to eco-5; whole sign-off of signoff/itc_eco.toml passed with the record compared; every own check passed,,,,,,,
 metal-1d,2026-12-22,029fcd3,clean-checkout re-run of make signoff-1.2 with the release 3.0 files; final DEF byte-identical to metal-1; whole sign-off of signoff/itc_metal.toml passed with the record compared; every own check passed,,,,,,,
 g1000-9,2026-12-22,029fcd3,clean-checkout re-run of make signoff-2.0 with the release 3.0 files; final DEF byte-identical to g1000-7; whole sign-off of signoff/itc_g1000.toml passed with the record compared; every own check passed,,,,,,,
+hold-cells,2026-12-23,e5b07ff,working-build make g1000-final and make d2k-final from an empty build folder (1.0 to 2.0 final DEFs at their released sums); hold-buffer check with the old and the new rule on every release,,,,,,,
