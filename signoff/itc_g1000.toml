@@ -10,10 +10,10 @@ gds = "build/flow/results/asap7/itc/g1000/6_final.gds"
 # A new implementation that takes release 1.2's place in the chip: the outline, the signal pins in their
 # places and the top power grid stay
 [frozen]
-start = "build/flow/results/asap7/itc/metal/6_final.def"
+start = "build/flow/results/asap7/itc/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9", "V9", "Pad"]
-reason = "Release 2.0 replaces release 1.2 in the chip's floorplan unchanged: the same outline, the same signal pins on the same layers and places, and the same M8 and M9 straps, whose M9 straps are the block's power pins. Macros, cells, the grid below M8, the clock tree and the routing are new."
+reason = "Release 2.0 replaces release 1.2 in the chip's floorplan unchanged: the same outline, the same signal pins on the same layers and places, and the same M8 and M9 straps, whose M9 straps are the block's power pins. These are release 1.0's, which every 4,096-entry release keeps, so release 1.0's final DEF is the reference. Macros, cells, the grid below M8, the clock tree and the routing are new."
 
 # hand-off views, built by make g1000-views
 [[rebuilt]]
