@@ -37,5 +37,6 @@ export PDN_TCL = $(ITC_ROOT)/d2k/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITC_ROOT)/g1000/place_start.tcl
 export POST_GLOBAL_PLACE_TCL = $(ITC_ROOT)/g1000/place_end.tcl
 
-# Clock tree repair, with the register port's held words delayed in scan shift
-export POST_CTS_TCL = $(ITC_ROOT)/g1000/post_cts.tcl
+# Clock tree repair, with the register port's held words delayed in scan shift and the running buffers
+# grown back above late registers
+export POST_CTS_TCL = $(ITC_ROOT)/d2k/post_cts.tcl

@@ -79,7 +79,7 @@ D2K_FAST_MACRO_LIBS = $(LAYOUT_DIR)/macro_views/$(D2K_WAY_MASTER)_fast.lib $(LAY
 D2K_FLOORPLAN_INPUTS = d2k/config.mk flow/config.mk d2k/macros.tcl d2k/pins.tcl d2k/pdn.tcl flow/scan_swap.tcl \
 	flow/floorplan_def.tcl flow/rc.tcl $(D2K_FUNC_SDC) $(D2K_SHIFT_SDC)
 D2K_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_report.tcl g1000/place_start.tcl g1000/place_end.tcl g1000/spares.tcl
-D2K_CTS_INPUTS = flow/cts_prepare.tcl flow/post_cts.tcl g1000/post_cts.tcl $(D2K_SHIFT_SDC)
+D2K_CTS_INPUTS = flow/cts_prepare.tcl flow/post_cts.tcl g1000/post_cts.tcl d2k/post_cts.tcl $(D2K_SHIFT_SDC)
 D2K_ECO_INPUTS = d2k/eco.tcl flow/vt_recover.tcl $(D2K_FUNC_SDC) $(D2K_SHIFT_SDC)
 
 .PHONY: d2k-start d2k-floorplan d2k-place d2k-cts d2k-route d2k-eco d2k-eco-run d2k-final
