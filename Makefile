@@ -44,6 +44,8 @@ include eco/eco.mk
 include eco/metal/metal.mk
 include g1000/g1000.mk
 include g1000/signoff.mk
+include r12/r12.mk
+include r12/signoff.mk
 include d2k/d2k.mk
 include d2k/signoff.mk
 
@@ -236,15 +238,15 @@ check-view-sdc:
 COMMITTED_VIEWS = itc.lef itc_ss.lib itc_tt.lib itc_ff.lib itc_func.sdc itc_shift.sdc clock_report_ss.txt \
 	clock_report_ff.txt
 
-views-commit: views eco-views metal-views
+views-commit: views eco-views r12-views
 	@for release in 1.0 1.1 1.2; do \
 		mkdir -p views/$$release; \
 		(cd $(VIEWS_BUILD)/$$release && cp $(COMMITTED_VIEWS) $(CURDIR)/views/$$release/); \
 	done
 
 # Every level from a clean checkout to GDS, then the sign-off command and the own checks, for release
-# 1.0, its functional ECO, release 1.1, the metal-only ECO on that, release 1.2, and the 1 GHz grade, release
-# 2.0. Each whole sign-off needs about 30 GB at four jobs, and they run one after the other. Give
+# 1.0, its functional ECO release 1.1, the new layout of release 1.2, the 1 GHz grade release 2.0 and the
+# derivative release 3.0. Each whole sign-off needs about 30 GB at four jobs, and they run one after the other. Give
 # SIGNOFF_FLAGS=--record to renew runs/signoff.csv. The own checks run even when the sign-off fails, and the
 # target fails if either does.
 SIGNOFF_JOBS ?= 4

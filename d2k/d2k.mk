@@ -84,12 +84,18 @@ D2K_ECO_INPUTS = d2k/eco.tcl flow/vt_recover.tcl $(D2K_FUNC_SDC) $(D2K_SHIFT_SDC
 
 .PHONY: d2k-start d2k-floorplan d2k-place d2k-cts d2k-route d2k-eco d2k-eco-run d2k-final
 
-# Releases 1.0 to 2.0 must rebuild byte for byte before the derivative
-D2K_START = $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(G1000_RESULTS)/6_final.gds
+# Releases 1.0 to 2.0 must rebuild byte for byte before the derivative. A layout without a line in the sums
+# fails, so that a sum taken out to be renewed cannot pass unnoticed.
+D2K_START = $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(R12_RESULTS)/6_final.gds $(G1000_RESULTS)/6_final.gds
 
 d2k-start: $(STAMPS)/d2k_start.checked
 
 $(STAMPS)/d2k_start.checked: $(D2K_START) d2k/start.sha256
+	@missing=""; \
+	for layout in $(patsubst $(LAYOUT_DIR)/results/asap7/itc/%/6_final.gds,%,$(D2K_START)); do \
+		grep -q " $$layout/6_final.def$$" d2k/start.sha256 || missing="$$missing $$layout/6_final.def"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "d2k-start: d2k/start.sha256 has no sum for$$missing: FAIL"; exit 1; fi
 	@cd $(LAYOUT_DIR)/results/asap7/itc && sha256sum --check --strict $(CURDIR)/d2k/start.sha256 \
 		|| { echo "d2k-start: releases 1.0 to 2.0 did not rebuild as released"; exit 1; }
 	@mkdir -p $(@D)

@@ -105,7 +105,7 @@ d2k-compare-views:
 
 d2k-mean-arrival: $(STAMPS)/d2k_start.checked $(D2K_RESULTS)/6_final.gds
 	@for corner in ss ff; do \
-		ARRIVAL_NAME=1.2 ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(METAL_RESULTS)/6_final.def ARRIVAL_SPEF=$(METAL_RESULTS)/6_final.spef \
+		ARRIVAL_NAME=1.2 ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(R12_RESULTS)/6_final.def ARRIVAL_SPEF=$(R12_RESULTS)/6_final.spef \
 			ARRIVAL_SDC=$(FUNC_SDC) $(OPENROAD) g1000/mean_arrival.tcl 2>&1 | grep '^mean_arrival:' \
 			|| { echo "d2k-mean-arrival: no figure for 1.2 at $$corner: FAIL"; exit 1; }; \
 		$(D2K_MASTERS) ARRIVAL_NAME=3.0 ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(D2K_RESULTS)/6_final.def \

@@ -98,18 +98,19 @@ $(STUDY_RESULTS)/3_3_place_gp.def: $(STAMPS)/g1000_study_place.hash $(FAST_MACRO
 	$(STUDY_FLOW) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Every failing endpoint at SS (setup) and FF (hold) of the placed study layout, and of release 1.2's
-# sign-off layout at 850 MHz with 176 ps taken off each setup slack
+# sign-off layout at 850 MHz with 176 ps taken off each setup slack. The release 1.2 rules come later, in
+# r12/r12.mk, so its layout is named here in full.
 # Core of 244.512 x 152.01 um, and the LEF areas of 16 way and 4 PLRU macros
 STUDY_CORE_AREA = 37168.3
 STUDY_MACRO_AREA = 11644.4
 
-g1000-study: $(STUDY_RESULTS)/3_3_place_gp.def $(METAL_RESULTS)/6_final.gds
+g1000-study: $(STUDY_RESULTS)/3_3_place_gp.def $(LAYOUT_DIR)/results/asap7/itc/r12/6_final.gds
 	@mkdir -p $(STUDY_DIR)
 	for corner in ss ff; do \
 		STUDY_DEF=$(STUDY_RESULTS)/3_3_place_gp.def STUDY_SDC=$(G1000_FUNC_SDC) STUDY_CORNER=$$corner \
 			STUDY_OUT=$(STUDY_DIR)/placed_$$corner.tsv $(OPENROAD) g1000/study.tcl > $(STUDY_DIR)/placed_$$corner.log 2>&1 \
 			|| { tail -20 $(STUDY_DIR)/placed_$$corner.log; exit 1; }; \
-		STUDY_DEF=$(METAL_RESULTS)/6_final.def STUDY_SPEF=$(METAL_RESULTS)/6_final.spef STUDY_SDC=$(FUNC_SDC) \
+		STUDY_DEF=$(R12_RESULTS)/6_final.def STUDY_SPEF=$(R12_RESULTS)/6_final.spef STUDY_SDC=$(FUNC_SDC) \
 			STUDY_CORNER=$$corner STUDY_MARGIN=176 STUDY_OUT=$(STUDY_DIR)/release_1.2_$$corner.tsv \
 			$(OPENROAD) g1000/study.tcl > $(STUDY_DIR)/release_1.2_$$corner.log 2>&1 \
 			|| { tail -20 $(STUDY_DIR)/release_1.2_$$corner.log; exit 1; }; \
@@ -255,7 +256,7 @@ g1000-compare-cases:
 
 g1000-mean-arrival:
 	@for corner in ss ff; do \
-		ARRIVAL_NAME=1.2 ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(METAL_RESULTS)/6_final.def ARRIVAL_SPEF=$(METAL_RESULTS)/6_final.spef \
+		ARRIVAL_NAME=1.2 ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(R12_RESULTS)/6_final.def ARRIVAL_SPEF=$(R12_RESULTS)/6_final.spef \
 			ARRIVAL_SDC=$(FUNC_SDC) $(OPENROAD) g1000/mean_arrival.tcl 2>&1 | grep '^mean_arrival:' \
 			|| { echo "g1000-mean-arrival: no figure for 1.2 at $$corner: FAIL"; exit 1; }; \
 		ARRIVAL_NAME=2.0 ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(G1000_RESULTS)/6_final.def ARRIVAL_SPEF=$(G1000_RESULTS)/6_final.spef \

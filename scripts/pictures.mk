@@ -28,11 +28,6 @@ $(PICTURE_DIR)/global_route.txt: $(RESULTS)/5_1_grt.odb scripts/congestion_dump.
 $(PICTURE_DIR)/eco_final.txt: $(LAYOUT_DIR)/results/asap7/itc/eco/6_final.odb scripts/layout_dump.tcl
 	$(call picture_dump,scripts/layout_dump.tcl)
 
-# And the release 1.2 rules later still, in eco/metal/metal.mk
-$(PICTURE_DIR)/metal_final.txt: $(LAYOUT_DIR)/results/asap7/itc/metal/6_final.odb build/metal/edit/changed_nets.txt \
-		scripts/layout_dump.tcl
-	$(call picture_dump,scripts/layout_dump.tcl,build/metal/edit/changed_nets.txt)
-
 # Draw the committed pictures in doc/
 doc/placement.png: $(PICTURE_DIR)/final.txt scripts/pictures.py
 	$(PICTURE_PYTHON) scripts/pictures.py placement $< $@ "6_final.odb, $(PICTURE_RUN)"
@@ -49,9 +44,3 @@ doc/congestion.png: $(PICTURE_DIR)/global_route.txt scripts/pictures.py
 # Release 1.1 picture, drawn on request
 doc/eco_layout.png: $(PICTURE_DIR)/eco_final.txt $(PICTURE_DIR)/final.txt scripts/pictures.py
 	$(PICTURE_PYTHON) scripts/pictures.py eco $< $@ "eco/6_final.odb, $(PICTURE_RUN)" $(PICTURE_DIR)/final.txt
-
-# Release 1.2 picture, drawn on request
-doc/metal_layout.png: $(PICTURE_DIR)/metal_final.txt build/metal/edit/spares.txt build/metal/edit/changed_nets.txt \
-		build/metal/route/wires.log scripts/pictures.py
-	$(PICTURE_PYTHON) scripts/pictures.py metal $< $@ "metal/6_final.odb, $(PICTURE_RUN)" \
-		build/metal/edit/spares.txt build/metal/edit/changed_nets.txt build/metal/route/wires.log
