@@ -4,44 +4,18 @@ design = "eco/metal/design.json"
 
 [files]
 synth = "build/metal/synth/itc.v"
-def = "build/flow/results/asap7/itc/metal/6_final.def"
-gds = "build/flow/results/asap7/itc/metal/6_final.gds"
+def = "build/flow/results/asap7/itc/r12/6_final.def"
+gds = "build/flow/results/asap7/itc/r12/6_final.gds"
 
-# A metal-only change: every base-layer object of release 1.1 stays, and the upper masks too
+# A new layout that keeps release 1.0's place in the chip: the outline, the signal pins in their places and the
+# top power grid stay
 [frozen]
-start = "build/flow/results/asap7/itc/eco/6_final.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = [
-    # the overflow flop, a spare DFFHQNx1 whose clock pin moves from its tie net to the drop record's clock leaf
-    "spare_dffhqn_12",
-]
-reason = "Release 1.2 fixes three register behaviours with spare cells that release 1.1 placed. The spare flop that becomes the DROP_CAUSE overflow bit is the one new clock sink, on the leaf of the settings clock that the drop record's valid flop uses. Only M1 to M5 and V1 to V4 are rewired."
+start = "build/flow/results/asap7/itc/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9", "V9", "Pad"]
+reason = "Release 1.2 is laid out again from its RTL and must still fit the chip's floorplan of release 1.0: the same outline, the same signal pins on the same layers and places, and the same M8 and M9 straps, whose M9 straps are the block's power pins. The pins and straps of release 1.0 are those of the earlier metal-only release 1.2, which release 2.0 was held to. Macros, cells, the grid below M8, the clock tree and the routing are new."
 
-# no cell is added, removed, moved or resized: thresholds stay too
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# the 31 nets whose pins the change moves (11 new, 3 spare tie nets and 17 existing), and two nets for each
-# of up to four spare buffers that a repair may add
-[[goal]]
-figure = "nets_rerouted"
-max = 39
-
-# hand-off views, built by make metal-views
+# hand-off views, built by make r12-views
 [[rebuilt]]
 committed = "views/1.2/itc.lef"
 built = "build/views/1.2/itc.lef"
@@ -73,3 +47,39 @@ built = "build/views/1.2/clock_report_ss.txt"
 [[rebuilt]]
 committed = "views/1.2/clock_report_ff.txt"
 built = "build/views/1.2/clock_report_ff.txt"
+
+# own checks, each shown failing on its bad input from tests/cases
+[[fault]]
+name = "slvt_heavy"
+build = "cp tests/cases/slvt_heavy.v build/flow/results/asap7/itc/r12/6_final.v"
+command = "tclsh scripts/check_slvt.tcl build/flow/results/asap7/itc/r12/6_final.v"
+says = "3 of 4 standard cells are SLVT"
+needs = ["build/flow/results/asap7/itc/r12/6_final.v"]
+
+[[fault]]
+name = "hold_heavy"
+build = "cp tests/cases/hold_heavy.def build/flow/results/asap7/itc/r12/6_final.def"
+command = "make --no-print-directory check-hold-buffers OWN_HOLD_DEFS=build/flow/results/asap7/itc/r12/6_final.def"
+says = "58.33% of standard-cell area, limit under 10%: FAIL"
+needs = ["build/flow/results/asap7/itc/r12/6_final.def"]
+
+[[fault]]
+name = "macro_overlap"
+build = "cp tests/cases/macro_overlap.def build/flow/results/asap7/itc/r12/3_3_place_gp.def"
+command = "CHECK_DEF=build/flow/results/asap7/itc/r12/3_3_place_gp.def CHECK_MODE=func CHECK_ONLY=macros openroad -exit -no_splash -threads 2 scripts/check_place.tcl"
+says = "overlaps"
+needs = ["build/flow/results/asap7/itc/r12/3_3_place_gp.def"]
+
+[[fault]]
+name = "supply_pin_open"
+build = "cp tests/cases/supply_pin_open.def build/flow/results/asap7/itc/r12/3_3_place_gp.def"
+command = "CHECK_DEF=build/flow/results/asap7/itc/r12/3_3_place_gp.def CHECK_MODE=func CHECK_ONLY=supplies openroad -exit -no_splash -threads 2 scripts/check_place.tcl"
+says = "1 supply pins off their net"
+needs = ["build/flow/results/asap7/itc/r12/3_3_place_gp.def"]
+
+[[fault]]
+name = "pin_on_wrong_edge"
+build = "cp tests/cases/pin_on_wrong_edge.def build/flow/results/asap7/itc/r12/3_3_place_gp.def"
+command = "CHECK_DEF=build/flow/results/asap7/itc/r12/3_3_place_gp.def CHECK_STAGE=pins openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl"
+says = "{in_valid on east}: FAIL"
+needs = ["build/flow/results/asap7/itc/r12/3_3_place_gp.def"]

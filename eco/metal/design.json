@@ -65,7 +65,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "r12/config.mk",
     "sdc": [
       "constraints/itc_func.sdc",
       "constraints/itc_shift.sdc"
