@@ -134,12 +134,12 @@ G1000_CTS_INPUTS = $(CTS_INPUTS) g1000/post_cts.tcl $(G1000_SHIFT_SDC)
 
 .PHONY: g1000-start g1000-pins g1000-floorplan g1000-place g1000-cts g1000-route
 
-# Releases 1.0, 1.1 and 1.2 must rebuild byte for byte, since release 2.0 takes its pins from 1.2
-g1000-start: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds
+# Releases 1.0 and 1.1 must rebuild byte for byte, since releases 1.2 and 2.0 take their pins from 1.0
+g1000-start: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	@cd $(LAYOUT_DIR)/results/asap7/itc && sha256sum --check --strict $(CURDIR)/g1000/start.sha256 \
-		|| { echo "g1000-start: releases 1.0 to 1.2 did not rebuild as released"; exit 1; }
+		|| { echo "g1000-start: releases 1.0 and 1.1 did not rebuild as released"; exit 1; }
 
-# Signal pins from the release 1.2 final DEF
+# Signal pins from the release 1.0 final DEF, which every 4,096-entry release keeps
 g1000-pins: $(G1000_PIN_LIST)
 
 $(STAMPS)/g1000_pins.hash: FORCE
@@ -148,7 +148,7 @@ $(STAMPS)/g1000_pins.hash: FORCE
 $(G1000_PIN_LIST): $(STAMPS)/g1000_pins.hash
 	$(MAKE) --no-print-directory g1000-start
 	@mkdir -p $(@D)
-	python3 g1000/pin_list.py $(METAL_RESULTS)/6_final.def $@
+	python3 g1000/pin_list.py $(RESULTS)/6_final.def $@
 
 # Floorplan, macros, pins, taps, power grid and scan swap
 g1000-floorplan: $(G1000_RESULTS)/2_floorplan.def
