@@ -65,28 +65,36 @@ itc-eco,setup_slack_ns,0.030468
 itc-eco,synth_cells,51909
 itc-eco,timed_endpoints,48718
 itc-eco,wire_length_um,576984
-itc-g1000,bench_cycles,7164
+itc-g1000,bench_cycles,7134
+itc-g1000,bench_held_other_banks_0,400
+itc-g1000,bench_held_other_banks_1,400
+itc-g1000,bench_held_other_banks_2,400
+itc-g1000,bench_held_other_banks_3,400
+itc-g1000,bench_held_same_bank_0,400
+itc-g1000,bench_held_same_bank_1,400
+itc-g1000,bench_held_same_bank_2,400
+itc-g1000,bench_held_same_bank_3,400
 itc-g1000,bench_hit_latency_cycles,7
 itc-g1000,bench_hit_mtps,1000
-itc-g1000,bench_idle_end_ns,7164.5
-itc-g1000,bench_idle_start_ns,5164.5
-itc-g1000,bench_load_end_ns,4106.5
-itc-g1000,bench_load_start_ns,2106.5
+itc-g1000,bench_idle_end_ns,7134.5
+itc-g1000,bench_idle_start_ns,5134.5
+itc-g1000,bench_load_end_ns,4076.5
+itc-g1000,bench_load_start_ns,2076.5
 itc-g1000,bench_miss_dirty_per_cycle,0.1553
-itc-g1000,bench_miss_per_cycle,0.16
-itc-g1000,cell_area_um2,9534.33
+itc-g1000,bench_miss_per_cycle,0.1603
+itc-g1000,cell_area_um2,9583.64
 itc-g1000,core_area_um2,37168.3
 itc-g1000,die_area_um2,38029.4
 itc-g1000,excepted_endpoints,912
 itc-g1000,exceptions,6
-itc-g1000,hold_slack_ns,0.006109
+itc-g1000,hold_slack_ns,0.008945
 itc-g1000,max_delays_ns,1
 itc-g1000,period_ns,1
-itc-g1000,power_mw,105.586
-itc-g1000,setup_slack_ns,0.012031
-itc-g1000,synth_cells,54366
-itc-g1000,timed_endpoints,48722
-itc-g1000,wire_length_um,584769
+itc-g1000,power_mw,105.766
+itc-g1000,setup_slack_ns,0.024736
+itc-g1000,synth_cells,54538
+itc-g1000,timed_endpoints,48970
+itc-g1000,wire_length_um,596132
 itc-metal,bench_cycles,7018
 itc-metal,bench_hit_latency_cycles,7
 itc-metal,bench_hit_mtps,850.3
