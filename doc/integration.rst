@@ -22,8 +22,9 @@ Hand-off views
 --------------
 
 ``make views`` writes every view of release 1.0 from its routed database into ``build/views/1.0/``, ``make
-eco-views`` those of release 1.1 into ``build/views/1.1/`` and ``make metal-views`` those of release 1.2 into
-``build/views/1.2/``. The abstract, the timing models, the constraints and the clock reports of each release are
+eco-views`` those of release 1.1 into ``build/views/1.1/`` and ``make r12-views`` those of the new release 1.2
+layout into ``build/views/1.2/``. Its LEF is that of the metal-only layout, whose outline, signal pins and power
+pins the new layout keeps. The abstract, the timing models, the constraints and the clock reports of each release are
 committed as copies in ``views/1.0/``, ``views/1.1/`` and ``views/1.2/``, and each sign-off configuration compares
 them with the rebuilt ones. The views of release 2.0 are listed in its section.
 

@@ -517,8 +517,8 @@ Release 2.0 is release 1.2's function, with the same ports, registers and cycle-
 0x49544312), implemented anew for ``clk`` at 1.000 ns at SS with the same derates, uncertainty and port budgets.
 It takes release 1.2's place in the chip: the outline, the signal pins in their places and on their layers, and
 the M8 and M9 straps (the M9 straps are the block's power pins) stay. The RTL, placement, clock tree and routing
-are new. The sign-off configuration ``signoff/itc_g1000.toml`` holds these under [frozen] against release 1.2's
-final DEF.
+are new. The sign-off configuration ``signoff/itc_g1000.toml`` holds these under [frozen] against release 1.0's
+final DEF, which has the same outline, pins and straps.
 
 Budgets at 1,000 ps
 ~~~~~~~~~~~~~~~~~~~
@@ -604,10 +604,11 @@ testbench passes every run at ``+period_ns=1.0``.
 Floorplan
 ~~~~~~~~~
 
-The outline, the macro rows and the power grid are release 1.2's. The signal pins are drawn at the floorplan from
-release 1.2's final DEF (``g1000/pins.tcl``) and fixed, so that the flow's pin placement leaves them. During global
-placement the port-facing registers are held in 8 um strips at their own edges (``g1000/place_start.tcl``), and
-the placer pulls the logic between them and their pins along:
+The outline, the macro rows and the power grid are release 1.2's. The signal pins are drawn at the floorplan by
+``g1000/pins.tcl`` from the pins of release 1.0's final DEF, which are release 1.2's (section "Release 1.2, laid
+out anew"), and fixed, so that the flow's pin placement leaves them. During global placement the port-facing
+registers are held in 8 um strips at their own edges (``g1000/place_start.tcl``), and the placer pulls the logic
+between them and their pins along:
 
 .. list-table::
    :header-rows: 1
@@ -669,6 +670,35 @@ The latest late arrival less the earliest early one is 98.8 ps at SS (1.2: 99.9 
 of it is the late skew, and the rest is the 5% derates over the whole insertion, which the timing checks credit on
 the shared path. The new tree does nothing to shrink it: the same builder and settings give the same spread, and
 the sign-off's slack with common-path credit is the measure that counts.
+
+Release 1.2, laid out anew
+--------------------------
+
+Release 1.2 is laid out again from its RTL as a new base-layer implementation, so that a change of the 1.2 RTL
+that the spares cannot carry still reaches the layout. The function, the constraints and the 850 MHz clock are
+those of the metal-only release 1.2 above. The layout takes release 1.0's place in the chip unchanged: the
+outline, the signal pins in their places and on their layers, and the M8 and M9 straps, whose M9 straps are the
+power pins. These are also the metal-only release 1.2's, because that change held every layer from V5 up and
+moved no pin. ``g1000/pin_list.py`` gives the same 862 pins from both final DEFs, and their special-net wiring is
+the same byte for byte.
+
+The flow is release 2.0's (``r12/config.mk`` includes ``g1000/config.mk``) with the constraints of release 1.x.
+Its steps therefore follow the sections on release 2.0 above:
+
+- The RTL is synthesized by ``make metal-synth`` at 1,176 ps, as for the metal-only release.
+- The signal pins are drawn from the list of release 1.0's pins at the floorplan and fixed.
+- The port registers are held in the 8 um edge strips during global placement, and released afterwards.
+- About 1% of the logic cells are spread as spares after global placement, with scan flops as spare flops.
+- The held words of the register port get their scan-shift hold delay on their own branches after the tree.
+- After the tree and its repair, ``r12/post_cts.tcl`` sizes up the running clock buffers above every register that
+  is clocked later than the latest bank flop, a round at a time, so that the skew target holds with the macros'
+  lead.
+- The routed database is repaired by ``flow/eco.tcl`` with threshold recovery and hold delay cells.
+
+No step of release 2.0 holds a figure that depends on the period. The 30 ps of the held-word delay is a hold
+margin, and the crossing's bound of one core period and every port budget come from the constraints, which are
+those of release 1.x here. The sign-off configuration ``signoff/itc_metal.toml`` holds the outline, the pins, the
+pin order and the layers M8, V8, M9, V9 and Pad under [frozen] against release 1.0's final DEF.
 
 Release 3.0, the 2,048-entry derivative
 ---------------------------------------

@@ -73,3 +73,5 @@ eco-5e,2026-12-22,029fcd3,clean-checkout re-run of make signoff-1.1 with the rel
 metal-1d,2026-12-22,029fcd3,clean-checkout re-run of make signoff-1.2 with the release 3.0 files; final DEF byte-identical to metal-1; whole sign-off of signoff/itc_metal.toml passed with the record compared; every own check passed,,,,,,,
 g1000-9,2026-12-22,029fcd3,clean-checkout re-run of make signoff-2.0 with the release 3.0 files; final DEF byte-identical to g1000-7; whole sign-off of signoff/itc_g1000.toml passed with the record compared; every own check passed,,,,,,,
 hold-cells,2026-12-23,e5b07ff,working-build make g1000-final and make d2k-final from an empty build folder (1.0 to 2.0 final DEFs at their released sums); hold-buffer check with the old and the new rule on every release,,,,,,,
+r12-1,2026-12-23,uncommitted,final DEF and GDS of the new release 1.2 layout (1.2 RTL before the steering mend; release 2.0 settings at 850 MHz without r12/post_cts.tcl; sign-off slack and electrical only; clock skew at SS 84.8 ps over the target),2.5,0.0,9.4,37,0,9372.4,56.7
+r12-2,2026-12-23,uncommitted,final DEF and GDS of the new release 1.2 layout (1.2 RTL before the steering mend) with the running clock buffers sized back up (sign-off slack and electrical only; skew 64.1 ps; every own check passed),16.7,0.0,9.9,38,0,9351.2,56.7
