@@ -184,14 +184,73 @@ worst setup at SS is +27.7 ps (*Release 3.0 sign-off*).
 
 The trials A to C kept no worst-path report; their placement and global-route slacks are in the table above.
 
+D2k-4 and d2k-5: the mended steering
+------------------------------------
+
+Both runs lay out the 3.0 RTL with the mended steering, ``d2k/rtl.patch`` rebased on the 2.0 RTL that carries it,
+and with the held-word delay of ``g1000/post_cts.tcl`` judged without the hold buffers at the core registers.
+
+D2k-4 routed and repaired clean (func SS setup +15.4 ps, hold at least +10.0 ps at the repair stage), but its
+clock report missed the skew target at SS:
+
+.. code-block:: none
+
+   clock_report: skew: clk, 11280 pins: early 73.8 ps, late 91.2 ps, limit 80 ps: FAIL
+   clock_report: skew: clk: late 306.2 ps at g_bank[2].u_bank.injection_used$_DFFE_PP_/CLK
+   clock_report: skew: clk: early 187.2 ps at g_bank[2].u_bank.g_way[3].u_way.g_macro.u_macro/clk
+
+The tree builder had the registers within 18.9 ps (223.9 to 242.8 ps). The shrink of the running buffers after the
+tree, which sizes each for slew alone to save idle power, left the ungated and finely gated registers up to 309.8 ps
+at the placement estimate, 67 ps later, and their branches 254 to 299 ps late after routing against the banks'
+coarse branches. ``d2k/post_cts.tcl`` now runs after the 2.0 repair and grows each running buffer one size while its
+branch holds a register later than the earliest macro clock pin plus 64 ps. In d2k-5 one round grew 51 buffers:
+
+.. code-block:: none
+
+   clock growth: earliest macro clock pin at 225.6 ps, registers allowed to 289.6 ps
+   clock growth: round 1, 51 buffers one size up, latest register at 287.1 ps
+   clock_report: skew: clk, 11280 pins: early 60.1 ps, late 73.1 ps, limit 80 ps: ok
+   clock_report: insertion: clk, 11280 pins: 289.7 ps, limit 350 ps: ok
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - d2k-1
+     - d2k-4
+     - d2k-5
+   * - skew early / late at SS (routed)
+     - 50.4 / 65.4 ps
+     - 73.8 / 91.2 ps
+     - 60.1 / 73.1 ps
+   * - skew early / late at FF (routed)
+     - 30.3 / 40.1 ps
+     -
+     - 31.3 / 37.8 ps
+   * - insertion at SS / FF
+     - 275.1 / 155.7 ps
+     - 306.2 ps /
+     - 289.7 / 157.8 ps
+   * - repair stage, func SS setup, worst hold
+     -
+     - +15.4 ps, +10.0 ps
+     - +15.0 ps, +10.2 ps
+   * - global route overflow
+     -
+     -
+     - 12 tracks on 12 edges, none short
+
+The running buffers that grow are the ones that the shrink made smaller, so part of the idle power that the
+shrink saved is spent again; the idle figures of d2k-5 are in *Sign-off of the mended steering*.
+
 .. figure:: ../doc/d2k_placement.png
 
-   Run d2k-1, placement by unit
+   Run d2k-5, placement by unit
 
 .. figure:: ../doc/d2k_congestion.png
 
-   Run d2k-1, global route congestion
+   Run d2k-5, global route congestion
 
 .. figure:: ../doc/d2k_layout.png
 
-   Run d2k-1, routed layout
+   Run d2k-5, routed layout

@@ -129,6 +129,65 @@ without its period, and the views and the record were not yet written.
    * - thresholds
      - 60,304 RVT, 3,423 LVT, 1,107 SLVT (1.7%)
 
+G1000-10 and g1000-11: the mended steering
+------------------------------------------
+
+Both runs lay out the 2.0 RTL with the mended steering, ``g1000/rtl.patch`` rebased on the 1.2 RTL that carries
+``eco/metal/steering.patch``, from synthesis on (54,538 cells, 11,325 registers).
+
+G1000-10 failed its routed-database repair. The shift-mode hold repair after the tree had mended the path from
+``u_regs.held_data[5]`` to ``u_regs.corrected[5]`` with three delay cells at the counter's D pin, so the path was
+not among the held words' branches to delay, and the setup repair after routing swapped those cells for SLVT
+buffers. The routed path then had -43.8 ps of hold at FF in scan shift, and the repair's delay cell on the
+counter's setup path took func SS to -20.5 ps:
+
+.. code-block:: none
+
+   eco: before shift_FF      -43.78    4730.33          3          4
+   eco: after  func_SS        29.82     -20.49          0          0
+   eco: FAIL setup in func_SS fell to -20.49 ps
+
+``g1000/post_cts.tcl`` now judges each held-word path without the hold buffers at its core register. In
+g1000-11 it delayed 57 held-word branches (37 before), and the repair ended clean:
+
+.. code-block:: none
+
+   held words: 57 delay cells, 1 nets still short of hold
+   eco: after  func_SS        31.02      15.08          0          0
+   eco: after  shift_FF       10.07    4731.60          0          0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - g1000-7
+     - g1000-11
+   * - setup at SS, worst path (sign-off)
+     - +12.0 ps, ``cmd_data[104]`` to ``u_cmd.command_reserved``
+     - +24.7 ps, ``u_cmd.set[1]`` to ``u_ingress.egress_free[2]``
+   * - hold at FF, functional (sign-off)
+     - +9.7 ps
+     - +9.9 ps, ``u_miss.g_entry[15].u_entry.key[16]`` to the next entry's SI
+   * - hold at FF, shift (sign-off)
+     - +6.1 ps
+     - +8.9 ps, ``u_regs.held_address[3]`` to ``u_regs.ecc_record_valid``
+   * - global route overflow
+     - 106 tracks on 92 edges, none short
+     - 143 tracks on 128 edges, none short
+   * - router violations
+     - 0
+     - 0
+   * - thresholds
+     - 60,304 RVT, 3,423 LVT, 1,107 SLVT (1.7%)
+     - 60,522 RVT, 3,297 LVT, 1,291 SLVT (2.0%)
+   * - clock skew early / late at SS, insertion
+     - 55.4 / 69.1 ps, 299.1 ps
+     - 48.0 / 57.6 ps, 289.6 ps
+
+The worst setup path of g1000-11 runs from the command processor's set register through the ingress entries'
+lock compare and the oldest-entry choice into the egress credit count. The whole sign-off of g1000-11 is
+recorded in *Sign-off of the mended steering*.
+
 .. image:: ../doc/g1000_placement.png
 
 .. image:: ../doc/g1000_layout.png
