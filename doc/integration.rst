@@ -74,7 +74,7 @@ memories' Liberty library, so a session that loads renamed memory libraries must
 The flat netlist and the GDS are not committed, because the project keeps no netlists or layout in its repository.
 Rebuild them with ``make views``, ``make eco-views`` or ``make metal-views`` in a checkout of the closing commit.
 The sizes and checksums below are those of the release 1.0 closing run ``route-14``, the release 1.1 run ``eco-5``
-and the release 1.2 run ``metal-1``. The GDS is written
+and the release 1.2 run ``r12-3``. The GDS is written
 again without time stamps before it is compressed, so a rebuild of the same layout gives the same bytes.
 
 .. list-table::
@@ -110,16 +110,16 @@ again without time stamps before it is compressed, so a rebuild of the same layo
      - 45e568113a6e775648e1aae98bc667470edb32bf32f4d9042f5e7671d886e1e8
    * - 1.2
      - ``build/views/1.2/itc.v``
-     - 8,301,581 bytes
-     - 7817817d7ca16c0c2c42b84fe059aa4ae2145538ea06ed5cbcc185c760ae2f23
+     - 8,291,906 bytes
+     - b86ed5612750e4889b05fca163363f1e41e7281f295817cb0ae92e09af693f54
    * - 1.2
      - ``build/views/1.2/itc.gds.gz``
-     - 14,170,424 bytes
-     - 1deb37045c47b9561da2a799e0a2fb088f7de151c741ccbb34578192ea416a39
+     - 14,210,460 bytes
+     - 09828fc78c29059640a465fa18f0c2738720632710ebcefb92ac2069e0248c1d
    * - 1.2
      - ``build/views/1.2/itc.spef``
-     - 91,467,694 bytes
-     - bffebce40766d65e7c92e243b58b95e1fdcf65fcf3424c5356a05dca5651e742
+     - 92,934,968 bytes
+     - d61f10959095ffdb1cf764fe47a74ccdc450ca144139bc9457132cda75a7e1f8
 
 ``make views`` also copies the flow's extracted parasitics to ``itc.spef``. The netlist instantiates the 20
 memories as ``fakeram_256x64`` and ``fakeregfile_32x46`` cells of the ASAP7 platform. These have no layout, so the
@@ -1115,7 +1115,7 @@ repository keeps these in ``views/2.0/``:
 The constraint views are written from the 1,000 ps constraints of the grade and stand alone, as those of release
 1.x do. ``make g1000-check-view-sdc`` timed the block alone with each view and with its own constraints, and all
 1,724 port slacks agreed in both modes. The flat netlist, the SPEF and the GDS are not committed. ``make
-g1000-views`` wrote them from run ``g1000-7`` with these sizes and checksums:
+g1000-views`` wrote them from run ``g1000-11`` with these sizes and checksums:
 
 .. list-table::
    :header-rows: 1
@@ -1124,14 +1124,14 @@ g1000-views`` wrote them from run ``g1000-7`` with these sizes and checksums:
      - size
      - SHA-256
    * - ``build/views/2.0/itc.v``
-     - 8,575,959 bytes
-     - 1003a3075df5f2046304c5a84a5c4aad71524c8222c9bef672decb85d9078566
+     - 8,637,095 bytes
+     - b36f9b5c030ce38f28c831a030e2df9658bc2fb877e99e095b510471b4558a7a
    * - ``build/views/2.0/itc.gds.gz``
-     - 14,224,549 bytes
-     - 7f4862d0534b79b8f3ff5b6ca72514ef68c35973231d98dbb03debac5206b044
+     - 14,582,758 bytes
+     - 60076f5bf1397dfeb24a2b77f40cbce9e2571f439b62663248d7a4b2228fe585
    * - ``build/views/2.0/itc.spef``
-     - 92,935,241 bytes
-     - 81b355c5fd5b09de285d7cdf38c1bfc31629d8a4a832cf7dede69ea0b59a5af4
+     - 92,851,546 bytes
+     - 21630ee42dd73e092056cc17a2a308c5e3e0684e8ebc86d5ed4b245e14889488
 
 Results
 ~~~~~~~
@@ -1778,14 +1778,14 @@ all 1,724 port slacks agreed in both modes (run ``d2k-3``). The flat netlist, th
      - size
      - SHA-256
    * - ``build/views/3.0/itc.v``
-     - 8,351,223 bytes
-     - a1ad878056e2dbb271038f34c6c046e55a7fb2bb4d52b1247e46c269b152ec95
+     - 8,378,855 bytes
+     - db12221822d764b2aa92da34349c51b88b1b67e26e749b2cb67be01d779a27ab
    * - ``build/views/3.0/itc.gds.gz``
-     - 13,792,775 bytes
-     - c7ad57ed8a5beff0dde0fd6b67c4d269705c6508b8fd48a246f5a060ad72aaa0
+     - 13,776,538 bytes
+     - b669586332ad6b59161ed988b5e7a88e12e715e6b9b47367108075a1735a6015
    * - ``build/views/3.0/itc.spef``
-     - 87,852,310 bytes
-     - 331f606c1f7908371281c0471bf66954832a1197f7d6999bf1a4d11b8c946b5d
+     - 89,456,742 bytes
+     - b8a816b2daac5169e9d84e3517b995f01cc29dc81cbc52d6cf4ac8d2694befa2
 
 Results
 ~~~~~~~

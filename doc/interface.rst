@@ -142,7 +142,10 @@ counted.
 With no contention, a hit leaves seven cycles after it was accepted: the ingress transfer at edge N is followed by
 the output transfer at edge N+7 when ``out_ready`` is high. The block sustains one hit per cycle whatever the mix of
 device and event IDs, except in the cycles that miss deliveries take, and those that a fill or a command takes in
-the bank of the next lookup.
+the bank of the next lookup. Interrupts that wait on a set that a command has locked cost the others nothing while
+each bank holds at most two of them and at most two more wait at the ingress. A third at the ingress halves the
+rate at which interrupts are accepted, and a fourth stops the ingress until the command's writes have their
+responses.
 
 An interrupt is dropped, counted in ``DROPPED`` and, if it is the first since the record was cleared, recorded in
 ``DROP_KEY_LO`` and ``DROP_CAUSE``, in these cases:
@@ -452,8 +455,11 @@ performed after the reset walk, on the cleared counter.
 Release 1.2 changes
 -------------------
 
-Release 1.2 changes three registers: ``ID``, ``FAULTS`` and ``DROP_CAUSE``. Everything else is as in release 1.1,
-including the counter behaviour of the section above.
+Release 1.2 changes three registers: ``ID``, ``FAULTS`` and ``DROP_CAUSE``, and the hit rate beside interrupts that
+wait on a locked set. Everything else is as in release 1.1, including the counter behaviour of the section above.
+In releases 1.0 and 1.1 one waiting interrupt refuses every second interrupt to its bank, two refuse all of them
+and slow the other banks to seven in eight cycles, and three stop the ingress until the command's writes have their
+responses. From release 1.2 on the rate is as section "Translation" gives.
 
 .. list-table::
    :header-rows: 1
