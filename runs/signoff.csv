@@ -21,28 +21,36 @@ itc,setup_slack_ns,0.024071
 itc,synth_cells,52218
 itc,timed_endpoints,48718
 itc,wire_length_um,563479
-itc-2k,bench_cycles,6891
+itc-2k,bench_cycles,6865
+itc-2k,bench_held_other_banks_0,400
+itc-2k,bench_held_other_banks_1,400
+itc-2k,bench_held_other_banks_2,400
+itc-2k,bench_held_other_banks_3,400
+itc-2k,bench_held_same_bank_0,400
+itc-2k,bench_held_same_bank_1,400
+itc-2k,bench_held_same_bank_2,400
+itc-2k,bench_held_same_bank_3,400
 itc-2k,bench_hit_latency_cycles,7
 itc-2k,bench_hit_mtps,850.3
-itc-2k,bench_idle_end_ns,8104.4
-itc-2k,bench_idle_start_ns,5752.4
-itc-2k,bench_load_end_ns,4591.69
-itc-2k,bench_load_start_ns,2239.69
+itc-2k,bench_idle_end_ns,8073.83
+itc-2k,bench_idle_start_ns,5721.83
+itc-2k,bench_load_end_ns,4561.12
+itc-2k,bench_load_start_ns,2209.12
 itc-2k,bench_miss_dirty_per_cycle,0.1553
-itc-2k,bench_miss_per_cycle,0.16
-itc-2k,cell_area_um2,9375.65
+itc-2k,bench_miss_per_cycle,0.1603
+itc-2k,cell_area_um2,9396.77
 itc-2k,core_area_um2,27493
 itc-2k,die_area_um2,28234.3
 itc-2k,excepted_endpoints,910
 itc-2k,exceptions,6
-itc-2k,hold_slack_ns,0.007406
+itc-2k,hold_slack_ns,0.009291
 itc-2k,max_delays_ns,1.176
 itc-2k,period_ns,1.176
-itc-2k,power_mw,89.8966
-itc-2k,setup_slack_ns,0.027686
-itc-2k,synth_cells,52778
-itc-2k,timed_endpoints,48778
-itc-2k,wire_length_um,544352
+itc-2k,power_mw,90.0773
+itc-2k,setup_slack_ns,0.028827
+itc-2k,synth_cells,52959
+itc-2k,timed_endpoints,49010
+itc-2k,wire_length_um,561491
 itc-eco,bench_cycles,7018
 itc-eco,bench_hit_latency_cycles,7
 itc-eco,bench_hit_mtps,850.3
