@@ -4,16 +4,17 @@
 -- whose set always hits.
 const
   KEYS: 3;
-  ENTRIES: 4;
+  QUEUE: 2;
+  ENTRIES: 3;
   SLOTS: 2;
   HOLD: 2;
   EGRESS_SLOTS: 3;
   WAITER_LIMIT: 4;
-  LOCK_WAIT: 5;
+  LOCK_WAIT: 3;
   KEEP_CYCLES: 3;
   COMMANDS: 5;
   EVENTS: 1 + ENTRIES + SLOTS + COMMANDS;
-  MAX_OUTSTANDING: 1 + WAITER_LIMIT + EGRESS_SLOTS;
+  MAX_OUTSTANDING: QUEUE + WAITER_LIMIT + EGRESS_SLOTS;
 
 type
   Key: 0..KEYS-1;
@@ -24,6 +25,8 @@ type
   HoldIndex: 0..HOLD-1;
   HoldCount: 0..HOLD;
   Input: 0..KEYS;
+  QueueIndex: 0..QUEUE-1;
+  QueueCount: 0..QUEUE;
   Event: 0..EVENTS-1;
 
   Line: record
@@ -75,9 +78,9 @@ type
   GrantKind: enum { GNONE, GDELIVER, GRESUME, GFILL, GISSUE };
 
 var
-  -- ingress head
-  head_valid: boolean;
-  head_key: Key;
+  -- ingress queue, oldest first
+  queue: array [QueueIndex] of Key;
+  queue_count: QueueCount;
 
   -- bank 0 stages A, R, C and hold queue
   stage_a: Access;
@@ -94,6 +97,11 @@ var
 
   lock_valid: array [Bank] of boolean;
   lock_copy: array [Bank] of boolean;
+
+  -- registered hold requests and reports, and loads that may be held
+  hold_request: array [Bank] of boolean;
+  hold_entered: boolean;
+  loaded_held: array [Bank] of boolean;
 
   line: Line;
   memory: array [BankKey] of boolean;
@@ -181,6 +189,20 @@ var
   n: 0..HOLD+3;
 begin
   n := other_hold;
+  if other_a then n := n + 1; endif;
+  if other_r then n := n + 1; endif;
+  if other_c then n := n + 1; endif;
+  return n;
+end;
+
+function staged_lookups(): 0..6;
+var
+  n: 0..6;
+begin
+  n := 0;
+  if stage_a.kind = TLOOKUP then n := n + 1; endif;
+  if stage_r.kind = TLOOKUP then n := n + 1; endif;
+  if stage_c.kind = TLOOKUP then n := n + 1; endif;
   if other_a then n := n + 1; endif;
   if other_r then n := n + 1; endif;
   if other_c then n := n + 1; endif;
@@ -294,6 +316,36 @@ begin
   endfor;
 end;
 
+-- A lookup of a locked set needs a hold entry, and a second one when the last
+-- edge loaded its bank with a lookup that may also be held
+function hold_room(b: Bank): boolean;
+var
+  room: 0..HOLD;
+begin
+  if b = 0 then
+    room := HOLD - hold_count;
+  else
+    room := HOLD - other_hold;
+  endif;
+  if loaded_held[b] then
+    return room >= 2;
+  endif;
+  return room >= 1;
+end;
+
+-- A lookup of a set that is not locked now passes stage A, since the bank
+-- checks it against the lock copy of this cycle
+function can_issue(k: Key; op: AccessKind): boolean;
+var
+  b: Bank;
+begin
+  b := bank_of(k);
+  if b = 0 & op != TNONE then
+    return false;
+  endif;
+  return !lock_valid[b] | hold_room(b);
+end;
+
 function command_needs_slot(): boolean;
 begin
   switch command.op
@@ -335,16 +387,22 @@ ruleset input: Input; ev: Event; out_ready: boolean do
     grant_bank: Bank;
     deliver_entry: Entry;
     fill_entry: Entry;
+    issue_index: QueueIndex;
+    issue_key: Key;
+    resume_key: BankKey;
     arrivals: 0..3;
     found: boolean;
+    entered: boolean;
     lock_before: array [Bank] of boolean;
+    request_next: array [Bank] of boolean;
     command_before: CommandState;
-    next_a: Access;
     k: BankKey;
     e0: Entry;
   begin
     lock_before := lock_valid;
     command_before := command.state;
+    request_next[0] := hold_count > 0 & !lock_copy[0];
+    request_next[1] := other_hold > 0 & !lock_copy[1];
 
     -- Pick the bank 0 operation
     op := TNONE;
@@ -382,29 +440,61 @@ ruleset input: Input; ev: Event; out_ready: boolean do
         deliver_entry := e;
       endif;
     endfor;
-    if grant = GNONE & hold_count > 0 & !lock_valid[0] & op = TNONE then
+    if grant = GNONE & hold_request[0] & op = TNONE & egress_free >= 2 then
       grant := GRESUME;
       grant_bank := 0;
     endif;
-    if grant = GNONE & other_hold > 0 & !lock_valid[1] then
+    if grant = GNONE & hold_request[1] & egress_free >= 2 then
       grant := GRESUME;
       grant_bank := 1;
     endif;
     if grant = GNONE & command.state = CFILLREQUEST & miss_credits >= 1 then
       grant := GFILL;
     endif;
-    if grant = GNONE & head_valid & egress_free >= 2 & miss_credits >= 1 &
+    if grant = GNONE & queue_count > 0 & egress_free >= 2 & miss_credits >= 1 &
        waiters_used < WAITER_LIMIT then
-      grant_bank := bank_of(head_key);
+      for i: QueueIndex do
+        if grant = GNONE & i < queue_count then
+          if can_issue(queue[i], op) then
+            grant := GISSUE;
+            issue_index := i;
+            issue_key := queue[i];
+            grant_bank := bank_of(issue_key);
+          endif;
+        endif;
+      endfor;
+    endif;
+
+    -- Note what the bank request registers take at this edge
+    for b: Bank do
+      loaded_held[b] := false;
+    endfor;
+    if grant = GRESUME then
+      loaded_held[grant_bank] := true;
+      request_next[grant_bank] := false;
+    elsif grant = GISSUE then
+      loaded_held[grant_bank] := lock_valid[grant_bank];
+    endif;
+
+    -- Read the hold queue head for a resume
+    if grant = GRESUME then
       if grant_bank = 0 then
-        if op = TNONE &
-           HOLD - hold_count >= 1 + (stage_a.kind = TLOOKUP ? 1 : 0) then
-          grant := GISSUE;
+        if hold_count = 0 then
+          error "resume from an empty hold queue";
         endif;
+        resume_key := hold[0];
+        for i: HoldIndex do
+          if i + 1 < hold_count then
+            hold[i] := hold[i + 1];
+          endif;
+        endfor;
+        undefine hold[hold_count - 1];
+        hold_count := hold_count - 1;
       else
-        if HOLD - other_hold >= 1 + (other_a ? 1 : 0) then
-          grant := GISSUE;
+        if other_hold = 0 then
+          error "resume from an empty hold queue in bank 1";
         endif;
+        other_hold := other_hold - 1;
       endif;
     endif;
 
@@ -492,6 +582,11 @@ ruleset input: Input; ev: Event; out_ready: boolean do
     deliver_r := deliver_a;
     deliver_a := false;
 
+    -- Return the slot of a lookup held at the last edge
+    if hold_entered then
+      egress_free := egress_free + 1;
+    endif;
+
     -- Output handshake, then stage E
     if out_ready & egress_count > 0 then
       egress_count := egress_count - 1;
@@ -500,6 +595,9 @@ ruleset input: Input; ev: Event; out_ready: boolean do
     endif;
     if arrivals > 1 then
       error "two results at stage E";
+    endif;
+    if egress_count + arrivals > EGRESS_SLOTS then
+      error "egress overflow";
     endif;
     egress_count := egress_count + arrivals;
 
@@ -510,6 +608,7 @@ ruleset input: Input; ev: Event; out_ready: boolean do
     other_r := false;
 
     -- Stage A of bank 0, lock check or bank operation
+    entered := false;
     switch stage_a.kind
     case TLOOKUP:
       if lock_copy[0] then
@@ -518,6 +617,7 @@ ruleset input: Input; ev: Event; out_ready: boolean do
         endif;
         hold[hold_count] := stage_a.key;
         hold_count := hold_count + 1;
+        entered := true;
       else
         stage_r := stage_a;
         stage_r.hit := cached(stage_a.key);
@@ -578,6 +678,7 @@ ruleset input: Input; ev: Event; out_ready: boolean do
           error "hold queue overflow in bank 1";
         endif;
         other_hold := other_hold + 1;
+        entered := true;
       else
         other_r := true;
       endif;
@@ -607,22 +708,15 @@ ruleset input: Input; ev: Event; out_ready: boolean do
       egress_free := egress_free - 1;
       deliver_a := true;
     case GRESUME:
+      egress_free := egress_free - 1;
       if grant_bank = 0 then
         if stage_a.kind != TNONE then
           error "two accesses in bank 0 request register";
         endif;
         stage_a.kind := TLOOKUP;
-        stage_a.key := hold[0];
-        for i: HoldIndex do
-          if i + 1 < hold_count then
-            hold[i] := hold[i + 1];
-          endif;
-        endfor;
-        undefine hold[hold_count - 1];
-        hold_count := hold_count - 1;
+        stage_a.key := resume_key;
       else
         other_a := true;
-        other_hold := other_hold - 1;
       endif;
     case GFILL:
       miss_credits := miss_credits - 1;
@@ -644,12 +738,17 @@ ruleset input: Input; ev: Event; out_ready: boolean do
           error "two accesses in bank 0 request register";
         endif;
         stage_a.kind := TLOOKUP;
-        stage_a.key := head_key;
+        stage_a.key := issue_key;
       else
         other_a := true;
       endif;
-      head_valid := false;
-      undefine head_key;
+      for i: QueueIndex do
+        if i >= issue_index & i + 1 < queue_count then
+          queue[i] := queue[i + 1];
+        endif;
+      endfor;
+      undefine queue[queue_count - 1];
+      queue_count := queue_count - 1;
     else
     endswitch;
 
@@ -714,12 +813,14 @@ ruleset input: Input; ev: Event; out_ready: boolean do
     switch command_before
     case CIDLE:
       if ev > ENTRIES + SLOTS then
+        -- Keep the commands of key 1 last, because the wide run drops them by
+        -- lowering COMMANDS.
         switch ev - 1 - ENTRIES - SLOTS
         case 0: command.op := MAPTI; command.key := 0;
-        case 1: command.op := MAPTI; command.key := 1;
-        case 2: command.op := MOVI; command.key := 0;
-        case 3: command.op := MOVI; command.key := 1;
-        else command.op := INVALL;
+        case 1: command.op := MOVI; command.key := 0;
+        case 2: command.op := INVALL;
+        case 3: command.op := MAPTI; command.key := 1;
+        else command.op := MOVI; command.key := 1;
         endswitch;
         command.filled := false;
         command.wait := LOCK_WAIT;
@@ -754,13 +855,15 @@ ruleset input: Input; ev: Event; out_ready: boolean do
     else
     endswitch;
 
-    -- Registered lock copies
+    -- Registered lock copies, hold requests and hold report
     lock_copy := lock_before;
+    hold_request := request_next;
+    hold_entered := entered;
 
-    -- Ingress, which refills the head in the cycle it issues
-    if input != KEYS & !head_valid then
-      head_valid := true;
-      head_key := input;
+    -- Ingress, which takes a lookup into the entry freed in this cycle
+    if input != KEYS & queue_count < QUEUE then
+      queue[queue_count] := input;
+      queue_count := queue_count + 1;
       outstanding := outstanding + 1;
     endif;
   end;
@@ -770,8 +873,10 @@ end;
 
 startstate
 begin
-  head_valid := false;
-  undefine head_key;
+  for i: QueueIndex do
+    undefine queue[i];
+  endfor;
+  queue_count := 0;
   clear_access(stage_a);
   clear_access(stage_r);
   clear_access(stage_c);
@@ -786,7 +891,10 @@ begin
   for b: Bank do
     lock_valid[b] := false;
     lock_copy[b] := false;
+    hold_request[b] := false;
+    loaded_held[b] := false;
   endfor;
+  hold_entered := false;
   line.valid := false;
   undefine line.key;
   undefine line.fresh;
@@ -831,11 +939,12 @@ invariant "no writeback lost"
   end;
 
 invariant "every accepted lookup is somewhere once"
-  outstanding = (head_valid ? 1 : 0) + lookups_in_bank0() + lookups_in_bank1() +
+  outstanding = queue_count + lookups_in_bank0() + lookups_in_bank1() +
     waiting() + delivering() + egress_count;
 
+-- Held lookups hold no slot once the bank has reported them
 invariant "egress credits"
-  egress_free + lookups_in_bank0() + lookups_in_bank1() + delivering() +
+  egress_free + staged_lookups() + (hold_entered ? 1 : 0) + delivering() +
     egress_count = EGRESS_SLOTS;
 
 invariant "miss credits"

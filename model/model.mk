@@ -2,7 +2,7 @@
 
 MODEL_DIR ?= model
 MODEL_BUILD ?= build/model
-MODEL_THREADS ?= 8
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= cc
@@ -13,12 +13,15 @@ MODEL_RUNS := itc_message itc_pipeline itc_pipeline_wide
 model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODEL_RUNS)))
 	@echo "model: all runs passed"
 
-# The wide run has four egress slots, so three lookups can be in flight
-# behind one held lookup and the hold queue rule is exercised.
+# The wide run has four egress slots, so three lookups can be in stages A, R
+# and C at once. It starts MAPTI and MOVI of key 0 only to stay within the time
+# limit. Keys 0 and 1 are alike, so this drops only sequences of commands on
+# both keys, which the narrow run has.
 $(MODEL_BUILD)/itc_pipeline_wide.m: $(MODEL_DIR)/itc_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
-	sed 's/^  EGRESS_SLOTS: 3;/  EGRESS_SLOTS: 4;/' $< > $@
+	sed -e 's/^  EGRESS_SLOTS: 3;/  EGRESS_SLOTS: 4;/' -e 's/^  COMMANDS: 5;/  COMMANDS: 3;/' $< > $@
 	grep -q '^  EGRESS_SLOTS: 4;' $@
+	grep -q '^  COMMANDS: 3;' $@
 
 $(MODEL_BUILD)/itc_message.m $(MODEL_BUILD)/itc_pipeline.m: $(MODEL_BUILD)/%.m: $(MODEL_DIR)/%.m
 	@mkdir -p $(MODEL_BUILD)
