@@ -477,8 +477,10 @@ the source tree. The RTL itself is never changed for this.
        of 398", the same in 1.2, 2.0 at 1 ns and 3.0
 
 Two model cases were not seen failing. ``held_lookups_take_egress_slots`` passes with the delivery reserve
-removed, because four hold queues of two hold at most eight of the ten egress slots, so held lookups alone cannot
-take every slot at full size. ``lock_without_wait`` passes with the command's lock wait cut to zero cycles.
+removed, because four hold queues of two hold at most eight of the ten egress slots in releases 1.0 and 1.1, and
+from release 1.2 on a held lookup holds no slot at all. ``lock_without_wait`` passes with the command's lock wait
+cut to zero cycles. The pipeline model's traces ``locked_set_without_hold_room``, ``resumed_lookup_held_again`` and
+``resume_without_egress_slot``, taken on the mended steering, have no case in ``test=pipeline`` yet.
 
 Mutants
 -------
