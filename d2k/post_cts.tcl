@@ -4,34 +4,46 @@ source $::env(ITC_ROOT)/g1000/post_cts.tcl
 
 # Grow the running buffers back above the latest registers. The shrink above sizes each running buffer for
 # slew alone, and in the derivative's outline that can leave the fine gates and ungated flops at the far
-# edges more than the skew target later than the macros. A buffer whose branch holds a register later than
-# the earliest macro clock pin plus the bound steps up one size, round by round, until none does.
-set skew_bound 64.0
-set growth_rounds 6
+# edges more than the skew target later than the macros. Each register later than the earliest macro clock
+# pin plus the bound has its slowest running buffer stepped up one size, round by round. Only that one
+# buffer on each late path grows, because every running buffer toggles in idle and the idle power target
+# has little room.
+set skew_bound 67.0
+set growth_rounds 8
 set growth_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 estimate_parasitics -placement
 
-# Collect the register clock pins below a net, through buffers and clock gates
-proc branch_registers {net} {
-    set registers {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+# Find the slowest running buffer that can still grow on the clock path of a register pin
+proc slowest_running_buffer {pin sizes} {
+    set slowest ""
+    set slowest_delay -1.0
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
             continue
         }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|ICG)} $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend registers {*}[branch_registers [$output getNet]]
-                }
-            }
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} $master]} {
-            lappend registers $iterm
+        if {![regexp {^BUF} $master]} {
+            break
         }
+        set size [lsearch -exact $sizes $master]
+        if {$size >= 0 && $size < [llength $sizes] - 1 && ![feeds_coarse_gate [[$inst findITerm Y] getNet]]} {
+            set delay [expr {[rise_arrival [$inst findITerm Y]] - [rise_arrival [$inst findITerm A]]}]
+            if {$delay > $slowest_delay} {
+                set slowest $inst
+                set slowest_delay $delay
+            }
+        }
+        set net [[$inst findITerm A] getNet]
     }
-    return $registers
+    return $slowest
 }
 
 set macro_arrivals {}
@@ -45,33 +57,32 @@ puts [format "clock growth: earliest macro clock pin at %.1f ps, registers allow
 
 set grown 0
 for {set round 1} {$round <= $growth_rounds} {incr round} {
-    set late_buffers {}
-    foreach buffer [running_buffers [[$block findBTerm clk] getNet]] {
-        set output_net [[$buffer findITerm Y] getNet]
-        if {[feeds_coarse_gate $output_net]} {
+    set late 0
+    set chosen [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [pin_arrival $pin]
+        if {$arrival eq "" || $arrival <= $latest_allowed} {
             continue
         }
-        set size [lsearch -exact $growth_sizes [[$buffer getMaster] getName]]
-        if {$size < 0 || $size == [llength $growth_sizes] - 1} {
-            continue
-        }
-        set arrivals [lmap iterm [branch_registers $output_net] {rise_arrival $iterm}]
-        if {[llength $arrivals] && [lindex [spread $arrivals] 1] > $latest_allowed} {
-            lappend late_buffers [list $buffer [lindex $growth_sizes [expr {$size + 1}]]]
+        incr late
+        set buffer [slowest_running_buffer $pin $growth_sizes]
+        if {$buffer ne ""} {
+            dict set chosen [$buffer getName] $buffer
         }
     }
-    if {![llength $late_buffers]} {
+    if {![dict size $chosen]} {
+        puts "clock growth: round $round, $late registers late, no buffer left to grow"
         break
     }
-    foreach entry $late_buffers {
-        lassign $entry buffer size
-        $buffer swapMaster [$db findMaster $size]
+    dict for {name buffer} $chosen {
+        set size [lsearch -exact $growth_sizes [[$buffer getMaster] getName]]
+        $buffer swapMaster [$db findMaster [lindex $growth_sizes [expr {$size + 1}]]]
         incr grown
     }
     estimate_parasitics -placement
     set latest [lindex [spread [lmap pin [all_registers -clock clk -clock_pins] {pin_arrival $pin}]] 1]
-    puts [format "clock growth: round %d, %d buffers one size up, latest register at %.1f ps" $round \
-        [llength $late_buffers] $latest]
+    puts [format "clock growth: round %d, %d registers late, %d buffers one size up, latest register at %.1f ps" \
+        $round $late [dict size $chosen] $latest]
 }
 lassign [spread [lmap pin [all_registers -clock clk -clock_pins] {pin_arrival $pin}]] low high
 puts [format "clock growth: %d steps, clk register clock pins from %.1f to %.1f ps" $grown $low $high]
