@@ -103,25 +103,33 @@ itc-g1000,setup_slack_ns,0.024736
 itc-g1000,synth_cells,54538
 itc-g1000,timed_endpoints,48970
 itc-g1000,wire_length_um,596132
-itc-metal,bench_cycles,7018
+itc-metal,bench_cycles,6993
+itc-metal,bench_held_other_banks_0,400
+itc-metal,bench_held_other_banks_1,400
+itc-metal,bench_held_other_banks_2,400
+itc-metal,bench_held_other_banks_3,400
+itc-metal,bench_held_same_bank_0,400
+itc-metal,bench_held_same_bank_1,400
+itc-metal,bench_held_same_bank_2,400
+itc-metal,bench_held_same_bank_3,400
 itc-metal,bench_hit_latency_cycles,7
 itc-metal,bench_hit_mtps,850.3
-itc-metal,bench_idle_end_ns,8253.76
-itc-metal,bench_idle_start_ns,5901.76
-itc-metal,bench_load_end_ns,4741.04
-itc-metal,bench_load_start_ns,2389.04
+itc-metal,bench_idle_end_ns,8224.36
+itc-metal,bench_idle_start_ns,5872.36
+itc-metal,bench_load_end_ns,4711.64
+itc-metal,bench_load_start_ns,2359.64
 itc-metal,bench_miss_dirty_per_cycle,0.1553
-itc-metal,bench_miss_per_cycle,0.16
-itc-metal,cell_area_um2,9334.42
+itc-metal,bench_miss_per_cycle,0.1603
+itc-metal,cell_area_um2,9356.8
 itc-metal,core_area_um2,37168.3
 itc-metal,die_area_um2,38029.4
 itc-metal,excepted_endpoints,912
 itc-metal,exceptions,6
-itc-metal,hold_slack_ns,0.008897
+itc-metal,hold_slack_ns,0.009232
 itc-metal,max_delays_ns,1.176
 itc-metal,period_ns,1.176
-itc-metal,power_mw,90.5894
-itc-metal,setup_slack_ns,0.030457
-itc-metal,synth_cells,52116
-itc-metal,timed_endpoints,48720
-itc-metal,wire_length_um,577169
+itc-metal,power_mw,90.6223
+itc-metal,setup_slack_ns,0.005745
+itc-metal,synth_cells,52556
+itc-metal,timed_endpoints,48970
+itc-metal,wire_length_um,604850
