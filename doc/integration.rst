@@ -1768,8 +1768,8 @@ Hand-off views
 repository keeps the abstract, the timing models at SS, TT and FF, the constraints of both modes with the port
 budgets resolved, and the clock reports at SS and FF in ``views/3.0/``, with the file names of ``views/2.0/``.
 ``make d2k-check-view-sdc`` timed the block alone with each constraint view and with its own constraints, and
-all 1,724 port slacks agreed in both modes (run ``d2k-3``). The flat netlist, the SPEF and the GDS are not committed. ``make d2k-views`` wrote them in run
-``d2k-3`` with these sizes and checksums:
+all 1,724 port slacks agreed in both modes (run ``d2k-3``). The flat netlist, the SPEF and the GDS are not committed. ``make d2k-views`` wrote them from run
+``d2k-7`` with these sizes and checksums:
 
 .. list-table::
    :header-rows: 1
@@ -1778,14 +1778,14 @@ all 1,724 port slacks agreed in both modes (run ``d2k-3``). The flat netlist, th
      - size
      - SHA-256
    * - ``build/views/3.0/itc.v``
-     - 8,378,855 bytes
-     - db12221822d764b2aa92da34349c51b88b1b67e26e749b2cb67be01d779a27ab
+     - 8,373,536 bytes
+     - cb54cfe0b17d6b09f635fb59e12580a2a30de474a7c3d3e645ef492125987e22
    * - ``build/views/3.0/itc.gds.gz``
-     - 13,776,538 bytes
-     - b669586332ad6b59161ed988b5e7a88e12e715e6b9b47367108075a1735a6015
+     - 13,630,228 bytes
+     - c8f10a3bad566229aef461c1742c3c6f26dfea46378d8807c583af44d74f9f5b
    * - ``build/views/3.0/itc.spef``
-     - 89,456,742 bytes
-     - b8a816b2daac5169e9d84e3517b995f01cc29dc81cbc52d6cf4ac8d2694befa2
+     - 89,507,391 bytes
+     - 738b31cc544234df72c9944d90497fc1139b5f0b9883bd182aab42c0a5cb625c
 
 Results
 ~~~~~~~

@@ -184,8 +184,8 @@ worst setup at SS is +27.7 ps (*Release 3.0 sign-off*).
 
 The trials A to C kept no worst-path report; their placement and global-route slacks are in the table above.
 
-D2k-4 and d2k-5: the mended steering
-------------------------------------
+D2k-4 to d2k-7: the mended steering
+-----------------------------------
 
 Both runs lay out the 3.0 RTL with the mended steering, ``d2k/rtl.patch`` rebased on the 2.0 RTL that carries it,
 and with the held-word delay of ``g1000/post_cts.tcl`` judged without the hold buffers at the core registers.
@@ -240,17 +240,57 @@ branch holds a register later than the earliest macro clock pin plus 64 ps. In d
      -
      - 12 tracks on 12 edges, none short
 
-The running buffers that grow are the ones that the shrink made smaller, so part of the idle power that the
-shrink saved is spent again; the idle figures of d2k-5 are in *Sign-off of the mended steering*.
+The growth spends idle power, because every running buffer toggles in idle. D2k-5 missed the idle target, 15.9%
+of full load at SS (0.889 of 5.575 mW) against 15%. The step now grows only the slowest running buffer on each
+late register's path. D2k-6 (bound 64 ps) grew 22 buffers, and d2k-7 (bound 67 ps) 19:
+
+.. code-block:: none
+
+   clock growth: earliest macro clock pin at 225.6 ps, registers allowed to 292.6 ps
+   clock growth: round 1, 192 registers late, 14 buffers one size up, latest register at 297.2 ps
+   clock growth: round 2, 49 registers late, 5 buffers one size up, latest register at 292.0 ps
+   clock_report: skew: clk, 11280 pins: early 58.8 ps, late 72.5 ps, limit 80 ps: ok
+   power_idle: idle: standard-cell idle power 0.848 mW is 15.3% of full load 5.533 mW, limit 15%: FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - buffers grown
+     - skew early / late at SS
+     - idle power at SS (clock part)
+   * - d2k-4
+     - 0
+     - 73.8 / 91.2 ps, over the target
+     - not measured
+   * - d2k-5
+     - 51
+     - 60.1 / 73.1 ps
+     - 15.9%, 0.889 mW (0.575 mW)
+   * - d2k-6
+     - 22
+     - 59.2 / 72.2 ps
+     - 15.3%, 0.848 mW (0.532 mW)
+   * - d2k-7
+     - 19
+     - 58.8 / 72.5 ps
+     - 15.3%, 0.848 mW (0.527 mW)
+
+From d2k-5 to d2k-6, 29 fewer grown buffers saved 0.043 mW of clock power, about 1.5 uW a buffer, so the 19 of
+d2k-7 cost about 0.03 mW. Without them the idle power would still be near the limit: the steering mend added
+ungated registers (the ingress entries' valid bits and age matrix and each bank's hold report), and d2k-1 had
+13.3%. Release 3.0 keeps d2k-7, which meets the skew target and misses the idle target by 0.3 points. Slowing the
+gated bank branches instead of speeding the running ones would cost no idle power, but it moves every bank path
+and was not tried.
 
 .. figure:: ../doc/d2k_placement.png
 
-   Run d2k-5, placement by unit
+   Run d2k-7, placement by unit
 
 .. figure:: ../doc/d2k_congestion.png
 
-   Run d2k-5, global route congestion
+   Run d2k-7, global route congestion
 
 .. figure:: ../doc/d2k_layout.png
 
-   Run d2k-5, routed layout
+   Run d2k-7, routed layout
