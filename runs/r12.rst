@@ -164,3 +164,50 @@ chip and release 2.0 are balanced.
 Not run on r12-1 and r12-2: the whole sign-off, and with it DRC, LVS, IR drop, power, the committed views and the
 record, the idle windows and the view constraint check. No picture of these runs is committed. Release 1.2 takes
 the layout of run r12-3 below, on the RTL with the mended steering.
+
+R12-3: the release layout
+-------------------------
+
+R12-3 lays out the 1.2 RTL with the mended steering (``eco/metal/steering.patch``), with the settings of r12-2
+and the held-word delay of ``g1000/post_cts.tcl`` judged without the hold buffers at the core registers. After
+the tree no register was later than the latest bank flop, so the balance step grew no buffer:
+
+.. code-block:: none
+
+   clock balance: latest bank flop at 299.3 ps, earliest register at 244.4 ps
+   clock balance: 0 buffers sized up, registers from 244.4 to 299.3 ps, skew 54.9 ps
+   eco: after  func_SS        37.16      15.16          0          0
+   eco: after  shift_FF       10.39    4647.86          0          0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12-2 (before the mend)
+     - r12-3
+   * - setup at SS, func (sign-off)
+     - +16.7 ps
+     - +5.7 ps, ``out_ready`` to ``u_egress.queue_count[3]``
+   * - hold at FF, func and shift (sign-off)
+     - +9.9 ps
+     - +9.2 ps
+   * - skew early / late at SS, insertion
+     - 52.9 / 64.1 ps, 287.3 ps
+     - 48.7 / 58.7 ps, 291.1 ps
+   * - router violations
+     - 0
+     - 0
+   * - hold cells at the end (every one counted)
+     - 2.28% by the earlier rule
+     - 1.63%
+   * - idle power at SS
+     - 14.3%
+     - 14.5% (0.792 of 5.481 mW)
+
+The global router's last overflow line reads 154 tracks on 134 gcell edges, none short; it was not read the way the
+overflow of r12-1 and r12-2 above was, so the two are not compared. The final DEF has SHA-256 ff4a1999... ``make signoff-1.2`` signed it off as *Sign-off of the mended steering*
+records, and ``doc/r12_placement.png``, ``doc/r12_congestion.png`` and ``doc/r12_layout.png`` show it.
+
+.. image:: ../doc/r12_placement.png
+
+.. image:: ../doc/r12_layout.png
