@@ -75,3 +75,10 @@ g1000-9,2026-12-22,029fcd3,clean-checkout re-run of make signoff-2.0 with the re
 hold-cells,2026-12-23,e5b07ff,working-build make g1000-final and make d2k-final from an empty build folder (1.0 to 2.0 final DEFs at their released sums); hold-buffer check with the old and the new rule on every release,,,,,,,
 r12-1,2026-12-23,uncommitted,final DEF and GDS of the new release 1.2 layout (1.2 RTL before the steering mend; release 2.0 settings at 850 MHz without r12/post_cts.tcl; sign-off slack and electrical only; clock skew at SS 84.8 ps over the target),2.5,0.0,9.4,37,0,9372.4,56.7
 r12-2,2026-12-23,uncommitted,final DEF and GDS of the new release 1.2 layout (1.2 RTL before the steering mend) with the running clock buffers sized back up (sign-off slack and electrical only; skew 64.1 ps; every own check passed),16.7,0.0,9.9,38,0,9351.2,56.7
+g1000-10,2026-12-23,06bd9c7,release 2.0 layout with the mended steering; routed-database repair failed (func SS -20.5 ps after a delay cell on a held-word path mended at the counter's D pin),-20.5,,2.2,,,,
+g1000-11,2026-12-23,afe538d,release 2.0 layout with the mended steering and held-word paths judged without hold buffers; whole sign-off at a161247 SIGNOFF OPEN itc-g1000 (goals: miss throughput); every other part passed,24.7,0.0,8.9,143,0,9583.6,57.3
+d2k-4,2026-12-23,afe538d,release 3.0 layout with the mended steering; clock report skew 91.2 ps late at SS over the 80 ps target,15.4,0.0,10.0,,,,
+d2k-5,2026-12-23,88347f8,release 3.0 with every running buffer above late registers grown (51); skew 73.1 ps; idle power 15.9% over 15%; whole sign-off SIGNOFF OPEN itc-2k,28.8,0.0,9.3,12,0,,56.9
+d2k-6,2026-12-23,uncommitted,release 3.0 with the slowest running buffer on each late path grown (22; bound 64 ps); skew 72.2 ps; idle power 15.3%,,,,,,,
+d2k-7,2026-12-23,1056089,release 3.0 as d2k-6 with the bound at 67 ps (19 grown); skew 72.5 ps; idle power 15.3% over 15%,,,,,,,
+r12-3,2026-12-23,b8ff794,release 1.2 layout with the mended steering; whole sign-off at e7bfe0c SIGNOFF OPEN itc-metal (goals: miss throughput); every other part passed,5.7,0.0,9.2,,0,,56.7
