@@ -14,7 +14,7 @@ functional ECO on that layout, run ``eco-5``. Release 1.2 changes ``ID``, ``FAUL
 Both ECOs keep every start cell in its place, the pins, the outline and the clock tree, so what this page says of
 pins, clocks, resets, power and keep-outs holds for every 1.x release. Release 2.0 is the 1 GHz grade, which lays
 out release 1.2's function anew for ``clk`` at 1.000 ns on the same outline, signal pins and M8 and M9 straps (run
-``g1000-7``). Its section at the end of this page gives what changes for the chip. The figures on this page come
+``g1000-11``). Its section at the end of this page gives what changes for the chip. The figures on this page come
 from run ``route-14`` unless they are named as release 1.1, 1.2 or 2.0 figures. The records are *Whole sign-off of
 c466b43 (route-14)*, *Release 1.1 ECO runs*, *Release 1.2 metal ECO runs* and *Release 2.0 layout runs*.
 
@@ -563,7 +563,7 @@ Release 2.0
 
 Release 2.0 is the 1 GHz grade. It has release 1.2's function, ports, registers and cycle-by-cycle behaviour, and
 ``ID`` reads 0x49544312 as in release 1.2, so your software cannot tell the two apart and the grade is known from
-the part. The block is laid out anew for ``clk`` at 1.000 ns at SS (run ``g1000-7``) and takes release 1.2's place
+the part. The block is laid out anew for ``clk`` at 1.000 ns at SS (run ``g1000-11``) and takes release 1.2's place
 in your floorplan unchanged. *Bregenz-ITC design plan*, section "Release 2.0, the 1 GHz grade", describes how.
 
 What stays
@@ -579,10 +579,11 @@ The following are those of release 1.2, and the sections above hold for them:
 - the scan interface: eight chains between the same pins, shifted at 10 ns with both clocks from one source, with
   the lockup latch between the ``clk_mgmt`` and ``clk`` flops of chain 7.
 
-The sign-off of release 2.0 (run ``g1000-8``) found no change in the ports, pins, pin order, outline and the
-layers M8, V8, M9, V9 and Pad against the release 1.2 final DEF. ``make g1000-compare-views`` compares the 2.0
-abstract with the 1.2 one and reports the outline, the 862 signal pins and the 2 supply pins (90 shapes) all
-equal. The two abstracts in ``views/1.2/`` and ``views/2.0/`` are also identical byte for byte.
+The sign-off of run ``g1000-11`` found no change in the ports, pins, pin order, outline and the layers M8, V8, M9,
+V9 and Pad against the release 1.0 final DEF, whose pins and straps release 1.2 keeps. ``make
+g1000-compare-views`` compares the 2.0 abstract with the 1.2 one and reports the outline, the 862 signal pins and
+the 2 supply pins (90 shapes) all equal. The two abstracts in ``views/1.2/`` and ``views/2.0/`` are also
+identical byte for byte.
 
 What changes
 ~~~~~~~~~~~~
@@ -592,9 +593,9 @@ as the Port budgets table gives them, so the block keeps less of the cycle. ``rs
 the ``clk`` period, which is now 500 ps in and out. Shift mode is unchanged.
 
 The port budgets count from the mean clock arrival at the block's registers, so balance your clock tree to the 2.0
-figures below. ``make g1000-mean-arrival`` measured them on both routed layouts in the same way, and the table
-gives release 1.2's beside them. Compare the two releases in this table rather than with the Clocks table above,
-which the sign-off of ``route-14`` measured and which differs from release 1.2's figures here by up to 0.5 ps.
+figures below. ``make g1000-mean-arrival`` measured them on both routed layouts in the same way in run
+``g1000-11``, and the table gives release 1.2's beside them. Compare the two releases in this table rather than
+with the Clocks table above, which gives release 1.0's arrivals as the sign-off of ``route-14`` measured them.
 
 .. list-table::
    :header-rows: 1
@@ -605,17 +606,17 @@ which the sign-off of ``route-14`` measured and which differs from release 1.2's
      - mean arrival, release 2.0, SS / FF
    * - ``clk``
      - 1.000 ns (release 1.2: 1.176 ns)
-     - 241.2 / 137.6 ps
-     - 240.8 / 136.0 ps
+     - 241.6 / 136.0 ps
+     - 243.5 / 137.4 ps
    * - ``clk_mgmt``
      - 10 ns
-     - 65.7 / 37.4 ps
-     - 56.9 / 33.2 ps
+     - 68.8 / 39.2 ps
+     - 59.5 / 34.3 ps
 
-If your tree stays balanced to release 1.2, the 2.0 registers see ``clk`` 0.4 ps earlier at SS and 1.6 ps earlier
-at FF, and ``clk_mgmt`` 8.8 ps and 4.2 ps earlier. Count the difference against your input budgets and against the
-hold of the paths that the block's outputs start. The latest clock pin of ``clk`` is at 299.1 ps at SS and 165.6 ps
-at FF (release 1.2: 299.8 and 168.8 ps), and that of ``clk_mgmt`` at 63.2 ps and 36.6 ps.
+If your tree stays balanced to release 1.2, the 2.0 registers see ``clk`` 1.9 ps later at SS and 1.4 ps later at
+FF, and ``clk_mgmt`` 9.3 ps and 4.9 ps earlier. Count the difference against your input budgets and against the
+hold of the paths that the block's outputs start. The latest clock pin of ``clk`` is at 289.6 ps at SS and 164.6 ps
+at FF (release 1.2: 291.1 and 163.8 ps), and that of ``clk_mgmt`` at 65.2 ps and 37.5 ps.
 
 The scan chains were stitched again by location, so your test patterns must come from the 2.0 netlist:
 
@@ -628,19 +629,19 @@ The scan chains were stitched again by location, so your test patterns must come
      - at ``scan_out``
    * - 0 to 6
      - ``clk`` flops
-     - 1,409 flops each
-     - the inverse of what entered
+     - 1,416 flops each
+     - what entered
    * - 7
      - the ``clk_mgmt`` flops, the lockup latch, then ``clk`` flops
-     - 1,402 flops and the latch
-     - what entered
+     - 1,413 flops and the latch
+     - the inverse of what entered
 
-The netlist holds 601 spare cells and 61 tie cells named ``spare_``, with their inputs tied low and no load. The
+The netlist holds 607 spare cells and 62 tie cells named ``spare_``, with their inputs tied low and no load. The
 30 spare flops among them are scan flops outside the chains.
 
 The block draws more from your grid. The sign-off configuration of the grade takes the memories at 4.12 mW for
 each ``fakeram_256x64`` and 1.42 mW for each ``fakeregfile_32x46``, the specification's estimates scaled by
-1000/850. With the workload run at 1 ns (run ``g1000-8``) the block drew 105.6 mW at SS, 100.5 mW of it in the
+1000/850. With the workload run at 1 ns (run ``g1000-11``) the block drew 105.8 mW at SS, 100.5 mW of it in the
 memories, and the static IR drop leaves your grid less than release 1.x did:
 
 .. list-table::
@@ -655,15 +656,15 @@ memories, and the static IR drop leaves your grid less than release 1.x did:
      - 18.9 mV (3%)
      - 4.1 mV (0.65%)
    * - ``VSS``
-     - 15.0 mV (2.39%)
+     - 15.1 mV (2.39%)
      - 18.9 mV (3%)
-     - 3.9 mV (0.61%)
+     - 3.8 mV (0.61%)
 
 Timing models
 ~~~~~~~~~~~~~
 
 The 2.0 timing models were written in the same way as those of release 1.x, and they leave out the same arcs.
-Single ports moved by up to 169 ps, so time the chip again with the 2.0 models. ``make g1000-compare-views``
+Single ports moved by up to 205 ps, so time the chip again with the 2.0 models. ``make g1000-compare-views``
 (``g1000/compare_views.py``) generates the table below from the Liberty views of both releases. Each row gives the
 range, over the interface's ports, of the arc's value at the smallest slew and load in ps, in release 1.2 and in
 release 2.0, and the largest change of one port.
@@ -680,417 +681,417 @@ release 2.0, and the largest change of one port.
    * - SS
      - AXI4 (clk)
      - clock to output
-     - 359.0 to 461.7
-     - 354.4 to 528.0
-     - +159.4
+     - 353.8 to 485.5
+     - 357.5 to 550.2
+     - +181.2
    * - SS
      - AXI4 (clk)
      - hold
-     - 51.8 to 107.8
-     - 49.7 to 107.9
-     - -36.2
+     - 71.9 to 143.0
+     - 85.8 to 131.7
+     - +36.1
    * - SS
      - AXI4 (clk)
      - setup
-     - -46.3 to 355.4
-     - -38.4 to 194.0
-     - -168.6
+     - -53.4 to 344.6
+     - -70.0 to 157.4
+     - -204.5
    * - SS
      - command (clk)
      - clock to output
-     - 394.5 to 449.9
-     - 354.7 to 385.3
-     - -64.6
+     - 339.3 to 371.8
+     - 350.4 to 428.4
+     - +75.6
    * - SS
      - command (clk)
      - hold
-     - -30.0 to 190.5
-     - -15.0 to 101.0
-     - -118.1
+     - -30.1 to 117.1
+     - 21.1 to 101.9
+     - +53.2
    * - SS
      - command (clk)
      - setup
-     - -140.2 to 258.0
-     - -56.2 to 210.3
-     - -135.1
+     - -67.7 to 232.0
+     - -51.8 to 178.9
+     - -64.4
    * - SS
      - ingress (clk)
      - clock to output
-     - 444.6 to 444.6
-     - 417.9 to 417.9
-     - -26.7
-   * - SS
-     - ingress (clk)
-     - hold
-     - 62.4 to 139.9
-     - 55.7 to 96.0
-     - -71.3
-   * - SS
-     - ingress (clk)
-     - setup
-     - -56.9 to 289.7
-     - -36.8 to 128.1
-     - -161.6
-   * - SS
-     - redistributor (clk)
-     - clock to output
-     - 382.5 to 496.3
-     - 316.2 to 410.0
-     - -161.7
-   * - SS
-     - redistributor (clk)
-     - hold
-     - 122.5 to 122.5
-     - 90.6 to 90.6
-     - -31.9
-   * - SS
-     - redistributor (clk)
-     - setup
-     - 161.2 to 161.2
-     - 43.4 to 43.4
-     - -117.8
-   * - SS
-     - register port (clk_mgmt)
-     - clock to output
-     - 205.8 to 311.4
-     - 195.2 to 222.6
-     - -106.4
-   * - SS
-     - register port (clk_mgmt)
-     - hold
-     - -30.1 to -0.4
-     - -34.2 to -3.6
-     - +25.2
-   * - SS
-     - register port (clk_mgmt)
-     - setup
-     - 44.6 to 80.8
-     - 44.3 to 85.5
-     - +26.3
-   * - SS
-     - resets (clk)
-     - hold
-     - 101.8 to 101.8
-     - 102.9 to 102.9
-     - +1.1
-   * - SS
-     - resets (clk)
-     - setup
-     - -40.7 to -40.7
-     - -38.5 to -38.5
-     - +2.1
-   * - SS
-     - resets (clk_mgmt)
-     - hold
-     - -10.8 to -10.8
-     - -22.9 to -22.9
-     - -12.1
-   * - SS
-     - resets (clk_mgmt)
-     - setup
-     - 52.3 to 52.3
-     - 57.3 to 57.3
+     - 422.3 to 422.3
+     - 427.3 to 427.3
      - +5.0
    * - SS
+     - ingress (clk)
+     - hold
+     - 75.9 to 125.3
+     - 52.3 to 102.9
+     - -49.2
+   * - SS
+     - ingress (clk)
+     - setup
+     - -49.5 to 314.9
+     - -31.6 to 130.3
+     - -186.0
+   * - SS
+     - redistributor (clk)
+     - clock to output
+     - 339.6 to 425.4
+     - 344.4 to 482.5
+     - +57.1
+   * - SS
+     - redistributor (clk)
+     - hold
+     - 104.3 to 104.3
+     - 118.1 to 118.1
+     - +13.8
+   * - SS
+     - redistributor (clk)
+     - setup
+     - 227.2 to 227.2
+     - 22.8 to 22.8
+     - -204.4
+   * - SS
+     - register port (clk_mgmt)
+     - clock to output
+     - 196.6 to 277.8
+     - 202.2 to 228.6
+     - -72.5
+   * - SS
+     - register port (clk_mgmt)
+     - hold
+     - -6.7 to 4.5
+     - -30.6 to 0.9
+     - -26.3
+   * - SS
+     - register port (clk_mgmt)
+     - setup
+     - 32.5 to 55.2
+     - 39.6 to 80.9
+     - +28.1
+   * - SS
+     - resets (clk)
+     - hold
+     - 130.5 to 130.5
+     - 60.8 to 60.8
+     - -69.6
+   * - SS
+     - resets (clk)
+     - setup
+     - -88.2 to -88.2
+     - 0.7 to 0.7
+     - +88.9
+   * - SS
+     - resets (clk_mgmt)
+     - hold
+     - 5.8 to 5.8
+     - -9.7 to -9.7
+     - -15.6
+   * - SS
+     - resets (clk_mgmt)
+     - setup
+     - 33.4 to 33.4
+     - 45.3 to 45.3
+     - +11.9
+   * - SS
      - scan (clk)
      - hold
-     - 72.4 to 142.5
-     - 56.2 to 123.8
-     - -38.5
+     - 104.1 to 162.4
+     - 64.5 to 162.8
+     - -98.0
    * - SS
      - scan (clk)
      - setup
-     - -95.7 to -10.6
-     - -79.7 to 22.6
-     - +72.1
+     - -113.1 to -44.1
+     - -104.4 to -18.3
+     - +94.7
    * - SS
      - scan (clk_mgmt)
      - hold
-     - 21.8 to 21.8
-     - 27.8 to 27.8
-     - +6.0
+     - 34.6 to 34.6
+     - 32.9 to 32.9
+     - -1.7
    * - SS
      - scan (clk_mgmt)
      - setup
-     - 18.4 to 18.4
-     - 11.2 to 11.2
-     - -7.2
+     - 3.5 to 3.5
+     - 4.4 to 4.4
+     - +1.0
    * - TT
      - AXI4 (clk)
      - clock to output
-     - 253.8 to 317.7
-     - 252.4 to 363.9
-     - +103.5
+     - 249.3 to 338.0
+     - 250.7 to 374.0
+     - +113.6
    * - TT
      - AXI4 (clk)
      - hold
-     - 54.4 to 89.1
-     - 55.5 to 87.7
-     - +24.4
+     - 65.3 to 109.2
+     - 72.5 to 101.4
+     - +24.8
    * - TT
      - AXI4 (clk)
      - setup
-     - -46.8 to 215.5
-     - -42.5 to 119.1
-     - -108.6
+     - -54.5 to 216.6
+     - -61.2 to 100.5
+     - -137.7
    * - TT
      - command (clk)
      - clock to output
-     - 276.2 to 311.5
-     - 251.1 to 272.5
-     - -39.0
+     - 239.8 to 263.3
+     - 246.8 to 293.4
+     - +45.0
    * - TT
      - command (clk)
      - hold
-     - -3.6 to 141.9
-     - 4.4 to 86.3
-     - -72.2
+     - -1.5 to 94.9
+     - 30.8 to 83.0
+     - +33.8
    * - TT
      - command (clk)
      - setup
-     - -106.5 to 147.2
-     - -54.3 to 117.4
-     - -87.5
+     - -64.4 to 132.2
+     - -53.8 to 91.8
+     - -45.4
    * - TT
      - ingress (clk)
      - clock to output
-     - 311.8 to 311.8
-     - 297.5 to 297.5
-     - -14.2
+     - 296.2 to 296.2
+     - 304.9 to 304.9
+     - +8.7
    * - TT
      - ingress (clk)
      - hold
-     - 51.7 to 105.2
-     - 52.4 to 82.3
-     - -46.1
+     - 67.6 to 100.6
+     - 52.6 to 84.1
+     - -32.2
    * - TT
      - ingress (clk)
      - setup
-     - -54.3 to 184.1
-     - -42.1 to 71.5
-     - -112.7
+     - -49.4 to 190.6
+     - -38.5 to 80.4
+     - -110.2
    * - TT
      - redistributor (clk)
      - clock to output
-     - 268.8 to 346.1
-     - 228.3 to 293.8
-     - -102.5
+     - 240.7 to 300.6
+     - 246.3 to 337.7
+     - +37.1
    * - TT
      - redistributor (clk)
      - hold
-     - 91.9 to 91.9
-     - 73.6 to 73.6
-     - -18.3
+     - 87.9 to 87.9
+     - 94.0 to 94.0
+     - +6.1
    * - TT
      - redistributor (clk)
      - setup
-     - 93.7 to 93.7
-     - 19.3 to 19.3
-     - -74.3
+     - 134.4 to 134.4
+     - 3.6 to 3.6
+     - -130.7
    * - TT
      - register port (clk_mgmt)
      - clock to output
-     - 139.7 to 209.1
-     - 132.6 to 149.8
-     - -70.5
+     - 134.3 to 187.0
+     - 136.4 to 152.6
+     - -49.0
    * - TT
      - register port (clk_mgmt)
      - hold
-     - -13.3 to 6.1
-     - -16.3 to 3.6
-     - +16.0
+     - 1.8 to 9.4
+     - -14.0 to 6.5
+     - -17.7
    * - TT
      - register port (clk_mgmt)
      - setup
-     - 23.1 to 48.2
-     - 24.9 to 51.5
-     - +17.0
+     - 15.2 to 32.1
+     - 21.6 to 48.3
+     - +18.4
    * - TT
      - resets (clk)
      - hold
-     - 83.7 to 83.7
-     - 81.1 to 81.1
-     - -2.6
+     - 101.7 to 101.7
+     - 57.1 to 57.1
+     - -44.6
    * - TT
      - resets (clk)
      - setup
-     - -47.1 to -47.1
-     - -45.3 to -45.3
-     - +1.8
+     - -75.4 to -75.4
+     - -23.6 to -23.6
+     - +51.9
    * - TT
      - resets (clk_mgmt)
      - hold
-     - -3.1 to -3.1
-     - -8.6 to -8.6
-     - -5.5
+     - 10.3 to 10.3
+     - -0.2 to -0.2
+     - -10.5
    * - TT
      - resets (clk_mgmt)
      - setup
-     - 28.3 to 28.3
-     - 32.8 to 32.8
-     - +4.6
+     - 17.5 to 17.5
+     - 26.6 to 26.6
+     - +9.1
    * - TT
      - scan (clk)
      - hold
-     - 65.2 to 107.2
-     - 53.4 to 98.3
-     - -22.1
+     - 85.7 to 121.3
+     - 59.0 to 117.9
+     - -62.3
    * - TT
      - scan (clk)
      - setup
-     - -73.4 to -23.8
-     - -65.2 to -6.9
-     - +35.8
+     - -85.0 to -44.7
+     - -81.1 to -26.5
+     - +58.6
    * - TT
      - scan (clk_mgmt)
      - hold
-     - 19.6 to 19.6
-     - 24.0 to 24.0
-     - +4.4
+     - 29.1 to 29.1
+     - 27.4 to 27.4
+     - -1.7
    * - TT
      - scan (clk_mgmt)
      - setup
-     - 8.2 to 8.2
-     - 4.3 to 4.3
-     - -3.9
+     - -1.3 to -1.3
+     - 0.1 to 0.1
+     - +1.4
    * - FF
      - AXI4 (clk)
      - clock to output
-     - 195.8 to 237.2
-     - 195.4 to 272.5
-     - +71.9
+     - 190.4 to 253.4
+     - 190.2 to 275.7
+     - +76.5
    * - FF
      - AXI4 (clk)
      - hold
-     - 56.3 to 78.7
-     - 58.7 to 78.8
-     - +18.3
+     - 63.7 to 91.5
+     - 63.7 to 84.9
+     - +16.9
    * - FF
      - AXI4 (clk)
      - setup
-     - -45.8 to 146.4
-     - -45.6 to 80.4
-     - -75.0
+     - -51.0 to 154.9
+     - -55.8 to 69.2
+     - -103.0
    * - FF
      - command (clk)
      - clock to output
-     - 210.3 to 234.3
-     - 192.1 to 209.0
-     - -25.3
+     - 183.5 to 202.2
+     - 188.4 to 217.6
+     - +28.1
    * - FF
      - command (clk)
      - hold
-     - 9.1 to 111.7
-     - 16.5 to 74.4
-     - -47.2
+     - 15.0 to 82.3
+     - 37.7 to 74.0
+     - +23.8
    * - FF
      - command (clk)
      - setup
-     - -86.5 to 88.2
-     - -50.0 to 67.1
-     - -70.4
+     - -60.0 to 75.9
+     - -53.0 to 48.1
+     - -29.2
    * - FF
      - ingress (clk)
      - clock to output
-     - 235.7 to 235.7
-     - 230.3 to 230.3
-     - -5.4
+     - 224.3 to 224.3
+     - 236.4 to 236.4
+     - +12.1
    * - FF
      - ingress (clk)
      - hold
-     - 45.0 to 88.0
-     - 55.0 to 72.7
-     - -31.1
+     - 64.6 to 85.5
+     - 51.7 to 75.9
+     - -20.9
    * - FF
      - ingress (clk)
      - setup
-     - -50.5 to 128.4
-     - -41.3 to 44.8
-     - -83.6
+     - -48.3 to 125.9
+     - -39.7 to 53.8
+     - -77.1
    * - FF
      - redistributor (clk)
      - clock to output
-     - 204.8 to 261.5
-     - 178.0 to 228.8
-     - -70.3
+     - 185.4 to 229.8
+     - 190.7 to 256.2
+     - +26.4
    * - FF
      - redistributor (clk)
      - hold
-     - 77.8 to 77.8
-     - 62.5 to 62.5
-     - -15.2
+     - 77.3 to 77.3
+     - 79.5 to 79.5
+     - +2.1
    * - FF
      - redistributor (clk)
      - setup
-     - 61.8 to 61.8
-     - 7.6 to 7.6
-     - -54.2
+     - 93.8 to 93.8
+     - -5.3 to -5.3
+     - -99.1
    * - FF
      - register port (clk_mgmt)
      - clock to output
-     - 102.8 to 151.2
-     - 97.5 to 108.8
-     - -49.3
+     - 99.4 to 134.1
+     - 99.6 to 110.2
+     - -33.3
    * - FF
      - register port (clk_mgmt)
      - hold
-     - -6.1 to 7.6
-     - -8.2 to 5.9
-     - +11.8
+     - 4.6 to 9.8
+     - -6.7 to 7.8
+     - -12.8
    * - FF
      - register port (clk_mgmt)
      - setup
-     - 14.7 to 31.8
-     - 15.7 to 34.5
-     - +11.8
+     - 9.8 to 21.0
+     - 13.8 to 32.5
+     - +13.1
    * - FF
      - resets (clk)
      - hold
-     - 73.9 to 73.9
-     - 70.6 to 70.6
-     - -3.2
+     - 85.1 to 85.1
+     - 57.6 to 57.6
+     - -27.5
    * - FF
      - resets (clk)
      - setup
-     - -46.6 to -46.6
-     - -46.6 to -46.6
-     - -0.0
+     - -66.1 to -66.1
+     - -32.4 to -32.4
+     - +33.7
    * - FF
      - resets (clk_mgmt)
      - hold
-     - 1.8 to 1.8
-     - -2.4 to -2.4
-     - -4.2
+     - 10.5 to 10.5
+     - 2.7 to 2.7
+     - -7.8
    * - FF
      - resets (clk_mgmt)
      - setup
-     - 18.3 to 18.3
-     - 22.1 to 22.1
-     - +3.8
+     - 10.4 to 10.4
+     - 17.4 to 17.4
+     - +7.0
    * - FF
      - scan (clk)
      - hold
-     - 62.6 to 90.0
-     - 54.4 to 85.2
-     - -14.3
+     - 75.6 to 99.1
+     - 57.0 to 96.9
+     - -42.1
    * - FF
      - scan (clk)
      - setup
-     - -63.2 to -33.8
-     - -58.8 to -23.1
-     - +16.1
+     - -71.8 to -44.6
+     - -69.4 to -30.1
+     - +41.7
    * - FF
      - scan (clk_mgmt)
      - hold
-     - 20.0 to 20.0
-     - 22.6 to 22.6
-     - +2.6
+     - 26.6 to 26.6
+     - 24.7 to 24.7
+     - -1.9
    * - FF
      - scan (clk_mgmt)
      - setup
-     - 1.3 to 1.3
-     - -1.6 to -1.6
-     - -2.9
+     - -5.8 to -5.8
+     - -4.2 to -4.2
+     - +1.6
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -1141,34 +1142,34 @@ Results
 
    * - figure
      - limit
-     - result in ``g1000-7``
+     - result in ``g1000-11``
    * - setup slack, functional, SS / TT / FF
      - no negative slack
-     - +12.0 / +121.5 / +170.8 ps
+     - +24.7 / +131.0 / +183.0 ps
    * - hold slack, functional, SS / TT / FF
      - no negative slack
-     - +26.7 / +17.8 / +9.7 ps
+     - +30.6 / +17.4 / +9.9 ps
    * - hold slack, shift, SS / TT / FF
      - no negative slack
-     - +26.7 / +17.8 / +6.1 ps
+     - +30.6 / +17.4 / +8.9 ps
    * - clock insertion, latest pin
      - 350 ps
-     - 299.1 ps at SS and 165.6 ps at FF, routed
+     - 289.6 ps at SS and 164.6 ps at FF, routed
    * - clock skew, early and late arrivals
      - 80 ps
-     - 55.4 / 69.1 ps at SS and 33.2 / 40.4 ps at FF, routed
+     - 48.0 / 57.6 ps at SS and 29.0 / 36.1 ps at FF, routed
    * - static IR drop, VDD / VSS
      - 3%
      - 2.35% / 2.39%
    * - standard-cell idle power
      - 15% of full load
-     - 13.7% (0.889 of 6.491 mW)
+     - 14.4% (0.950 of 6.603 mW)
    * - power on the workload, SS
      - none
-     - 105.6 mW, 100.5 mW of it in the memories
+     - 105.8 mW, 100.5 mW of it in the memories
    * - outline and utilization
      - as release 1.2
-     - 246.672 x 154.17 um, 54.9% at the floorplan, 57.2% routed
+     - 246.672 x 154.17 um, 57.3% routed
    * - DRC, LVS, routing
      - clean
      - clean, 0 router violations
@@ -1176,11 +1177,11 @@ Results
      - 8 chains
      - 8 chains shifted end to end
 
-The figures come from the closing run ``g1000-8``: its whole sign-off and the project's own checks on the rebuilt
-layout, which is that of ``g1000-7``. The known limits of release 1.x
+The figures come from run ``g1000-11``: its whole sign-off, which ended ``SIGNOFF OPEN`` on the miss-throughput
+goals alone, and the project's own checks on the same layout in the working build. The known limits of release 1.x
 above hold for release 2.0 with these figures: the latest late clock arrival less the earliest early one is
-98.8 ps at SS and 56.0 ps at FF, the memory clock lead is 32.7 to 39.2 ps at SS and 16.5 to 23.5 ps at FF by bank,
-DRC ran on 80 of the die's 400 windows, and 208 of 35,775 compare points of the equivalence with the RTL rest on
+87.8 ps at SS and 52.4 ps at FF, the memory clock lead is 38.6 to 42.3 ps at SS and 20.3 to 25.0 ps at FF by bank,
+DRC ran on 80 of the die's 400 windows, and 208 of 35,955 compare points of the equivalence with the RTL rest on
 20,000 random cycles.
 
 Release 3.0

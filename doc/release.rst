@@ -356,25 +356,27 @@ These items stay open for release 1.2:
 Release 2.0
 -----------
 
-Release 2.0 is the 1 GHz grade of Bregenz-ITC. It has the function of release 1.2, with the same ports, registers
-and cycle-by-cycle behaviour, and ``ID`` reads 0x49544312 as in release 1.2. *Bregenz-ITC interface*, section
-"Release 1.2 changes", explains why ``ID`` names the function and not the grade. ``clk`` closes at 1.000 ns at SS,
-with the derates, uncertainty and port budgets in ps of release 1.x.
+Release 2.0 is the 1 GHz grade of Bregenz-ITC. It has the function of release 1.2, with the same ports, registers,
+steering and cycle-by-cycle behaviour, and ``ID`` reads 0x49544312 as in release 1.2. *Bregenz-ITC interface*,
+section "Release 1.2 changes", explains why ``ID`` names the function and not the grade. ``clk`` closes at
+1.000 ns at SS, with the derates, uncertainty and port budgets in ps of release 1.x.
 
 It is a new implementation on the base layers, not an ECO. The RTL is the release 1.2 RTL with the patch
-``g1000/rtl.patch``, frozen at commit 77ed8b1, where placed timing at SS after detailed placement was +17.9 ps, within
-5% of the period. Synthesis, placement, clock tree and routing are new. The outline, the signal pins in their places
-and on their layers, and the M8 and M9 straps, whose M9 straps are the power pins, are those of release 1.2, so the
-grade takes release 1.2's place in the chip. *Bregenz-ITC design plan*, section "Release 2.0, the 1 GHz grade",
-describes the design, and *Release 2.0 layout runs* records the runs. The layout is run ``g1000-7``, built from the
-layout inputs of commit 1549f9f (final DEF SHA-256 825acb7b...).
+``g1000/rtl.patch``, frozen at commit 77ed8b1 and rebased at commit 06bd9c7 on the mended steering of *Bregenz-ITC
+design plan*, section "Steering and credits". Synthesis, placement, clock tree and routing are new. The outline, the
+signal pins in their places and on their layers, and the M8 and M9 straps, whose M9 straps are the power pins, are
+those of release 1.0, which release 1.2 keeps too, so the grade takes release 1.2's place in the chip. *Bregenz-ITC
+design plan*, section "Release 2.0, the 1 GHz grade", describes the design, and *Release 2.0 layout runs* records
+the runs. The layout is run ``g1000-11`` (final DEF SHA-256 d885dd2e...).
 
-A clean checkout of commit 0311550 rebuilt all four layouts byte for byte, and ``make signoff-2.0
-SIGNOFF_FLAGS=--record`` (run ``g1000-8``) ended ``SIGNOFF PASS itc-g1000`` with 31 checks passed, among them
-[frozen] against the 1.2 final DEF, the committed views against the rebuilt ones and the planted faults. Every own
-check of the target passed on that layout, and the run's figures are recorded in ``runs/signoff.csv``. An earlier
-whole sign-off of the same layout in the working build (``g1000-full1``) had failed only ``power`` and ``ir``, on
-the name of the workload run, and ``rebuilt`` and ``record``, before the views and the record were committed.
+In the working build, on the files of commit fe583d6, ``make signoff-2.0 SIGNOFF_FLAGS=--record`` ran on that
+layout (run ``g1000-11``). The whole sign-off ended ``SIGNOFF OPEN itc-g1000 (not signed off)`` with 30 checks
+passed and the goals open, because the misses run gives 0.1603 misses a cycle, and 0.1553 with dirty victims,
+against the goal of 24/128 = 0.1875. Both stand in ``signoff/pending``. Every other check passed, among them
+[frozen] against the release 1.0 final DEF, the committed views against the rebuilt ones and the 6 planted faults.
+The rest of the target passed as well, and it exited with an error only because the verdict was not ``SIGNOFF
+PASS``. Release 2.0 is therefore not signed off. The run was not repeated in a clean checkout, and the layout was
+not rebuilt from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -399,17 +401,18 @@ the name of the workload run, and ``rebuilt`` and ``record``, before the views a
 The RTL patch moves the late inputs to the last gate before their flops. The event counters take their events into
 the low three bits only, and ``in_valid``, ``out_ready`` and the AXI4 ready inputs select last between next states
 built for both of their values. No pipeline stage moves and no timing exception is added. During global placement
-the port registers are held in 8 um strips at their own edges. The signal pins are drawn from the 1.2 final DEF
+the port registers are held in 8 um strips at their own edges. The signal pins are drawn from the 1.0 final DEF
 and fixed. In scan shift the register port's held words get their hold delay on their own clock branches after the
-tree, off the counters' setup paths. 601 spare cells with 61 tie cells are spread as in release 1.1, and the 30 spare
-flops among them are scan flops with D, SI and SE tied low.
+tree, off the counters' setup paths, and each held-word path is judged without the hold buffers at its core
+register. 607 spare cells with 62 tie cells are spread as in release 1.1, and the 30 spare flops among them are
+scan flops with D, SI and SE tied low.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - before (release 1.2, ``metal-1b``)
-     - after (release 2.0, ``g1000-7``)
+     - release 1.2 (``r12-3``)
+     - release 2.0 (``g1000-11``)
    * - ``clk`` period
      - 1.176 ns
      - 1.000 ns
@@ -417,76 +420,87 @@ flops among them are scan flops with D, SI and SE tied low.
      - 850.3 M/s
      - 1,000.0 M/s
    * - setup slack, functional, SS / TT / FF
-     - +30.5 / +196.0 / +273.5 ps
-     - +12.0 / +121.5 / +170.8 ps
+     - not yet measured
+     - +24.7 / +131.0 / +183.0 ps
    * - hold slack, functional, SS / TT / FF
-     - +33.2 / +17.6 / +8.9 ps
-     - +26.7 / +17.8 / +9.7 ps
+     - not yet measured
+     - +30.6 / +17.4 / +9.9 ps
    * - hold slack, shift, SS / TT / FF
-     - +33.2 / +17.6 / +8.9 ps
-     - +26.7 / +17.8 / +6.1 ps
+     - not yet measured
+     - +30.6 / +17.4 / +8.9 ps
    * - standard cells placed, registers
-     - 62,060, 11,265
-     - 64,834, 11,265
+     - not yet measured
+     - 65,110, 11,325
    * - utilization, routed
-     - 56.6%
-     - 57.2%
+     - not yet measured
+     - 57.3%
    * - clock insertion, SS / FF
-     - 299.8 / 168.8 ps
-     - 299.1 / 165.6 ps
+     - 291.1 / 163.8 ps
+     - 289.6 / 164.6 ps
    * - clock skew of early and late arrivals, SS
-     - 57.8 and 70.7 ps
-     - 55.4 and 69.1 ps
+     - 48.7 and 58.7 ps
+     - 48.0 and 57.6 ps
    * - mean ``clk`` arrival at the registers, SS / FF
-     - 241.2 / 137.6 ps
-     - 240.8 / 136.0 ps
+     - 241.6 / 136.0 ps
+     - 243.5 / 137.4 ps
    * - scan chains
-     - chain 3 of 1,409 flops, the others of 1,408
-     - chains 0 to 6 of 1,409 flops, chain 7 of 1,402
-   * - hold buffers, SLVT cells
-     - 2.15%, 0.8%
-     - 2.29%, 1.7%
+     - not yet measured
+     - chains 0 to 6 of 1,416 flops, chain 7 of 1,413
+   * - hold cells, SLVT cells
+     - not yet measured
+     - 2.11%, 2.0%
    * - standard-cell idle power at SS
-     - 14.4% (0.798 of 5.564 mW)
-     - 13.7% (0.889 of 6.491 mW)
+     - not yet measured
+     - 14.4% (0.950 of 6.603 mW)
    * - static IR drop, worst rail
-     - 2.06%
+     - not yet measured
      - 2.39%
    * - power on the workload at SS
-     - 90.6 mW
-     - 105.6 mW
+     - not yet measured
+     - 105.8 mW
    * - coverage of lines and branches
-     - 99.12% and 97.72%
-     - 99.21% and 98.03%
+     - not yet measured
+     - 99.38% and 98.35%
    * - mutants caught, all modules and control logic
-     - 29 of 30, 18 of 20
-     - 29 of 30, 18 of 20
+     - not yet measured
+     - 28 of 30, 19 of 20
 
-The release 2.0 figures come from run ``g1000-8``: its whole sign-off, its own checks and ``make
-g1000-mean-arrival``, which measured both releases. The IR drop and power take the memories at 4.12 and 1.42 mW, the specification's
-estimates scaled by 1000/850. The other targets hold as well: hit latency (7 cycles), every bench run on the RTL and
-on both netlists, the frozen outline, pins and top layers, DRC, LVS and routing, equivalence, no control output
-unknown after reset, and the idle power at FF (9.9% with both idle windows). The abstract equals release 1.2's in
-its outline, signal pins and supply pins.
+The release 2.0 figures come from run ``g1000-11``: its whole sign-off, its own checks and ``make
+g1000-mean-arrival``, which measured the mean arrival of both releases. The clock figures of release 1.2 come from
+the clock report of its views (``make r12-views``). Its other figures are those of its whole sign-off, which has not
+yet run on ``r12-3``. The hold cells count every delay cell and every cell that a hold repair named, as *Hold cells
+on the released layouts* describes. The IR drop and power take the memories at 4.12 and 1.42 mW, the specification's
+estimates scaled by 1000/850.
+
+The other targets hold as well: hit latency (7 cycles), every bench run on the RTL and on both netlists, the frozen
+outline, pins and top layers, DRC, LVS and routing, equivalence, no control output unknown after reset, and the idle
+power with the 10,000-cycle window at SS (14.4%). At FF the idle power is 10.3% of full load (1.054 of 10.272 mW)
+with both idle windows. In the held-lookup case of the locks run at 1 ns, 400 of 400 interrupts were accepted to
+the key's bank and to the other banks with 0 to 3 lookups held. ``make g1000-compare-views`` found the outline, the
+862 signal pins and the 2 supply pins of the abstract equal to release 1.2's.
 
 These items stay open for release 2.0:
 
-- The latest late clock arrival less the earliest early one is 98.8 ps at SS and 56.0 ps at FF. It is reported and
+- The miss throughput misses the goal of 24/128, as in every release.
+- Lookups of a locked set beyond two in the bank's hold queue and two in the ingress queue slow the others, as in
+  release 1.2.
+- The latest late clock arrival less the earliest early one is 87.8 ps at SS and 52.4 ps at FF. It is reported and
   not judged, as in release 1.x.
-- The memory clock lead at FF is 16.5 to 23.5 ps by bank, below the planned 30 to 40 ps, as in release 1.x. At SS it
-  is 32.7 to 39.2 ps.
-- The four-state simulator was not run on the 2.0 bench at its release. ``make g1000-sim-four-state``, added with
-  release 3.0, later ran all twelve runs at 1 ns in it, and all passed (working build, commit 4d07a33, which adds the
-  target).
-- Mutant 25 survives the bench. It changes the step that takes a waiting writeback slot from ``BLOCKED`` to
-  ``READY``. The writeback-order proof of release 1.0 was run again on the 2.0 RTL with the same harness and lemmas
-  (``make prove-writeback-order-2.0``, all 357 lemmas proved in 2,092 s), so no slot ever enters ``BLOCKED``, and
-  the mutant changes nothing.
-- Control mutants 107 and 110 survive. They repeat mutants 103 and 106 of release 1.0 in files that release 2.0
-  leaves unchanged. The proofs of 103, with the quiet walk it assumes, and of 106 were run again on the 2.0 RTL
-  and show both equal at their modules' ports (*Bregenz-ITC verification*, section "Release 2.0").
+- The memory clock lead at SS is 38.6 to 42.3 ps by bank, and banks 2 and 3 lead by more than the planned 30 to
+  40 ps. At FF it is 20.3 to 25.0 ps, below the plan, as in release 1.x.
+- The four-state simulator ran the twelve bench runs at 1 ns only on the 2.0 RTL before the steering mend
+  (``make g1000-sim-four-state``, commit 4d07a33). It was not run on the present RTL.
+- Mutants 25 and 28 of the all-modules draw and control mutant 107 survive the bench. Mutant 25 inverts
+  ``write_slot == predecessor`` in the step of ``itc_miss_slot.v`` that takes a waiting slot from ``BLOCKED`` to
+  ``READY``, and mutant 107 inverts bit 6 of bank 0's ``walk_set``, the change of mutant 103 of release 1.0. The
+  proofs that answer them (``make prove-writeback-order-2.0`` and ``make prove-mutants-2.0``) were run on the 2.0
+  RTL before the steering mend, which changes ``itc.v``, ``itc_bank.v`` and ``itc_ingress.v``, and were not run
+  again. Mutant 28 inverts bit 5 of the part-select offset with which ingress entry 2 reads its bank's locked set
+  (``itc_ingress.v`` line 184), so the entry reads from outside ``lock_set``. The select is new with the mended
+  steering, and no test catches the mutant and no proof answers it.
 - The limits of release 1.0 listed above (typical-only memory views, DRC on 80 of 400 windows, the repair's
-  extraction, equivalence with ``scan_en`` at 0) hold for release 2.0 too.
+  extraction, equivalence with ``scan_en`` at 0) hold for release 2.0 too. 208 of the 35,955 compare points of the
+  equivalence with the RTL rest on 20,000 random cycles.
 
 Release 3.0
 -----------
