@@ -1189,7 +1189,7 @@ Release 3.0
 
 Release 3.0 is the block of the chip's low-cost part. It has release 1.2's function, ports, protocols, commands,
 registers and cycle-by-cycle behaviour with 2,048 entries in place of 4,096, at 850 MHz, in an outline of its own.
-It is a new block for a smaller slot, laid out from its own RTL to GDS (run ``d2k-1``). *Bregenz-ITC design plan*,
+It is a new block for a smaller slot, laid out from its own RTL to GDS (run ``d2k-5``). *Bregenz-ITC design plan*,
 section "Release 3.0, the 2,048-entry derivative", describes how, and the interface specification, section
 "Release 3.0, the 2,048-entry part", gives what software sees.
 
@@ -1208,8 +1208,9 @@ The following are those of release 1.2, and the sections above hold for them:
 - the scan interface: eight chains between the same pins, with the lockup latch between the ``clk_mgmt`` and
   ``clk`` flops of chain 7.
 
-``make d2k-compare-views`` compares the 3.0 abstract and timing models with release 1.2's. It found the same 862
-signal pins, on the same edges, and the same set of arcs in both (run ``d2k-3``).
+The abstract in ``views/3.0/`` has the same 862 signal pins as release 1.2's, each interface on the same edge.
+``make d2k-compare-views``, which compares the 3.0 abstract and timing models with release 1.2's, did not run on
+``d2k-5``.
 
 Capacity and ``ID``
 ~~~~~~~~~~~~~~~~~~~
@@ -1247,7 +1248,7 @@ outside it.
      - south, within 40 um of the centre (x = 66.272 to 146.272 um)
    * - ``clk`` and ``clk_mgmt``
      - 1 pin each
-     - south, at the centre: ``clk`` at x = 106.272 um on M5, ``clk_mgmt`` at x = 105.856 um on M7
+     - south, at the centre: ``clk`` at x = 106.272 um on M5, ``clk_mgmt`` at x = 103.296 um on M5
 
 The pin places are in ``views/3.0/itc.lef``. Their order along each edge comes from the pin placer and differs
 from release 1.2's, so route the chip's wires to the 3.0 abstract.
@@ -1264,7 +1265,7 @@ and M6 and M7 at 2.7 um, half the 1.x pitches, because a 128x64 draws the power 
 
 The sign-off configuration adds 3.5 mW to each ``fakeram7_128x64`` and 1.2 mW to each ``fakeregfile_32x46``. The
 specification gives no figure for the 128x64, so the 256x64's stands as its bound. With the workload run the block
-drew 89.9 mW at SS (run ``d2k-3``), and the static IR drop leaves your grid this much:
+drew 90.1 mW at SS (run ``d2k-5``), and the static IR drop leaves your grid this much:
 
 .. list-table::
    :header-rows: 1
@@ -1274,38 +1275,36 @@ drew 89.9 mW at SS (run ``d2k-3``), and the static IR drop leaves your grid this
      - limit
      - left for the level above
    * - ``VDD``
-     - 6.81 mV (1.08%)
+     - 6.83 mV (1.08%)
      - 18.9 mV (3%)
      - 12.1 mV (1.92%)
    * - ``VSS``
-     - 11.8 mV (1.87%)
+     - 11.8 mV (1.88%)
      - 18.9 mV (3%)
-     - 7.1 mV (1.13%)
+     - 7.1 mV (1.12%)
 
 Clocks
 ~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers, so balance your clock tree to the 3.0
-figures. ``make d2k-mean-arrival`` measured them on the routed layouts of release 1.2 and release 3.0 in the same
-way (run ``d2k-arrival``, commit 8cfea37, on the final DEF of ``d2k-1``):
+figures. ``make d2k-mean-arrival``, which measures them on the routed layouts of release 1.2 and release 3.0 in the
+same way, did not run on ``d2k-5``. The sign-off's clocks check of ``d2k-5`` gives these mean arrivals:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - mean arrival, release 1.2, SS / FF
-     - mean arrival, release 3.0, SS / FF
+     - mean arrival, release 3.0, SS / TT / FF
    * - ``clk``
-     - 241.2 / 137.6 ps
-     - 225.1 / 128.3 ps
+     - 236.9 / 170.2 / 133.7 ps
    * - ``clk_mgmt``
-     - 65.7 / 37.4 ps
-     - 73.5 / 41.9 ps
+     - 58.9 / 42.9 / 34.3 ps
 
-If your tree stays balanced to release 1.2, the 3.0 registers see ``clk`` 16.1 ps earlier at SS and 9.3 ps earlier
-at FF, and ``clk_mgmt`` 7.8 ps and 4.5 ps later. Count the difference against your input budgets and against the
-hold of the paths that the block's outputs start. The latest clock pin of ``clk`` is at 275.1 ps at SS and 155.7 ps at FF, and that of ``clk_mgmt`` at 80.0 ps and
-45.6 ps (``views/3.0/clock_report_ss.txt`` and ``clock_report_ff.txt``).
+They are not measured in the same way as the release 1.2 figures in the section on release 2.0, so take the
+difference to release 1.2 from your own timing with the 3.0 models, and count it against your input budgets and
+against the hold of the paths that the block's outputs start. The latest clock pin of ``clk`` is at 289.7 ps at SS
+and 157.8 ps at FF, and that of ``clk_mgmt`` at 65.8 ps and 38.4 ps (``views/3.0/clock_report_ss.txt`` and
+``clock_report_ff.txt``).
 
 Scan
 ~~~~
@@ -1320,447 +1319,24 @@ The eight chains were stitched by location on the 3.0 netlist, so your test patt
      - length
    * - 0 to 6
      - ``clk`` flops
-     - 1,412 flops each
+     - 1,419 flops each
    * - 7
      - the ``clk_mgmt`` flops, the lockup latch, then ``clk`` flops
-     - 1,407 flops and the latch
+     - 1,414 flops and the latch
 
-The netlist holds spare cells named ``spare_`` as in release 2.0, with their inputs tied low and no load; the spare
-flops among them are scan flops outside the chains.
+Chains 0 to 6 deliver at ``scan_out`` the inverse of what entered, and chain 7 delivers what entered. The netlist
+holds 579 spare cells and 54 tie cells named ``spare_``, with their inputs tied low and no load. The 28 spare flops
+among them are scan flops outside the chains.
 
 Timing models
 ~~~~~~~~~~~~~
 
 The 3.0 timing models were written in the same way as those of release 1.x, one corner to a session, and they leave
 out the same arcs. The way memories' timing view is typical only, and the SS and FF models carry the 10% derate,
-which the 3.0 constraints give ``fakeram7_128x64``. ``make d2k-compare-views`` (``d2k/compare_views.py``) generates
-the table below from the Liberty views of both releases. Each row gives the range, over the interface's ports, of
-the arc's value at the smallest slew and load in ps, in release 1.2 and in release 3.0, and the largest change of
-one port.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Interface
-     - Arc
-     - Release 1.2
-     - Release 3.0
-     - Largest change
-   * - SS
-     - AXI4 (clk)
-     - clock to output
-     - 359.0 to 461.7
-     - 344.1 to 449.6
-     - -84.8
-   * - SS
-     - AXI4 (clk)
-     - hold
-     - 51.8 to 107.8
-     - 65.5 to 123.7
-     - +64.4
-   * - SS
-     - AXI4 (clk)
-     - setup
-     - -46.3 to 355.4
-     - -54.6 to 365.0
-     - -104.5
-   * - SS
-     - command (clk)
-     - clock to output
-     - 394.5 to 449.9
-     - 324.3 to 371.9
-     - -78.0
-   * - SS
-     - command (clk)
-     - hold
-     - -30.0 to 190.5
-     - 0.8 to 93.8
-     - -127.0
-   * - SS
-     - command (clk)
-     - setup
-     - -140.2 to 258.0
-     - -33.2 to 235.6
-     - +138.0
-   * - SS
-     - ingress (clk)
-     - clock to output
-     - 444.6 to 444.6
-     - 461.5 to 461.5
-     - +16.9
-   * - SS
-     - ingress (clk)
-     - hold
-     - 62.4 to 139.9
-     - 28.2 to 76.9
-     - -75.2
-   * - SS
-     - ingress (clk)
-     - setup
-     - -56.9 to 289.7
-     - -17.6 to 245.1
-     - +66.8
-   * - SS
-     - redistributor (clk)
-     - clock to output
-     - 382.5 to 496.3
-     - 327.0 to 428.9
-     - -153.0
-   * - SS
-     - redistributor (clk)
-     - hold
-     - 122.5 to 122.5
-     - 86.4 to 86.4
-     - -36.1
-   * - SS
-     - redistributor (clk)
-     - setup
-     - 161.2 to 161.2
-     - 212.2 to 212.2
-     - +51.0
-   * - SS
-     - register port (clk_mgmt)
-     - clock to output
-     - 205.8 to 311.4
-     - 210.5 to 288.9
-     - -99.2
-   * - SS
-     - register port (clk_mgmt)
-     - hold
-     - -30.1 to -0.4
-     - -23.4 to 7.4
-     - +36.0
-   * - SS
-     - register port (clk_mgmt)
-     - setup
-     - 44.6 to 80.8
-     - 41.6 to 74.3
-     - -38.0
-   * - SS
-     - resets (clk)
-     - hold
-     - 101.8 to 101.8
-     - 92.5 to 92.5
-     - -9.3
-   * - SS
-     - resets (clk)
-     - setup
-     - -40.7 to -40.7
-     - -38.0 to -38.0
-     - +2.6
-   * - SS
-     - resets (clk_mgmt)
-     - hold
-     - -10.8 to -10.8
-     - -10.2 to -10.2
-     - +0.6
-   * - SS
-     - resets (clk_mgmt)
-     - setup
-     - 52.3 to 52.3
-     - 43.7 to 43.7
-     - -8.6
-   * - SS
-     - scan (clk)
-     - hold
-     - 72.4 to 142.5
-     - 72.8 to 135.9
-     - +41.2
-   * - SS
-     - scan (clk)
-     - setup
-     - -95.7 to -10.6
-     - -92.0 to -30.7
-     - +44.9
-   * - SS
-     - scan (clk_mgmt)
-     - hold
-     - 21.8 to 21.8
-     - 44.5 to 44.5
-     - +22.7
-   * - SS
-     - scan (clk_mgmt)
-     - setup
-     - 18.4 to 18.4
-     - -7.3 to -7.3
-     - -25.8
-   * - TT
-     - AXI4 (clk)
-     - clock to output
-     - 253.8 to 317.7
-     - 242.5 to 311.7
-     - -53.2
-   * - TT
-     - AXI4 (clk)
-     - hold
-     - 54.4 to 89.1
-     - 61.2 to 97.3
-     - +39.7
-   * - TT
-     - AXI4 (clk)
-     - setup
-     - -46.8 to 215.5
-     - -52.5 to 234.6
-     - -73.9
-   * - TT
-     - command (clk)
-     - clock to output
-     - 276.2 to 311.5
-     - 226.6 to 262.3
-     - -54.5
-   * - TT
-     - command (clk)
-     - hold
-     - -3.6 to 141.9
-     - 14.3 to 74.0
-     - -84.2
-   * - TT
-     - command (clk)
-     - setup
-     - -106.5 to 147.2
-     - -40.1 to 132.0
-     - -89.7
-   * - TT
-     - ingress (clk)
-     - clock to output
-     - 311.8 to 311.8
-     - 321.6 to 321.6
-     - +9.8
-   * - TT
-     - ingress (clk)
-     - hold
-     - 51.7 to 105.2
-     - 32.7 to 64.4
-     - -50.5
-   * - TT
-     - ingress (clk)
-     - setup
-     - -54.3 to 184.1
-     - -28.0 to 141.7
-     - +44.1
-   * - TT
-     - redistributor (clk)
-     - clock to output
-     - 268.8 to 346.1
-     - 231.7 to 306.3
-     - -100.9
-   * - TT
-     - redistributor (clk)
-     - hold
-     - 91.9 to 91.9
-     - 73.6 to 73.6
-     - -18.3
-   * - TT
-     - redistributor (clk)
-     - setup
-     - 93.7 to 93.7
-     - 125.7 to 125.7
-     - +32.0
-   * - TT
-     - register port (clk_mgmt)
-     - clock to output
-     - 139.7 to 209.1
-     - 143.3 to 190.9
-     - -65.1
-   * - TT
-     - register port (clk_mgmt)
-     - hold
-     - -13.3 to 6.1
-     - -8.3 to 11.8
-     - +23.8
-   * - TT
-     - register port (clk_mgmt)
-     - setup
-     - 23.1 to 48.2
-     - 22.2 to 43.6
-     - -25.0
-   * - TT
-     - resets (clk)
-     - hold
-     - 83.7 to 83.7
-     - 75.7 to 75.7
-     - -8.0
-   * - TT
-     - resets (clk)
-     - setup
-     - -47.1 to -47.1
-     - -44.5 to -44.5
-     - +2.6
-   * - TT
-     - resets (clk_mgmt)
-     - hold
-     - -3.1 to -3.1
-     - 0.8 to 0.8
-     - +4.0
-   * - TT
-     - resets (clk_mgmt)
-     - setup
-     - 28.3 to 28.3
-     - 22.7 to 22.7
-     - -5.6
-   * - TT
-     - scan (clk)
-     - hold
-     - 65.2 to 107.2
-     - 66.5 to 104.4
-     - +28.9
-   * - TT
-     - scan (clk)
-     - setup
-     - -73.4 to -23.8
-     - -73.7 to -37.0
-     - -31.1
-   * - TT
-     - scan (clk_mgmt)
-     - hold
-     - 19.6 to 19.6
-     - 36.3 to 36.3
-     - +16.8
-   * - TT
-     - scan (clk_mgmt)
-     - setup
-     - 8.2 to 8.2
-     - -8.7 to -8.7
-     - -16.9
-   * - FF
-     - AXI4 (clk)
-     - clock to output
-     - 195.8 to 237.2
-     - 186.4 to 235.5
-     - -35.6
-   * - FF
-     - AXI4 (clk)
-     - hold
-     - 56.3 to 78.7
-     - 59.8 to 85.0
-     - +27.7
-   * - FF
-     - AXI4 (clk)
-     - setup
-     - -45.8 to 146.4
-     - -49.3 to 164.5
-     - -54.4
-   * - FF
-     - command (clk)
-     - clock to output
-     - 210.3 to 234.3
-     - 172.3 to 200.6
-     - -41.4
-   * - FF
-     - command (clk)
-     - hold
-     - 9.1 to 111.7
-     - 23.3 to 64.6
-     - -56.9
-   * - FF
-     - command (clk)
-     - setup
-     - -86.5 to 88.2
-     - -42.3 to 74.4
-     - -71.5
-   * - FF
-     - ingress (clk)
-     - clock to output
-     - 235.7 to 235.7
-     - 242.8 to 242.8
-     - +7.1
-   * - FF
-     - ingress (clk)
-     - hold
-     - 45.0 to 88.0
-     - 38.2 to 60.0
-     - -34.7
-   * - FF
-     - ingress (clk)
-     - setup
-     - -50.5 to 128.4
-     - -33.6 to 91.2
-     - -37.2
-   * - FF
-     - redistributor (clk)
-     - clock to output
-     - 204.8 to 261.5
-     - 178.1 to 235.9
-     - -71.6
-   * - FF
-     - redistributor (clk)
-     - hold
-     - 77.8 to 77.8
-     - 66.4 to 66.4
-     - -11.4
-   * - FF
-     - redistributor (clk)
-     - setup
-     - 61.8 to 61.8
-     - 81.6 to 81.6
-     - +19.7
-   * - FF
-     - register port (clk_mgmt)
-     - clock to output
-     - 102.8 to 151.2
-     - 105.8 to 136.3
-     - -44.9
-   * - FF
-     - register port (clk_mgmt)
-     - hold
-     - -6.1 to 7.6
-     - -2.3 to 11.9
-     - +16.8
-   * - FF
-     - register port (clk_mgmt)
-     - setup
-     - 14.7 to 31.8
-     - 13.4 to 28.2
-     - -17.7
-   * - FF
-     - resets (clk)
-     - hold
-     - 73.9 to 73.9
-     - 67.5 to 67.5
-     - -6.4
-   * - FF
-     - resets (clk)
-     - setup
-     - -46.6 to -46.6
-     - -47.7 to -47.7
-     - -1.1
-   * - FF
-     - resets (clk_mgmt)
-     - hold
-     - 1.8 to 1.8
-     - 4.9 to 4.9
-     - +3.1
-   * - FF
-     - resets (clk_mgmt)
-     - setup
-     - 18.3 to 18.3
-     - 14.4 to 14.4
-     - -3.9
-   * - FF
-     - scan (clk)
-     - hold
-     - 62.6 to 90.0
-     - 62.5 to 88.1
-     - +22.8
-   * - FF
-     - scan (clk)
-     - setup
-     - -63.2 to -33.8
-     - -62.0 to -37.8
-     - -22.9
-   * - FF
-     - scan (clk_mgmt)
-     - hold
-     - 20.0 to 20.0
-     - 31.9 to 31.9
-     - +11.8
-   * - FF
-     - scan (clk_mgmt)
-     - setup
-     - 1.3 to 1.3
-     - -11.1 to -11.1
-     - -12.3
+which the 3.0 constraints give ``fakeram7_128x64``. ``make d2k-compare-views`` (``d2k/compare_views.py``) tables
+the arcs of every interface beside release 1.2's, but it did not run on the views of ``d2k-5``. Neither did ``make
+d2k-derate-report``, which shows on the layout that the derate reaches the 128x64. The block was laid out again, so
+time the chip with the 3.0 models in ``views/3.0/``.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -1769,8 +1345,8 @@ Hand-off views
 repository keeps the abstract, the timing models at SS, TT and FF, the constraints of both modes with the port
 budgets resolved, and the clock reports at SS and FF in ``views/3.0/``, with the file names of ``views/2.0/``.
 ``make d2k-check-view-sdc`` timed the block alone with each constraint view and with its own constraints, and
-all 1,724 port slacks agreed in both modes (run ``d2k-3``). The flat netlist, the SPEF and the GDS are not committed. ``make d2k-views`` wrote them from run
-``d2k-7`` with these sizes and checksums:
+all 1,724 port slacks agreed in both modes (run ``d2k-7``). The flat netlist, the SPEF and the GDS are not
+committed. ``make d2k-views`` wrote them from run ``d2k-7`` with these sizes and checksums:
 
 .. list-table::
    :header-rows: 1
@@ -1796,34 +1372,34 @@ Results
 
    * - figure
      - limit
-     - result in ``d2k-3``
+     - result in ``d2k-5``
    * - setup slack, functional, SS / TT / FF
      - no negative slack
-     - +27.7 / +197.9 / +278.2 ps
+     - +28.8 / +201.8 / +282.1 ps
    * - hold slack, functional, SS / TT / FF
      - no negative slack
-     - +35.0 / +17.6 / +10.2 ps
+     - +32.3 / +16.4 / +9.3 ps
    * - hold slack, shift, SS / TT / FF
      - no negative slack
-     - +35.0 / +17.6 / +7.4 ps
+     - +32.3 / +16.4 / +9.3 ps
    * - clock insertion, latest pin
      - 350 ps
-     - 275.1 ps at SS and 155.7 ps at FF, routed
+     - 289.7 ps at SS and 157.8 ps at FF, routed
    * - clock skew, early and late arrivals
      - 80 ps
-     - 50.4 / 65.4 ps at SS and 30.3 / 40.1 ps at FF, routed
+     - 60.1 / 73.1 ps at SS and 31.3 / 37.8 ps at FF, routed
    * - static IR drop, VDD / VSS
      - 3%
-     - 1.08% / 1.87%
+     - 1.08% / 1.88%
    * - standard-cell idle power
      - 15% of full load
-     - 13.3% (0.720 of 5.426 mW)
+     - 15.9% (0.889 of 5.575 mW), missed
    * - power on the workload, SS
      - none
-     - 89.9 mW
+     - 90.1 mW
    * - outline and utilization
      - 1.6:1 at 54 +-2% at the floorplan, die at most 28,500 um2
-     - 212.544 x 132.84 um, 54.0% at the floorplan, 56.8% routed
+     - 212.544 x 132.84 um, 56.9% routed
    * - DRC, LVS, routing
      - clean
      - clean, 0 router violations
@@ -1831,8 +1407,9 @@ Results
      - 8 chains
      - 8 chains shifted end to end
 
-The figures come from the closing run ``d2k-3``, its whole sign-off and the project's own checks on the rebuilt
-layout of ``d2k-1``. The known limits of release 1.x above hold for release 3.0 with these figures: the latest late
-clock arrival less the earliest early one is 93.1 ps at SS and 54.6 ps at FF, the memory clock lead is 35.6 to
-42.0 ps at SS and 20.4 to 24.8 ps at FF by bank, DRC ran on 62 of the die's 308 windows in the whole run, and 208 of
-35,837 compare points of the equivalence with the RTL rest on 20,000 random cycles.
+The figures come from run ``d2k-5``: its whole sign-off, which ended ``SIGNOFF OPEN`` on the miss-throughput goals
+alone, and the project's own checks in the same target, which failed on the idle power. The known limits of
+release 1.x above hold for release 3.0 with these figures: the latest late clock arrival less the earliest early
+one is 101.4 ps at SS and 52.9 ps at FF, the memory clock lead is 24.2 to 44.2 ps at SS and 16.9 to 24.5 ps at FF
+by bank, DRC ran on 62 of the die's 308 windows in the whole run, and 208 of 36,005 compare points of the
+equivalence with the RTL rest on 20,000 random cycles.

@@ -508,14 +508,24 @@ Release 3.0
 Release 3.0 is the block of the chip's low-cost part: Bregenz-ITC with 2,048 entries in four banks of 128 sets by
 four ways, one ``fakeram7_128x64`` per way and the pseudo-LRU state in one ``fakeregfile_32x46`` per bank. Apart
 from the capacity and what follows from it, the function is release 2.0's, which is release 1.2's: the same ports,
-protocols, commands, registers and cycle-by-cycle behaviour, with ``MISS_DEPTH`` 24, at 850 MHz. What software sees
-of the capacity is in *Bregenz-ITC interface*, section "Release 3.0, the 2,048-entry part": ``ID`` reads 0x49324B12,
-the ``ECC_RECORD`` set field has 7 bits, the tag gains ``event[9]`` in way-word data bit 52, and the reset walk ends
-132 cycles after ``rst_n`` rises (at most 142). It is a new block for a new slot, from RTL to GDS, in an outline of
-212.544 x 132.84 um (28,234.3 um2) derived from its own first synthesis at 54% and 1.6:1. *Bregenz-ITC design plan*,
-section "Release 3.0, the 2,048-entry derivative", describes the design, the records *First synthesis of the
-2,048-entry derivative* and *Layout of the 2,048-entry derivative* give the synthesis, the trials and the layout
-run ``d2k-1``, and *Release 3.0 sign-off* gives the closing run ``d2k-3``.
+protocols, commands, registers, steering and cycle-by-cycle behaviour, with ``MISS_DEPTH`` 24, at 850 MHz. What
+software sees of the capacity is in *Bregenz-ITC interface*, section "Release 3.0, the 2,048-entry part": ``ID``
+reads 0x49324B12, the ``ECC_RECORD`` set field has 7 bits, the tag gains ``event[9]`` in way-word data bit 52, and
+the reset walk ends 132 cycles after ``rst_n`` rises (at most 142). It is a new block for a new slot, from RTL to
+GDS, in an outline of 212.544 x 132.84 um (28,234.3 um2) derived from its own first synthesis at 54% and 1.6:1.
+*Bregenz-ITC design plan*, section "Release 3.0, the 2,048-entry derivative", describes the design, and the records
+*First synthesis of the 2,048-entry derivative* and *Layout of the 2,048-entry derivative* give the synthesis, the
+trials and the layout runs. The layout is run ``d2k-5`` (final DEF SHA-256 dcf43845...).
+
+In the working build, on the files of commit a9df427, ``make signoff-3.0 SIGNOFF_FLAGS=--record`` ran on that
+layout (run ``d2k-5``). The whole sign-off ended ``SIGNOFF OPEN itc-2k (not signed off)`` with 29 checks passed and
+the goals open on the two miss-throughput goals, 0.1603 and 0.1553 misses a cycle against 0.1875, which stand in
+``signoff/pending``. Every other check passed, the committed views against the rebuilt ones and the 6 planted
+faults among them. Of the rest of the target, the view constraint check, equivalence and the bench passed. The own
+checks failed on the idle power at SS, passed the other targets, and refused 9 of their 10 planted cases before the
+target was stopped during the tenth. The idle windows, the comparison of the views with release 1.2's, the mean
+clock arrival and the derate report did not run. Release 3.0 is therefore not signed off. The run was not repeated
+in a clean checkout, and the layout was not rebuilt from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -540,14 +550,16 @@ run ``d2k-1``, and *Release 3.0 sign-off* gives the closing run ``d2k-3``.
 ``make`` rebuilds releases 1.0, 1.1, 1.2 and 2.0 byte for byte and checks their four final DEF sums
 (``d2k/start.sha256``) before it lays out the derivative. The scripts that name a memory master take it from
 ``ITC_WAY_MASTER`` and ``ITC_PLRU_MASTER``, with release 1.x's masters as default, so the earlier releases build as
-before.
+before. After the clock tree and the repair of release 2.0, ``d2k/post_cts.tcl`` grows each running clock buffer
+one size while its branch holds a register later than the earliest macro clock pin plus 64 ps, because the repair's
+shrink of those buffers had taken the late skew at SS to 91.2 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 2.0 (``g1000-8``)
-     - release 3.0 (``d2k-3``)
+     - release 2.0 (``g1000-11``)
+     - release 3.0 (``d2k-5``)
    * - entries, way memories
      - 4,096, 16 x ``fakeram_256x64``
      - 2,048, 16 x ``fakeram7_128x64``
@@ -561,52 +573,53 @@ before.
      - 1,000.0 M/s
      - 850.3 M/s
    * - setup slack, functional, SS / TT / FF
-     - +12.0 / +121.5 / +170.8 ps
-     - +27.7 / +197.9 / +278.2 ps
+     - +24.7 / +131.0 / +183.0 ps
+     - +28.8 / +201.8 / +282.1 ps
    * - hold slack, functional, SS / TT / FF
-     - +26.7 / +17.8 / +9.7 ps
-     - +35.0 / +17.6 / +10.2 ps
+     - +30.6 / +17.4 / +9.9 ps
+     - +32.3 / +16.4 / +9.3 ps
    * - hold slack, shift, SS / TT / FF
-     - +26.7 / +17.8 / +6.1 ps
-     - +35.0 / +17.6 / +7.4 ps
+     - +30.6 / +17.4 / +8.9 ps
+     - +32.3 / +16.4 / +9.3 ps
    * - standard cells at synthesis, placed, registers
-     - 54,366, 64,834, 11,265
-     - 52,778, 62,147, 11,291
+     - 54,538, 65,110, 11,325
+     - 52,959, 62,237, 11,347
    * - clock insertion, SS / FF
-     - 299.1 / 165.6 ps
-     - 275.1 / 155.7 ps
+     - 289.6 / 164.6 ps
+     - 289.7 / 157.8 ps
    * - clock skew of early and late arrivals, SS
-     - 55.4 and 69.1 ps
-     - 50.4 and 65.4 ps
+     - 48.0 and 57.6 ps
+     - 60.1 and 73.1 ps
    * - macro clock lead by bank, SS / FF
-     - 32.7 to 39.2 / 16.5 to 23.5 ps
-     - 35.6 to 42.0 / 20.4 to 24.8 ps
+     - 38.6 to 42.3 / 20.3 to 25.0 ps
+     - 24.2 to 44.2 / 16.9 to 24.5 ps
    * - scan chains
-     - chains 0 to 6 of 1,409 flops, chain 7 of 1,402
-     - chains 0 to 6 of 1,412 flops, chain 7 of 1,407
-   * - hold buffers, SLVT cells
-     - 2.29%, 1.7%
-     - 2.19%, 0.8%
+     - chains 0 to 6 of 1,416 flops, chain 7 of 1,413
+     - chains 0 to 6 of 1,419 flops, chain 7 of 1,414
+   * - hold cells, SLVT cells
+     - 2.11%, 2.0%
+     - 2.41%, 0.9%
    * - standard-cell idle power at SS
-     - 13.7% (0.889 of 6.491 mW)
-     - 13.3% (0.720 of 5.426 mW)
+     - 14.4% (0.950 of 6.603 mW)
+     - 15.9% (0.889 of 5.575 mW), over the 15% limit
    * - static IR drop, VDD / VSS
      - 2.35% / 2.39%
-     - 1.08% / 1.87%
+     - 1.08% / 1.88%
    * - power on the workload at SS
-     - 105.6 mW
-     - 89.9 mW
+     - 105.8 mW
+     - 90.1 mW
    * - coverage of lines and branches
-     - 99.21% and 98.03%
-     - 99.21% and 98.03%
+     - 99.38% and 98.35%
+     - 99.23% and 98.05%
    * - mutants caught, all modules and control logic
-     - 29 of 30, 18 of 20
+     - 28 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
-The release 3.0 figures come from run ``d2k-3``: its whole sign-off, which ended ``SIGNOFF PASS itc-2k``, and the
-own checks in the same target. The other targets hold as well: hit latency (7 cycles), every bench run on the RTL
-and on both netlists, DRC, LVS and routing, equivalence, no control output unknown after reset, scan shift of all 8
-chains, the idle power at FF (9.7% with both idle windows), and the pins of every interface on release 1.2's edges.
+The release 3.0 figures come from run ``d2k-5``: its whole sign-off and the own checks in the same target. The other
+targets hold: hit latency (7 cycles), every bench run on the RTL and on both netlists, DRC, LVS and routing,
+equivalence, no control output unknown after reset and scan shift of all 8 chains. In the held-lookup case of the
+locks run, 400 of 400 interrupts were accepted to the key's bank and to the other banks with 0 to 3 lookups held.
+The abstract in ``views/3.0/`` has the pins of every interface on release 1.2's edges.
 
 Where the sign-offs ran
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -617,42 +630,52 @@ Where the sign-offs ran
    * - run
      - what
      - where
-   * - ``d2k-3``
-     - ``make signoff-3.0 SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS itc-2k``; every other part of the target passed
-       but the mean clock arrival, which found no 1.2 layout and was fixed in commit 8cfea37
-     - clean checkout of commit 029fcd3, empty build folder
-   * - ``d2k-arrival``
-     - ``make d2k-mean-arrival`` with the fix, releases 1.0 to 2.0 rebuilt to their released sums first
-     - working build at commit 8cfea37, empty build folder
-   * - DRC seeds 11 to 14 of release 3.0
-     - four further draws of the ``drc`` check
-     - the clean checkout of ``d2k-3``
-   * - ``route-14e``, ``eco-5e``, ``metal-1d``, ``g1000-9``
-     - ``make signoff-1.0``, ``signoff-1.1``, ``signoff-1.2`` and ``signoff-2.0`` again, because release 3.0 changed
-       files that they read: ``SIGNOFF PASS`` for ``itc``, ``itc-eco``, ``itc-metal`` and ``itc-g1000`` with the record
-       compared, every part of each target passed, and each final DEF as released
-     - the clean checkout of ``d2k-3``, one after the other after it
-   * - ``ci-2k``
-     - ``bash .ci/run`` with an empty ``HOME``: passed
-     - fresh clones of commits 3cda682 and 5339fba
-   * - the 3.0 proofs, the four-state runs of the 2.0 and 3.0 benches, the DRC seeds of release 2.0
-     - ``make prove-mutants-3.0``, ``prove-writeback-order-3.0``, ``d2k-sim-four-state``, ``g1000-sim-four-state``;
-       ``drc`` seeds 11 to 14 of the 2.0 layout
+   * - ``g1000-11``
+     - ``make signoff-2.0 SIGNOFF_FLAGS=--record``: ``SIGNOFF OPEN itc-g1000``, 30 passed, open: goals; every other
+       part of the target passed
+     - working build, files of commit fe583d6
+   * - ``d2k-5``
+     - ``make signoff-3.0 SIGNOFF_FLAGS=--record``: ``SIGNOFF OPEN itc-2k``, 29 passed, open: goals; the own checks
+       failed on the idle power (15.9%), and the target was stopped during the planted cases of the own checks,
+       before the idle windows, the view comparison, the mean arrival and the derate report
+     - working build, files of commit a9df427
+   * - ``itc-goals``, ``itc-eco-goals``
+     - ``signoff run`` of ``signoff/itc.toml`` and ``signoff/itc_eco.toml`` with ``--only bench,goals`` after the
+       miss goals were locked: the bench passed, and the goals failed on the two miss figures, 0.160 and 0.155
      - working build
+   * - ``route-14e``, ``eco-5e``
+     - ``make signoff-1.0`` and ``make signoff-1.1``, the last whole sign-offs of releases 1.0 and 1.1, before the
+       miss goals were locked: ``SIGNOFF PASS`` for ``itc`` and ``itc-eco``, with the record compared
+     - clean checkout of commit 029fcd3
 
-After release 2.0, the 1.x sign-offs were run again in the working build (``route-14d``, ``eco-5d``, ``metal-1c``).
-For release 3.0 every sign-off ran in a clean checkout.
+The whole sign-offs of releases 2.0 and 3.0 ran in the working build, whose 1.0 and 1.1 final DEFs match their
+released sums. None of them ran in a clean checkout.
 
 These items stay open for release 3.0:
 
-- The macro clock lead of banks 1 and 3 is 42.0 ps at SS, 2 ps above the planned 30 to 40 ps, and every bank's lead
-  at FF, 20.4 to 24.8 ps, is below it, as in release 1.x. The plan is not a limit of the specification.
-- The latest late clock arrival less the earliest early one is 93.1 ps at SS and 54.6 ps at FF. It is reported and
+- The miss throughput misses the goal of 24/128, as in every release.
+- The standard-cell idle power at SS is 15.9% of full load (0.889 of 5.575 mW), over the 15% of the specification.
+  The running clock buffers that ``d2k/post_cts.tcl`` grows back for the skew spend again part of the idle power
+  that their shrink had saved, and 0.575 mW of the idle power is in the clock. The idle power at FF and with the
+  10,000-cycle window was not measured on ``d2k-5``.
+- The timing models and pins were not compared with release 1.2's on ``d2k-5`` (``make d2k-compare-views``), and
+  the derate report (``make d2k-derate-report``), which shows the 10% memory derate reaching the 128x64, did not
+  run on it.
+- Lookups of a locked set beyond two in the bank's hold queue and two in the ingress queue slow the others, as in
+  release 1.2.
+- The macro clock lead is outside the planned 30 to 40 ps at every bank. At SS banks 0 to 2 lead by 40.2 to 44.2 ps
+  and bank 3 by 24.2 ps (3.1 to 36.6 ps by pin), and at FF every bank leads by 16.9 to 24.5 ps. The plan is not a
+  limit of the specification, and hold passes at every corner in the sign-off.
+- The latest late clock arrival less the earliest early one is 101.4 ps at SS and 52.9 ps at FF. It is reported and
   not judged, as in release 1.x.
-- DRC rests on a sample of windows (*DRC on further draws of the die*).
-- 208 of 35,837 compare points of the equivalence with the RTL rest on 20,000 random cycles.
-- Mutants 24, 107 and 110 survive the bench and are answered by proofs on the 3.0 RTL (*Bregenz-ITC verification*,
-  section "Release 3.0").
+- DRC ran on 62 of the die's 308 windows. The four further draws of *DRC on further draws of the die* ran on the
+  earlier layout ``d2k-1`` and were not repeated on ``d2k-5``.
+- 208 of 36,005 compare points of the equivalence with the RTL rest on 20,000 random cycles.
+- Mutant 24 and control mutant 107 survive the bench. They repeat mutants 13 and 103 of release 1.0, and the proofs
+  that answer them (``make prove-writeback-order-3.0``, ``make prove-mutants-3.0``) were run on the 3.0 RTL before
+  the steering mend and were not run again.
+- The four-state simulator ran the 3.0 bench (``make d2k-sim-four-state``) only on the RTL before the steering
+  mend, and was not run on the present RTL.
 - The limits of release 1.0 listed above (typical-only memory views, the repair's extraction, equivalence with
   ``scan_en`` at 0) hold for release 3.0 too, and the memory power of the 128x64 is the 256x64's figure, taken as
   its bound.
