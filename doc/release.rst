@@ -9,7 +9,14 @@ Release 1.0 is the first hand-off of Bregenz-ITC to chip integration. It holds t
 on which ``make signoff SIGNOFF_FLAGS=--record`` rebuilt the block from a clean checkout and passed the whole
 sign-off and every own check, and ``signoff run signoff/itc.toml --release`` then passed on the same build.
 Commit 932baa0 adds this note. The commits in between add documents, run records and the mutant proofs, and change
-nothing that a build produces. Releases 1.1, 1.2 and 2.0 follow at the end of this note.
+nothing that a build produces. Releases 1.1, 1.2, 2.0 and 3.0 follow at the end of this note.
+
+Release 1.0 keeps the steering that release 1.2 mends, and release 1.2 supersedes releases 1.0 and 1.1 (*Bregenz-ITC
+interface*, section "Release 1.2 changes"). The locked limits now also judge the sustained miss throughput against
+24/128 = 0.1875 misses a cycle, which release 1.0 misses with 0.160, and 0.155 with dirty victims. Its whole
+sign-off was not run again with these limits. ``signoff run signoff/itc.toml --only bench,goals`` in the working
+build (run ``itc-goals``) passed the bench and failed the two miss goals, and it could not judge the die area, which
+a run of the bench alone does not measure.
 
 Contents
 ~~~~~~~~
@@ -57,7 +64,9 @@ You can check a rebuilt netlist and GDS against these sizes and checksums from `
 Figures
 ~~~~~~~
 
-Every figure comes from run ``route-14`` (commit c466b43). The record of the run is *Whole sign-off of c466b43*.
+Every figure comes from run ``route-14`` (commit c466b43), except the hold cells, which the check that counts every
+hold cell measured on the same layout (*Hold cells on the released layouts*). The record of the run is *Whole
+sign-off of c466b43*.
 
 .. list-table::
    :header-rows: 1
@@ -89,9 +98,9 @@ Every figure comes from run ``route-14`` (commit c466b43). The record of the run
    * - clock skew of early and late arrivals, routed, SS / FF
      - 80 ps
      - 57.8 and 70.7 ps / 35.1 and 41.5 ps
-   * - hold buffers, after the tree and after routing
+   * - hold cells, after the tree and after routing
      - under 10% of cell area
-     - 0.91% and 2.16%
+     - 0.94% and 2.19%
    * - SLVT cells
      - at most 25%
      - 0.5%
@@ -127,6 +136,14 @@ The following figures stay open or rest on estimates.
 
    * - limit
      - figure
+   * - The sustained miss throughput misses the locked goal of 24/128 = 0.1875 misses a cycle, because a miss entry
+       is held about 25 cycles beyond the memory latency.
+     - 0.160 a cycle, 0.155 with dirty victims
+   * - With the old steering, lookups that wait on a locked set slow the lookups of other sets. The held-lookup case
+       of the 1.2 bench gave these figures before the steering was mended (*Bregenz-ITC verification*, section
+       "Checks seen failing").
+     - with 1, 2 and 3 lookups held, 203, 4 and 3 of 400 interrupts accepted to the same bank, and 400, 353 and 3 to
+       the other banks
    * - The memories have typical timing views only, so paths through them are estimates at SS and FF.
      - The constraints derate the memories by 10%.
    * - The latest late clock arrival less the earliest early one exceeds 80 ps at SS. It holds the 5% derates over
@@ -172,6 +189,12 @@ b1b2f1ec...). In a clean checkout of commit 08a1166 on a new machine, the ECO re
 empty build folder (run ``eco-5b``), and ``make signoff SIGNOFF_FLAGS=--record`` ended SIGNOFF PASS for release 1.0
 and for release 1.1, with the frozen check judged. The ECO's own checks and every own check on both layouts
 passed.
+
+Release 1.1 keeps the old steering of release 1.0, misses the miss-throughput goal with the same figures, and is
+superseded by release 1.2. Its whole sign-off was not run again after the miss goals were locked. ``signoff run
+signoff/itc_eco.toml --only bench,goals`` in the working build (run ``itc-eco-goals``) passed the bench and failed
+the two miss goals, and it could not judge the die area and the ECO's cell goals, which a run of the bench alone
+does not measure.
 
 .. list-table::
    :header-rows: 1
@@ -236,11 +259,11 @@ delays the management-side registers that the new logic reads, and places 601 sp
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20
 
-The other targets were measured again on the ECO layout in ``eco-5b`` and hold as in release 1.0: throughput and
-hit latency on the bench, clock insertion and skew (299.8 ps, 57.8 and 70.7 ps at SS), 8 scan chains shifted end to
-end, no control output unknown after reset, hold buffers (2.15% of the cell area), SLVT cells (0.8%), DRC, LVS and
-routing, the outline, and the views, each compared with its rebuilt copy. The idle power at FF is 11.0% of full
-load (0.964 of 8.749 mW) with both idle windows.
+The other targets were measured again on the ECO layout in ``eco-5b`` and hold as in release 1.0: hit throughput and
+latency on the bench, clock insertion and skew (299.8 ps, 57.8 and 70.7 ps at SS), 8 scan chains shifted end to end,
+no control output unknown after reset, hold cells (2.21% of the cell area, counted on the same layout by the check
+that counts every hold cell), SLVT cells (0.8%), DRC, LVS and routing, the outline, and the views, each compared
+with its rebuilt copy. The idle power at FF is 11.0% of full load (0.964 of 8.749 mW) with both idle windows.
 
 These items stay open for release 1.1:
 
