@@ -7,16 +7,19 @@ quadrant next to its PCIe root ports. The ingress and command ports face west, t
 AXI4 master north, and the register port, clocks, resets and scan south. What the ports do is specified in
 *Bregenz-ITC interface*, and how the block is built is described in *Bregenz-ITC design plan*.
 
-Four releases are delivered. Release 1.0 is the layout of run ``route-14``, built from commit c466b43. Release 1.1
+Five releases are delivered. Release 1.0 is the layout of run ``route-14``, built from commit c466b43. Release 1.1
 makes the eight counters saturating and writable (*Bregenz-ITC interface*, section "Counters in release 1.1") by a
-functional ECO on that layout, run ``eco-5``. Release 1.2 changes ``ID``, ``FAULTS`` and ``DROP_CAUSE``
-(*Bregenz-ITC interface*, section "Release 1.2 changes") by a metal-only ECO on the 1.1 layout, run ``metal-1``.
-Both ECOs keep every start cell in its place, the pins, the outline and the clock tree, so what this page says of
-pins, clocks, resets, power and keep-outs holds for every 1.x release. Release 2.0 is the 1 GHz grade, which lays
-out release 1.2's function anew for ``clk`` at 1.000 ns on the same outline, signal pins and M8 and M9 straps (run
-``g1000-11``). Its section at the end of this page gives what changes for the chip. The figures on this page come
-from run ``route-14`` unless they are named as release 1.1, 1.2 or 2.0 figures. The records are *Whole sign-off of
-c466b43 (route-14)*, *Release 1.1 ECO runs*, *Release 1.2 metal ECO runs* and *Release 2.0 layout runs*.
+functional ECO on that layout, run ``eco-5``, which keeps every start cell in its place, the pins, the outline and
+the clock tree. Release 1.2 changes ``ID``, ``FAULTS`` and ``DROP_CAUSE`` and mends the steering of lookups that
+wait on a locked set (*Bregenz-ITC interface*, section "Release 1.2 changes"). It is laid out anew from its RTL
+(run ``r12-3``) on release 1.0's outline, signal pins and M8 and M9 straps, and it supersedes releases 1.0 and 1.1.
+What this page says of pins, resets, power and keep-outs holds for every 1.x release, and the clock tree of release
+1.2 is its own. Release 2.0 is the 1 GHz grade, which lays out release 1.2's function anew for ``clk`` at 1.000 ns
+on the same outline, signal pins and M8 and M9 straps (run ``g1000-11``), and release 3.0 is the 2,048-entry
+derivative in an outline of its own. Their sections at the end of this page give what changes for the chip. The
+figures on this page come from run ``route-14`` unless they are named as figures of another release. The records
+are *Whole sign-off of c466b43 (route-14)*, *Release 1.1 ECO runs*, *Release 1.2 laid out anew*, *Release 2.0
+layout runs* and *Layout of the 2,048-entry derivative*.
 
 Hand-off views
 --------------
@@ -72,7 +75,7 @@ constraints, and every port gives the same setup and hold slack at SS to within 
 memories' Liberty library, so a session that loads renamed memory libraries must repeat them.
 
 The flat netlist and the GDS are not committed, because the project keeps no netlists or layout in its repository.
-Rebuild them with ``make views``, ``make eco-views`` or ``make metal-views`` in a checkout of the closing commit.
+Rebuild them with ``make views``, ``make eco-views`` or ``make r12-views`` in a checkout of the closing commit.
 The sizes and checksums below are those of the release 1.0 closing run ``route-14``, the release 1.1 run ``eco-5``
 and the release 1.2 run ``r12-3``. The GDS is written
 again without time stamps before it is compressed, so a rebuild of the same layout gives the same bytes.
@@ -125,8 +128,8 @@ again without time stamps before it is compressed, so a rebuild of the same layo
 memories as ``fakeram_256x64`` and ``fakeregfile_32x46`` cells of the ASAP7 platform. These have no layout, so the
 GDS holds them as empty cells, and their pins and obstructions are only in the platform's LEF. The release 1.1
 netlist also holds 601 spare cells and 53 tie cells named ``spare_`` (*Bregenz-ITC design plan*, section "Spare
-cells"), which have inputs tied low and no load. In release 1.2, 11 of those spares are wired in, among them
-``spare_dffhqn_12``, which holds the ``DROP_CAUSE`` overflow bit, and 590 remain.
+cells"), which have inputs tied low and no load. The release 1.2 netlist holds 581 spare cells and 64 tie cells
+named ``spare_``, spread as in release 2.0, and its 29 spare flops are scan flops outside the chains.
 
 Pins
 ----
@@ -197,6 +200,12 @@ both run at 10 ns from one tester source (see Scan).
 
 The mean arrival is counted from the clock pin. It is taken over the registers of each clock, midway between early
 and late arrival, with the memories and clock gates left out, as the sign-off of ``route-14`` measured it.
+
+Release 1.1 keeps the clock tree of release 1.0, and release 1.2 has a tree of its own. Its sign-off (run ``r12-3``)
+measured the mean arrival in the same way at 242.4 / 174.2 / 136.8 ps for ``clk`` and 69.0 / 49.8 / 39.3 ps for
+``clk_mgmt`` at SS / TT / FF. A chip balanced to release 1.0 therefore sees the 1.2 registers within 1.3 ps of the
+table for ``clk`` and up to 3.3 ps later for ``clk_mgmt``. Count the difference against your input budgets and
+against the hold of the paths that the block's outputs start.
 
 Inside the block, ``clk`` feeds six coarse clock gates near the root (one for each bank, one for the miss engine and
 one for the command processor) and 190 fine gates that synthesis made from load enables. The clock pins of each
@@ -346,12 +355,10 @@ passes. The chains are 1,408 flops long, an even number, so each delivers at ``s
 ``scan_in`` 1,408 shifts earlier, without inversion. ``make scan-shift`` shifted all eight chains end to end on the
 final netlist of ``route-14``.
 
-Release 1.2 adds the overflow flop to chain 3. It is a spare DFFHQNx1 without a scan pin, so a spare AO22 selects
-the chain while ``scan_en`` is high and the flop's next state while it is low, through a spare inverter of
-``scan_en``. It sits after the drop record's valid flop (``u_regs.drop_record_valid``) and before
-``u_regs.dropped[0]``, all three on ``clk``. Chain 3 is then 1,409 flops long, an odd number, so it delivers at
-``scan_out[3]`` the inverse of what entered at ``scan_in[3]``. ``make scan-shift`` traces the gate-built multiplexer
-and shifted all eight chains end to end on the final netlist of ``metal-1``.
+The chains of release 1.2 were stitched by location on its own netlist, so your test patterns must come from it.
+Chains 0 to 6 hold 1,416 ``clk`` flops each and deliver what entered. Chain 7 holds the ``clk_mgmt`` flops, the
+lockup latch and ``clk`` flops, 1,413 flops in all, and delivers the inverse of what entered. ``make scan-shift``
+shifted all eight chains end to end on the final netlist of ``r12-3``.
 
 Power
 -----
@@ -442,7 +449,9 @@ this is 18.9 mV, and your grid may drop the rest between its source and the bloc
      - 18.9 mV (3%)
      - 5.9 mV (0.94%)
 
-The workload drew 90.6 mW at SS in ``route-14``, 86.2 mW of it in the memories.
+The workload drew 90.6 mW at SS in ``route-14``, 86.2 mW of it in the memories. Release 1.2 (run ``r12-3``) drew
+the same 90.6 mW and drops 12.8 mV (2.03%) on ``VDD`` and 13.0 mV (2.07%) on ``VSS``, which leaves 6.1 and 5.9 mV
+for the level above.
 
 Keep-outs and halos
 -------------------
@@ -518,9 +527,11 @@ Results
 
 Release 1.1 (run ``eco-5``) gives setup slack of +30.5 / +196.0 / +273.5 ps at SS / TT / FF, hold slack of +33.2 /
 +17.6 / +8.9 ps in both modes, 14.4% idle power, and the same clock insertion and skew within 0.2 ps. *Bregenz-ITC
-release notes*, section "Release 1.1", compares its figures with those of release 1.0. Release 1.2 (run
-``metal-1b``) gives the same slack, idle power, clock insertion and skew as release 1.1, and its section of the
-release notes compares the two.
+release notes*, section "Release 1.1", compares its figures with those of release 1.0. Release 1.2 (run ``r12-3``)
+gives setup slack of +5.7 / +172.0 / +253.6 ps at SS / TT / FF, hold slack of +36.2 / +18.6 / +9.2 ps in both
+modes, clock insertion of 291.1 ps at SS and 163.8 ps at FF, early and late skew of 48.7 / 58.7 ps at SS and 28.8 /
+35.1 ps at FF, and 14.5% idle power (0.792 of 5.481 mW). Its section of the release notes compares it with release
+1.1.
 
 Known limits
 ------------

@@ -285,18 +285,31 @@ Release 1.2
 
 Release 1.2 changes three registers, as *Bregenz-ITC interface*, section "Release 1.2 changes", specifies: bits 7:0
 of ``ID`` give the revision (``ID`` reads 0x49544312), ``FAULTS`` also counts drops of cause 3, and bit 30 of
-``DROP_CAUSE`` flags drops that met a valid record. Nothing else changes at the ports or registers.
+``DROP_CAUSE`` flags drops that met a valid record. It also carries the mended steering of *Bregenz-ITC design
+plan*, section "Steering and credits", with which lookups that wait on a locked set no longer slow the lookups of
+other sets. The ingress issues the oldest of its four lookups that can go, only a lookup of a set that is locked in
+its issue cycle needs hold-queue room, and a lookup that enters a hold queue gives its egress slot back. In the
+held-lookup case of the locks run, 400 of 400 interrupts are accepted to the key's bank and to the other banks
+with 0 to 3 lookups held, where the old steering accepted 203, 4 and 3 to the same bank and 400, 353 and 3 to the
+others with 1, 2 and 3 held (*Bregenz-ITC verification*, section "Checks seen failing"). Nothing else changes at
+the ports or registers, and release 1.2 supersedes releases 1.0 and 1.1.
 
-It is a metal-only ECO on the layout of release 1.1, which ``make`` rebuilds unchanged and checks against the
-released checksums before the change starts. Every base-layer object of release 1.1 stays: cells, spares, tie,
-tap and fill cells, their places, sizes and threshold implants. Eleven of the 601 spare cells are taken off their
-tie nets and wired in on M1 to M5 and V1 to V4, and no layer from V5 up changes. *Bregenz-ITC design plan*, section
-"Release 1.2 metal ECO", describes the logic, the wiring and the spares left. The layout is run ``metal-1`` of
-*Release 1.2 metal ECO runs* (final DEF SHA-256 f82e0ccf...). In a clean checkout of commit f5e6f8a, ``make
-signoff-1.2 SIGNOFF_FLAGS=--record`` rebuilt releases 1.0, 1.1 and 1.2 from an empty build folder, with the same
-final DEF, and signed release 1.2 off (run ``metal-1b``). In the same checkout ``make signoff-1.1`` and ``make
-signoff-1.0`` passed again on the rebuilt layouts of releases 1.1 and 1.0, own checks included (runs ``eco-5c`` and
-``route-14c``).
+Release 1.2 is a new base-layer layout of its RTL, the flow variant ``r12`` that *Bregenz-ITC design plan*, section
+"Release 1.2, laid out anew", describes. It takes release 2.0's flow settings with the 850 MHz constraints of
+release 1.x, and after the clock tree ``r12/post_cts.tcl`` sizes up the running clock buffers above any register
+that is clocked later than the latest bank flop. The outline, the signal pins in their places and on their layers,
+and the M8 and M9 straps, whose M9 straps are the power pins, are those of release 1.0, so release 1.2 takes release
+1.0's place in the chip. ``make`` builds the layout into ``build/flow/results/asap7/itc/r12/`` (``make r12-final``
+alone). The layout is run ``r12-3`` of *Release 1.2 laid out anew* (final DEF SHA-256 ff4a1999...).
+
+In the working build, ``make signoff-1.2 SIGNOFF_FLAGS=--record`` ran on that layout (run ``r12-3``). The whole
+sign-off ended ``SIGNOFF OPEN itc-metal (not signed off)`` with 30 checks passed and the goals open on the two
+miss-throughput goals, 0.1603 and 0.1553 misses a cycle against 0.1875, which stand in ``signoff/pending``. Every
+other check passed, among them [frozen] against the release 1.0 final DEF, the committed views against the rebuilt
+ones and the 5 planted faults. The rest of the target passed as well: the view constraint check, equivalence, the
+bench with its two planted RTL faults, the own checks with their 10 planted cases, and the idle windows. It exited
+with an error only because the verdict was not ``SIGNOFF PASS``. Release 1.2 is therefore not signed off. The run
+was not repeated in a clean checkout, and the layout was not rebuilt from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -305,76 +318,105 @@ signoff-1.0`` passed again on the rebuilt layouts of releases 1.1 and 1.0, own c
      - where
    * - patches of the RTL, the model and the bench, applied to a copy of the 1.1 sources
      - ``eco/metal/*.patch``, applied by ``make metal-src``
-   * - connection, routing, splice and wire check scripts
-     - ``eco/metal/``
-   * - sign-off configuration with the locked limits, the frozen table and the release's goals
+   * - flow variant: the settings, the pins of release 1.0 and the clock buffer sizing after the tree
+     - ``r12/``, with the settings of ``g1000/``
+   * - sign-off configuration with the locked limits and the frozen table against release 1.0's final DEF
      - ``signoff/itc_metal.toml``
    * - abstract, timing models, constraints and clock reports
      - ``views/1.2/``
    * - flat netlist, SPEF and GDS
-     - ``make metal-views`` writes them into ``build/views/1.2/``; sizes and checksums are in the integration notes
-
-The change adds one register, the overflow flag, on a spare DFFHQNx1 clocked from the drop record's clock leaf. A
-spare AO22 and inverter make it a scan flop, stitched into chain 3 after the drop record's valid flop, so the
-design stays full scan with chain 3 one flop longer (1,409 flops).
+     - ``make r12-views`` writes them into ``build/views/1.2/``; sizes and checksums are in the integration notes
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - before (release 1.1, ``eco-5b``)
-     - after (release 1.2, ``metal-1b``)
+     - release 1.1 (``eco-5b``)
+     - release 1.2 (``r12-3``)
    * - setup slack, functional, SS / TT / FF
      - +30.5 / +196.0 / +273.5 ps
-     - +30.5 / +196.0 / +273.5 ps
-   * - hold slack, functional and shift, SS / TT / FF
+     - +5.7 / +172.0 / +253.6 ps
+   * - hold slack, functional, SS / TT / FF
      - +33.2 / +17.6 / +8.9 ps
+     - +36.2 / +18.6 / +9.2 ps
+   * - hold slack, shift, SS / TT / FF
      - +33.2 / +17.6 / +8.9 ps
-   * - cells added, removed, moved, resized
-     - 1,646, 387, 0, 0
-     - 0, 0, 0, 0
-   * - nets rerouted
-     - 2,339
-     - 31 (11 new, 20 extended or trimmed)
-   * - layers changed
-     - all
-     - M1 to M5, V1 to V4
-   * - registers
-     - 11,264
-     - 11,265
+     - +36.2 / +18.6 / +9.2 ps
+   * - standard cells at synthesis, placed, registers
+     - 51,909, 62,060, 11,264
+     - 52,556, 61,468, 11,325
+   * - utilization, routed
+     - 56.6%
+     - 56.7%
+   * - clock insertion, SS / FF
+     - 299.8 / 168.8 ps
+     - 291.1 / 163.8 ps
+   * - clock skew of early and late arrivals, SS
+     - 57.8 and 70.7 ps
+     - 48.7 and 58.7 ps
+   * - scan chains
+     - 8 chains of 1,408 flops
+     - chains 0 to 6 of 1,416 flops, chain 7 of 1,413
+   * - hold cells, after the tree and at the end, SLVT cells
+     - 2.21% at the end, 0.8%
+     - 1.11% and 1.63%, 0.8%
    * - standard-cell idle power at SS
      - 14.4% (0.798 of 5.564 mW)
-     - 14.4% (0.798 of 5.564 mW)
-   * - static IR drop
+     - 14.5% (0.792 of 5.481 mW)
+   * - static IR drop, worst rail
      - 2.06%
-     - 2.06%
+     - 2.07%
+   * - power on the workload at SS
+     - 90.6 mW
+     - 90.6 mW
    * - coverage of lines and branches
      - 99.12% and 97.72%
-     - 99.12% and 97.72%
+     - 99.30% and 97.90%
    * - mutants caught, all modules and control logic
      - 29 of 30, 18 of 20
-     - 29 of 30, 18 of 20
+     - 28 of 30, 18 of 20
 
-The new paths close without a repair: the overflow flop's D pin has +342.2 ps of setup at SS and +58.7 and
-+44.1 ps of hold at FF in the functional and shift modes, the chain's next flop +31.2 ps of shift hold, and the
-``FAULTS`` D pins +71.8 ps of setup at SS (+78.8 ps in release 1.1). No spare buffer was needed. The other targets
-were measured again on the 1.2 layout and hold as in release 1.1: throughput and hit latency, clock insertion and
-skew (299.8 ps, 57.8 and 70.7 ps at SS; 168.8 ps at FF), 8 scan chains shifted end to end, no control output
-unknown after reset, hold buffers (2.15% of the cell area), SLVT cells (0.8%), DRC, LVS and routing, and the
-views. The idle power at FF is 11.0% of full load (0.964 of 8.749 mW) with both idle windows.
+The release 1.2 figures come from run ``r12-3``: its whole sign-off and the own checks in the same target. The hold
+cells of both releases count every delay cell and every cell that a hold repair named (*Hold cells on the released
+layouts*). The other targets hold as well: hit throughput and latency (850.3 M/s, 7 cycles), every bench run on the
+RTL and on both netlists, the frozen outline, pins and top layers, DRC, LVS and routing, equivalence, no control
+output unknown after reset, and the 8 scan chains shifted end to end. The idle power is 14.5% with the 10,000-cycle
+window at SS too, and 11.0% of full load (0.950 of 8.626 mW) at FF with both windows. In the held-lookup case of the
+locks run, 400 of 400 interrupts were accepted to the key's bank and to the other banks with 0 to 3 lookups held.
 
 These items stay open for release 1.2:
 
+- The miss throughput misses the goal of 24/128, as in every release.
+- Lookups of a locked set beyond two in the bank's hold queue and two in the ingress queue slow the others. A copy
+  of the held-lookup case with 4, 5 and 6 lookups held gave 400, 200 and 0 of 400 (*Bregenz-ITC verification*,
+  section "Figures"), and the bench keeps 0 to 3.
 - The overflow flop's reset cannot be seen at the ports, because the flag clears at the next edge whenever the
-  record is not valid and reads are masked by bit 31. A mutant without that reset survives the bench. A proof added
-  with release 2.0 shows that it changes no output of the register file.
-- The change was drawn by hand on the 1.1 netlist. The connection script finds each cut by query and stops on a
-  structure it does not expect, and the sign-off's equivalence check and the equivalence checker prove the result.
-- The equivalence checker pairs the overflow flop with its RTL register only when the job names the spare after
-  that register, which the connection step writes.
-- Bank 0's memory clock lead is still 40.1 ps at SS, 0.1 ps beyond the planned 30 to 40 ps. Its cause in release
-  1.1 is now traced (*Release 1.2 metal ECO runs*, "Bank 0 clock lead"), and release 1.2 leaves it unchanged.
-- The limits of releases 1.0 and 1.1 listed above hold for release 1.2 too.
+  record is not valid and reads are masked by bit 31. A mutant without that reset survives the bench. A proof
+  (``make prove-overflow-reset``) shows that it changes no output of the register file, which the steering mend
+  leaves unchanged.
+- Setup at SS is +5.7 ps, on the path from ``out_ready`` to ``u_egress.queue_count[3]``, the least margin of any
+  release. The view constraint check, which times the block alone on the flat netlist and the SPEF, finds +1.1 ps of
+  worst setup with the views and with the block's own constraints alike.
+- The latest late clock arrival less the earliest early one is 89.2 ps at SS and 51.4 ps at FF. It is reported and
+  not judged, as in release 1.0.
+- The memory clock lead at SS is 35.6 to 40.1 ps by bank, and bank 3 leads by 0.1 ps more than the planned 30 to
+  40 ps. At FF it is 20.0 to 22.7 ps, below the plan, as in release 1.0.
+- Mutants 13 and 28 of the all-modules draw and control mutants 103 and 107 survive the bench. Mutants 13, 103 and
+  107 repeat mutants 13, 103 and 106 of release 1.0. Release 1.0's proof of 106, at the ports of ``itc_cmd.v``,
+  holds for 107, because release 1.2 leaves that file as it is. The proofs of 13 and 103 ran on the release 1.0 RTL
+  and were not run on the 1.2 RTL, whose steering mend changes ``itc_bank.v`` and the block around the miss engine.
+  Mutant 28 inverts bit 5 of the part-select offset
+  with which ingress entry 2 reads its bank's locked set (``itc_ingress.v`` line 184), so the entry reads from
+  outside ``lock_set``. The select is new with the mended steering, and no test catches the mutant and no proof
+  answers it.
+- 208 of the 35,955 compare points of the equivalence with the RTL rest on 20,000 random cycles.
+- The limits of release 1.0 listed above (typical-only memory views, DRC on a sample of windows, the repair's
+  extraction, equivalence with ``scan_en`` at 0) hold for release 1.2 too.
+
+The earlier release 1.2 layout was a metal-only ECO on the 1.1 layout (run ``metal-1``, *Release 1.2 metal ECO
+runs*), which wired eleven spare cells and held every layer from V5 up. It was signed off up to run ``metal-1d`` at
+commit 029fcd3, before the steering was mended, and the spares cannot carry that change. Its scripts and rules stay
+in ``eco/metal/``, outside the build, and run at commit aa7b25c.
 
 Release 2.0
 -----------
@@ -443,19 +485,19 @@ scan flops with D, SI and SE tied low.
      - 850.3 M/s
      - 1,000.0 M/s
    * - setup slack, functional, SS / TT / FF
-     - not yet measured
+     - +5.7 / +172.0 / +253.6 ps
      - +24.7 / +131.0 / +183.0 ps
    * - hold slack, functional, SS / TT / FF
-     - not yet measured
+     - +36.2 / +18.6 / +9.2 ps
      - +30.6 / +17.4 / +9.9 ps
    * - hold slack, shift, SS / TT / FF
-     - not yet measured
+     - +36.2 / +18.6 / +9.2 ps
      - +30.6 / +17.4 / +8.9 ps
    * - standard cells placed, registers
-     - not yet measured
+     - 61,468, 11,325
      - 65,110, 11,325
    * - utilization, routed
-     - not yet measured
+     - 56.7%
      - 57.3%
    * - clock insertion, SS / FF
      - 291.1 / 163.8 ps
@@ -467,32 +509,32 @@ scan flops with D, SI and SE tied low.
      - 241.6 / 136.0 ps
      - 243.5 / 137.4 ps
    * - scan chains
-     - not yet measured
+     - chains 0 to 6 of 1,416 flops, chain 7 of 1,413
      - chains 0 to 6 of 1,416 flops, chain 7 of 1,413
    * - hold cells, SLVT cells
-     - not yet measured
+     - 1.63%, 0.8%
      - 2.11%, 2.0%
    * - standard-cell idle power at SS
-     - not yet measured
+     - 14.5% (0.792 of 5.481 mW)
      - 14.4% (0.950 of 6.603 mW)
    * - static IR drop, worst rail
-     - not yet measured
+     - 2.07%
      - 2.39%
    * - power on the workload at SS
-     - not yet measured
+     - 90.6 mW
      - 105.8 mW
    * - coverage of lines and branches
-     - not yet measured
+     - 99.30% and 97.90%
      - 99.38% and 98.35%
    * - mutants caught, all modules and control logic
-     - not yet measured
+     - 28 of 30, 18 of 20
      - 28 of 30, 19 of 20
 
 The release 2.0 figures come from run ``g1000-11``: its whole sign-off, its own checks and ``make
 g1000-mean-arrival``, which measured the mean arrival of both releases. The clock figures of release 1.2 come from
-the clock report of its views (``make r12-views``). Its other figures are those of its whole sign-off, which has not
-yet run on ``r12-3``. The hold cells count every delay cell and every cell that a hold repair named, as *Hold cells
-on the released layouts* describes. The IR drop and power take the memories at 4.12 and 1.42 mW, the specification's
+the clock report of its views (``make r12-views``), and its other figures from its whole sign-off and own checks
+(run ``r12-3``). The hold cells count every delay cell and every cell that a hold repair named, as *Hold cells on
+the released layouts* describes. The IR drop and power take the memories at 4.12 and 1.42 mW, the specification's
 estimates scaled by 1000/850.
 
 The other targets hold as well: hit latency (7 cycles), every bench run on the RTL and on both netlists, the frozen
@@ -518,9 +560,7 @@ These items stay open for release 2.0:
   ``READY``, and mutant 107 inverts bit 6 of bank 0's ``walk_set``, the change of mutant 103 of release 1.0. The
   proofs that answer them (``make prove-writeback-order-2.0`` and ``make prove-mutants-2.0``) were run on the 2.0
   RTL before the steering mend, which changes ``itc.v``, ``itc_bank.v`` and ``itc_ingress.v``, and were not run
-  again. Mutant 28 inverts bit 5 of the part-select offset with which ingress entry 2 reads its bank's locked set
-  (``itc_ingress.v`` line 184), so the entry reads from outside ``lock_set``. The select is new with the mended
-  steering, and no test catches the mutant and no proof answers it.
+  again. Mutant 28 is the lock-set select mutant of release 1.2, and no test catches it and no proof answers it.
 - The limits of release 1.0 listed above (typical-only memory views, DRC on 80 of 400 windows, the repair's
   extraction, equivalence with ``scan_en`` at 0) hold for release 2.0 too. 208 of the 35,955 compare points of the
   equivalence with the RTL rest on 20,000 random cycles.
@@ -653,6 +693,10 @@ Where the sign-offs ran
    * - run
      - what
      - where
+   * - ``r12-3``
+     - ``make signoff-1.2 SIGNOFF_FLAGS=--record``: ``SIGNOFF OPEN itc-metal``, 30 passed, open: goals; every other
+       part of the target passed
+     - working build
    * - ``g1000-11``
      - ``make signoff-2.0 SIGNOFF_FLAGS=--record``: ``SIGNOFF OPEN itc-g1000``, 30 passed, open: goals; every other
        part of the target passed
@@ -671,7 +715,7 @@ Where the sign-offs ran
        miss goals were locked: ``SIGNOFF PASS`` for ``itc`` and ``itc-eco``, with the record compared
      - clean checkout of commit 029fcd3
 
-The whole sign-offs of releases 2.0 and 3.0 ran in the working build, whose 1.0 and 1.1 final DEFs match their
+The whole sign-offs of releases 1.2, 2.0 and 3.0 ran in the working build, whose 1.0 and 1.1 final DEFs match their
 released sums. None of them ran in a clean checkout.
 
 These items stay open for release 3.0:
