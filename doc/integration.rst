@@ -1200,7 +1200,7 @@ Release 3.0
 
 Release 3.0 is the block of the chip's low-cost part. It has release 1.2's function, ports, protocols, commands,
 registers and cycle-by-cycle behaviour with 2,048 entries in place of 4,096, at 850 MHz, in an outline of its own.
-It is a new block for a smaller slot, laid out from its own RTL to GDS (run ``d2k-5``). *Bregenz-ITC design plan*,
+It is a new block for a smaller slot, laid out from its own RTL to GDS (run ``d2k-7``). *Bregenz-ITC design plan*,
 section "Release 3.0, the 2,048-entry derivative", describes how, and the interface specification, section
 "Release 3.0, the 2,048-entry part", gives what software sees.
 
@@ -1220,8 +1220,8 @@ The following are those of release 1.2, and the sections above hold for them:
   ``clk`` flops of chain 7.
 
 The abstract in ``views/3.0/`` has the same 862 signal pins as release 1.2's, each interface on the same edge.
-``make d2k-compare-views``, which compares the 3.0 abstract and timing models with release 1.2's, did not run on
-``d2k-5``.
+``make d2k-compare-views``, which compares the 3.0 abstract and timing models with release 1.2's, found the same
+ports on the same edges and the same arcs as release 1.2 (run ``d2k-7``).
 
 Capacity and ``ID``
 ~~~~~~~~~~~~~~~~~~~
@@ -1276,7 +1276,7 @@ and M6 and M7 at 2.7 um, half the 1.x pitches, because a 128x64 draws the power 
 
 The sign-off configuration adds 3.5 mW to each ``fakeram7_128x64`` and 1.2 mW to each ``fakeregfile_32x46``. The
 specification gives no figure for the 128x64, so the 256x64's stands as its bound. With the workload run the block
-drew 90.1 mW at SS (run ``d2k-5``), and the static IR drop leaves your grid this much:
+drew 90.0 mW at SS (run ``d2k-7``), and the static IR drop leaves your grid this much:
 
 .. list-table::
    :header-rows: 1
@@ -1299,22 +1299,23 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers, so balance your clock tree to the 3.0
 figures. ``make d2k-mean-arrival``, which measures them on the routed layouts of release 1.2 and release 3.0 in the
-same way, did not run on ``d2k-5``. The sign-off's clocks check of ``d2k-5`` gives these mean arrivals:
+same way, gives these figures on ``d2k-7`` and on the new layout of release 1.2 (run ``r12-3``). The sign-off's
+clocks check of ``d2k-7`` gives 238.4 / 171.2 / 134.3 ps for ``clk`` and 58.9 / 42.9 / 34.3 ps for ``clk_mgmt`` at
+SS / TT / FF.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - mean arrival, release 3.0, SS / TT / FF
+     - mean arrival, release 3.0
    * - ``clk``
-     - 236.9 / 170.2 / 133.7 ps
+     - 237.3 ps at SS, 133.5 ps at FF (release 1.2: 241.6 and 136.0 ps)
    * - ``clk_mgmt``
-     - 58.9 / 42.9 / 34.3 ps
+     - 59.3 ps at SS, 34.5 ps at FF (release 1.2: 68.8 and 39.2 ps)
 
-They are not measured in the same way as the release 1.2 figures in the section on release 2.0, so take the
-difference to release 1.2 from your own timing with the 3.0 models, and count it against your input budgets and
-against the hold of the paths that the block's outputs start. The latest clock pin of ``clk`` is at 289.7 ps at SS
-and 157.8 ps at FF, and that of ``clk_mgmt`` at 65.8 ps and 38.4 ps (``views/3.0/clock_report_ss.txt`` and
+Count the difference to release 1.2 against your input budgets and against the hold of the paths that the block's
+outputs start. The latest clock pin of ``clk`` is at 289.7 ps at SS and 165.5 ps at FF, and that of ``clk_mgmt`` at
+65.7 ps and 38.3 ps (``views/3.0/clock_report_ss.txt`` and
 ``clock_report_ff.txt``).
 
 Scan
@@ -1345,8 +1346,8 @@ Timing models
 The 3.0 timing models were written in the same way as those of release 1.x, one corner to a session, and they leave
 out the same arcs. The way memories' timing view is typical only, and the SS and FF models carry the 10% derate,
 which the 3.0 constraints give ``fakeram7_128x64``. ``make d2k-compare-views`` (``d2k/compare_views.py``) tables
-the arcs of every interface beside release 1.2's, but it did not run on the views of ``d2k-5``. Neither did ``make
-d2k-derate-report``, which shows on the layout that the derate reaches the 128x64. The block was laid out again, so
+the arcs of every interface beside release 1.2's. ``make d2k-derate-report`` shows on the layout of ``d2k-7`` that the
+derate reaches the 128x64: 239.8 ps from clock to read data, 1.10 times the view's 218 ps. The block was laid out again, so
 time the chip with the 3.0 models in ``views/3.0/``.
 
 Hand-off views
@@ -1383,31 +1384,31 @@ Results
 
    * - figure
      - limit
-     - result in ``d2k-5``
+     - result in ``d2k-7``
    * - setup slack, functional, SS / TT / FF
      - no negative slack
-     - +28.8 / +201.8 / +282.1 ps
+     - +30.2 / +193.2 / +275.0 ps
    * - hold slack, functional, SS / TT / FF
      - no negative slack
-     - +32.3 / +16.4 / +9.3 ps
+     - +32.5 / +16.4 / +9.4 ps
    * - hold slack, shift, SS / TT / FF
      - no negative slack
-     - +32.3 / +16.4 / +9.3 ps
+     - +32.5 / +16.4 / +9.4 ps
    * - clock insertion, latest pin
      - 350 ps
-     - 289.7 ps at SS and 157.8 ps at FF, routed
+     - 289.7 ps at SS and 165.5 ps at FF, routed
    * - clock skew, early and late arrivals
      - 80 ps
-     - 60.1 / 73.1 ps at SS and 31.3 / 37.8 ps at FF, routed
+     - 58.8 / 72.5 ps at SS and 37.2 / 45.4 ps at FF, routed
    * - static IR drop, VDD / VSS
      - 3%
      - 1.08% / 1.88%
    * - standard-cell idle power
      - 15% of full load
-     - 15.9% (0.889 of 5.575 mW), missed
+     - 15.3% (0.848 of 5.533 mW), missed
    * - power on the workload, SS
      - none
-     - 90.1 mW
+     - 90.0 mW
    * - outline and utilization
      - 1.6:1 at 54 +-2% at the floorplan, die at most 28,500 um2
      - 212.544 x 132.84 um, 56.9% routed
@@ -1418,9 +1419,9 @@ Results
      - 8 chains
      - 8 chains shifted end to end
 
-The figures come from run ``d2k-5``: its whole sign-off, which ended ``SIGNOFF OPEN`` on the miss-throughput goals
+The figures come from run ``d2k-7``: its whole sign-off, which ended ``SIGNOFF OPEN`` on the miss-throughput goals
 alone, and the project's own checks in the same target, which failed on the idle power. The known limits of
 release 1.x above hold for release 3.0 with these figures: the latest late clock arrival less the earliest early
-one is 101.4 ps at SS and 52.9 ps at FF, the memory clock lead is 24.2 to 44.2 ps at SS and 16.9 to 24.5 ps at FF
+one is 100.7 ps at SS and 60.4 ps at FF, the memory clock lead is 24.4 to 43.6 ps at SS and 17.0 to 23.9 ps at FF
 by bank, DRC ran on 62 of the die's 308 windows in the whole run, and 208 of 36,005 compare points of the
 equivalence with the RTL rest on 20,000 random cycles.

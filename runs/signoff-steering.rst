@@ -106,3 +106,50 @@ The rest of the target:
 The own constraint-view check times the worst functional setup at +1.1 ps where the sign-off gives +5.7 ps on
 the path from ``out_ready`` to ``u_egress.queue_count[3]``; both are positive, and the cause of the difference was
 not traced. The mutants that survive are 13 and 28 of the all-modules draw and control mutants 103 and 107.
+
+Release 3.0, run d2k-7
+----------------------
+
+Layout of run ``d2k-7`` (final DEF SHA-256 59bd75cb...), sign-off on the files of commit ``86b8b4f``. The earlier
+whole sign-off of layout ``d2k-5`` (``SIGNOFF OPEN itc-2k``, 29 passed) was superseded when its idle power of 15.9%
+led to d2k-7.
+
+.. code-block:: none
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 366 s
+   PASS  equiv        6 of 6 items passed, 502 s
+   PASS  rtl          7 of 7 items passed, 880 s
+   PASS  bench        16 of 16 items passed, 941 s
+   PASS  clocks       16 of 16 items passed, 1030 s
+   PASS  coverage     3 of 3 items passed, 1061 s
+   PASS  ir           2 of 2 items passed, 1090 s
+   PASS  gatesim      24 of 24 items passed, 1339 s
+   PASS  drc          3 of 3 items passed, 1484 s
+   PASS  mutants      2 of 2 items passed, 1598 s
+   OPEN  goals        3 of 5 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 19 s
+   SIGNOFF OPEN itc-2k (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+The rest of the target:
+
+.. code-block:: none
+
+   check_view_sdc: func: setup 16.999 / 16.999 ps, hold 33.895 / 33.895 ps (original / view), 0 of 1724 port slacks differ: PASS
+   check_view_sdc: shift: setup 4358.015 / 4358.015 ps, hold 33.895 / 33.895 ps (original / view), 0 of 1724 port slacks differ: PASS
+   Verdict: EQUIVALENT (exit 0)
+   bench: every run passed
+   clock_report: skew: clk, 11280 pins: early 58.8 ps, late 72.5 ps, limit 80 ps: ok
+   clock_report: insertion: clk, 11280 pins: 289.7 ps, limit 350 ps: ok
+   power_idle: idle: standard-cell idle power 0.848 mW is 15.3% of full load 5.533 mW, limit 15%: FAIL
+   check-cases-own: every bad input failed on its item
+   own-checks: failed: power-idle
+   compare_views: the same ports on the same edges and the same arcs as release 1.2
+   mean_arrival: 3.0 ss clk 237.3 ps
+   mean_arrival: 3.0 ff clk 133.5 ps
+   derate_report: the memory arc carries the 1.10 late derate: ok
+   d2k-derate-report: with release 1.x constraints, as planted: derate_report: the memory arc does not carry the 1.10 late derate: FAIL
+
+The idle windows (``make d2k-power-idle-windows``) stopped at the same failing SS window, so the FF and
+10,000-cycle figures were not measured. The mutants that survive are 24 (``itc_miss_slot.v``, line 63) and control
+mutant 107 (``walk_set``), both answered by proofs run on the RTL before the steering mend.
