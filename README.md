@@ -10,32 +10,30 @@ is a 2,048-entry derivative in a smaller outline of its own for the chip's low-c
 
 ![Placement by unit: way macros in rows on the north and south edges, logic in the central band](doc/placement.png)
 
-**Status: release 1.0 signed off; release 1.1 (saturating, writable counters, an ECO on the 1.0 layout) signed
-off; release 1.2 (revision in `ID`, cause 3 in `FAULTS`, overflow bit in `DROP_CAUSE`, a metal-only ECO on the 1.1
-layout) signed off; release 2.0 (the 1 GHz grade, a new layout of the release 1.2 function on the same outline
-and pins) signed off; release 3.0 (the 2,048-entry derivative, a new block from RTL to GDS in its own outline)
-signed off, with the items listed under "Release 3.0" open.** Release 1.0: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `c466b43` rebuilt the design
-to GDS (run `route-14`, the same layout as `route-13`) and ended `SIGNOFF PASS`, with the outline goal, the
-committed views compared with the rebuilt ones and the own checks' planted faults. Every own check passed on that
-layout. `signoff run signoff/itc.toml --release` then passed on the same build. On a new machine, a clean checkout
-of commit `08a1166` rebuilt both layouts byte for byte from an empty build folder, and `make signoff
-SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS itc` (run `route-14b`) and `SIGNOFF PASS itc-eco` (run `eco-5b`), with
-every own check passing on both layouts. A clean checkout of commit `f5e6f8a` rebuilt all three layouts byte for
-byte and ran `make signoff-1.2 SIGNOFF_FLAGS=--record`, `make signoff-1.1` and `make signoff-1.0`: `SIGNOFF PASS`
-for `itc-metal` (run `metal-1b`), `itc-eco` (`eco-5c`) and `itc` (`route-14c`), with every own check passing and
-the record of 1.0 and 1.1 compared. Releases 1.1 and 1.2 are described in their sections below.
-Release 2.0 closes `clk` at 1.000 ns at SS with release 1.2's ports, registers and cycle-by-cycle behaviour, and
-its closing run is described in its section. `signoff/pending` is empty.
-`doc/release.rst` is the release note of all five. Release 3.0 is described in its section below, with its own
-table of targets.
+**Status: not signed off.** The locked limits judge the sustained miss throughput against depth over memory
+latency, 24/128 = 0.1875 misses a cycle, and every release gives 0.160 with clean victims and 0.155 with dirty ones
+(85% and 83%), because a miss entry is held for its read's issue, the fill and the keep window, about 25 cycles
+beyond the latency (`doc/plan.rst`, section "Misses, fills and writebacks"). The two goals stand in
+`signoff/pending` for every release, so a whole sign-off ends `SIGNOFF OPEN` and no release is signed off.
+Every other check of the whole sign-offs listed below passed, and so did every own check but the idle power of
+release 3.0, 15.3% of full load at SS against 15%. Releases 1.2, 2.0 and 3.0 carry the mended
+steering, with which lookups that wait on a locked set no longer slow lookups of other sets, and each is laid
+out anew from its RTL. Releases 1.0 and 1.1 keep their layouts and the old steering, and release 1.2 takes their
+place.
 
-Release 2.0: a clean checkout of commit `0311550` rebuilt all four layouts byte for byte from an empty build
-folder, and `make signoff-2.0 SIGNOFF_FLAGS=--record` (run `g1000-8`, docs-only commits up to `f21b16d` pulled in
-first) ended `SIGNOFF PASS itc-g1000`, 31 passed, with [frozen] judged against the 1.2 final DEF, the committed 2.0
-views equal to the rebuilt ones and the own checks' planted faults caught. Every own check of the target passed on
-that layout. Because the sign-off targets and the make files that the 1.0 sign-off's planted faults run changed
-with release 2.0, the 1.x sign-offs were run again in the working build on the same commits: see "Release 2.0",
-"1.x sign-offs again".
+| release | function | layout | steering | last whole sign-off | verdict |
+|---|---|---|---|---|---|
+| 1.0 | the block | `route-14` (`c466b43`) | old | `route-14e` (`029fcd3`), before the miss goals were locked | `SIGNOFF PASS` then; see "Release 1.0" |
+| 1.1 | saturating, writable counters | functional ECO on 1.0, `eco-5` | old | `eco-5e` (`029fcd3`), before the miss goals were locked | `SIGNOFF PASS` then; see "Release 1.1" |
+| 1.2 | revision in `ID`, cause 3 in `FAULTS`, overflow bit in `DROP_CAUSE` | new layout `r12-3` | mended | `r12-3` | `SIGNOFF OPEN itc-metal`, 30 passed, open: goals |
+| 2.0 | the 1 GHz grade of 1.2 | new layout `g1000-11` | mended | `g1000-11` | `SIGNOFF OPEN itc-g1000`, 30 passed, open: goals |
+| 3.0 | the 2,048-entry derivative | new layout `d2k-7` | mended | `d2k-7` | `SIGNOFF OPEN itc-2k`, 29 passed, open: goals; idle power missed (own check) |
+
+The whole sign-offs of the new layouts ran in the working build, whose 1.0 and 1.1 final DEFs match their
+released sums, on the commits named in each release's section. The metal-only layout of release 1.2 (run
+`metal-1`, signed off up to `metal-1d`) is no longer built: its scripts and rules stay in `eco/metal/`, with the
+rules in `eco/metal/metal_eco.mk`, which the Makefile does not include, and they run at commit `aa7b25c`.
+`doc/release.rst` is the release note of all five releases.
 
 RTL freeze is declared at commit `84d746d`: from then on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message. The outline is fixed at 246.672 x 154.17 um (die area
@@ -46,15 +44,17 @@ locked limits hold the die area to at most 38,030 um2.
 
 The figures come from run `route-14`: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
 `c466b43`, which rebuilt the design from the RTL to GDS, ran the whole sign-off (recorded in `runs/signoff.csv`)
-and the project's own checks, except where the table names another run. Every target is closed; nothing stands in
-`signoff/pending`. What the results leave out is listed below the table, and `runs/signoff-route-14.rst` holds
-the excerpts of the reports.
+and the project's own checks, except where the table names another run. That run judged the miss throughput
+against the bench's bar of 80%; the locked limits now judge it against 24/128 itself, and release 1.0 misses it.
+Every other target is closed. What the results leave out is listed below the table, and
+`runs/signoff-route-14.rst` holds the excerpts of the reports.
 
 | target | limit | result | run (commit) and check | state |
 |---|---|---|---|---|
 | hit throughput | at least 850 M/s | 850.3 M/s | route-14 (c466b43), sign-off `bench`, `goals` | closed |
 | hit latency | at most 9 cycles | 7 cycles | route-14 (c466b43), sign-off `goals`, `make check-latency` | closed |
-| miss throughput | `MISS_DEPTH` / latency | 0.16 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | route-14 (c466b43), sign-off `bench`, run `test=misses` | closed (bench bar 80%) |
+| hits beside held lookups | one a cycle (interface, section "Translation") | with 1, 2 and 3 lookups held on a locked set, 203, 4 and 3 of 400 cycles to the same bank and 400, 353 and 3 to the others, with the old steering | held-lookup case on the 1.2 bench before the mend (`doc/verification.rst`, "Checks seen failing") | open in 1.0 and 1.1, mended from 1.2 |
+| miss throughput | `MISS_DEPTH` / latency, 24/128 = 0.1875 misses a cycle | 0.160 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | route-14 (c466b43), sign-off `bench`, run `test=misses` | missed (`signoff/pending`) |
 | standard cells | at most 100,000 (plan 50,000) | 52,218 (11,264 registers) at synthesis | route-14 (c466b43), sign-off `size` | closed |
 | setup, func | no negative slack at SS, TT, FF | +24.1 / +185.3 / +262.9 ps | route-14 (c466b43), sign-off `slack` | closed |
 | hold, func and shift | no negative slack at SS, TT, FF | func +33.3 / +17.7 / +9.5 ps, shift +33.3 / +17.7 / +7.3 ps | route-14 (c466b43), sign-off `slack` | closed |
@@ -62,7 +62,7 @@ the excerpts of the reports.
 | scan | 8 chains | 8 chains of 1,408 flops, shifted end to end on the final netlist | route-14 (c466b43), `make scan-shift` | closed |
 | clock skew | at most 80 ps | early / late arrivals 57.8 / 70.7 ps at SS, 35.1 / 41.5 ps at FF (routed, own report); 58.8 ps (sign-off) | route-14 (c466b43), `make clock-report`, sign-off `clocks` | closed |
 | clock insertion | at most 350 ps | 299.6 ps at SS, 168.8 ps at FF (routed) | route-14 (c466b43), `make clock-report` | closed |
-| hold buffers | under 10% of cell area | 0.91% after the tree, 2.16% after routing and repair | route-14 (c466b43), `make check-hold-buffers` | closed |
+| hold buffers | under 10% of cell area | 0.94% after the tree, 2.19% after routing and repair (every hold cell counted; 0.91% and 2.16% by the earlier rule, which counted only cells named `hold<N>` and `eco_hold<N>`) | hold-cells on the route-14 layout (`runs/hold-cells.rst`), `make check-hold-buffers` | closed |
 | SLVT cells | at most 25% | 0.5% | route-14 (c466b43), `make check-slvt` | closed |
 | idle power | at most 15% of full load at SS | 14.1% (0.783 of 5.544 mW, routed netlist), also with 10,000 idle cycles; 11.0% at FF | route-14 (c466b43), `make power-idle`, `make power-idle-windows` | closed |
 | static IR drop | 3% per rail at SS | VDD 2.02%, VSS 2.06% | route-14 (c466b43), sign-off `ir` | closed |
@@ -112,9 +112,11 @@ the release run. Commit `932baa0` adds its release note, and the commits between
 and the mutant proofs (`make prove-mutants`), and change nothing that a build produces. `doc/release.rst` gives the
 release note, with the contents, the figures and the known limits.
 
-Closed: every target of the table above, the hand-off views under `views/1.0/` (LEF, Liberty at SS, TT and FF, the
-constraints of both modes, the clock reports at SS and FF), each compared by the sign-off with its rebuilt copy,
-and the integration notes. Open: the figures listed above.
+Closed: every target of the table above but the two named open or missed, the hand-off views under `views/1.0/`
+(LEF, Liberty at SS, TT and FF, the constraints of both modes, the clock reports at SS and FF), each compared by
+the sign-off with its rebuilt copy, and the integration notes. Open: the miss throughput against the locked goal,
+the hits beside held lookups of the old steering, which release 1.2 mends, and the figures listed above. The whole
+sign-off of release 1.0 was not run again after the miss goals were locked.
 
 To rebuild the views, run `make views` in a checkout of the release. It writes every view into `build/views/1.0/`,
 including the flat netlist `itc.v`, the SPEF and the compressed GDS `itc.gds.gz`, which are not kept in the
@@ -152,7 +154,8 @@ check judged, the ECO checks and every own check passed. The figures below come 
 | bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 12 runs pass; 99.12% and 97.72%; 29 of 30 and 18 of 20 | eco-5b (08a1166), sign-off `bench`, `coverage`, `mutants` | closed |
 | clock insertion and skew | 350 ps, 80 ps | 299.8 ps, skew 57.8 / 70.7 ps at SS; 168.8 ps, 35.1 / 41.5 ps at FF | eco-5b (08a1166), `make eco-own-checks` clock report | closed |
 | idle power | at most 15% of full load at SS | 14.4% (0.798 of 5.564 mW), also with 10,000 idle cycles; 11.0% at FF (0.964 of 8.749 mW) with either window | eco-5b (08a1166), `make eco-own-checks`, `make eco-power-idle-windows` | closed |
-| hold buffers, SLVT | under 10%, at most 25% | 2.15%, 0.8% | eco-5b (08a1166), `make eco-own-checks` | closed |
+| hold buffers, SLVT | under 10%, at most 25% | 2.21% with every hold cell counted (2.15% by the earlier rule), 0.8% | hold-cells on the eco-5 layout (`runs/hold-cells.rst`); eco-5b (08a1166), `make eco-own-checks` | closed |
+| miss throughput | 24/128 = 0.1875 misses a cycle | 0.160 and 0.155 (dirty), as release 1.0 | eco-5b (08a1166), sign-off `bench` | missed (`signoff/pending`) |
 | static IR drop | 3% | 2.06% | eco-5b (08a1166), sign-off `ir` | closed |
 | DRC, LVS, routing | clean | clean on 80 windows, 0 router violations | eco-5b (08a1166), sign-off `drc`, `lvs`, `routing` | closed |
 | scan, latency, reset | 8 chains, 9 cycles, no unknown output | 8 chains shifted end to end, 7 cycles, none unknown | eco-5b (08a1166), `make eco-own-checks` | closed |
@@ -160,6 +163,8 @@ check judged, the ECO checks and every own check passed. The figures below come 
 
 Still open for release 1.1:
 
+- The miss throughput and the old steering of release 1.0, listed in its table, hold for release 1.1. Its whole
+  sign-off was not run again after the miss goals were locked.
 - The bench cannot show four hits or four ECC events in one cycle, because the block never makes them: one lookup
   reaches the hit check in a cycle, and at most three set reads meet in one. The three-event cases rest on the
   repeatable timing of a mix of lookups, fills and commands (`doc/verification.rst`, "Release 1.1").
@@ -186,52 +191,85 @@ Still open for release 1.1:
 
 Release 1.2 changes three registers (`doc/interface.rst`, section "Release 1.2 changes"): bits 7:0 of `ID` are the
 revision (`ID` reads 0x49544312), `FAULTS` also counts drops of cause 3, and bit 30 of `DROP_CAUSE` flags drops that
-met a valid record. It is a metal-only ECO on the layout of release 1.1: `make` rebuilds releases 1.0 and 1.1,
-checks their final DEFs against the released SHA-256 sums, and only then changes the 1.1 layout. Eleven spare
-cells are taken off their tie nets and wired in, and every other net and every layer from V5 up is held while the
-changed nets are routed (`doc/plan.rst`, section "Release 1.2 metal ECO"). The patches stand in `eco/metal/`, and
-`signoff/itc_metal.toml` signs the release off with the same locked limits, a frozen table that keeps the base
-layers and the upper layers, and goals of no cell added, removed, moved or resized. `doc/metal_layout.png` marks
-the rewired spares and the changed nets:
+met a valid record. It also carries the mended steering (`eco/metal/steering.patch`, `doc/plan.rst`, section
+"Steering and credits"): the ingress issues the oldest of its four lookups that can go, only a lookup of a set
+that is locked in its issue cycle needs hold-queue room, and a lookup that enters a hold queue gives its egress
+slot back. The held-lookup case of the locks run, in which a MAPTI whose write response is held keeps its set
+locked while 0 to 3 lookups of its key wait, then accepts 400 of 400 interrupts to the key's bank and to the other
+banks in every case, where the old steering gave 203, 4 and 3 to the same bank with 1, 2 and 3 held
+(`doc/verification.rst`, section "Testbench"). The RTL, bench and model changes are the patches in `eco/metal/`,
+applied to the 1.1 sources.
 
-![Release 1.2 layout: rewired spares in red and the changed nets' wires by layer](doc/metal_layout.png)
+Release 1.2 is a new base-layer layout of that RTL, the flow variant `r12` (`doc/plan.rst`, section "Release 1.2,
+laid out anew"). It keeps release 1.0's outline, signal pins and M8 and M9 straps, which the metal-only layout of
+release 1.2 kept too, and `signoff/itc_metal.toml` (name `itc-metal`) holds them under [frozen] against release
+1.0's final DEF. The settings are release 2.0's with the 850 MHz constraints (`r12/config.mk`), and after the tree
+`r12/post_cts.tcl` sizes up running clock buffers above any register clocked later than the latest bank flop.
+`make` builds the layout into `build/flow/results/asap7/itc/r12/` (`make r12-final` alone), and `make signoff-1.2`
+writes its views, runs the whole sign-off and then the view constraint check, equivalence, the bench with its
+planted RTL faults, the own checks and the idle windows. Releases 1.0 and 1.1 are superseded by it.
 
-The layout is run `metal-1` (`runs/metal.rst`), final DEF SHA-256 f82e0ccf... In a clean checkout of commit
-`f5e6f8a`, `make signoff-1.2 SIGNOFF_FLAGS=--record` rebuilt all three layouts from an empty build folder, the 1.2
-final DEF byte for byte, and signed release 1.2 off (run `metal-1b`). The figures below come from `metal-1b`.
+![Release 1.2 layout](doc/r12_layout.png)
+
+The layout is run `r12-3` (`runs/r12.rst`), final DEF SHA-256 ff4a1999..., built in the working build from the
+files of commit `b8ff794`. `make signoff-1.2 SIGNOFF_FLAGS=--record` ran on it in the working build at commit
+`e7bfe0c`: the sign-off ended `SIGNOFF OPEN itc-metal` with 30 checks passed and `goals` open on the two
+miss-throughput rows, and every other part of the target passed, so the target ended with status 1. *Sign-off of
+the mended steering* (`runs/signoff-steering.rst`) holds the excerpts. The figures below come from that run.
 
 | target | limit | result | run and check | state |
 |---|---|---|---|---|
-| setup, func | no negative slack at SS, TT, FF | +30.5 / +196.0 / +273.5 ps (1.1 the same) | metal-1b (f5e6f8a), sign-off `slack` | closed |
-| hold, func and shift | no negative slack at SS, TT, FF | +33.2 / +17.6 / +8.9 ps in both modes | metal-1b (f5e6f8a), sign-off `slack` | closed |
-| new paths | close without new cells or relaxed constraints | overflow flop D setup +342.2 ps at SS, hold +58.7 / +44.1 ps at FF (func / shift); chain's next flop +31.2 ps; `FAULTS` D +71.8 ps at SS; no spare buffer needed | metal-1b (f5e6f8a), `make metal-timing` | closed |
-| frozen start | ports, base layers, pins, pin order, outline, clock tree and V5 to M9 kept | kept; one clock sink added, as listed | metal-1b (f5e6f8a), sign-off `frozen` | closed |
-| metal-only budget | no cell added, removed, moved or resized; at most 39 nets rerouted | 0, 0, 0, 0; 31 nets | metal-1b (f5e6f8a), sign-off `goals` | closed |
-| layers | M1 to M5 and V1 to V4 | M1 to M5, V1 to V4; no other net changed | metal-1b (f5e6f8a), `eco/metal/check_wires.py` | closed |
-| equivalence | final netlist equals the 1.2 synthesis and RTL | proved | metal-1b (f5e6f8a), sign-off `equiv`, `rtl`; `make metal-equivalence` | closed |
-| bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 12 runs pass, 2 planted faults caught; 99.12% and 97.72%; 29 of 30 and 18 of 20 | metal-1b (f5e6f8a), sign-off `bench`, `coverage`, `mutants`; `make metal-bench-cases` | closed |
-| scan | 8 chains, full scan | 8 chains shifted end to end, chain 3 with 1,409 flops through the gate-built scan mux | metal-1b (f5e6f8a), `make metal-own-checks` | closed |
-| clock insertion and skew | 350 ps, 80 ps | 299.8 ps, skew 57.8 / 70.7 ps at SS; 168.8 ps, 35.1 / 41.5 ps at FF | metal-1b (f5e6f8a), clock report | closed |
-| idle power | at most 15% of full load at SS | 14.4% (0.798 of 5.564 mW), also with 10,000 idle cycles; 11.0% at FF (0.964 of 8.749 mW) with either window | metal-1b (f5e6f8a), `make metal-own-checks`, `make metal-power-idle-windows` | closed |
-| hold buffers, SLVT, latency, reset | under 10%, at most 25%, 9 cycles, no unknown output | 2.15%, 0.8%, 7 cycles, none unknown | metal-1b (f5e6f8a), `make metal-own-checks` | closed |
-| static IR drop, DRC, LVS, routing | 3%; clean | 2.06%; clean on 80 windows, 0 router violations | metal-1b (f5e6f8a), sign-off `ir`, `drc`, `lvs`, `routing` | closed |
-| hand-off views | equal to the rebuilt views; constraints stand alone | 8 of 8 equal; view and block constraints agree at all 1,724 port slacks | metal-1b (f5e6f8a), sign-off `rebuilt`, `make check-view-sdc` | closed |
+| hit throughput | at least 850 M/s | 850.3 M/s | r12-3 (e7bfe0c), sign-off `bench`, `goals` | closed |
+| hits beside held lookups | one a cycle | 400 of 400 in every case of the held-lookup case | r12-3 (e7bfe0c), sign-off `bench`, run `test=locks` | closed |
+| hit latency | at most 9 cycles | 7 cycles | r12-3 (e7bfe0c), sign-off `goals`, `make r12-own-checks` | closed |
+| miss throughput | `MISS_DEPTH` over the 128-cycle latency (read address to read data handshake), 0.1875 misses a cycle | 0.160 and 0.155 (dirty) misses a cycle, 85% and 83% | r12-3 (e7bfe0c), sign-off `bench`, `goals` | missed (`signoff/pending`) |
+| standard cells | at most 100,000 | 52,556 at synthesis (11,325 registers), 61,468 placed | r12-3 (e7bfe0c), sign-off `size`, `placement` | closed |
+| setup, func | no negative slack at SS, TT, FF | +5.7 / +172.0 / +253.6 ps | r12-3 (e7bfe0c), sign-off `slack` | closed |
+| hold, func and shift | no negative slack at SS, TT, FF | +36.2 / +18.6 / +9.2 ps in both modes | r12-3 (e7bfe0c), sign-off `slack` | closed |
+| frozen start | outline, signal pins, pin order and M8, V8, M9, V9 and Pad as in release 1.0 | 0 changes in each | r12-3 (e7bfe0c), sign-off `frozen` | closed |
+| outline | die area at most 38,030 um2 | 246.672 x 154.17 um (38,029 um2), 56.7% routed | r12-3 (e7bfe0c), sign-off `goals`, `placement` | closed |
+| scan | 8 chains | 8 chains shifted end to end on the final netlist, seven of 1,416 flops and one of 1,413 with the lockup latch | r12-3 (e7bfe0c), `make r12-own-checks` | closed |
+| clock skew | at most 80 ps | early / late arrivals 48.7 / 58.7 ps at SS, 28.8 / 35.1 ps at FF (routed, own report); 49.2 ps (sign-off) | r12-3 (e7bfe0c), `make r12-own-checks`, sign-off `clocks` | closed |
+| clock insertion | at most 350 ps | 291.1 ps at SS, 163.8 ps at FF (routed) | r12-3 (e7bfe0c), `make r12-own-checks` | closed |
+| hold buffers | under 10% of cell area | 1.11% after the tree, 1.63% at the end (every hold cell counted) | r12-3 (e7bfe0c), `make r12-own-checks` | closed |
+| SLVT cells | at most 25% | 0.8% (502 of 61,468 cells) | r12-3 (e7bfe0c), `make r12-own-checks` | closed |
+| idle power | at most 15% of full load at SS | 14.5% (0.792 of 5.481 mW) | r12-3 (e7bfe0c), `make r12-own-checks` | closed |
+| static IR drop | 3% per rail at SS | VDD 2.03%, VSS 2.07% | r12-3 (e7bfe0c), sign-off `ir` | closed |
+| power on the workload | none | 90.6 mW at SS, 86.2 mW of it in the memories | r12-3 (e7bfe0c), sign-off `power` | recorded |
+| DRC, LVS, routing | clean | clean on 80 of 400 windows, 0 router violations | r12-3 (e7bfe0c), sign-off `drc`, `lvs`, `routing` | closed |
+| equivalence | final netlist equals the RTL | final netlist proved equal to the synthesized one; against the RTL 352 of 352 outputs proved, and 208 of 35,955 compare points rest on 20,000 random cycles, not proved; `scan_en` at 0, `scan_out` not compared | r12-3 (e7bfe0c), sign-off `equiv`, `rtl`, `make r12-equivalence` | closed, with the 208 points open |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r12-3 (e7bfe0c), sign-off `mutants` | closed |
+| coverage | 90% of lines and branches | 99.30% of lines, 97.90% of branches | r12-3 (e7bfe0c), sign-off `coverage` | closed |
+| bench and planted RTL faults | every run; each fault caught | 12 runs pass; the two planted 1.2 faults caught | r12-3 (e7bfe0c), `make metal-sim`, `make metal-bench-cases` | closed |
+| control outputs after reset | never unknown | none unknown in 600 cycles, on the 1.2 RTL | r12-3 (e7bfe0c), `make r12-own-checks` | closed |
+| hand-off views | equal to the rebuilt views; constraints stand alone | 8 of 8 equal, the LEF unchanged from the metal-only layout; view and block constraints agree at all 1,724 port slacks in both modes | r12-3 (e7bfe0c), sign-off `rebuilt`, `make check-view-sdc` | closed |
+| own checks' bad inputs | each fails | 5 of 5 planted faults caught; every planted case refused by the own checks | r12-3 (e7bfe0c), sign-off `faults`, `make r12-own-checks` | closed |
 
 Still open for release 1.2:
 
+- The miss throughput misses 24/128, as in every release.
+- Lookups of a locked set beyond two in the bank's hold queue and two in the ingress queue slow the others: a
+  copy of the held-lookup case with 5 and 6 lookups held gave 200 and 0 of 400 (`doc/verification.rst`, section
+  "Testbench"). The bench keeps 0 to 3.
+- The mean clock arrival of the new layout is 241.6 ps at SS and 136.0 ps at FF for `clk` (metal-only layout:
+  241.2 and 137.6 ps), and 68.8 and 39.2 ps for `clk_mgmt` (`make g1000-mean-arrival`, run with the 2.0 sign-off).
+- Setup at SS has +5.7 ps, on the path from `out_ready` to `u_egress.queue_count[3]`, whose budget comes from the
+  port constraints.
+- Mutants 13 and 28 of the all-modules draw and control mutants 103 and 107 survive the bench. 13 and 103 are
+  answered by the writeback-order and walk-quiet proofs of release 1.0, and 107 (the command processor's bank
+  counter) by the proof of mutant 106 of release 1.0, which were not run again on this RTL. 28 changes the slice
+  of `lock_set` that an ingress entry compares with, and every slice carries the same set, so it changes no output;
+  this rests on reading the RTL.
 - The overflow flop's reset cannot be seen at the ports, and a mutant that removes it survives the bench. A proof
-  added with release 2.0 (`make prove-overflow-reset`) shows that the mutant changes no output of the register file.
-- The change was drawn by hand on the 1.1 netlist and is found by query; the equivalence checks prove it.
-- The equivalence checker pairs the overflow flop with its RTL register only when the job names the spare after
-  it, from the list that the connection step writes.
-- Bank 0's memory clock lead is 40.1 ps at SS, 0.1 ps beyond the plan, as in release 1.1. Its cause there is now
-  traced to two M6 wires of the 1.1 repair beside two bank 0 clock nets (`runs/metal.rst`), and release 1.2 leaves
-  it unchanged.
-- The repair script of release 1.0 (`flow/eco.tcl`) and the ECO script of release 1.1 (`eco/functional.tcl`) call
-  `detailed_route -check_only`, an option of the layout tool that OpenROAD lacks, outside `tools/`. They are left
-  as they are, because each rebuilds its release's database; the release 1.2 scripts take such calls from
-  `tools/metal_route.tcl`.
-- The limits of releases 1.0 and 1.1 above hold for release 1.2 too.
+  (`make prove-overflow-reset`) shows that the mutant changes no output of the register file.
+- The limits of release 1.0 above (typical-only memory views, the early-to-late clock spread at SS, the memory
+  clock lead outside the plan, DRC on a sample of windows) hold for release 1.2 too.
+
+The metal-only layout of release 1.2 (run `metal-1`, `runs/metal.rst`, `doc/metal_layout.png`) was an ECO on the
+1.1 layout that wired eleven spare cells and held every layer from V5 up, and it was signed off up to run
+`metal-1d` at commit `029fcd3` before the steering was mended. Its scripts and rules stay in `eco/metal/`
+(`eco/metal/metal_eco.mk`, not included by the Makefile) and run at commit `aa7b25c`, because they apply every
+patch in `eco/metal/` and the spares cannot carry the steering change.
 
 ## Release 2.0
 
@@ -242,126 +280,108 @@ uncertainty and port budgets of release 1.x, against the locked limits of the gr
 implementation on the base layers, not an ECO. The RTL, placement, clock tree and routing are new, while the
 outline, the signal pins in their places and on their layers, and the M8 and M9 straps (the M9 straps are the power
 pins) are those of release 1.2, so the grade takes release 1.2's place in the chip. `signoff/itc_g1000.toml` holds
-them under [frozen] against the 1.2 final DEF. `doc/plan.rst`, section "Release 2.0, the 1 GHz grade", gives the
+them under [frozen] against release 1.0's final DEF, which every 4,096-entry release keeps. `doc/plan.rst`, section "Release 2.0, the 1 GHz grade", gives the
 design and its budgets at 1,000 ps.
 
 Against release 1.2, release 2.0 changes the following:
 
-- RTL: one patch, `g1000/rtl.patch` on the 1.2 RTL. The event counters take their events into the low three bits
+- RTL: one patch, `g1000/rtl.patch` on the 1.2 RTL with the mended steering. The event counters take their events into the low three bits
   only, and their high word is computed ahead from the register and the write. `in_valid`, `out_ready`,
   `axi_arready`, `axi_awready` and `axi_wready` select last between next states built for both of their values.
   No pipeline stage moves and no timing exception is added.
 - Floorplan strips: during global placement the port registers are held in 8 um strips at their own edges (ingress
   and command register west, egress east, AXI4 channel registers north, the register port's held words south)
   and released afterwards (`g1000/place_start.tcl`).
-- Pins: the signal pins are drawn at the floorplan from the 1.2 final DEF and fixed, so that the flow's pin
-  placement leaves them (`g1000/pins.tcl`).
+- Pins: the signal pins are drawn at the floorplan from release 1.0's final DEF, which are release 1.2's, and fixed,
+  so that the flow's pin placement leaves them (`g1000/pins.tcl`).
 - Held-word delay: the hold delay that scan shift needs from the register port's held words into the core goes on
-  the held words' own clock branches after the tree (`g1000/post_cts.tcl`), off the counters' setup paths.
+  the held words' own branches after the tree (`g1000/post_cts.tcl`), off the counters' setup paths. Each path is
+  judged without the hold buffers at its core register, which the setup repair after routing can shrink.
 - Spares: 601 spare cells with 61 tie cells are spread after global placement as in release 1.1. The 30 spare
   flops are scan flops (SDFHx1) with D, SI and SE tied low, so that a flop added in metal joins a chain through its
   own scan pins (`g1000/spares.tcl`).
 
-The release 2.0 RTL, `g1000/rtl.patch` on the 1.2 RTL, is frozen at commit `77ed8b1`: placed timing at SS after
-detailed placement is +17.9 ps (run `g1000-7`), within 5% of the period. From then on a change to it needs a reason
-from a report, a review finding or a failing test, named in its commit message.
+The release 2.0 RTL was frozen at commit `77ed8b1` (placed timing at SS +17.9 ps, run `g1000-7`). The steering
+mend is its one change since, and `g1000/rtl.patch` was rebased on it.
 
 ![Release 2.0 placement by unit: ingress at the west edge, egress at the east edge, register file at the south centre](doc/g1000_placement.png)
 
-To build release 2.0, run `make`, which builds every release. It rebuilds releases 1.0, 1.1 and 1.2, checks their
-final DEFs against the released SHA-256 sums (`g1000/start.sha256`) and stops if one differs, because release 2.0
-takes its pins from release 1.2. It then lays out release 2.0 into `build/flow/results/asap7/itc/g1000/`, which
-`make g1000-final` also does alone. `make signoff-2.0` writes the 2.0 views, runs the whole sign-off of
+To build release 2.0, run `make`, which builds every release. It rebuilds releases 1.0 and 1.1, checks their final
+DEFs against the released SHA-256 sums (`g1000/start.sha256`) and stops if one differs, because release 2.0 takes
+its pins from release 1.0. It then lays out release 2.0 into `build/flow/results/asap7/itc/g1000/`, which `make
+g1000-final` also does alone. `make signoff-2.0` writes the 2.0 views, runs the whole sign-off of
 `signoff/itc_g1000.toml`, and then the view constraint check, equivalence, the bench at 1 ns, the own checks, the
 idle windows, the comparison of the LEF and the Liberty port arcs with release 1.2 and its planted case, and the
 mean clock arrival of both releases. It fails on any verdict but `SIGNOFF PASS` and on any failing script.
 
-The layout is run `g1000-7` (`runs/g1000.rst`), built from the layout inputs of commit `1549f9f`, final DEF
-SHA-256 825acb7b... The closing run `g1000-8` rebuilt the same final DEF in a clean checkout of commit `0311550`
-and passed the whole sign-off with four jobs in about 38 minutes (`runs/signoff-g1000.rst` holds the summary). The
-figures below come from `g1000-8` unless another run is named, and `runs/signoff.csv` holds its record. An earlier
-whole sign-off of the same layout in the working build (`g1000-full1`) failed only `power` and `ir`, whose
-configuration named the workload run without its period, and `rebuilt` and `record`, before the views and the
-record were committed. `ci-g1000` is the 2.0 part of `make ci`.
+The layout is run `g1000-11` (`runs/g1000.rst`, section "G1000-10 and g1000-11"), final DEF SHA-256 d885dd2e...,
+built in the working build from the files of commit `afe538d`. `make signoff-2.0 SIGNOFF_FLAGS=--record` ran on it
+in the working build at commit `a161247`: the sign-off ended `SIGNOFF OPEN itc-g1000` with 30 checks passed and
+`goals` open on the two miss-throughput rows, and every other part of the target passed. The target therefore
+ended with status 1, as it must on any verdict but `SIGNOFF PASS`. *Sign-off of the mended steering*
+(`runs/signoff-steering.rst`) holds the excerpts, and `runs/signoff.csv` the record. The figures below come from
+that run.
 
 | target | limit | result | run and check | state |
 |---|---|---|---|---|
-| hit throughput | at least 1,000 M/s | 1,000.0 M/s | g1000-8 (0311550), sign-off `bench`, `goals` | closed |
-| hit latency | at most 9 cycles | 7 cycles | g1000-8 (0311550), sign-off `goals`, `make g1000-own-checks` | closed |
-| miss throughput | `MISS_DEPTH` / latency | 0.16 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | g1000-8 (0311550), sign-off `bench`, run `test=misses` | closed (bench bar 80%) |
-| standard cells | at most 100,000 | 54,366 at synthesis (11,265 registers), 64,834 placed | g1000-8 (0311550), sign-off `size`, `placement` | closed |
-| setup, func | no negative slack at SS, TT, FF | +12.0 / +121.5 / +170.8 ps | g1000-8 (0311550), sign-off `slack` | closed |
-| hold, func and shift | no negative slack at SS, TT, FF | func +26.7 / +17.8 / +9.7 ps, shift +26.7 / +17.8 / +6.1 ps | g1000-8 (0311550), sign-off `slack` | closed |
-| frozen start | outline, signal pins, pin order and M8, V8, M9, V9 and Pad as in release 1.2 | 0 changes in each | g1000-8 (0311550), sign-off `frozen` | closed |
-| outline | die area at most 38,030 um2 | 246.672 x 154.17 um (38,029 um2), 54.9% at the floorplan, 57.2% routed | g1000-8 (0311550), sign-off `goals`, `placement`; floorplan check of g1000-7 (1549f9f) | closed |
-| mean clock arrival | that of release 1.2, to which the chip is balanced | 240.8 ps at SS, 136.0 ps at FF (1.2: 241.2 and 137.6 ps) | g1000-8 (0311550), `make g1000-mean-arrival` | closed |
-| scan | 8 chains | 8 chains shifted end to end on the final netlist, seven of 1,409 flops and one of 1,402 with the lockup latch | g1000-8 (0311550), `make g1000-own-checks` | closed |
-| clock skew | at most 80 ps | early / late arrivals 55.4 / 69.1 ps at SS, 33.2 / 40.4 ps at FF (routed, own report); 51.9 ps (sign-off) | g1000-8 (0311550), `make g1000-own-checks`; g1000-8 (0311550), sign-off `clocks` | closed |
-| clock insertion | at most 350 ps | 299.1 ps at SS, 165.6 ps at FF (routed) | g1000-8 (0311550), `make g1000-own-checks` | closed |
-| hold buffers | under 10% of cell area | 2.29% after routing and repair | g1000-8 (0311550), `make g1000-own-checks` | closed |
-| SLVT cells | at most 25% | 1.7% (1,107 of 64,834 cells) | g1000-8 (0311550), `make g1000-own-checks` (`check-slvt`) | closed |
-| idle power | at most 15% of full load at SS | 13.7% (0.889 of 6.491 mW), also with 10,000 idle cycles; 9.9% at FF (1.005 of 10.148 mW) with either window | g1000-8 (0311550), `make g1000-own-checks`, `make g1000-power-idle-windows` | closed |
-| static IR drop | 3% per rail at SS | VDD 2.35%, VSS 2.39%, with the memories at 4.12 and 1.42 mW | g1000-8 (0311550), sign-off `ir` | closed |
-| power on the workload | none | 105.6 mW at SS, 100.5 mW of it in the memories | g1000-8 (0311550), sign-off `power` | recorded |
-| DRC, LVS, routing | clean | clean on 80 windows, 0 router violations; four more draws clean, 183 of 400 windows in all | g1000-8 (0311550), sign-off `drc`, `lvs`, `routing`; `drc` seeds 11 to 14 on the same layout (`runs/drc-seeds.rst`) | closed |
-| equivalence | final netlist equals the RTL | final netlist proved equal to the synthesized one; against the RTL 352 of 352 outputs proved, and 208 of 35,775 compare points rest on 20,000 random cycles, not proved; `scan_en` at 0, `scan_out` not compared | g1000-8 (0311550), sign-off `equiv`, `rtl`, `make g1000-equivalence` | closed, with the 208 points open |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | g1000-8 (0311550) and ci-g1000, sign-off `mutants` | closed |
-| coverage | 90% of lines and branches | 99.21% of lines, 98.03% of branches | g1000-8 (0311550) and ci-g1000, sign-off `coverage` | closed |
-| control outputs after reset | never unknown | none unknown in 600 cycles, on the 2.0 RTL | g1000-8 (0311550), `make g1000-own-checks` | closed |
-| LEF against release 1.2 | outline, signal pins and supply pins equal | equal: 862 signal pins, 2 supply pins of 90 shapes | g1000-8 (0311550), `make g1000-compare-views` | closed |
-| hand-off views | equal to the rebuilt views; constraints stand alone | 8 of 8 equal; view and block constraints agree at all 1,724 port slacks in both modes | g1000-8 (0311550), sign-off `rebuilt`, `make g1000-check-view-sdc` | closed |
-| own checks' bad inputs | each fails | 5 of 5 planted faults caught; 9 of 9 planted cases refused by the own checks; a moved power strap refused by the view comparison | g1000-8 (0311550), sign-off `faults`, `make g1000-own-checks`, `make g1000-compare-cases` | closed |
-| sign-off record | a row in `runs/signoff.csv` | 22 figures written | g1000-8 (0311550), sign-off `record` (`--record`) | closed |
-
-### 1.x sign-offs again
-
-Release 2.0 changed files that the 1.x sign-offs read without changing what they judge: the sign-off targets now
-check the verdict, the make files gained the 2.0 rules (the 1.0 configuration's planted fault `hold_heavy` runs
-`make check-hold-buffers`, whose recipe is unchanged), `doc/plan.rst`, whose presence the design check confirms,
-gained the 2.0 section, and `runs/signoff.csv` gained the 2.0 record. The 1.x sign-off targets were therefore run
-again in the working build, whose 1.0, 1.1 and 1.2 final DEFs match their released sums, on the commits of this
-release (the build inputs of `0311550`):
-
-| target | sign-off | rest of the target | run |
-|---|---|---|---|
-| `make signoff-1.2` | `SIGNOFF PASS itc-metal`, 31 passed, record compared | every other part passed; `metal-timing` needs the 1.1 sign-off's folder and passed once `signoff-1.1` had made it | metal-1c |
-| `make signoff-1.1` | `SIGNOFF PASS itc-eco`, 31 passed, record compared | every part passed (view SDC check, patch verification, equivalence, bench, own checks); target exit 0 in 48 min | eco-5d |
-| `make signoff-1.0` | `SIGNOFF PASS itc`, 31 passed, record compared | every part passed (view SDC check, bench, own checks); target exit 0 in 46 min | route-14d |
+| hit throughput | at least 1,000 M/s | 1,000.0 M/s | g1000-11 (a161247), sign-off `bench`, `goals` | closed |
+| hits beside held lookups | one a cycle | 400 of 400 in every case of the held-lookup case | g1000-11 (a161247), sign-off `bench`, run `test=locks` | closed |
+| hit latency | at most 9 cycles | 7 cycles | g1000-11 (a161247), sign-off `goals`, `make g1000-own-checks` | closed |
+| miss throughput | `MISS_DEPTH` over the 128-cycle latency (read address to read data handshake), 0.1875 misses a cycle | 0.160 and 0.155 (dirty) misses a cycle, 85% and 83% | g1000-11 (a161247), sign-off `bench`, `goals` | missed (`signoff/pending`) |
+| standard cells | at most 100,000 | 54,538 at synthesis (11,325 registers), 65,110 placed | g1000-11 (a161247), sign-off `size`, `placement` | closed |
+| setup, func | no negative slack at SS, TT, FF | +24.7 / +131.0 / +183.0 ps | g1000-11 (a161247), sign-off `slack` | closed |
+| hold, func and shift | no negative slack at SS, TT, FF | func +30.6 / +17.4 / +9.9 ps, shift +30.6 / +17.4 / +8.9 ps | g1000-11 (a161247), sign-off `slack` | closed |
+| frozen start | outline, signal pins, pin order and M8, V8, M9, V9 and Pad as in release 1.0 | 0 changes in each | g1000-11 (a161247), sign-off `frozen` | closed |
+| outline | die area at most 38,030 um2 | 246.672 x 154.17 um (38,029 um2), 57.3% routed | g1000-11 (a161247), sign-off `goals`, `placement` | closed |
+| mean clock arrival | that of release 1.2, to which the chip is balanced | 243.5 ps at SS, 137.4 ps at FF (new 1.2 layout r12-3: 241.6 and 136.0 ps) | g1000-11, `make g1000-mean-arrival` at the end of the same target | closed |
+| scan | 8 chains | 8 chains shifted end to end on the final netlist, seven of 1,416 flops and one of 1,413 with the lockup latch | g1000-11 (a161247), `make g1000-own-checks` | closed |
+| clock skew | at most 80 ps | early / late arrivals 48.0 / 57.6 ps at SS, 29.0 / 36.1 ps at FF (routed, own report); 45.0 ps (sign-off) | g1000-11 (a161247), `make g1000-own-checks`, sign-off `clocks` | closed |
+| clock insertion | at most 350 ps | 289.6 ps at SS, 164.6 ps at FF (routed) | g1000-11 (a161247), `make g1000-own-checks` | closed |
+| hold buffers | under 10% of cell area | 2.11% (2,740 hold cells, every one counted) | g1000-11 (a161247), `make g1000-own-checks` | closed |
+| SLVT cells | at most 25% | 2.0% (1,291 of 65,110 cells) | g1000-11 (a161247), `make g1000-own-checks` (`check-slvt`) | closed |
+| idle power | at most 15% of full load at SS | 14.4% (0.950 of 6.603 mW), also with 10,000 idle cycles; 10.3% at FF (1.054 of 10.272 mW) with either window | g1000-11 (a161247), `make g1000-own-checks`, `make g1000-power-idle-windows` | closed |
+| static IR drop | 3% per rail at SS | VDD 2.35%, VSS 2.39% | g1000-11 (a161247), sign-off `ir` | closed |
+| power on the workload | none | 105.8 mW at SS, 100.5 mW of it in the memories | g1000-11 (a161247), sign-off `power` | recorded |
+| DRC, LVS, routing | clean | clean on 80 of 400 windows, 0 router violations | g1000-11 (a161247), sign-off `drc`, `lvs`, `routing` | closed |
+| equivalence | final netlist equals the RTL | final netlist proved equal to the synthesized one; against the RTL 352 of 352 outputs proved, and 208 of 35,955 compare points rest on 20,000 random cycles, not proved; `scan_en` at 0, `scan_out` not compared | g1000-11 (a161247), sign-off `equiv`, `rtl`, `make g1000-equivalence` | closed, with the 208 points open |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | g1000-11 (a161247), sign-off `mutants` | closed |
+| coverage | 90% of lines and branches | 99.38% of lines, 98.35% of branches | g1000-11 (a161247), sign-off `coverage` | closed |
+| control outputs after reset | never unknown | none unknown in 600 cycles, on the 2.0 RTL | g1000-11 (a161247), `make g1000-own-checks` | closed |
+| LEF against release 1.2 | outline, signal pins and supply pins equal | equal | g1000-11, `make g1000-compare-views` | closed |
+| hand-off views | equal to the rebuilt views; constraints stand alone | 8 of 8 equal; view and block constraints agree at all 1,724 port slacks in both modes | g1000-11 (a161247), sign-off `rebuilt`, `make g1000-check-view-sdc` | closed |
+| own checks' bad inputs | each fails | 6 of 6 planted faults caught; every planted case refused by the own checks; a moved power strap refused by the view comparison | g1000-11 (a161247), sign-off `faults`, `make g1000-own-checks`, `make g1000-compare-cases` | closed |
 
 Open figures and known limits of release 2.0:
 
+- The miss throughput misses 24/128, and lookups of a locked set beyond two in a bank's hold queue and two at the
+  ingress slow the others, as in release 1.2.
 - The memories have typical timing views only, so paths through them are estimates, as in release 1.x. Power and
-  IR drop rest on the specification's memory power, scaled by 1000/850 to 4.12 and 1.42 mW.
+  IR drop rest on the specification's memory power, scaled by 1000/850.
 - Clock skew is judged on the early and on the late arrivals separately. The latest late arrival less the earliest
-  early one is 98.8 ps at SS (91.4 ps after the two pins part) and 56.0 ps at FF. The clock report gives it and does
+  early one is 87.8 ps at SS (79.4 ps after the two pins part) and 52.4 ps at FF. The clock report gives it and does
   not judge it, and at SS it exceeds 80 ps (`doc/design_review.rst`, V1).
-- The memory clock lead at FF is 16.5 to 23.5 ps by bank, bank 0 the lowest, below the planned 30 to 40 ps as in
-  release 1.x. At SS it is 32.7 to 39.2 ps, inside the plan.
-- DRC ran on 80 of the die's 400 windows in the whole run. Four further draws (seeds 11 to 14) on the same layout
-  passed, and the five together covered 183 of the 400 windows (`runs/drc-seeds.rst`). 51,628 markers in 13 rules
-  that stock blocks also break were not judged.
-- The four-state simulator was not run on the 2.0 bench at its release. `make g1000-sim-four-state`, added with
-  release 3.0, later ran all twelve runs at 1 ns in it, and all passed (working build, commit `4d07a33`, which adds the
-  target).
+- The memory clock lead is 38.6 to 42.3 ps by bank at SS, banks 2 and 3 above the planned 30 to 40 ps, and 20.3 to
+  25.0 ps at FF, below it, as in release 1.x. The clock report gives it and does not judge it.
+- The idle power at SS is 14.4% of full load, 0.6 points under the limit.
+- DRC ran on 80 of the die's 400 windows. The further draws of `runs/drc-seeds.rst` were made on the layout before
+  the steering mend and were not repeated on this one. 54,155 markers in 13 rules that stock blocks also break were
+  not judged.
 - Mutant 25 of the all-modules draw survives the bench. It inverts `write_slot == predecessor` in the step of
-  `itc_miss_slot.v` that takes a waiting slot from `BLOCKED` to `READY` (line 63). The writeback-order proof of
-  release 1.0 was run again on the 2.0 RTL with the same harness and lemmas (`make prove-writeback-order-2.0`, all
-  357 lemmas proved in 2,092 s), so no slot ever enters `BLOCKED`, and the inverted comparison, which is taken only
-  in `BLOCKED`, changes nothing.
-- Control mutants 107 (bank 0 reads bit 6 of `walk_set` inverted) and 110 (the command processor's `bank` counter
-  resets to 1) survive. They are the mutations of mutants 103 and 106 of release 1.0, in `itc_bank.v` and
-  `itc_cmd.v`, which release 2.0 leaves unchanged. The 1.0 proofs were run again on the 2.0 RTL with
-  `make prove-mutants-2.0`, which runs `prove-mutants` with `PROVE_RTL_DIR=build/g1000/src/rtl`: the quiet inputs of the
-  walking bank over the whole block (`walk_quiet`, 206 s), then 103 (211 s) and 106, each equal at the ports of its
-  module with its covers reached, so 107 and 110 change no output.
-- `make check-slvt` keeps no log file of its own; its 1.7% comes from the printed output of `make signoff-2.0` in
-  run `g1000-8`.
-- The routed-database repair is release 1.0's (`flow/eco.tcl`). It reads setup from the router's extraction, and it
-  holds the layout-tool call outside `tools/` that is noted for release 1.2.
-- Global routing leaves 106 tracks of overflow on 92 edges, none of them shorts. The detailed router ends with 0
+  `itc_miss_slot.v` that takes a waiting slot from `BLOCKED` to `READY` (line 63). The writeback-order proof
+  (`make prove-writeback-order-2.0`) shows that no slot enters `BLOCKED`; it was run on the 2.0 RTL before the
+  steering mend, which does not touch the miss engine, and not again.
+- Mutant 28 of the all-modules draw survives: it inverts bit 5 of the index constant of the slice of `lock_set`
+  that an ingress entry compares with (`itc_ingress.v`, line 184), so the entry reads another bank's slice. The
+  command processor drives the same set into every bank's slice (`lock_set = {4{set}}` in `itc_cmd.v`), so every
+  slice carries the same value and the mutant changes no output. This rests on that reading of the RTL; no proof or
+  test was made for it.
+- Control mutant 107 (bank 0 reads bit 6 of `walk_set` inverted) survives; it is answered by the walk-quiet proof
+  of release 1.0 (`make prove-mutants-2.0`), run on the 2.0 RTL before the steering mend and not again.
+- The routed-database repair is release 1.0's (`flow/eco.tcl`). It reads setup from the router's extraction.
+- Global routing leaves 143 tracks of overflow on 128 edges, none of them shorts. The detailed router ends with 0
   violations.
 - Equivalence holds with `scan_en` at 0 and leaves out `scan_out`. In the sign-off's comparison with the RTL, 208
-  of 35,775 compare points rest on 20,000 random cycles.
+  of 35,955 compare points rest on 20,000 random cycles.
 
 ## Release 3.0
 
@@ -404,102 +424,91 @@ the derivative's RTL, the bench, the own checks, the idle windows, the compariso
 release 1.2, the mean clock arrival of both releases and the memory derate report. It fails on any verdict but
 `SIGNOFF PASS` and on any failing script.
 
-The layout is run `d2k-1` (`runs/d2k.rst`), built from the RTL of commit `eb67a70` (final DEF SHA-256 5afc26e0...). The
-closing run `d2k-3` is `make signoff-3.0 SIGNOFF_FLAGS=--record` in a clean checkout of commit `029fcd3` from an
-empty build folder: it rebuilt the same final DEF, ended `SIGNOFF PASS itc-2k` with 30 checks passed (31 minutes
-for the sign-off command with four jobs) and wrote its 22 figures to `runs/signoff.csv`. Every other part of the
-target passed but the mean clock arrival, which reads release 1.2's final DEF and found none in the empty build
-folder, so the target ended with status 2. Commit `8cfea37` makes the mean arrival rebuild and check releases 1.0 to
-2.0 first, and `make d2k-mean-arrival` then passed from an empty build folder (run `d2k-arrival`).
-`runs/signoff-d2k.rst` holds the excerpts. An earlier run of the same target at the same commit,
-`d2k-2`, also ended `SIGNOFF PASS itc-2k` with the same figures, but its reports were lost with its machine. The
-table's figures come from `d2k-3` unless another run is named; `ci-2k` is the 3.0 part of `make ci`, which passed
-in 16 minutes from a fresh clone of commit `3cda682` with an empty `HOME` (`bash .ci/run`).
+The layout is run `d2k-7` (`runs/d2k.rst`, section "D2k-4 to d2k-7: the mended steering"), final DEF SHA-256
+59bd75cb..., built in the working build from the files of commit `1056089`, on which `d2k/post_cts.tcl` grows the
+slowest running clock buffer on each late path after the tree. `make signoff-3.0 SIGNOFF_FLAGS=--record` ran on it
+in the working build at commit `86b8b4f`: the sign-off ended `SIGNOFF OPEN itc-2k` with 29 checks passed and
+`goals` open on the two miss-throughput rows. The own checks missed the idle power target, 15.3% of full load at
+SS against 15%, and the target ended with status 1. *Sign-off of the mended steering* (`runs/signoff-steering.rst`)
+holds the excerpts, and `runs/signoff.csv` the record. The figures below come from that run.
 
 | target | limit | result | run (commit) and check | state |
 |---|---|---|---|---|
-| hit throughput | at least 850 M/s | 850.3 M/s | d2k-3 (029fcd3), sign-off `bench`, `goals` | closed |
-| hit latency | at most 9 cycles | 7 cycles | d2k-3 (029fcd3), sign-off `goals`, `make d2k-own-checks` | closed |
-| miss throughput | `MISS_DEPTH` / latency | 0.16 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | d2k-3 (029fcd3), sign-off `bench`, run `test=misses` | closed (bench bar 80%) |
-| standard cells | at most 100,000 | 52,778 at synthesis (11,291 registers), 62,147 placed | d2k-3 (029fcd3), sign-off `size`; `make d2k-own-checks` (`check-slvt`) | closed |
-| setup, func | no negative slack at SS, TT, FF | +27.7 / +197.9 / +278.2 ps | d2k-3 (029fcd3), sign-off `slack` | closed |
-| setup, shift | no negative slack at SS, TT, FF | +4,333.7 / +4,538.5 / +4,649.1 ps | d2k-3 (029fcd3), sign-off `slack` | closed |
-| hold, func and shift | no negative slack at SS, TT, FF | func +35.0 / +17.6 / +10.2 ps, shift +35.0 / +17.6 / +7.4 ps | d2k-3 (029fcd3), sign-off `slack` | closed |
-| memory derate | 10% on the way memories' paths at SS | 239.8 ps on the 218 ps read, 1.10 times; the 1.x constraints give 228.9 ps and are refused | d2k-3 (029fcd3), `make d2k-derate-report` | closed |
-| outline | 1.6:1 at 54 +-2% of its first synthesis, die at most 28,500 um2 | 212.544 x 132.84 um (28,234.3 um2), 54.0% at the floorplan, 56.8% routed | d2k-3 (029fcd3), sign-off `goals`, `placement`; `make d2k-check-floorplan` in CI | closed |
-| pin edges | ingress and command west, redistributor east, AXI4 north, the rest south | 862 signal pins, each interface on release 1.2's edge | d2k-3 (029fcd3), `make d2k-check-place` (pins), `make d2k-compare-views`, sign-off `faults` | closed |
-| mean clock arrival | reported beside release 1.2 | `clk` 225.1 ps at SS and 128.3 ps at FF (1.2: 241.2 and 137.6 ps); `clk_mgmt` 73.5 and 41.9 ps (1.2: 65.7 and 37.4 ps) | d2k-arrival (8cfea37), `make d2k-mean-arrival` | recorded |
-| scan | 8 chains shifted at 100 MHz | 8 chains shifted end to end on the final netlist, seven of 1,412 flops and one of 1,407 with the lockup latch | d2k-3 (029fcd3), `make d2k-own-checks` | closed |
-| clock skew | at most 80 ps at SS and FF | early / late arrivals 50.4 / 65.4 ps at SS, 30.3 / 40.1 ps at FF (routed, own report) | d2k-3 (029fcd3), `make d2k-own-checks`, sign-off `clocks` | closed |
-| clock insertion | at most 350 ps at SS and FF | 275.1 ps at SS, 155.7 ps at FF (routed) | d2k-3 (029fcd3), `make d2k-own-checks` | closed |
-| macro clock lead | planned 30 to 40 ps at SS, reported per bank | SS 35.6 / 42.0 / 39.6 / 42.0 ps for banks 0 to 3, FF 20.4 / 23.4 / 24.8 / 24.5 ps | d2k-3 (029fcd3), `make d2k-own-checks` (clock report) | open (banks 1 and 3 above the plan at SS, every bank below it at FF) |
-| early-to-late spread | reported | 93.1 ps at SS (86.3 ps after the shared path), 54.6 ps at FF | d2k-3 (029fcd3), clock report | recorded |
-| hold buffers | under 10% of cell area | 2.19% (2,943 cells) | d2k-3 (029fcd3), `make d2k-own-checks` | closed |
-| SLVT cells | at most 25% | 0.8% (475 of 62,147 cells) | d2k-3 (029fcd3), `make d2k-own-checks` (`check-slvt`) | closed |
-| idle power | at most 15% of full load at SS, both idle windows | 13.3% (0.720 of 5.426 mW) with the 2,000-cycle and with the 10,000-cycle window; at FF 9.7% (0.830 of 8.537 mW) with either window, not judged | d2k-3 (029fcd3), `make d2k-own-checks`, `make d2k-power-idle-windows` | closed |
-| static IR drop | 3% per rail at SS | VDD 1.08%, VSS 1.87%, with the memories at 3.5 and 1.2 mW | d2k-3 (029fcd3), sign-off `ir` | closed |
-| power on the workload | none | 89.9 mW at SS | d2k-3 (029fcd3), sign-off `power` | recorded |
-| DRC, LVS, routing | clean | clean on 62 of the die's 308 windows, 0 router violations; four more draws clean, 166 of 308 windows in all | d2k-3 (029fcd3), sign-off `drc`, `lvs`, `routing`; `drc` seeds 11 to 14 | closed |
-| equivalence | final netlist equals the RTL | final netlist proved equal to the synthesized one; against the RTL 352 of 352 outputs proved, and 208 of 35,837 compare points rest on 20,000 random cycles, not proved; `scan_en` at 0, `scan_out` not compared | d2k-3 (029fcd3), sign-off `equiv`, `rtl`, `make d2k-equivalence` | closed, with the 208 points open |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; survivors 24 and 107 (and 110 in `ci-2k`) answered by proofs | d2k-3 (029fcd3) and ci-2k, sign-off `mutants`; `make prove-writeback-order-3.0`, `make prove-mutants-3.0` | closed |
-| coverage | 90% of lines and branches | 99.21% of lines, 98.03% of branches | d2k-3 (029fcd3) and ci-2k, sign-off `coverage` | closed |
-| control outputs after reset | never unknown | none unknown in 600 cycles, on the 3.0 RTL | d2k-3 (029fcd3), `make d2k-own-checks` | closed |
-| hand-off views | equal to the rebuilt views; constraints stand alone | 8 of 8 equal; view and block constraints agree at all 1,724 port slacks in both modes | d2k-3 (029fcd3), sign-off `rebuilt`, `make d2k-check-view-sdc` | closed |
-| own checks' bad inputs | each fails | 5 of 5 planted faults caught; 9 of 9 planted cases refused by the own checks | d2k-3 (029fcd3), sign-off `faults`, `make d2k-own-checks` | closed |
-| CI stops a bad landing | a pin on the wrong edge fails `make ci` | a planted `in_valid` on the east edge stopped CI at the placement check | planted copy of 029fcd3, `bash .ci/run` | closed |
-| sign-off record | a row in `runs/signoff.csv` | 22 figures written | d2k-3 (029fcd3), sign-off `record` (`--record`) | closed |
+| hit throughput | at least 850 M/s | 850.3 M/s | d2k-7 (86b8b4f), sign-off `bench`, `goals` | closed |
+| hits beside held lookups | one a cycle | 400 of 400 in every case of the held-lookup case | d2k-7 (86b8b4f), sign-off `bench`, run `test=locks` | closed |
+| hit latency | at most 9 cycles | 7 cycles | d2k-7 (86b8b4f), sign-off `goals`, `make d2k-own-checks` | closed |
+| miss throughput | `MISS_DEPTH` over the 128-cycle latency (read address to read data handshake), 0.1875 misses a cycle | 0.160 and 0.155 (dirty) misses a cycle, 85% and 83% | d2k-7 (86b8b4f), sign-off `bench`, `goals` | missed (`signoff/pending`) |
+| standard cells | at most 100,000 | 52,959 at synthesis (11,347 registers), 62,176 placed | d2k-7 (86b8b4f), sign-off `size`, `placement` | closed |
+| setup, func | no negative slack at SS, TT, FF | +30.2 / +193.2 / +275.0 ps | d2k-7 (86b8b4f), sign-off `slack` | closed |
+| setup, shift | no negative slack at SS, TT, FF | +4,358.3 / +4,558.8 / +4,659.1 ps | d2k-7 (86b8b4f), sign-off `slack` | closed |
+| hold, func and shift | no negative slack at SS, TT, FF | +32.5 / +16.4 / +9.4 ps in both modes | d2k-7 (86b8b4f), sign-off `slack` | closed |
+| memory derate | 10% on the way memories' paths at SS | 239.8 ps on the 218 ps read, 1.10 times; the 1.x constraints give less and are refused | d2k-7 (86b8b4f), `make d2k-derate-report` | closed |
+| mean clock arrival | reported beside release 1.2 | `clk` 237.3 ps at SS and 133.5 ps at FF (1.2, r12-3: 241.6 and 136.0 ps); `clk_mgmt` 59.3 and 34.5 ps (1.2: 68.8 and 39.2 ps) | d2k-7 (86b8b4f), `make d2k-mean-arrival` | recorded |
+| outline | 1.6:1 at 54 +-2% of its first synthesis, die at most 28,500 um2 | 212.544 x 132.84 um (28,234.3 um2), 56.9% routed | d2k-7 (86b8b4f), sign-off `goals`, `placement`; `make d2k-check-floorplan` in CI | closed |
+| pin edges | ingress and command west, redistributor east, AXI4 north, the rest south | 862 signal pins, each interface on release 1.2's edge | d2k-7 (86b8b4f), `make d2k-compare-views`, sign-off `faults`; `make d2k-check-place` in CI | closed |
+| scan | 8 chains shifted at 100 MHz | 8 chains shifted end to end on the final netlist, seven of 1,419 flops and one of 1,414 with the lockup latch | d2k-7 (86b8b4f), `make d2k-own-checks` | closed |
+| clock skew | at most 80 ps at SS and FF | early / late arrivals 58.8 / 72.5 ps at SS, 37.2 / 45.4 ps at FF (routed, own report); 52.1 ps (sign-off) | d2k-7 (86b8b4f), `make d2k-own-checks`, sign-off `clocks` | closed |
+| clock insertion | at most 350 ps at SS and FF | 289.7 ps at SS, 165.5 ps at FF (routed) | d2k-7 (86b8b4f), `make d2k-own-checks` | closed |
+| macro clock lead | planned 30 to 40 ps at SS, reported per bank | SS 39.7 / 43.6 / 42.6 / 24.4 ps for banks 0 to 3 (bank 3 from 3.3 ps at one pin), FF 18.4 / 22.5 / 23.9 / 17.0 ps | d2k-7 (86b8b4f), clock report | open (outside the plan) |
+| early-to-late spread | reported | 100.7 ps at SS (88.5 ps after the shared path), 60.4 ps at FF | d2k-7 (86b8b4f), clock report | recorded |
+| hold buffers | under 10% of cell area | 2.29% (3,093 hold cells, every one counted) | d2k-7 (86b8b4f), `make d2k-own-checks` | closed |
+| SLVT cells | at most 25% | 1.2% (716 of 62,176 cells) | d2k-7 (86b8b4f), `make d2k-own-checks` | closed |
+| idle power | at most 15% of full load at SS | 15.3% (0.848 of 5.533 mW); the FF and 10,000-cycle windows did not run, because `make d2k-power-idle-windows` stops at the failing SS window | d2k-7 (86b8b4f), `make d2k-own-checks`, `make d2k-power-idle-windows` | missed |
+| static IR drop | 3% per rail at SS | VDD 1.08%, VSS 1.88% | d2k-7 (86b8b4f), sign-off `ir` | closed |
+| power on the workload | none | 90.0 mW at SS, 85.6 mW of it in the memories | d2k-7 (86b8b4f), sign-off `power` | recorded |
+| DRC, LVS, routing | clean | clean on 62 of the die's 308 windows, 0 router violations | d2k-7 (86b8b4f), sign-off `drc`, `lvs`, `routing` | closed |
+| equivalence | final netlist equals the RTL | final netlist proved equal to the synthesized one; against the RTL 352 of 352 outputs proved, and 208 of 36,005 compare points rest on 20,000 random cycles, not proved; `scan_en` at 0, `scan_out` not compared | d2k-7 (86b8b4f), sign-off `equiv`, `rtl`, `make d2k-equivalence` | closed, with the 208 points open |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; survivors 24 and 107 | d2k-7 (86b8b4f), sign-off `mutants` | closed |
+| coverage | 90% of lines and branches | 99.23% of lines, 98.05% of branches | d2k-7 (86b8b4f), sign-off `coverage` | closed |
+| control outputs after reset | never unknown | none unknown in 600 cycles, on the 3.0 RTL | d2k-7 (86b8b4f), `make d2k-own-checks` | closed |
+| hand-off views | equal to the rebuilt views; constraints stand alone | 8 of 8 equal | d2k-7 (86b8b4f), sign-off `rebuilt`, `make d2k-check-view-sdc` | closed |
+| own checks' bad inputs | each fails | 6 of 6 planted faults caught; every planted case refused by the own checks | d2k-7 (86b8b4f), sign-off `faults`, `make d2k-own-checks` | closed |
 
 Open figures and known limits of release 3.0:
 
+- The miss throughput misses 24/128, and lookups of a locked set beyond two in a bank's hold queue and two at the
+  ingress slow the others, as in release 1.2.
+- The idle power misses its target: 15.3% of full load at SS (0.848 of 5.533 mW) against 15%. The mended steering
+  adds ungated registers, and the 19 running clock buffers grown back after the tree for the skew target take about
+  0.03 mW (`runs/d2k.rst`, "D2k-4 to d2k-7"). Three layouts traded the two: no growth missed the skew target (91.2
+  ps), growth of every buffer above a late register gave 15.9%, and growth of the slowest one on each late path
+  15.3%. The locked pending list takes no row for an own check, so this miss is listed here and not in
+  `signoff/pending`.
 - The way memories' timing view is typical only, so every path through a memory is an estimate, as in release 1.x.
-  The 10% derate of the 3.0 constraints does reach the 128x64 (`make d2k-derate-report`). Power and IR drop rest on
-  the specification's 256x64 figure, 3.5 mW, which stands as the bound for the 128x64.
-- The macro clock lead is outside the planned 30 to 40 ps: at SS banks 1 and 3 lead by 42.0 ps (bank 0 35.6 ps,
-  bank 2 39.6 ps), and at FF every bank leads by 20.4 to 24.8 ps, as in release 1.x. The plan is not a limit of the
-  specification, the clock report prints the figures and does not fail, and the paths out of the way memories have
-  +27.7 ps or more at SS. No further change of the tree was tried for it.
-- The latest late clock arrival less the earliest early one is 93.1 ps at SS (86.3 ps after the two pins part) and
-  54.6 ps at FF. It is reported and not judged, as in release 1.x, and at SS it exceeds 80 ps.
-- DRC ran on 62 of the die's 308 windows in the whole run, and the five draws together on 166
-  (`runs/drc-seeds.rst`). The other 142 windows were not checked. 42,331 markers in 13 rules that stock blocks also
-  break were not judged.
-- Equivalence with the RTL holds with `scan_en` at 0 and leaves out `scan_out`, and 208 of its 35,837 compare points
+  Power and IR drop rest on the specification's 256x64 figure, 3.5 mW, which stands as the bound for the 128x64.
+- The macro clock lead is outside the planned 30 to 40 ps: at SS banks 1 and 2 lead by 43.6 and 42.6 ps and bank 3
+  by 24.4 ps, down to 3.3 ps at one pin, and at FF every bank leads by 17.0 to 23.9 ps. The plan is not a limit of
+  the specification, and the clock report prints the figures and does not fail. The sign-off's hold checks at the
+  macros pass with the typical-only views.
+- The latest late clock arrival less the earliest early one is 100.7 ps at SS (88.5 ps after the two pins part)
+  and 60.4 ps at FF. It is reported and not judged, as in release 1.x, and at SS it exceeds 80 ps.
+- DRC ran on 62 of the die's 308 windows. The further draws of `runs/drc-seeds.rst` were made on the layout before
+  the steering mend and were not repeated. 40,207 markers in 13 rules that stock blocks also break were not judged.
+- Equivalence with the RTL holds with `scan_en` at 0 and leaves out `scan_out`, and 208 of its 36,005 compare points
   rest on 20,000 random cycles, not on a proof.
-- Mutant 24 (all modules) and control mutant 107 survive the bench in `d2k-3`, and control mutant 110 in `ci-2k`
-  and `d2k-2`; `d2k-3` set 110 aside by a rule whose text does not describe it. They repeat mutants 13, 103 and 106
-  of release 1.0 and are answered by proofs on the 3.0 RTL (`make prove-writeback-order-3.0`, `make
-  prove-mutants-3.0`), not by tests.
+- Mutant 24 (all modules) and control mutant 107 survive the bench. They repeat mutants 13 and 103 of release 1.0
+  and are answered by proofs on the 3.0 RTL before the steering mend (`make prove-writeback-order-3.0`, `make
+  prove-mutants-3.0`), which were not run again.
 - Tag bit 52, the derivative's new tag bit, is aimed at by one case (`misses_folded_set`); the random and traffic
   runs exercise it only by chance.
 - The way macros sit one hierarchy level deeper than in release 1.x (`g_way[i].u_way.g_macro.u_macro`), because the
   way wrapper chooses its memory by a generate block. Scripts that name macro instances must allow for it.
-- The INVALL limit of the bench, 7,680 cycles, was set from a measurement (4,994 cycles) with margin, not from the
-  interface, which gives no figure for INVALL.
-- The project's worst-path script reads the input ports 11 ps or more worse than the sign-off does; the cause was not
-  traced (`runs/signoff-d2k.rst`).
+- The INVALL limit of the bench, 7,680 cycles, was set from a measurement (4,994 cycles) with margin. The interface
+  now bounds INVALL on a cache without dirty entries at 60 cycles for each set of a bank and 10 more for each way
+  that it writes, a bound that rests on one measurement and the RTL, not on a test of its own.
 - The routed-database repair reads setup from the router's extraction, as in release 1.x.
 - The die sits 266 um2 under the locked 28,500 um2, so the outline has no room to grow for a later change.
+- `d2k/post_cts.tcl` and `r12/post_cts.tcl` both size running clock buffers back up after the tree, by two rules
+  written for the two layouts; they are not shared.
 
-### Earlier sign-offs again
+### Releases 1.0 and 1.1
 
-Release 3.0 changed files that the earlier sign-offs read: the synthesis script, the equivalence job, the corner
-libraries, the placement, floorplan, hold-buffer, scan and clock-report checks and the power and reset scripts now
-take the memory masters from `ITC_WAY_MASTER` and `ITC_PLRU_MASTER` (with release 1.x's masters as default), the
-make files gained the derivative's rules, and `runs/signoff.csv` and `doc/plan.rst` gained the derivative's parts.
-`make` showed the four earlier final DEFs unchanged. The four earlier sign-off targets were then run again, one
-after the other, in the clean checkout of commit `029fcd3` in which `d2k-3` had run, from its build folder, which
-held only the derivative until each target rebuilt its own release (commits after `029fcd3` change documents, the
-proof and simulation targets and the derivative's mean-arrival rule only):
-
-| target | sign-off | rest of the target | run |
-|---|---|---|---|
-| `make signoff-1.0` | `SIGNOFF PASS itc`, 31 passed, record compared (24 of 24) | every part passed (view SDC check, bench, own checks); final DEF as released; exit 0 in 55 min | route-14e |
-| `make signoff-1.1` | `SIGNOFF PASS itc-eco`, 31 passed, record compared (24 of 24) | every part passed (view SDC check, patch verification, equivalence, bench, own checks); final DEF as released; exit 0 in 60 min | eco-5e |
-| `make signoff-1.2` | `SIGNOFF PASS itc-metal`, 31 passed, record compared (24 of 24) | every part passed (view SDC check, equivalence, bench, planted RTL and routing cases, own checks, idle windows, slack table of the new paths); final DEF as released; exit 0 in 77 min | metal-1d |
-| `make signoff-2.0` | `SIGNOFF PASS itc-g1000`, 32 passed, record compared (24 of 24) | every part passed (view SDC check, equivalence, bench at 1 ns, own checks, idle windows, view comparison with 1.2 and its planted case, mean arrival); final DEF as released; exit 0 in 79 min | g1000-9 |
-
-An earlier re-run of `make signoff-1.0` for this release, on a machine that was then replaced, kept no log and is
-not counted.
+The whole sign-offs of releases 1.0 and 1.1 were last run in a clean checkout of commit `029fcd3` (runs
+`route-14e` and `eco-5e`, both `SIGNOFF PASS` then, final DEFs as released), before the miss-throughput goals were
+locked. Since then their layouts are unchanged and checked against their sums by every `make`, and `signoff run`
+with `--only bench,goals` on each showed the two miss goals failing and matched by their `signoff/pending` rows
+(`build/signoff/itc-goals` and `itc-eco-goals`). Their whole sign-offs were not run again, so their figures stand
+as of those runs.
 
 ## Building
 
@@ -531,8 +540,9 @@ and `SIGNOFF FAIL` logs.
 | `make eco-power-idle-windows` | release 1.1's idle power with the 10,000-cycle window at SS, and both windows at FF |
 | `make eco-verify`, `eco-equivalence` | the ECO netlist against the patched synthesis on fresh start states, and against the patched RTL |
 | `make eco-frozen` | writes `signoff/itc_eco.frozen.toml` from the cells that the patch removes |
-| `make metal-src`, `metal-synth`, `metal-edit`, `metal-route`, `metal-final` | release 1.2: patched sources, synthesis, spare connections, routing of the changed nets with their checks, final DEF and GDS |
-| `make metal-sim`, `metal-bench-cases`, `metal-views`, `metal-own-checks`, `metal-equivalence`, `metal-timing` | release 1.2's bench runs, planted RTL faults, views, own checks, equivalence and the slack of its new paths |
+| `make metal-src`, `metal-synth`, `metal-sim`, `metal-bench-cases` | release 1.2: patched sources, synthesis, bench runs and planted RTL faults |
+| `make r12-final`, `r12-views`, `r12-own-checks`, `r12-equivalence`, `r12-power-idle-windows`, `r12-pictures` | release 1.2's new layout, views, own checks, equivalence, idle windows and pictures |
+| `make -f Makefile -f eco/metal/metal_eco.mk metal-final` | the metal-only layout of release 1.2, outside the build, at commit `aa7b25c` |
 | `make g1000-src`, `g1000-synth`, `g1000-floorplan`, `g1000-place`, `g1000-cts`, `g1000-route`, `g1000-eco`, `g1000-final` | release 2.0: patched sources, synthesis at 1,000 ps, the layout stage by stage, final DEF and GDS |
 | `make g1000-sim`, `g1000-views`, `g1000-own-checks`, `g1000-power-idle-windows`, `g1000-equivalence`, `g1000-check-view-sdc` | release 2.0's bench runs at 1 ns, views, own checks, idle windows, equivalence and view constraint check |
 | `make g1000-compare-views`, `g1000-compare-cases`, `g1000-mean-arrival` | the 2.0 LEF and Liberty port arcs against 1.2's, the same with a planted moved power strap, and the mean clock arrival of both releases |
@@ -575,9 +585,12 @@ and is not committed; make it a link to a roomy folder.
 - `runs/signoff-route-14.rst`: excerpts of the whole sign-off, release and own-check reports of the closing run
 - `runs/closure-route-13.rst`: the routed clock figures, worst paths, congestion, idle windows and the timer trial
 - `runs/drc-seeds.rst`: DRC on four further draws of the die
+- `runs/r12.rst`, `runs/signoff-steering.rst`: the new layout of release 1.2 and the sign-offs of the mended
+  steering
 - `runs/eco.rst`, `runs/signoff-eco-5.rst`, `runs/metal.rst`: the ECO runs of releases 1.1 and 1.2 and their
   sign-off excerpts
-- `doc/eco_layout.png`, `doc/metal_layout.png`: the layouts of releases 1.1 and 1.2 with their changes marked
+- `doc/eco_layout.png`, `doc/metal_layout.png`: the layouts of release 1.1 and of the metal-only release 1.2 with their
+  changes marked; `doc/r12_layout.png`, `doc/r12_placement.png`, `doc/r12_congestion.png`: the new 1.2 layout
 - `runs/g1000-study.rst`, `runs/g1000.rst`: the timing study of the 1 GHz grade and the release 2.0 layout runs
 - `runs/d2k-synth.rst`, `runs/d2k.rst`, `runs/signoff-d2k.rst`: the first synthesis and outline of release 3.0,
   its layout trials and run `d2k-1` with their pictures, and the excerpts of its sign-off run `d2k-3`
