@@ -1307,16 +1307,19 @@ SS / TT / FF.
    :header-rows: 1
 
    * - clock
-     - mean arrival, release 3.0
+     - mean arrival, release 1.2, SS / FF
+     - mean arrival, release 3.0, SS / FF
    * - ``clk``
-     - 237.3 ps at SS, 133.5 ps at FF (release 1.2: 241.6 and 136.0 ps)
+     - 241.6 / 136.0 ps
+     - 237.3 / 133.5 ps
    * - ``clk_mgmt``
-     - 59.3 ps at SS, 34.5 ps at FF (release 1.2: 68.8 and 39.2 ps)
+     - 68.8 / 39.2 ps
+     - 59.3 / 34.5 ps
 
-Count the difference to release 1.2 against your input budgets and against the hold of the paths that the block's
-outputs start. The latest clock pin of ``clk`` is at 289.7 ps at SS and 165.5 ps at FF, and that of ``clk_mgmt`` at
-65.7 ps and 38.3 ps (``views/3.0/clock_report_ss.txt`` and
-``clock_report_ff.txt``).
+If your tree stays balanced to release 1.2, the 3.0 registers see ``clk`` 4.3 ps earlier at SS and 2.5 ps earlier at
+FF, and ``clk_mgmt`` 9.5 ps and 4.7 ps earlier. Count the difference against your input budgets and against the hold
+of the paths that the block's outputs start. The latest clock pin of ``clk`` is at 289.7 ps at SS and 165.5 ps at
+FF, and that of ``clk_mgmt`` at 65.7 ps and 38.3 ps (``views/3.0/clock_report_ss.txt`` and ``clock_report_ff.txt``).
 
 Scan
 ~~~~
@@ -1345,10 +1348,436 @@ Timing models
 
 The 3.0 timing models were written in the same way as those of release 1.x, one corner to a session, and they leave
 out the same arcs. The way memories' timing view is typical only, and the SS and FF models carry the 10% derate,
-which the 3.0 constraints give ``fakeram7_128x64``. ``make d2k-compare-views`` (``d2k/compare_views.py``) tables
-the arcs of every interface beside release 1.2's. ``make d2k-derate-report`` shows on the layout of ``d2k-7`` that the
-derate reaches the 128x64: 239.8 ps from clock to read data, 1.10 times the view's 218 ps. The block was laid out again, so
-time the chip with the 3.0 models in ``views/3.0/``.
+which the 3.0 constraints give ``fakeram7_128x64``. ``make d2k-derate-report`` shows on the layout of ``d2k-7``
+that the derate reaches the 128x64: 239.8 ps from clock to read data, 1.10 times the view's 218 ps. ``make
+d2k-compare-views`` (``d2k/compare_views.py``) generates the table below from the Liberty views of both releases.
+Each row gives the range, over the interface's ports, of the arc's value at the smallest slew and load in ps, in
+release 1.2 and in release 3.0, and the largest change of one port. Single ports moved by up to 199 ps, so time the
+chip again with the 3.0 models in ``views/3.0/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Interface
+     - Arc
+     - Release 1.2
+     - Release 3.0
+     - Largest change
+   * - SS
+     - AXI4 (clk)
+     - clock to output
+     - 353.8 to 485.5
+     - 358.3 to 552.3
+     - +198.5
+   * - SS
+     - AXI4 (clk)
+     - hold
+     - 71.9 to 143.0
+     - 55.1 to 105.1
+     - -71.2
+   * - SS
+     - AXI4 (clk)
+     - setup
+     - -53.4 to 344.6
+     - -48.6 to 324.8
+     - +42.1
+   * - SS
+     - command (clk)
+     - clock to output
+     - 339.3 to 371.8
+     - 342.7 to 374.9
+     - +4.1
+   * - SS
+     - command (clk)
+     - hold
+     - -30.1 to 117.1
+     - -5.1 to 107.6
+     - -75.7
+   * - SS
+     - command (clk)
+     - setup
+     - -67.7 to 232.0
+     - -54.1 to 238.7
+     - +135.1
+   * - SS
+     - ingress (clk)
+     - clock to output
+     - 422.3 to 422.3
+     - 442.9 to 442.9
+     - +20.6
+   * - SS
+     - ingress (clk)
+     - hold
+     - 75.9 to 125.3
+     - 77.9 to 104.3
+     - -37.2
+   * - SS
+     - ingress (clk)
+     - setup
+     - -49.5 to 314.9
+     - -37.3 to 316.1
+     - -183.8
+   * - SS
+     - redistributor (clk)
+     - clock to output
+     - 339.6 to 425.4
+     - 344.9 to 435.0
+     - -27.9
+   * - SS
+     - redistributor (clk)
+     - hold
+     - 104.3 to 104.3
+     - 106.5 to 106.5
+     - +2.2
+   * - SS
+     - redistributor (clk)
+     - setup
+     - 227.2 to 227.2
+     - 203.5 to 203.5
+     - -23.7
+   * - SS
+     - register port (clk_mgmt)
+     - clock to output
+     - 196.6 to 277.8
+     - 201.8 to 219.7
+     - -76.0
+   * - SS
+     - register port (clk_mgmt)
+     - hold
+     - -6.7 to 4.5
+     - -32.5 to -0.6
+     - -36.1
+   * - SS
+     - register port (clk_mgmt)
+     - setup
+     - 32.5 to 55.2
+     - 50.9 to 81.9
+     - +49.4
+   * - SS
+     - resets (clk)
+     - hold
+     - 130.5 to 130.5
+     - 85.2 to 85.2
+     - -45.3
+   * - SS
+     - resets (clk)
+     - setup
+     - -88.2 to -88.2
+     - -20.8 to -20.8
+     - +67.4
+   * - SS
+     - resets (clk_mgmt)
+     - hold
+     - 5.8 to 5.8
+     - -5.3 to -5.3
+     - -11.1
+   * - SS
+     - resets (clk_mgmt)
+     - setup
+     - 33.4 to 33.4
+     - 44.6 to 44.6
+     - +11.2
+   * - SS
+     - scan (clk)
+     - hold
+     - 104.1 to 162.4
+     - 87.4 to 147.2
+     - -75.0
+   * - SS
+     - scan (clk)
+     - setup
+     - -113.1 to -44.1
+     - -96.6 to -30.4
+     - +77.7
+   * - SS
+     - scan (clk_mgmt)
+     - hold
+     - 34.6 to 34.6
+     - 25.8 to 25.8
+     - -8.8
+   * - SS
+     - scan (clk_mgmt)
+     - setup
+     - 3.5 to 3.5
+     - 13.8 to 13.8
+     - +10.3
+   * - TT
+     - AXI4 (clk)
+     - clock to output
+     - 249.3 to 338.0
+     - 252.3 to 380.4
+     - +131.1
+   * - TT
+     - AXI4 (clk)
+     - hold
+     - 65.3 to 109.2
+     - 51.4 to 86.4
+     - -43.8
+   * - TT
+     - AXI4 (clk)
+     - setup
+     - -54.5 to 216.6
+     - -50.9 to 213.6
+     - +30.3
+   * - TT
+     - command (clk)
+     - clock to output
+     - 239.8 to 263.3
+     - 240.9 to 265.0
+     - +1.7
+   * - TT
+     - command (clk)
+     - hold
+     - -1.5 to 94.9
+     - 12.9 to 85.3
+     - -49.3
+   * - TT
+     - command (clk)
+     - setup
+     - -64.4 to 132.2
+     - -54.9 to 130.5
+     - +83.4
+   * - TT
+     - ingress (clk)
+     - clock to output
+     - 296.2 to 296.2
+     - 310.2 to 310.2
+     - +14.0
+   * - TT
+     - ingress (clk)
+     - hold
+     - 67.6 to 100.6
+     - 68.6 to 85.6
+     - -26.5
+   * - TT
+     - ingress (clk)
+     - setup
+     - -49.4 to 190.6
+     - -42.3 to 196.4
+     - -120.5
+   * - TT
+     - redistributor (clk)
+     - clock to output
+     - 240.7 to 300.6
+     - 244.0 to 314.1
+     - -18.9
+   * - TT
+     - redistributor (clk)
+     - hold
+     - 87.9 to 87.9
+     - 84.9 to 84.9
+     - -3.0
+   * - TT
+     - redistributor (clk)
+     - setup
+     - 134.4 to 134.4
+     - 120.1 to 120.1
+     - -14.2
+   * - TT
+     - register port (clk_mgmt)
+     - clock to output
+     - 134.3 to 187.0
+     - 136.2 to 147.7
+     - -50.8
+   * - TT
+     - register port (clk_mgmt)
+     - hold
+     - 1.8 to 9.4
+     - -15.8 to 5.7
+     - -24.0
+   * - TT
+     - register port (clk_mgmt)
+     - setup
+     - 15.2 to 32.1
+     - 29.3 to 48.7
+     - +33.5
+   * - TT
+     - resets (clk)
+     - hold
+     - 101.7 to 101.7
+     - 73.6 to 73.6
+     - -28.1
+   * - TT
+     - resets (clk)
+     - setup
+     - -75.4 to -75.4
+     - -38.1 to -38.1
+     - +37.4
+   * - TT
+     - resets (clk_mgmt)
+     - hold
+     - 10.3 to 10.3
+     - 1.1 to 1.1
+     - -9.2
+   * - TT
+     - resets (clk_mgmt)
+     - setup
+     - 17.5 to 17.5
+     - 22.7 to 22.7
+     - +5.1
+   * - TT
+     - scan (clk)
+     - hold
+     - 85.7 to 121.3
+     - 74.4 to 108.6
+     - -46.9
+   * - TT
+     - scan (clk)
+     - setup
+     - -85.0 to -44.7
+     - -73.4 to -38.6
+     - +45.2
+   * - TT
+     - scan (clk_mgmt)
+     - hold
+     - 29.1 to 29.1
+     - 22.3 to 22.3
+     - -6.8
+   * - TT
+     - scan (clk_mgmt)
+     - setup
+     - -1.3 to -1.3
+     - 5.7 to 5.7
+     - +6.9
+   * - FF
+     - AXI4 (clk)
+     - clock to output
+     - 190.4 to 253.4
+     - 193.8 to 284.1
+     - +93.7
+   * - FF
+     - AXI4 (clk)
+     - hold
+     - 63.7 to 91.5
+     - 51.1 to 78.0
+     - -29.3
+   * - FF
+     - AXI4 (clk)
+     - setup
+     - -51.0 to 154.9
+     - -47.3 to 153.0
+     - +18.5
+   * - FF
+     - command (clk)
+     - clock to output
+     - 183.5 to 202.2
+     - 183.3 to 203.5
+     - +1.2
+   * - FF
+     - command (clk)
+     - hold
+     - 15.0 to 82.3
+     - 22.6 to 75.3
+     - -35.7
+   * - FF
+     - command (clk)
+     - setup
+     - -60.0 to 75.9
+     - -54.2 to 74.3
+     - +58.9
+   * - FF
+     - ingress (clk)
+     - clock to output
+     - 224.3 to 224.3
+     - 236.0 to 236.0
+     - +11.7
+   * - FF
+     - ingress (clk)
+     - hold
+     - 64.6 to 85.5
+     - 62.7 to 75.1
+     - -18.3
+   * - FF
+     - ingress (clk)
+     - setup
+     - -48.3 to 125.9
+     - -43.8 to 131.2
+     - -87.8
+   * - FF
+     - redistributor (clk)
+     - clock to output
+     - 185.4 to 229.8
+     - 187.2 to 245.3
+     - +15.5
+   * - FF
+     - redistributor (clk)
+     - hold
+     - 77.3 to 77.3
+     - 73.9 to 73.9
+     - -3.4
+   * - FF
+     - redistributor (clk)
+     - setup
+     - 93.8 to 93.8
+     - 76.5 to 76.5
+     - -17.3
+   * - FF
+     - register port (clk_mgmt)
+     - clock to output
+     - 99.4 to 134.1
+     - 100.2 to 107.5
+     - -33.9
+   * - FF
+     - register port (clk_mgmt)
+     - hold
+     - 4.6 to 9.8
+     - -8.3 to 6.8
+     - -18.0
+   * - FF
+     - register port (clk_mgmt)
+     - setup
+     - 9.8 to 21.0
+     - 18.4 to 30.1
+     - +20.4
+   * - FF
+     - resets (clk)
+     - hold
+     - 85.1 to 85.1
+     - 68.7 to 68.7
+     - -16.5
+   * - FF
+     - resets (clk)
+     - setup
+     - -66.1 to -66.1
+     - -42.6 to -42.6
+     - +23.5
+   * - FF
+     - resets (clk_mgmt)
+     - hold
+     - 10.5 to 10.5
+     - 4.7 to 4.7
+     - -5.8
+   * - FF
+     - resets (clk_mgmt)
+     - setup
+     - 10.4 to 10.4
+     - 14.8 to 14.8
+     - +4.4
+   * - FF
+     - scan (clk)
+     - hold
+     - 75.6 to 99.1
+     - 69.2 to 89.6
+     - -29.9
+   * - FF
+     - scan (clk)
+     - setup
+     - -71.8 to -44.6
+     - -63.1 to -43.7
+     - +28.1
+   * - FF
+     - scan (clk_mgmt)
+     - hold
+     - 26.6 to 26.6
+     - 21.3 to 21.3
+     - -5.3
+   * - FF
+     - scan (clk_mgmt)
+     - setup
+     - -5.8 to -5.8
+     - 0.5 to 0.5
+     - +6.3
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -727,9 +727,10 @@ These items stay open for release 3.0:
   ``d2k-7``.
 - Lookups of a locked set beyond two in the bank's hold queue and two in the ingress queue slow the others, as in
   release 1.2.
-- The macro clock lead is outside the planned 30 to 40 ps at every bank. At SS banks 1 and 2 lead by 43.6 and
-  42.6 ps, bank 0 by 39.7 ps and bank 3 by 24.4 ps (3.3 to 36.7 ps by pin), and at FF every bank leads by 17.0 to
-  23.9 ps. The plan is not a limit of the specification, and hold passes at every corner in the sign-off.
+- The macro clock lead is outside the planned 30 to 40 ps at three banks at SS and at every bank at FF. At SS banks 1
+  and 2 lead by 43.6 and 42.6 ps, bank 0 by 39.7 ps and bank 3 by 24.4 ps (3.3 to 36.7 ps by pin), and at FF every
+  bank leads by 17.0 to 23.9 ps. The plan is not a limit of the specification, and hold passes at every corner in the
+  sign-off.
 - The latest late clock arrival less the earliest early one is 100.7 ps at SS and 60.4 ps at FF. It is reported and
   not judged, as in release 1.x.
 - DRC ran on 62 of the die's 308 windows. The four further draws of *DRC on further draws of the die* ran on the
