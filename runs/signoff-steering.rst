@@ -55,9 +55,9 @@ The rest of the target:
    mean_arrival: 1.2 ff clk 136.0 ps
    mean_arrival: 2.0 ff clk 137.4 ps
 
-The mutants that survive are 25 (``itc_miss_slot.v``, line 63, answered by the writeback-order proof), 28 (the
-index of the ``lock_set`` slice of an ingress entry, which changes nothing because every slice carries the same
-set) and control mutant 107 (answered by the walk-quiet proof). The mean arrival of 1.2 is that of run ``r12-3``.
+The mutants that survive are 25 (``itc_miss_slot.v``, line 63, answered by the writeback-order proof), 28 (entry 2 of
+the ingress selects its slice of ``lock_set`` from outside the vector and misses the lock, which no test catches
+and no proof answers) and control mutant 107 (answered by the walk-quiet proof). The mean arrival of 1.2 is that of run ``r12-3``.
 
 Release 1.2, run r12-3
 ----------------------

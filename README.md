@@ -257,9 +257,12 @@ Still open for release 1.2:
   port constraints.
 - Mutants 13 and 28 of the all-modules draw and control mutants 103 and 107 survive the bench. 13 and 103 are
   answered by the writeback-order and walk-quiet proofs of release 1.0, and 107 (the command processor's bank
-  counter) by the proof of mutant 106 of release 1.0, which were not run again on this RTL. 28 changes the slice
-  of `lock_set` that an ingress entry compares with, and every slice carries the same set, so it changes no output;
-  this rests on reading the RTL.
+  counter) by the proof of mutant 106 of release 1.0, which were not run again on this RTL. 28 inverts bit 5 of
+  the offset with which ingress entry 2 selects its bank's slice of `lock_set` (`itc_ingress.v`, line 184), so the
+  entry reads from outside the vector and no longer sees the lock. A lookup of a locked set in that entry could then
+  issue without hold room. No test catches it: the held-lookup case never has a lookup of the locked set waiting in
+  entry 2 while the hold queue is full. A case with more lookups of the locked key waiting at the ingress is needed
+  and was not written.
 - The overflow flop's reset cannot be seen at the ports, and a mutant that removes it survives the bench. A proof
   (`make prove-overflow-reset`) shows that the mutant changes no output of the register file.
 - The limits of release 1.0 above (typical-only memory views, the early-to-late clock spread at SS, the memory
@@ -370,11 +373,9 @@ Open figures and known limits of release 2.0:
   `itc_miss_slot.v` that takes a waiting slot from `BLOCKED` to `READY` (line 63). The writeback-order proof
   (`make prove-writeback-order-2.0`) shows that no slot enters `BLOCKED`; it was run on the 2.0 RTL before the
   steering mend, which does not touch the miss engine, and not again.
-- Mutant 28 of the all-modules draw survives: it inverts bit 5 of the index constant of the slice of `lock_set`
-  that an ingress entry compares with (`itc_ingress.v`, line 184), so the entry reads another bank's slice. The
-  command processor drives the same set into every bank's slice (`lock_set = {4{set}}` in `itc_cmd.v`), so every
-  slice carries the same value and the mutant changes no output. This rests on that reading of the RTL; no proof or
-  test was made for it.
+- Mutant 28 of the all-modules draw survives, as in release 1.2: entry 2 of the ingress selects its bank's slice of
+  `lock_set` from outside the vector (`itc_ingress.v`, line 184) and no longer sees the lock. No test catches it and
+  no proof answers it; a case with more lookups of the locked key waiting at the ingress is needed.
 - Control mutant 107 (bank 0 reads bit 6 of `walk_set` inverted) survives; it is answered by the walk-quiet proof
   of release 1.0 (`make prove-mutants-2.0`), run on the 2.0 RTL before the steering mend and not again.
 - The routed-database repair is release 1.0's (`flow/eco.tcl`). It reads setup from the router's extraction.
