@@ -13,10 +13,10 @@ nothing that a build produces. Releases 1.1, 1.2, 2.0 and 3.0 follow at the end 
 
 Release 1.0 keeps the steering that release 1.2 mends, and release 1.2 supersedes releases 1.0 and 1.1 (*Bregenz-ITC
 interface*, section "Release 1.2 changes"). The locked limits now also judge the sustained miss throughput against
-24/128 = 0.1875 misses a cycle, which release 1.0 misses with 0.160, and 0.155 with dirty victims. Its whole
-sign-off was not run again with these limits. ``signoff run signoff/itc.toml --only bench,goals`` in the working
-build (run ``itc-goals``) passed the bench and failed the two miss goals, and it could not judge the die area, which
-a run of the bench alone does not measure.
+24/128 = 0.1875 misses a cycle, which release 1.0 misses with 0.160, and 0.155 with dirty victims. ``make
+signoff-1.0 SIGNOFF_FLAGS=--record`` in the working build at commit 1e13a6d (run ``route-14f``, the same final DEF)
+ended ``SIGNOFF OPEN itc`` with 29 checks passed and the two miss goals open, and every other part of the target
+passed.
 
 Contents
 ~~~~~~~~
@@ -710,9 +710,13 @@ Where the sign-offs ran
      - ``signoff run`` of ``signoff/itc.toml`` and ``signoff/itc_eco.toml`` with ``--only bench,goals`` after the
        miss goals were locked: the bench passed, and the goals failed on the two miss figures, 0.160 and 0.155
      - working build
-   * - ``route-14e``, ``eco-5e``
-     - ``make signoff-1.0`` and ``make signoff-1.1``, the last whole sign-offs of releases 1.0 and 1.1, before the
-       miss goals were locked: ``SIGNOFF PASS`` for ``itc`` and ``itc-eco``, with the record compared
+   * - ``route-14f``
+     - ``make signoff-1.0 SIGNOFF_FLAGS=--record`` with the miss goals locked: ``SIGNOFF OPEN itc``, 29 passed,
+       open: goals; every other part of the target passed
+     - working build, files of commit 1e13a6d
+   * - ``eco-5e``
+     - ``make signoff-1.1``, the last whole sign-off of release 1.1, before the miss goals were locked: ``SIGNOFF
+       PASS itc-eco``, with the record compared
      - clean checkout of commit 029fcd3
 
 The whole sign-offs of releases 1.2, 2.0 and 3.0 ran in the working build, whose 1.0 and 1.1 final DEFs match their

@@ -153,3 +153,22 @@ The rest of the target:
 The idle windows (``make d2k-power-idle-windows``) stopped at the same failing SS window, so the FF and
 10,000-cycle figures were not measured. The mutants that survive are 24 (``itc_miss_slot.v``, line 63) and control
 mutant 107 (``walk_set``), both answered by proofs run on the RTL before the steering mend.
+
+Release 1.0, run route-14f
+--------------------------
+
+The release 1.0 layout of ``route-14`` (final DEF as released), signed off again with the miss goals locked, on the
+files of commit ``1e13a6d``. Release 1.1 was not signed off again.
+
+.. code-block:: none
+
+   PASS  mutants      2 of 2 items passed, 1780 s
+   OPEN  goals        3 of 5 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 17 s
+   SIGNOFF OPEN itc (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+   check_view_sdc: func: setup 16.260 / 16.260 ps, hold 32.941 / 32.941 ps (original / view), 0 of 1724 port slacks differ: PASS
+   bench: every run passed
+   check_hold_buffers: hold: 5_route: 2862 hold cells (...), 201.3 um2, 2.19% of standard-cell area, limit under 10%: ok
+   power_idle: idle: standard-cell idle power 0.783 mW is 14.1% of full load 5.544 mW, limit 15%: ok
+   scan_shift: all 8 chains shifted correctly
+   own-checks: every check passed

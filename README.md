@@ -23,7 +23,7 @@ place.
 
 | release | function | layout | steering | last whole sign-off | verdict |
 |---|---|---|---|---|---|
-| 1.0 | the block | `route-14` (`c466b43`) | old | `route-14e` (`029fcd3`), before the miss goals were locked | `SIGNOFF PASS` then; see "Release 1.0" |
+| 1.0 | the block | `route-14` (`c466b43`) | old | `route-14f` (`1e13a6d`) | `SIGNOFF OPEN itc`, 29 passed, open: goals |
 | 1.1 | saturating, writable counters | functional ECO on 1.0, `eco-5` | old | `eco-5e` (`029fcd3`), before the miss goals were locked | `SIGNOFF PASS` then; see "Release 1.1" |
 | 1.2 | revision in `ID`, cause 3 in `FAULTS`, overflow bit in `DROP_CAUSE` | new layout `r12-3` | mended | `r12-3` | `SIGNOFF OPEN itc-metal`, 30 passed, open: goals |
 | 2.0 | the 1 GHz grade of 1.2 | new layout `g1000-11` | mended | `g1000-11` | `SIGNOFF OPEN itc-g1000`, 30 passed, open: goals |
@@ -116,7 +116,11 @@ Closed: every target of the table above but the two named open or missed, the ha
 (LEF, Liberty at SS, TT and FF, the constraints of both modes, the clock reports at SS and FF), each compared by
 the sign-off with its rebuilt copy, and the integration notes. Open: the miss throughput against the locked goal,
 the hits beside held lookups of the old steering, which release 1.2 mends, and the figures listed above. The whole
-sign-off of release 1.0 was not run again after the miss goals were locked.
+sign-off of release 1.0 ran again with the miss goals locked: `make signoff-1.0 SIGNOFF_FLAGS=--record` in the
+working build at commit `1e13a6d` (run `route-14f`, the same final DEF) ended `SIGNOFF OPEN itc` with 29 checks
+passed and `goals` open on the two miss rows, with the same slack, IR and coverage figures as `route-14`, and every
+other part of the target passed (view constraint check, bench, own checks: idle power 14.1%, hold cells 2.19%, 8
+chains shifted). *Sign-off of the mended steering* holds the excerpts.
 
 To rebuild the views, run `make views` in a checkout of the release. It writes every view into `build/views/1.0/`,
 including the flat netlist `itc.v`, the SPEF and the compressed GDS `itc.gds.gz`, which are not kept in the
@@ -504,12 +508,12 @@ Open figures and known limits of release 3.0:
 
 ### Releases 1.0 and 1.1
 
-The whole sign-offs of releases 1.0 and 1.1 were last run in a clean checkout of commit `029fcd3` (runs
-`route-14e` and `eco-5e`, both `SIGNOFF PASS` then, final DEFs as released), before the miss-throughput goals were
-locked. Since then their layouts are unchanged and checked against their sums by every `make`, and `signoff run`
-with `--only bench,goals` on each showed the two miss goals failing and matched by their `signoff/pending` rows
-(`build/signoff/itc-goals` and `itc-eco-goals`). Their whole sign-offs were not run again, so their figures stand
-as of those runs.
+Release 1.0's whole sign-off ran again with the miss goals locked (run `route-14f`, see "Release 1.0"):
+`SIGNOFF OPEN itc`, 29 passed, open: goals. Release 1.1's whole sign-off was last run in a clean checkout of commit
+`029fcd3` (run `eco-5e`, `SIGNOFF PASS` then, final DEF as released), before the goals were locked, and was not run
+again for lack of time. Its layout is unchanged and checked against its sum by every `make`, and `signoff run` with
+`--only bench,goals` showed its two miss goals failing and matched by their `signoff/pending` rows
+(`build/signoff/itc-eco-goals`).
 
 ## Building
 
