@@ -245,8 +245,9 @@ Miss throughput is judged against ``MISS_DEPTH`` over the memory latency, which 
 handshake to its read data handshake, and for a dirty victim's write from its later address or data handshake to
 its response. With both at 128 cycles the limit is 24/128 = 0.1875 misses a cycle. The design falls short of it,
 because a miss entry is held for its read's issue, the fill and the keep window, about 25 cycles beyond the
-latency. The misses run of the testbench gives 0.160 misses a cycle with clean victims and 0.155 with dirty ones
-(85% and 83% of the limit).
+latency. The misses run of the testbench, whose new keys take the four banks in turn, each in a set of its own,
+gives 0.160 misses a cycle with clean victims and 0.155 with dirty ones (85% and 83% of the limit). Each bank runs
+one fill at a time, so clean misses that fall unevenly on the banks, as keys in random sets do, give less.
 
 Commands
 --------

@@ -13,7 +13,8 @@ nothing that a build produces. Releases 1.1, 1.2, 2.0 and 3.0 follow at the end 
 
 Release 1.0 keeps the steering that release 1.2 mends, and release 1.2 supersedes releases 1.0 and 1.1 (*Bregenz-ITC
 interface*, section "Release 1.2 changes"). The locked limits now also judge the sustained miss throughput against
-24/128 = 0.1875 misses a cycle, which release 1.0 misses with 0.160, and 0.155 with dirty victims. ``make
+24/128 = 0.1875 misses a cycle, which release 1.0 misses with 0.160 for clean misses spread evenly over the four
+banks, and 0.155 with dirty victims. ``make
 signoff-1.0 SIGNOFF_FLAGS=--record`` in the working build at commit 1e13a6d (run ``route-14f``, the same final DEF)
 ended ``SIGNOFF OPEN itc`` with 29 checks passed and the two miss goals open, and every other part of the target
 passed.
@@ -138,7 +139,8 @@ The following figures stay open or rest on estimates.
      - figure
    * - The sustained miss throughput misses the locked goal of 24/128 = 0.1875 misses a cycle, because a miss entry
        is held about 25 cycles beyond the memory latency.
-     - 0.160 a cycle, 0.155 with dirty victims
+     - 0.160 a cycle for clean misses spread evenly over the four banks (less for keys in random sets, since each
+       bank runs one fill at a time), 0.155 with dirty victims
    * - With the old steering, lookups that wait on a locked set slow the lookups of other sets. The held-lookup case
        of the 1.2 bench gave these figures before the steering was mended (*Bregenz-ITC verification*, section
        "Checks seen failing").

@@ -11,8 +11,9 @@ is a 2,048-entry derivative in a smaller outline of its own for the chip's low-c
 ![Placement by unit: way macros in rows on the north and south edges, logic in the central band](doc/placement.png)
 
 **Status: not signed off.** The locked limits judge the sustained miss throughput against depth over memory
-latency, 24/128 = 0.1875 misses a cycle, and every release gives 0.160 with clean victims and 0.155 with dirty ones
-(85% and 83%), because a miss entry is held for its read's issue, the fill and the keep window, about 25 cycles
+latency, 24/128 = 0.1875 misses a cycle, and every release gives 0.160 with clean victims spread evenly over the
+four banks (less for keys in random sets, since each bank runs one fill at a time) and 0.155 with dirty ones (85% and
+83%), because a miss entry is held for its read's issue, the fill and the keep window, about 25 cycles
 beyond the latency (`doc/plan.rst`, section "Misses, fills and writebacks"). The two goals stand in
 `signoff/pending` for every release, so a whole sign-off ends `SIGNOFF OPEN` and no release is signed off.
 Every other check of the whole sign-offs listed below passed, and so did every own check but the idle power of
@@ -54,7 +55,7 @@ Every other target is closed. What the results leave out is listed below the tab
 | hit throughput | at least 850 M/s | 850.3 M/s | route-14 (c466b43), sign-off `bench`, `goals` | closed |
 | hit latency | at most 9 cycles | 7 cycles | route-14 (c466b43), sign-off `goals`, `make check-latency` | closed |
 | hits beside held lookups | one a cycle (interface, section "Translation") | with 1, 2 and 3 lookups held on a locked set, 203, 4 and 3 of 400 cycles to the same bank and 400, 353 and 3 to the others, with the old steering | held-lookup case on the 1.2 bench before the mend (`doc/verification.rst`, "Checks seen failing") | open in 1.0 and 1.1, mended from 1.2 |
-| miss throughput | `MISS_DEPTH` / latency, 24/128 = 0.1875 misses a cycle | 0.160 and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | route-14 (c466b43), sign-off `bench`, run `test=misses` | missed (`signoff/pending`) |
+| miss throughput | `MISS_DEPTH` / latency, 24/128 = 0.1875 misses a cycle | 0.160 (clean victims spread evenly over the four banks) and 0.155 (dirty) misses a cycle, 85% and 83% of 24/128 | route-14 (c466b43), sign-off `bench`, run `test=misses` | missed (`signoff/pending`) |
 | standard cells | at most 100,000 (plan 50,000) | 52,218 (11,264 registers) at synthesis | route-14 (c466b43), sign-off `size` | closed |
 | setup, func | no negative slack at SS, TT, FF | +24.1 / +185.3 / +262.9 ps | route-14 (c466b43), sign-off `slack` | closed |
 | hold, func and shift | no negative slack at SS, TT, FF | func +33.3 / +17.7 / +9.5 ps, shift +33.3 / +17.7 / +7.3 ps | route-14 (c466b43), sign-off `slack` | closed |
@@ -159,7 +160,7 @@ check judged, the ECO checks and every own check passed. The figures below come 
 | clock insertion and skew | 350 ps, 80 ps | 299.8 ps, skew 57.8 / 70.7 ps at SS; 168.8 ps, 35.1 / 41.5 ps at FF | eco-5b (08a1166), `make eco-own-checks` clock report | closed |
 | idle power | at most 15% of full load at SS | 14.4% (0.798 of 5.564 mW), also with 10,000 idle cycles; 11.0% at FF (0.964 of 8.749 mW) with either window | eco-5b (08a1166), `make eco-own-checks`, `make eco-power-idle-windows` | closed |
 | hold buffers, SLVT | under 10%, at most 25% | 2.21% with every hold cell counted (2.15% by the earlier rule), 0.8% | hold-cells on the eco-5 layout (`runs/hold-cells.rst`); eco-5b (08a1166), `make eco-own-checks` | closed |
-| miss throughput | 24/128 = 0.1875 misses a cycle | 0.160 and 0.155 (dirty), as release 1.0 | eco-5b (08a1166), sign-off `bench` | missed (`signoff/pending`) |
+| miss throughput | 24/128 = 0.1875 misses a cycle | 0.160 (clean, spread evenly over the banks) and 0.155 (dirty), as release 1.0 | eco-5b (08a1166), sign-off `bench` | missed (`signoff/pending`) |
 | static IR drop | 3% | 2.06% | eco-5b (08a1166), sign-off `ir` | closed |
 | DRC, LVS, routing | clean | clean on 80 windows, 0 router violations | eco-5b (08a1166), sign-off `drc`, `lvs`, `routing` | closed |
 | scan, latency, reset | 8 chains, 9 cycles, no unknown output | 8 chains shifted end to end, 7 cycles, none unknown | eco-5b (08a1166), `make eco-own-checks` | closed |
@@ -226,7 +227,7 @@ the mended steering* (`runs/signoff-steering.rst`) holds the excerpts. The figur
 | hit throughput | at least 850 M/s | 850.3 M/s | r12-3 (e7bfe0c), sign-off `bench`, `goals` | closed |
 | hits beside held lookups | one a cycle | 400 of 400 in every case of the held-lookup case | r12-3 (e7bfe0c), sign-off `bench`, run `test=locks` | closed |
 | hit latency | at most 9 cycles | 7 cycles | r12-3 (e7bfe0c), sign-off `goals`, `make r12-own-checks` | closed |
-| miss throughput | `MISS_DEPTH` over the 128-cycle latency (read address to read data handshake), 0.1875 misses a cycle | 0.160 and 0.155 (dirty) misses a cycle, 85% and 83% | r12-3 (e7bfe0c), sign-off `bench`, `goals` | missed (`signoff/pending`) |
+| miss throughput | `MISS_DEPTH` over the 128-cycle latency (read address to read data handshake), 0.1875 misses a cycle | 0.160 (clean victims spread evenly over the four banks) and 0.155 (dirty) misses a cycle, 85% and 83% | r12-3 (e7bfe0c), sign-off `bench`, `goals` | missed (`signoff/pending`) |
 | standard cells | at most 100,000 | 52,556 at synthesis (11,325 registers), 61,468 placed | r12-3 (e7bfe0c), sign-off `size`, `placement` | closed |
 | setup, func | no negative slack at SS, TT, FF | +5.7 / +172.0 / +253.6 ps | r12-3 (e7bfe0c), sign-off `slack` | closed |
 | hold, func and shift | no negative slack at SS, TT, FF | +36.2 / +18.6 / +9.2 ps in both modes | r12-3 (e7bfe0c), sign-off `slack` | closed |
@@ -334,7 +335,7 @@ that run.
 | hit throughput | at least 1,000 M/s | 1,000.0 M/s | g1000-11 (a161247), sign-off `bench`, `goals` | closed |
 | hits beside held lookups | one a cycle | 400 of 400 in every case of the held-lookup case | g1000-11 (a161247), sign-off `bench`, run `test=locks` | closed |
 | hit latency | at most 9 cycles | 7 cycles | g1000-11 (a161247), sign-off `goals`, `make g1000-own-checks` | closed |
-| miss throughput | `MISS_DEPTH` over the 128-cycle latency (read address to read data handshake), 0.1875 misses a cycle | 0.160 and 0.155 (dirty) misses a cycle, 85% and 83% | g1000-11 (a161247), sign-off `bench`, `goals` | missed (`signoff/pending`) |
+| miss throughput | `MISS_DEPTH` over the 128-cycle latency (read address to read data handshake), 0.1875 misses a cycle | 0.160 (clean victims spread evenly over the four banks) and 0.155 (dirty) misses a cycle, 85% and 83% | g1000-11 (a161247), sign-off `bench`, `goals` | missed (`signoff/pending`) |
 | standard cells | at most 100,000 | 54,538 at synthesis (11,325 registers), 65,110 placed | g1000-11 (a161247), sign-off `size`, `placement` | closed |
 | setup, func | no negative slack at SS, TT, FF | +24.7 / +131.0 / +183.0 ps | g1000-11 (a161247), sign-off `slack` | closed |
 | hold, func and shift | no negative slack at SS, TT, FF | func +30.6 / +17.4 / +9.9 ps, shift +30.6 / +17.4 / +8.9 ps | g1000-11 (a161247), sign-off `slack` | closed |
@@ -442,7 +443,7 @@ holds the excerpts, and `runs/signoff.csv` the record. The figures below come fr
 | hit throughput | at least 850 M/s | 850.3 M/s | d2k-7 (86b8b4f), sign-off `bench`, `goals` | closed |
 | hits beside held lookups | one a cycle | 400 of 400 in every case of the held-lookup case | d2k-7 (86b8b4f), sign-off `bench`, run `test=locks` | closed |
 | hit latency | at most 9 cycles | 7 cycles | d2k-7 (86b8b4f), sign-off `goals`, `make d2k-own-checks` | closed |
-| miss throughput | `MISS_DEPTH` over the 128-cycle latency (read address to read data handshake), 0.1875 misses a cycle | 0.160 and 0.155 (dirty) misses a cycle, 85% and 83% | d2k-7 (86b8b4f), sign-off `bench`, `goals` | missed (`signoff/pending`) |
+| miss throughput | `MISS_DEPTH` over the 128-cycle latency (read address to read data handshake), 0.1875 misses a cycle | 0.160 (clean victims spread evenly over the four banks) and 0.155 (dirty) misses a cycle, 85% and 83% | d2k-7 (86b8b4f), sign-off `bench`, `goals` | missed (`signoff/pending`) |
 | standard cells | at most 100,000 | 52,959 at synthesis (11,347 registers), 62,176 placed | d2k-7 (86b8b4f), sign-off `size`, `placement` | closed |
 | setup, func | no negative slack at SS, TT, FF | +30.2 / +193.2 / +275.0 ps | d2k-7 (86b8b4f), sign-off `slack` | closed |
 | setup, shift | no negative slack at SS, TT, FF | +4,358.3 / +4,558.8 / +4,659.1 ps | d2k-7 (86b8b4f), sign-off `slack` | closed |
