@@ -478,8 +478,7 @@ Open figures and known limits of release 3.0:
   adds ungated registers, and the 19 running clock buffers grown back after the tree for the skew target take about
   0.03 mW (`runs/d2k.rst`, "D2k-4 to d2k-7"). Three layouts traded the two: no growth missed the skew target (91.2
   ps), growth of every buffer above a late register gave 15.9%, and growth of the slowest one on each late path
-  15.3%. The locked pending list takes no row for an own check, so this miss is listed here and not in
-  `signoff/pending`.
+  15.3%. The miss stands in `signoff/pending` as the row `d2k_power_idle`.
 - The way memories' timing view is typical only, so every path through a memory is an estimate, as in release 1.x.
   Power and IR drop rest on the specification's 256x64 figure, 3.5 mW, which stands as the bound for the 128x64.
 - The macro clock lead is outside the planned 30 to 40 ps: at SS banks 1 and 2 lead by 43.6 and 42.6 ps and bank 3
