@@ -64,6 +64,8 @@ measure)
     echo "power_idle: full load $load_start to $load_end ns, idle $idle_start to $idle_end ns, from $log"
 
     # Cut one VCD for each window
+    # Each identifier code gets a leading ~ in the cut, because the timer takes a code that begins with #,
+    # which the VCD format allows, for a time when it follows a real value.
     # The timer reads no time window, so each window is written as a VCD of its own that
     # starts with every value as it stood at the window's start. Its times count from the
     # window's start, because the timer takes a net's time high from zero, which gave a
@@ -80,6 +82,7 @@ measure)
     rm -f "$dir/load.vcd" "$dir/idle.vcd"
     mawk -v windows="$windows" '
         BEGIN { count = split(windows, field, " "); slot = 1; begin = field[1]; stop = field[2]; file = field[3]; state = "header" }
+        state == "header" && $1 == "$var" { $4 = "~" $4 }
         state == "header" { header[++lines] = $0; if ($0 ~ /\$enddefinitions/) state = "before"; next }
         /^#/ {
             time = substr($0, 2) + 0
@@ -87,8 +90,8 @@ measure)
                 for (line = 1; line <= lines; line++) print header[line] > file
                 printf "#0\n$dumpvars\n" > file
                 for (id in value) {
-                    if (length(value[id]) == 1) print value[id] id > file
-                    else print value[id] " " id > file
+                    if (length(value[id]) == 1) print value[id] "~" id > file
+                    else print value[id] " ~" id > file
                 }
                 print "$end" > file
                 state = "inside"
@@ -104,8 +107,8 @@ measure)
             if (state == "inside" && time > begin) print "#" (time - begin) > file
             next
         }
-        /^[01xzXZ]/ { value[substr($0, 2)] = substr($0, 1, 1); if (state == "inside") print > file; next }
-        /^[bBrR]/ { value[$2] = $1; if (state == "inside") print > file; next }
+        /^[01xzXZ]/ { value[substr($0, 2)] = substr($0, 1, 1); if (state == "inside") print substr($0, 1, 1) "~" substr($0, 2) > file; next }
+        /^[bBrR]/ { value[$2] = $1; if (state == "inside") print $1 " ~" $2 > file; next }
     ' "$dir/workload.vcd"
     for window in load idle; do
         [ -s "$dir/$window.vcd" ] || fail activity "the $window window lies outside $dir/workload.vcd"
