@@ -289,8 +289,9 @@ register, each bank's request register and the command register into fine gates 
 gate), about 190 gates for 1,060 bits. Idle power needs them: without them these flops stay clocked with no
 traffic, at about 0.9 uW each at SS, which alone is a third of full-load standard-cell power. Synthesis ties the
 test enable of these gates low, and the scan swap after the floorplan moves it to ``scan_en`` so that the chains
-shift through them. Only the lock copies, the queue counts and credits and the synchronizers (about 120 flops)
-remain clocked in idle.
+shift through them. Only the lock copies, the queue counts and credits and the synchronizers (132 flops) remain
+clocked in idle. The steering of releases 1.2 and 2.0 adds its entry ages and each bank's hold flag to them (152
+flops); release 3.0 gates those (section "Release 3.0", "Clock plan").
 
 The 20 macros have 24 clock pins, since each PLRU macro has a read and a write clock. The macro clock pins hang on
 their bank's gated branch and arrive 30 to 40 ps before that branch's flops, within the skew limit of 80 ps, so
@@ -809,3 +810,8 @@ it is built and hung on the register tree after. The 16 way macros and the 4 PLR
 The macro clock lead is planned at 30 to 40 ps at SS per bank, as in release 1.x, since the SRAM outputs into the
 ECC registers need the macros clocked ahead of their flops. Insertion stays below 350 ps and skew below 80 ps at SS
 and FF, and the early-to-late spread is reported.
+
+The derivative's smaller memories leave less idle margin, so its steering adds no flop that runs in idle. The
+entry ages are one 16-bit register loaded only when an interrupt is accepted, which synthesis gives a fine gate,
+and each bank's hold flag runs on the bank's gated clock, whose enable includes the flag so that it clears. 128
+flops stay clocked in idle.
