@@ -1200,7 +1200,7 @@ Release 3.0
 
 Release 3.0 is the block of the chip's low-cost part. It has release 1.2's function, ports, protocols, commands,
 registers and cycle-by-cycle behaviour with 2,048 entries in place of 4,096, at 850 MHz, in an outline of its own.
-It is a new block for a smaller slot, laid out from its own RTL to GDS (run ``d2k-7``). *Bregenz-ITC design plan*,
+It is a new block for a smaller slot, laid out from its own RTL to GDS (run ``d2k-8``). *Bregenz-ITC design plan*,
 section "Release 3.0, the 2,048-entry derivative", describes how, and the interface specification, section
 "Release 3.0, the 2,048-entry part", gives what software sees.
 
@@ -1221,7 +1221,7 @@ The following are those of release 1.2, and the sections above hold for them:
 
 The abstract in ``views/3.0/`` has the same 862 signal pins as release 1.2's, each interface on the same edge.
 ``make d2k-compare-views``, which compares the 3.0 abstract and timing models with release 1.2's, found the same
-ports on the same edges and the same arcs as release 1.2 (run ``d2k-7``).
+ports on the same edges and the same arcs as release 1.2 (run ``d2k-8``).
 
 Capacity and ``ID``
 ~~~~~~~~~~~~~~~~~~~
@@ -1276,7 +1276,7 @@ and M6 and M7 at 2.7 um, half the 1.x pitches, because a 128x64 draws the power 
 
 The sign-off configuration adds 3.5 mW to each ``fakeram7_128x64`` and 1.2 mW to each ``fakeregfile_32x46``. The
 specification gives no figure for the 128x64, so the 256x64's stands as its bound. With the workload run the block
-drew 90.0 mW at SS (run ``d2k-7``), and the static IR drop leaves your grid this much:
+drew 90.0 mW at SS (run ``d2k-8``), and the static IR drop leaves your grid this much:
 
 .. list-table::
    :header-rows: 1
@@ -1299,8 +1299,8 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers, so balance your clock tree to the 3.0
 figures. ``make d2k-mean-arrival``, which measures them on the routed layouts of release 1.2 and release 3.0 in the
-same way, gives these figures on ``d2k-7`` and on the new layout of release 1.2 (run ``r12-3``). The sign-off's
-clocks check of ``d2k-7`` gives 238.4 / 171.2 / 134.3 ps for ``clk`` and 58.9 / 42.9 / 34.3 ps for ``clk_mgmt`` at
+same way, gives these figures on ``d2k-8`` and on the new layout of release 1.2 (run ``r12-3``). The sign-off's
+clocks check of ``d2k-8`` gives 239.0 / 172.9 / 136.5 ps for ``clk`` and 62.2 / 45.4 / 36.1 ps for ``clk_mgmt`` at
 SS / TT / FF.
 
 .. list-table::
@@ -1311,15 +1311,15 @@ SS / TT / FF.
      - mean arrival, release 3.0, SS / FF
    * - ``clk``
      - 241.6 / 136.0 ps
-     - 237.3 / 133.5 ps
+     - 238.1 / 135.6 ps
    * - ``clk_mgmt``
      - 68.8 / 39.2 ps
-     - 59.3 / 34.5 ps
+     - 63.1 / 36.5 ps
 
-If your tree stays balanced to release 1.2, the 3.0 registers see ``clk`` 4.3 ps earlier at SS and 2.5 ps earlier at
-FF, and ``clk_mgmt`` 9.5 ps and 4.7 ps earlier. Count the difference against your input budgets and against the hold
-of the paths that the block's outputs start. The latest clock pin of ``clk`` is at 289.7 ps at SS and 165.5 ps at
-FF, and that of ``clk_mgmt`` at 65.7 ps and 38.3 ps (``views/3.0/clock_report_ss.txt`` and ``clock_report_ff.txt``).
+If your tree stays balanced to release 1.2, the 3.0 registers see ``clk`` 3.5 ps earlier at SS and 0.4 ps earlier at
+FF, and ``clk_mgmt`` 5.7 ps and 2.7 ps earlier. Count the difference against your input budgets and against the hold
+of the paths that the block's outputs start. The latest clock pin of ``clk`` is at 291.0 ps at SS and 164.7 ps at
+FF, and that of ``clk_mgmt`` at 69.4 ps and 40.1 ps (``views/3.0/clock_report_ss.txt`` and ``clock_report_ff.txt``).
 
 Scan
 ~~~~
@@ -1348,11 +1348,11 @@ Timing models
 
 The 3.0 timing models were written in the same way as those of release 1.x, one corner to a session, and they leave
 out the same arcs. The way memories' timing view is typical only, and the SS and FF models carry the 10% derate,
-which the 3.0 constraints give ``fakeram7_128x64``. ``make d2k-derate-report`` shows on the layout of ``d2k-7``
+which the 3.0 constraints give ``fakeram7_128x64``. ``make d2k-derate-report`` shows on the layout of ``d2k-8``
 that the derate reaches the 128x64: 239.8 ps from clock to read data, 1.10 times the view's 218 ps. ``make
 d2k-compare-views`` (``d2k/compare_views.py``) generates the table below from the Liberty views of both releases.
 Each row gives the range, over the interface's ports, of the arc's value at the smallest slew and load in ps, in
-release 1.2 and in release 3.0, and the largest change of one port. Single ports moved by up to 199 ps, so time the
+release 1.2 and in release 3.0, and the largest change of one port. Single ports moved by up to 212 ps, so time the
 chip again with the 3.0 models in ``views/3.0/``.
 
 .. list-table::
@@ -1368,416 +1368,416 @@ chip again with the 3.0 models in ``views/3.0/``.
      - AXI4 (clk)
      - clock to output
      - 353.8 to 485.5
-     - 358.3 to 552.3
-     - +198.5
+     - 353.8 to 480.2
+     - +126.4
    * - SS
      - AXI4 (clk)
      - hold
      - 71.9 to 143.0
-     - 55.1 to 105.1
-     - -71.2
+     - 68.3 to 110.6
+     - -43.8
    * - SS
      - AXI4 (clk)
      - setup
      - -53.4 to 344.6
-     - -48.6 to 324.8
-     - +42.1
+     - -49.6 to 319.7
+     - -65.7
    * - SS
      - command (clk)
      - clock to output
      - 339.3 to 371.8
-     - 342.7 to 374.9
-     - +4.1
+     - 346.0 to 393.2
+     - +21.4
    * - SS
      - command (clk)
      - hold
      - -30.1 to 117.1
-     - -5.1 to 107.6
-     - -75.7
+     - 48.4 to 121.4
+     - +140.6
    * - SS
      - command (clk)
      - setup
      - -67.7 to 232.0
-     - -54.1 to 238.7
-     - +135.1
+     - -66.2 to 171.1
+     - -211.4
    * - SS
      - ingress (clk)
      - clock to output
      - 422.3 to 422.3
-     - 442.9 to 442.9
-     - +20.6
+     - 452.0 to 452.0
+     - +29.6
    * - SS
      - ingress (clk)
      - hold
      - 75.9 to 125.3
-     - 77.9 to 104.3
-     - -37.2
+     - 69.1 to 131.8
+     - +52.3
    * - SS
      - ingress (clk)
      - setup
      - -49.5 to 314.9
-     - -37.3 to 316.1
-     - -183.8
+     - -63.8 to 151.2
+     - -212.3
    * - SS
      - redistributor (clk)
      - clock to output
      - 339.6 to 425.4
-     - 344.9 to 435.0
-     - -27.9
+     - 354.5 to 448.9
+     - +23.5
    * - SS
      - redistributor (clk)
      - hold
      - 104.3 to 104.3
-     - 106.5 to 106.5
-     - +2.2
+     - 104.4 to 104.4
+     - +0.1
    * - SS
      - redistributor (clk)
      - setup
      - 227.2 to 227.2
-     - 203.5 to 203.5
-     - -23.7
+     - 132.3 to 132.3
+     - -94.9
    * - SS
      - register port (clk_mgmt)
      - clock to output
      - 196.6 to 277.8
-     - 201.8 to 219.7
-     - -76.0
+     - 211.8 to 230.4
+     - -62.9
    * - SS
      - register port (clk_mgmt)
      - hold
      - -6.7 to 4.5
-     - -32.5 to -0.6
-     - -36.1
+     - -23.9 to 6.5
+     - -26.3
    * - SS
      - register port (clk_mgmt)
      - setup
      - 32.5 to 55.2
-     - 50.9 to 81.9
-     - +49.4
+     - 43.7 to 76.1
+     - +29.5
    * - SS
      - resets (clk)
      - hold
      - 130.5 to 130.5
-     - 85.2 to 85.2
-     - -45.3
+     - 96.7 to 96.7
+     - -33.8
    * - SS
      - resets (clk)
      - setup
      - -88.2 to -88.2
-     - -20.8 to -20.8
-     - +67.4
+     - -44.0 to -44.0
+     - +44.2
    * - SS
      - resets (clk_mgmt)
      - hold
      - 5.8 to 5.8
-     - -5.3 to -5.3
-     - -11.1
+     - -8.6 to -8.6
+     - -14.5
    * - SS
      - resets (clk_mgmt)
      - setup
      - 33.4 to 33.4
-     - 44.6 to 44.6
-     - +11.2
+     - 43.4 to 43.4
+     - +10.0
    * - SS
      - scan (clk)
      - hold
      - 104.1 to 162.4
-     - 87.4 to 147.2
-     - -75.0
+     - 92.1 to 147.0
+     - -70.3
    * - SS
      - scan (clk)
      - setup
      - -113.1 to -44.1
-     - -96.6 to -30.4
-     - +77.7
+     - -93.8 to -21.4
+     - +91.7
    * - SS
      - scan (clk_mgmt)
      - hold
      - 34.6 to 34.6
-     - 25.8 to 25.8
-     - -8.8
+     - 45.5 to 45.5
+     - +10.9
    * - SS
      - scan (clk_mgmt)
      - setup
      - 3.5 to 3.5
-     - 13.8 to 13.8
-     - +10.3
+     - -6.8 to -6.8
+     - -10.3
    * - TT
      - AXI4 (clk)
      - clock to output
      - 249.3 to 338.0
-     - 252.3 to 380.4
-     - +131.1
+     - 250.9 to 333.5
+     - +84.2
    * - TT
      - AXI4 (clk)
      - hold
      - 65.3 to 109.2
-     - 51.4 to 86.4
-     - -43.8
+     - 66.7 to 89.8
+     - -28.3
    * - TT
      - AXI4 (clk)
      - setup
      - -54.5 to 216.6
-     - -50.9 to 213.6
-     - +30.3
+     - -48.5 to 204.4
+     - -43.7
    * - TT
      - command (clk)
      - clock to output
      - 239.8 to 263.3
-     - 240.9 to 265.0
-     - +1.7
+     - 243.1 to 278.7
+     - +15.4
    * - TT
      - command (clk)
      - hold
      - -1.5 to 94.9
-     - 12.9 to 85.3
-     - -49.3
+     - 48.0 to 95.8
+     - +90.5
    * - TT
      - command (clk)
      - setup
      - -64.4 to 132.2
-     - -54.9 to 130.5
-     - +83.4
+     - -64.2 to 88.8
+     - -139.8
    * - TT
      - ingress (clk)
      - clock to output
      - 296.2 to 296.2
-     - 310.2 to 310.2
-     - +14.0
+     - 316.6 to 316.6
+     - +20.5
    * - TT
      - ingress (clk)
      - hold
      - 67.6 to 100.6
-     - 68.6 to 85.6
-     - -26.5
+     - 66.0 to 102.9
+     - +32.9
    * - TT
      - ingress (clk)
      - setup
      - -49.4 to 190.6
-     - -42.3 to 196.4
-     - -120.5
+     - -59.9 to 77.7
+     - -139.4
    * - TT
      - redistributor (clk)
      - clock to output
      - 240.7 to 300.6
-     - 244.0 to 314.1
-     - -18.9
+     - 250.3 to 318.5
+     - +18.0
    * - TT
      - redistributor (clk)
      - hold
      - 87.9 to 87.9
-     - 84.9 to 84.9
-     - -3.0
+     - 87.2 to 87.2
+     - -0.7
    * - TT
      - redistributor (clk)
      - setup
      - 134.4 to 134.4
-     - 120.1 to 120.1
-     - -14.2
+     - 71.6 to 71.6
+     - -62.8
    * - TT
      - register port (clk_mgmt)
      - clock to output
      - 134.3 to 187.0
-     - 136.2 to 147.7
-     - -50.8
+     - 143.4 to 155.1
+     - -41.3
    * - TT
      - register port (clk_mgmt)
      - hold
      - 1.8 to 9.4
-     - -15.8 to 5.7
-     - -24.0
+     - -9.6 to 10.3
+     - -17.4
    * - TT
      - register port (clk_mgmt)
      - setup
      - 15.2 to 32.1
-     - 29.3 to 48.7
-     - +33.5
+     - 22.9 to 44.2
+     - +18.2
    * - TT
      - resets (clk)
      - hold
      - 101.7 to 101.7
-     - 73.6 to 73.6
-     - -28.1
+     - 79.9 to 79.9
+     - -21.8
    * - TT
      - resets (clk)
      - setup
      - -75.4 to -75.4
-     - -38.1 to -38.1
-     - +37.4
+     - -50.4 to -50.4
+     - +25.0
    * - TT
      - resets (clk_mgmt)
      - hold
      - 10.3 to 10.3
-     - 1.1 to 1.1
-     - -9.2
+     - 0.9 to 0.9
+     - -9.3
    * - TT
      - resets (clk_mgmt)
      - setup
      - 17.5 to 17.5
-     - 22.7 to 22.7
-     - +5.1
+     - 22.9 to 22.9
+     - +5.4
    * - TT
      - scan (clk)
      - hold
      - 85.7 to 121.3
-     - 74.4 to 108.6
-     - -46.9
+     - 75.1 to 110.4
+     - -46.2
    * - TT
      - scan (clk)
      - setup
      - -85.0 to -44.7
-     - -73.4 to -38.6
-     - +45.2
+     - -73.3 to -32.3
+     - +52.7
    * - TT
      - scan (clk_mgmt)
      - hold
      - 29.1 to 29.1
-     - 22.3 to 22.3
-     - -6.8
+     - 36.0 to 36.0
+     - +6.9
    * - TT
      - scan (clk_mgmt)
      - setup
      - -1.3 to -1.3
-     - 5.7 to 5.7
-     - +6.9
+     - -7.9 to -7.9
+     - -6.7
    * - FF
      - AXI4 (clk)
      - clock to output
      - 190.4 to 253.4
-     - 193.8 to 284.1
-     - +93.7
+     - 193.5 to 250.0
+     - +59.6
    * - FF
      - AXI4 (clk)
      - hold
      - 63.7 to 91.5
-     - 51.1 to 78.0
-     - -29.3
+     - 63.4 to 80.9
+     - -18.8
    * - FF
      - AXI4 (clk)
      - setup
      - -51.0 to 154.9
-     - -47.3 to 153.0
-     - +18.5
+     - -49.4 to 140.6
+     - -31.7
    * - FF
      - command (clk)
      - clock to output
      - 183.5 to 202.2
-     - 183.3 to 203.5
-     - +1.2
+     - 186.3 to 213.9
+     - +11.7
    * - FF
      - command (clk)
      - hold
      - 15.0 to 82.3
-     - 22.6 to 75.3
-     - -35.7
+     - 49.0 to 83.0
+     - +63.1
    * - FF
      - command (clk)
      - setup
      - -60.0 to 75.9
-     - -54.2 to 74.3
-     - +58.9
+     - -61.2 to 43.4
+     - -98.6
    * - FF
      - ingress (clk)
      - clock to output
      - 224.3 to 224.3
-     - 236.0 to 236.0
-     - +11.7
+     - 241.1 to 241.1
+     - +16.8
    * - FF
      - ingress (clk)
      - hold
      - 64.6 to 85.5
-     - 62.7 to 75.1
-     - -18.3
+     - 63.3 to 86.3
+     - +20.0
    * - FF
      - ingress (clk)
      - setup
      - -48.3 to 125.9
-     - -43.8 to 131.2
-     - -87.8
+     - -55.9 to 41.8
+     - -101.4
    * - FF
      - redistributor (clk)
      - clock to output
      - 185.4 to 229.8
-     - 187.2 to 245.3
-     - +15.5
+     - 191.8 to 246.1
+     - +16.3
    * - FF
      - redistributor (clk)
      - hold
      - 77.3 to 77.3
-     - 73.9 to 73.9
-     - -3.4
+     - 75.9 to 75.9
+     - -1.4
    * - FF
      - redistributor (clk)
      - setup
      - 93.8 to 93.8
-     - 76.5 to 76.5
-     - -17.3
+     - 41.1 to 41.1
+     - -52.7
    * - FF
      - register port (clk_mgmt)
      - clock to output
      - 99.4 to 134.1
-     - 100.2 to 107.5
-     - -33.9
+     - 105.2 to 113.0
+     - -27.2
    * - FF
      - register port (clk_mgmt)
      - hold
      - 4.6 to 9.8
-     - -8.3 to 6.8
-     - -18.0
+     - -2.0 to 12.4
+     - -10.7
    * - FF
      - register port (clk_mgmt)
      - setup
      - 9.8 to 21.0
-     - 18.4 to 30.1
-     - +20.4
+     - 15.7 to 30.5
+     - +13.8
    * - FF
      - resets (clk)
      - hold
      - 85.1 to 85.1
-     - 68.7 to 68.7
-     - -16.5
+     - 71.9 to 71.9
+     - -13.3
    * - FF
      - resets (clk)
      - setup
      - -66.1 to -66.1
-     - -42.6 to -42.6
-     - +23.5
+     - -51.1 to -51.1
+     - +15.1
    * - FF
      - resets (clk_mgmt)
      - hold
      - 10.5 to 10.5
-     - 4.7 to 4.7
-     - -5.8
+     - 5.9 to 5.9
+     - -4.6
    * - FF
      - resets (clk_mgmt)
      - setup
      - 10.4 to 10.4
-     - 14.8 to 14.8
-     - +4.4
+     - 15.7 to 15.7
+     - +5.2
    * - FF
      - scan (clk)
      - hold
      - 75.6 to 99.1
-     - 69.2 to 89.6
-     - -29.9
+     - 69.4 to 92.0
+     - -29.7
    * - FF
      - scan (clk)
      - setup
      - -71.8 to -44.6
-     - -63.1 to -43.7
-     - +28.1
+     - -64.8 to -39.9
+     - +31.9
    * - FF
      - scan (clk_mgmt)
      - hold
      - 26.6 to 26.6
-     - 21.3 to 21.3
-     - -5.3
+     - 31.1 to 31.1
+     - +4.6
    * - FF
      - scan (clk_mgmt)
      - setup
      - -5.8 to -5.8
-     - 0.5 to 0.5
-     - +6.3
+     - -9.6 to -9.6
+     - -3.8
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -1786,8 +1786,8 @@ Hand-off views
 repository keeps the abstract, the timing models at SS, TT and FF, the constraints of both modes with the port
 budgets resolved, and the clock reports at SS and FF in ``views/3.0/``, with the file names of ``views/2.0/``.
 ``make d2k-check-view-sdc`` timed the block alone with each constraint view and with its own constraints, and
-all 1,724 port slacks agreed in both modes (run ``d2k-7``). The flat netlist, the SPEF and the GDS are not
-committed. ``make d2k-views`` wrote them from run ``d2k-7`` with these sizes and checksums:
+all 1,724 port slacks agreed in both modes (run ``d2k-8``). The flat netlist, the SPEF and the GDS are not
+committed. ``make d2k-views`` wrote them from run ``d2k-8`` with these sizes and checksums:
 
 .. list-table::
    :header-rows: 1
@@ -1796,14 +1796,14 @@ committed. ``make d2k-views`` wrote them from run ``d2k-7`` with these sizes and
      - size
      - SHA-256
    * - ``build/views/3.0/itc.v``
-     - 8,373,536 bytes
-     - cb54cfe0b17d6b09f635fb59e12580a2a30de474a7c3d3e645ef492125987e22
+     - 8,429,815 bytes
+     - 43c3a697c96b57b1fe2e0503927ffa52add87b1611619dbd2b5fbfc254cd193b
    * - ``build/views/3.0/itc.gds.gz``
-     - 13,630,228 bytes
-     - c8f10a3bad566229aef461c1742c3c6f26dfea46378d8807c583af44d74f9f5b
+     - 13,903,760 bytes
+     - 1b084ff4eff0ef5136c444967f426b0142681d2ce6673ed452a05d3b13291af0
    * - ``build/views/3.0/itc.spef``
-     - 89,507,391 bytes
-     - 738b31cc544234df72c9944d90497fc1139b5f0b9883bd182aab42c0a5cb625c
+     - 89,630,214 bytes
+     - f46655227b387b47d461bb746e6b009f9bde2a3229355ba8efded38062dd100e
 
 Results
 ~~~~~~~
@@ -1813,34 +1813,34 @@ Results
 
    * - figure
      - limit
-     - result in ``d2k-7``
+     - result in ``d2k-8``
    * - setup slack, functional, SS / TT / FF
      - no negative slack
-     - +30.2 / +193.2 / +275.0 ps
+     - +26.8 / +247.0 / +314.1 ps
    * - hold slack, functional, SS / TT / FF
      - no negative slack
-     - +32.5 / +16.4 / +9.4 ps
+     - +36.5 / +20.0 / +10.0 ps
    * - hold slack, shift, SS / TT / FF
      - no negative slack
-     - +32.5 / +16.4 / +9.4 ps
+     - +36.5 / +20.0 / +10.0 ps
    * - clock insertion, latest pin
      - 350 ps
-     - 289.7 ps at SS and 165.5 ps at FF, routed
+     - 291.0 ps at SS and 164.7 ps at FF, routed
    * - clock skew, early and late arrivals
      - 80 ps
-     - 58.8 / 72.5 ps at SS and 37.2 / 45.4 ps at FF, routed
+     - 62.0 / 72.2 ps at SS and 38.8 / 44.8 ps at FF, routed
    * - static IR drop, VDD / VSS
      - 3%
      - 1.08% / 1.88%
    * - standard-cell idle power
      - 15% of full load
-     - 15.3% (0.848 of 5.533 mW), missed
+     - 14.5% (0.798 of 5.512 mW) at SS with both idle windows; 10.9% at FF
    * - power on the workload, SS
      - none
      - 90.0 mW
    * - outline and utilization
      - 1.6:1 at 54 +-2% at the floorplan, die at most 28,500 um2
-     - 212.544 x 132.84 um, 56.9% routed
+     - 212.544 x 132.84 um, 57.1% routed
    * - DRC, LVS, routing
      - clean
      - clean, 0 router violations
@@ -1848,9 +1848,9 @@ Results
      - 8 chains
      - 8 chains shifted end to end
 
-The figures come from run ``d2k-7``: its whole sign-off, which ended ``SIGNOFF OPEN`` on the miss-throughput goals
-alone, and the project's own checks in the same target, which failed on the idle power. The known limits of
+The figures come from run ``d2k-8``: its whole sign-off, which ended ``SIGNOFF OPEN`` on the miss-throughput goals
+alone, and the project's own checks in the same target, which passed. The known limits of
 release 1.x above hold for release 3.0 with these figures: the latest late clock arrival less the earliest early
-one is 100.7 ps at SS and 60.4 ps at FF, the memory clock lead is 24.4 to 43.6 ps at SS and 17.0 to 23.9 ps at FF
-by bank, DRC ran on 62 of the die's 308 windows in the whole run, and 208 of 36,005 compare points of the
+one is 101.5 ps at SS and 60.2 ps at FF, the memory clock lead is 31.5 to 42.7 ps at SS and 16.7 to 26.4 ps at FF
+by bank, DRC ran on 62 of the die's 308 windows in the whole run, and 211 of 36,005 compare points of the
 equivalence with the RTL rest on 20,000 random cycles.

@@ -580,18 +580,16 @@ the reset walk ends 132 cycles after ``rst_n`` rises (at most 142). It is a new 
 GDS, in an outline of 212.544 x 132.84 um (28,234.3 um2) derived from its own first synthesis at 54% and 1.6:1.
 *Bregenz-ITC design plan*, section "Release 3.0, the 2,048-entry derivative", describes the design, and the records
 *First synthesis of the 2,048-entry derivative* and *Layout of the 2,048-entry derivative* give the synthesis, the
-trials and the layout runs. The layout is run ``d2k-7`` (final DEF SHA-256 59bd75cb...).
+trials and the layout runs. The layout is run ``d2k-8`` (final DEF SHA-256 d431d8d6...).
 
-In the working build, on the files of commit 86b8b4f, ``make signoff-3.0 SIGNOFF_FLAGS=--record`` ran on that
-layout (run ``d2k-7``). The whole sign-off ended ``SIGNOFF OPEN itc-2k (not signed off)`` with 29 checks passed and
+In the working build, on the files of commit 015d880, ``make signoff-3.0 SIGNOFF_FLAGS=--record`` ran on that
+layout (run ``d2k-8``). The whole sign-off ended ``SIGNOFF OPEN itc-2k (not signed off)`` with 29 checks passed and
 the goals open on the two miss-throughput goals, 0.1603 and 0.1553 misses a cycle against 0.1875, which stand in
 ``signoff/pending``. Every other check passed, the committed views against the rebuilt ones and the 6 planted
-faults among them. Of the rest of the target, the view constraint check, equivalence, the bench, the comparison of
-the views with release 1.2's, the mean clock arrival and the derate report passed. The own checks failed on the
-idle power at SS, 15.3% of full load against 15%, passed the other targets and refused every planted case, and the
-idle windows stopped at the same failing SS window, so the FF and 10,000-cycle figures were not measured. Release
-3.0 is therefore not signed off. The run was not repeated in a clean checkout, and the layout was not rebuilt from
-an empty build folder.
+faults among them. The rest of the target passed: the view constraint check, equivalence, the bench, the own checks
+with every planted case refused, the idle windows, the comparison of the views with release 1.2's, the mean clock
+arrival and the derate report. Release 3.0 is therefore not signed off, on the miss goals alone. The run was not
+repeated in a clean checkout, and the layout was not rebuilt from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -618,14 +616,16 @@ an empty build folder.
 ``ITC_WAY_MASTER`` and ``ITC_PLRU_MASTER``, with release 1.x's masters as default, so the earlier releases build as
 before. After the clock tree and the repair of release 2.0, ``d2k/post_cts.tcl`` grows the slowest running clock
 buffer on the path of each register that is later than the earliest macro clock pin plus 67 ps, one size a round,
-because the repair's shrink of those buffers had taken the late skew at SS to 91.2 ps. It grew 19 buffers.
+because the repair's shrink of those buffers had taken the late skew at SS to 91.2 ps. It grew 3 buffers. The 3.0
+RTL keeps the steering's entry ages in one clock-gated register and clocks each bank's hold flag from the bank's
+gated clock, so that 128 flops stay clocked in idle against 152 in release 2.0.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 2.0 (``g1000-11``)
-     - release 3.0 (``d2k-7``)
+     - release 3.0 (``d2k-8``)
    * - entries, way memories
      - 4,096, 16 x ``fakeram_256x64``
      - 2,048, 16 x ``fakeram7_128x64``
@@ -640,34 +640,34 @@ because the repair's shrink of those buffers had taken the late skew at SS to 91
      - 850.3 M/s
    * - setup slack, functional, SS / TT / FF
      - +24.7 / +131.0 / +183.0 ps
-     - +30.2 / +193.2 / +275.0 ps
+     - +26.8 / +247.0 / +314.1 ps
    * - hold slack, functional, SS / TT / FF
      - +30.6 / +17.4 / +9.9 ps
-     - +32.5 / +16.4 / +9.4 ps
+     - +36.5 / +20.0 / +10.0 ps
    * - hold slack, shift, SS / TT / FF
      - +30.6 / +17.4 / +8.9 ps
-     - +32.5 / +16.4 / +9.4 ps
+     - +36.5 / +20.0 / +10.0 ps
    * - standard cells at synthesis, placed, registers
      - 54,538, 65,110, 11,325
-     - 52,959, 62,176, 11,347
+     - 53,630, 63,040, 11,347
    * - clock insertion, SS / FF
      - 289.6 / 164.6 ps
-     - 289.7 / 165.5 ps
+     - 291.0 / 164.7 ps
    * - clock skew of early and late arrivals, SS
      - 48.0 and 57.6 ps
-     - 58.8 and 72.5 ps
+     - 62.0 and 72.2 ps
    * - macro clock lead by bank, SS / FF
      - 38.6 to 42.3 / 20.3 to 25.0 ps
-     - 24.4 to 43.6 / 17.0 to 23.9 ps
+     - 31.5 to 42.7 / 16.7 to 26.4 ps
    * - scan chains
      - chains 0 to 6 of 1,416 flops, chain 7 of 1,413
      - chains 0 to 6 of 1,419 flops, chain 7 of 1,414
    * - hold cells, SLVT cells
      - 2.11%, 2.0%
-     - 2.29%, 1.2%
+     - 2.13%, 0.9%
    * - standard-cell idle power at SS
      - 14.4% (0.950 of 6.603 mW)
-     - 15.3% (0.848 of 5.533 mW), over the 15% limit
+     - 14.5% (0.798 of 5.512 mW), also with 10,000 idle cycles; 10.9% at FF
    * - static IR drop, VDD / VSS
      - 2.35% / 2.39%
      - 1.08% / 1.88%
@@ -681,7 +681,7 @@ because the repair's shrink of those buffers had taken the late skew at SS to 91
      - 28 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
-The release 3.0 figures come from run ``d2k-7``: its whole sign-off and the own checks in the same target. The other
+The release 3.0 figures come from run ``d2k-8``: its whole sign-off and the own checks in the same target. The other
 targets hold: hit latency (7 cycles), every bench run on the RTL and on both netlists, DRC, LVS and routing,
 equivalence, no control output unknown after reset and scan shift of all 8 chains. In the held-lookup case of the
 locks run, 400 of 400 interrupts were accepted to the key's bank and to the other banks with 0 to 3 lookups held.
@@ -704,10 +704,10 @@ Where the sign-offs ran
      - ``make signoff-2.0 SIGNOFF_FLAGS=--record``: ``SIGNOFF OPEN itc-g1000``, 30 passed, open: goals; every other
        part of the target passed
      - working build, files of commit a161247
-   * - ``d2k-7``
-     - ``make signoff-3.0 SIGNOFF_FLAGS=--record``: ``SIGNOFF OPEN itc-2k``, 29 passed, open: goals; the own checks
-       and the idle windows failed on the idle power (15.3%); every other part of the target passed
-     - working build, files of commit 86b8b4f
+   * - ``d2k-8``
+     - ``make signoff-3.0 SIGNOFF_FLAGS=--record``: ``SIGNOFF OPEN itc-2k``, 29 passed, open: goals; every other
+       part of the target passed
+     - working build, files of commit 015d880
    * - ``itc-goals``, ``itc-eco-goals``
      - ``signoff run`` of ``signoff/itc.toml`` and ``signoff/itc_eco.toml`` with ``--only bench,goals`` after the
        miss goals were locked: the bench passed, and the goals failed on the two miss figures, 0.160 and 0.155
@@ -727,26 +727,19 @@ released sums. None of them ran in a clean checkout.
 These items stay open for release 3.0:
 
 - The miss throughput misses the goal of 24/128, as in every release.
-- The standard-cell idle power at SS is 15.3% of full load (0.848 of 5.533 mW), over the 15% of the specification.
-  The mended steering adds ungated registers, and the 19 running clock buffers that ``d2k/post_cts.tcl`` grows back
-  for the skew cost about 0.03 mW. The idle power at FF and with the 10,000-cycle window was not measured on
-  ``d2k-7``.
 - Lookups of a locked set beyond two in the bank's hold queue and two in the ingress queue slow the others, as in
   release 1.2.
-- The macro clock lead is outside the planned 30 to 40 ps at three banks at SS and at every bank at FF. At SS banks 1
-  and 2 lead by 43.6 and 42.6 ps, bank 0 by 39.7 ps and bank 3 by 24.4 ps (3.3 to 36.7 ps by pin), and at FF every
-  bank leads by 17.0 to 23.9 ps. The plan is not a limit of the specification, and hold passes at every corner in the
-  sign-off.
-- The latest late clock arrival less the earliest early one is 100.7 ps at SS and 60.4 ps at FF. It is reported and
+- The macro clock lead is outside the planned 30 to 40 ps at bank 2 at SS (42.7 ps, 31.5 to 50.1 ps by pin) and at
+  every bank at FF (16.7 to 26.4 ps). The plan is not a limit of the specification, and hold passes at every corner
+  in the sign-off.
+- The latest late clock arrival less the earliest early one is 101.5 ps at SS and 60.2 ps at FF. It is reported and
   not judged, as in release 1.x.
 - DRC ran on 62 of the die's 308 windows. The four further draws of *DRC on further draws of the die* ran on the
-  earlier layout ``d2k-1`` and were not repeated on ``d2k-7``.
-- 208 of 36,005 compare points of the equivalence with the RTL rest on 20,000 random cycles.
+  earlier layout ``d2k-1`` and were not repeated on ``d2k-8``.
+- 211 of 36,005 compare points of the equivalence with the RTL rest on 20,000 random cycles.
 - Mutant 24 and control mutant 107 survive the bench. They repeat mutants 13 and 103 of release 1.0, and the proofs
   that answer them (``make prove-writeback-order-3.0``, ``make prove-mutants-3.0``) were run on the 3.0 RTL before
   the steering mend and were not run again.
-- The four-state simulator ran the 3.0 bench (``make d2k-sim-four-state``) only on the RTL before the steering
-  mend, and was not run on the present RTL.
 - The limits of release 1.0 listed above (typical-only memory views, the repair's extraction, equivalence with
   ``scan_en`` at 0) hold for release 3.0 too, and the memory power of the 128x64 is the 256x64's figure, taken as
   its bound.

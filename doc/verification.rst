@@ -1120,6 +1120,15 @@ miss figures, the reset walk of 132 cycles and the idle INVALL of 4,994 cycles. 
 d2k-sim`` in the same target passed every run. The synthesized and final netlists passed every run from four start
 states (three seeds and all ones) in the sign-off's gate-level simulation (24 of 24 items).
 
+The present 3.0 RTL carries the mended steering, with the entry ages in one clock-gated register and each bank's
+hold flag on the bank's gated clock. On it, ``make d2k-sim`` and ``make d2k-sim-four-state`` passed all twelve runs
+in the working build at commit b13c264, with 400 of 400 interrupts accepted in every held-lookup case and the same
+hit, latency and miss figures. In the whole sign-off of layout ``d2k-8`` (working build, commit 015d880) the
+``bench`` check passed 16 of 16 items and ``gatesim`` 24 of 24, and the own checks passed: idle power 14.5% of full
+load at SS (0.798 of 5.512 mW) with either idle window and 10.9% at FF, scan shift of all 8 chains (seven of 1,419
+flops, one of 1,414), hold cells 2.13%, SLVT cells 0.9%, and the planted idle case refused with "standard-cell idle
+power 0.798 mW is 99.9% of full load 0.799 mW, limit 15%: FAIL". The tables below record ``d2k-3``.
+
 .. list-table::
    :header-rows: 1
 

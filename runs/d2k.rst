@@ -279,18 +279,75 @@ late register's path. D2k-6 (bound 64 ps) grew 22 buffers, and d2k-7 (bound 67 p
 From d2k-5 to d2k-6, 29 fewer grown buffers saved 0.043 mW of clock power, about 1.5 uW a buffer, so the 19 of
 d2k-7 cost about 0.03 mW. Without them the idle power would still be near the limit: the steering mend added
 ungated registers (the ingress entries' valid bits and age matrix and each bank's hold report), and d2k-1 had
-13.3%. Release 3.0 keeps d2k-7, which meets the skew target and misses the idle target by 0.3 points. Slowing the
+13.3%. D2k-7 met the skew target and missed the idle target by 0.3 points; d2k-8 below replaced it. Slowing the
 gated bank branches instead of speeding the running ones would cost no idle power, but it moves every bank path
 and was not tried.
 
+D2k-8: the steering's idle clock load gated
+-------------------------------------------
+
+The idle power of d2k-7 was taken apart by instance from its own check's placed design and idle window (a report
+of power by instance at SS, run by hand on ``build/own_checks_d2k/power``, not a make target). Of the 0.848 mW, the
+running clock buffers took 0.426 mW, the 210 clock gates 0.07 mW and the 148 flops clocked in idle about 0.85 uW
+each. 20 of those flops came with the steering mend: the ingress entry ages (``older``, 16 flops, which synthesis
+had mapped without an enable because the array was written entry by entry) and each bank's hold flag
+(``hold_entered``). The running tree counted 96 buffers against 55 in d2k-3 before the mend, with the ungated flops
+one level deeper.
+
+The 3.0 RTL now keeps the ages in one 16-bit register loaded only on an accepted interrupt, which synthesis gives a
+fine gate, and clocks each bank's hold flag from the bank's gated clock, whose enable includes the flag
+(``d2k/rtl.patch``). Synthesis leaves 128 flops on the running clock against 148, with 213 clock gates. The 3.0
+bench passed every run in both simulators, with 400 of 400 in each held-lookup case (``make d2k-sim``, ``make
+d2k-sim-four-state``).
+
+D2k-8 laid the derivative out again with these files and no change of setting. The tree builder gave 82 running
+buffers, and ``d2k/post_cts.tcl`` grew 3 of them:
+
+.. code-block:: none
+
+   clock tree: clk, 11276 register clock pins from 229.1 to 300.2 ps, skew 71.1 ps
+   clock growth: earliest macro clock pin at 229.0 ps, registers allowed to 296.0 ps
+   clock growth: round 1, 11 registers late, 3 buffers one size up, latest register at 292.8 ps
+   clock_report: skew: clk, 11280 pins: early 62.0 ps, late 72.2 ps, limit 80 ps: ok
+   power_idle: idle: standard-cell idle power 0.798 mW is 14.5% of full load 5.512 mW, limit 15%: ok
+
+The first own check on d2k-8 stopped before it measured: the timer read the VCD identifier code ``#E^``, which the
+simulation gave a real testbench variable, as a time (``stoll``). The check's window cut now puts a ``~`` before
+every code; on d2k-7's simulation it gives the same 0.848 of 5.533 mW as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - d2k-7
+     - d2k-8
+   * - flops clocked in idle, running clock buffers
+     - 148, 96
+     - 128, 82
+   * - buffers grown after the tree
+     - 19
+     - 3
+   * - skew early / late at SS (routed, own report)
+     - 58.8 / 72.5 ps
+     - 62.0 / 72.2 ps
+   * - repair stage, func SS setup, worst hold (FF)
+     - +15.9 ps, +10.2 ps
+     - +15.6 ps, +10.2 ps
+   * - idle power at SS, 2,000 and 10,000 cycles (clock part)
+     - 15.3%, 0.848 of 5.533 mW (0.527 mW); 10,000 not measured
+     - 14.5%, 0.798 of 5.512 mW (0.496 mW), both windows
+   * - idle power at FF
+     - not measured
+     - 10.9%, 0.944 of 8.655 mW, both windows
+
 .. figure:: ../doc/d2k_placement.png
 
-   Run d2k-7, placement by unit
+   Run d2k-8, placement by unit
 
 .. figure:: ../doc/d2k_congestion.png
 
-   Run d2k-7, global route congestion
+   Run d2k-8, global route congestion
 
 .. figure:: ../doc/d2k_layout.png
 
-   Run d2k-7, routed layout
+   Run d2k-8, routed layout

@@ -83,3 +83,4 @@ d2k-6,2026-12-23,uncommitted,release 3.0 with the slowest running buffer on each
 d2k-7,2026-12-23,1056089,release 3.0 as d2k-6 with the bound at 67 ps (19 grown); skew 72.5 ps; idle power 15.3% over 15%,,,,,,,
 r12-3,2026-12-23,b8ff794,release 1.2 layout with the mended steering; whole sign-off at e7bfe0c SIGNOFF OPEN itc-metal (goals: miss throughput); every other part passed,5.7,0.0,9.2,,0,,56.7
 route-14f,2026-12-23,1e13a6d,whole sign-off of release 1.0 again with the miss goals locked (working build; final DEF as released): SIGNOFF OPEN itc (goals: miss throughput); every other part of the target passed,24.1,0.0,7.3,,0,,56.3
+d2k-8,2026-12-23,46b1e05,release 3.0 with the steering's entry ages and hold flags clock-gated (128 flops clocked in idle); 3 buffers grown; skew 72.2 ps; idle power 14.5%; whole sign-off at 015d880 SIGNOFF OPEN itc-2k (goals: miss throughput); every other part passed,26.8,0.0,10.0,0,0,9435,57.1

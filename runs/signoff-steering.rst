@@ -107,52 +107,56 @@ The own constraint-view check times the worst functional setup at +1.1 ps where 
 the path from ``out_ready`` to ``u_egress.queue_count[3]``; both are positive, and the cause of the difference was
 not traced. The mutants that survive are 13 and 28 of the all-modules draw and control mutants 103 and 107.
 
-Release 3.0, run d2k-7
+Release 3.0, run d2k-8
 ----------------------
 
-Layout of run ``d2k-7`` (final DEF SHA-256 59bd75cb...), sign-off on the files of commit ``86b8b4f``. The earlier
-whole sign-off of layout ``d2k-5`` (``SIGNOFF OPEN itc-2k``, 29 passed) was superseded when its idle power of 15.9%
-led to d2k-7.
+Layout of run ``d2k-8`` (final DEF SHA-256 d431d8d6...), with the steering's entry ages and hold flags clock-gated,
+sign-off on the files of commit ``015d880``. It supersedes the whole sign-off of ``d2k-7`` (``SIGNOFF OPEN
+itc-2k``, 29 passed, idle power 15.3% of full load, over the limit) and of ``d2k-5`` before it.
 
 .. code-block:: none
 
    PASS  rebuilt      8 of 8 items passed, 1 s
-   PASS  slack        36 of 36 items passed, 366 s
-   PASS  equiv        6 of 6 items passed, 502 s
-   PASS  rtl          7 of 7 items passed, 880 s
-   PASS  bench        16 of 16 items passed, 941 s
-   PASS  clocks       16 of 16 items passed, 1030 s
-   PASS  coverage     3 of 3 items passed, 1061 s
-   PASS  ir           2 of 2 items passed, 1090 s
-   PASS  gatesim      24 of 24 items passed, 1339 s
-   PASS  drc          3 of 3 items passed, 1484 s
-   PASS  mutants      2 of 2 items passed, 1598 s
+   PASS  equiv        6 of 6 items passed, 225 s
+   PASS  rtl          7 of 7 items passed, 559 s
+   PASS  slack        36 of 36 items passed, 590 s
+   PASS  bench        16 of 16 items passed, 790 s
+   PASS  coverage     3 of 3 items passed, 902 s
+   PASS  ir           2 of 2 items passed, 1112 s
+   PASS  clocks       16 of 16 items passed, 1296 s
+   PASS  gatesim      24 of 24 items passed, 1408 s
+   PASS  drc          3 of 3 items passed, 1527 s
+   PASS  mutants      2 of 2 items passed, 1635 s
    OPEN  goals        3 of 5 items passed, 0 s
-   PASS  faults       6 of 6 items passed, 19 s
+   PASS  faults       6 of 6 items passed, 18 s
    SIGNOFF OPEN itc-2k (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
 
-The rest of the target:
+The rest of the target (``make signoff-3.0``), every part passed; the equivalence of the final netlist with the RTL
+ended equivalent:
 
 .. code-block:: none
 
-   check_view_sdc: func: setup 16.999 / 16.999 ps, hold 33.895 / 33.895 ps (original / view), 0 of 1724 port slacks differ: PASS
-   check_view_sdc: shift: setup 4358.015 / 4358.015 ps, hold 33.895 / 33.895 ps (original / view), 0 of 1724 port slacks differ: PASS
-   Verdict: EQUIVALENT (exit 0)
+   check_view_sdc: func: setup 16.403 / 16.403 ps, hold 37.317 / 37.317 ps (original / view), 0 of 1724 port slacks differ: PASS
+   check_view_sdc: shift: setup 4550.967 / 4550.967 ps, hold 38.917 / 38.917 ps (original / view), 0 of 1724 port slacks differ: PASS
    bench: every run passed
-   clock_report: skew: clk, 11280 pins: early 58.8 ps, late 72.5 ps, limit 80 ps: ok
-   clock_report: insertion: clk, 11280 pins: 289.7 ps, limit 350 ps: ok
-   power_idle: idle: standard-cell idle power 0.848 mW is 15.3% of full load 5.533 mW, limit 15%: FAIL
+   clock_report: skew: clk, 11280 pins: early 62.0 ps, late 72.2 ps, limit 80 ps: ok
+   clock_report: insertion: clk, 11280 pins: 291.0 ps, limit 350 ps: ok
+   power_idle: idle: standard-cell idle power 0.798 mW is 14.5% of full load 5.512 mW, limit 15%: ok
    check-cases-own: every bad input failed on its item
-   own-checks: failed: power-idle
+   own-checks: every check passed
+   power-idle-windows: SS, idle window of 10000 cycles
+   power_idle: idle: standard-cell idle power 0.798 mW is 14.5% of full load 5.512 mW, limit 15%: ok
+   power-idle-windows: FF, idle window of 2000 cycles
+   power_idle: idle: standard-cell idle power 0.944 mW is 10.9% of full load 8.655 mW, limit 15%, at FF not judged: info
    compare_views: the same ports on the same edges and the same arcs as release 1.2
-   mean_arrival: 3.0 ss clk 237.3 ps
-   mean_arrival: 3.0 ff clk 133.5 ps
+   mean_arrival: 3.0 ss clk 238.1 ps
+   mean_arrival: 3.0 ff clk 135.6 ps
    derate_report: the memory arc carries the 1.10 late derate: ok
    d2k-derate-report: with release 1.x constraints, as planted: derate_report: the memory arc does not carry the 1.10 late derate: FAIL
 
-The idle windows (``make d2k-power-idle-windows``) stopped at the same failing SS window, so the FF and
-10,000-cycle figures were not measured. The mutants that survive are 24 (``itc_miss_slot.v``, line 63) and control
-mutant 107 (``walk_set``), both answered by proofs run on the RTL before the steering mend.
+The last line is the planted case of the derate report, which must fail. The mutants that survive are 24
+(``itc_miss_slot.v``, line 63) and control mutant 107 (``walk_set``), both answered by proofs run on the RTL before
+the steering mend, which were not run again.
 
 Release 1.0, run route-14f
 --------------------------

@@ -38,19 +38,19 @@ itc-2k,bench_load_end_ns,4561.12
 itc-2k,bench_load_start_ns,2209.12
 itc-2k,bench_miss_dirty_per_cycle,0.1553
 itc-2k,bench_miss_per_cycle,0.1603
-itc-2k,cell_area_um2,9385.66
+itc-2k,cell_area_um2,9435
 itc-2k,core_area_um2,27493
 itc-2k,die_area_um2,28234.3
 itc-2k,excepted_endpoints,910
 itc-2k,exceptions,6
-itc-2k,hold_slack_ns,0.009396
+itc-2k,hold_slack_ns,0.009997
 itc-2k,max_delays_ns,1.176
 itc-2k,period_ns,1.176
-itc-2k,power_mw,90.0369
-itc-2k,setup_slack_ns,0.030225
-itc-2k,synth_cells,52959
-itc-2k,timed_endpoints,49010
-itc-2k,wire_length_um,560800
+itc-2k,power_mw,90.0006
+itc-2k,setup_slack_ns,0.026771
+itc-2k,synth_cells,53630
+itc-2k,timed_endpoints,49016
+itc-2k,wire_length_um,551084
 itc-eco,bench_cycles,7018
 itc-eco,bench_hit_latency_cycles,7
 itc-eco,bench_hit_mtps,850.3

@@ -16,8 +16,8 @@ four banks (less for keys in random sets, since each bank runs one fill at a tim
 83%), because a miss entry is held for its read's issue, the fill and the keep window, about 25 cycles
 beyond the latency (`doc/plan.rst`, section "Misses, fills and writebacks"). The two goals stand in
 `signoff/pending` for every release, so a whole sign-off ends `SIGNOFF OPEN` and no release is signed off.
-Every other check of the whole sign-offs listed below passed, and so did every own check but the idle power of
-release 3.0, 15.3% of full load at SS against 15%. Releases 1.2, 2.0 and 3.0 carry the mended
+Every other check of the whole sign-offs listed below passed, and so did every own check. Releases 1.2, 2.0 and
+3.0 carry the mended
 steering, with which lookups that wait on a locked set no longer slow lookups of other sets, and each is laid
 out anew from its RTL. Releases 1.0 and 1.1 keep their layouts and the old steering, and release 1.2 takes their
 place.
@@ -28,7 +28,7 @@ place.
 | 1.1 | saturating, writable counters | functional ECO on 1.0, `eco-5` | old | `eco-5e` (`029fcd3`), before the miss goals were locked | `SIGNOFF PASS` then; see "Release 1.1" |
 | 1.2 | revision in `ID`, cause 3 in `FAULTS`, overflow bit in `DROP_CAUSE` | new layout `r12-3` | mended | `r12-3` | `SIGNOFF OPEN itc-metal`, 30 passed, open: goals |
 | 2.0 | the 1 GHz grade of 1.2 | new layout `g1000-11` | mended | `g1000-11` | `SIGNOFF OPEN itc-g1000`, 30 passed, open: goals |
-| 3.0 | the 2,048-entry derivative | new layout `d2k-7` | mended | `d2k-7` | `SIGNOFF OPEN itc-2k`, 29 passed, open: goals; idle power missed (own check) |
+| 3.0 | the 2,048-entry derivative | new layout `d2k-8` | mended, ages and hold flags clock-gated | `d2k-8` | `SIGNOFF OPEN itc-2k`, 29 passed, open: goals |
 
 The whole sign-offs of the new layouts ran in the working build, whose 1.0 and 1.1 final DEFs match their
 released sums, on the commits named in each release's section. The metal-only layout of release 1.2 (run
@@ -404,6 +404,8 @@ tree and routing. `doc/plan.rst`, section "Release 3.0, the 2,048-entry derivati
   the banks, the command processor and the miss engine. The index keeps bits 8:0 of the 1.x index (bank in 1:0,
   set in 8:2), and the tag gains `event[9]` in way-word data bit 52, reserved in the 4,096-entry part, so the word
   and its code stay as they are. `ECC_RECORD` has a 7-bit set field, and the reset walk and INVALL cover 128 sets.
+  The steering's entry ages are one register that synthesis clock-gates, and each bank's hold flag runs on the
+  bank's gated clock, so that the steering adds no flop clocked in idle.
 - Bench: the locked 1.2 bench with one patch, `d2k/bench.patch`, whose description names every changed
   expectation, every locked case whose set was taken modulo 128 and every new case (`doc/verification.rst`,
   section "Release 3.0").
@@ -430,66 +432,65 @@ the derivative's RTL, the bench, the own checks, the idle windows, the compariso
 release 1.2, the mean clock arrival of both releases and the memory derate report. It fails on any verdict but
 `SIGNOFF PASS` and on any failing script.
 
-The layout is run `d2k-7` (`runs/d2k.rst`, section "D2k-4 to d2k-7: the mended steering"), final DEF SHA-256
-59bd75cb..., built in the working build from the files of commit `1056089`, on which `d2k/post_cts.tcl` grows the
-slowest running clock buffer on each late path after the tree. `make signoff-3.0 SIGNOFF_FLAGS=--record` ran on it
-in the working build at commit `86b8b4f`: the sign-off ended `SIGNOFF OPEN itc-2k` with 29 checks passed and
-`goals` open on the two miss-throughput rows. The own checks missed the idle power target, 15.3% of full load at
-SS against 15%, and the target ended with status 1. *Sign-off of the mended steering* (`runs/signoff-steering.rst`)
-holds the excerpts, and `runs/signoff.csv` the record. The figures below come from that run.
+The layout is run `d2k-8` (`runs/d2k.rst`, section "D2k-8: the steering's idle clock load gated"), final DEF
+SHA-256 d431d8d6..., built in the working build from the files of commit `46b1e05`. Its RTL keeps the steering's
+entry ages in one register that synthesis clock-gates and clocks each bank's hold flag from the bank's gated clock,
+so that 128 flops stay clocked in idle (`doc/plan.rst`, section "Release 3.0", "Clock plan"). `make signoff-3.0
+SIGNOFF_FLAGS=--record` ran on it in the working build at commit `015d880`: the sign-off ended `SIGNOFF OPEN
+itc-2k` with 29 checks passed and `goals` open on the two miss-throughput rows; the view constraint check,
+equivalence, bench, own checks, idle windows, view comparison, mean arrival and derate report all passed, and the
+target ended with status 1 on the sign-off's verdict alone. *Sign-off of the mended steering*
+(`runs/signoff-steering.rst`) holds the excerpts, and `runs/signoff.csv` the record. The figures below come from
+that run.
 
 | target | limit | result | run (commit) and check | state |
 |---|---|---|---|---|
-| hit throughput | at least 850 M/s | 850.3 M/s | d2k-7 (86b8b4f), sign-off `bench`, `goals` | closed |
-| hits beside held lookups | one a cycle | 400 of 400 in every case of the held-lookup case | d2k-7 (86b8b4f), sign-off `bench`, run `test=locks` | closed |
-| hit latency | at most 9 cycles | 7 cycles | d2k-7 (86b8b4f), sign-off `goals`, `make d2k-own-checks` | closed |
-| miss throughput | `MISS_DEPTH` over the 128-cycle latency (read address to read data handshake), 0.1875 misses a cycle | 0.160 (clean victims spread evenly over the four banks) and 0.155 (dirty) misses a cycle, 85% and 83% | d2k-7 (86b8b4f), sign-off `bench`, `goals` | missed (`signoff/pending`) |
-| standard cells | at most 100,000 | 52,959 at synthesis (11,347 registers), 62,176 placed | d2k-7 (86b8b4f), sign-off `size`, `placement` | closed |
-| setup, func | no negative slack at SS, TT, FF | +30.2 / +193.2 / +275.0 ps | d2k-7 (86b8b4f), sign-off `slack` | closed |
-| setup, shift | no negative slack at SS, TT, FF | +4,358.3 / +4,558.8 / +4,659.1 ps | d2k-7 (86b8b4f), sign-off `slack` | closed |
-| hold, func and shift | no negative slack at SS, TT, FF | +32.5 / +16.4 / +9.4 ps in both modes | d2k-7 (86b8b4f), sign-off `slack` | closed |
-| memory derate | 10% on the way memories' paths at SS | 239.8 ps on the 218 ps read, 1.10 times; the 1.x constraints give less and are refused | d2k-7 (86b8b4f), `make d2k-derate-report` | closed |
-| mean clock arrival | reported beside release 1.2 | `clk` 237.3 ps at SS and 133.5 ps at FF (1.2, r12-3: 241.6 and 136.0 ps); `clk_mgmt` 59.3 and 34.5 ps (1.2: 68.8 and 39.2 ps) | d2k-7 (86b8b4f), `make d2k-mean-arrival` | recorded |
-| outline | 1.6:1 at 54 +-2% of its first synthesis, die at most 28,500 um2 | 212.544 x 132.84 um (28,234.3 um2), 56.9% routed | d2k-7 (86b8b4f), sign-off `goals`, `placement`; `make d2k-check-floorplan` in CI | closed |
-| pin edges | ingress and command west, redistributor east, AXI4 north, the rest south | 862 signal pins, each interface on release 1.2's edge | d2k-7 (86b8b4f), `make d2k-compare-views`, sign-off `faults`; `make d2k-check-place` in CI | closed |
-| scan | 8 chains shifted at 100 MHz | 8 chains shifted end to end on the final netlist, seven of 1,419 flops and one of 1,414 with the lockup latch | d2k-7 (86b8b4f), `make d2k-own-checks` | closed |
-| clock skew | at most 80 ps at SS and FF | early / late arrivals 58.8 / 72.5 ps at SS, 37.2 / 45.4 ps at FF (routed, own report); 52.1 ps (sign-off) | d2k-7 (86b8b4f), `make d2k-own-checks`, sign-off `clocks` | closed |
-| clock insertion | at most 350 ps at SS and FF | 289.7 ps at SS, 165.5 ps at FF (routed) | d2k-7 (86b8b4f), `make d2k-own-checks` | closed |
-| macro clock lead | planned 30 to 40 ps at SS, reported per bank | SS 39.7 / 43.6 / 42.6 / 24.4 ps for banks 0 to 3 (bank 3 from 3.3 ps at one pin), FF 18.4 / 22.5 / 23.9 / 17.0 ps | d2k-7 (86b8b4f), clock report | open (outside the plan) |
-| early-to-late spread | reported | 100.7 ps at SS (88.5 ps after the shared path), 60.4 ps at FF | d2k-7 (86b8b4f), clock report | recorded |
-| hold buffers | under 10% of cell area | 2.29% (3,093 hold cells, every one counted) | d2k-7 (86b8b4f), `make d2k-own-checks` | closed |
-| SLVT cells | at most 25% | 1.2% (716 of 62,176 cells) | d2k-7 (86b8b4f), `make d2k-own-checks` | closed |
-| idle power | at most 15% of full load at SS | 15.3% (0.848 of 5.533 mW); the FF and 10,000-cycle windows did not run, because `make d2k-power-idle-windows` stops at the failing SS window | d2k-7 (86b8b4f), `make d2k-own-checks`, `make d2k-power-idle-windows` | missed |
-| static IR drop | 3% per rail at SS | VDD 1.08%, VSS 1.88% | d2k-7 (86b8b4f), sign-off `ir` | closed |
-| power on the workload | none | 90.0 mW at SS, 85.6 mW of it in the memories | d2k-7 (86b8b4f), sign-off `power` | recorded |
-| DRC, LVS, routing | clean | clean on 62 of the die's 308 windows, 0 router violations | d2k-7 (86b8b4f), sign-off `drc`, `lvs`, `routing` | closed |
-| equivalence | final netlist equals the RTL | final netlist proved equal to the synthesized one; against the RTL 352 of 352 outputs proved, and 208 of 36,005 compare points rest on 20,000 random cycles, not proved; `scan_en` at 0, `scan_out` not compared | d2k-7 (86b8b4f), sign-off `equiv`, `rtl`, `make d2k-equivalence` | closed, with the 208 points open |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; survivors 24 and 107 | d2k-7 (86b8b4f), sign-off `mutants` | closed |
-| coverage | 90% of lines and branches | 99.23% of lines, 98.05% of branches | d2k-7 (86b8b4f), sign-off `coverage` | closed |
-| control outputs after reset | never unknown | none unknown in 600 cycles, on the 3.0 RTL | d2k-7 (86b8b4f), `make d2k-own-checks` | closed |
-| hand-off views | equal to the rebuilt views; constraints stand alone | 8 of 8 equal | d2k-7 (86b8b4f), sign-off `rebuilt`, `make d2k-check-view-sdc` | closed |
-| own checks' bad inputs | each fails | 6 of 6 planted faults caught; every planted case refused by the own checks | d2k-7 (86b8b4f), sign-off `faults`, `make d2k-own-checks` | closed |
+| hit throughput | at least 850 M/s | 850.3 M/s | d2k-8 (015d880), sign-off `bench`, `goals` | closed |
+| hits beside held lookups | one a cycle | 400 of 400 in every case of the held-lookup case | d2k-8 (015d880), sign-off `bench`, run `test=locks` | closed |
+| hit latency | at most 9 cycles | 7 cycles | d2k-8 (015d880), sign-off `goals`, `make d2k-own-checks` | closed |
+| miss throughput | `MISS_DEPTH` over the 128-cycle latency (read address to read data handshake), 0.1875 misses a cycle | 0.160 (clean victims spread evenly over the four banks) and 0.155 (dirty) misses a cycle, 85% and 83% | d2k-8 (015d880), sign-off `bench`, `goals` | missed (`signoff/pending`) |
+| standard cells | at most 100,000 | 53,630 at synthesis (11,347 registers), 63,040 placed | d2k-8 (015d880), sign-off `size`, `placement` | closed |
+| setup, func | no negative slack at SS, TT, FF | +26.8 / +247.0 / +314.1 ps | d2k-8 (015d880), sign-off `slack` | closed |
+| setup, shift | no negative slack at SS, TT, FF | +4,366.9 / +4,558.2 / +4,664.3 ps | d2k-8 (015d880), sign-off `slack` | closed |
+| hold, func and shift | no negative slack at SS, TT, FF | +36.5 / +20.0 / +10.0 ps in both modes | d2k-8 (015d880), sign-off `slack` | closed |
+| memory derate | 10% on the way memories' paths at SS | 239.8 ps on the 218 ps read, 1.10 times; the 1.x constraints give less and are refused | d2k-8 (015d880), `make d2k-derate-report` | closed |
+| mean clock arrival | reported beside release 1.2 | `clk` 238.1 ps at SS and 135.6 ps at FF (1.2, r12-3: 241.6 and 136.0 ps); `clk_mgmt` 63.1 and 36.5 ps (1.2: 68.8 and 39.2 ps) | d2k-8 (015d880), `make d2k-mean-arrival` | recorded |
+| outline | 1.6:1 at 54 +-2% of its first synthesis, die at most 28,500 um2 | 212.544 x 132.84 um (28,234.3 um2), 57.1% routed | d2k-8 (015d880), sign-off `goals`, `placement`; `make d2k-check-floorplan` in CI | closed |
+| pin edges | ingress and command west, redistributor east, AXI4 north, the rest south | 862 signal pins, each interface on release 1.2's edge | d2k-8 (015d880), `make d2k-compare-views`, sign-off `faults`; `make d2k-check-place` in CI | closed |
+| scan | 8 chains shifted at 100 MHz | 8 chains shifted end to end on the final netlist, seven of 1,419 flops and one of 1,414 with the lockup latch | d2k-8 (015d880), `make d2k-own-checks` | closed |
+| clock skew | at most 80 ps at SS and FF | early / late arrivals 62.0 / 72.2 ps at SS, 38.8 / 44.8 ps at FF (routed, own report); 53.8 ps (sign-off) | d2k-8 (015d880), `make d2k-own-checks`, sign-off `clocks` | closed |
+| clock insertion | at most 350 ps at SS and FF | 291.0 ps at SS, 164.7 ps at FF (routed) | d2k-8 (015d880), `make d2k-own-checks` | closed |
+| macro clock lead | planned 30 to 40 ps at SS, reported per bank | SS 36.8 / 31.5 / 42.7 / 35.8 ps for banks 0 to 3 (21.2 to 50.1 ps by pin), FF 19.7 / 16.7 / 26.4 / 21.3 ps | d2k-8 (015d880), clock report | open (outside the plan) |
+| early-to-late spread | reported | 101.5 ps at SS (93.1 ps after the shared path), 60.2 ps at FF | d2k-8 (015d880), clock report | recorded |
+| hold buffers | under 10% of cell area | 2.13% (2,826 hold cells, every one counted) | d2k-8 (015d880), `make d2k-own-checks` | closed |
+| SLVT cells | at most 25% | 0.9% (595 of 63,040 cells) | d2k-8 (015d880), `make d2k-own-checks` | closed |
+| idle power | at most 15% of full load at SS | 14.5% (0.798 of 5.512 mW), also with 10,000 idle cycles; 10.9% at FF (0.944 of 8.655 mW) with either window | d2k-8 (015d880), `make d2k-own-checks`, `make d2k-power-idle-windows` | closed |
+| static IR drop | 3% per rail at SS | VDD 1.08%, VSS 1.88% | d2k-8 (015d880), sign-off `ir` | closed |
+| power on the workload | none | 90.0 mW at SS, 85.6 mW of it in the memories | d2k-8 (015d880), sign-off `power` | recorded |
+| DRC, LVS, routing | clean | clean on 62 of the die's 308 windows, 0 router violations | d2k-8 (015d880), sign-off `drc`, `lvs`, `routing` | closed |
+| equivalence | final netlist equals the RTL | final netlist proved equal to the synthesized one; against the RTL 352 of 352 outputs proved, and 211 of 36,005 compare points rest on 20,000 random cycles, not proved; `scan_en` at 0, `scan_out` not compared | d2k-8 (015d880), sign-off `equiv`, `rtl`, `make d2k-equivalence` | closed, with the 211 points open |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20; survivors 24 and 107 | d2k-8 (015d880), sign-off `mutants` | closed |
+| coverage | 90% of lines and branches | 99.23% of lines, 98.05% of branches | d2k-8 (015d880), sign-off `coverage` | closed |
+| control outputs after reset | never unknown | none unknown in 600 cycles, on the 3.0 RTL | d2k-8 (015d880), `make d2k-own-checks` | closed |
+| hand-off views | equal to the rebuilt views; constraints stand alone | 8 of 8 equal | d2k-8 (015d880), sign-off `rebuilt`, `make d2k-check-view-sdc` | closed |
+| own checks' bad inputs | each fails | 6 of 6 planted faults caught; every planted case refused by the own checks | d2k-8 (015d880), sign-off `faults`, `make d2k-own-checks` | closed |
 
 Open figures and known limits of release 3.0:
 
 - The miss throughput misses 24/128, and lookups of a locked set beyond two in a bank's hold queue and two at the
   ingress slow the others, as in release 1.2.
-- The idle power misses its target: 15.3% of full load at SS (0.848 of 5.533 mW) against 15%. The mended steering
-  adds ungated registers, and the 19 running clock buffers grown back after the tree for the skew target take about
-  0.03 mW (`runs/d2k.rst`, "D2k-4 to d2k-7"). Three layouts traded the two: no growth missed the skew target (91.2
-  ps), growth of every buffer above a late register gave 15.9%, and growth of the slowest one on each late path
-  15.3%. The miss stands in `signoff/pending` as the row `d2k_power_idle`.
+- The idle power is 14.5% of full load at SS, 0.5 points under the limit. Releases 1.2 and 2.0 keep their steering
+  ages and hold flags ungated (152 flops clocked in idle) and meet the limit with 14.5% and 14.4%.
 - The way memories' timing view is typical only, so every path through a memory is an estimate, as in release 1.x.
   Power and IR drop rest on the specification's 256x64 figure, 3.5 mW, which stands as the bound for the 128x64.
-- The macro clock lead is outside the planned 30 to 40 ps: at SS banks 1 and 2 lead by 43.6 and 42.6 ps and bank 3
-  by 24.4 ps, down to 3.3 ps at one pin, and at FF every bank leads by 17.0 to 23.9 ps. The plan is not a limit of
-  the specification, and the clock report prints the figures and does not fail. The sign-off's hold checks at the
-  macros pass with the typical-only views.
-- The latest late clock arrival less the earliest early one is 100.7 ps at SS (88.5 ps after the two pins part)
-  and 60.4 ps at FF. It is reported and not judged, as in release 1.x, and at SS it exceeds 80 ps.
+- The macro clock lead is outside the planned 30 to 40 ps at bank 2 at SS (42.7 ps, up to 50.1 ps at one pin) and
+  at every bank at FF (16.7 to 26.4 ps). The plan is not a limit of the specification, and the clock report prints
+  the figures and does not fail. The sign-off's hold checks at the macros pass with the typical-only views.
+- The latest late clock arrival less the earliest early one is 101.5 ps at SS (93.1 ps after the two pins part)
+  and 60.2 ps at FF. It is reported and not judged, as in release 1.x, and at SS it exceeds 80 ps.
 - DRC ran on 62 of the die's 308 windows. The further draws of `runs/drc-seeds.rst` were made on the layout before
-  the steering mend and were not repeated. 40,207 markers in 13 rules that stock blocks also break were not judged.
-- Equivalence with the RTL holds with `scan_en` at 0 and leaves out `scan_out`, and 208 of its 36,005 compare points
+  the steering mend and were not repeated. 41,197 markers in 14 rules that stock blocks also break were not judged.
+- Equivalence with the RTL holds with `scan_en` at 0 and leaves out `scan_out`, and 211 of its 36,005 compare points
   rest on 20,000 random cycles, not on a proof.
 - Mutant 24 (all modules) and control mutant 107 survive the bench. They repeat mutants 13 and 103 of release 1.0
   and are answered by proofs on the 3.0 RTL before the steering mend (`make prove-writeback-order-3.0`, `make
@@ -600,7 +601,7 @@ and is not committed; make it a link to a roomy folder.
 - `runs/d2k-synth.rst`, `runs/d2k.rst`, `runs/signoff-d2k.rst`: the first synthesis and outline of release 3.0,
   its layout trials and run `d2k-1` with their pictures, and the excerpts of its sign-off run `d2k-3`
 - `doc/d2k_placement.png`, `doc/d2k_congestion.png`, `doc/d2k_layout.png`: the 3.0 placement by unit, global-route
-  congestion and routed layout, drawn by `make d2k-pictures` from run `d2k-1`
+  congestion and routed layout, drawn by `make d2k-pictures` from run `d2k-8`
 - `doc/g1000_placement.png`, `doc/g1000_layout.png`: the placement by unit and the layout of release 2.0, run
   `g1000-7`, drawn by `make g1000-pictures`
 - `signoff/pending`: every open item with its figure
